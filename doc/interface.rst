@@ -1,0 +1,497 @@
+Tag-matching engine interface
+=============================
+
+The tag-matching engine (``tme``) matches the message arrivals of one NIC port
+against the receives that the host has posted. You give it arrival headers on
+the arrival port and posted receives on the post port, and it answers on the
+result port with the buffer handle of the matching receive, or reports the
+arrival as unexpected. Firmware configures and observes the engine over an
+AXI4-Lite port. This document states everything that is visible at the ports
+and registers, and is the reference for verification.
+
+Ports
+-----
+
+Every port except the resets is synchronous to ``clk``, or to ``axi_clk`` for
+the AXI4-Lite port. A transfer happens at a rising edge of the port's clock at
+which both valid and ready are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI4-Lite reset, active low
+   * - ``axi_phase``
+     - in
+     - 1
+     - ``clk``
+     - high in each core cycle that ends with a rising edge of ``axi_clk``
+   * - ``arr_valid``, ``arr_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - arrival handshake
+   * - ``arr_data``
+     - in
+     - 128
+     - ``clk``
+     - arrival header
+   * - ``post_valid``, ``post_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - post handshake
+   * - ``post_data``
+     - in
+     - 128
+     - ``clk``
+     - posted receive
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - result handshake
+   * - ``res_data``
+     - out
+     - 64
+     - ``clk``
+     - result
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - 
+     - 
+     - ``axi_clk``
+     - AXI4-Lite write channels: ``awaddr[11:0]``, ``wdata[31:0]``,
+       ``wstrb[3:0]``, ``bresp[1:0]`` and their valid and ready
+   * - ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - ``axi_clk``
+     - AXI4-Lite read channels: ``araddr[11:0]``, ``rdata[31:0]``,
+       ``rresp[1:0]`` and their valid and ready
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - ``clk``
+     - scan shift enable and scan mode, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``clk``
+     - scan chain ends
+
+Clocks
+~~~~~~
+
+``axi_clk`` is made inside the engine by gating ``clk`` with ``axi_phase``.
+Drive ``axi_phase`` high in every other core cycle, so that ``axi_clk`` runs at
+400 MHz in phase with the NIC's own 400 MHz clock. ``axi_clk`` rises at the
+``clk`` edge that ends a cycle in which ``axi_phase`` was high. Drive and
+sample the AXI4-Lite signals at those edges only.
+
+Field layouts
+-------------
+
+The match key is bits [63:0] of an arrival or a post: context, source rank and
+tag, in that order from bit 0.
+
+.. list-table:: Arrival (``arr_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - context
+   * - [31:12]
+     - source rank
+   * - [63:32]
+     - tag
+   * - [95:64]
+     - header ID, returned in the result
+   * - [127:96]
+     - reserved, ignored
+
+.. list-table:: Post (``post_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - context
+   * - [31:12]
+     - source rank, ignored when bit 80 is set
+   * - [63:32]
+     - tag, ignored when bit 81 is set
+   * - [79:64]
+     - buffer handle, returned in the result
+   * - [80]
+     - any source
+   * - [81]
+     - any tag
+   * - [127:82]
+     - reserved, ignored
+
+.. list-table:: Result (``res_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - buffer handle of the matched or returned post, zero for an unexpected
+       arrival
+   * - [47:16]
+     - header ID of the arrival, zero for a returned post
+   * - [49:48]
+     - kind: 0 matched, 1 unexpected, 2 post returned (3 is never issued)
+   * - [50]
+     - wildcard: for a match, the post was a wildcard post; for a returned
+       post, it was a wildcard post; zero for an unexpected arrival
+   * - [51]
+     - firmware may hold a matching post; set only on unexpected arrivals
+   * - [63:52]
+     - zero
+
+Matching
+--------
+
+Operation order
+~~~~~~~~~~~~~~~
+
+Arrivals and posts form one sequence of operations, in the order in which the
+ports accepted them. When an arrival and a post are accepted at the same edge,
+the post comes first. The engine gives every result as if it processed this
+sequence one operation at a time, and it issues the results in that order.
+Pipelining, replays and the two banks never change a result.
+
+A post with neither the any source nor the any tag bit is fully specified and
+is kept in a bin of the hash table. A post with either bit set is a wildcard
+post and is kept in the wildcard list. A post that is kept is live until an
+arrival matches it, a firmware clear removes it (wildcard posts only) or the
+core is reset.
+
+Posts
+~~~~~
+
+Each post is handled by the first rule below that applies:
+
+#. If the return hold is set, the post is returned.
+#. If the sequence window is closed (see below), the post is returned, the
+   window error bit is set and the hold is set.
+#. A wildcard post is returned and sets the hold if the wildcard list already
+   holds ``WILDCARD_DEPTH`` live posts. Otherwise it is kept.
+#. A fully specified post is returned and sets the hold if its bin already
+   holds four live posts. Otherwise it is kept.
+
+A post that is kept takes the next post sequence number, and the counter
+advances by one, modulo 2^16. A returned post takes no number, issues a result
+of kind "post returned", and adds one to ``RETURNED``. A kept post issues no
+result.
+
+The sequence window is closed when a live post has a sequence number whose
+top three bits equal those of the next number plus four, modulo eight. This
+keeps every live post within 32,767 numbers of the next one, so the engine can
+compare numbers modulo 2^16.
+
+Arrivals
+~~~~~~~~
+
+An arrival matches a live post when the contexts are equal, the sources are
+equal or the post has the any source bit, and the tags are equal or the post
+has the any tag bit. Among the live posts that match, the oldest one (the
+lowest sequence number, compared modulo 2^16) wins. It is removed, and the
+result is of kind "matched" with the post's handle and the arrival's header
+ID. If no live post matches, the result is of kind "unexpected", and bit 51 is
+set when the return hold is set at that point of the sequence.
+
+Hash
+~~~~
+
+A fully specified post and every arrival go to bin ``hash(key)`` of 512 bins.
+``seed`` is the active 72-bit hash seed (``ACTIVE_SEED2:ACTIVE_SEED1:ACTIVE_SEED0``),
+and ``rotl(x, n)`` rotates the 64-bit ``x`` left by ``n`` bits::
+
+    m      = key ^ seed[63:0]
+    n      = m ^ (rotl(m, 7) & rotl(m, 19))
+    f[8:0] = n[8:0] ^ n[17:9] ^ n[26:18] ^ n[35:27] ^ n[44:36]
+             ^ n[53:45] ^ n[62:54] ^ {8'b0, n[63]}
+    bin    = f ^ {seed[71:64], 1'b0}
+
+Bit 8 of the bin selects the bank, and bits 7:0 the bin within the bank. Bins
+that share bits 8:1 share one row of the bank's meta memory.
+
+Return hold and release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first returned post sets the hold. While it is set, every post is
+returned, so every post that firmware holds is younger than every post in the
+engine, and a match in the engine is never wrong. Firmware takes the returned
+posts from the result port into its own list and matches unexpected arrivals
+with bit 51 set against that list.
+
+To release the hold, write the number of returned posts that firmware has
+taken to ``RELEASE``. The engine stops dispatch, lets the operations already
+dispatched finish, and then compares the number with ``RETURNED``. If they are
+equal, the hold is cleared, ``RETURNED`` is set to zero and the engine clears
+its overflow flags, which takes about 130 cycles during which no operation is
+dispatched. If they differ, the hold stays set and the release error bit is
+set. A write to ``RELEASE`` while the hold is clear has no effect. The write
+response is sent after the comparison.
+
+The release takes effect at one point of the operation sequence. Every
+operation whose result was issued before the write was accepted lies before
+that point, and every operation accepted after the write response lies after
+it. Where an operation between those two lies is free.
+
+To recover from a hold while your host keeps posting, use this sequence:
+
+#. Stop new arrivals and posts at their sources.
+#. Read ``STATUS`` until the idle bit is set, and take every result.
+#. Write ``RELEASE`` with the number of returned posts taken, and check that
+   the hold bit in ``STATUS`` is clear.
+#. Post firmware's held receives again, oldest first, then resume traffic.
+
+Firmware's list need not be empty for this.
+
+Hash seed
+~~~~~~~~~
+
+``SEED0`` to ``SEED2`` are shadow registers. Write them, then write
+``CONTROL`` with the apply bit set. The seed is copied to ``ACTIVE_SEED0`` to
+``ACTIVE_SEED2`` only if the engine is idle and no post is live
+(``LIVE_POSTS`` is zero). Otherwise nothing changes and the seed error bit is
+set. The seed is therefore constant whenever a post is live.
+
+Wildcard clear
+~~~~~~~~~~~~~~
+
+Writing ``CONTROL`` with the clear bit set removes every wildcard post, only
+if the engine is idle. Otherwise nothing changes and the clear error bit is
+set. A clear that is applied therefore covers every post accepted before it.
+Removed posts issue no result.
+
+The engine is idle when no operation is buffered at a port, queued or in
+flight. Results may still wait in the result queue.
+
+Backpressure and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result queue holds 16 results, and the engine dispatches an operation only
+when the queue has room for a result from every operation in flight. No
+result is ever dropped. While ``res_ready`` is low the queues fill and
+``arr_ready`` and ``post_ready`` fall.
+
+If an arrival is accepted at edge 0 and no other operation is waiting, its
+result is presented (``res_valid`` high) from just after edge 6, or edge 7 when
+the engine was idle. The limit is edge 8. The engine sustains at least 0.9
+operations per cycle on uniformly hashed traffic with at most 5% wildcard
+posts.
+
+Registers
+---------
+
+The AXI4-Lite port has a 12-bit byte address and 32-bit data. Address bits 1:0
+and ``wstrb`` are ignored, so every write writes a whole register. A read of an
+unmapped address returns zero with SLVERR, a write to one has no effect and
+returns SLVERR, and both set the address error bit. A write to a read-only
+register has no effect and returns OKAY. Counters are 32 bits, wrap, count
+operations when they finish, and are cleared by a core reset only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x544D0001
+     - identification
+   * - 0x004
+     - ``CONFIG``
+     - R
+     - see text
+     - [7:0] ``WILDCARD_DEPTH``, [11:8] ways per bin (4), [27:16] bins (512)
+   * - 0x008
+     - ``STATUS``
+     - R
+     - 0x0
+     - [0] hold, [1] idle, [2] initialization walk running, [3] release walk
+       running
+   * - 0x00C
+     - ``ERROR``
+     - R/W1C
+     - 0x0
+     - sticky: [0] address, [1] seed refused, [2] clear refused, [3] release
+       refused, [4] window return
+   * - 0x010
+     - ``CONTROL``
+     - W
+     - 
+     - [0] apply seed, [1] clear the wildcard list; reads zero
+   * - 0x014
+     - ``RELEASE``
+     - W
+     - 
+     - number of returned posts taken; reads zero
+   * - 0x018
+     - ``RETURNED``
+     - R
+     - 0x0
+     - posts returned since the hold was last cleared
+   * - 0x020
+     - ``SEED0``
+     - R/W
+     - 0x0
+     - shadow seed bits 31:0
+   * - 0x024
+     - ``SEED1``
+     - R/W
+     - 0x0
+     - shadow seed bits 63:32
+   * - 0x028
+     - ``SEED2``
+     - R/W
+     - 0x0
+     - [7:0] shadow seed bits 71:64, others read zero
+   * - 0x030
+     - ``ACTIVE_SEED0``
+     - R
+     - 0x0
+     - active seed bits 31:0
+   * - 0x034
+     - ``ACTIVE_SEED1``
+     - R
+     - 0x0
+     - active seed bits 63:32
+   * - 0x038
+     - ``ACTIVE_SEED2``
+     - R
+     - 0x0
+     - [7:0] active seed bits 71:64
+   * - 0x040
+     - ``ARRIVAL_COUNT``
+     - R
+     - 0x0
+     - arrivals finished
+   * - 0x044
+     - ``POST_COUNT``
+     - R
+     - 0x0
+     - posts finished, kept or returned
+   * - 0x048
+     - ``MATCH_COUNT``
+     - R
+     - 0x0
+     - arrivals matched
+   * - 0x04C
+     - ``UNEXPECTED_COUNT``
+     - R
+     - 0x0
+     - arrivals unexpected
+   * - 0x050
+     - ``RETURN_COUNT``
+     - R
+     - 0x0
+     - posts returned since reset
+   * - 0x054
+     - ``REPLAY_COUNT``
+     - R
+     - 0x0
+     - replays of the commit pipeline
+   * - 0x058
+     - ``LIVE_POSTS``
+     - R
+     - 0x0
+     - live posts in the bins and the wildcard list
+   * - 0x05C
+     - ``WILDCARD_LIVE``
+     - R
+     - 0x0
+     - live posts in the wildcard list
+   * - 0x060
+     - ``SEQUENCE``
+     - R
+     - 0x0
+     - [15:0] next post sequence number
+
+The engine handles one write and one read at a time. A write takes effect
+when both its address and data have been accepted, and its response is sent
+after that (after the comparison for ``RELEASE``). When a write and a read are
+both waiting, the write is done first. A read returns the register's value at
+some cycle between the read's acceptance and its response, so a counter that
+changes meanwhile may read as either value. In ``ERROR``, a bit that is set
+in the cycle of a write that clears it stays set.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` may be asserted at any time and are synchronized
+inside. Keep each low for at least four cycles of its clock.
+
+A core reset alone clears every operation in the ingress buffers, the queues
+and the pipelines, every undelivered result, every live post, the hold,
+``RETURNED``, the counters, the sequence counter, ``ERROR``, and both the
+shadow and the active seed. After ``rst_n`` rises the engine walks its meta
+memories to zero, which takes about 140 cycles. While the core is in reset or
+walking, ``arr_ready`` and ``post_ready`` are low, ``res_valid`` is low, and
+the AXI4-Lite port accepts no request (``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are low). An AXI4-Lite access that was accepted before the
+core reset is still answered; whether a write in it took effect is free.
+
+An AXI reset alone clears only the AXI4-Lite protocol state. A response that
+was not yet given is lost, and whether its write took effect is free. The
+engine keeps matching, and every register keeps its value. While the AXI side
+is in reset, its ready and valid outputs are low.
+
+When either reset ends, the first transfer can be presented in the first
+cycle, and is accepted as soon as the port's ready is high.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An arrival and a post accepted at one edge
+     - The post comes first in the operation sequence.
+   * - Operations on one bin, one meta row or one wildcard entry, in any
+       spacing
+     - As if done one at a time in operation order. Replays are invisible
+       except in ``REPLAY_COUNT``.
+   * - A fully specified post and a wildcard post that both match an arrival
+     - The one with the lower sequence number wins.
+   * - A returned post and a ``RELEASE`` write at about the same time
+     - The comparison counts every post returned by an operation before the
+       release point.
+   * - ``CONTROL`` apply seed or clear during traffic
+     - Refused, error bit set, nothing changes.
+   * - An AXI4-Lite request during a core reset or walk
+     - Not accepted until the walk ends.
+   * - An AXI4-Lite write and read waiting together
+     - The write is done first.
+   * - ``ERROR`` cleared in the cycle a new error is set
+     - The new error stays set.
+   * - A counter read while it counts
+     - Either value.
