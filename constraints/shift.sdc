@@ -1,0 +1,13 @@
+# Scan shift mode
+
+set constraints [file dirname [info script]]
+source [file join $constraints clocks_shift.sdc]
+
+# Scan shift holds the scan enable high, which also opens every clock gate through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+# The test mode is high during shift, so the synchronized resets follow the reset ports directly.
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join $constraints derates.sdc]
+source [file join $constraints boundary.sdc]
+source [file join $constraints ports_shift.sdc]
