@@ -1,0 +1,119 @@
+# Tool rules of the tme build
+
+GATESYN := gatesyn
+LAYPNR  := $(shell command -v laypnr)
+EQCHECK := eqcheck
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+RESULTS      := $(WORK_HOME)/results/asap7/tme/base
+REPORTS      := $(WORK_HOME)/reports/asap7/tme/base
+STAMPS       := $(WORK_HOME)/stamps
+SYNTH_DIR    := $(FLOW_BUILD)/synth
+
+space := $(empty) $(empty)
+comma := ,
+
+# Synthesis: four threads, RVT cells at the slow corner, the functional constraints
+$(WORK_HOME)/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(EXCLUDED_PATTERNS)
+	mkdir -p $(SYNTH_DIR) $(WORK_HOME)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=4 \
+	EXCLUDED_CELLS=$(EXCLUDED_PATTERNS) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(FUNC_SDC)) \
+	$(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cmp -s $(SYNTH_DIR)/tme.v $@ || cp $(SYNTH_DIR)/tme.v $@
+
+# Reference of the RTL for equivalence, without the scan outputs that the layout drives
+$(SYNTH_DIR)/reference/ref.v: $(RTL_FILES)
+	mkdir -p $(dir $@)
+	$(GATESYN) ref --top tme --remove-port scan_out \
+	  --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  --lib $(LIB_DIR)/fakeram_256x128.lib --lib $(LIB_DIR)/fakeregfile_128x64.lib \
+	  -o $@ --findings $@.found $(abspath $(RTL_FILES))
+
+# Layout flow on the router's OpenROAD-compatible binary, stage by stage
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 \
+  TME_NETLIST=$(WORK_HOME)/synth.v TME_SDC=$(abspath $(FLOW_SDC)) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+STAGES = \
+  --stage 1_synth=$(RESULTS)/1_2_yosys.v,$(RESULTS)/1_2_yosys.sdc,flow/config.mk,$(FLOW_BUILD)/dont_use.txt,$(subst $(space),$(comma),$(wildcard constraints/*.sdc)) \
+  --stage 2_1_floorplan=flow/floorplan.tcl,flow/scan_swap.tcl,flow/pins.tcl \
+  --stage 2_2_floorplan_macro=flow/macros.tcl \
+  --stage 2_3_floorplan_tapcell= \
+  --stage 2_4_floorplan_pdn=flow/pdn.tcl \
+  --stage 2_floorplan= \
+  --stage 2_floorplan.sdc:2_floorplan.sdc= \
+  --stage 3_1_place_gp_skip_io=flow/scan_stitch.tcl \
+  --stage 3_2_place_iop= \
+  --stage 3_3_place_gp= \
+  --stage 3_4_place_resized= \
+  --stage 3_5_place_dp=flow/place_report.tcl \
+  --stage 3_place= \
+  --stage 3_place.sdc:3_place.sdc=
+
+run_stages = python3 scripts/run_stages.py --results $(RESULTS) --stamps $(STAMPS) --until $(1) $(STAGES) -- $(ORFS)
+
+# Hand the netlist and a constraint file that reads the project's own to the flow, by content
+.PHONY: flow-inputs
+flow-inputs: $(WORK_HOME)/synth.v $(EXCLUDED_PATTERNS)
+	test -x "$(LAYPNR)" || { echo "laypnr is not on PATH"; exit 1; }
+	mkdir -p $(RESULTS) $(REPORTS)
+	cmp -s $(WORK_HOME)/synth.v $(RESULTS)/1_2_yosys.v || cp $(WORK_HOME)/synth.v $(RESULTS)/1_2_yosys.v
+	echo "$(LAYOUT_DONT_USE)" > $(FLOW_BUILD)/dont_use.new
+	cmp -s $(FLOW_BUILD)/dont_use.new $(FLOW_BUILD)/dont_use.txt || mv $(FLOW_BUILD)/dont_use.new $(FLOW_BUILD)/dont_use.txt
+	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_BUILD)/1_2_yosys.sdc
+	cmp -s $(FLOW_BUILD)/1_2_yosys.sdc $(RESULTS)/1_2_yosys.sdc || cp $(FLOW_BUILD)/1_2_yosys.sdc $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-floorplan flow-place flow-ci
+flow-floorplan: flow-inputs
+	$(call run_stages,2_floorplan.sdc)
+	$(MAKE) --no-print-directory export-def EXPORT_STAGE=2_floorplan
+
+flow-place: flow-inputs
+	$(call run_stages,3_place.sdc)
+	$(MAKE) --no-print-directory export-def EXPORT_STAGE=3_place
+	cp $(WORK_HOME)/3_place.def $(WORK_HOME)/placed.def
+
+# Database to DEF and netlist, for sign-off, the checks and the picture
+.PHONY: export-def
+export-def:
+	EXPORT_DB=$(RESULTS)/$(EXPORT_STAGE).odb EXPORT_DEF=$(WORK_HOME)/$(EXPORT_STAGE).def \
+	EXPORT_NETLIST=$(WORK_HOME)/$(EXPORT_STAGE).v \
+	$(LAYPNR) -exit -no_init flow/export.tcl > $(REPORTS)/export_$(EXPORT_STAGE).log 2>&1 || \
+	  { tail -20 $(REPORTS)/export_$(EXPORT_STAGE).log; exit 1; }
+
+# CI flow: checks on the global placement, then equivalence of its netlist with the RTL
+flow-ci: flow-inputs $(SYNTH_DIR)/reference/ref.v
+	$(call run_stages,3_3_place_gp)
+	$(MAKE) --no-print-directory ci-checks
+	$(MAKE) --no-print-directory export-def EXPORT_STAGE=3_3_place_gp EXPORT_DROP_PORTS=scan_out
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(WORK_HOME)/3_3_place_gp.v
+
+CHECK_SDC ?= $(FLOW_SDC)
+.PHONY: ci-checks
+ci-checks:
+	CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(abspath $(CHECK_SDC)) LIB_FILES="$(CHECK_LIBS)" \
+	$(LAYPNR) -exit -no_init flow/ci_checks.tcl 2>&1 | tee $(REPORTS)/ci_checks.log
+
+CHECK_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Equivalence: scan_en held low, scan outputs off both sides, run in the real folder with inputs one below
+EQUIVALENCE_NETLIST ?= $(WORK_HOME)/3_3_place_gp.v
+.PHONY: equivalence
+equivalence: $(SYNTH_DIR)/reference/ref.v
+	rm -rf $(FLOW_BUILD)/equivalence && mkdir -p $(FLOW_BUILD)/equivalence/in
+	cd $(FLOW_BUILD)/equivalence && \
+	  cp $(realpath $(SYNTH_DIR))/reference/ref.v $(realpath $(SYNTH_DIR))/reference/ref.v.boxes in/ && \
+	  cp $(realpath $(EQUIVALENCE_NETLIST)) in/net.v && \
+	  cp -r $(realpath $(SYNTH_DIR))/hints in/hints && \
+	  sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(CHECK_LIBS)))|" $(abspath tools/equivalence.yaml) > job.yaml && \
+	  $(EQCHECK) --config job.yaml 2>&1 | tee equivalence.log
