@@ -1,0 +1,53 @@
+# Layout settings of tme
+
+# Design
+export PLATFORM         = asap7
+export DESIGN_NAME      = tme
+export DESIGN_NICKNAME  = tme
+export FLOW_DIR_TME    := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# Synthesis: the netlist comes from the project's own step
+export SYNTH_NETLIST_FILES = $(TME_NETLIST)
+export SDC_FILE            = $(TME_SDC)
+export CORNER              = WC
+
+# Libraries: RVT first, so flops, clock gates and clock buffers stay RVT; repair may use LVT and SLVT
+export ASAP7_USE_VT      = RVT LVT SLVT
+export MACRO_LEFS        = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS  += $(MACRO_LEFS)
+export ADDITIONAL_LIBS  += $(MACRO_LIBS)
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY   = fake.*
+
+# Floorplan: outline from utilization, macros, pins and scan flops
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR_TME)floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR_TME)scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR_TME)pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR_TME)macros.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(FLOW_DIR_TME)pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# Placement
+export PLACE_DENSITY                  = 0.62
+export GPL_TIMING_DRIVEN              = 1
+export GPL_ROUTABILITY_DRIVEN         = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR_TME)scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR_TME)place_report.tcl
+
+# Clock tree and routing
+export HOLD_SLACK_MARGIN = 0.02
+
+# Final report: M8 and M9 get the extraction rules' resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR_TME)final_rc.tcl
+
+# Run
+export NUM_CORES          = 8
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,5 @@
+# Layout settings with the router allowed onto the supply layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
