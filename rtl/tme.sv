@@ -1,7 +1,7 @@
 // Tag-matching engine
 
 module tme #(
-  parameter int WILDCARD_DEPTH = 16
+  parameter int WILDCARD_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
