@@ -9,7 +9,7 @@ project's synthesis script, four threads and the functional constraints.
 =====  ===================  ==============  ===============================
 Depth  Synthesized cells    Registers       Cell area (um2)
 =====  ===================  ==============  ===============================
-12     30,531               not read        13,271 with macros
+12     30,531               8,530           13,271 with macros
 16     32,755               8,970           13,725 with macros
 24     36,343               9,718           14,021 with macros
 =====  ===================  ==============  ===============================
