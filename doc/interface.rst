@@ -249,8 +249,8 @@ To release the hold, write the number of returned posts that firmware has
 taken to ``RELEASE``. The engine stops dispatch, lets the operations already
 dispatched finish, and then compares the number with ``RETURNED``. If they are
 equal, the hold is cleared, ``RETURNED`` is set to zero and the engine clears
-its overflow flags, which takes about 130 cycles during which no operation is
-dispatched. If they differ, the hold stays set and the release error bit is
+its overflow flags, which takes at most 140 cycles during which no operation
+is dispatched. If they differ, the hold stays set and the release error bit is
 set. A write to ``RELEASE`` while the hold is clear has no effect. The write
 response is sent after the comparison.
 
@@ -287,7 +287,10 @@ set. A clear that is applied therefore covers every post accepted before it.
 Removed posts issue no result.
 
 The engine is idle when no operation is buffered at a port, queued or in
-flight. Results may still wait in the result queue.
+flight. Results may still wait in the result queue, and a walk may run (the
+walks are shown by their own bits in ``STATUS``). When one ``CONTROL`` write
+sets both bits, each is judged on the state before the write, so the seed is
+refused while a wildcard post that the same write clears is still live.
 
 Backpressure and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,8 +313,10 @@ The AXI4-Lite port has a 12-bit byte address and 32-bit data. Address bits 1:0
 and ``wstrb`` are ignored, so every write writes a whole register. A read of an
 unmapped address returns zero with SLVERR, a write to one has no effect and
 returns SLVERR, and both set the address error bit. A write to a read-only
-register has no effect and returns OKAY. Counters are 32 bits, wrap, count
-operations when they finish, and are cleared by a core reset only.
+register has no effect and returns OKAY. The counters from ``ARRIVAL_COUNT``
+to ``REPLAY_COUNT`` are 32 bits, wrap, count operations when they finish, and
+are cleared by a core reset only. ``RETURNED`` is also cleared by an accepted
+release.
 
 .. list-table::
    :header-rows: 1
@@ -334,9 +339,9 @@ operations when they finish, and are cleared by a core reset only.
    * - 0x008
      - ``STATUS``
      - R
-     - 0x0
+     - 0x2
      - [0] hold, [1] idle, [2] initialization walk running, [3] release walk
-       running
+       running; the value after the initialization walk, with no traffic
    * - 0x00C
      - ``ERROR``
      - R/W1C
@@ -452,7 +457,8 @@ A core reset alone clears every operation in the ingress buffers, the queues
 and the pipelines, every undelivered result, every live post, the hold,
 ``RETURNED``, the counters, the sequence counter, ``ERROR``, and both the
 shadow and the active seed. After ``rst_n`` rises the engine walks its meta
-memories to zero, which takes about 140 cycles. While the core is in reset or
+memories to zero, and the ports are ready at most 150 cycles after ``rst_n``
+rises. While the core is in reset or
 walking, ``arr_ready`` and ``post_ready`` are low, ``res_valid`` is low, and
 the AXI4-Lite port accepts no request (``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` are low). An AXI4-Lite access that was accepted before the
