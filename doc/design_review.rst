@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported only faults that they
+could show with a failing case. The first nine rows come from that review, and
+the four cases after them from a second review of the corrected plan. The
+Tag-matching engine specification already contains every fix below.
+
+Test names are those of the testbench runs (``test=NAME``). Layout runs are
+recorded in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 10 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Root clock gates close at idle, and every flip-flop has a synchronous
+       reset. A core reset at idle then reaches nothing behind a closed gate.
+       Live wildcard entries and the hold survive it, the meta walk never
+       advances, and an AXI write at idle is lost while the slave answers
+       OKAY.
+     - serious
+     - Root gates are held open through the synchronized core reset and the
+       walk after it, while an AXI access or a write-buffer entry is pending,
+       and the idle detector resets to busy.
+     - ``test=resets`` (core reset at idle with live wildcard entries and the
+       hold set), ``test=registers`` (seed write and release at idle), the
+       four-state reset simulation
+   * - 2
+     - With the hold set by a full bin, a post to a bin with free ways is
+       returned only because of the hold and marks nothing. Its matching
+       arrival then reports unexpected without the firmware flag, and the
+       pair is never made. An arrival just behind a returning post also read
+       the flag before it was written.
+     - serious
+     - Every returned post sets its bin's overflow flag or the wildcard
+       overflow bit, that write advances the bin version, and an unexpected
+       arrival also carries the flag whenever the hold is set at its CM.
+     - ``test=hold``, ``test=random`` with a small key space
+   * - 3
+     - A post to bin 2r+1 writes meta row r at the edge where an arrival to bin
+       2r, three slots behind in the same bank, reads that row. The window
+       compared bins, so the arrival committed on undefined data, about once
+       in 650 operations.
+     - serious
+     - The window entry that shares the read edge is compared by meta row
+       (bin bits 7:1).
+     - ``test=replay`` (row-mates three slots apart), ``test=workload`` with
+       the regfile model that returns unknown data on a collision
+   * - 4
+     - Returned posts advanced the sequence counter. During a long hold it
+       lapped a live post, so a younger post with the same key compared as
+       older and was matched first. A window return also failed to set the
+       hold.
+     - serious
+     - A post takes its number at CM and only when kept. A post that would
+       enter an eighth while the eighth four behind it is live is returned
+       without a number and sets the hold.
+     - ``test=window``, the pipeline protocol model with a four-bit sequence
+   * - 5
+     - A post returned in the older lane set the hold while a post in the
+       younger lane, committing in the same cycle, was kept, so firmware held
+       a post older than one in the engine. A release written in the cycle of
+       a return compared against the old count and cleared the hold while
+       firmware held that post.
+     - serious
+     - A return in the older lane also returns the younger lane's post of that
+       cycle. A release stops dispatch, lets the operations in flight commit,
+       and only then compares the counts.
+     - ``test=hold`` (full bin beside a wildcard post, full list beside a bin
+       post, release swept around a return), the two-lane pipeline protocol
+       model
+   * - 6
+     - With the wildcard pick, sequence select, modulo compare and enable
+       fanout all in CM, the cone was about 22 gate levels, 1.1 to 1.3 ns at
+       SS with OCV, longer than the cycle.
+     - serious
+     - SL picks the two lowest-index wildcard hits and registers them. CM
+       chooses between them after the removal correction and compares one
+       sequence pair.
+     - placed timing at SS with OCV in the layout runs, ``test=wildcard``
+       (back-to-back arrivals with removals)
+   * - 7
+     - Charging the full clock insertion delay against the output budgets left
+       ``post_ready`` about 80 ps short.
+     - none as charged
+     - No fault, because port budgets count from the mean clock arrival at the
+       port registers. Each port interface hangs on one clock branch to keep
+       the spread about that mean small.
+     - post-CTS port timing and the port-register spread in the layout runs
+   * - 8
+     - An LVT default leaks about 0.5 mW at SS and 100 C, which is most of the
+       0.5 to 0.7 mW that idle power may use.
+     - minor (serious with an LVT default)
+     - Flip-flops, clock gates and clock buffers are RVT, logic is RVT by
+       default, and LVT and SLVT come only from timing repair.
+     - idle-to-full power and Vt mix of every placed netlist in the layout
+       runs, with activity from ``test=workload``
+   * - 9
+     - A post issued just after a wildcard post saw the wildcard version change
+       and replayed with everything behind it, about 5% of throughput lost,
+       although a post never reads the list.
+     - minor
+     - Only arrivals check the wildcard version.
+     - ``test=replay`` (replay count zero), ``test=workload`` throughput
+   * - 10
+     - Posts P1 and P2 are accepted at edges 10 and 11, and arrival A, which
+       matches only P2, at edge 12. The two ingress buffers drained on their
+       own, so P1 and A entered the queue together and P2 after them. A was
+       reported unexpected.
+     - serious
+     - Operations enter the queue in port acceptance order, the post first
+       only when both were accepted at one edge.
+     - ``test=ordering``, the message protocol model
+   * - 11
+     - Release required firmware's list to be empty while the host kept
+       posting. With 300 receives outstanding (0.59 per bin), about 0.3% of
+       posts find a full bin, so one full bin or a full wildcard list stopped
+       hardware matching for good.
+     - serious
+     - A recovery sequence (pause the sources, wait for idle, release with the
+       count taken, post the held receives again oldest first, resume). The
+       release no longer needs an empty list.
+     - ``test=hold``, both protocol models
+   * - 12
+     - Writing the hash seed while posts were live made them unreachable, and
+       the 72-bit seed takes three writes, so a hash could also use a mix of
+       old and new words.
+     - serious
+     - Shadow seed registers, copied by a ``CONTROL`` bit only while the
+       engine is idle with no live post, otherwise refused with an error bit.
+     - ``test=registers``, the message protocol model
+   * - 13
+     - A firmware clear of the wildcard list missed posts already accepted but
+       still queued behind a stalled result port.
+     - serious
+     - A clear is applied only while the engine is idle, otherwise refused with
+       an error bit. Removed entries leave the sequence-window counts.
+     - ``test=wildcard``, both protocol models

@@ -1,0 +1,634 @@
+Tag-matching engine specification
+=================================
+
+The tag-matching engine (``tme``) pairs the message arrivals of one NIC port
+with the receives that the host has posted. The NIC has two ports, so the
+engine is built once as a hard macro and placed twice. It is made in ASAP7 and
+runs at 800 MHz. Its behaviour at the ports and registers is given in the
+Tag-matching engine interface document, which you should read first. This
+specification describes how the engine is built to meet it.
+
+The macro is one level with no hardened block inside it, so flat timing across
+a hierarchy does not apply to it. It contains eight memory macros and about
+45,000 placed standard cells (an estimate at a wildcard depth of 16).
+
+Fully specified posts are kept in a hash table of 512 bins with four ways each,
+split over two banks. Wildcard posts (any source or any tag) are kept in a
+small list in flip-flops. Every arrival looks up its bin and the wildcard list
+at once and takes the older of the two best hits. One pipeline per bank does
+the lookup speculatively, and an operation that finds its bin changed under it
+is replayed.
+
+Pipeline
+--------
+
+An operation passes through the stages below. The cycle numbers are those of
+an arrival accepted at edge 0 that finds the engine running and nothing ahead
+of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - accept
+     - Valid and ready are high at edge 0, and the operation is written into
+       its ingress buffer.
+   * - 1
+     - HS
+     - The key is hashed to a bin, wildcard posts are recognized, and the
+       operation is written into the operation queue.
+   * - 2
+     - DS
+     - The dispatcher issues the operation to a lane. SRAM addresses and
+       enables are sampled at the end of the cycle.
+   * - 3
+     - RD
+     - SRAM data arrive (218 ps access). The four way keys are compared with
+       the arrival key under the valid mask to give the bin hit vector.
+   * - 4
+     - SL
+     - The oldest bin hit is picked by sequence number. A post finds its free
+       way and merges its key and entry into the rows it read. The wildcard
+       list is compared, and the two lowest-index hits are registered with
+       their sequence, handle and index.
+   * - 5
+     - CM
+     - The versions are checked, the wildcard hit is chosen after the removal
+       correction, the bin and wildcard winners are compared, the winner is
+       removed, a kept post takes its sequence number, the meta row is
+       written, and the result enters the result queue.
+   * - 6
+     - RS
+     - ``res_valid`` is driven from the output register of the result queue.
+
+The result of that arrival is therefore presented from edge 6. When the engine
+was idle it appears one cycle later, at edge 7, because the root clock gates
+open one cycle after an ingress buffer fills. The limit is edge 8, which leaves
+room to split one stage if timing needs it.
+
+Operation queue and dispatch
+----------------------------
+
+Each port has a two-entry ingress buffer. Beside them, a four-entry order FIFO
+records for every accepting edge which ports accepted an operation. HS moves
+the operations of the oldest recorded edge into the operation queue, the post
+ahead of the arrival, and moves on to the next edge only after both have gone.
+The queue order is therefore the port acceptance order. Because each
+edge brings at most one post and one arrival and HS has a hash unit for each,
+HS keeps pace with the ports.
+
+The operation queue has 16 entries. An operation stays in it from HS until it
+commits, so that a replay can restart from it. The dispatcher issues up to two
+operations a cycle from the head of the queue, strictly in order:
+
+* A bin operation goes to the lane of its bank (bin bit 8).
+* A wildcard post takes lane 0 unless the operation behind it goes to bank 0.
+  It does not access the SRAMs.
+* At most one arrival is issued in a cycle, because the wildcard list removes
+  at most one entry a cycle.
+
+Both lanes have the same depth, so operations commit in queue order. These are
+the only reasons that hold the head of the queue:
+
+#. Write buffer. An operation is not issued to a bank whose write buffer is
+   full, or to a bin that has a write waiting in that buffer, judged on the
+   buffer as it stands in DS. A row that enters the buffer at the edge of the
+   read is caught by the version window.
+#. Wildcard interlock. An arrival behind a wildcard post is not issued in the
+   same cycle as the post or the cycle after, so that its SL compare sees the
+   new entry. The same-cycle part is needed for correctness, because CM
+   compares the wildcard version as registered at the start of its cycle. The
+   next-cycle part only saves a replay.
+#. Result credit. An operation is issued only while the result queue has room
+   for a result from every operation in flight, so no result is ever dropped.
+#. Release and walks. Dispatch stops while a release waits for its comparison,
+   and during the initialization and release walks.
+
+Ordering and replay
+-------------------
+
+Among the live posts that match an arrival, the one with the lowest sequence
+number wins. The wildcard list is kept in post order, so its oldest hit is the
+one with the lowest index. Only the bin winner and the wildcard winner are
+compared by sequence number (modulo 2^16) at CM.
+
+An operation commits only if its bin version is still the one it read in RD
+and, for an arrival, the wildcard version is still the one it saw in SL.
+Otherwise it replays. It and every younger operation in both lanes are
+flushed, and the dispatcher restarts from it in the next cycle. A replay costs
+four dispatch cycles. The bin version advances with every meta write of a
+commit. The wildcard version advances on each insertion and on a clear.
+Removals by arrivals do not advance it, because the removal correction below
+covers them. Posts do not check the wildcard version, because a post never
+reads the list.
+
+The pipeline forwards no key, valid mask or sequence number. It has exactly
+two bypasses:
+
+Version window
+   Each lane keeps the bin versions written by the commits of the three
+   operations ahead of it in the same bank, so CM knows the newest version of
+   its bin. The commit that writes the meta memory at the same edge as this
+   operation's read is compared by meta row (bin bits 7:1) rather than by bin,
+   because that read returns undefined data. Note that this also replays an
+   operation whose row-mate bin was written at its read edge.
+
+Removal correction
+   SL registers the two lowest-index wildcard hits. If the commit in the cycle
+   before removed the first of them, CM takes the second. Any registered index
+   above the removed entry is lowered by one, because removal shifts the
+   entries above it down. Back-to-back arrivals therefore see each other's
+   removals without a replay.
+
+CM uses the hold, the wildcard version and the wildcard overflow bit as
+registered at the start of its cycle. The only same-cycle forward is the one
+from a post returned in the older lane to a post committing in the younger lane
+(see Return hold and release).
+
+The stall and bypass rules above are the whole ordering mechanism. Two protocol
+models check them for ownership, data, order and deadlock at the smallest size
+at which operations collide. One follows the messages between the ports, the
+engine and firmware, and the other follows the commit pipeline cycle by cycle
+in both lanes. Both pass. The protocol model notes give their sizes, what they
+leave out, and the counterexamples that became testbench cases. The decisions
+that the models forced are part of this specification:
+
+* Operations enter the queue in port acceptance order, the post first only at
+  one edge.
+* The same-cycle wildcard interlock is required, the next-cycle one is not.
+* The firmware flag needs no same-cycle forward. A returned post that matches
+  an arrival cannot commit in the same cycle as that arrival, because a fully
+  specified post shares the arrival's bank and a wildcard post is held off by
+  the interlock.
+* The write buffer rules under Memories, and the lane choice of a wildcard
+  post above.
+* Firmware takes every queued result before it posts its held receives again
+  (see Return hold and release).
+
+Return hold and release
+-----------------------
+
+A post that finds its bin full, or the wildcard list full, is returned to
+firmware with a result of kind "post returned", and the return hold is set.
+While the hold is set every post is returned. Every post that firmware holds is
+then younger than every post in the engine, so a hit in the engine is always
+the right one. When the older lane returns a post at CM, a post that commits in
+the younger lane in the same cycle is returned as well, for the same reason.
+
+Every returned post sets the overflow flag of its bin in the meta memory, or
+the wildcard overflow bit for a wildcard post. That meta write advances the bin
+version like any other commit. An unexpected arrival carries the firmware flag
+(result bit 51) when the hold is set at its CM, or when the overflow flag of its
+bin or the wildcard overflow bit is set. The flags can only be set while the
+hold is, so this is the rule of the interface document.
+
+To release the hold, firmware writes to ``RELEASE`` the number of returned
+posts that it has taken. The engine stops dispatch, lets the operations in
+flight commit, and only then compares the number with ``RETURNED``. If they are
+equal, the hold and ``RETURNED`` are cleared and both lanes walk their 128 meta
+rows to clear the overflow flags, with the wildcard overflow bit cleared at the
+same time. The walk takes about 130 cycles, with ``STATUS`` bit 3 set and no
+dispatch. If the numbers differ, the hold stays set and ``ERROR`` bit 3 is set.
+The write response is sent after the comparison.
+
+The release does not need firmware's list to be empty. You recover from a hold
+while the host keeps posting with this sequence:
+
+#. Stop new arrivals and posts at their sources.
+#. Wait until ``STATUS`` shows the engine idle, and take every result.
+#. Write ``RELEASE`` with the number of returned posts taken, and check that
+   the hold bit is clear.
+#. Post the held receives again, oldest first, then let traffic resume.
+
+This keeps MPI order because the held posts were younger than every post in
+the engine and are posted again behind all of them, in their own order. Every
+queued result must be taken before the first receive is posted again. A flagged
+unexpected result that is still queued could otherwise be paired by firmware
+with a receive that it has already posted again. A release written while a
+returned post still waits in the result queue is refused, because the counts
+differ. If one
+of them is returned again, the hold is set again and firmware keeps it and the
+posts behind it. A random run with a small key space makes holds frequent
+enough to exercise this path.
+
+Sequence window
+---------------
+
+A post takes the next 16-bit sequence number at CM, and only when it is kept.
+Returned posts take no number. The modulo compare is correct only while every
+live post lies within 32,767 numbers of the next one. To ensure this, the
+commit stage counts the live posts in each eighth of the number space (eight
+12-bit counters). A kept post adds one to its eighth, and a match or a clear
+subtracts one.
+
+The window is closed when the eighth four behind the next number (its top
+three bits plus four, modulo eight) holds a live post. A post that arrives while
+the window is closed is returned without a number, sets ``ERROR`` bit 4 and
+sets the hold like any other return. The counter therefore waits at the
+boundary of an eighth until the old eighth has emptied. The hardware checks
+the rule only when the counter enters an eighth. This gives the same result as
+a check at every number, because the eighth four behind can only empty while
+the counter stays inside the current one.
+
+Hash seed and wildcard clear
+----------------------------
+
+The hash seed is 72 bits and needs three register writes, so firmware writes it
+into the shadow registers ``SEED0`` to ``SEED2`` and then sets the apply bit of
+``CONTROL``. The shadow value is copied to the active seed only when the engine
+is idle and no post is live. Otherwise nothing changes and ``ERROR`` bit 1 is
+set. Because the engine is idle, no operation can be hashed with a mixed seed,
+and because no post is live, no post becomes unreachable.
+
+A clear of the wildcard list (``CONTROL`` bit 1) is applied only when the
+engine is idle, otherwise ``ERROR`` bit 2 is set. An applied clear therefore
+covers every post accepted before it, even while the result port is stalled.
+The clear advances the wildcard version and takes the removed entries out of
+the live-post and sequence-window counts.
+
+When one ``CONTROL`` write sets both bits, both conditions are judged on the
+state before the write. The seed is then refused if a wildcard post was live,
+even though the same write removes it.
+
+Memories
+--------
+
+Each bank has four memories. Every macro sits inside a wrapper as instance
+``u_macro``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (N = 0, 1)
+     - Wrapper and macro
+     - Row
+   * - ``u_bankN.u_key_ram0``
+     - ``sram_256x128``, fakeram_256x128
+     - keys of ways 0 and 1 of one bin
+   * - ``u_bankN.u_key_ram1``
+     - ``sram_256x128``, fakeram_256x128
+     - keys of ways 2 and 3
+   * - ``u_bankN.u_entry_ram``
+     - ``sram_256x128``, fakeram_256x128
+     - sequence number (16 bits) and buffer handle (16 bits) of each way
+   * - ``u_bankN.u_meta_ram``
+     - ``regfile_128x64``, fakeregfile_128x64 (1R1W, bit mask)
+     - two bins of 21 bits each: valid mask (4), version (16), overflow flag (1)
+
+The key and entry macros have no write mask, so a post writes whole 128-bit
+rows. It reads its rows in DS, finds its free way from the valid mask and
+merges its key and entry in SL, and puts its sequence number into the entry row
+at CM. The two new rows then enter the bank's write buffer, which has two
+entries and writes one at each edge at which the bank's SRAMs are not read.
+A full buffer writes its oldest entry and accepts the new one at the same edge,
+and the full-buffer stall keeps that edge free of reads, so the buffer never
+overflows. A replay at CM does not cancel the SRAM read of the operation in DS
+in the same cycle, so the buffer does not write at that edge.
+The meta macro has a separate write port and a bit mask, so valid bits,
+version and overflow flag are written directly at CM.
+
+A read and a write of the same meta row at one edge return undefined data.
+The design never relies on such a read, because the version window replays the
+reading operation. The project's own simulation model of fakeregfile_128x64
+returns unknown data for such a read, so the testbench catches any commit that
+used one. The key and entry macros are written only in cycles without a read,
+so they have no such case.
+
+After a core reset each lane walks its 128 meta rows to zero while the ports
+are not ready. The walk, including the reset synchronizer, takes about 140
+cycles, with ``STATUS`` bit 2 set.
+
+The wildcard list holds ``WILDCARD_DEPTH`` entries in flip-flops (planned 16,
+accepted 12 to 24). A new post is written at the tail at CM. A removal shifts
+the entries above it down by one, which keeps the list in post order. Each
+lane has its own set of comparators on the list.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Work
+   * - ``tme``
+     - top level, scan ports, instances
+   * - ``clock_reset``
+     - AXI clock gate, reset synchronizers, root clock gates, idle detector
+   * - ``clock_gate``, ``reset_sync``
+     - wrappers of ICGx1_ASAP7_75t_R and of the two-flop synchronizer
+   * - ``ingress_buffer`` (two)
+     - skid buffers of the arrival and post ports
+   * - ``key_hash`` (two)
+     - keyed hash of the 64-bit key with the 72-bit seed
+   * - ``op_queue``
+     - order FIFO, operation queue, dispatch, stalls, replay restart
+   * - ``bank_lane`` (``u_bank0``, ``u_bank1``)
+     - memory wrappers, way compare, oldest hit in the bin, free way, row
+       merge, write buffer, meta walk
+   * - ``wildcard_list``
+     - entries, insertion, removal with compaction, compares for both lanes
+   * - ``match_commit``
+     - version checks, wildcard hit choice, final winner, sequence numbers,
+       hold and release, sequence-window counts
+   * - ``result_queue``
+     - 16 results, two writes and one read a cycle
+   * - ``axi_slave``
+     - AXI4-Lite protocol on ``axi_clk``
+   * - ``control_registers``
+     - seed, counters, status, error bits, release, on ``clk``
+
+Clocks
+------
+
+``clk`` is the core clock at 800 MHz (1.25 ns). ``axi_clk`` is made inside
+``u_clock_reset`` by the AXI clock gate, whose enable is the input
+``axi_phase``. It is declared as a clock generated from ``clk`` with edges 1,
+2 and 5, so it has a period of 2.5 ns and is high during the first half of
+every other core cycle. ``axi_phase`` is sampled on ``clk`` and must be high in
+the core cycle that ends with a rising edge of the NIC's own 400 MHz clock, so
+the AXI port sees that clock's phase at the boundary.
+
+The AXI4-Lite port is timed to ``axi_clk``. The control registers live on
+``clk``, and the AXI slave reaches them over synchronous paths of one core
+cycle, so no synchronizer is needed between the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+   * - ``func``
+     - ``clk`` at 1.25 ns, ``axi_clk`` at 2.5 ns
+   * - ``shift``
+     - ``clk`` at 10 ns. ``scan_en`` opens every clock gate, the AXI gate
+       included, so every flip-flop shifts on ``clk``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
+active low and synchronized inside by two-flop synchronizers (``reset_sync``).
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan
+flip-flop has an asynchronous one. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - core (``rst_n``)
+     - Clears the ingress buffers, queues, pipelines and undelivered results,
+       every live post, the hold, ``RETURNED``, the counters, the sequence
+       counter, ``ERROR`` and both seeds, then walks the meta memories.
+       ``arr_ready``, ``post_ready`` and ``res_valid`` stay low until the walk
+       ends. The AXI side keeps running and answers an access that it had
+       already accepted, but it accepts no new one until the walk ends.
+   * - AXI (``axi_rst_n``)
+     - Clears only the AXI protocol state, and a pending response is lost. The
+       engine keeps matching and every register keeps its value. The AXI ready
+       and valid outputs are low while the reset lasts.
+
+Clock gating and idle
+---------------------
+
+Every region has a root clock gate placed next to the clock entry, so that the
+trunk below it stops when the engine is idle. The regions are the operation
+queue and dispatch, each lane with its SRAM clock pins, the wildcard list, the
+result queue and the control registers. The idle detector closes the gates
+when no operation is buffered or in flight, the queues and write buffers are
+empty, no walk runs and no AXI access is pending. Only the ingress control, the
+request detection of the AXI slave and the idle detector itself stay clocked.
+Leaf gates are inferred from register enables.
+
+A synchronous reset reaches no flip-flop behind a closed gate. To avoid this,
+every root gate is held open while the synchronized core reset is asserted and
+until the meta walk after it ends, and the idle detector resets to busy. The
+gates also stay open during the release walk, while an AXI access is pending
+and while a write buffer holds an entry.
+
+Scan
+----
+
+Full scan uses eight chains of about equal length, about 1,100 flip-flops each
+(about 9,000 in all). The chains are stitched by location after the first
+global placement, and ``scan_out`` is tied low in the RTL until then. A chain
+loads in about 11 us at 100 MHz. Every clock gate has its test pin on
+``scan_en``. No chain ends on the first stage of a synchronizer. In
+``scan_mode`` the synchronized resets follow ``rst_n`` and ``axi_rst_n``
+directly, so the tester controls them.
+
+Library and threshold voltages
+------------------------------
+
+The yield-approved cell list is derived by a script from the installed Liberty
+files at build time. It removes these cells:
+
+* AND-OR and OR-AND cells with a three-input term, inverting or not (AO32,
+  AO331, AOI33, OA31, OAI333 and the like).
+* Inverters and buffers with a drive below one (the xp33 and xp67 cells),
+  which includes the HB hold buffers. Hold repair must use full-drive buffers.
+* Every SLVT flip-flop (scan flip-flops included), clock gate and clock buffer
+  or inverter (CKINVDC among them).
+
+No excluded cell may appear anywhere in the netlist, clock tree and hold fixes
+included. SLVT combinational cells are allowed up to 25% of instances.
+
+Flip-flops, clock gates and clock buffers are RVT. Logic is RVT by default,
+and LVT and SLVT cells come only from timing repair. The clock tree uses RVT
+buffers, or LVT where a slew limit needs them. The reason is idle leakage,
+derived under Budgets below.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long side vertical, fixed at RTL freeze
+for a utilization of 54% ((cell area + macro area) / core area). The macro area
+follows from the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 6
+     - 8,426.9
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 2
+     - 561.8
+   * - total
+     -
+     - 8
+     - 8,988.7
+
+With the current estimate of 6,500 um2 of cells, the core area is
+(6,500 + 8,990) / 0.54 = 28,690 um2. A width w and height 1.5 w then give
+w = 138.3 um, so the core is about 138 x 207 um.
+
+Bank 0's four macros form a group in the north-east corner and bank 1's in the
+south-east corner, flush with the core edges. Every macro is placed in R0 with
+its pins (M4, west edge) facing west. In each group the two key macros and the
+entry macro stand side by side along the north or south edge, from the east
+corner westwards, each with a channel on its west side that holds the lane's
+RD logic. A channel keeps at least 14 um of placement rows after the 1 um
+macro halo on each side, because narrower rows beside a macro get no well taps,
+so it is about 16.1 um wide. The meta macro sits at the west end of the group
+against the group's inner edge, nearest the commit logic, and faces the west
+strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extent
+     - Size (um)
+   * - one 256x128 macro with its channel
+     - 16.72 + 16.1 = 32.8 wide, 84 high
+   * - one group
+     - 3 x 32.8 + 8.36 = 106.8 wide, 84 high
+   * - west strip beside the groups
+     - 138.3 - 106.8 = 31.5 wide
+   * - band between the groups
+     - 207 - 2 x 84 = 39 high
+
+The west strip and the central band hold the rest of the logic. Post ingress is
+in the north-west, arrival ingress, hash, operation queue and dispatch along the
+upper west edge, the wildcard list and the commit logic at the centre between
+the lanes, the result queue on the lower west edge, and the control registers,
+the clock entry and the root gates in the south-west. The arrival key register
+is duplicated for its two kinds of destination (way compares and wildcard
+compares) to split its fanout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - west
+     - ``arr_valid``, ``arr_data[127:0]``, ``arr_ready``, ``res_valid``,
+       ``res_data[63:0]``, ``res_ready``
+     - 196
+   * - north
+     - ``post_valid``, ``post_data[127:0]``, ``post_ready``
+     - 130
+   * - south
+     - AXI4-Lite (106), ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_phase``,
+       ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 128
+
+West pins use M4 and north and south pins M5, both at a 48 nm track pitch.
+The west edge has about 4,300 tracks for 196 pins. On the north and south
+edges the pins are best kept over the west strip, where their logic sits,
+because a pin over a macro group must be reached over the macro on M5 to M7.
+The 31 um strip alone holds about 650 tracks, so 130 pins fit there with room
+to spread them.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps (also over the macros,
+to reach their M4 supply stripes) and M8 and M9 straps. M6 and M8 both run
+horizontally, so sparse M7 straps join them. The supply pins of the block are
+on M9. Signals route on M2 to M7.
+
+The clock pins of the SRAMs are fed about 60 ps ahead of their lane's
+registers. This helps the read path and the 50 ps hold requirement at the macro
+inputs, and costs the same 60 ps on the address and data paths into the macros.
+The registers of each port interface hang on one clock branch, because the port
+budgets count from their mean clock arrival and sign-off allows them only a
+small spread about it.
+
+Budgets
+-------
+
+The timing budgets are at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup
+uncertainty, against the 1,250 ps core cycle. Figures that involve the SRAMs
+rest on their typical-only timing model, with a 10% derate, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Path
+     - Budget (ps)
+     - Total (ps)
+   * - SRAM read to hit register (estimate)
+     - 240 access + 40 wire + 150 compare + 25 setup + 40 uncertainty
+     - 495
+   * - SL wildcard cone
+     - 80 clock to output + 45 compare + 200 match tree + 220 two-hit pick +
+       180 select + 65 setup and uncertainty, plus 5% OCV
+     - about 830
+   * - CM cone (estimate)
+     - 80 clock to output + 90 hit choice + 270 sequence compare + 90 winner +
+       180 enable fanout + 155 meta write setup, uncertainty and early SRAM
+       clock, plus 5% OCV
+     - about 910
+
+Every port is registered at the port. The time left inside the block is the
+period less the external delay and the uncertainty, counted from the mean clock
+arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path
+     - Period (ps)
+     - External delay (ps)
+     - Inside the block (ps)
+   * - ``arr_valid``, ``arr_data`` in, ``arr_ready`` out
+     - 1,250
+     - 450
+     - 760
+   * - ``res_ready`` in, ``res_valid``, ``res_data`` out
+     - 1,250
+     - 550
+     - 660
+   * - ``post_valid``, ``post_data`` in, ``post_ready`` out
+     - 1,250
+     - 600
+     - 610
+   * - ``axi_phase`` in
+     - 1,250
+     - 600
+     - 610
+   * - ``s_axi_*`` in and out, on ``axi_clk``
+     - 2,500
+     - 1,200
+     - 1,260
+   * - scan ports in ``shift``
+     - 10,000
+     - 2,500
+     - 7,460
+
+The throughput estimate comes from a cycle model of the dispatch rules
+(``model/throughput.py``). With uniform keys, equal numbers of arrivals and
+posts, 5% of posts wildcard and every arrival counted as a meta write, it gives
+1.07 operations a cycle against the limit of 0.9. About 0.8% of operations
+replay. The head of the queue waits on a full write buffer in about 17% of
+cycles, and the second slot is lost mostly to two operations for one bank.
+
+For idle power, an LVT netlist leaks about 0.5 mW at SS and 100 C against about
+0.07 mW in RVT. The limit of 15% of full-load standard-cell power is about 0.5
+to 0.7 mW. An LVT default would use nearly all of it in leakage alone, while
+the RVT default leaves most of it for the clock from the port to the root
+gates and the few flip-flops that stay clocked. These power figures are
+estimates until the workload run gives the activity.
+
+Static IR drop is limited to 2% of the supply on each rail (12.6 mV at
+0.63 V), measured from the block's M9 supply pins. The drop of the chip grid
+down to those pins adds to it, so the level above owns the rest of the chip's
+budget. If the chip holds the 5% that sign-off allows, the level above gets 3%
+(18.9 mV) to the block's pins. The eight macros, at 4 mW each, draw 32 mW,
+which is most of the block's load (an estimate).
+
+The synthesized design is expected at about 34,000 instances, and about 45,000
+after placement, at a wildcard depth of 16. The depth is set after the first
+synthesis.

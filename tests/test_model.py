@@ -1,0 +1,358 @@
+# Reference model tests
+
+import pathlib
+import sys
+
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+
+import tme_model  # noqa: E402
+from tme_model import (  # noqa: E402
+    ADDRESSES,
+    ERROR_ADDRESS,
+    ERROR_CLEAR,
+    ERROR_RELEASE,
+    ERROR_SEED,
+    ERROR_WINDOW,
+    MATCHED,
+    OKAY,
+    RETURNED,
+    SLVERR,
+    UNEXPECTED,
+    Engine,
+    arrival_word,
+    bin_of,
+    key_of,
+    post_word,
+)
+
+CASES = pathlib.Path(__file__).resolve().parent / "cases"
+
+# Tags that hash to bin 0 with context 1, source 2 and a zero seed
+SAME_BIN_TAGS = [272, 785, 1298, 1811, 2324]
+
+
+def reference_bin(key, seed):
+    # Work the hash bit by bit, apart from the model's word-wide code
+    m = [((key ^ seed) >> i) & 1 for i in range(64)]
+    n = [m[i] ^ (m[(i - 7) % 64] & m[(i - 19) % 64]) for i in range(64)]
+    result = 0
+    for j in range(9):
+        bit = 0
+        for i in range(j, 63, 9):
+            bit ^= n[i]
+        if j == 0:
+            bit ^= n[63]
+        else:
+            bit ^= (seed >> (64 + j - 1)) & 1
+        result |= bit << j
+    return result
+
+
+def read(engine, name):
+    data, response = engine.read(ADDRESSES[name])
+    assert response == OKAY
+    return data
+
+
+def advance_sequence(engine, count, context=9):
+    # Keep and match one post at a time to move the sequence counter on
+    for index in range(count):
+        assert engine.post(post_word(context, 1, 1, index & 0xFFFF)) is None
+        assert engine.arrival(arrival_word(context, 1, 1, 0)).kind == MATCHED
+
+
+@pytest.mark.parametrize(
+    "key, seed",
+    [
+        (0, 0),
+        (0x0123456789ABCDEF, 0),
+        (key_of(1, 2, 3), (0xA5 << 64) | 0x1122334455667788),
+        ((1 << 64) - 1, (0xFF << 64) | ((1 << 64) - 1)),
+    ],
+)
+def test_hash_against_bitwise_reference(key, seed):
+    assert bin_of(key, seed) == reference_bin(key, seed)
+
+
+def test_same_bin_tags():
+    assert {bin_of(key_of(1, 2, tag), 0) for tag in SAME_BIN_TAGS} == {0}
+    assert bin_of(key_of(1, 2, 0), 0) == 17
+
+
+def test_match():
+    engine = Engine()
+    assert engine.post(post_word(3, 40, 500, 0x0077)) is None
+    result = engine.arrival(arrival_word(3, 40, 500, 0xCAFE0001))
+    assert result.kind == MATCHED
+    assert result.handle == 0x0077
+    assert result.header_id == 0xCAFE0001
+    assert result.word() == 0x0077 | (0xCAFE0001 << 16)
+    assert read(engine, "LIVE_POSTS") == 0
+    assert read(engine, "MATCH_COUNT") == 1
+
+    miss = engine.arrival(arrival_word(3, 40, 501, 5))
+    assert miss.kind == UNEXPECTED
+    assert miss.handle == 0 and not miss.firmware
+    assert miss.word() == (5 << 16) | (UNEXPECTED << 48)
+
+
+def test_oldest_wins():
+    engine = Engine()
+    engine.post(post_word(1, 2, 3, 0x0010))
+    engine.post(post_word(1, 2, 3, 0x0011))
+    assert engine.arrival(arrival_word(1, 2, 3, 1)).handle == 0x0010
+    assert engine.arrival(arrival_word(1, 2, 3, 2)).handle == 0x0011
+    assert engine.arrival(arrival_word(1, 2, 3, 3)).kind == UNEXPECTED
+
+
+def test_wildcard_against_bin_order():
+    engine = Engine()
+
+    # Post to the bin first
+    engine.post(post_word(1, 2, 3, 0x0001))
+    engine.post(post_word(1, 0, 3, 0x0002, any_source=True))
+    first = engine.arrival(arrival_word(1, 2, 3, 10))
+    assert (first.handle, first.wildcard) == (0x0001, False)
+    second = engine.arrival(arrival_word(1, 2, 3, 11))
+    assert (second.handle, second.wildcard) == (0x0002, True)
+    assert second.word() >> 50 & 1 == 1
+
+    # Post the wildcard first
+    engine.post(post_word(1, 0, 0, 0x0003, any_source=True, any_tag=True))
+    engine.post(post_word(1, 2, 3, 0x0004))
+    assert engine.arrival(arrival_word(1, 7, 8, 12)).handle == 0x0003
+    assert engine.arrival(arrival_word(1, 2, 3, 13)).handle == 0x0004
+
+    # Check that contexts never mix
+    engine.post(post_word(1, 0, 0, 0x0005, any_source=True, any_tag=True))
+    assert engine.arrival(arrival_word(2, 2, 3, 14)).kind == UNEXPECTED
+
+
+def test_full_bin_return_and_hold():
+    engine = Engine()
+    for way, tag in enumerate(SAME_BIN_TAGS[:4]):
+        assert engine.post(post_word(1, 2, tag, 0x0100 + way)) is None
+
+    # Overflow bin 0
+    returned = engine.post(post_word(1, 2, SAME_BIN_TAGS[4], 0x0104))
+    assert (returned.kind, returned.handle, returned.header_id) == (RETURNED, 0x0104, 0)
+    assert read(engine, "STATUS") & 1
+    assert read(engine, "RETURNED") == 1
+
+    # Post to an empty bin under the hold
+    held = engine.post(post_word(1, 2, 0, 0x0200))
+    assert held.kind == RETURNED
+    assert read(engine, "RETURNED") == 2
+    assert read(engine, "RETURN_COUNT") == 2
+    assert read(engine, "POST_COUNT") == 6
+
+    # Send its arrival
+    miss = engine.arrival(arrival_word(1, 2, 0, 0x33))
+    assert miss.kind == UNEXPECTED and miss.firmware
+    assert miss.word() >> 51 & 1 == 1
+
+    # Match a post in the engine
+    hit = engine.arrival(arrival_word(1, 2, SAME_BIN_TAGS[2], 0x34))
+    assert (hit.kind, hit.handle, hit.firmware) == (MATCHED, 0x0102, False)
+
+
+def test_full_wildcard_list():
+    engine = Engine(wildcard_depth=12)
+    for index in range(12):
+        assert engine.post(post_word(4, 0, index, index, any_source=True)) is None
+    result = engine.post(post_word(4, 0, 99, 0x0EEE, any_source=True))
+    assert (result.kind, result.wildcard) == (RETURNED, True)
+    assert engine.hold
+    assert read(engine, "WILDCARD_LIVE") == 12
+    assert read(engine, "CONFIG") == 12 | (4 << 8) | (512 << 16)
+
+
+def test_release_refused_then_accepted():
+    engine = Engine()
+
+    # Release without the hold
+    assert engine.write(ADDRESSES["RELEASE"], 5) == OKAY
+    assert read(engine, "ERROR") == 0
+
+    for way, tag in enumerate(SAME_BIN_TAGS):
+        engine.post(post_word(1, 2, tag, way))
+    engine.post(post_word(1, 2, 0, 0x0020))
+    assert read(engine, "RETURNED") == 2
+
+    # Release with a wrong count
+    assert engine.write(ADDRESSES["RELEASE"], 1) == OKAY
+    assert read(engine, "ERROR") == ERROR_RELEASE
+    assert read(engine, "STATUS") & 1
+    assert engine.post(post_word(1, 2, 0, 0x0021)).kind == RETURNED
+
+    # Release with the full count
+    assert engine.write(ADDRESSES["RELEASE"], 3) == OKAY
+    assert read(engine, "STATUS") & 1 == 0
+    assert read(engine, "RETURNED") == 0
+    assert read(engine, "RETURN_COUNT") == 3
+    assert engine.post(post_word(1, 2, 0, 0x0022)) is None
+    assert engine.arrival(arrival_word(1, 2, 0, 7)).handle == 0x0022
+
+    # Post the held receives again, oldest first
+    assert engine.post(post_word(1, 2, 0, 0x0020)) is None
+    assert engine.post(post_word(1, 2, 0, 0x0021)) is None
+    assert engine.arrival(arrival_word(1, 2, 0, 8)).handle == 0x0020
+
+    # Clear the error bit
+    engine.write(ADDRESSES["ERROR"], ERROR_RELEASE)
+    assert read(engine, "ERROR") == 0
+
+
+def test_window_closes_and_reopens():
+    engine = Engine()
+
+    # Keep post L at sequence 0
+    engine.post(post_word(5, 5, 5, 0x0A00))
+
+    # Move the counter to 0x7fff, still open
+    advance_sequence(engine, 0x7FFE)
+    assert read(engine, "SEQUENCE") == 0x7FFF
+    assert engine.post(post_word(6, 6, 6, 0x0B00)) is None
+    assert read(engine, "SEQUENCE") == 0x8000
+
+    # Open eighth 4 while eighth 0 holds L
+    closed = engine.post(post_word(6, 6, 7, 0x0B01))
+    assert closed.kind == RETURNED
+    assert read(engine, "ERROR") == ERROR_WINDOW
+    assert read(engine, "SEQUENCE") == 0x8000
+    assert engine.hold
+
+    # Match L and release
+    assert engine.arrival(arrival_word(5, 5, 5, 1)).handle == 0x0A00
+    engine.write(ADDRESSES["RELEASE"], 1)
+    assert engine.post(post_word(6, 6, 7, 0x0B02)) is None
+    assert read(engine, "SEQUENCE") == 0x8001
+
+
+def test_modulo_order_across_wrap():
+    engine = Engine()
+    advance_sequence(engine, 0xFFFF)
+    engine.post(post_word(1, 2, 3, 0x0001))
+    engine.post(post_word(1, 2, 3, 0x0002))
+    assert read(engine, "SEQUENCE") == 0x0001
+    assert engine.arrival(arrival_word(1, 2, 3, 1)).handle == 0x0001
+
+
+def test_seed_rules():
+    engine = Engine()
+    engine.write(ADDRESSES["SEED0"], 0x11111111)
+    engine.write(ADDRESSES["SEED1"], 0x22222222)
+    engine.write(ADDRESSES["SEED2"], 0x1FF)
+    assert read(engine, "SEED2") == 0xFF
+
+    # Apply with a live post
+    engine.post(post_word(1, 2, 3, 0x0040))
+    engine.write(ADDRESSES["CONTROL"], 1)
+    assert read(engine, "ERROR") == ERROR_SEED
+    assert read(engine, "ACTIVE_SEED0") == 0
+
+    # Apply while busy
+    engine.arrival(arrival_word(1, 2, 3, 1))
+    engine.write(ADDRESSES["ERROR"], ERROR_SEED)
+    engine.idle = False
+    engine.write(ADDRESSES["CONTROL"], 1)
+    assert read(engine, "ERROR") == ERROR_SEED
+    assert read(engine, "ACTIVE_SEED1") == 0
+
+    # Apply while idle with no live post
+    engine.idle = True
+    engine.write(ADDRESSES["CONTROL"], 1)
+    assert read(engine, "ACTIVE_SEED0") == 0x11111111
+    assert read(engine, "ACTIVE_SEED1") == 0x22222222
+    assert read(engine, "ACTIVE_SEED2") == 0xFF
+    assert read(engine, "CONTROL") == 0
+
+    # Match under the new seed
+    assert bin_of(key_of(1, 2, 3), engine.active_seed) != bin_of(key_of(1, 2, 3), 0)
+    engine.post(post_word(1, 2, 3, 0x0041))
+    assert engine.arrival(arrival_word(1, 2, 3, 2)).handle == 0x0041
+
+
+def test_clear_rules():
+    engine = Engine()
+    engine.post(post_word(2, 0, 9, 0x0050, any_source=True))
+    engine.post(post_word(2, 4, 9, 0x0051))
+    engine.post(post_word(2, 4, 0, 0x0052, any_tag=True))
+
+    # Clear while busy
+    engine.idle = False
+    engine.write(ADDRESSES["CONTROL"], 2)
+    assert read(engine, "ERROR") == ERROR_CLEAR
+    assert read(engine, "WILDCARD_LIVE") == 2
+
+    # Clear while idle
+    engine.idle = True
+    engine.write(ADDRESSES["CONTROL"], 2)
+    assert read(engine, "WILDCARD_LIVE") == 0
+    assert read(engine, "LIVE_POSTS") == 1
+    assert engine.arrival(arrival_word(2, 7, 9, 1)).kind == UNEXPECTED
+    assert engine.arrival(arrival_word(2, 4, 9, 2)).handle == 0x0051
+
+
+def test_clear_leaves_window_counts():
+    engine = Engine()
+    engine.post(post_word(5, 0, 5, 0x0A00, any_source=True))
+    advance_sequence(engine, 0x7FFF)
+    assert engine.post(post_word(6, 6, 6, 0x0B00)).kind == RETURNED
+
+    # Clear the wildcard post that holds eighth 0
+    engine.write(ADDRESSES["CONTROL"], 2)
+    engine.write(ADDRESSES["RELEASE"], 1)
+    assert engine.post(post_word(6, 6, 6, 0x0B01)) is None
+
+
+def test_seed_and_clear_in_one_write():
+    engine = Engine()
+    engine.write(ADDRESSES["SEED0"], 0x5)
+    engine.post(post_word(2, 0, 9, 0x0060, any_source=True))
+
+    # Apply and clear in one write
+    engine.write(ADDRESSES["CONTROL"], 3)
+    assert read(engine, "WILDCARD_LIVE") == 0
+    assert read(engine, "ERROR") == ERROR_SEED
+    assert read(engine, "ACTIVE_SEED0") == 0
+
+
+def test_registers_and_address_errors():
+    engine = Engine()
+    assert read(engine, "ID") == 0x544D0001
+    assert read(engine, "CONFIG") == 16 | (4 << 8) | (512 << 16)
+    assert read(engine, "STATUS") == 0x2
+
+    # Access unmapped addresses
+    assert engine.read(0x01C) == (0, SLVERR)
+    assert engine.write(0xFFC, 1) == SLVERR
+    assert read(engine, "ERROR") == ERROR_ADDRESS
+
+    # Write a read-only register
+    assert engine.write(ADDRESSES["ID"], 0) == OKAY
+    assert read(engine, "ID") == 0x544D0001
+
+    # Read with low address bits set
+    assert engine.read(ADDRESSES["ID"] + 3) == (0x544D0001, OKAY)
+
+
+def test_reset_clears_state():
+    engine = Engine()
+    engine.write(ADDRESSES["SEED0"], 7)
+    engine.write(ADDRESSES["CONTROL"], 1)
+    engine.post(post_word(1, 2, 3, 1))
+    engine.reset()
+    for name in ("LIVE_POSTS", "SEQUENCE", "POST_COUNT", "SEED0", "ACTIVE_SEED0", "ERROR"):
+        assert read(engine, name) == 0
+    assert engine.arrival(arrival_word(1, 2, 3, 0)).kind == UNEXPECTED
+
+
+def test_directed_file(capsys):
+    tme_model.main(["directed", str(CASES / "model_directed.txt")])
+    output = capsys.readouterr().out
+    assert "matched    handle=0x0005" in output
+    assert "returned   handle=0x0104" in output
+    assert "hold=0" in output.splitlines()[-1]
