@@ -1,0 +1,86 @@
+{
+  "top": "tme",
+  "files": [
+    "rtl/axi_slave.sv",
+    "rtl/bank_lane.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_reset.sv",
+    "rtl/control_registers.sv",
+    "rtl/ingress_buffer.sv",
+    "rtl/key_hash.sv",
+    "rtl/match_commit.sv",
+    "rtl/op_queue.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/reset_sync.sv",
+    "rtl/result_queue.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/tme.sv",
+    "rtl/wildcard_list.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tme_tb",
+    "files": [
+      "tb/tme_tb_pkg.sv",
+      "tb/tme_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=wildcard",
+      "+test=replay",
+      "+test=hold",
+      "+test=window",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tme_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
