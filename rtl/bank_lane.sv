@@ -252,11 +252,31 @@ module bank_lane (
     end
   end
 
-  // Check that dispatch kept room for every push
+  // Check the write buffer
+  // A push into a full buffer is legal only at an edge that also writes the
+  // oldest row, which the full-buffer stall keeps free of reads.
   always_ff @(posedge clk) begin
     if (!rst) begin
+      // Hold at most two rows
+      assert (buffer_count != 2'd3);
+
+      // Push only where there is room
       assert (!(buffer_push && buffer_count == 2'd2 && !writing));
+
+      // Read no bank whose buffer is full
+      assert (!(ds_read && buffer_count == 2'd2));
+
+      // Read no bin with a row still buffered
+      assert (!(ds_read && buffer_valid[0] && buffer_bin[0] == ds_bin));
+      assert (!(ds_read && buffer_valid[1] && buffer_bin[1] == ds_bin));
+    end
+  end
+
+  // Keep the walks apart from dispatch and commits
+  always_ff @(posedge clk) begin
+    if (!rst) begin
       assert (!(meta_write && (init_walking || release_walking)));
+      assert (!(ds_read && (init_walking || release_walking)));
     end
   end
 
@@ -418,6 +438,9 @@ module bank_lane (
   end
 
   assign stage_valid = {cm_valid, sl_valid, rd_valid};
+
+  // Check that a replay empties the lane
+  assert property (@(posedge clk) disable iff (rst) flush |=> stage_valid == 3'b000);
   assign busy = buffer_count != 2'd0 || init_walking || release_walking || |stage_valid;
 
   function automatic logic older(input logic [15:0] first, input logic [15:0] second);

@@ -240,10 +240,11 @@ module match_commit (
   assign is_older[0] = !older;
   assign is_older[1] = older;
 
-  // Check that exactly one lane of a pair is the older
+  // Check that a pair holds two neighbours in queue order
   always_ff @(posedge clk) begin
     if (!rst && lane0_valid && lane1_valid) begin
       assert (lane0_first != lane1_first);
+      assert (index[!older] == index[older] + 5'd1);
     end
   end
 
@@ -334,6 +335,24 @@ module match_commit (
 
   assign commit_count = {1'b0, commit[0]} + {1'b0, commit[1]};
 
+  // Commit the younger lane only behind the older one
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(commit[!older] && valid[older] && !commit[older]));
+    end
+  end
+
+  // Replay every read that met a meta write of its row
+  // The read at the end of DS and the write at the end of CM three cycles
+  // earlier share an edge, and the macro returns undefined data for it.
+  assert property (@(posedge clk) disable iff (rst)
+    lane0_valid && lane0_kind != WILD_POST && $past(lane0_meta_write, 3) && $past(lane0_bin[7:1], 3) == lane0_bin[7:1]
+    |-> !commit[0]);
+
+  assert property (@(posedge clk) disable iff (rst)
+    lane1_valid && lane1_kind != WILD_POST && $past(lane1_meta_write, 3) && $past(lane1_bin[7:1], 3) == lane1_bin[7:1]
+    |-> !commit[1]);
+
   // Decide each post, first as the older lane, then as the younger one
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -381,6 +400,14 @@ module match_commit (
   assign matched = bin_hit || wild_valid;
   assign winner_handle = bin_wins ? bin_handle : wild_handle;
   assign removed_eighth = bin_wins ? bin_sequence[15:13] : wild_eighth;
+  // Check the removal correction
+  always_ff @(posedge clk) begin
+    if (!rst && list_remove) begin
+      assert (!(remove_last_valid && wild_index_raw == remove_last_index));
+      assert (remove_index == ((remove_last_valid && wild_index_raw > remove_last_index) ? wild_index_raw - 5'd1 : wild_index_raw));
+    end
+  end
+
   assign firmware_flag = hold || wild_overflow || overflow[arrival_lane]
                       || (arrival_younger && lead_returned[!arrival_lane]);
 
@@ -477,6 +504,47 @@ module match_commit (
         bin_small[e] <= {bin_next == 12'd2, bin_next == 12'd1, bin_next == 12'd0};
         wild_small[e] <= {wild_next == 5'd2, wild_next == 5'd1, wild_next == 5'd0};
       end
+    end
+  end
+
+  // Check the eighth counts
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      logic [12:0] live_sum;
+      logic [5:0]  wild_sum;
+      live_sum = 13'd0;
+      wild_sum = 6'd0;
+      for (int e = 0; e < 8; e++) begin
+        logic [2:0] ahead;
+        ahead = e[2:0] - next_sequence[15:13];
+
+        // Never take a count below zero
+        assert (!(bin_shrink[e] && bin_grow[e] == 2'd0 && bin_live[e] == 12'd0));
+        assert (!(wild_shrink[e] && !wild_grow[e] && wild_live[e] == 5'd0));
+
+        // Never count more posts than the bins hold
+        assert (bin_live[e] <= 12'd2048);
+        assert (bin_small[e] == {bin_live[e] == 12'd2, bin_live[e] == 12'd1, bin_live[e] == 12'd0});
+        assert (wild_small[e] == {wild_live[e] == 5'd2, wild_live[e] == 5'd1, wild_live[e] == 5'd0});
+
+        // Keep live posts in the four eighths behind the counter
+        // At an eighth boundary those are the four before it, otherwise the
+        // current eighth and the three before it. Either way no two live
+        // numbers differ by more than 32,767.
+        if (next_sequence[12:0] == 13'd0) begin
+          assert (eighth_open[e] || ahead[2]);
+        end else begin
+          assert (eighth_open[e] || ahead == 3'd0 || ahead > 3'd4);
+        end
+
+        live_sum = live_sum + 13'(bin_live[e]) + 13'(bin_grow[e]) - 13'(bin_shrink[e])
+                 + 13'(wild_live[e]) + 13'(wild_grow[e]) - 13'(wild_shrink[e]);
+        wild_sum = wild_sum + 6'(wild_live[e]) + 6'(wild_grow[e]) - 6'(wild_shrink[e]);
+      end
+
+      // Match the counts with the live posts and the list
+      assert (live_sum == 13'(live_posts));
+      assert (wild_sum == 6'(list_count));
     end
   end
 

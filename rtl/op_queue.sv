@@ -342,6 +342,30 @@ module op_queue (
     end
   end
 
+  // Check the lanes against the queue pointers
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      // Count every dispatched operation not yet committed
+      assert ({2'b0, in_flight} == dispatch - head);
+
+      // Restart from the oldest operation left after the commits
+      assert (!replay || replay_index == head + {3'b0, commit_count});
+
+      // Keep a result slot for every operation in flight
+      assert (reserved <= 6'd16);
+    end
+  end
+
+  // Check the wildcard interlock
+  // A flushed wildcard post leaves no entry, so only one that proceeds counts.
+  assert property (@(posedge clk) disable iff (rst)
+    ((lane0_valid && lane0_kind == WILD_POST) || (lane1_valid && lane1_kind == WILD_POST)) && !replay
+    |-> !((lane0_valid && lane0_kind == ARRIVAL) || (lane1_valid && lane1_kind == ARRIVAL)));
+
+  assert property (@(posedge clk) disable iff (rst)
+    ((lane0_valid && lane0_kind == WILD_POST) || (lane1_valid && lane1_kind == WILD_POST)) && !replay
+    |=> !((lane0_valid && lane0_kind == ARRIVAL) || (lane1_valid && lane1_kind == ARRIVAL)));
+
   assign present = a_exists;
   assign release_drained = release_pending && head == boundary;
   assign busy = hs_count != 2'd0 || stored != 5'd0;

@@ -62,6 +62,9 @@ module result_queue (
   // Check that dispatch reserved a slot for every result
   always_ff @(posedge clk) begin
     if (!rst) begin
+      assert (count <= 5'd16);
+      assert (!(count == 5'd16 && first_valid));
+      assert (!(second_valid && !first_valid));
       assert ({1'b0, count} + {5'b0, first_valid} + {5'b0, second_valid} <= 6'd16);
     end
   end

@@ -626,6 +626,12 @@ module tme #(
     .busy         (result_busy)
   );
 
+  // Check the ports in reset and during the initialization walk
+  // The ingress and result registers clear at the first edge of the
+  // synchronized reset, so the check starts one cycle after it.
+  assert property (@(posedge clk) $past(core_rst) || bank0_init_walking || bank1_init_walking
+    |-> !arr_ready && !post_ready && !res_valid);
+
   // Control port
   axi_slave u_axi_slave (
     .clk             (axi_clk),
