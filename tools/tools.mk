@@ -21,6 +21,7 @@ $(WORK_HOME)/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	EXCLUDED_CELLS=$(EXCLUDED_PATTERNS) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(FUNC_SDC)) \
 	$(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cmp -s $(SYNTH_DIR)/tme.v $@ || cp $(SYNTH_DIR)/tme.v $@
+	touch $@
 
 # Reference of the RTL for equivalence, without the scan outputs that the layout drives
 $(SYNTH_DIR)/reference/ref.v: $(RTL_FILES)
@@ -31,15 +32,16 @@ $(SYNTH_DIR)/reference/ref.v: $(RTL_FILES)
 	  -o $@ --findings $@.found $(abspath $(RTL_FILES))
 
 # Layout flow on the router's OpenROAD-compatible binary, stage by stage
+# The tree builder takes a skew bound of 30 ps and no inverters, options that OpenROAD's lacks.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 CTS_TOOL_ARGS="-max_skew 30 -no_inverters" \
   TME_NETLIST=$(WORK_HOME)/synth.v TME_SDC=$(abspath $(FLOW_SDC)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 STAGES = \
-  --stage 1_synth=$(RESULTS)/1_2_yosys.v,$(RESULTS)/1_2_yosys.sdc,flow/config.mk,$(FLOW_BUILD)/dont_use.txt,$(subst $(space),$(comma),$(wildcard constraints/*.sdc)) \
+  --stage 1_synth=$(RESULTS)/1_2_yosys.v,$(RESULTS)/1_2_yosys.sdc,flow/config.mk,flow/wire_rc.tcl,$(FLOW_BUILD)/dont_use.txt,$(subst $(space),$(comma),$(wildcard constraints/*.sdc)) \
   --stage 2_1_floorplan=flow/floorplan.tcl,flow/scan_swap.tcl,flow/pins.tcl \
   --stage 2_2_floorplan_macro=flow/macros.tcl \
   --stage 2_3_floorplan_tapcell= \
@@ -52,7 +54,19 @@ STAGES = \
   --stage 3_4_place_resized= \
   --stage 3_5_place_dp=flow/place_report.tcl \
   --stage 3_place= \
-  --stage 3_place.sdc:3_place.sdc=
+  --stage 3_place.sdc:3_place.sdc= \
+  --stage 4_1_cts=flow/clock_entry.tcl,flow/clock_repair.tcl \
+  --stage 4_cts= \
+  --stage 5_1_grt:5_1_grt.odb=flow/route_report.tcl \
+  --stage 5_2_route= \
+  --stage 5_3_fillcell= \
+  --stage 5_route= \
+  --stage 5_route.sdc:5_route.sdc= \
+  --stage 6_1_fill= \
+  --stage 6_1_fill.sdc:6_1_fill.sdc= \
+  --stage 6_final.sdc:6_final.sdc= \
+  --stage 6_report:6_final.odb=flow/final_rc.tcl \
+  --stage gds:6_final.gds=
 
 run_stages = python3 scripts/run_stages.py --results $(RESULTS) --stamps $(STAMPS) --until $(1) $(STAGES) -- $(ORFS)
 
@@ -67,7 +81,7 @@ flow-inputs: $(WORK_HOME)/synth.v $(EXCLUDED_PATTERNS)
 	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_BUILD)/1_2_yosys.sdc
 	cmp -s $(FLOW_BUILD)/1_2_yosys.sdc $(RESULTS)/1_2_yosys.sdc || cp $(FLOW_BUILD)/1_2_yosys.sdc $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-floorplan flow-place flow-ci
+.PHONY: flow-floorplan flow-place flow-cts flow-grt flow-final flow-ci
 flow-floorplan: flow-inputs
 	$(call run_stages,2_floorplan.sdc)
 	$(MAKE) --no-print-directory export-def EXPORT_STAGE=2_floorplan
@@ -76,6 +90,20 @@ flow-place: flow-inputs
 	$(call run_stages,3_place.sdc)
 	$(MAKE) --no-print-directory export-def EXPORT_STAGE=3_place
 	cp $(WORK_HOME)/3_place.def $(WORK_HOME)/placed.def
+
+flow-cts: flow-place
+	$(call run_stages,4_cts)
+
+flow-grt: flow-cts
+	$(call run_stages,5_1_grt)
+
+# Routed database to the DEF, netlist and GDS that sign-off reads
+flow-final: flow-grt
+	$(call run_stages,gds)
+	$(MAKE) --no-print-directory export-def EXPORT_STAGE=6_final
+	cmp -s $(WORK_HOME)/6_final.def $(WORK_HOME)/final.def || cp $(WORK_HOME)/6_final.def $(WORK_HOME)/final.def
+	cmp -s $(WORK_HOME)/6_final.v $(WORK_HOME)/final.v || cp $(WORK_HOME)/6_final.v $(WORK_HOME)/final.v
+	cmp -s $(RESULTS)/6_final.gds $(WORK_HOME)/final.gds || cp $(RESULTS)/6_final.gds $(WORK_HOME)/final.gds
 
 # Database to DEF and netlist, for sign-off, the checks and the picture
 .PHONY: export-def
@@ -117,3 +145,43 @@ equivalence: $(SYNTH_DIR)/reference/ref.v
 	  cp -r $(realpath $(SYNTH_DIR))/hints in/hints && \
 	  sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(CHECK_LIBS)))|" $(abspath tools/equivalence.yaml) > job.yaml && \
 	  $(EQCHECK) --config job.yaml 2>&1 | tee equivalence.log
+
+# Four-state reset check of the RTL and a netlist, on four simulator threads
+RESET_CHECK = SIMULATOR="poppy sim --threads 4" scripts/reset_x_check.sh
+RESET_NETLIST ?= $(WORK_HOME)/3_place.v
+.PHONY: reset-check
+reset-check:
+	$(RESET_CHECK) $(RESET_NETLIST)
+
+# Scan shift through every chain of the stitched netlist, on four simulator threads
+SCAN_CHECK = SIMULATOR="poppy sim --threads 4" python3 scripts/scan_shift_check.py
+SCAN_NETLIST ?= $(WORK_HOME)/final.v
+.PHONY: scan-check
+scan-check:
+	$(SCAN_CHECK) $(SCAN_NETLIST)
+
+# Idle-to-full standard-cell power of the routed netlist at SS, from the workload on four simulator threads
+IDLE_POWER = SIMULATOR="poppy sim --threads 4" python3 scripts/idle_power.py
+POWER_NETLIST ?= $(WORK_HOME)/final.v
+POWER_SPEF ?= $(BUILD)/signoff-full/parasitics/SS.spef
+.PHONY: idle-power
+idle-power:
+	$(IDLE_POWER) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF)
+
+# Hand-off views from the routed database, one session a corner so that each model keeps its own delays
+VIEWS_DIR := $(WORK_HOME)/views
+corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib \
+  $(foreach file,AO_$(2)_$(1)_nldm_211120 INVBUF_$(2)_$(1)_nldm_220122 OA_$(2)_$(1)_nldm_211120 SIMPLE_$(2)_$(1)_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(file).lib.gz)
+view_libs = $(foreach vt,RVT LVT SLVT,$(call corner_libs,$(1),$(vt))) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+.PHONY: flow-views
+flow-views: flow-final
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	cp $(WORK_HOME)/final.gds $(VIEWS_DIR)/tme.gds
+	$(foreach view,common:SS:func slow:SS:views typical:TT:views fast:FF:views, \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_DB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_CORNER=$(word 1,$(subst :, ,$(view))) VIEW_LIBS="$(call view_libs,$(word 2,$(subst :, ,$(view))))" \
+	  VIEW_SDC=$(abspath constraints/$(word 3,$(subst :, ,$(view))).sdc) \
+	  $(LAYPNR) -exit -no_init flow/views.tcl > $(VIEWS_DIR)/$(word 1,$(subst :, ,$(view))).log 2>&1 || \
+	  { tail -20 $(VIEWS_DIR)/$(word 1,$(subst :, ,$(view))).log; exit 1; };)
+	ls -l $(VIEWS_DIR)
