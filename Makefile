@@ -20,7 +20,7 @@ LAYOUT_DONT_USE = $(shell cat $(EXCLUDED_PATTERNS) 2>/dev/null) DFFHQx4_ASAP7_75
 
 PLACED_DEF := $(WORK_HOME)/placed.def
 
-.PHONY: all ci test synth floorplan place ci-flow early check-floorplan picture model bench
+.PHONY: all ci test synth floorplan place cts grt final views signoff signoff-slack ci-flow early check-floorplan picture model bench
 all: place
 
 include tools/tools.mk
@@ -35,6 +35,15 @@ floorplan: flow-floorplan
 
 place: flow-place
 
+cts: flow-cts
+
+grt: flow-grt
+
+final: flow-final
+
+# GDS, abstract, Liberty and SPEF for each corner, netlist and constraints, under build/tme/views
+views: flow-views
+
 ci-flow: flow-ci
 
 early:
@@ -43,10 +52,26 @@ early:
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk
 
-# Picture of the placed layout
+# Timing and electrical checks between layouts
+signoff-slack: final
+	signoff run signoff/tme.toml --only slack,electrical --out $(BUILD)/signoff-slack
+
+# Whole sign-off of the routed layout, then the project's own checks; every step runs and any failure fails
+signoff: final
+	status=0; \
+	signoff run signoff/tme.toml --out $(BUILD)/signoff-full || status=1; \
+	python3 scripts/cell_report.py $(WORK_HOME)/final.def --excluded $(EXCLUDED_LIST) || status=1; \
+	python3 scripts/utilization.py $(PLACED_DEF) --target 54 --tolerance 1 || status=1; \
+	$(RESET_CHECK) $(WORK_HOME)/final.v || status=1; \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk || status=1; \
+	exit $$status
+
+# Pictures of the placed and the routed layout
 picture:
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath doc/images/tme_placed.png) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath doc/images/tme_placed.png) PICTURE_RESOLUTION=0.25 \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(WORK_HOME)/final.def PICTURE_PNG=$(abspath doc/images/tme_routed.png) PICTURE_RESOLUTION=0.4 \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init flow/picture.tcl
 
 model:
@@ -55,8 +80,12 @@ model:
 bench:
 	signoff run signoff/tme.toml --only lock,design,bench --out $(BUILD)/signoff-bench
 
+# Bench with coverage and mutants, as every landing runs it
+bench-full:
+	signoff run signoff/tme.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench-full
+
 test:
 	python3 -m pytest -q tests
 
 # Checks of every landing
-ci: test bench ci-flow place check-floorplan early
+ci: test bench-full ci-flow place check-floorplan early

@@ -42,8 +42,23 @@ export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR_TME)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR_TME)place_report.tcl
 
-# Clock tree and routing
-export HOLD_SLACK_MARGIN = 0.02
+# Wire estimates, with clock wires on M5
+export LAYER_PARASITICS_FILE = $(FLOW_DIR_TME)wire_rc.tcl
+
+# Clock tree: RVT buffers only, root gates at the clock entry, memories hung on ahead of their lanes
+export PRE_CTS_TCL            = $(FLOW_DIR_TME)clock_entry.tcl
+export POST_CTS_TCL           = $(FLOW_DIR_TME)clock_repair.tcl
+export POST_CTS_SDC           = $(TME_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf BUFx12_ASAP7_75t_R -apply_ndr none -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 15
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR_TME)route_report.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Final report: M8 and M9 get the extraction rules' resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR_TME)final_rc.tcl

@@ -19,13 +19,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a 3:2 core, long side vertical, at 54% utilization
+# Grow the synthesized cell area to the placed one
+# Scan flops, repair buffers, the scan-out gates and taps add 23% to the synthesized cell area at detailed
+# placement (5,827 um2 placed with taps from 4,736 um2 synthesized), so the outline is sized on that.
+set growth 1.23
+set placed_area [expr {$growth * $cell_area}]
+
+# Size a 3:2 core, long side vertical, at 54% utilization of the placed area
 set utilization 0.54
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($placed_area + $macro_area) / $utilization}]
 set width [expr {sqrt($core_area / 1.5)}]
 set height [expr {1.5 * $width}]
 
-# Snap the width to the placement site and the height to whole rows
+# Snap the width to the placement site and the height to steps of eight rows
+# Eight rows (2.16 um) are a whole number of M4 track pitches (0.048 um), so the pins of memories
+# flush with the core's north and south edges lie on M4 tracks and the router can reach them.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -34,15 +42,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+set step [expr {8 * $row_height}]
 set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+set height [expr {round($height / $step) * $step}]
 
-# Leave a margin for pins between core and die
-set margin [expr {4 * $row_height}]
+# Leave a margin of the same step for pins between core and die
+set margin $step
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 
-puts [format "floorplan: cells %.1f um2 + macros %.1f um2 = %.1f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
+puts [format "floorplan: synthesized cells %.1f um2, placed estimate %.1f um2 (x%.2f)" $cell_area $placed_area $growth]
+puts [format "floorplan: placed cells %.1f um2 + macros %.1f um2 = %.1f um2" $placed_area $macro_area [expr {$placed_area + $macro_area}]]
 puts [format "floorplan: core area %.1f um2 at %.0f%% utilization" $core_area [expr {100 * $utilization}]]
 puts [format "floorplan: core %.3f x %.3f um (3:2, vertical), die %.3f x %.3f um" $width $height $die_width $die_height]
 

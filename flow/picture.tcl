@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Layout picture
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -17,4 +17,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

@@ -55,7 +55,16 @@ proc driven_by_reset {net} {
   return 0
 }
 
+# Find the scan-out gate and buffer cells and the test mode
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+if {$and_master eq "NULL" || $buffer_master eq "NULL"} {
+  utl::error FLW 906 "no AND2x2_ASAP7_75t_R or BUFx4_ASAP7_75t_R in the libraries"
+}
+set scan_mode [[$block findBTerm scan_mode] getNet]
+
 # Cut the order into chains of equal length and stitch each from scan_in to scan_out
+set port_buffers {}
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 set start 0
@@ -83,11 +92,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # Move scan_out off its tie onto the last flop's output
+  # Gate scan_out with scan_mode, so that it reads 0 in functional operation
+  # A chain may end on a flop without a reset, whose output stays unknown after reset.
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+  set box [[lindex $members end] getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+
+  # Drive the port through a buffer of its own
+  # The port is constant under the flow's case analysis, so the flow's port buffering passes it by; dont_touch keeps this one.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated
+  set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm Y] connect $buffered
+
+  # Move scan_out off its tie onto the buffer
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
-  $port connect $previous
+  $port connect $buffered
+  lappend port_buffers $buffer
   if {[llength [$old getBTerms]] == 0} {
     foreach iterm [$old getITerms] {
       set tie [$iterm getInst]
@@ -99,5 +129,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbNet_destroy $old
     }
   }
-  puts "scan: chain $chain has $length flops, scan_in\[$chain\] to scan_out\[$chain\]"
+  puts "scan: chain $chain has $length flops, scan_in\[$chain\] to scan_out\[$chain\] through [$gate getName]"
+}
+
+# Tie the new cells to the supplies, then keep the port buffers
+global_connect
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
 }

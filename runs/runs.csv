@@ -4,3 +4,8 @@ r02_floorplan_dont_use,3_place,102.7,0.0,-5.8,not routed,not routed,n/a
 r03_ci_flow,3_3_place_gp,n/a,n/a,n/a,not routed,not routed,n/a
 r04_placed_timing,3_place,95.5,0.0,-5.5,not routed,not routed,14672
 r05_wildcard_depth,1_synth,n/a,n/a,n/a,not routed,not routed,n/a
+r06_scan_out_gate,3_place,85.7,0.0,-5.7,not routed,not routed,14591
+r07_clock_tree,5_1_grt,25.2,0.0,15.0,0,not routed,15757
+r08_macro_pin_tracks,5_1_grt failed,n/a,n/a,n/a,no pin access,not routed,n/a
+r09_placed_outline,3_place,147.7,0.0,-5.5,not routed,not routed,15202
+r10_first_signoff,signoff,93.0,0.0,8.8,0,0,15769

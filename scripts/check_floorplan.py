@@ -19,12 +19,14 @@ SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CHAIN_COUNT = 8
 MIN_CHANNEL_UM = 14.0
 MIN_ROW_UM = 14.0
-# The outline holds 54% of the synthesized area; scan flops, repair buffers and the
-# clock tree add up to about ten points, and the plan's 54% less rounding is the floor.
-UTILIZATION_RANGE = (0.53, 0.66)
+# The outline holds 54% of the placed area, taps included, which floorplan.tcl estimates
+# from the synthesized area; a point either way allows for the estimate.
+UTILIZATION_RANGE = (0.53, 0.55)
 ASPECT = 1.5
 PIN_FACING_WEST = {"N", "FS"}
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
+GATE_CELLS = re.compile(r"^AND2x")
 BUFFER_CELLS = re.compile(r"^(BUF|HB)")
 INVERTER_CELLS = re.compile(r"^(INV|CKINV)")
 
@@ -172,6 +174,20 @@ def reached_pins(start, nets, pin_nets, components):
     return reached, seen
 
 
+# An AND gate of the chain's end and scan_mode that drives scan_out, so that the port is 0 in functional operation
+def scan_out_gate(reached, chain, components, pin_nets, nets, port_nets):
+    for inst, pin in reached:
+        if inst == "PIN" or pin not in ("A", "B") or not GATE_CELLS.match(components[inst][0]):
+            continue
+        mode = {item for item, inverted in reached_pins(port_nets.get("scan_mode"), nets, pin_nets, components)[0]
+                if not inverted}
+        ends = {item for item, inverted in reached_pins(pin_nets.get((inst, "Y")), nets, pin_nets, components)[0]
+                if not inverted}
+        if ("PIN", f"scan_out[{chain}]") in ends and (inst, "B" if pin == "A" else "A") in mode:
+            return inst
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -244,14 +260,16 @@ def check(design, settings, masters, report):
         else:
             cells[name] = (master, box)
 
-    # Utilization: logic cells and macros over the core, taps and fill left out
+    # Utilization: logic cells, taps and macros over the core, fill left out
     logic = [(m, b) for m, b in cells.values() if not PHYSICAL_CELLS.match(m)]
-    cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for m, b in logic)
+    placed = [(m, b) for m, b in cells.values() if not FILL_CELLS.match(m)]
+    cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for m, b in placed)
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for m, b, o in macros.values())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / core_area
     report.result("utilization", UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
-                  f"{100 * utilization:.1f}% ({len(logic)} placed cells of {cell_area / dbu**2:.0f} um2, "
+                  f"{100 * utilization:.1f}% ({len(logic)} placed cells and {len(placed) - len(logic)} taps "
+                  f"of {cell_area / dbu**2:.0f} um2, "
                   f"macros {macro_area / dbu**2:.0f} um2), "
                   f"allowed {100 * UTILIZATION_RANGE[0]:.0f} to {100 * UTILIZATION_RANGE[1]:.0f}%")
 
@@ -391,9 +409,14 @@ def check(design, settings, masters, report):
         ended = False
         last = None
         while net is not None and length <= len(scan_flops):
-            loads = [item for item, inverted in reached_pins(net, nets, pin_nets, components)[0]
-                     if item[1] == "SI" or item == ("PIN", f"scan_out[{chain}]")]
+            reached = [item for item, inverted in reached_pins(net, nets, pin_nets, components)[0]]
+            loads = [item for item in reached if item[1] == "SI" or item == ("PIN", f"scan_out[{chain}]")]
             if ("PIN", f"scan_out[{chain}]") in loads:
+                problems.append(f"chain {chain} reaches scan_out[{chain}] without the scan_mode gate")
+                ended = True
+                break
+            gate = scan_out_gate(reached, chain, components, pin_nets, nets, port_nets)
+            if gate:
                 ended = True
                 break
             if len(loads) != 1:
@@ -409,7 +432,7 @@ def check(design, settings, masters, report):
             problems.append(f"chain {chain} ends on the synchronizer stage {last}")
         lengths.append(length)
     report.result("scan chains", not problems and len(lengths) == CHAIN_COUNT,
-                  f"{CHAIN_COUNT} chains from scan_in to scan_out, none ending on one of the {len(first_stages)} "
+                  f"{CHAIN_COUNT} chains from scan_in to scan_out through a scan_mode gate, none ending on one of the {len(first_stages)} "
                   f"first synchronizer stages"
                   if not problems else "; ".join(problems[:4]))
     spread = max(lengths) - min(lengths)

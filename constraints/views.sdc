@@ -1,0 +1,20 @@
+# Hand-off timing views
+
+set constraints [file dirname [info script]]
+source [file join $constraints clocks_func.sdc]
+
+# Scan is off in functional operation, so the scan enable is held low.
+set_case_analysis 0 [get_ports scan_en]
+# The test mode is low, so the synchronized resets come from their synchronizers and not from the reset ports.
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join $constraints derates.sdc]
+
+# Port loads only: a driving cell here would be counted into every arc of the model.
+set_load 5 [all_outputs]
+
+source [file join $constraints ports_func.sdc]
+source [file join $constraints resets.sdc]
+
+# The first synchronizer stage resolves a reset change that lands in its hold window, so that path has no hold check.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
