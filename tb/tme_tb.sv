@@ -918,16 +918,21 @@ module tme_tb;
   endtask
 
   // Measure the uncontended latency
-  task automatic timed_arrival(input logic [63:0] key, inout int worst);
+  task automatic timed_arrival(input logic [63:0] key, inout int worst, input bit after_idle = 0);
     int accepted;
     int latency;
     arrive_key(key);
     accepted = last_arrival_edge;
     do @(negedge clk); while (res_valid !== 1'b1);
     latency = edge_count - 1 - accepted;
-    $display("  arrival accepted at edge %0d, result valid after edge %0d: %0d cycles", accepted,
-             edge_count - 1, latency);
+    $display("  arrival accepted at edge %0d, result valid after edge %0d: %0d cycles%s", accepted,
+             edge_count - 1, latency, after_idle ? " after idle" : "");
     if (latency > worst) worst = latency;
+
+    // Require 7 cycles after a long idle, because the root clock gates open one
+    // cycle late. A result at 6 shows gates that never closed.
+    if (latency < 6) fail($sformatf("result %0d cycles after its arrival, earlier than 6", latency));
+    if (after_idle && latency != 7) fail($sformatf("result %0d cycles after an arrival at idle, expected 7", latency));
     cycles(2);
   endtask
 
@@ -940,7 +945,7 @@ module tme_tb;
 
     // Send the first arrival after reset and idle
     cycles(40);
-    timed_arrival(rand64(), worst);
+    timed_arrival(rand64(), worst, 1'b1);
 
     // Post receives for the matching arrivals
     for (int i = 0; i < 12; i++) begin
@@ -954,11 +959,13 @@ module tme_tb;
 
     // Space arrivals by a few idle cycles, and some by a long idle
     for (int i = 0; i < 24; i++) begin
-      if (i % 6 == 5) cycles(150);
+      bit long_idle;
+      long_idle = i % 6 == 5;
+      if (long_idle) cycles(150);
       else cycles(1 + i % 4);
-      if (i == 3) timed_arrival(key_of_post(wildcard_post), worst);
-      else if (i < keys.size()) timed_arrival(keys[i], worst);
-      else timed_arrival(rand64(), worst);
+      if (i == 3) timed_arrival(key_of_post(wildcard_post), worst, long_idle);
+      else if (i < keys.size()) timed_arrival(keys[i], worst, long_idle);
+      else timed_arrival(rand64(), worst, long_idle);
     end
     $display("FIGURE uncontended_latency_cycles %0d", worst);
     if (worst > 8) fail($sformatf("uncontended latency %0d cycles exceeds 8", worst));
@@ -1421,6 +1428,43 @@ module tme_tb;
       $display("  arrival %0d edges after the post: %0d replays", delay, replays - replays_before);
       if (delay == 1 && replays - replays_before != 1) fail("arrival one edge after its post did not replay once");
     end
+    check_registers();
+
+    // Hold 13 results so that a post and the pair three edges behind it fit exactly.
+    // The pair must go out together, which puts the arrival's read at the edge of
+    // the first post's meta write, so it replays once.
+    $display("replay: post pair dispatched with room for three results");
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] replays_before;
+      logic [63:0] key;
+      int post_edge;
+      bit bank;
+      bank = 1'(round);
+      wait_idle();
+      res_ready_percent = 0;
+      repeat (13) arrive_key(rand64());
+      wait_status_idle();
+      read_replays(replays_before);
+      key = key_in_bin(random_bin(bank), model.active_seed);
+      post_key(key);
+      post_edge = last_post_edge;
+      cycles(2);
+      fork
+        post_key(key_in_bin(random_bin(!bank), model.active_seed));
+        arrive_key(key);
+      join
+      if (last_post_edge != post_edge + 3 || last_arrival_edge != post_edge + 3) begin
+        fail($sformatf("pair accepted at edges %0d and %0d, expected %0d", last_post_edge, last_arrival_edge,
+                       post_edge + 3));
+      end
+      wait_status_idle();
+      read_replays(replays);
+      res_ready_percent = 100;
+      wait_idle();
+      $display("  bank %0d: %0d replays", bank, replays - replays_before);
+      if (replays - replays_before != 1) fail("arrival of the pair did not replay once with room for three results");
+    end
+    drain_live();
     check_registers();
 
     // Post to bin 2r+1 and send an arrival to bin 2r a few slots later

@@ -1,0 +1,152 @@
+Surviving mutants of the testbench
+==================================
+
+The twelve testbench runs passed on the RTL with its assertions, and the
+mutant check passed its bars, but seven mutants survived. Three of them change
+behaviour that the ports show, and the testbench now catches them. The other
+four change nothing that a port or register can show in any reachable state,
+and they are listed below as weaknesses.
+
+The mutant check writes a command beside the log of each mutant
+(``mutants/runs/NUMBER.log.cmd`` in the sign-off output), which you can use to
+repeat it.
+
+Counts
+------
+
+===========  ==============  ==============
+Draw         Before          After
+===========  ==============  ==============
+all          27 of 30 (90%)  28 of 30 (93%)
+control      16 of 20 (80%)  18 of 20 (90%)
+===========  ==============  ==============
+
+Both bars were met before and after (85% and 70%). Every run still passes on
+the RTL, and the twelve runs together take about 2 s of simulation. The
+mutant check now reports::
+
+   93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+Caught by new checks
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Visible effect
+     - Run that catches it
+   * - 0
+     - ``reserved[1]`` stuck at 1 in ``room_two`` (``rtl/op_queue.sv:252``)
+     - With 13 result slots reserved, the second operation of a pair waits
+       one cycle
+     - ``test=replay``
+   * - 94
+     - ``grow_valid[1]`` inverted in ``events_any``
+       (``rtl/match_commit.sv:656``)
+     - The commit logic reports itself busy at idle, so the root clock gates
+       never close
+     - ``test=latency``
+   * - 111
+     - ``write_busy_next`` inverted in ``axi_pending``
+       (``rtl/axi_slave.sv:125``)
+     - The AXI slave reports a pending access at idle, so the root clock gates
+       never close
+     - ``test=latency``
+
+Idle latency
+~~~~~~~~~~~~
+
+Mutants 94 and 111 only keep the root clock gates open. Results stay correct,
+but an arrival after a long idle is answered one cycle early, because the
+gates no longer need a cycle to open. The Tag-matching engine interface
+(section Backpressure and latency) gives the result at edge 7 when the engine
+was idle. The latency run now requires exactly 7 cycles for the first arrival
+after reset and for every arrival after 150 idle cycles, and at least 6
+cycles for every arrival. Both mutants fail at the first arrival::
+
+   BENCH FAIL result 6 cycles after an arrival at idle, expected 7 (edge 199, 248750)
+
+Result credit with room for three
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 0 refuses the second dispatch slot when exactly three result slots are
+free, which the dispatch rules allow (Tag-matching engine specification,
+section Operation queue and dispatch). Results stay the same, because the
+delayed operation commits well before its result reaches the port. The delay
+does show in ``REPLAY_COUNT``.
+
+The replay run now holds 13 unexpected results with ``res_ready`` low. It
+sends a post, and three edges later a post to the other bank together with an
+arrival of the first post's key. With the post in flight, exactly three slots
+remain, so both operations of the pair must be dispatched together. The
+arrival then reads its bin at the edge at which the first post writes the
+meta row, and it replays once. The case is run for both banks, and the run
+fails if the pair is not accepted at the planned edge. Under the mutant the
+arrival is dispatched one cycle later, finds the first post's row in the
+write buffer, waits, and never replays::
+
+   replay: post pair dispatched with room for three results
+     bank 0: 0 replays
+   BENCH FAIL arrival of the pair did not replay once with room for three results (edge 10902, 13627500)
+
+Weaknesses
+----------
+
+No test can catch the four mutants below. Each one changes logic whose
+effect is covered by another mechanism of the design, so no port or register
+differs in any state that the engine can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 4
+     - ``cm_overflow`` stuck at 0 in the meta write of ``u_bank1``
+       (``rtl/bank_lane.sv:176``)
+     - A later commit to a bank 1 bin clears its overflow flag. The flag is
+       only read for result bit 51, which is already set whenever the hold
+       is. A flag is set only together with the hold, and the release walk
+       clears every flag before dispatch resumes, so the flag never decides a
+       result.
+   * - 6
+     - bit 0 of the shifted ``entry_sequence`` stuck at 1
+       (``rtl/wildcard_list.sv:161``)
+     - An entry that moves down on a removal may read one number younger.
+       Sequence numbers leave the list only through the eighth (bits 15:13)
+       and through the bin-against-wildcard compare modulo 2^16. That
+       compare changes only for a bin post with the entry's own number or
+       one exactly 32,768 away. Live posts have distinct numbers, and the
+       sequence window keeps them within 32,767 of each other.
+   * - 103
+     - ``i >= remove_index`` stuck at 1 for ``entry_valid``
+       (``rtl/wildcard_list.sv:143``)
+     - Valid bits below the removed index are shifted as well. The list is
+       always compact (entries 0 to count-1 valid), so every bit below the
+       removed index receives a 1 from the bit above and keeps its value.
+   * - 109
+     - ``rst`` inverted for ``version`` (``rtl/wildcard_list.sv:124``)
+     - The wildcard version stays at zero, so no arrival replays on it. The
+       version check guards an arrival whose SL compare ran before an
+       insertion committed, which is an arrival dispatched one cycle after a
+       wildcard post. The next-cycle wildcard interlock never dispatches such
+       an arrival, and a clear is only applied when no operation is in
+       flight, so the check never fires on the RTL either.
+
+The proof of the mutant check leaves all four undecided, since each rests on
+an invariant of the reachable states rather than on the logic alone. Mutant 109
+would become visible if the next-cycle interlock were removed, and mutant 4
+if the hold could be cleared while a flag stays set.
+
+Gate level
+----------
+
+The idle-latency and replay checks count exact cycles, so the twelve runs
+were repeated on the synthesized and the final netlists of the current build,
+from the random and all-ones starts. All 24 items passed. These netlists
+predate the assertions, which leave the netlist unchanged. Timing at gate
+level with delays was not checked.
