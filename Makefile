@@ -20,7 +20,8 @@ LAYOUT_DONT_USE = $(shell cat $(EXCLUDED_PATTERNS) 2>/dev/null) DFFHQx4_ASAP7_75
 
 PLACED_DEF := $(WORK_HOME)/placed.def
 
-.PHONY: all ci test synth floorplan place cts grt final views signoff signoff-slack ci-flow early check-floorplan picture model bench
+# Bench-full and the project's checks are phony too
+.PHONY: all ci test bench-full synth floorplan place cts grt final views signoff signoff-slack ci-flow early check-floorplan picture model bench
 all: place
 
 include tools/tools.mk
@@ -64,6 +65,8 @@ signoff: final
 	python3 scripts/utilization.py $(PLACED_DEF) --target 54 --tolerance 1 || status=1; \
 	$(RESET_CHECK) $(WORK_HOME)/final.v || status=1; \
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk || status=1; \
+	$(SCAN_CHECK) $(WORK_HOME)/final.v || status=1; \
+	$(IDLE_POWER) --netlist $(WORK_HOME)/final.v --spef $(BUILD)/signoff-full/parasitics/SS.spef || status=1; \
 	exit $$status
 
 # Pictures of the placed and the routed layout
