@@ -20,7 +20,6 @@ LAYOUT_DONT_USE = $(shell cat $(EXCLUDED_PATTERNS) 2>/dev/null) DFFHQx4_ASAP7_75
 
 PLACED_DEF := $(WORK_HOME)/placed.def
 
-# Bench-full and the project's checks are phony too
 .PHONY: all ci test bench-full synth floorplan place cts grt final views signoff signoff-slack ci-flow early check-floorplan picture model bench
 all: place
 

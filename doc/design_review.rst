@@ -1,25 +1,29 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets and reported only faults that they
-could show with a failing case. The first nine rows come from that review, and
-the four cases after them from a second review of the corrected plan. The
-Tag-matching engine specification already contains every fix below.
+The specification was checked against the requirements by working concrete
+cases through it and recomputing its budgets. Only faults shown with a failing
+case were kept. The first nine rows come from that check, and the four after
+them from a second check of the corrected specification. The Tag-matching
+engine specification already contains every fix below.
 
-Test names are those of the testbench runs (``test=NAME``). Layout runs are
-recorded in the run table.
+Each row names what covers it now. Tests are the testbench runs
+(``test=NAME``), which pass on the RTL in the sign-off bench check and again on
+the synthesized and the routed netlists. The assertions in the RTL are checked
+in every testbench run. Layout figures come from the run records named, and
+their limits are given in the Tag-matching engine specification, section
+Results.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 10 30 18
+   :widths: 4 30 9 24 23 10
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - 1
      - Root clock gates close at idle, and every flip-flop has a synchronous
        reset. A core reset at idle then reaches nothing behind a closed gate.
@@ -31,8 +35,10 @@ recorded in the run table.
        walk after it, while an AXI access or a write-buffer entry is pending,
        and the idle detector resets to busy.
      - ``test=resets`` (core reset at idle with live wildcard entries and the
-       hold set), ``test=registers`` (seed write and release at idle), the
-       four-state reset simulation
+       hold set, seed write and release after a long idle), the assertion on
+       the ports in reset, the four-state reset check of the routed netlist
+       (``r10_first_signoff``)
+     - passes
    * - 2
      - With the hold set by a full bin, a post to a bin with free ways is
        returned only because of the hold and marks nothing. Its matching
@@ -43,7 +49,10 @@ recorded in the run table.
      - Every returned post sets its bin's overflow flag or the wildcard
        overflow bit, that write advances the bin version, and an unexpected
        arrival also carries the flag whenever the hold is set at its CM.
-     - ``test=hold``, ``test=random`` with a small key space
+     - ``test=hold`` (an arrival for a post returned only because of the
+       hold, an arrival a few cycles behind the returning post),
+       ``test=random`` with a small key space
+     - passes
    * - 3
      - A post to bin 2r+1 writes meta row r at the edge where an arrival to bin
        2r, three slots behind in the same bank, reads that row. The window
@@ -52,8 +61,11 @@ recorded in the run table.
      - serious
      - The window entry that shares the read edge is compared by meta row
        (bin bits 7:1).
-     - ``test=replay`` (row-mates three slots apart), ``test=workload`` with
-       the regfile model that returns unknown data on a collision
+     - ``test=replay`` (bin 2r+1, then bin 2r a few slots behind),
+       ``test=ordering`` (row-mates alternating), ``test=workload`` with the
+       regfile model that returns unknown data on a collision, the assertions
+       on the collided meta read and the replay flush
+     - passes
    * - 4
      - Returned posts advanced the sequence counter. During a long hold it
        lapped a live post, so a younger post with the same key compared as
@@ -63,7 +75,9 @@ recorded in the run table.
      - A post takes its number at CM and only when kept. A post that would
        enter an eighth while the eighth four behind it is live is returned
        without a number and sets the hold.
-     - ``test=window``, the pipeline protocol model with a four-bit sequence
+     - ``test=window``, the assertions on the sequence-window counts, the
+       pipeline protocol model with a four-bit sequence
+     - passes
    * - 5
      - A post returned in the older lane set the hold while a post in the
        younger lane, committing in the same cycle, was kept, so firmware held
@@ -77,6 +91,7 @@ recorded in the run table.
      - ``test=hold`` (full bin beside a wildcard post, full list beside a bin
        post, release swept around a return), the two-lane pipeline protocol
        model
+     - passes
    * - 6
      - With the wildcard pick, sequence select, modulo compare and enable
        fanout all in CM, the cone was about 22 gate levels, 1.1 to 1.3 ns at
@@ -85,8 +100,11 @@ recorded in the run table.
      - SL picks the two lowest-index wildcard hits and registers them. CM
        chooses between them after the removal correction and compares one
        sequence pair.
-     - placed timing at SS with OCV in the layout runs, ``test=wildcard``
-       (back-to-back arrivals with removals)
+     - placed timing (``r04_placed_timing``, +95.5 ps), routed timing at SS
+       with OCV (``r10_first_signoff``, +93.0 ps), ``test=wildcard``
+       (back-to-back arrivals with removals), the assertion on the removal
+       correction
+     - passes, with the SRAM paths on their typical view
    * - 7
      - Charging the full clock insertion delay against the output budgets left
        ``post_ready`` about 80 ps short.
@@ -94,22 +112,31 @@ recorded in the run table.
      - No fault, because port budgets count from the mean clock arrival at the
        port registers. Each port interface hangs on one clock branch to keep
        the spread about that mean small.
-     - post-CTS port timing and the port-register spread in the layout runs
+     - the sign-off clocks check (port register spread 26.4 ps in ``func``
+       at SS against 62.5 ps allowed, 26.8 ps in ``shift``) and its sdc check
+       of every port budget (``r10_first_signoff``)
+     - passes
    * - 8
-     - An LVT default leaks about 0.5 mW at SS and 100 C, which is most of the
-       0.5 to 0.7 mW that idle power may use.
+     - An LVT default was estimated to leak about 0.5 mW at SS and 100 C,
+       most of the 0.5 to 0.7 mW that idle power was then thought to allow.
      - minor (serious with an LVT default)
      - Flip-flops, clock gates and clock buffers are RVT, logic is RVT by
        default, and LVT and SLVT come only from timing repair.
-     - idle-to-full power and Vt mix of every placed netlist in the layout
-       runs, with activity from ``test=workload``
+     - the idle power check on the routed netlist with the activity of
+       ``test=workload`` (idle 0.771 mW, 8.98% of the 8.59 mW full load,
+       ``r11_idle_power``), the
+       cell report (SLVT 2.25%, ``r10_first_signoff``)
+     - passes
    * - 9
      - A post issued just after a wildcard post saw the wildcard version change
        and replayed with everything behind it, about 5% of throughput lost,
        although a post never reads the list.
      - minor
      - Only arrivals check the wildcard version.
-     - ``test=replay`` (replay count zero), ``test=workload`` throughput
+     - ``test=wildcard`` (two fully specified posts behind each wildcard
+       post, replay count unchanged), ``test=workload`` (0.994 operations a
+       cycle)
+     - passes
    * - 10
      - Posts P1 and P2 are accepted at edges 10 and 11, and arrival A, which
        matches only P2, at edge 12. The two ingress buffers drained on their
@@ -118,7 +145,9 @@ recorded in the run table.
      - serious
      - Operations enter the queue in port acceptance order, the post first
        only when both were accepted at one edge.
-     - ``test=ordering``, the message protocol model
+     - ``test=ordering`` (post and arrival at one edge, arrival one edge
+       ahead of its post, full ingress buffers), the message protocol model
+     - passes
    * - 11
      - Release required firmware's list to be empty while the host kept
        posting. With 300 receives outstanding (0.59 per bin), about 0.3% of
@@ -128,7 +157,9 @@ recorded in the run table.
      - A recovery sequence (pause the sources, wait for idle, release with the
        count taken, post the held receives again oldest first, resume). The
        release no longer needs an empty list.
-     - ``test=hold``, both protocol models
+     - ``test=hold`` (recovery while firmware still holds posts),
+       ``test=random``, both protocol models
+     - passes
    * - 12
      - Writing the hash seed while posts were live made them unreachable, and
        the 72-bit seed takes three writes, so a hash could also use a mix of
@@ -136,11 +167,17 @@ recorded in the run table.
      - serious
      - Shadow seed registers, copied by a ``CONTROL`` bit only while the
        engine is idle with no live post, otherwise refused with an error bit.
-     - ``test=registers``, the message protocol model
+     - ``test=registers`` (seed refused with a live post and with a queued
+       operation, applied at idle, bins filled with the old and the new
+       seed), the message protocol model
+     - passes
    * - 13
      - A firmware clear of the wildcard list missed posts already accepted but
        still queued behind a stalled result port.
      - serious
      - A clear is applied only while the engine is idle, otherwise refused with
        an error bit. Removed entries leave the sequence-window counts.
-     - ``test=wildcard``, both protocol models
+     - ``test=wildcard`` (clear refused while an operation is queued, clear
+       at idle), the assertion that the wildcard counts equal the list
+       length, both protocol models
+     - passes

@@ -10,12 +10,16 @@ specification.
 Placement
 ---------
 
-The core is about 138 x 207 um, a 3:2 rectangle with the long side vertical.
-The final outline is fixed at RTL freeze and given by the LEF. Place each copy
-so that its west edge faces the receive parser and the receive DMA, and its
-north edge faces the host command engine. The arrival port is timed for a
-parser that abuts the macro, while the post port allows for a command engine
-across the die.
+The die is 142.236 x 211.680 um (30,108 um2), a 3:2 rectangle with the long
+side vertical. It holds a core of 137.916 x 207.360 um with a 2.16 um margin on
+every side. Place each copy so that its west edge faces the receive parser and
+the receive DMA, and its north edge faces the host command engine. The arrival
+port is timed for a parser that abuts the macro, while the post port allows for
+a command engine across the die.
+
+Each interface keeps its pins near its logic. The reserved bits that the engine
+never reads sit at the ends of their edge. Positions are pin centres from the
+die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -23,20 +27,33 @@ across the die.
    * - Edge
      - Ports
      - Layer
+     - Position (um)
    * - west
      - arrival (``arr_valid``, ``arr_data[127:0]``, ``arr_ready``) and result
        (``res_valid``, ``res_data[63:0]``, ``res_ready``)
      - M4
+     - y = 59.1 to 147.0, with ``arr_data[127:96]`` at y = 0.8 to 2.5 and
+       208.4 to 210.8
    * - north
      - post (``post_valid``, ``post_data[127:0]``, ``post_ready``)
      - M5
+     - x = 17.6 to 31.6, with ``post_data[127:82]`` at x = 0.8 to 1.3 and
+       136.5 to 141.4
    * - south
-     - ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_phase``, AXI4-Lite
-       ``s_axi_*``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
+     - AXI4-Lite ``s_axi_*``, ``rst_n``, ``axi_rst_n``, ``axi_phase``
      - M5
+     - x = 25.1 to 37.8, with the unread address bits 1:0 and ``wstrb`` at the
+       two ends
+   * - south
+     - ``clk``, ``scan_mode``, ``scan_en``
+     - M5
+     - x = 42.684, 51.1 and 60.6
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M5
+     - in pairs between x = 12.5 and 130.3, near the ends of their chains
 
-The exact pin positions are in the LEF.
+The exact pin shapes are in the LEF.
 
 A mirrored placement (MY) puts the arrival and result pins on the east edge.
 You can use it for the second copy if its parser sits to the east, provided
@@ -90,7 +107,9 @@ at every other edge.
      - 2.5
 
 Every port is registered inside the block, and the registers of each port
-interface sit on one branch of the block's clock tree.
+interface sit on one branch of the block's clock tree. The mean clock arrival
+at the port registers is 369 ps at SS, 260 ps at TT and 198 ps at FF, and the
+Liberty views include it.
 
 Resets
 ------
@@ -114,61 +133,90 @@ directly, so your test controller drives them.
 Test
 ----
 
-The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of
-about 1,100 flip-flops each, shifted at 100 MHz with ``scan_en`` high. Hold
-``scan_en`` and ``scan_mode`` low in functional operation.
-
-Power and IR drop
------------------
-
-The block takes its supplies on M9. Its static IR drop is held to 2% of the
-supply on each rail (12.6 mV at 0.63 V), measured from those pins. The drop of
-your grid down to the pins adds to it, so your level owns the rest of the
-chip's budget. If the chip holds the 5% that sign-off allows, you have 3% of
-the supply (18.9 mV) down to each copy's M9 pins. Each copy's eight memory
-macros are assumed at 4 mW each, 32 mW in all, which is most of the block's
-load.
-
-Idle standard-cell power is held to 15% of full load. The memories and most of
-the clock tree are gated off when no operation is in flight.
-
-Hand-off views
---------------
-
-The Makefile builds these views from the routed database of the block:
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
+shifted at 100 MHz with ``scan_en`` and ``scan_mode`` high. Hold both low in
+functional operation, where every ``scan_out`` reads 0. The scan flip-flops
+have an inverted output only, so a chain of odd length returns its input
+inverted.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Chains
+     - Flip-flops each
+     - Output
+   * - 0 to 5
+     - 1,215
+     - inverted
+   * - 6, 7
+     - 1,214
+     - not inverted
+
+Power and IR drop
+-----------------
+
+The block takes its supplies on vertical M9 straps, 1.8 um wide on a 5.6 um
+pitch, with VDD and VSS alternating. Its static IR drop is held to 2% of the
+supply on each rail (12.6 mV at 0.63 V), measured from those pins. At sign-off
+the block uses 1.69% on VDD (10.6 mV) and 1.54% on VSS (9.7 mV). That figure
+assumes that your grid feeds each rail from bumps on a 50 um grid, the two
+rails offset by 25 um in both directions, each bump reaching the three M9
+straps of its rail under it. The drop of your grid down to the pins adds to
+the block's, so your level owns the rest of the chip's budget. If the chip
+holds the 5% that sign-off allows, you have 3% of the supply (18.9 mV) down to
+each copy's M9 pins.
+
+Each copy draws 60.07 mW at SS under full load, of which the eight memory
+macros take 52.28 mW. Idle standard-cell power is 8.98% of full load, against
+a limit of 15%. The memories and most of the clock tree are gated off when no
+operation is in flight.
+
+Hand-off views
+--------------
+
+``make views`` builds these views from the routed database of the block, under
+``build/tme/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
      - Content
-   * - GDS
-     - routed layout, with the memory macros merged in
-   * - LEF
-     - abstract with pins, obstructions and M9 supply pins
-   * - Liberty
+   * - ``tme.gds``
+     - routed layout
+   * - ``tme.lef``
+     - abstract with pins, obstructions and the M9 supply pins
+   * - ``tme_slow.lib``, ``tme_typical.lib``, ``tme_fast.lib``
      - one timing model for each corner: SS (0.63 V, 100 C), TT (0.70 V,
        25 C) and FF (0.77 V, 0 C)
-   * - netlist
-     - Verilog of the routed block, with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block for each corner
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+   * - ``tme.v``
+     - Verilog of the routed block with the scan chains stitched, without
+       taps and fill
+   * - ``tme_slow.spef``, ``tme_typical.spef``, ``tme_fast.spef``
+     - parasitics of the routed block
+   * - ``tme.sdc``
+     - the block's constraints for the ``func`` mode, against the built tree
 
-Each Liberty view is written from one corner alone, from constraints without
-the port driving cells, so that it carries no slow clock-to-output at the fast
-corner and no driver delay twice. The Liberty model leaves out paths inside
-the block. For flat timing of the NIC, read the netlist with the SPEF of the
-matching corner under each instance path.
+The memory macros are empty cells in the GDS, because the kit has no layout
+for ``fakeram_256x128`` and ``fakeregfile_128x64``. Merge their own layout at
+the chip level. The three SPEF files come from one extraction rule set, since
+the kit has only one, so they differ only in rounding. The ``shift`` mode has
+no SDC view, and its constraints are kept with the block's sources.
+
+Each Liberty view is written from one corner alone, from constraints with
+port loads but without the port driving cells, so that it carries no slow
+clock-to-output at the fast corner and no driver delay twice. The Liberty model
+leaves out paths inside the block. For flat timing of the NIC, read the netlist
+with the SPEF of the matching corner under each instance path.
 
 What is estimated
 -----------------
 
-* The memory macros have a typical timing view only. Every figure through them,
-  in the block's sign-off and in the Liberty views, is an estimate with a 10%
-  derate.
-* The power of each memory macro is assumed at 4 mW.
+* The memory macros have a typical timing view only, used at every corner.
+  Every figure through them, in the block's sign-off and in the Liberty views,
+  is an estimate with a 10% derate.
+* The power of each memory macro is its Liberty figure plus an assumed 4 mW.
+  The block's power and IR drop are therefore estimates.
+* The IR drop holds only for the bump positions given above.
 * The simulation model of the register-file macro is the project's own.
-* The standard-cell area, instance count and idle power are estimates until the
-  first placed netlist and the workload simulation replace them.
+* Power comes from a simulation without delays, so glitches are not counted.

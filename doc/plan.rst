@@ -9,8 +9,8 @@ Tag-matching engine interface document, which you should read first. This
 specification describes how the engine is built to meet it.
 
 The macro is one level with no hardened block inside it, so flat timing across
-a hierarchy does not apply to it. It contains eight memory macros and about
-45,000 placed standard cells (an estimate at a wildcard depth of 16).
+a hierarchy does not apply to it. It contains eight memory macros and 45,235
+placed standard cells (run record ``r10_first_signoff``).
 
 Fully specified posts are kept in a hash table of 512 bins with four ways each,
 split over two banks. Wildcard posts (any source or any tag) are kept in a
@@ -88,8 +88,8 @@ operations a cycle from the head of the queue, strictly in order:
 * A bin operation goes to the lane of its bank (bin bit 8).
 * A wildcard post takes lane 0 unless the operation behind it goes to bank 0.
   It does not access the SRAMs.
-* At most one arrival is issued in a cycle, because the wildcard list removes
-  at most one entry a cycle.
+* At most one arrival is issued in a cycle, because the wildcard list has one
+  compare set and removes at most one entry a cycle.
 
 Both lanes have the same depth, so operations commit in queue order. These are
 the only reasons that hold the head of the queue:
@@ -302,10 +302,13 @@ After a core reset each lane walks its 128 meta rows to zero while the ports
 are not ready. The walk, including the reset synchronizer, takes about 140
 cycles, with ``STATUS`` bit 2 set.
 
-The wildcard list holds ``WILDCARD_DEPTH`` entries in flip-flops (planned 16,
-accepted 12 to 24). A new post is written at the tail at CM. A removal shifts
-the entries above it down by one, which keeps the list in post order. Each
-lane has its own set of comparators on the list.
+The wildcard list holds ``WILDCARD_DEPTH`` entries in flip-flops. The depth is
+24, the top of the accepted range of 12 to 24, because that size comes nearest
+to the planned 48,000 placed instances (run record ``r05_wildcard_depth``). A
+new post is written at the tail at CM. A removal shifts the entries above it
+down by one, which keeps the list in post order. The list has one compare set.
+It takes its search key from the lane that holds the cycle's arrival, which is
+enough because at most one arrival is dispatched a cycle.
 
 Units
 -----
@@ -331,7 +334,8 @@ Units
      - memory wrappers, way compare, oldest hit in the bin, free way, row
        merge, write buffer, meta walk
    * - ``wildcard_list``
-     - entries, insertion, removal with compaction, compares for both lanes
+     - entries, insertion, removal with compaction, one compare set for the
+       arrival of either lane
    * - ``match_commit``
      - version checks, wildcard hit choice, final winner, sequence numbers,
        hold and release, sequence-window counts
@@ -402,9 +406,11 @@ trunk below it stops when the engine is idle. The regions are the operation
 queue and dispatch, each lane with its SRAM clock pins, the wildcard list, the
 result queue and the control registers. The idle detector closes the gates
 when no operation is buffered or in flight, the queues and write buffers are
-empty, no walk runs and no AXI access is pending. Only the ingress control, the
-request detection of the AXI slave and the idle detector itself stay clocked.
-Leaf gates are inferred from register enables.
+empty, no walk runs and no AXI access is pending. Leaf gates are inferred from
+register enables. At idle 162 flip-flops stay clocked: 143 in the AXI slave on
+``axi_clk``, 14 in the ingress control and 5 in the clock and reset control
+(run record ``r11_idle_power``). The trunk from the clock entry to the root
+gates also keeps running.
 
 A synchronous reset reaches no flip-flop behind a closed gate. To avoid this,
 every root gate is held open while the synchronized core reset is asserted and
@@ -415,10 +421,14 @@ and while a write buffer holds an entry.
 Scan
 ----
 
-Full scan uses eight chains of about equal length, about 1,100 flip-flops each
-(about 9,000 in all). The chains are stitched by location after the first
-global placement, and ``scan_out`` is tied low in the RTL until then. A chain
-loads in about 11 us at 100 MHz. Every clock gate has its test pin on
+Full scan uses eight chains of 1,214 or 1,215 flip-flops, 9,718 in all. The
+chains are stitched by location after the first global placement, and
+``scan_out`` is tied low in the RTL until then. A chain loads in about 12 us at
+100 MHz. Each ``scan_out`` is then driven by an AND of the chain's last output
+and ``scan_mode``, through a buffer of its own, so it reads 0 in functional
+operation even where the chain ends on a flip-flop without reset (run record
+``r06_scan_out_gate``). A shift through every chain is simulated on the routed
+netlist (run record ``r12_scan_shift``). Every clock gate has its test pin on
 ``scan_en``. No chain ends on the first stage of a synchronizer. In
 ``scan_mode`` the synchronized resets follow ``rst_n`` and ``axi_rst_n``
 directly, so the tester controls them.
@@ -441,8 +451,11 @@ included. SLVT combinational cells are allowed up to 25% of instances.
 
 Flip-flops, clock gates and clock buffers are RVT. Logic is RVT by default,
 and LVT and SLVT cells come only from timing repair. The clock tree uses RVT
-buffers, or LVT where a slew limit needs them. The reason is idle leakage,
-derived under Budgets below.
+buffers only. The reason is idle leakage, measured under Budgets below. The
+layout flow also bars the LVT flip-flops and clock gates and ``DFFHQx4``, which
+has no scan twin. The routed layout holds no excluded cell, and SLVT cells make
+up 2.25% of instances, none of them on a clock net (run record
+``r10_first_signoff``).
 
 Floorplan
 ---------
@@ -471,9 +484,31 @@ follows from the LEF sizes:
      - 8
      - 8,988.7
 
-With the current estimate of 6,500 um2 of cells, the core area is
-(6,500 + 8,990) / 0.54 = 28,690 um2. A width w and height 1.5 w then give
-w = 138.3 um, so the core is about 138 x 207 um.
+Synthesis at a wildcard depth of 24 gives 5,215 um2 of cells. Scan flops,
+repair buffers and taps are added after synthesis, and at detailed placement
+the cells and taps cover 6,372 um2, 1.22 times the synthesized area (run record
+``r09_placed_outline``). The core area is therefore (6,372 + 8,988.7) / 0.54,
+about 28,450 um2. A width w and a height of 1.5 w give w = 137.7 um and a
+height of 206.6 um. The height is rounded to steps of 2.16 um (eight rows, 45
+M4 pitches), so that the memory pins flush with the north and south core edges
+lie on M4 tracks (run record ``r08_macro_pin_tracks``). Note that the
+floorplan script still applies the factor of 1.23 measured at a depth of 16,
+which puts the width at 137.916 um after it is snapped to the 0.054 um site.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size (um)
+   * - core
+     - 137.916 x 207.360
+   * - margin between core and die, each side
+     - 2.16
+   * - die
+     - 142.236 x 211.680
+
+The clock tree and hold repair add about 9% of cell area after placement, so
+sign-off reads 55.7% on the routed layout against 53.7% at detailed placement.
 
 Bank 0's four macros form a group in the north-east corner and bank 1's in the
 south-east corner, flush with the core edges. Every macro is placed in R0 with
@@ -482,7 +517,7 @@ entry macro stand side by side along the north or south edge, from the east
 corner westwards, each with a channel on its west side that holds the lane's
 RD logic. A channel keeps at least 14 um of placement rows after the 1 um
 macro halo on each side, because narrower rows beside a macro get no well taps,
-so it is about 16.1 um wide. The meta macro sits at the west end of the group
+so it is 16.092 um wide. The meta macro sits at the west end of the group
 against the group's inner edge, nearest the commit logic, and faces the west
 strip.
 
@@ -492,13 +527,13 @@ strip.
    * - Extent
      - Size (um)
    * - one 256x128 macro with its channel
-     - 16.72 + 16.1 = 32.8 wide, 84 high
+     - 16.72 + 16.092 = 32.812 wide, 84 high
    * - one group
-     - 3 x 32.8 + 8.36 = 106.8 wide, 84 high
+     - 3 x 32.812 + 8.36 = 106.796 wide, 84 high
    * - west strip beside the groups
-     - 138.3 - 106.8 = 31.5 wide
+     - 137.916 - 106.796 = 31.12 wide
    * - band between the groups
-     - 207 - 2 x 84 = 39 high
+     - 207.36 - 2 x 84 = 39.36 high
 
 The west strip and the central band hold the rest of the logic. Post ingress is
 in the north-west, arrival ingress, hash, operation queue and dispatch along the
@@ -528,19 +563,79 @@ compares) to split its fanout.
 
 West pins use M4 and north and south pins M5, both at a 48 nm track pitch.
 The west edge has about 4,300 tracks for 196 pins. On the north and south
-edges the pins are best kept over the west strip, where their logic sits,
-because a pin over a macro group must be reached over the macro on M5 to M7.
-The 31 um strip alone holds about 650 tracks, so 130 pins fit there with room
-to spread them.
+edges the pins are kept over the west strip, where their logic sits, because a
+pin over a macro group must be reached over the macro on M5 to M7. The 31 um
+strip alone holds about 650 tracks. The pin placer puts the reserved bits that
+the engine never reads at the ends of their edges. Their positions are given
+in the Tag-matching engine integration notes, section Placement.
 
-The power grid uses M1 and M2 rails, M5 and M6 straps (also over the macros,
-to reach their M4 supply stripes) and M8 and M9 straps. M6 and M8 both run
-horizontally, so sparse M7 straps join them. The supply pins of the block are
-on M9. Signals route on M2 to M7.
+Power grid
+----------
 
-The clock pins of the SRAMs are fed about 60 ps ahead of their lane's
-registers. This helps the read path and the 50 ps hold requirement at the macro
-inputs, and costs the same 60 ps on the address and data paths into the macros.
+Signals route on M2 to M7, and M8 and M9 carry only the supplies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, also over the macros to reach their M4 supply pins
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+   * - M7
+     - sparse vertical straps joining M6 to M8
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal straps
+     - 1.8
+     - 5.6
+   * - M9
+     - vertical straps, the block's supply pins
+     - 1.8
+     - 5.6
+
+M6 and M8 both run horizontally in ASAP7, so no via can join them directly,
+and the M7 straps are needed for that (run record ``r01_power_grid``). The M8
+and M9 straps are just under the 2 um width limit and close together, because
+1.6 um straps on a 21.6 um pitch left a static drop of 4.5% of the supply at
+the meta memories (run record ``r10_first_signoff``).
+
+Clock tree
+----------
+
+The clock enters on the south edge at 30% of the die width. The six region
+root gates and the AXI clock gate are placed in the second row above the entry
+and fixed there, because the tree builder would otherwise move them towards
+their regions and leave the long wires in front of them toggling at idle. The
+tree is built from RVT buffers only (``BUFx4``, ``BUFx6f``, ``BUFx8`` and
+``BUFx12``) with a 30 ps skew bound. The trunk from the entry to the root gates
+and their outputs is routed with double width and spacing. At sign-off the
+mean clock arrival at the port registers is 369 ps at SS, the skew of the whole
+tree is 72 ps and the largest clock slew is 29.3 ps at TT (run record
+``r10_first_signoff``).
+
+The SRAM clock pins are taken off the clock net before the tree is built. Each
+is then connected to the net of its lane's tree whose edge comes closest to
+60 ps ahead of the lane's registers. The early edge helps the read path and the
+50 ps hold requirement at the macro inputs, and costs the same time on the
+address and data paths into the macros. In lane 1 the pins are 51 to 64 ps
+ahead. In lane 0 no net near the key memories in the north-east corner has an
+earlier edge, so they are only 17 and 28 ps ahead and the entry memory 39 ps.
+Hold at the macro inputs is met at every corner all the same (run record
+``r07_clock_tree``). A buffer of their own would be needed for the full 60 ps.
+
 The registers of each port interface hang on one clock branch, because the port
 budgets count from their mean clock arrival and sign-off allows them only a
 small spread about it.
@@ -571,6 +666,11 @@ rest on their typical-only timing model, with a 10% derate, and are estimates.
        180 enable fanout + 155 meta write setup, uncertainty and early SRAM
        clock, plus 5% OCV
      - about 910
+
+After placement, at a depth of 16 and with ideal clocks, the worst setup slack
+was +95.5 ps and no pipeline stage had less than 117 ps (run record
+``r04_placed_timing``). The routed layout has a worst setup slack of +93 ps at
+SS.
 
 Every port is registered at the port. The time left inside the block is the
 period less the external delay and the uncertainty, counted from the mean clock
@@ -608,27 +708,89 @@ arrival at the port registers.
      - 2,500
      - 7,460
 
-The throughput estimate comes from a cycle model of the dispatch rules
-(``model/throughput.py``). With uniform keys, equal numbers of arrivals and
-posts, 5% of posts wildcard and every arrival counted as a meta write, it gives
-1.07 operations a cycle against the limit of 0.9. About 0.8% of operations
-replay. The head of the queue waits on a full write buffer in about 17% of
-cycles, and the second slot is lost mostly to two operations for one bank.
+A cycle model of the dispatch rules (``model/throughput.py``) gave 1.07
+operations a cycle with uniform keys, equal numbers of arrivals and posts, 5%
+of posts wildcard and every arrival counted as a meta write. In the model about
+0.8% of operations replay, the head of the queue waits on a full write buffer
+in about 17% of cycles, and the second slot is lost mostly to two operations
+for one bank. The rate measured by the testbench's workload run is given
+under Results.
 
-For idle power, an LVT netlist leaks about 0.5 mW at SS and 100 C against about
-0.07 mW in RVT. The limit of 15% of full-load standard-cell power is about 0.5
-to 0.7 mW. An LVT default would use nearly all of it in leakage alone, while
-the RVT default leaves most of it for the clock from the port to the root
-gates and the few flip-flops that stay clocked. These power figures are
-estimates until the workload run gives the activity.
+Idle leakage decides the threshold voltages, because idle standard-cell power
+may be only 15% of full load. An LVT netlist was estimated to leak about 0.5 mW
+at SS and 100 C. Measured on the routed netlist with the workload's
+activity, full load takes 8.59 mW and idle 0.771 mW, so idle is 8.98% (run
+record ``r11_idle_power``). Leakage is 0.199 mW of the idle figure. The 1,018
+SLVT cells from timing repair leak 0.103 mW of it, more than the 43,161 RVT
+cells together (0.084 mW).
 
 Static IR drop is limited to 2% of the supply on each rail (12.6 mV at
 0.63 V), measured from the block's M9 supply pins. The drop of the chip grid
 down to those pins adds to it, so the level above owns the rest of the chip's
 budget. If the chip holds the 5% that sign-off allows, the level above gets 3%
-(18.9 mV) to the block's pins. The eight macros, at 4 mW each, draw 32 mW,
-which is most of the block's load (an estimate).
+(18.9 mV) to the block's pins. The memories dominate the load. Each is assumed
+to draw 4 mW beyond its Liberty power, so every power and IR figure below that
+includes them is an estimate.
 
-The synthesized design is expected at about 34,000 instances, and about 45,000
-after placement, at a wildcard depth of 16. The depth is set after the first
-synthesis.
+Results
+-------
+
+Every figure below was measured on the routed layout or its netlist and passes
+its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 30 18
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run record
+   * - throughput, uniform keys, 5% wildcard posts
+     - at least 0.9 operations a cycle
+     - 0.994 (``test=workload``)
+     - ``r10_first_signoff``
+   * - arrival to result, engine idle
+     - at most 8 cycles
+     - 7 (``test=latency``)
+     - ``r10_first_signoff``
+   * - worst setup slack, ``func``, SS
+     - 0
+     - +93.0 ps
+     - ``r10_first_signoff``
+   * - worst hold slack, ``func``, FF
+     - 0
+     - +8.8 ps
+     - ``r10_first_signoff``
+   * - spread of the port registers about their mean clock arrival, SS
+     - 62.5 ps (5% of the period)
+     - 26.4 ps
+     - ``r10_first_signoff``
+   * - static IR drop, VDD and VSS (estimate)
+     - 2% of the supply
+     - 1.69% (10.6 mV), 1.54% (9.7 mV)
+     - ``r10_first_signoff``
+   * - power at SS, workload (estimate)
+     - none
+     - 60.07 mW, memories 52.28 mW
+     - ``r10_first_signoff``
+   * - idle to full-load standard-cell power, SS
+     - 15%
+     - 8.98%
+     - ``r11_idle_power``
+   * - placed standard cells
+     - 96,000
+     - 45,235 (36,335 synthesized)
+     - ``r10_first_signoff``
+   * - SLVT share of instances
+     - 25%
+     - 2.25%
+     - ``r10_first_signoff``
+   * - excluded cells
+     - 0
+     - 0
+     - ``r10_first_signoff``
+   * - utilization, cells, taps and macros
+     - 54% at RTL freeze
+     - 53.7% placed, 55.7% routed
+     - ``r09_placed_outline``, ``r10_first_signoff``
