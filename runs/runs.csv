@@ -9,3 +9,4 @@ r07_clock_tree,5_1_grt,25.2,0.0,15.0,0,not routed,15757
 r08_macro_pin_tracks,5_1_grt failed,n/a,n/a,n/a,no pin access,not routed,n/a
 r09_placed_outline,3_place,147.7,0.0,-5.5,not routed,not routed,15202
 r10_first_signoff,signoff,93.0,0.0,8.8,0,0,15769
+r13_release,signoff,93.0,0.0,8.8,0,0,15769
