@@ -73,9 +73,13 @@ placed layout. Other targets:
 |---|---|
 | `make synth` | the synthesized netlist, `build/tme/synth.v` |
 | `make place` | floorplan, scan, power grid and placement, `build/tme/placed.def` |
-| `make route` | clock tree, routing, fill and the GDS, `build/tme/final.def`, `final.gds` |
+| `make cts`, `make grt` | through the clock tree, or through global routing |
+| `make final` | detailed routing, fill and the GDS, `build/tme/final.def`, `final.v`, `final.gds` |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make signoff-slack` | sign-off's slack and electrical checks alone, between layouts |
+| `make reset-check`, `make scan-check`, `make idle-power` | the four-state reset check, the scan shift through every chain, the idle-to-full power ratio |
+| `make bench`, `make bench-full` | the testbench alone, or with coverage and mutants |
 | `make model` | the protocol models (needs the Debian package rumur; not run in CI) |
 | `make picture` | `doc/images/tme_placed.png` |
 
