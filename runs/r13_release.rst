@@ -21,6 +21,10 @@ and every project check passed::
    scan_shift_check: PASS     8 chains, 9718 flops
    idle_power: PASS           full load 8.5867 mW, idle 0.7710 mW, ratio 8.98 % (limit 15 %)
 
+A second run on the same build, ``signoff run signoff/tme.toml --release``,
+which holds the release bars with nothing allowed open, also ended
+``SIGNOFF PASS tme: 29 passed``.
+
 Every figure equals the one of the second whole run in run record
 ``r10_first_signoff`` to the last digit, which shows that the flow repeats
 exactly at its pinned thread counts.
