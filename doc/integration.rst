@@ -108,7 +108,7 @@ at every other edge.
 
 Every port is registered inside the block, and the registers of each port
 interface sit on one branch of the block's clock tree. The mean clock arrival
-at the port registers is 369 ps at SS, 260 ps at TT and 198 ps at FF, and the
+at the port registers is 368 ps at SS, 259 ps at TT and 198 ps at FF, and the
 Liberty views include it.
 
 Resets
@@ -166,8 +166,8 @@ the block's, so your level owns the rest of the chip's budget. If the chip
 holds the 5% that sign-off allows, you have 3% of the supply (18.9 mV) down to
 each copy's M9 pins.
 
-Each copy draws 60.07 mW at SS under full load, of which the eight memory
-macros take 52.28 mW. Idle standard-cell power is 8.98% of full load, against
+Each copy draws 59.97 mW at SS under full load, of which the eight memory
+macros take 52.28 mW. Idle standard-cell power is 8.01% of full load, against
 a limit of 15%. The memories and most of the clock tree are gated off when no
 operation is in flight.
 

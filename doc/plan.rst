@@ -9,8 +9,8 @@ Tag-matching engine interface document, which you should read first. This
 specification describes how the engine is built to meet it.
 
 The macro is one level with no hardened block inside it, so flat timing across
-a hierarchy does not apply to it. It contains eight memory macros and 45,235
-placed standard cells (run record ``r10_first_signoff``).
+a hierarchy does not apply to it. It contains eight memory macros and 44,206
+placed standard cells (run record ``r14_memory_clock_lead``).
 
 Fully specified posts are kept in a hash table of 512 bins with four ways each,
 split over two banks. Wildcard posts (any source or any tag) are kept in a
@@ -454,8 +454,8 @@ and LVT and SLVT cells come only from timing repair. The clock tree uses RVT
 buffers only. The reason is idle leakage, measured under Budgets below. The
 layout flow also bars the LVT flip-flops and clock gates and ``DFFHQx4``, which
 has no scan twin. The routed layout holds no excluded cell, and SLVT cells make
-up 2.25% of instances, none of them on a clock net (run record
-``r10_first_signoff``).
+up 1.45% of instances, none of them on a clock net (run record
+``r14_memory_clock_lead``).
 
 Floorplan
 ---------
@@ -507,8 +507,9 @@ which puts the width at 137.916 um after it is snapped to the 0.054 um site.
    * - die
      - 142.236 x 211.680
 
-The clock tree and hold repair add about 9% of cell area after placement, so
-sign-off reads 55.7% on the routed layout against 53.7% at detailed placement.
+The clock tree and hold repair add about 8% of cell area after placement, so
+sign-off reads 55.4% on the routed layout against 53.7% at detailed placement
+(run record ``r14_memory_clock_lead``).
 
 Bank 0's four macros form a group in the north-east corner and bank 1's in the
 south-east corner, flush with the core edges. Every macro is placed in R0 with
@@ -622,19 +623,21 @@ their regions and leave the long wires in front of them toggling at idle. The
 tree is built from RVT buffers only (``BUFx4``, ``BUFx6f``, ``BUFx8`` and
 ``BUFx12``) with a 30 ps skew bound. The trunk from the entry to the root gates
 and their outputs is routed with double width and spacing. At sign-off the
-mean clock arrival at the port registers is 369 ps at SS, the skew of the whole
-tree is 72 ps and the largest clock slew is 29.3 ps at TT (run record
-``r10_first_signoff``).
+mean clock arrival at the port registers is 368 ps at SS, the skew of the whole
+tree is 36 ps and the largest clock slew is 29.4 ps at TT (run record
+``r14_memory_clock_lead``).
 
 The SRAM clock pins are taken off the clock net before the tree is built. Each
 is then connected to the net of its lane's tree whose edge comes closest to
-60 ps ahead of the lane's registers. The early edge helps the read path and the
+60 ps ahead of the lane's registers, and the lane is timed again with its
+memories in place, because their 25 fF pins slow the registers under the same
+leaf. If any pin of a lane then misses 40 to 80 ps, every memory pin of that
+lane gets an RVT buffer of its own beside the macro, fed from the net whose
+edge comes nearest the target. The early edge helps the read path and the
 50 ps hold requirement at the macro inputs, and costs the same time on the
-address and data paths into the macros. In lane 1 the pins are 51 to 64 ps
-ahead. In lane 0 no net near the key memories in the north-east corner has an
-earlier edge, so they are only 17 and 28 ps ahead and the entry memory 39 ps.
-Hold at the macro inputs is met at every corner all the same (run record
-``r07_clock_tree``). A buffer of their own would be needed for the full 60 ps.
+address and data paths into the macros. Lane 0's pins are 52 to 68 ps ahead
+and lane 1's 79 to 85 ps, up to 25 ps over the target, and hold at the macro
+inputs is met at every corner (run record ``r14_memory_clock_lead``).
 
 The registers of each port interface hang on one clock branch, because the port
 budgets count from their mean clock arrival and sign-off allows them only a
@@ -669,8 +672,8 @@ rest on their typical-only timing model, with a 10% derate, and are estimates.
 
 After placement, at a depth of 16 and with ideal clocks, the worst setup slack
 was +95.5 ps and no pipeline stage had less than 117 ps (run record
-``r04_placed_timing``). The routed layout has a worst setup slack of +93 ps at
-SS.
+``r04_placed_timing``). The routed layout has a worst setup slack of +84.9 ps
+at SS.
 
 Every port is registered at the port. The time left inside the block is the
 period less the external delay and the uncertainty, counted from the mean clock
@@ -719,10 +722,11 @@ under Results.
 Idle leakage decides the threshold voltages, because idle standard-cell power
 may be only 15% of full load. An LVT netlist was estimated to leak about 0.5 mW
 at SS and 100 C. Measured on the routed netlist with the workload's
-activity, full load takes 8.59 mW and idle 0.771 mW, so idle is 8.98% (run
-record ``r11_idle_power``). Leakage is 0.199 mW of the idle figure. The 1,018
-SLVT cells from timing repair leak 0.103 mW of it, more than the 43,161 RVT
-cells together (0.084 mW).
+activity, full load takes 8.49 mW and idle 0.680 mW, so idle is 8.01% (run
+record ``r14_memory_clock_lead``). In the earlier layout of run record
+``r11_idle_power`` (8.98%), leakage was 0.199 mW of the idle figure, and the
+1,018 SLVT cells from timing repair leaked 0.103 mW of it, more than the
+43,161 RVT cells together (0.084 mW).
 
 Static IR drop is limited to 2% of the supply on each rail (12.6 mV at
 0.63 V), measured from the block's M9 supply pins. The drop of the chip grid
@@ -749,48 +753,48 @@ its limit.
    * - throughput, uniform keys, 5% wildcard posts
      - at least 0.9 operations a cycle
      - 0.994 (``test=workload``)
-     - ``r10_first_signoff``
+     - ``r14_memory_clock_lead``
    * - arrival to result, engine idle
      - at most 8 cycles
      - 7 (``test=latency``)
-     - ``r10_first_signoff``
+     - ``r14_memory_clock_lead``
    * - worst setup slack, ``func``, SS
      - 0
-     - +93.0 ps
-     - ``r10_first_signoff``
+     - +84.9 ps
+     - ``r14_memory_clock_lead``
    * - worst hold slack, ``func``, FF
      - 0
-     - +8.8 ps
-     - ``r10_first_signoff``
+     - +10.3 ps
+     - ``r14_memory_clock_lead``
    * - spread of the port registers about their mean clock arrival, SS
      - 62.5 ps (5% of the period)
-     - 26.4 ps
-     - ``r10_first_signoff``
+     - 18.2 ps
+     - ``r14_memory_clock_lead``
    * - static IR drop, VDD and VSS (estimate)
      - 2% of the supply
      - 1.69% (10.6 mV), 1.54% (9.7 mV)
-     - ``r10_first_signoff``
+     - ``r14_memory_clock_lead``
    * - power at SS, workload (estimate)
      - none
-     - 60.07 mW, memories 52.28 mW
-     - ``r10_first_signoff``
+     - 59.97 mW, memories 52.28 mW
+     - ``r14_memory_clock_lead``
    * - idle to full-load standard-cell power, SS
      - 15%
-     - 8.98%
-     - ``r11_idle_power``
+     - 8.01%
+     - ``r14_memory_clock_lead``
    * - placed standard cells
      - 96,000
-     - 45,235 (36,335 synthesized)
-     - ``r10_first_signoff``
+     - 44,206 (36,335 synthesized)
+     - ``r14_memory_clock_lead``
    * - SLVT share of instances
      - 25%
-     - 2.25%
-     - ``r10_first_signoff``
+     - 1.45%
+     - ``r14_memory_clock_lead``
    * - excluded cells
      - 0
      - 0
-     - ``r10_first_signoff``
+     - ``r14_memory_clock_lead``
    * - utilization, cells, taps and macros
      - 54% at RTL freeze
-     - 53.7% placed, 55.7% routed
-     - ``r09_placed_outline``, ``r10_first_signoff``
+     - 53.7% placed, 55.4% routed
+     - ``r09_placed_outline``, ``r14_memory_clock_lead``

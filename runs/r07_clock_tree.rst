@@ -66,3 +66,10 @@ area at 86% of capacity), +25.2 ps of setup slack at the slow corner and
 The final layout, with the denser supply grid of run record
 ``r10_first_signoff``, reads +74.7 ps and +15.0 ps at global route, with the
 tightest area at 89%.
+
+Correction
+----------
+
+The memory clock leads in the table above were computed before the memories
+were hung on the tree and are too small. Run record ``r14_memory_clock_lead``
+gives the leads on the routed layout and the buffers that now set them.

@@ -10,3 +10,4 @@ r08_macro_pin_tracks,5_1_grt failed,n/a,n/a,n/a,no pin access,not routed,n/a
 r09_placed_outline,3_place,147.7,0.0,-5.5,not routed,not routed,15202
 r10_first_signoff,signoff,93.0,0.0,8.8,0,0,15769
 r13_release,signoff,93.0,0.0,8.8,0,0,15769
+r14_memory_clock_lead,signoff,84.9,0.0,10.3,0,0,15676

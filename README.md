@@ -18,26 +18,26 @@ The design is signed off: the whole sign-off of the routed layout ended
 SIGNOFF PASS, and the project's own checks pass. The RTL is frozen at commit
 `2a8fc7c`; a later RTL change needs a reason from a report, a review or a
 failing test. The figures below come from the release run of
-`make signoff` on a clean checkout of commit `bd49bb4` (run record
-`r13_release`), except where another run is named.
+`make signoff` on a clean checkout of commit `5175979` (run record
+`r14_memory_clock_lead`), except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.25 ns | +93.0 ps (TT +267.5, FF +361.0), TNS 0 | sign-off slack, r13_release |
-| Hold at FF (and SS) | 0 ps | +8.8 ps (SS +14.0) | sign-off slack, r13_release |
-| Scan shift clock, 100 MHz | 10 ns | +6.60 ns at SS | sign-off slack, r13_release |
-| AXI4-Lite clock, 400 MHz from `axi_phase` | 2.5 ns | met in the func mode | sign-off slack, r13_release |
-| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns) | as stated | met, port register spread 26.8 ps (limit 62.5) | sign-off sdc and clocks, r13_release |
+| Core clock, setup at SS with 5% OCV | 1.25 ns | +84.9 ps (TT +260.3, FF +359.2), TNS 0 | sign-off slack, r14_memory_clock_lead |
+| Hold at FF (and SS) | 0 ps | +10.3 ps (SS +36.6) | sign-off slack, r14_memory_clock_lead |
+| Scan shift clock, 100 MHz | 10 ns | +6.61 ns at SS | sign-off slack, r14_memory_clock_lead |
+| AXI4-Lite clock, 400 MHz from `axi_phase` | 2.5 ns | met in the func mode | sign-off slack, r14_memory_clock_lead |
+| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns) | as stated | met, port register spread 18.2 ps (limit 62.5) | sign-off sdc and clocks, r14_memory_clock_lead |
 | Throughput, uniform keys, 5% wildcard posts | at least 0.9 op/cycle | 0.994 | testbench `test=workload` |
 | Arrival to result, no contention | at most 8 cycles | 7 (6 when running) | testbench `test=latency` |
-| Excluded cells, clock tree and hold buffers included | 0 | 0 | `scripts/cell_report.py`, r13_release |
-| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 2.25%; none | `scripts/cell_report.py`, r13_release |
-| Idle standard-cell power against full load | at most 15% | 8.98% (0.771 of 8.587 mW) | `scripts/idle_power.py`, r13_release |
-| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.69% VDD, 1.54% VSS | sign-off ir, r13_release |
-| Utilization at RTL freeze | 54% | outline sized at 54%; 55.7% on the routed layout | r09_placed_outline, r13_release |
+| Excluded cells, clock tree and hold buffers included | 0 | 0 | `scripts/cell_report.py`, r14_memory_clock_lead |
+| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 1.45%; none | `scripts/cell_report.py`, r14_memory_clock_lead |
+| Idle standard-cell power against full load | at most 15% | 8.01% (0.680 of 8.490 mW) | `scripts/idle_power.py`, r14_memory_clock_lead |
+| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.69% VDD, 1.54% VSS | sign-off ir, r14_memory_clock_lead |
+| Utilization at RTL freeze | 54% | outline sized at 54%; 55.4% on the routed layout | r09_placed_outline, r14_memory_clock_lead |
 | Outline, 3:2, long side vertical | 1.5 | core 137.916 x 207.360 um (1.504), die 142.236 x 211.680 um | r09_placed_outline |
-| Placed instances (planned about 48,000) | 96,000 at most | 45,235 | sign-off placement, r13_release |
-| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r13_release |
+| Placed instances (planned about 48,000) | 96,000 at most | 44,206 | sign-off placement, r14_memory_clock_lead |
+| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r14_memory_clock_lead |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants |
 
 Power and IR drop rest on the memories' typical-only model and the
@@ -47,9 +47,9 @@ not apply.
 
 Open points, none of which fails a limit:
 
-- In lane 0 the SRAM clock pins lead the lane's registers by 17 to 39 ps,
-  not the plan's 60 ps (lane 1: 51 to 64 ps). Hold at the memory inputs is
-  met (run record `r07_clock_tree`).
+- The SRAM clock pins of lane 1 lead the lane's registers by 79 to 85 ps,
+  up to 25 ps more than the plan's 60 ps (lane 0: 52 to 68 ps). Hold at the
+  memory inputs is met (run record `r14_memory_clock_lead`).
 - Four mutants survive because nothing at a port or register can show them;
   `runs/mutants.rst` gives the reasoning for each. Among them, the bins'
   overflow flags are only ever set together with the return hold, so they
