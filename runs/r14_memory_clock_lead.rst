@@ -46,7 +46,9 @@ Release
 
 ``make signoff`` on a clean clone of commit ``5175979`` rebuilt everything in
 23 minutes and ended ``SIGNOFF PASS tme: 29 passed`` (frozen, antenna,
-rebuilt, levels and faults not applicable). Every project check passed::
+rebuilt, levels and faults not applicable). A second run on the same build,
+``signoff run signoff/tme.toml --release``, also ended ``SIGNOFF PASS``.
+Every project check passed::
 
    cell_report: PASS          excluded instances 0, SLVT share 1.45 %, SLVT on clock nets 0
    utilization: PASS          53.16 % of the placed design against 54 +/- 1 %
