@@ -5,6 +5,8 @@ set -euo pipefail
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build="$root/build/model"
+mkdir -p "$build"
+build=$(realpath "$build")
 time_limit=300
 threads=4
 
@@ -29,6 +31,25 @@ failed=0
 for model in "${models[@]}"; do
   name=$(basename "$model" .m)
   log="$build/$name.log"
+
+  # Apply a patch to the model its header names
+  if [[ "$model" == *.patch ]]; then
+    name=$(basename "$model" .patch)
+    base=$(sed -n 's/^--- \([^[:space:]]*\).*/\1/p' "$model" | head -n 1)
+    if [ -z "$base" ] || [ ! -f "$root/$base" ]; then
+      echo "FAIL $name: patch $model names no model file"
+      failed=1
+      continue
+    fi
+    cp "$root/$base" "$build/$name.m"
+    if ! patch -s "$build/$name.m" < "$model"; then
+      echo "FAIL $name: patch $model does not apply to $base"
+      failed=1
+      continue
+    fi
+    model="$build/$name.m"
+    log="$build/$name.log"
+  fi
 
   # Generate and compile the verifier
   echo "$name: generating verifier"
