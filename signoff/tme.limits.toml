@@ -103,3 +103,8 @@ min = 0.9
 [[goal]]
 figure = "bench_max_uncontended_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 54% utilization, 3:2 with the long side vertical
+[[goal]]
+figure = "die_area_um2"
+max = 30110
