@@ -306,6 +306,20 @@ the engine was idle. The limit is edge 8. The engine sustains at least 0.9
 operations per cycle on uniformly hashed traffic with at most 5% wildcard
 posts.
 
+This rate is measured with a post and an arrival offered in every cycle and
+about 48 posts live, a load that the testbench's workload run
+(``test=workload``) reaches within the first 500 of its 4,000 measured cycles
+and then keeps. The work of an operation and the rules that hold dispatch do
+not depend on the number of live posts, so the rate stands for any load at
+which every post is kept. The load only has to stay clear of the rules that
+return a post. With 48 live posts the bins fill about 2% of their 2,048 ways,
+so under uniform hashing a fully specified post finds its bin full about twice
+in a million, and the wildcard list holds about two posts. The run aims 95% of
+its arrivals at the posts in the order in which they were kept, so no live post
+falls more than about 50 numbers behind the next sequence number, far from the
+24,577 at which the window can close. The run fails if a post is returned or
+the hold is set during the measurement.
+
 Registers
 ---------
 

@@ -138,6 +138,16 @@ module tme_tb;
   int pending_limit = 48;
   int res_ready_percent = 100;
 
+  // Sort the operations accepted in the measured workload window
+  bit measure_on = 0;
+  int unsigned measured_kept = 0;
+  int unsigned measured_kept_wildcard = 0;
+  int unsigned measured_returned = 0;
+  int unsigned measured_bin_matches = 0;
+  int unsigned measured_wildcard_matches = 0;
+  int unsigned measured_unexpected = 0;
+  int unsigned measured_live_peak = 0;
+
   // Track the AXI4-Lite driver
   semaphore write_lock = new(1);
   semaphore read_lock = new(1);
@@ -256,15 +266,30 @@ module tme_tb;
     return produced;
   endfunction
 
+  function automatic void measure_op(input bit is_post, input logic [127:0] data, input bit produced,
+                                     input logic [63:0] result);
+    if (is_post && produced) measured_returned++;
+    else if (is_post) begin
+      measured_kept++;
+      if (is_wildcard_post(data)) measured_kept_wildcard++;
+    end else if (result[49:48] == KIND_UNEXPECTED) measured_unexpected++;
+    else if (result[50]) measured_wildcard_matches++;
+    else measured_bin_matches++;
+    if (model.live_posts > measured_live_peak) measured_live_peak = model.live_posts;
+  endfunction
+
   function automatic void accept_op(input bit is_post, input logic [127:0] data);
     logic [63:0] result;
+    bit produced;
     if (capture_on) begin
       captured_is_post.push_back(is_post);
       captured_data.push_back(data);
       captured_edge.push_back(edge_count);
       return;
     end
-    if (apply_op(model, is_post, data, 1'b1, result)) expected.push_back(result);
+    produced = apply_op(model, is_post, data, 1'b1, result);
+    if (produced) expected.push_back(result);
+    if (measure_on) measure_op(is_post, data, produced, result);
   endfunction
 
   function automatic void check_result(input logic [63:0] want, input logic [63:0] got);
@@ -883,8 +908,15 @@ module tme_tb;
   // Measure the sustained workload
   task automatic test_workload();
     int start_edge;
+    int end_edge;
     int start_ops;
+    int start_posts;
+    int start_live;
+    bit start_hold;
+    int operations;
+    int posts;
     real rate;
+    live_post_t live[$];
     $display("workload: both ports saturated, uniform keys, 5%% wildcard posts");
     set_pool(0);
     wildcard_percent = 5;
@@ -895,17 +927,47 @@ module tme_tb;
     cycles(300);
 
     // Count operations over the saturated window
+    start_hold = model.hold;
     start_edge = edge_count;
     start_ops = posts_accepted + arrivals_accepted;
+    start_posts = posts_accepted;
+    start_live = model.live_posts;
+    measure_on = 1;
     for (int step = 1; step <= 8; step++) begin
       cycles(500);
-      $display("  %0d cycles, %0d operations, %0d results", edge_count - start_edge,
-               posts_accepted + arrivals_accepted - start_ops, results_taken);
+      $display("  %0d cycles, %0d operations, %0d results, %0d live posts", edge_count - start_edge,
+               posts_accepted + arrivals_accepted - start_ops, results_taken, model.live_posts);
     end
-    rate = real'(posts_accepted + arrivals_accepted - start_ops) / real'(edge_count - start_edge);
+    measure_on = 0;
+    end_edge = edge_count;
+    operations = posts_accepted + arrivals_accepted - start_ops;
+    posts = posts_accepted - start_posts;
+    rate = real'(operations) / real'(end_edge - start_edge);
+    model.live_list(live);
     stop_traffic();
     $display("FIGURE ops_per_cycle %0.3f", rate);
-    if (model.return_count != 0) $display("  note: %0d posts returned", model.return_count);
+
+    // Sort the window's operations by outcome, as the model gave them at acceptance
+    $display("  window of edges %0d to %0d: %0d posts and %0d arrivals accepted", start_edge, end_edge - 1, posts,
+             operations - posts);
+    $display("  posts kept %0d (%0d wildcard), posts returned %0d", measured_kept, measured_kept_wildcard,
+             measured_returned);
+    $display("  arrivals matched by a bin post %0d, matched by a wildcard post %0d, unexpected %0d",
+             measured_bin_matches, measured_wildcard_matches, measured_unexpected);
+    $display("  live posts %0d at the start of the window, %0d at the end, at most %0d", start_live, live.size(),
+             measured_live_peak);
+    if (live.size() != 0) begin
+      $display("  oldest live post %0d sequence numbers behind the next", model.age(live[0].sequence_number));
+    end
+
+    // Fail a window in which the engine returned posts instead of keeping them
+    if (measured_kept + measured_returned != posts ||
+        measured_bin_matches + measured_wildcard_matches + measured_unexpected != operations - posts) begin
+      fail("window counts do not add up to the operations accepted");
+    end
+    if (start_hold) fail("return hold set before the measured window");
+    if (measured_returned != 0) fail($sformatf("%0d posts returned in the measured window", measured_returned));
+    if (model.hold) fail("return hold set at the end of the measured window");
 
     wait_idle();
     check_registers();
