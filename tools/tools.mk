@@ -168,20 +168,32 @@ POWER_SPEF ?= $(BUILD)/signoff-full/parasitics/SS.spef
 idle-power:
 	$(IDLE_POWER) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF)
 
-# Hand-off views from the routed database, one session a corner so that each model keeps its own delays
+# Hand-off views from the routed database, one session a corner and mode so that each model keeps its own delays
 VIEWS_DIR := $(WORK_HOME)/views
+VIEW_DB := $(RESULTS)/6_final.odb
+VIEW_PARASITICS := $(BUILD)/signoff-full/parasitics
 corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib \
   $(foreach file,AO_$(2)_$(1)_nldm_211120 INVBUF_$(2)_$(1)_nldm_220122 OA_$(2)_$(1)_nldm_211120 SIMPLE_$(2)_$(1)_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(file).lib.gz)
 view_libs = $(foreach vt,RVT LVT SLVT,$(call corner_libs,$(1),$(vt))) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Sessions as corner:library corner:mode:constraints, in order
+# The common sessions write the abstract, the netlist and each mode's SDC. The functional session of a corner
+# hands on sign-off's parasitics, which the shift model of that corner then reads.
+VIEW_SESSIONS = common:SS:func:func common:SS:shift:shift \
+  slow:SS:func:views typical:TT:func:views fast:FF:func:views \
+  slow:SS:shift:views_shift typical:TT:shift:views_shift fast:FF:shift:views_shift
+view_field = $(word $(2),$(subst :, ,$(1)))
+view_log = $(VIEWS_DIR)/$(call view_field,$(1),1)_$(call view_field,$(1),3).log
 
 .PHONY: flow-views
 flow-views: flow-final
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	cp $(WORK_HOME)/final.gds $(VIEWS_DIR)/tme.gds
-	$(foreach view,common:SS:func slow:SS:views typical:TT:views fast:FF:views, \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEW_DB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEW_CORNER=$(word 1,$(subst :, ,$(view))) VIEW_LIBS="$(call view_libs,$(word 2,$(subst :, ,$(view))))" \
-	  VIEW_SDC=$(abspath constraints/$(word 3,$(subst :, ,$(view))).sdc) \
-	  $(LAYPNR) -exit -no_init flow/views.tcl > $(VIEWS_DIR)/$(word 1,$(subst :, ,$(view))).log 2>&1 || \
-	  { tail -20 $(VIEWS_DIR)/$(word 1,$(subst :, ,$(view))).log; exit 1; };)
+	$(foreach view,$(VIEW_SESSIONS), \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_PARASITICS)/$(call view_field,$(view),2).spef \
+	  VIEW_CORNER=$(call view_field,$(view),1) VIEW_MODE=$(call view_field,$(view),3) \
+	  VIEW_LIBS="$(call view_libs,$(call view_field,$(view),2))" \
+	  VIEW_SDC=$(abspath constraints/$(call view_field,$(view),4).sdc) \
+	  $(LAYPNR) -exit -no_init flow/views.tcl > $(call view_log,$(view)) 2>&1 || \
+	  { tail -20 $(call view_log,$(view)); exit 1; };)
 	ls -l $(VIEWS_DIR)
