@@ -20,7 +20,7 @@ LAYOUT_DONT_USE = $(shell cat $(EXCLUDED_PATTERNS) 2>/dev/null) DFFHQx4_ASAP7_75
 
 PLACED_DEF := $(WORK_HOME)/placed.def
 
-.PHONY: all ci test bench-full synth floorplan place cts grt final views signoff signoff-slack ci-flow early check-floorplan picture model bench
+.PHONY: all ci test bench-full synth floorplan place cts grt final views views-readback signoff signoff-slack ci-flow early check-floorplan picture model bench
 all: place
 
 include tools/tools.mk
@@ -41,8 +41,24 @@ grt: flow-grt
 
 final: flow-final
 
-# GDS, abstract, Liberty and SPEF for each corner, netlist and constraints, under build/tme/views
+# GDS, abstract, Liberty and SPEF for each corner, netlist and constraints, under build/tme/views, with sign-off's
+# cell and idle power reports beside them; each report must have passed on the database that the views come from
+VIEW_REPORTS = cell_report:$(WORK_HOME)/final.def idle_power:$(WORK_HOME)/final.v idle_power:$(VIEW_PARASITICS)/SS.spef
 views: flow-views
+	for entry in $(VIEW_REPORTS); do \
+	  report=$(CHECKS_DIR)/$${entry%%:*}.txt; database=$${entry#*:}; \
+	  test -s $$report || { echo "views: $$report is missing"; exit 1; }; \
+	  tail -n 1 $$report | grep -q 'PASS$$' || { echo "views: $$report does not end in PASS"; exit 1; }; \
+	  grep -qx "database $$database sha256 $$(sha256sum < $$database | cut -c1-64)" $$report || \
+	    { echo "views: $$report was not made from $$database as it stands"; exit 1; }; \
+	  cp $$report $(VIEWS_DIR)/; \
+	done
+	ls -l $(VIEWS_DIR)/*.txt
+
+# Read the views back as an integrator would and compare them with sign-off's flat timing (not part of CI)
+views-readback: views
+	python3 scripts/view_readback.py --views $(VIEWS_DIR) --signoff $(BUILD)/signoff-full \
+	  --def $(WORK_HOME)/final.def --netlist $(WORK_HOME)/final.v --out $(BUILD)/views-readback
 
 ci-flow: flow-ci
 
@@ -57,15 +73,28 @@ signoff-slack: final
 	signoff run signoff/tme.toml --only slack,electrical --out $(BUILD)/signoff-slack
 
 # Whole sign-off of the routed layout, then the project's own checks; every step runs and any failure fails
+# Each check's output goes to its own file under build/signoff-checks, headed by the files it read and the commit.
+CHECKS_DIR := $(BUILD)/signoff-checks
+check_header = { for file in $(2); do echo "database $$file sha256 $$(sha256sum < $$file | cut -c1-64)"; done; \
+  echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty)"; } > $(CHECKS_DIR)/$(1).txt
+check_log = 2>&1 | tee -a $(CHECKS_DIR)/$(1).txt
+
 signoff: final
+	rm -rf $(CHECKS_DIR) && mkdir -p $(CHECKS_DIR)
 	status=0; \
 	signoff run signoff/tme.toml --out $(BUILD)/signoff-full || status=1; \
-	python3 scripts/cell_report.py $(WORK_HOME)/final.def --excluded $(EXCLUDED_LIST) || status=1; \
-	python3 scripts/utilization.py $(PLACED_DEF) --target 54 --tolerance 1 || status=1; \
-	$(RESET_CHECK) $(WORK_HOME)/final.v || status=1; \
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk || status=1; \
-	$(SCAN_CHECK) $(WORK_HOME)/final.v || status=1; \
-	$(IDLE_POWER) --netlist $(WORK_HOME)/final.v --spef $(BUILD)/signoff-full/parasitics/SS.spef || status=1; \
+	$(call check_header,cell_report,$(WORK_HOME)/final.def); \
+	python3 scripts/cell_report.py $(WORK_HOME)/final.def --excluded $(EXCLUDED_LIST) $(call check_log,cell_report) || status=1; \
+	$(call check_header,utilization,$(PLACED_DEF)); \
+	python3 scripts/utilization.py $(PLACED_DEF) --target 54 --tolerance 1 $(call check_log,utilization) || status=1; \
+	$(call check_header,reset_x_check,$(WORK_HOME)/final.v); \
+	$(RESET_CHECK) $(WORK_HOME)/final.v $(call check_log,reset_x_check) || status=1; \
+	$(call check_header,check_floorplan,$(PLACED_DEF)); \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk $(call check_log,check_floorplan) || status=1; \
+	$(call check_header,scan_shift_check,$(WORK_HOME)/final.v); \
+	$(SCAN_CHECK) $(WORK_HOME)/final.v $(call check_log,scan_shift_check) || status=1; \
+	$(call check_header,idle_power,$(WORK_HOME)/final.v $(BUILD)/signoff-full/parasitics/SS.spef); \
+	$(IDLE_POWER) --netlist $(WORK_HOME)/final.v --spef $(BUILD)/signoff-full/parasitics/SS.spef $(call check_log,idle_power) || status=1; \
 	exit $$status
 
 # Pictures of the placed and the routed layout

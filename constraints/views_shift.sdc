@@ -1,0 +1,16 @@
+# Hand-off timing views in scan shift mode
+
+set constraints [file dirname [info script]]
+source [file join $constraints clocks_shift.sdc]
+
+# Scan shift holds the scan enable high, which also opens every clock gate through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+# The test mode is high during shift, so the synchronized resets follow the reset ports directly.
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join $constraints derates.sdc]
+
+# Port loads only: a driving cell here would be counted into every arc of the model.
+set_load 5 [all_outputs]
+
+source [file join $constraints ports_shift.sdc]
