@@ -197,3 +197,16 @@ flow-views: flow-final
 	  $(LAYPNR) -exit -no_init flow/views.tcl > $(call view_log,$(view)) 2>&1 || \
 	  { tail -20 $(call view_log,$(view)); exit 1; };)
 	ls -l $(VIEWS_DIR)
+
+# Memory clock leads and the slacks into and out of each memory, on the routed database with sign-off's parasitics
+LEAD_DIR := $(BUILD)/memory-lead
+LEAD_PARASITICS ?= $(BUILD)/signoff-full/parasitics
+.PHONY: memory-lead
+memory-lead:
+	mkdir -p $(LEAD_DIR)
+	@$(foreach corner,SS FF, \
+	  LEAD_CORNER=$(corner) LEAD_LIBS="$(call view_libs,$(corner))" LEAD_DB=$(RESULTS)/6_final.odb \
+	  LEAD_SPEF=$(LEAD_PARASITICS)/$(corner).spef LEAD_SDC=$(abspath constraints/func.sdc) \
+	  $(LAYPNR) -exit -no_init -threads 2 scripts/memory_clock_lead.tcl > $(LEAD_DIR)/$(corner).txt 2>&1 || \
+	  { tail -20 $(LEAD_DIR)/$(corner).txt; exit 1; };)
+	python3 scripts/memory_clock_lead.py $(LEAD_DIR)/SS.txt $(LEAD_DIR)/FF.txt | tee $(LEAD_DIR)/leads.txt
