@@ -50,103 +50,32 @@ proc lane_mean {lane} {
   list [expr {$sum / [llength $registers]}] [llength $registers]
 }
 
-# Connect an input to each of the twenty best ranked nets, time the pin behind it and keep the net closest to the target
-proc closest_net {iterm pin ranked target} {
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 19] {
-    set net [lindex $candidate 1]
-    $iterm connect $net
-    estimate_parasitics -placement
-    set arrival [late_arrival $pin]
-    set error [expr {abs($arrival - $target)}]
-    if {$best eq {} || $error < [lindex $best 0]} {
-      set best [list $error $net $arrival]
-    }
-    $iterm disconnect
-    if {$error < 8.0} {
-      break
-    }
-  }
-  $iterm connect [lindex $best 1]
-  return $best
-}
-
-# Hang each memory clock pin on its lane's tree, about 60 ps ahead of the lane's registers
-# The early edge gives the read path time and covers the 50 ps hold at the memory inputs. The pin's own
-# load and wire are estimated at 10 ps and 0.2 ps/um, then each pin is timed and other buffers tried.
-set lead 60.0
-set window 20.0
-set leads_before {}
+# Hang each memory clock pin on a buffer of its own, ahead of its lane's registers at SS by the lane's lead
+# Setup into and out of the memories would balance only with the memories clocked 60 to 160 ps after their lanes,
+# which hold at the memory inputs cannot take. Each lane's lead is the smallest at which no memory input of the
+# lane falls below the 15 ps hold margin at FF without hold buffers, as measured on the routed layout.
+set leads {0 45.0 1 72.0}
+set sizes {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 estimate_parasitics -placement
 foreach lane {0 1} {
   lassign [lane_mean $lane] mean count
-  set target [expr {$mean - $lead}]
   set gate [$block findInst u_clock_reset.u_gate_lane$lane.u_cell]
+  set root [[$gate findITerm GCLK] getNet]
   set buffers [branch_buffers $block [$gate getName]]
-  puts $report [format "lane %d: %d registers, mean late arrival %.1f ps, memory target %.1f ps, %d tree buffers" \
-    $lane $count $mean $target [llength $buffers]]
+  puts $report [format "lane %d: %d registers, mean late arrival %.1f ps, %d tree buffers" \
+    $lane $count $mean [llength $buffers]]
 
-  foreach entry $::memory_clock_pins {
-    lassign $entry inst_name pin_name
-    if {![string match u_bank$lane.* $inst_name]} {
-      continue
-    }
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set pin [get_pins $inst_name/$pin_name]
-    lassign [pin_location $iterm] pin_x pin_y
-
-    # Rank the buffers by their estimated arrival at the pin
-    set ranked {}
-    foreach buffer $buffers {
-      lassign $buffer net location arrival
-      lassign $location x y
-      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-      if {$distance > 150.0} {
-        continue
-      }
-      set estimate [expr {$arrival + 10.0 + 0.2 * $distance}]
-      lappend ranked [list [expr {abs($estimate - $target)}] $net]
-    }
-    if {[llength $ranked] == 0} {
-      utl::error FLW 911 "no buffer of lane $lane within 150 um of $inst_name/$pin_name"
-    }
-
-    lassign [closest_net $iterm $pin $ranked $target] error net arrival
-    puts $report [format "  %s/%s on %s: %.1f ps, %.1f ps ahead of the lane" $inst_name $pin_name [$net getName] \
-      $arrival [expr {$mean - $arrival}]]
-  }
-
-  # Time the lane again with its memories hung, because each memory clock pin loads its leaf like dozens of registers
-  lassign [lane_mean $lane] mean count
+  # Put the buffer 3 um outside the macro beside its pin, clear of the halo
   set branches {}
-  set misses 0
+  set inputs {}
   foreach entry $::memory_clock_pins {
     lassign $entry inst_name pin_name
     if {![string match u_bank$lane.* $inst_name]} {
       continue
     }
-    set before [expr {$mean - [late_arrival [get_pins $inst_name/$pin_name]]}]
-    lappend leads_before [list $lane $inst_name/$pin_name $before]
-    lappend branches [list $inst_name $pin_name]
-    if {abs($before - $lead) > $window} {
-      incr misses
-    }
-  }
-  if {$misses == 0} {
-    continue
-  }
-
-  # Put a buffer of its own beside every memory pin of a lane that misses, outside the macro's halo
-  # A memory left on a leaf came out up to 40 ps further ahead after routing than estimated here, so none is left.
-  # A memory clock pin is about 25 fF, so the branch takes a BUFx8 or larger. A BUFx4 there added 85 ps and a 105 ps slew.
-  set inputs {}
-  foreach branch $branches {
-    lassign $branch inst_name pin_name
     set memory [$block findInst $inst_name]
     set iterm [$memory findITerm $pin_name]
+    $iterm connect $root
     lassign [pin_location $iterm] pin_x pin_y
     set box [$memory getBBox]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
@@ -160,74 +89,83 @@ foreach lane {0 1} {
       -buffer_name clkmem_$name -net_name clkmem_net_$name
     set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
     $input disconnect
+    lappend branches [list $inst_name $pin_name]
     lappend inputs $input
   }
   detailed_placement
   estimate_parasitics -placement
 
-  # Feed each branch from the root gate's output or the lane's buffer closest to the target
-  # No net near these pins has the right edge, so the feeder may be far up the tree. The buffer is estimated at 45 ps.
-  # Each branch loads its feeder and slows the registers below it, so the target is set again and every feeder
-  # chosen again in three passes.
-  set feeders [concat [list [list [[$gate findITerm GCLK] getNet] [pin_location [$gate findITerm GCLK]] \
+  # Choose feeder and buffer size together for each branch
+  # Each branch loads its feeder and slows the registers below it, so the target is set again and every branch
+  # chosen again in three passes. The feeders are the root gate's output and the lane's tree buffers. The estimate
+  # of 45 ps for the buffer and 0.2 ps/um of wire ran 20 to 30 ps early on long branches, so each pass corrects
+  # it by the mean error of the branches timed in the pass before.
+  set feeders [concat [list [list $root [pin_location [$gate findITerm GCLK]] \
     [late_arrival [get_pins [$gate getName]/GCLK]]]] $buffers]
+  set bias 0.0
   foreach pass {1 2 3} {
     lassign [lane_mean $lane] mean count
-    set target [expr {$mean - $lead}]
-    if {$pass == 3} {
-      puts $report [format "lane %d with branches: mean late arrival %.1f ps, memory target %.1f ps" $lane $mean $target]
-    }
+    set target [expr {$mean - [dict get $leads $lane]}]
+    set errors {}
     foreach branch $branches input $inputs {
       lassign $branch inst_name pin_name
       set pin [get_pins $inst_name/$pin_name]
       set buffer [$input getInst]
-      $buffer swapMaster [$db findMaster BUFx8_ASAP7_75t_R]
       lassign [pin_location [$buffer findITerm Y]] branch_x branch_y
+
+      # Rank the feeders by their estimated arrival
       set ranked {}
       foreach feeder $feeders {
         lassign $feeder net location arrival
         lassign $location x y
         set distance [expr {double(abs($x - $branch_x) + abs($y - $branch_y)) / $dbu}]
-        set estimate [expr {$arrival + 45.0 + 0.2 * $distance}]
-        lappend ranked [list [expr {abs($estimate - $target)}] $net]
+        set estimate [expr {$arrival + 45.0 + 0.2 * $distance + $bias}]
+        lappend ranked [list [expr {abs($estimate - $target)}] $net $estimate]
       }
-      lassign [closest_net $input $pin $ranked $target] error net arrival
+      set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
 
-      # Size the buffer down where the edge is early and up where it is late
-      set size BUFx8_ASAP7_75t_R
-      if {$arrival < $target - 8.0} {
-        set other BUFx6f_ASAP7_75t_R
-      } elseif {$arrival > $target + 8.0} {
-        set other BUFx12_ASAP7_75t_R
-      } else {
-        set other {}
+      # Time every size on each of the eight best feeders and keep the pair closest to the target
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
       }
-      if {$other ne {}} {
-        $buffer swapMaster [$db findMaster $other]
-        estimate_parasitics -placement
-        set resized [late_arrival $pin]
-        if {abs($resized - $target) < $error} {
-          set size $other
-          set arrival $resized
-        } else {
-          $buffer swapMaster [$db findMaster $size]
+      set best {}
+      foreach size $sizes {
+        $buffer swapMaster [$db findMaster $size]
+        foreach candidate $ranked {
+          lassign $candidate rank net estimate
+          $input connect $net
+          estimate_parasitics -placement
+          set arrival [late_arrival $pin]
+          set error [expr {abs($arrival - $target)}]
+          if {$best eq {} || $error < [lindex $best 0]} {
+            set best [list $error $size $net $arrival $estimate]
+          }
+          $input disconnect
         }
       }
+      lassign $best error size net arrival estimate
+      $buffer swapMaster [$db findMaster $size]
+      $input connect $net
+      estimate_parasitics -placement
+      lappend errors [expr {$arrival - $estimate + $bias}]
       if {$pass == 3} {
-        puts $report [format "  %s/%s through %s (%s) from %s: %.1f ps, %.1f ps ahead of the lane" $inst_name $pin_name \
-          [$buffer getName] $size [$net getName] $arrival [expr {$mean - $arrival}]]
+        puts $report [format "  %s/%s through %s (%s) from %s: %.1f ps, target %.1f ps" $inst_name $pin_name \
+          [$buffer getName] $size [$net getName] $arrival $target]
       }
     }
+    set bias [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
+    puts $report [format "lane %d pass %d: estimate error %.1f ps on average" $lane $pass $bias]
   }
 }
 estimate_parasitics -placement
 
-# Report the lead of every memory clock pin before and after the branches
+# Report the lead of every memory clock pin
 set lane_means [list [lindex [lane_mean 0] 0] [lindex [lane_mean 1] 0]]
-foreach entry $leads_before {
-  lassign $entry lane pin before
-  set after [expr {[lindex $lane_means $lane] - [late_arrival [get_pins $pin]]}]
-  set line [format "lead %s: %.1f ps before, %.1f ps after" $pin $before $after]
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin_name
+  set lane [string index [lindex [split $inst_name .] 0] end]
+  set line [format "lead %s/%s: %.1f ps" $inst_name $pin_name \
+    [expr {[lindex $lane_means $lane] - [late_arrival [get_pins $inst_name/$pin_name]]}]]
   puts $report $line
   puts "clock: $line"
 }
