@@ -97,9 +97,11 @@ signoff: final
 	$(IDLE_POWER) --netlist $(WORK_HOME)/final.v --spef $(BUILD)/signoff-full/parasitics/SS.spef $(call check_log,idle_power) || status=1; \
 	exit $$status
 
-# Pictures of the placed and the routed layout
+# Pictures of the floorplan with the cell density, and of the placed and the routed layout
 picture:
 	mkdir -p doc/images
+	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py --def $(WORK_HOME)/final.def \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --png doc/images/tme_floorplan.png
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath doc/images/tme_placed.png) PICTURE_RESOLUTION=0.25 \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(WORK_HOME)/final.def PICTURE_PNG=$(abspath doc/images/tme_routed.png) PICTURE_RESOLUTION=0.4 \
