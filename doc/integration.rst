@@ -19,7 +19,7 @@ a command engine across the die.
 
 Each interface keeps its pins near its logic. The reserved bits that the engine
 never reads sit at the ends of their edge. Positions are pin centres from the
-die's lower left corner.
+die's lower left corner in R0.
 
 .. list-table::
    :header-rows: 1
@@ -55,12 +55,107 @@ die's lower left corner.
 
 The exact pin shapes are in the LEF.
 
-A mirrored placement (MY) puts the arrival and result pins on the east edge.
-You can use it for the second copy if its parser sits to the east, provided
-that your power straps still land on the block's M9 supply pins.
+Orientation
+~~~~~~~~~~~
 
-The block routes signals on M2 to M7 and uses M8 and M9 for its power grid,
-so route no NIC signal across it.
+You can place a copy in R0, MY, MX or R180. In all four the M4 pins stay on a
+vertical edge and the M5 pins on a horizontal one, so each pin still faces
+along its layer's preferred direction, and the M9 supply straps stay vertical.
+MY puts the arrival and result pins on the east edge, for a copy whose parser
+sits to the east. MX exchanges the north and south edges, so the post pins
+face south and the AXI4-Lite, clock and test pins face north. R180 does both.
+R90, R270 and the mirrored quarter turns are not allowed, because they would
+turn the M9 straps and every pin across its layer's direction.
+
+Every pin centre lies 12 nm above a multiple of 48 nm along its edge, in the
+block's own coordinates. An R0 copy placed on a multiple of 48 nm therefore
+puts its pins on M4 and M5 tracks with the same 12 nm offset as the block's
+own. A mirrored copy must be shifted to keep them there. For MY its origin goes
+to 12 nm above a multiple of 48 nm in x, and for MX to 24 nm above one in y.
+R180 takes both shifts.
+
+Spacing and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block needs no halo of its own, because the 2.16 um margin between core
+and die holds no cell, rail or supply strap. The east edge (in R0) carries no
+pin. In the released layout (run record ``r18_release_1_0``) no cell comes within
+2.16 um of it, and no signal wire within 10 um. The two copies can
+therefore abut along their east edges, an R0 copy with an MY copy to its east,
+each with its arrival and result pins facing its own parser. Another block can
+abut the east edge in the same way. In front of the three pin edges, leave your
+router room for the wires to 196 pins on the west edge, 130 on the north and
+128 on the south.
+
+The block routes signals on M2 to M7 and covers M8 and M9 with its power grid,
+and the LEF obstructs M1 to M9 over the whole outline. Route no NIC wire across
+the block. The only connection from above is the supply, from your bumps onto
+the block's M9 straps.
+
+Power and IR drop
+-----------------
+
+The block's supply pins are vertical M9 straps, 1.8 um wide, which run from
+y = 2.15 to 209.53 um. Each rail has a strap every 5.6 um, with the first VSS
+strap at x = 2.26 um and the first VDD strap at x = 5.06 um (left edges), so
+the two rails alternate every 2.8 um. VDD has 24 straps and VSS 25.
+
+The block's IR figure assumes that the NIC feeds each rail from bumps on a
+50 um grid, the VSS bumps offset from the VDD bumps by 25 um in both
+directions. Each bump feeds the three straps of its rail under its 16 um pad,
+at three points 6 um apart on each strap. Over one copy in R0 this gives the
+feed points below, from the die's lower left corner. For a mirrored copy they
+are mirrored with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Straps fed, centre x (um)
+     - Points on each strap, y (um)
+     - Feed points
+   * - VDD
+     - 12
+     - 5.96, 11.56, 17.16, and the same plus 50.4 and 100.8
+     - 6.5, 12.5, 18.5, and the same plus 50, 100 and 150
+     - 108
+   * - VSS
+     - 8
+     - 31.16, 36.76, 42.36, and the same plus 50.4
+     - 31.5, 37.5, 43.5, and the same plus 50, 100 and 150
+     - 72
+
+The block's static IR drop is limited to 2% of the supply on each rail
+(12.6 mV at 0.63 V), measured from its M9 pins. The drop of your grid down to
+the pins adds to it, so your level owns the rest of the chip's budget. If the
+chip holds the 5% that sign-off allows, you have 3% of the supply down to each
+copy's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's limit
+     - Block at sign-off
+     - Left to the NIC
+   * - VDD
+     - 2% (12.6 mV)
+     - 1.69% (10.6 mV)
+     - 3% (18.9 mV)
+   * - VSS
+     - 2% (12.6 mV)
+     - 1.54% (9.7 mV)
+     - 3% (18.9 mV)
+
+The sign-off figures are static, at SS, from run record
+``r18_release_1_0``. Plan your grid on the 2% limit rather than on the
+measured drop, because the drop rests on an estimate of the memories' power.
+
+Each copy draws 59.99 mW at SS under full load, of which the eight memory
+macros take 52.28 mW. Idle standard-cell power is 8.31% of full load, against
+a limit of 15% (both run record ``r18_release_1_0``). The memories and
+most of the clock tree are gated off when no operation is in flight.
 
 Clocks
 ------
@@ -69,57 +164,149 @@ Drive ``clk`` with the NIC core clock at 800 MHz. The AXI4-Lite clock
 ``axi_clk`` is made inside the macro by gating ``clk``, so the macro has no AXI
 clock pin. Instead you drive ``axi_phase``, which must be high in each core
 cycle that ends with a rising edge of the NIC's 400 MHz clock and low in the
-others. Generate it from a flip-flop on ``clk`` that toggles in step with that
-clock. It is sampled on ``clk`` with a 0.60 ns input delay.
+others. ``axi_phase`` goes straight to the enable of the AXI clock gate at the
+clock entry, with no register in between. Generate it from a flip-flop on
+``clk`` that toggles in step with the 400 MHz clock, and never from logic that
+can glitch. It has an input budget of 0.60 ns on ``clk`` (see Port budgets).
 
 Your AXI4-Lite master runs on the NIC's 400 MHz clock, which must be divided
-from the core clock and in phase with ``axi_clk``. The block's own constraints
-time the AXI4-Lite port to ``axi_clk`` with 1.2 ns input and output delays. In
-the block's Liberty those pins are timed against ``clk``, because ``axi_clk``
-does not reach the boundary. At the NIC level, paths between your 400 MHz
-registers and the ``s_axi_*`` pins therefore need a two-cycle multicycle path
-on ``clk`` (setup 2, hold 1), because the block samples and launches them only
-at every other edge.
+by two from the core clock and in phase with ``axi_clk``. The block's own
+constraints time the AXI4-Lite port to ``axi_clk`` with 1.2 ns input and
+output delays. The Liberty model has no ``axi_clk``, because that clock does
+not reach the boundary. It times every ``s_axi_*`` pin against ``clk``, with
+setup and hold arcs at the inputs and clock-to-output arcs at the outputs,
+and these arcs include the delay through the AXI clock gate and its tree.
+``axi_phase`` has setup and hold arcs to ``clk``, since it is the gate's
+enable. At the NIC level, constrain the paths between your 400 MHz registers
+and the ``s_axi_*`` pins as follows:
+
+* Define your 400 MHz clock as a clock generated from ``clk`` divided by two,
+  in phase with ``axi_clk``, and propagate ``clk`` into the block.
+* Give the paths a multicycle path of two core cycles, because the block
+  samples and launches them only at every other ``clk`` edge: ``-setup 2
+  -end`` and ``-hold 1 -end`` into the block, ``-setup 2 -start`` and ``-hold 1
+  -start`` out of it. Budget 1.2 ns of external delay.
+* Apply your usual 5% delay derates to the model instance. Its clock-to-output
+  arcs carry no derate, while its setup and hold arcs already include the
+  block's. Without the derates its outputs read about 27 ps optimistic at SS.
+* Expect about 37 ps (SS) and 19 ps (FF) less slack at the ``s_axi_*`` inputs
+  than the block's own flat timing gives, because the model cannot share a
+  clock path with your registers and so gets none of the block's
+  clock-reconvergence credit.
+
+The model also times ``rst_n`` and ``axi_rst_n`` as inputs clocked by
+``clk``. The block itself bounds them to 1.25 ns, not counting clock delay,
+from an arrival 0.6 ns after its port registers' clock. Meet that budget, and
+do not rely on the model's reset slack. Run record ``r17_views_readback``
+compares the models with flat timing port group by port group.
+
+Every data port is registered inside the block, and the registers of each port
+interface sit on one branch of the block's clock tree. The port budgets count
+from the mean clock arrival at those registers, so balance your tree against
+the insertion delays below. Your registers at the block's ports should see the
+clock edge when the block's port registers do, which means that your tree
+reaches the block's ``clk`` pin earlier by the insertion delay of the corner.
+The Liberty views include these delays in their arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean at the port registers (ps)
+     - ``axi_clk``, mean at the AXI port registers (ps)
+     - Largest deviation of a ``clk`` port register from the mean (ps)
+   * - SS (0.63 V, 100 C)
+     - 366
+     - 366
+     - 14.7
+   * - TT (0.70 V, 25 C)
+     - 258
+     - 257
+     - 10.8
+   * - FF (0.77 V, 0 C)
+     - 197
+     - 195
+     - 7.9
+
+These figures come from the sign-off of the layout of run record
+``r18_release_1_0``.
+
+Port budgets
+------------
+
+Each budget is the time that your logic outside the block may use, counted
+from the mean clock arrival at the block's port registers. For an input it
+runs from your launching edge to the pin, and for an output from the pin to
+your capturing register, its setup included. Hold was checked with a minimum
+external delay of 0 ns at every port, that is for an outside path of no delay
+from a balanced clock. The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives
+each input and that each output sees 5 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
+     - Ports
      - Clock
-     - External delay at the pins (ns)
+     - Input and output budget (ns)
    * - arrival
+     - ``arr_valid``, ``arr_data`` in, ``arr_ready`` out
      - ``clk``
      - 0.45
    * - post
+     - ``post_valid``, ``post_data`` in, ``post_ready`` out
      - ``clk``
      - 0.60
    * - result
+     - ``res_ready`` in, ``res_valid``, ``res_data`` out
      - ``clk``
      - 0.55
    * - AXI4-Lite
-     - ``axi_clk`` (``clk`` at the boundary, see above)
+     - ``s_axi_*``
+     - ``axi_clk`` (``clk`` at the boundary, see Clocks)
      - 1.2
-   * - ``axi_phase`` and other inputs
+   * - clock phase and test
+     - ``axi_phase``, ``scan_en``, ``scan_mode``, ``scan_in`` in,
+       ``scan_out`` out
      - ``clk``
      - 0.60
-   * - scan ports in shift mode (``clk`` at 10 ns)
-     - ``clk``
+   * - resets
+     - ``rst_n``, ``axi_rst_n``
+     - none
+     - none, asynchronous (see Resets)
+   * - every port in the ``shift`` mode
+     - all but ``clk``
+     - ``clk`` at 10 ns
      - 2.5
-
-Every port is registered inside the block, and the registers of each port
-interface sit on one branch of the block's clock tree. The mean clock arrival
-at the port registers is 368 ps at SS, 259 ps at TT and 198 ps at FF, and the
-Liberty views include it.
 
 Resets
 ------
 
 ``rst_n`` (core) and ``axi_rst_n`` (AXI4-Lite) are active low and may be
-asserted at any time. They are synchronized inside, so you need no reset
-synchronizer of your own. Keep each low for at least four cycles of its clock.
-After ``rst_n`` rises the engine clears its meta memories for about 140 cycles.
-You can drive traffic from the first cycle after either reset ends. It is
-accepted once the port's ready rises. Each reset can be used alone:
+asserted at any time. Each is synchronized inside by a two-flop synchronizer,
+so you need no reset synchronizer of your own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized on
+     - Keep low for at least
+   * - ``rst_n``
+     - ``clk``
+     - four ``clk`` cycles
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - four ``axi_clk`` cycles (eight ``clk`` cycles)
+
+The AXI synchronizer only sees the reset while ``axi_clk`` runs, so keep
+``axi_phase`` toggling while ``axi_rst_n`` is low. The two resets need no
+order. At power-up, hold both low with ``clk`` running and ``axi_phase``
+toggling, and release them in either order. After ``rst_n`` rises the engine
+clears its meta memories for about 140 cycles, and the ports are ready at most
+150 cycles after it rises. You can drive traffic from the first cycle after
+either reset ends. It is accepted once the port's ready rises. Each reset can
+be used alone:
 
 * A core reset clears all matching state and the registers, and the ports
   stay not ready until the walk ends. The AXI4-Lite port accepts nothing
@@ -134,7 +321,10 @@ Test
 ----
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-shifted at 100 MHz with ``scan_en`` and ``scan_mode`` high. Hold both low in
+9,718 flip-flops in all. You shift them on ``clk`` at 100 MHz (10 ns) with
+``scan_en`` and ``scan_mode`` high. ``scan_en`` also opens every clock gate,
+the AXI clock gate included, so every flip-flop shifts on ``clk`` and
+``axi_phase`` plays no part. Hold ``scan_en`` and ``scan_mode`` low in
 functional operation, where every ``scan_out`` reads 0. The scan flip-flops
 have an inverted output only, so a chain of odd length returns its input
 inverted.
@@ -145,37 +335,24 @@ inverted.
    * - Chains
      - Flip-flops each
      - Output
+     - Load at 100 MHz (us)
    * - 0 to 5
      - 1,215
      - inverted
+     - 12.15
    * - 6, 7
      - 1,214
      - not inverted
+     - 12.14
 
-Power and IR drop
------------------
-
-The block takes its supplies on vertical M9 straps, 1.8 um wide on a 5.6 um
-pitch, with VDD and VSS alternating. Its static IR drop is held to 2% of the
-supply on each rail (12.6 mV at 0.63 V), measured from those pins. At sign-off
-the block uses 1.69% on VDD (10.6 mV) and 1.54% on VSS (9.7 mV). That figure
-assumes that your grid feeds each rail from bumps on a 50 um grid, the two
-rails offset by 25 um in both directions, each bump reaching the three M9
-straps of its rail under it. The drop of your grid down to the pins adds to
-the block's, so your level owns the rest of the chip's budget. If the chip
-holds the 5% that sign-off allows, you have 3% of the supply (18.9 mV) down to
-each copy's M9 pins.
-
-Each copy draws 59.97 mW at SS under full load, of which the eight memory
-macros take 52.28 mW. Idle standard-cell power is 8.01% of full load, against
-a limit of 15%. The memories and most of the clock tree are gated off when no
-operation is in flight.
+A shift through every chain was simulated on the routed netlist (run record
+``r12_scan_shift``). The shift timing is signed off in the ``shift`` mode.
 
 Hand-off views
 --------------
 
 ``make views`` builds these views from the routed database of the block, under
-``build/tme/views``:
+``build/tme/views``.
 
 .. list-table::
    :header-rows: 1
@@ -187,36 +364,59 @@ Hand-off views
    * - ``tme.lef``
      - abstract with pins, obstructions and the M9 supply pins
    * - ``tme_slow.lib``, ``tme_typical.lib``, ``tme_fast.lib``
-     - one timing model for each corner: SS (0.63 V, 100 C), TT (0.70 V,
-       25 C) and FF (0.77 V, 0 C)
+     - functional timing model for each corner: SS (0.63 V, 100 C), TT
+       (0.70 V, 25 C) and FF (0.77 V, 0 C), with ``scan_en`` and
+       ``scan_mode`` held low
+   * - ``tme_shift_slow.lib``, ``tme_shift_typical.lib``,
+       ``tme_shift_fast.lib``
+     - scan shift timing model for each corner, with ``scan_en`` and
+       ``scan_mode`` held high
    * - ``tme.v``
      - Verilog of the routed block with the scan chains stitched, without
-       taps and fill
+       physical-only cells (taps, fill and decaps)
    * - ``tme_slow.spef``, ``tme_typical.spef``, ``tme_fast.spef``
-     - parasitics of the routed block
-   * - ``tme.sdc``
-     - the block's constraints for the ``func`` mode, against the built tree
+     - sign-off's parasitics of the routed block, one file for each corner
+   * - ``tme_func.sdc``, ``tme_shift.sdc``
+     - the block's constraints for the ``func`` and ``shift`` modes, against
+       the built tree
+   * - ``cell_report.txt``, ``idle_power.txt``
+     - the excluded-cell count and Vt mix of the routed layout, and its
+       idle-to-full power ratio at SS, each headed by the checksum of the
+       database it read and the commit
+
+``make views`` copies the two reports from ``make signoff`` only if each
+ended in PASS on the same routed database, so run ``make signoff`` first.
 
 The memory macros are empty cells in the GDS, because the kit has no layout
 for ``fakeram_256x128`` and ``fakeregfile_128x64``. Merge their own layout at
-the chip level. The three SPEF files come from one extraction rule set, since
-the kit has only one, so they differ only in rounding. The ``shift`` mode has
-no SDC view, and its constraints are kept with the block's sources.
+the chip level. The three SPEF files are sign-off's extraction, which the kit
+serves with one set of rules, so they are the same file.
 
-Each Liberty view is written from one corner alone, from constraints with
-port loads but without the port driving cells, so that it carries no slow
-clock-to-output at the fast corner and no driver delay twice. The Liberty model
-leaves out paths inside the block. For flat timing of the NIC, read the netlist
-with the SPEF of the matching corner under each instance path.
+Each Liberty model is written in a session of its own, one corner and mode at
+a time, from the routed database and the SPEF. With several corners loaded,
+the fast model would get the slow clock-to-output and hide hold misses at
+your level. The models' constraints have port loads but no port driving
+cells, because a driving cell would be counted into every arc. The models
+leave out paths inside the block. For flat timing of the NIC, read the
+netlist with the SPEF under each instance path.
 
-What is estimated
------------------
+What is estimated or unchecked
+------------------------------
 
 * The memory macros have a typical timing view only, used at every corner.
   Every figure through them, in the block's sign-off and in the Liberty views,
   is an estimate with a 10% derate.
 * The power of each memory macro is its Liberty figure plus an assumed 4 mW.
-  The block's power and IR drop are therefore estimates.
-* The IR drop holds only for the bump positions given above.
-* The simulation model of the register-file macro is the project's own.
+  The block's power and IR drop are therefore estimates, and the IR drop holds
+  only for the feed points given above.
 * Power comes from a simulation without delays, so glitches are not counted.
+* DRC ran only on the windows that sign-off samples, 66 of the die's 330
+  (run record ``r18_release_1_0``).
+* The memories are black boxes in DRC and LVS, taken as their LEF pins. The
+  kit has no LVS deck, so LVS traces the metal and vias to the cells' pins
+  and extracts no device.
+* No gate-level simulation with delays was run. The testbench passes on the
+  synthesized and final netlists without delays, and the scan shift is
+  simulated the same way. Scan capture and the test-mode reset bypass are not
+  simulated.
+* The simulation model of the register-file macro is the project's own.

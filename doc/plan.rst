@@ -9,8 +9,8 @@ Tag-matching engine interface document, which you should read first. This
 specification describes how the engine is built to meet it.
 
 The macro is one level with no hardened block inside it, so flat timing across
-a hierarchy does not apply to it. It contains eight memory macros and 44,206
-placed standard cells (run record ``r14_memory_clock_lead``).
+a hierarchy does not apply to it. It contains eight memory macros and 44,656
+placed standard cells (run record ``r18_release_1_0``).
 
 Fully specified posts are kept in a hash table of 512 bins with four ways each,
 split over two banks. Wildcard posts (any source or any tag) are kept in a
@@ -303,8 +303,12 @@ are not ready. The walk, including the reset synchronizer, takes about 140
 cycles, with ``STATUS`` bit 2 set.
 
 The wildcard list holds ``WILDCARD_DEPTH`` entries in flip-flops. The depth is
-24, the top of the accepted range of 12 to 24, because that size comes nearest
-to the planned 48,000 placed instances (run record ``r05_wildcard_depth``). A
+24, the top of the accepted range of 12 to 24. The engine was first planned at
+about 48,000 placed instances. At this depth it places 44,656 (run record
+``r18_release_1_0``), and that is its planned size: every function of the
+interface is built, the list cannot grow past its range, and the rest of the
+shortfall lies in the first estimate, not in missing logic
+(run record ``r05_wildcard_depth``). A
 new post is written at the tail at CM. A removal shifts the entries above it
 down by one, which keeps the list in post order. The list has one compare set.
 It takes its search key from the lane that holds the cycle's arrival, which is
@@ -454,8 +458,8 @@ and LVT and SLVT cells come only from timing repair. The clock tree uses RVT
 buffers only. The reason is idle leakage, measured under Budgets below. The
 layout flow also bars the LVT flip-flops and clock gates and ``DFFHQx4``, which
 has no scan twin. The routed layout holds no excluded cell, and SLVT cells make
-up 1.45% of instances, none of them on a clock net (run record
-``r14_memory_clock_lead``).
+up 1.39% of instances, none of them on a clock net (run record
+``r18_release_1_0``).
 
 Floorplan
 ---------
@@ -509,7 +513,7 @@ which puts the width at 137.916 um after it is snapped to the 0.054 um site.
 
 The clock tree and hold repair add about 8% of cell area after placement, so
 sign-off reads 55.4% on the routed layout against 53.7% at detailed placement
-(run record ``r14_memory_clock_lead``).
+(run record ``r18_release_1_0``).
 
 Bank 0's four macros form a group in the north-east corner and bank 1's in the
 south-east corner, flush with the core edges. Every macro is placed in R0 with
@@ -623,21 +627,33 @@ their regions and leave the long wires in front of them toggling at idle. The
 tree is built from RVT buffers only (``BUFx4``, ``BUFx6f``, ``BUFx8`` and
 ``BUFx12``) with a 30 ps skew bound. The trunk from the entry to the root gates
 and their outputs is routed with double width and spacing. At sign-off the
-mean clock arrival at the port registers is 368 ps at SS, the skew of the whole
-tree is 36 ps and the largest clock slew is 29.4 ps at TT (run record
-``r14_memory_clock_lead``).
+mean clock arrival at the port registers is 366 ps at SS, the skew of the whole
+tree is 34 ps and the largest clock slew is 29.1 ps at TT (run record
+``r18_release_1_0``).
 
 The SRAM clock pins are taken off the clock net before the tree is built. Each
-is then connected to the net of its lane's tree whose edge comes closest to
-60 ps ahead of the lane's registers, and the lane is timed again with its
-memories in place, because their 25 fF pins slow the registers under the same
-leaf. If any pin of a lane then misses 40 to 80 ps, every memory pin of that
-lane gets an RVT buffer of its own beside the macro, fed from the net whose
-edge comes nearest the target. The early edge helps the read path and the
-50 ps hold requirement at the macro inputs, and costs the same time on the
-address and data paths into the macros. Lane 0's pins are 52 to 68 ps ahead
-and lane 1's 79 to 85 ps, up to 25 ps over the target, and hold at the macro
-inputs is met at every corner (run record ``r14_memory_clock_lead``).
+is then driven by an RVT buffer of its own (``BUFx6f``, ``BUFx8`` or
+``BUFx12``) placed beside the macro, and the feeder in the lane's tree and the
+buffer size are chosen together to bring the edge nearest the lane's lead
+ahead of the lane's registers.
+
+The lead gives the paths out of a memory (read data into the RD and SL
+registers) time that it takes from the paths into it (address, enable, write
+data and mask, captured at the memory clock). On the routed layout, setup out
+of the memories has more than twice the slack of setup into them, so the two
+would balance only with the memories clocked after their lanes. Hold at the
+memory inputs cannot take that, because the memories need 50 ps of hold and
+their fastest inputs come straight from a register through one gate, and any
+hold buffer added there takes back the setup that a smaller lead gives. Each
+lane's lead is therefore the smallest at which no memory input of the lane
+falls below the flow's 15 ps hold margin at FF without hold buffers, measured
+on the routed layout of the previous release: 45 ps for lane 0 and 72 ps for
+lane 1, whose entry memory has the fastest write-data input (run record
+``r15_lead_from_paths``). Lane 1's tree has no edge between about 36 and
+80 ps ahead at the memories, so its pins land 5 to 10 ps over the target.
+Neither side of any memory holds the block's worst path. On the released
+layout lane 0's pins lead by 44 to 50 ps and lane 1's by 77 to 82 ps (run
+record ``r18_release_1_0``).
 
 The registers of each port interface hang on one clock branch, because the port
 budgets count from their mean clock arrival and sign-off allows them only a
@@ -722,8 +738,8 @@ under Results.
 Idle leakage decides the threshold voltages, because idle standard-cell power
 may be only 15% of full load. An LVT netlist was estimated to leak about 0.5 mW
 at SS and 100 C. Measured on the routed netlist with the workload's
-activity, full load takes 8.49 mW and idle 0.680 mW, so idle is 8.01% (run
-record ``r14_memory_clock_lead``). In the earlier layout of run record
+activity, full load takes 8.51 mW and idle 0.707 mW, so idle is 8.31% (run
+record ``r18_release_1_0``). In the earlier layout of run record
 ``r11_idle_power`` (8.98%), leakage was 0.199 mW of the idle figure, and the
 1,018 SLVT cells from timing repair leaked 0.103 mW of it, more than the
 43,161 RVT cells together (0.084 mW).
@@ -753,48 +769,48 @@ its limit.
    * - throughput, uniform keys, 5% wildcard posts
      - at least 0.9 operations a cycle
      - 0.994 (``test=workload``)
-     - ``r14_memory_clock_lead``
+     - ``r18_release_1_0``
    * - arrival to result, engine idle
      - at most 8 cycles
      - 7 (``test=latency``)
-     - ``r14_memory_clock_lead``
+     - ``r18_release_1_0``
    * - worst setup slack, ``func``, SS
      - 0
-     - +84.9 ps
-     - ``r14_memory_clock_lead``
+     - +94.0 ps
+     - ``r18_release_1_0``
    * - worst hold slack, ``func``, FF
      - 0
-     - +10.3 ps
-     - ``r14_memory_clock_lead``
+     - +11.5 ps
+     - ``r18_release_1_0``
    * - spread of the port registers about their mean clock arrival, SS
      - 62.5 ps (5% of the period)
-     - 18.2 ps
-     - ``r14_memory_clock_lead``
+     - 14.7 ps
+     - ``r18_release_1_0``
    * - static IR drop, VDD and VSS (estimate)
      - 2% of the supply
      - 1.69% (10.6 mV), 1.54% (9.7 mV)
-     - ``r14_memory_clock_lead``
+     - ``r18_release_1_0``
    * - power at SS, workload (estimate)
      - none
-     - 59.97 mW, memories 52.28 mW
-     - ``r14_memory_clock_lead``
+     - 59.99 mW, memories 52.28 mW
+     - ``r18_release_1_0``
    * - idle to full-load standard-cell power, SS
      - 15%
-     - 8.01%
-     - ``r14_memory_clock_lead``
+     - 8.31%
+     - ``r18_release_1_0``
    * - placed standard cells
      - 96,000
-     - 44,206 (36,335 synthesized)
-     - ``r14_memory_clock_lead``
+     - 44,656 (36,335 synthesized)
+     - ``r18_release_1_0``
    * - SLVT share of instances
      - 25%
-     - 1.45%
-     - ``r14_memory_clock_lead``
+     - 1.39%
+     - ``r18_release_1_0``
    * - excluded cells
      - 0
      - 0
-     - ``r14_memory_clock_lead``
+     - ``r18_release_1_0``
    * - utilization, cells, taps and macros
      - 54% at RTL freeze
      - 53.7% placed, 55.4% routed
-     - ``r09_placed_outline``, ``r14_memory_clock_lead``
+     - ``r09_placed_outline``, ``r18_release_1_0``

@@ -11,3 +11,5 @@ r09_placed_outline,3_place,147.7,0.0,-5.5,not routed,not routed,15202
 r10_first_signoff,signoff,93.0,0.0,8.8,0,0,15769
 r13_release,signoff,93.0,0.0,8.8,0,0,15769
 r14_memory_clock_lead,signoff,84.9,0.0,10.3,0,0,15676
+r15_lead_from_paths,signoff slack,94.0,0.0,11.1,n/a,n/a,n/a
+r18_release_1_0,signoff,94.0,0.0,11.1,0,0,15691

@@ -10,35 +10,42 @@ posts in a list of 24 entries in flip-flops, and firmware controls the engine
 over AXI4-Lite. It is one hard macro, placed twice in the NIC, on ASAP7 at
 800 MHz under the reduced cell list of the specification.
 
-![Routed layout](doc/images/tme_routed.png)
+![Floorplan: the eight SRAM macros, their channels and the standard-cell density](doc/images/tme_floorplan.png)
 
 ## Status
 
-The design is signed off: the whole sign-off of the routed layout ended
-SIGNOFF PASS, and the project's own checks pass. The RTL is frozen at commit
-`2a8fc7c`; a later RTL change needs a reason from a report, a review or a
-failing test. The figures below come from the release run of
-`make signoff` on a clean checkout of commit `5175979` (run record
-`r14_memory_clock_lead`), except where another run is named.
+Release 1.0 is commit `6ada64e`. The design is signed off: the whole sign-off
+of the routed layout ended SIGNOFF PASS with the outline goal judged, the
+release bars passed on the same build, and the project's own checks pass. The
+RTL is frozen at commit `2a8fc7c`; a later RTL change needs a reason from a
+report, a review or a failing test. The figures below come from the release
+run of `make signoff` on a clean checkout of commit `6ada64e` (run record
+`r18_release_1_0`), except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.25 ns | +84.9 ps (TT +260.3, FF +359.2), TNS 0 | sign-off slack, r14_memory_clock_lead |
-| Hold at FF (and SS) | 0 ps | +10.3 ps (SS +36.6) | sign-off slack, r14_memory_clock_lead |
-| Scan shift clock, 100 MHz | 10 ns | +6.61 ns at SS | sign-off slack, r14_memory_clock_lead |
-| AXI4-Lite clock, 400 MHz from `axi_phase` | 2.5 ns | met in the func mode | sign-off slack, r14_memory_clock_lead |
-| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns) | as stated | met, port register spread 18.2 ps (limit 62.5) | sign-off sdc and clocks, r14_memory_clock_lead |
-| Throughput, uniform keys, 5% wildcard posts | at least 0.9 op/cycle | 0.994 | testbench `test=workload` |
+| Core clock, setup at SS with 5% OCV | 1.25 ns | +94.0 ps (TT +268.6, FF +361.8), TNS 0 | sign-off slack, r18_release_1_0 |
+| Hold at FF (and SS) | 0 ps | +11.5 ps (SS +36.6); shift +11.1 ps | sign-off slack, r18_release_1_0 |
+| Scan shift clock, 100 MHz | 10 ns | +6.62 ns at SS | sign-off slack, r18_release_1_0 |
+| AXI4-Lite clock, 400 MHz from `axi_phase` | 2.5 ns | met in the func mode | sign-off slack, r18_release_1_0 |
+| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns) | as stated | met, port register spread 14.7 ps (limit 62.5) | sign-off sdc and clocks, r18_release_1_0 |
+| Throughput, uniform keys, 5% wildcard posts, about 48 live posts | at least 0.9 op/cycle | 0.994, no post returned | testbench `test=workload`, r18_release_1_0 |
 | Arrival to result, no contention | at most 8 cycles | 7 (6 when running) | testbench `test=latency` |
-| Excluded cells, clock tree and hold buffers included | 0 | 0 | `scripts/cell_report.py`, r14_memory_clock_lead |
-| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 1.45%; none | `scripts/cell_report.py`, r14_memory_clock_lead |
-| Idle standard-cell power against full load | at most 15% | 8.01% (0.680 of 8.490 mW) | `scripts/idle_power.py`, r14_memory_clock_lead |
-| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.69% VDD, 1.54% VSS | sign-off ir, r14_memory_clock_lead |
-| Utilization at RTL freeze | 54% | outline sized at 54%; 55.4% on the routed layout | r09_placed_outline, r14_memory_clock_lead |
-| Outline, 3:2, long side vertical | 1.5 | core 137.916 x 207.360 um (1.504), die 142.236 x 211.680 um | r09_placed_outline |
-| Placed instances (planned about 48,000) | 96,000 at most | 44,206 | sign-off placement, r14_memory_clock_lead |
-| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r14_memory_clock_lead |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants |
+| Excluded cells, clock tree and hold buffers included | 0 | 0 | `scripts/cell_report.py`, r18_release_1_0 |
+| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 1.39%; none | `scripts/cell_report.py`, r18_release_1_0 |
+| Idle standard-cell power against full load | at most 15% | 8.31% (0.707 of 8.507 mW) | `scripts/idle_power.py`, r18_release_1_0 |
+| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.69% VDD, 1.54% VSS | sign-off ir, r18_release_1_0 |
+| Outline at RTL freeze (goal) | at most 30,110 um2 | 142.236 x 211.680 um = 30,108.5 um2 | sign-off goals, r18_release_1_0 |
+| Utilization at RTL freeze | 54% | outline sized at 54%; 53.2% placed, 55.4% routed | r09_placed_outline, r18_release_1_0 |
+| Outline, 3:2, long side vertical | 1.5 | core 137.916 x 207.360 um (1.504) | r09_placed_outline |
+| Placed instances (planned 44,656, see below) | 96,000 at most | 44,656 | sign-off placement, r18_release_1_0 |
+| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r18_release_1_0 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants, r18_release_1_0 |
+
+The engine was first planned at about 48,000 placed instances. With the
+wildcard list at 24 entries, the top of its accepted range, it places 44,656,
+and every function of the interface is built, so the measured figure is its
+planned size. Nothing was added to reach the first figure.
 
 Power and IR drop rest on the memories' typical-only model and the
 specification's 4 mW per memory, so they are estimates. The block is one
@@ -47,9 +54,10 @@ not apply.
 
 Open points, none of which fails a limit:
 
-- The SRAM clock pins of lane 1 lead the lane's registers by 79 to 85 ps,
-  up to 25 ps more than the plan's 60 ps (lane 0: 52 to 68 ps). Hold at the
-  memory inputs is met (run record `r14_memory_clock_lead`).
+- Lane 1's SRAM clock pins lead the lane's registers by 77 to 82 ps, 5 to
+  10 ps over the 72 ps derived from the paths, because its clock tree has no
+  edge between about 36 and 80 ps ahead at the memories (run record
+  `r15_lead_from_paths`).
 - Four mutants survive because nothing at a port or register can show them;
   `runs/mutants.rst` gives the reasoning for each. Among them, the bins'
   overflow flags are only ever set together with the return hold, so they
@@ -57,6 +65,45 @@ Open points, none of which fails a limit:
 - The protocol models run at reduced sizes and leave out a release written
   during traffic and the progress of a replayed operation
   (`model/murphi/README.rst`). The testbench covers both.
+- The workload's measured window opens with about 21 posts live and reaches
+  48 within its first 500 of 4,000 cycles.
+
+## Release 1.0
+
+Release 1.0 is commit `6ada64e`, recorded in run record `r18_release_1_0`.
+A clean checkout rebuilt it to GDS with `make signoff`, `make views` wrote the
+hand-off views from that build, and `signoff run signoff/tme.toml --release`
+on the same build ended SIGNOFF PASS.
+
+Signed off by the sign-off command: function (testbench on the RTL and the
+netlists, coverage, mutants, equivalence), clock-domain crossings, setup and
+hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV,
+port budgets, slew, capacitance, placement, routing, the power grid, static
+IR drop, DRC, LVS and the outline goal. Passed by the project's own checks on
+the same build: four-state reset, scan shift through every chain, excluded
+cells and Vt mix, utilization, floorplan targets and idle-to-full power.
+
+Resting on estimates:
+
+- Every path through a memory, because the SRAM macros have a typical-only
+  timing view, used at every corner with a 10% derate.
+- Power and IR drop, because each memory is taken to draw 4 mW beyond its
+  Liberty figure, which is the specification's assumption.
+
+Not checked, with the reason:
+
+- DRC on the whole die: sign-off samples 66 of the die's 330 windows.
+- The memories' own layout in DRC and LVS: the kit has no layout for them, so
+  they are black boxes taken as their LEF pins, and the kit has no LVS deck.
+- Gate-level simulation with delays: not run. The testbench and the scan
+  shift run on the netlists without delays, and static timing covers the
+  delays. Scan capture and the test-mode reset bypass are not simulated.
+
+The hand-off views and how to use them are described in
+`doc/integration.rst`; run record `r17_views_readback` reads them back, and
+run record `r16_worst_paths` lists the worst paths of the released layout.
+
+![Routed layout](doc/images/tme_routed.png)
 
 ## Using the repository
 
@@ -75,13 +122,16 @@ placed layout. Other targets:
 | `make place` | floorplan, scan, power grid and placement, `build/tme/placed.def` |
 | `make cts`, `make grt` | through the clock tree, or through global routing |
 | `make final` | detailed routing, fill and the GDS, `build/tme/final.def`, `final.v`, `final.gds` |
-| `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | the hand-off views under `build/tme/views`: GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC per mode, and the cell and idle-power reports (after `make signoff`) |
+| `make views-readback` | the views read back: Liberty against flat timing per port group, and the LEF |
+| `python3 scripts/worst_paths.py build/signoff-full --out build/worst-paths` | the worst endpoints and the worst path of each port group, from sign-off's timing |
+| `make memory-lead` | each memory clock pin's lead and the slacks into and out of its memory, on sign-off's parasitics |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
 | `make signoff-slack` | sign-off's slack and electrical checks alone, between layouts |
 | `make reset-check`, `make scan-check`, `make idle-power` | the four-state reset check, the scan shift through every chain, the idle-to-full power ratio |
 | `make bench`, `make bench-full` | the testbench alone, or with coverage and mutants |
 | `make model` | the protocol models (needs the Debian package rumur; not run in CI) |
-| `make picture` | `doc/images/tme_placed.png` |
+| `make picture` | `doc/images/tme_floorplan.png`, `tme_placed.png` and `tme_routed.png` |
 
 `build/` is the build folder; make it a link to a cache folder if you want
 results to survive a fresh checkout.
@@ -103,7 +153,7 @@ pytest, and the synthesis, layout, simulation and equivalence tools that
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout settings and hook scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks (excluded cells and Vt mix, utilization, four-state reset, floorplan targets) |
+| `scripts/` | the project's own checks (excluded cells and Vt mix, utilization, four-state reset, floorplan targets, scan shift, idle power) and the record scripts (memory clock leads, worst paths, views read-back, floorplan picture) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tests/` | tests of the reference model and the inputs of the project's checks |
