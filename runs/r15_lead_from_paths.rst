@@ -133,8 +133,9 @@ Worst hold, func FF (sign-off)              +10.3 ps                +11.1 ps
 ==========================================  ======================  ====================
 
 The worst setup slack moved by 9.1 ps on a path that does not touch a memory
-(``axi_rst_n`` into the first stage of its synchronizer), so the gain comes
-from the rebuilt tree around it, not from the lead. Paths into the memories
+(``axi_rst_n`` into the first stage of its synchronizer), so the gain does
+not come from the lead. Its cause in the rebuilt tree and hold repair was not
+traced. Paths into the memories
 gained 7 to 17 ps at their worst in each lane, and the hold buffers that
 drive memory inputs rose from 41 to 116. The derived lead moves with the
 layout: on this layout the same rule gives 32 ps for lane 0, against 45 ps on
