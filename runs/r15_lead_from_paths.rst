@@ -129,15 +129,14 @@ Setup out of the memories, lane 0 / 1, SS   412 to 559 /            423 to 531 /
 Hold at the memory inputs, FF               15.8 ps at least        16.4 ps at least
 Hold buffers, of them at memory inputs      4,346, 41               4,720, 116
 Worst setup, func SS (sign-off)             +84.9 ps                +94.0 ps
-Worst hold, func FF (sign-off)              +10.3 ps                +11.1 ps
+Worst hold, FF, both modes (sign-off)       +10.3 ps                +11.1 ps
 ==========================================  ======================  ====================
 
 The worst setup slack moved by 9.1 ps on a path that does not touch a memory
 (``axi_rst_n`` into the first stage of its synchronizer), so the gain does
 not come from the lead. Its cause in the rebuilt tree and hold repair was not
-traced. Paths into the memories
-gained 7 to 17 ps at their worst in each lane, and the hold buffers that
-drive memory inputs rose from 41 to 116. The derived lead moves with the
+traced. Paths into the memories gained 7 to 17 ps at their worst in each
+lane, and the hold buffers that drive memory inputs rose from 41 to 116. The derived lead moves with the
 layout: on this layout the same rule gives 32 ps for lane 0, against 45 ps on
 the one before. The cause of that shift was not traced.
 
