@@ -38,7 +38,32 @@ Before
 
 The layout of ``r14_memory_clock_lead`` was rebuilt from commit ``5175979``
 in a folder of its own. Its slack matched the record exactly (+84.9 ps setup
-at SS, +10.3 ps hold at FF)::
+at SS, +10.3 ps hold at FF). The worst slacks into and out of each memory, by
+corner, in ps::
+
+   pin                                          corner   lead  setup in setup out  hold in hold out
+   u_bank0.u_entry_ram.u_macro/clk                  SS   54.3     178.8     439.3     93.0    112.4
+   u_bank0.u_entry_ram.u_macro/clk                  FF   24.9     625.8     705.6     15.8    153.4
+   u_bank0.u_key_ram0.u_macro/clk                   SS   59.7     168.4     544.8    123.1    125.9
+   u_bank0.u_key_ram0.u_macro/clk                   FF   26.1     619.6     761.6     26.8    160.6
+   u_bank0.u_key_ram1.u_macro/clk                   SS   50.5     173.7     558.8    121.0    141.3
+   u_bank0.u_key_ram1.u_macro/clk                   FF   19.7     623.0     768.5     26.8    169.1
+   u_bank0.u_meta_ram.u_macro/rclk                  SS   61.7     274.8     412.0    198.2    132.2
+   u_bank0.u_meta_ram.u_macro/rclk                  FF   29.9     690.9     701.5     68.8    160.5
+   u_bank0.u_meta_ram.u_macro/wclk                  SS   62.5     224.5         -    112.2        -
+   u_bank0.u_meta_ram.u_macro/wclk                  FF   30.5     694.5         -     23.6        -
+   u_bank1.u_entry_ram.u_macro/clk                  SS   80.1     175.5     458.7    100.3     82.9
+   u_bank1.u_entry_ram.u_macro/clk                  FF   39.5     631.7     718.7     16.7    130.5
+   u_bank1.u_key_ram0.u_macro/clk                   SS   82.5     167.0     552.4    139.5    116.9
+   u_bank1.u_key_ram0.u_macro/clk                   FF   41.8     623.8     767.1     36.9    151.6
+   u_bank1.u_key_ram1.u_macro/clk                   SS   80.5     165.4     541.0    140.8    119.1
+   u_bank1.u_key_ram1.u_macro/clk                   FF   40.0     622.8     767.8     38.5    152.1
+   u_bank1.u_meta_ram.u_macro/rclk                  SS   77.8     229.9     474.0    212.7    121.1
+   u_bank1.u_meta_ram.u_macro/rclk                  FF   37.3     663.1     720.6     79.9    157.5
+   u_bank1.u_meta_ram.u_macro/wclk                  SS   77.9     193.8         -    124.7        -
+   u_bank1.u_meta_ram.u_macro/wclk                  FF   37.3     672.0         -     31.7        -
+
+The leads derived from them::
 
    pin                                  lead SS  lead FF   in SS  out SS  hold in FF  unbuffered  balanced  hold limit
    u_bank0.u_entry_ram.u_macro/clk         54.3     24.9   178.8   439.3        15.8        15.8     -76.0        45.0
@@ -92,7 +117,32 @@ After
 
 ``make final`` from the placed database, then sign-off's slack and electrical
 checks (PASS, +94.0 ps setup at SS, +11.1 ps hold at FF) and
-``make memory-lead``::
+``make memory-lead``. The release run of ``r18_release_1_0`` gave the same
+figures to the last digit::
+
+   pin                                          corner   lead  setup in setup out  hold in hold out
+   u_bank0.u_entry_ram.u_macro/clk                  SS   44.3     196.9     422.7    100.0    114.3
+   u_bank0.u_entry_ram.u_macro/clk                  FF   18.5     651.5     696.1     17.8    156.4
+   u_bank0.u_key_ram0.u_macro/clk                   SS   48.2     189.4     515.9    123.4    135.7
+   u_bank0.u_key_ram0.u_macro/clk                   FF   13.9     650.3     745.6     21.4    170.1
+   u_bank0.u_key_ram1.u_macro/clk                   SS   49.5     185.4     530.7    104.5    133.1
+   u_bank0.u_key_ram1.u_macro/clk                   FF   19.0     643.1     754.8     17.1    166.8
+   u_bank0.u_meta_ram.u_macro/rclk                  SS   44.7     257.4     446.0    164.4    148.5
+   u_bank0.u_meta_ram.u_macro/rclk                  FF   16.8     699.3     687.6     51.2    172.9
+   u_bank0.u_meta_ram.u_macro/wclk                  SS   46.7     203.3         -    114.7        -
+   u_bank0.u_meta_ram.u_macro/wclk                  FF   20.8     683.4         -     22.1        -
+   u_bank1.u_entry_ram.u_macro/clk                  SS   79.9     182.0     458.6     99.5     84.9
+   u_bank1.u_entry_ram.u_macro/clk                  FF   39.5     645.9     718.6     16.4    131.6
+   u_bank1.u_key_ram0.u_macro/clk                   SS   82.2     173.6     608.9    143.2    117.7
+   u_bank1.u_key_ram0.u_macro/clk                   FF   41.7     637.5     792.6     38.0    152.4
+   u_bank1.u_key_ram1.u_macro/clk                   SS   80.4     172.3     540.4    144.1    121.3
+   u_bank1.u_key_ram1.u_macro/clk                   FF   40.1     636.0     768.7     38.7    152.9
+   u_bank1.u_meta_ram.u_macro/rclk                  SS   77.3     208.8     489.8    190.8    120.5
+   u_bank1.u_meta_ram.u_macro/rclk                  FF   37.0     672.6     727.0     76.0    157.1
+   u_bank1.u_meta_ram.u_macro/wclk                  SS   77.6     207.5         -    119.8        -
+   u_bank1.u_meta_ram.u_macro/wclk                  FF   37.3     682.4         -     29.2        -
+
+and::
 
    pin                                  lead SS  lead FF   in SS  out SS  hold in FF  unbuffered  balanced  hold limit
    u_bank0.u_entry_ram.u_macro/clk         44.3     18.5   196.9   422.7        17.8        20.8     -68.6        23.8

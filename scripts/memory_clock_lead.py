@@ -29,7 +29,10 @@ def read(path, corner):
                 continue
             match = PIN.match(line)
             if match:
-                pins[match.group(2)] = dict(zip(FIELDS, (number(value) for value in match.groups()[2:])))
+                try:
+                    pins[match.group(2)] = dict(zip(FIELDS, [number(value) for value in match.groups()[2:]]))
+                except ValueError:
+                    sys.exit(f"memory_clock_lead: FAIL, cannot read a number in '{line}' in {path}")
                 continue
             match = WORST.match(line)
             if match:
@@ -56,6 +59,16 @@ def main():
     if set(slow) != set(fast):
         sys.exit("memory_clock_lead: FAIL, the two corners list different pins")
 
+    # Tabulate the slacks of each pin at both corners
+    text = lambda value: "-" if value is None else f"{value:.1f}"
+    print(f"{'pin':44} {'corner':>6} {'lead':>6} {'setup in':>9} {'setup out':>9} {'hold in':>8} {'hold out':>8}")
+    for pin in sorted(slow):
+        for corner, table in (("SS", slow), ("FF", fast)):
+            row = table[pin]
+            print(f"{pin:44} {corner:>6} {row['lead']:6.1f} {row['setup_in']:9.1f} {text(row['setup_out']):>9} "
+                  f"{row['hold_in']:8.1f} {text(row['hold_out']):>8}")
+    print()
+
     # Tabulate each pin and derive its lead
     # Taking d ps off the lead at SS gives the inputs d ps of setup and the outputs d ps less. At FF the lead shrinks
     # by the ratio of the lanes' clock arrivals, and the memory inputs lose that much hold, down to the margin.
@@ -71,7 +84,6 @@ def main():
             balanced = s["lead"] - (s["setup_out"] - s["setup_in"]) / 2
         hold_limit = (f["lead"] - f["unbuffered_hold_in"] + args.hold_margin) / ratio
         derived[lane].append(max(hold_limit, balanced if balanced is not None else hold_limit))
-        text = lambda value: "-" if value is None else f"{value:.1f}"
         print(f"{pin:44} {s['lead']:8.1f} {f['lead']:8.1f} {s['setup_in']:7.1f} {text(s['setup_out']):>7} "
               f"{f['hold_in']:10.1f} {f['unbuffered_hold_in']:10.1f} {text(balanced):>9} {hold_limit:10.1f}")
 
