@@ -1,0 +1,4 @@
+/* Liberty library that defines no cell */
+library (empty) {
+  delay_model : table_lookup;
+}

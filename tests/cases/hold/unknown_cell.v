@@ -1,0 +1,13 @@
+// Netlist with a cell that no Liberty file defines
+module tme (clk, d, scan_en, q);
+  input clk;
+  input d;
+  input scan_en;
+  output q;
+
+  wire d_held, q_n;
+
+  BUFx2_ASAP7_75t_R hold1 (.A(d), .Y(d_held));
+  SDFHx1_ASAP7_75t_R u_flop (.CLK(clk), .D(d_held), .SE(scan_en), .SI(d), .QN(q_n));
+  BUFx2_ASAP7_75t_Q u_output (.A(q_n), .Y(q));
+endmodule
