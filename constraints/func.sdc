@@ -12,7 +12,3 @@ source [file join $constraints derates.sdc]
 source [file join $constraints boundary.sdc]
 source [file join $constraints ports_func.sdc]
 source [file join $constraints resets.sdc]
-
-# The first synchronizer stage resolves a reset change that lands in its hold window, so that path has no hold check.
-# The layout flow keeps the check, because shift mode times the reset ports as clocked inputs.
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

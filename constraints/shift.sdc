@@ -7,6 +7,8 @@ source [file join $constraints clocks_shift.sdc]
 set_case_analysis 1 [get_ports scan_en]
 # The test mode is high during shift, so the synchronized resets follow the reset ports directly.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester and the top level hold both resets inactive from before scan_en rises until after it falls, so they are constant in shift.
+set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 
 source [file join $constraints derates.sdc]
 source [file join $constraints boundary.sdc]

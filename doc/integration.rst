@@ -275,7 +275,7 @@ each input and that each output sees 5 fF.
      - none
      - none, asynchronous (see Resets)
    * - every port in the ``shift`` mode
-     - all but ``clk``
+     - all but ``clk``, and the resets, which are held high
      - ``clk`` at 10 ns
      - 2.5
 
@@ -315,7 +315,12 @@ be used alone:
   matching.
 
 In ``scan_mode`` the internal resets follow ``rst_n`` and ``axi_rst_n``
-directly, so your test controller drives them.
+directly, so your test controller drives them. It must hold both high from
+before ``scan_en`` rises until after it falls. The block's shift constraints
+set case analysis 1 on both ports, so its ``shift`` timing model has no arc
+from them. Set the same case analysis in your own shift mode. In functional
+operation both ports are timed only against the 1.25 ns bound to their
+synchronizers, with no hold check.
 
 Test
 ----

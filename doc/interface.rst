@@ -486,6 +486,11 @@ is in reset, its ready and valid outputs are low.
 When either reset ends, the first transfer can be presented in the first
 cycle, and is accepted as soon as the port's ready is high.
 
+During scan shift, hold ``rst_n`` and ``axi_rst_n`` high from before
+``scan_en`` rises until after it falls. With ``scan_mode`` high the internal
+resets follow the reset ports directly, and the shift timing treats both
+ports as constant, so a reset edge during shift is not timed.
+
 Requests that meet
 ------------------
 
