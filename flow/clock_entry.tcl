@@ -1,5 +1,8 @@
 # Root clock gates and memory clock pins
 
+# Load the hooks of the tool in use
+source $::env(FLOW_DIR_TME)tool_hooks.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

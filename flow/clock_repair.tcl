@@ -170,43 +170,22 @@ foreach entry $::memory_clock_pins {
   puts "clock: $line"
 }
 
+# Reorder the scan chains by clock arrival before hold repair
+source $::env(FLOW_DIR_TME)scan_order.tcl
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 
-# Repair setup and hold, then legalize
+# Repair setup, and hold to the uncertainty only, then legalize
+# Placement estimates read hold 6 to 14 ps worse than sign-off on average where hold buffers go, so the hold
+# margin is kept for the repair after global routing, whose estimates correlate (run record r19_hold_buffers).
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) 0
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 detailed_placement
 estimate_parasitics -placement
-
-# Give the trunk double width and spacing, from the clock entry to the root gates and their outputs
-create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk {}
-foreach inst [$block getInsts] {
-  if {![string match {u_clock_reset.u_*gate*.u_cell} [$inst getName]]} {
-    continue
-  }
-  lappend trunk [[$inst findITerm GCLK] getNet]
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    lappend trunk $net
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-set trunk [lsort -unique $trunk]
-foreach net $trunk {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts $report "trunk: [llength $trunk] nets with double width and spacing"
 
 # Report slack by corner
 foreach scene {slow fast} {

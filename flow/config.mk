@@ -53,9 +53,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -root_buf BUFx12_ASAP7_75t_R -apply_ndr none -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export SETUP_SLACK_MARGIN = 0
+# Hold margin beyond the uncertainty for the repair after global routing, derived from the correlation of its
+# estimates with sign-off (run record r19_hold_buffers). The repair after the tree aims at the uncertainty alone.
 export HOLD_SLACK_MARGIN  = 15
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR_TME)tool_hooks.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR_TME)route_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
@@ -63,6 +66,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Final report: M8 and M9 get the extraction rules' resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR_TME)final_rc.tcl
 
-# Run
+# Run, with the hooks that the build names for the tool in use
+export TOOL_HOOKS
 export NUM_CORES          = 8
 export SKIP_REPORT_METRICS = 1

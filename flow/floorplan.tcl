@@ -1,5 +1,8 @@
 # Core outline from utilization
 
+# Load the hooks of the tool in use
+source $::env(FLOW_DIR_TME)tool_hooks.tcl
+
 # Bar the excluded cells ahead of the floorplan step's timing repair, which sets no don't-use list of its own
 set_dont_use $::env(DONT_USE_CELLS)
 
