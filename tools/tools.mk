@@ -36,13 +36,13 @@ $(SYNTH_DIR)/reference/ref.v: $(RTL_FILES)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 CTS_TOOL_ARGS="-max_skew 30 -no_inverters" \
-  TME_NETLIST=$(WORK_HOME)/synth.v TME_SDC=$(abspath $(FLOW_SDC)) \
+  TME_NETLIST=$(WORK_HOME)/synth.v TME_SDC=$(abspath $(FLOW_SDC)) TOOL_HOOKS=$(abspath tools/repair_hooks.tcl) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 STAGES = \
   --stage 1_synth=$(RESULTS)/1_2_yosys.v,$(RESULTS)/1_2_yosys.sdc,flow/config.mk,flow/wire_rc.tcl,$(FLOW_BUILD)/dont_use.txt,$(subst $(space),$(comma),$(wildcard constraints/*.sdc)) \
-  --stage 2_1_floorplan=flow/floorplan.tcl,flow/scan_swap.tcl,flow/pins.tcl \
+  --stage 2_1_floorplan=flow/floorplan.tcl,flow/scan_swap.tcl,flow/pins.tcl,flow/tool_hooks.tcl,tools/repair_hooks.tcl \
   --stage 2_2_floorplan_macro=flow/macros.tcl \
   --stage 2_3_floorplan_tapcell= \
   --stage 2_4_floorplan_pdn=flow/pdn.tcl \
@@ -55,7 +55,7 @@ STAGES = \
   --stage 3_5_place_dp=flow/place_report.tcl \
   --stage 3_place= \
   --stage 3_place.sdc:3_place.sdc= \
-  --stage 4_1_cts=flow/clock_entry.tcl,flow/clock_repair.tcl \
+  --stage 4_1_cts=flow/clock_entry.tcl,flow/clock_repair.tcl,flow/scan_order.tcl \
   --stage 4_cts= \
   --stage 5_1_grt:5_1_grt.odb=flow/route_report.tcl \
   --stage 5_2_route= \
@@ -210,3 +210,36 @@ memory-lead:
 	  $(LAYPNR) -exit -no_init -threads 2 scripts/memory_clock_lead.tcl > $(LEAD_DIR)/$(corner).txt 2>&1 || \
 	  { tail -20 $(LEAD_DIR)/$(corner).txt; exit 1; };)
 	python3 scripts/memory_clock_lead.py $(LEAD_DIR)/SS.txt $(LEAD_DIR)/FF.txt | tee $(LEAD_DIR)/leads.txt
+
+# Hold slack of every endpoint in the flow's two views and sign-off's two modes at FF, then the margin they support
+# Sign-off's view takes the Liberty copies that sign-off edited, where they stand beside its parasitics.
+HOLD_DIR := $(BUILD)/hold-correlation
+HOLD_DB_DIR ?= $(RESULTS)
+HOLD_PARASITICS ?= $(BUILD)/signoff-full/parasitics
+HOLD_CONSTRAINTS ?= constraints
+HOLD_SIGNOFF_DIR = $(abspath $(HOLD_PARASITICS)/..)
+signoff_lib = $(if $(wildcard $(HOLD_SIGNOFF_DIR)/liberty$(1)),$(HOLD_SIGNOFF_DIR)/liberty$(1),$(1))
+HOLD_FLOW_VIEWS = cts:4_cts:placement grt:5_1_grt:global_routing
+.PHONY: hold-correlation
+hold-correlation:
+	mkdir -p $(HOLD_DIR)
+	@$(foreach view,$(HOLD_FLOW_VIEWS), \
+	  echo "hold-correlation: flow view $(call view_field,$(view),1)"; \
+	  HOLD_VIEW=flow HOLD_OUT=$(HOLD_DIR)/$(call view_field,$(view),1).txt \
+	  HOLD_DB=$(HOLD_DB_DIR)/$(call view_field,$(view),2).odb HOLD_ESTIMATE=$(call view_field,$(view),3) \
+	  HOLD_SDC=$(abspath $(HOLD_CONSTRAINTS)/flow.sdc) HOLD_RC=$(abspath flow/wire_rc.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  HOLD_SLOW_LIBS="$(call view_libs,SS)" HOLD_FAST_LIBS="$(call view_libs,FF)" \
+	  timeout 600 $(LAYPNR) -exit -no_init -threads 4 scripts/hold_correlation.tcl \
+	    > $(HOLD_DIR)/$(call view_field,$(view),1).log 2>&1 || \
+	  { tail -20 $(HOLD_DIR)/$(call view_field,$(view),1).log; exit 1; };)
+	@$(foreach mode,func shift, \
+	  echo "hold-correlation: sign-off view $(mode)"; \
+	  HOLD_VIEW=signoff HOLD_MODE=$(mode) HOLD_OUT=$(HOLD_DIR)/$(mode).txt HOLD_DB=$(HOLD_DB_DIR)/6_final.odb \
+	  HOLD_SDC=$(abspath $(HOLD_CONSTRAINTS)/$(mode).sdc) HOLD_SPEF=$(HOLD_PARASITICS)/FF.spef \
+	  HOLD_LIBS="$(foreach lib,$(call view_libs,FF),$(call signoff_lib,$(lib)))" \
+	  timeout 600 $(LAYPNR) -exit -no_init -threads 4 scripts/hold_correlation.tcl > $(HOLD_DIR)/$(mode).log 2>&1 || \
+	  { tail -20 $(HOLD_DIR)/$(mode).log; exit 1; };)
+	python3 scripts/hold_correlation.py --flow cts=$(HOLD_DIR)/cts.txt --flow grt=$(HOLD_DIR)/grt.txt \
+	  --signoff func=$(HOLD_DIR)/func.txt --signoff shift=$(HOLD_DIR)/shift.txt \
+	  $(foreach mode,func shift,$(if $(wildcard $(HOLD_SIGNOFF_DIR)/timing/$(mode)/FF/sta.tsv), \
+	    --reference $(mode)=$(HOLD_SIGNOFF_DIR)/timing/$(mode)/FF/sta.tsv)) | tee $(HOLD_DIR)/correlation.txt
