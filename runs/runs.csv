@@ -13,3 +13,15 @@ r13_release,signoff,93.0,0.0,8.8,0,0,15769
 r14_memory_clock_lead,signoff,84.9,0.0,10.3,0,0,15676
 r15_lead_from_paths,signoff slack,94.0,0.0,11.1,n/a,n/a,n/a
 r18_release_1_0,signoff,94.0,0.0,11.1,0,0,15691
+r19_hold_buffers run 1,signoff slack,109.4,0.0,12.5,n/a,n/a,n/a
+r19_hold_buffers run 2,signoff slack,149.6,0.0,13.0,n/a,n/a,n/a
+r19_hold_buffers run 3,signoff slack,96.5,0.0,3.3,n/a,n/a,n/a
+r19_hold_buffers run 4,6_final,n/a,n/a,n/a,n/a,n/a,n/a
+r19_hold_buffers run 5,6_final,n/a,n/a,n/a,n/a,n/a,n/a
+r19_hold_buffers run 6,signoff slack,123.3,0.0,13.8,n/a,n/a,n/a
+r19_hold_buffers run 7,6_final,n/a,n/a,n/a,n/a,n/a,n/a
+r19_hold_buffers run 8,6_final,n/a,n/a,n/a,n/a,n/a,n/a
+r19_hold_buffers run 9,signoff slack,117.5,0.0,7.5,n/a,n/a,n/a
+r19_hold_buffers run 10,signoff slack,110.3,0.0,3.3,n/a,n/a,n/a
+r19_hold_buffers run 11,signoff slack,109.9,0.0,2.0,n/a,n/a,n/a
+r19_hold_buffers run 12,signoff slack,108.5,0.0,4.7,n/a,n/a,n/a
