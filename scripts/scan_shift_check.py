@@ -30,6 +30,7 @@ class Netlist:
         self.cells = {}
         self.loads = {}
         self.outputs = {}
+        self.drivers = {}
         body = text[text.index(");") + 2:]
         for match in INSTANCE.finditer(body):
             master, name, pins = match.groups()
@@ -41,13 +42,38 @@ class Netlist:
             for pin, net in connections.items():
                 if pin in OUTPUT_PINS:
                     self.outputs[(name, pin)] = net
+                    self.drivers[net] = name
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
 
         # Treat an assign as a buffer from its right side to its left
         self.aliases = {}
+        self.alias_sources = {}
         for target, source in ASSIGN.findall(body):
             self.aliases.setdefault(source.strip(), []).append(target.strip())
+            self.alias_sources[target.strip()] = source.strip()
+
+    # Whether a net carries scan_mode, uninverted, through buffers and inverters that layout repair may add
+    def is_scan_mode(self, net):
+        inverted = False
+        for _ in range(64):
+            if net == "scan_mode":
+                return not inverted
+            if net in self.alias_sources:
+                net = self.alias_sources[net]
+                continue
+            name = self.drivers.get(net)
+            if name is None:
+                return False
+            master, connections = self.cells[name]
+            if re.match(r"(BUF|HB)", master):
+                net = connections["A"]
+            elif master.startswith("INV"):
+                net = connections["A"]
+                inverted = not inverted
+            else:
+                return False
+        return False
 
     # Follow a net through buffers and inverters, collecting scan inputs, gates and ports
     def fanout(self, net, inverted=False, depth=0):
@@ -78,7 +104,7 @@ class Netlist:
                            if pin == "SI" and self.cells[name][0].startswith("SDF")]
             gates = [(name, pin, inverted) for name, pin, inverted in reached
                      if name != "NET" and self.cells[name][0].startswith("AND2")
-                     and self.cells[name][1].get("B" if pin == "A" else "A") == "scan_mode"]
+                     and self.is_scan_mode(self.cells[name][1].get("B" if pin == "A" else "A"))]
             if len(scan_inputs) + len(gates) != 1:
                 raise ValueError(f"chain {chain} forks or breaks after {len(members)} flops "
                                  f"({len(scan_inputs)} scan inputs, {len(gates)} scan_mode gates on net {net})")
