@@ -25,3 +25,4 @@ r19_hold_buffers run 9,signoff slack,117.5,0.0,7.5,n/a,n/a,n/a
 r19_hold_buffers run 10,signoff slack,110.3,0.0,3.3,n/a,n/a,n/a
 r19_hold_buffers run 11,signoff slack,109.9,0.0,2.0,n/a,n/a,n/a
 r19_hold_buffers run 12,signoff slack,108.5,0.0,4.7,n/a,n/a,n/a
+r20_release_1_1,signoff,108.5,0.0,4.7,0,0,15441
