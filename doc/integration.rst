@@ -79,8 +79,8 @@ Spacing and routing over the block
 
 The block needs no halo of its own, because the 2.16 um margin between core
 and die holds no cell, rail or supply strap. The east edge (in R0) carries no
-pin. In the released layout (run record ``r18_release_1_0``) no cell comes within
-2.16 um of it, and no signal wire within 10 um. The two copies can
+pin. In the released layout (run record ``r20_release_1_1``) no cell comes within
+2.16 um of it, and no signal wire within 9.6 um. The two copies can
 therefore abut along their east edges, an R0 copy with an MY copy to its east,
 each with its arrival and result pins facing its own parser. Another block can
 abut the east edge in the same way. In front of the three pin edges, leave your
@@ -141,7 +141,7 @@ copy's pins.
      - Left to the NIC
    * - VDD
      - 2% (12.6 mV)
-     - 1.69% (10.6 mV)
+     - 1.68% (10.6 mV)
      - 3% (18.9 mV)
    * - VSS
      - 2% (12.6 mV)
@@ -149,12 +149,12 @@ copy's pins.
      - 3% (18.9 mV)
 
 The sign-off figures are static, at SS, from run record
-``r18_release_1_0``. Plan your grid on the 2% limit rather than on the
+``r20_release_1_1``. Plan your grid on the 2% limit rather than on the
 measured drop, because the drop rests on an estimate of the memories' power.
 
 Each copy draws 59.99 mW at SS under full load, of which the eight memory
-macros take 52.28 mW. Idle standard-cell power is 8.31% of full load, against
-a limit of 15% (both run record ``r18_release_1_0``). The memories and
+macros take 52.29 mW. Idle standard-cell power is 8.74% of full load, against
+a limit of 15% (both run record ``r20_release_1_1``). The memories and
 most of the clock tree are gated off when no operation is in flight.
 
 Clocks
@@ -189,7 +189,7 @@ and the ``s_axi_*`` pins as follows:
 * Apply your usual 5% delay derates to the model instance. Its clock-to-output
   arcs carry no derate, while its setup and hold arcs already include the
   block's. Without the derates its outputs read about 27 ps optimistic at SS.
-* Expect about 37 ps (SS) and 19 ps (FF) less slack at the ``s_axi_*`` inputs
+* Expect about 36 ps (SS) and 17 ps (FF) less slack at the ``s_axi_*`` inputs
   than the block's own flat timing gives, because the model cannot share a
   clock path with your registers and so gets none of the block's
   clock-reconvergence credit.
@@ -197,8 +197,9 @@ and the ``s_axi_*`` pins as follows:
 The model also times ``rst_n`` and ``axi_rst_n`` as inputs clocked by
 ``clk``. The block itself bounds them to 1.25 ns, not counting clock delay,
 from an arrival 0.6 ns after its port registers' clock. Meet that budget, and
-do not rely on the model's reset slack. Run record ``r17_views_readback``
-compares the models with flat timing port group by port group.
+do not rely on the model's reset slack. Run records ``r17_views_readback``
+and ``r20_release_1_1`` compare the models with flat timing port group by
+port group. In the ``shift`` models the resets have no arc (see Resets).
 
 Every data port is registered inside the block, and the registers of each port
 interface sit on one branch of the block's clock tree. The port budgets count
@@ -216,20 +217,20 @@ The Liberty views include these delays in their arcs.
      - ``axi_clk``, mean at the AXI port registers (ps)
      - Largest deviation of a ``clk`` port register from the mean (ps)
    * - SS (0.63 V, 100 C)
-     - 366
-     - 366
-     - 14.7
+     - 352
+     - 344
+     - 16.9
    * - TT (0.70 V, 25 C)
-     - 258
-     - 257
-     - 10.8
+     - 246
+     - 237
+     - 16.0
    * - FF (0.77 V, 0 C)
-     - 197
-     - 195
-     - 7.9
+     - 187
+     - 177
+     - 15.4
 
 These figures come from the sign-off of the layout of run record
-``r18_release_1_0``.
+``r20_release_1_1``.
 
 Port budgets
 ------------
@@ -350,8 +351,11 @@ inverted.
      - not inverted
      - 12.14
 
-A shift through every chain was simulated on the routed netlist (run record
-``r12_scan_shift``). The shift timing is signed off in the ``shift`` mode.
+The chains are put in order after the clock tree is built, following the
+tree, so take the order of the flip-flops in each chain from the netlist of
+the views (``tme.v``) and not from an earlier release. A shift through every
+chain is simulated on the routed netlist of each release (run record
+``r20_release_1_1``). The shift timing is signed off in the ``shift`` mode.
 
 Hand-off views
 --------------
@@ -416,7 +420,7 @@ What is estimated or unchecked
   only for the feed points given above.
 * Power comes from a simulation without delays, so glitches are not counted.
 * DRC ran only on the windows that sign-off samples, 66 of the die's 330
-  (run record ``r18_release_1_0``).
+  (run record ``r20_release_1_1``).
 * The memories are black boxes in DRC and LVS, taken as their LEF pins. The
   kit has no LVS deck, so LVS traces the metal and vias to the cells' pins
   and extracts no device.

@@ -9,8 +9,8 @@ Tag-matching engine interface document, which you should read first. This
 specification describes how the engine is built to meet it.
 
 The macro is one level with no hardened block inside it, so flat timing across
-a hierarchy does not apply to it. It contains eight memory macros and 44,656
-placed standard cells (run record ``r18_release_1_0``).
+a hierarchy does not apply to it. It contains eight memory macros and 41,681
+placed standard cells (run record ``r20_release_1_1``).
 
 Fully specified posts are kept in a hash table of 512 bins with four ways each,
 split over two banks. Wildcard posts (any source or any tag) are kept in a
@@ -304,11 +304,13 @@ cycles, with ``STATUS`` bit 2 set.
 
 The wildcard list holds ``WILDCARD_DEPTH`` entries in flip-flops. The depth is
 24, the top of the accepted range of 12 to 24. The engine was first planned at
-about 48,000 placed instances. At this depth it places 44,656 (run record
-``r18_release_1_0``), and that is its planned size: every function of the
+about 48,000 placed instances. At this depth release 1.0 placed 44,656 (run
+record ``r18_release_1_0``), and that is its planned size: every function of the
 interface is built, the list cannot grow past its range, and the rest of the
 shortfall lies in the first estimate, not in missing logic
-(run record ``r05_wildcard_depth``). A
+(run record ``r05_wildcard_depth``). Release 1.1 places 41,681, with 3,332
+fewer hold buffers and 357 more other cells from repair (run record
+``r20_release_1_1``). A
 new post is written at the tail at CM. A removal shifts the entries above it
 down by one, which keeps the list in post order. The list has one compare set.
 It takes its search key from the lane that holds the cycle's arrival, which is
@@ -426,16 +428,32 @@ Scan
 ----
 
 Full scan uses eight chains of 1,214 or 1,215 flip-flops, 9,718 in all. The
-chains are stitched by location after the first global placement, and
+chains are first stitched by location after the first global placement, and
 ``scan_out`` is tied low in the RTL until then. A chain loads in about 12 us at
 100 MHz. Each ``scan_out`` is then driven by an AND of the chain's last output
 and ``scan_mode``, through a buffer of its own, so it reads 0 in functional
 operation even where the chain ends on a flip-flop without reset (run record
-``r06_scan_out_gate``). A shift through every chain is simulated on the routed
-netlist (run record ``r12_scan_shift``). Every clock gate has its test pin on
-``scan_en``. No chain ends on the first stage of a synchronizer. In
+``r06_scan_out_gate``). Every clock gate has its test pin on ``scan_en``. In
 ``scan_mode`` the synchronized resets follow ``rst_n`` and ``axi_rst_n``
-directly, so the tester controls them.
+directly, so the tester controls them. The tester and the level above hold
+both resets high from before ``scan_en`` rises until after it falls, and the
+``shift`` constraints set them constant to match, so no reset input needs a
+hold buffer.
+
+Once the clock tree is built, each chain is put in a new order among its own
+flip-flops and stitched again, before hold repair. The order follows the tree.
+A chain takes its flip-flops leaf buffer by leaf buffer, and under each leaf
+clock net by clock net (a leaf clock gate's output or the leaf buffer's), in
+falling order of clock arrival at FF. Within a tolerance of 2 ps of the latest
+arrival left, the nearest candidate comes first. A hop inside one clock net
+shares the whole clock path, so it needs no hold buffer. A hop between nets
+captures no later than it launches, apart from the tolerance and the spread
+inside a net. The first synchronizer stages are kept off both chain ends, the
+scan_out gates move beside the new last flip-flops, and the scan pins stay
+where they are. On the release layout the chains hold 1,660 hops between clock
+nets, against 6,977 in the order by location, for 28,081 um of scan wire
+against 26,690 um. A shift through every chain is simulated on the routed
+netlist (run record ``r20_release_1_1``).
 
 Library and threshold voltages
 ------------------------------
@@ -458,8 +476,8 @@ and LVT and SLVT cells come only from timing repair. The clock tree uses RVT
 buffers only. The reason is idle leakage, measured under Budgets below. The
 layout flow also bars the LVT flip-flops and clock gates and ``DFFHQx4``, which
 has no scan twin. The routed layout holds no excluded cell, and SLVT cells make
-up 1.39% of instances, none of them on a clock net (run record
-``r18_release_1_0``).
+up 4.08% of instances, none of them on a clock net (run record
+``r20_release_1_1``).
 
 Floorplan
 ---------
@@ -511,9 +529,9 @@ which puts the width at 137.916 um after it is snapped to the 0.054 um site.
    * - die
      - 142.236 x 211.680
 
-The clock tree and hold repair add about 8% of cell area after placement, so
-sign-off reads 55.4% on the routed layout against 53.7% at detailed placement
-(run record ``r18_release_1_0``).
+The clock tree and hold repair add about 6% of cell area after placement, so
+sign-off reads 54.5% on the routed layout against 53.7% at detailed placement
+(run record ``r20_release_1_1``).
 
 Bank 0's four macros form a group in the north-east corner and bank 1's in the
 south-east corner, flush with the core edges. Every macro is placed in R0 with
@@ -625,11 +643,12 @@ root gates and the AXI clock gate are placed in the second row above the entry
 and fixed there, because the tree builder would otherwise move them towards
 their regions and leave the long wires in front of them toggling at idle. The
 tree is built from RVT buffers only (``BUFx4``, ``BUFx6f``, ``BUFx8`` and
-``BUFx12``) with a 30 ps skew bound. The trunk from the entry to the root gates
-and their outputs is routed with double width and spacing. At sign-off the
-mean clock arrival at the port registers is 366 ps at SS, the skew of the whole
-tree is 34 ps and the largest clock slew is 29.1 ps at TT (run record
-``r18_release_1_0``).
+``BUFx12``) with a 30 ps skew bound. The trunk is routed at the default width.
+An earlier rule of double width and spacing on it was never built by the
+router, which tapered every segment to the default, while the flow's
+estimates still counted it. At sign-off the mean clock arrival at the port
+registers is 352 ps at SS, the skew of the whole tree is 43 ps and the largest
+clock slew is 30.7 ps at TT (run record ``r20_release_1_1``).
 
 The SRAM clock pins are taken off the clock net before the tree is built. Each
 is then driven by an RVT buffer of its own (``BUFx6f``, ``BUFx8`` or
@@ -652,12 +671,37 @@ lane 1, whose entry memory has the fastest write-data input (run record
 ``r15_lead_from_paths``). Lane 1's tree has no edge between about 36 and
 80 ps ahead at the memories, so its pins land 5 to 10 ps over the target.
 Neither side of any memory holds the block's worst path. On the released
-layout lane 0's pins lead by 44 to 50 ps and lane 1's by 77 to 82 ps (run
-record ``r18_release_1_0``).
+layout of release 1.0 lane 0's pins led by 44 to 50 ps and lane 1's by 77 to
+82 ps (run record ``r18_release_1_0``). With the wire estimates of release 1.1
+the feeder choice found no edge near 45 ps for two of lane 0's pins, so lane 0
+leads by 23 to 72 ps and lane 1 by 70 to 77 ps. Every memory pin meets setup
+and hold, and the same derivation on that layout gives 32 ps and 63 ps (run
+record ``r20_release_1_1``).
 
 The registers of each port interface hang on one clock branch, because the port
 budgets count from their mean clock arrival and sign-off allows them only a
 small spread about it.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired twice, and only where an end misses its target. After the
+tree, the target is the 8 ps hold uncertainty alone, because placement
+estimates read hold 6 to 14 ps worse than sign-off on average at the ends
+that take hold buffers. After global routing, the target is the uncertainty
+plus a margin of 15 ps. The wire estimates take the extracted resistance of
+each layer and a capacitance fitted to sign-off's extraction, so at that point
+the flow reads hold within about a picosecond of sign-off on average. The
+margin is the largest amount by which the flow overstated sign-off's hold at
+an end with hold buffers, 12.1 ps, plus a guard of 2.5 ps, rounded up. At a
+12 ps margin sign-off's worst hold was +2.0 ps, which is within the guard
+(run record ``r19_hold_buffers``).
+
+The hold buffers that remain stand mostly between the input ports and their
+registers. An input's hold check compares the budget's reference register,
+early, with the capturing register, late, and credits no common clock path,
+so the derates alone put about 20 ps of the requirement there. The memories
+need 50 ps of hold at their inputs.
 
 Budgets
 -------
@@ -688,8 +732,8 @@ rest on their typical-only timing model, with a 10% derate, and are estimates.
 
 After placement, at a depth of 16 and with ideal clocks, the worst setup slack
 was +95.5 ps and no pipeline stage had less than 117 ps (run record
-``r04_placed_timing``). The routed layout has a worst setup slack of +84.9 ps
-at SS.
+``r04_placed_timing``). The routed layout of release 1.1 has a worst setup
+slack of +108.5 ps at SS (run record ``r20_release_1_1``).
 
 Every port is registered at the port. The time left inside the block is the
 period less the external delay and the uncertainty, counted from the mean clock
@@ -738,8 +782,8 @@ under Results.
 Idle leakage decides the threshold voltages, because idle standard-cell power
 may be only 15% of full load. An LVT netlist was estimated to leak about 0.5 mW
 at SS and 100 C. Measured on the routed netlist with the workload's
-activity, full load takes 8.51 mW and idle 0.707 mW, so idle is 8.31% (run
-record ``r18_release_1_0``). In the earlier layout of run record
+activity, full load takes 8.50 mW and idle 0.743 mW, so idle is 8.74% (run
+record ``r20_release_1_1``). In the earlier layout of run record
 ``r11_idle_power`` (8.98%), leakage was 0.199 mW of the idle figure, and the
 1,018 SLVT cells from timing repair leaked 0.103 mW of it, more than the
 43,161 RVT cells together (0.084 mW).
@@ -769,48 +813,52 @@ its limit.
    * - throughput, uniform keys, 5% wildcard posts
      - at least 0.9 operations a cycle
      - 0.994 (``test=workload``)
-     - ``r18_release_1_0``
+     - ``r20_release_1_1``
    * - arrival to result, engine idle
      - at most 8 cycles
      - 7 (``test=latency``)
-     - ``r18_release_1_0``
+     - ``r20_release_1_1``
    * - worst setup slack, ``func``, SS
      - 0
-     - +94.0 ps
-     - ``r18_release_1_0``
-   * - worst hold slack, ``func``, FF
+     - +108.5 ps
+     - ``r20_release_1_1``
+   * - worst hold slack, ``func`` and ``shift``, FF
      - 0
-     - +11.5 ps
-     - ``r18_release_1_0``
+     - +4.7 ps
+     - ``r20_release_1_1``
+   * - hold buffers in the routed netlist
+     - 1,500
+     - 1,388
+     - ``r20_release_1_1``
    * - spread of the port registers about their mean clock arrival, SS
      - 62.5 ps (5% of the period)
-     - 14.7 ps
-     - ``r18_release_1_0``
+     - 16.9 ps
+     - ``r20_release_1_1``
    * - static IR drop, VDD and VSS (estimate)
      - 2% of the supply
-     - 1.69% (10.6 mV), 1.54% (9.7 mV)
-     - ``r18_release_1_0``
+     - 1.68% (10.6 mV), 1.54% (9.7 mV)
+     - ``r20_release_1_1``
    * - power at SS, workload (estimate)
      - none
-     - 59.99 mW, memories 52.28 mW
-     - ``r18_release_1_0``
+     - 59.99 mW, memories 52.29 mW
+     - ``r20_release_1_1``
    * - idle to full-load standard-cell power, SS
      - 15%
-     - 8.31%
-     - ``r18_release_1_0``
+     - 8.74%
+     - ``r20_release_1_1``
    * - placed standard cells
      - 96,000
-     - 44,656 (36,335 synthesized)
-     - ``r18_release_1_0``
+     - 41,681 (36,335 synthesized)
+     - ``r20_release_1_1``
    * - SLVT share of instances
      - 25%
-     - 1.39%
-     - ``r18_release_1_0``
+     - 4.08%
+     - ``r20_release_1_1``
    * - excluded cells
      - 0
      - 0
-     - ``r18_release_1_0``
+     - ``r20_release_1_1``
    * - utilization, cells, taps and macros
      - 54% at RTL freeze
-     - 53.7% placed, 55.4% routed
-     - ``r09_placed_outline``, ``r18_release_1_0``
+     - 53.7% placed, 54.5% routed
+     - ``r09_placed_outline``, ``r20_release_1_1``

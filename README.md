@@ -14,38 +14,42 @@ over AXI4-Lite. It is one hard macro, placed twice in the NIC, on ASAP7 at
 
 ## Status
 
-Release 1.0 is commit `6ada64e`. The design is signed off: the whole sign-off
+Release 1.1 is commit `2579121`. The design is signed off: the whole sign-off
 of the routed layout ended SIGNOFF PASS with the outline goal judged, the
 release bars passed on the same build, and the project's own checks pass. The
 RTL is frozen at commit `2a8fc7c`; a later RTL change needs a reason from a
-report, a review or a failing test. The figures below come from the release
-run of `make signoff` on a clean checkout of commit `6ada64e` (run record
-`r18_release_1_0`), except where another run is named.
+report, a review or a failing test. Release 1.1 keeps release 1.0's RTL,
+outline, limits and testbench, and takes out two thirds of its hold buffers at
+their causes. The figures below come from the release run of `make signoff`
+on a clean checkout of commit `2579121` (run record `r20_release_1_1`), except
+where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.25 ns | +94.0 ps (TT +268.6, FF +361.8), TNS 0 | sign-off slack, r18_release_1_0 |
-| Hold at FF (and SS) | 0 ps | +11.5 ps (SS +36.6); shift +11.1 ps | sign-off slack, r18_release_1_0 |
-| Scan shift clock, 100 MHz | 10 ns | +6.62 ns at SS | sign-off slack, r18_release_1_0 |
-| AXI4-Lite clock, 400 MHz from `axi_phase` | 2.5 ns | met in the func mode | sign-off slack, r18_release_1_0 |
-| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns) | as stated | met, port register spread 14.7 ps (limit 62.5) | sign-off sdc and clocks, r18_release_1_0 |
-| Throughput, uniform keys, 5% wildcard posts, about 48 live posts | at least 0.9 op/cycle | 0.994, no post returned | testbench `test=workload`, r18_release_1_0 |
+| Core clock, setup at SS with 5% OCV | 1.25 ns, and no worse than release 1.0's +94.0 ps | +108.5 ps (TT +327.0, FF +399.2), TNS 0 | sign-off slack, r20_release_1_1 |
+| Hold at FF (and SS), 8 ps uncertainty | 0 ps | +4.7 ps in both modes (SS +25.7) | sign-off slack, r20_release_1_1 |
+| Hold buffers in the routed netlist | at most 1,500 | 1,388 (release 1.0: 4,720) | `scripts/hold_buffers.py`, r20_release_1_1 |
+| Scan shift clock, 100 MHz | 10 ns | +6.68 ns at SS | sign-off slack, r20_release_1_1 |
+| AXI4-Lite clock, 400 MHz from `axi_phase` | 2.5 ns | met in the func mode | sign-off slack, r20_release_1_1 |
+| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns) | as stated | met, port register spread 16.9 ps in func (limit 62.5) | sign-off sdc and clocks, r20_release_1_1 |
+| Throughput, uniform keys, 5% wildcard posts, about 48 live posts | at least 0.9 op/cycle | 0.994, no post returned | testbench `test=workload`, r20_release_1_1 |
 | Arrival to result, no contention | at most 8 cycles | 7 (6 when running) | testbench `test=latency` |
-| Excluded cells, clock tree and hold buffers included | 0 | 0 | `scripts/cell_report.py`, r18_release_1_0 |
-| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 1.39%; none | `scripts/cell_report.py`, r18_release_1_0 |
-| Idle standard-cell power against full load | at most 15% | 8.31% (0.707 of 8.507 mW) | `scripts/idle_power.py`, r18_release_1_0 |
-| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.69% VDD, 1.54% VSS | sign-off ir, r18_release_1_0 |
-| Outline at RTL freeze (goal) | at most 30,110 um2 | 142.236 x 211.680 um = 30,108.5 um2 | sign-off goals, r18_release_1_0 |
-| Utilization at RTL freeze | 54% | outline sized at 54%; 53.2% placed, 55.4% routed | r09_placed_outline, r18_release_1_0 |
+| Excluded cells, clock tree and hold buffers included | 0 | 0 | `scripts/cell_report.py`, r20_release_1_1 |
+| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 4.08%; none | `scripts/cell_report.py`, r20_release_1_1 |
+| Idle standard-cell power against full load | at most 15% | 8.74% (0.743 of 8.502 mW) | `scripts/idle_power.py`, r20_release_1_1 |
+| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.68% VDD, 1.54% VSS | sign-off ir, r20_release_1_1 |
+| Outline at RTL freeze (goal) | at most 30,110 um2 | 142.236 x 211.680 um = 30,108.5 um2 | sign-off goals, r20_release_1_1 |
+| Utilization at RTL freeze | 54% | outline sized at 54%; 53.2% placed, 54.5% routed | r09_placed_outline, r20_release_1_1 |
 | Outline, 3:2, long side vertical | 1.5 | core 137.916 x 207.360 um (1.504) | r09_placed_outline |
-| Placed instances (planned 44,656, see below) | 96,000 at most | 44,656 | sign-off placement, r18_release_1_0 |
-| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r18_release_1_0 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants, r18_release_1_0 |
+| Placed instances | 96,000 at most | 41,681 | sign-off placement, r20_release_1_1 |
+| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r20_release_1_1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants, r20_release_1_1 |
 
 The engine was first planned at about 48,000 placed instances. With the
-wildcard list at 24 entries, the top of its accepted range, it places 44,656,
-and every function of the interface is built, so the measured figure is its
-planned size. Nothing was added to reach the first figure.
+wildcard list at 24 entries, the top of its accepted range, release 1.0
+placed 44,656 and every function of the interface is built. Release 1.1 places
+41,681, with 3,332 fewer hold buffers and 357 more other cells from repair.
+Nothing was added to reach the first figure.
 
 Power and IR drop rest on the memories' typical-only model and the
 specification's 4 mW per memory, so they are estimates. The block is one
@@ -54,10 +58,23 @@ not apply.
 
 Open points, none of which fails a limit:
 
-- Lane 1's SRAM clock pins lead the lane's registers by 77 to 82 ps, 5 to
-  10 ps over the 72 ps derived from the paths, because its clock tree has no
-  edge between about 36 and 80 ps ahead at the memories (run record
-  `r15_lead_from_paths`).
+- Of the 1,388 hold buffers, 852 stand between input ports and their
+  registers. An input's hold check compares the budget's reference register,
+  early, with the capturing register, late, and credits no common clock path,
+  so the derates alone ask for about 20 ps there. Clocking the input registers
+  earlier moved buffers downstream and cost setup, and was not kept (run
+  record `r19_hold_buffers`).
+- Sign-off's worst hold is +4.7 ps. The flow's 15 ps margin covers the largest
+  amount, 12.1 ps, by which its estimates overstated sign-off at an end with
+  hold buffers, with a 2.5 ps guard, and that amount changed between layouts
+  (`r19_hold_buffers`).
+- The memory clock leads moved with the new wire estimates. Lane 0's pins
+  lead its registers by 23 to 72 ps at SS against the 45 ps derived for
+  release 1.0, and lane 1's by 70 to 77 ps against 72 ps, because the feeder
+  choice found no closer edge in lane 0's new tree. Setup and hold at every
+  memory pin pass. Derived again on this layout, the leads would be 32 ps for
+  lane 0 and 63 ps for lane 1 (`make memory-lead`, run record
+  `r20_release_1_1`).
 - Four mutants survive because nothing at a port or register can show them;
   `runs/mutants.rst` gives the reasoning for each. Among them, the bins'
   overflow flags are only ever set together with the return hold, so they
@@ -68,12 +85,16 @@ Open points, none of which fails a limit:
 - The workload's measured window opens with about 21 posts live and reaches
   48 within its first 500 of 4,000 cycles.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `6ada64e`, recorded in run record `r18_release_1_0`.
-A clean checkout rebuilt it to GDS with `make signoff`, `make views` wrote the
-hand-off views from that build, and `signoff run signoff/tme.toml --release`
-on the same build ended SIGNOFF PASS.
+| Release | Commit | Run record | Change |
+|---|---|---|---|
+| 1.0 | `6ada64e` | `r18_release_1_0` | first signed-off release |
+| 1.1 | `2579121` | `r20_release_1_1` | hold buffers from 4,720 to 1,388: scan chains ordered by the clock tree, resets held in shift, estimates correlated with sign-off, hold repair only where an end misses |
+
+Release 1.1 was rebuilt from a clean checkout with `make signoff`, `make views`
+wrote the hand-off views from that build, and `signoff run signoff/tme.toml
+--release` on the same build ended SIGNOFF PASS.
 
 Signed off by the sign-off command: function (testbench on the RTL and the
 netlists, coverage, mutants, equivalence), clock-domain crossings, setup and
@@ -100,8 +121,8 @@ Not checked, with the reason:
   delays. Scan capture and the test-mode reset bypass are not simulated.
 
 The hand-off views and how to use them are described in
-`doc/integration.rst`; run record `r17_views_readback` reads them back, and
-run record `r16_worst_paths` lists the worst paths of the released layout.
+`doc/integration.rst`; run record `r20_release_1_1` reads them back, and run
+record `r16_worst_paths` lists the worst paths of release 1.0's layout.
 
 ![Routed layout](doc/images/tme_routed.png)
 
@@ -126,6 +147,8 @@ placed layout. Other targets:
 | `make views-readback` | the views read back: Liberty against flat timing per port group, and the LEF |
 | `python3 scripts/worst_paths.py build/signoff-full --out build/worst-paths` | the worst endpoints and the worst path of each port group, from sign-off's timing |
 | `make memory-lead` | each memory clock pin's lead and the slacks into and out of its memory, on sign-off's parasitics |
+| `python3 scripts/hold_buffers.py build/tme/final.v` | the hold buffers of the routed netlist, by what each chain drives and what launches it |
+| `make hold-correlation` | every hold end's slack at FF in the flow's two views and in sign-off's, and the hold margin they support |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
 | `make signoff-slack` | sign-off's slack and electrical checks alone, between layouts |
 | `make reset-check`, `make scan-check`, `make idle-power` | the four-state reset check, the scan shift through every chain, the idle-to-full power ratio |
@@ -148,12 +171,12 @@ pytest, and the synthesis, layout, simulation and equivalence tools that
 |---|---|
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports and registers, the reference for verification), `design_review.rst`, `integration.rst` |
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/` | the top-level testbench and the models of the two memory macros |
+| `tb/` | the top-level testbench and the models of the two memory macros, locked beside the limits, and `tb/pending`, empty at a release |
 | `model/` | the Python reference model, the throughput estimate and the protocol models (`model/murphi/`) |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout settings and hook scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks (excluded cells and Vt mix, utilization, four-state reset, floorplan targets, scan shift, idle power) and the record scripts (memory clock leads, worst paths, views read-back, floorplan picture) |
+| `scripts/` | the project's own checks (excluded cells and Vt mix, utilization, four-state reset, floorplan targets, scan shift, idle power) and the record scripts (memory clock leads, worst paths, views read-back, floorplan picture, hold buffer count, hold correlation) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tests/` | tests of the reference model and the inputs of the project's checks |
