@@ -58,7 +58,7 @@ views: flow-views
 # Read the views back as an integrator would and compare them with sign-off's flat timing (not part of CI)
 views-readback: views
 	python3 scripts/view_readback.py --views $(VIEWS_DIR) --signoff $(BUILD)/signoff-full \
-	  --def $(WORK_HOME)/final.def --netlist $(WORK_HOME)/final.v --out $(BUILD)/views-readback
+	  --def $(WORK_HOME)/final.def --netlist $(WORK_HOME)/final.v --corners SS TT FF --out $(BUILD)/views-readback
 
 ci-flow: flow-ci
 

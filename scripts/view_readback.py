@@ -2,6 +2,7 @@
 """Read the hand-off views back as an integrator would."""
 
 import argparse
+import gzip
 import hashlib
 import json
 import os
@@ -13,7 +14,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TIMEOUT_S = 1800
-CORNERS = {"SS": "slow", "FF": "fast"}
+CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 MODES = ("func", "shift")
 GROUPS = ("arr_in", "arr_out", "post_in", "post_out", "res_in", "res_out", "s_axi_in", "s_axi_out", "axi_phase",
           "resets", "scan_in", "scan_out")
@@ -264,14 +265,49 @@ def run_session(out, name, environment):
     return slacks, (float(worst.group(1)), float(worst.group(2))), references
 
 
-def signoff_libraries(script):
+# Sign-off's libraries for one corner, which must hold the corner's own cells
+def signoff_libraries(script, cells):
     match = re.search(r"^set ::so::libs \[list (.*)\]$", need(script).read_text(), re.M)
     if not match:
         raise CheckError(f"{script}: no library list")
     libraries = re.findall(r'"([^"]+)"', match.group(1))
+    if cells.name not in {pathlib.Path(library).name for library in libraries}:
+        raise CheckError(f"{script}: sign-off timed this corner without {cells.name}")
     for library in libraries:
         need(library)
     return libraries
+
+
+# Library name and nominal voltage and temperature from a Liberty header
+def liberty_header(path):
+    header = {}
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(need(path), "rt") as handle:
+        for line in handle:
+            if re.match(r"\s*cell\s*\(", line):
+                break
+            name = re.match(r"\s*library\s*\(\s*([^)\s]+)\s*\)", line)
+            if name:
+                header["library"] = name.group(1)
+            nominal = re.match(r"\s*nom_(voltage|temperature)\s*:\s*(-?[\d.]+)\s*;", line)
+            if nominal:
+                header[nominal.group(1)] = float(nominal.group(2))
+    if set(header) != {"library", "voltage", "temperature"}:
+        raise CheckError(f"{path}: no library name, nom_voltage and nom_temperature before the first cell")
+    return header
+
+
+# A model must be its own corner's, named as its file and at the nominal voltage and temperature of the cells
+def check_model(model, cells):
+    header = liberty_header(model)
+    nominal = liberty_header(cells)
+    findings = []
+    if header["library"] != model.stem:
+        findings.append(f"{model.name} holds library {header['library']}")
+    if (header["voltage"], header["temperature"]) != (nominal["voltage"], nominal["temperature"]):
+        findings.append(f"{model.name} is at {header['voltage']} V, {header['temperature']} C, "
+                        f"the cells of its corner at {nominal['voltage']} V, {nominal['temperature']} C")
+    return header, findings
 
 
 # The register that each clock's port budgets count from
@@ -323,6 +359,8 @@ def main():
     parser.add_argument("--out", default=str(ROOT / "build/views-readback"), help="work folder")
     parser.add_argument("--lef", help="abstract to check, in place of the views' own")
     parser.add_argument("--only", choices=("lef", "timing"), help="run one part alone")
+    parser.add_argument("--corners", nargs="+", choices=tuple(CORNERS), default=list(CORNERS),
+                        help="corners to read back")
     parser.add_argument("--tolerance", type=float, default=10.0,
                         help="largest difference in ps by which the model may be more optimistic than flat timing")
     args = parser.parse_args()
@@ -331,6 +369,8 @@ def main():
     die_def = pathlib.Path(args.die_def).resolve()
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    corners = [corner for corner in CORNERS if corner in args.corners]
+    platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
     lines = []
     failures = []
 
@@ -372,15 +412,32 @@ def main():
                 failures.append(name)
                 record(f"{name} beside the views was not made from {source}")
 
+        # Models of each corner and mode, and the cells that they were made from
+        cells = {corner: need(platform / f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz") for corner in corners}
+        libraries = {}
+        for corner in corners:
+            view = CORNERS[corner]
+            for mode in MODES:
+                model = views / (f"tme_{view}.lib" if mode == "func" else f"tme_{mode}_{view}.lib")
+                header, findings = check_model(model, cells[corner])
+                record(f"{mode} {corner}: {model.name} is library {header['library']} at {header['voltage']} V, "
+                       f"{header['temperature']} C")
+                for finding in findings:
+                    record(f"  {finding}")
+                if findings:
+                    failures.append(f"{mode} {corner} model")
+                libraries[(mode, corner)] = model
+
         # Flat layout first, at each corner and mode, as sign-off held it
         sessions = {}
-        for corner in CORNERS:
+        for corner in corners:
             for mode in MODES:
                 timing = signoff / "timing" / mode / corner
                 references = reference_pins(timing / "effective.sdc")
+                need(timing / "sta.tsv")
                 sessions[(mode, corner)] = {
                     "READBACK_KIND": "flat", "READBACK_MODE": mode,
-                    "READBACK_LIBS": " ".join(signoff_libraries(timing / "sta.tcl")),
+                    "READBACK_LIBS": " ".join(signoff_libraries(timing / "sta.tcl", cells[corner])),
                     "READBACK_NETLIST": str(netlist), "READBACK_TOP": "tme",
                     "READBACK_SPEF": str(need(signoff / "parasitics" / f"{corner}.spef")),
                     "READBACK_SDC": str(need(timing / "effective.sdc")),
@@ -394,19 +451,17 @@ def main():
         ports = netlist_ports(views / "tme.v")
         wrapper = out / "tme_top.v"
         write_wrapper(ports, wrapper)
-        platform = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
         sessions = {}
-        for corner, view in CORNERS.items():
+        for corner in corners:
             for mode in MODES:
                 references = flat[(mode, corner)][2]
                 clocks = ("clk", "axi_clk") if mode == "func" else ("clk",)
                 if set(references) != set(clocks):
                     raise CheckError(f"flat {mode} {corner}: reference registers for {sorted(references)}, "
                                      f"expected {list(clocks)}")
-                model = views / (f"tme_{view}.lib" if mode == "func" else f"tme_{mode}_{view}.lib")
-                driver = need(platform / f"asap7sc7p5t_INVBUF_RVT_{corner}_nldm_220122.lib.gz")
                 sessions[(mode, corner)] = {
-                    "READBACK_KIND": "model", "READBACK_MODE": mode, "READBACK_LIBS": f"{driver} {need(model)}",
+                    "READBACK_KIND": "model", "READBACK_MODE": mode,
+                    "READBACK_LIBS": f"{cells[corner]} {libraries[(mode, corner)]}",
                     "READBACK_NETLIST": str(wrapper), "READBACK_TOP": "tme_top",
                     "READBACK_ARRIVALS": " ".join(" ".join(references[clock]) for clock in clocks)}
                 record(f"{mode} {corner}: reference arrivals " + ", ".join(
@@ -417,7 +472,7 @@ def main():
             models = {key: future.result() for key, future in futures.items()}
 
         # The flat stand-in must give sign-off's own figures
-        for corner in CORNERS:
+        for corner in corners:
             for mode in MODES:
                 worst, outputs = signoff_slacks(signoff / "timing" / mode / corner / "sta.tsv")
                 slacks, flat_worst, _ = flat[(mode, corner)]
@@ -443,7 +498,7 @@ def main():
         record("mode   group       corner     setup: model     flat     diff      hold: model     flat     diff")
         for mode in MODES:
             for group in GROUPS:
-                for corner in CORNERS:
+                for corner in corners:
                     model = models[(mode, corner)][0][group]
                     stand_in = flat[(mode, corner)][0][group]
                     row = f"{mode:6s} {group:11s} {corner:6s}"

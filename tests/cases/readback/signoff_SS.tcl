@@ -1,0 +1,1 @@
+set ::so::libs [list "/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz" "/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" "/opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram_256x128.lib"]
