@@ -68,6 +68,11 @@ early:
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk
 
+# Spare cells of the routed layout: mix, ties, halos and the largest distance from a logic cell to a cluster
+.PHONY: spare-report
+spare-report:
+	python3 scripts/spare_report.py $(WORK_HOME)/final.def --settings flow/config.mk
+
 # Timing and electrical checks between layouts
 signoff-slack: final
 	signoff run signoff/tme.toml --only slack,electrical --out $(BUILD)/signoff-slack
@@ -85,6 +90,8 @@ signoff: final
 	signoff run signoff/tme.toml --out $(BUILD)/signoff-full || status=1; \
 	$(call check_header,cell_report,$(WORK_HOME)/final.def); \
 	python3 scripts/cell_report.py $(WORK_HOME)/final.def --excluded $(EXCLUDED_LIST) $(call check_log,cell_report) || status=1; \
+	$(call check_header,spare_report,$(WORK_HOME)/final.def); \
+	python3 scripts/spare_report.py $(WORK_HOME)/final.def --settings flow/config.mk $(call check_log,spare_report) || status=1; \
 	$(call check_header,utilization,$(PLACED_DEF)); \
 	python3 scripts/utilization.py $(PLACED_DEF) --target 54 --tolerance 1 $(call check_log,utilization) || status=1; \
 	$(call check_header,reset_x_check,$(WORK_HOME)/final.v); \

@@ -810,7 +810,9 @@ def main():
     parser.add_argument("netlist", help="flat routed netlist, for example build/tme/final.v")
     parser.add_argument("--lib", action="append", help="Liberty file for pin directions (repeat; default: "
                         "the SS libraries and macros under $FLOW_HOME/platforms/asap7/lib/NLDM)")
-    parser.add_argument("--prefix", default=r"^hold[0-9]+$", help="regular expression for hold buffer instances")
+    parser.add_argument("--prefix", default=r"^(hold[0-9]+|eco_hold_[0-9]+)$",
+                        help="regular expression for hold buffer instances, the ECO's included")
+    parser.add_argument("--spare", default=r"^spare_", help="regular expression for spare cell instances, never counted")
     parser.add_argument("--limit", type=int, default=SEARCH_LIMIT, help="pins searched per chain and direction")
     parser.add_argument("--json", help="write the figures here")
     parser.add_argument("--max", type=int, help="exit 1 when there are more hold buffers than this")
@@ -818,8 +820,9 @@ def main():
 
     try:
         pattern = re.compile(arguments.prefix)
+        spare_pattern = re.compile(arguments.spare)
     except re.error as error:
-        report(f"ERROR bad --prefix: {error}")
+        report(f"ERROR bad --prefix or --spare: {error}")
         return 2
 
     try:
@@ -833,7 +836,15 @@ def main():
         report(f"module {netlist.module}: {len(netlist.instance_names)} instances, "
                f"{len(netlist.port_direction)} port bits, {len(netlist.drivers)} driven nets")
 
+        spares = [index for index, name in enumerate(netlist.instance_names) if spare_pattern.search(name)]
+        spare_buffers = [index for index in spares if netlist.cells[netlist.instance_cells[index]]["kind"] == "logic"
+                         and len(netlist.cells[netlist.instance_cells[index]]["inputs"]) == 1
+                         and len(netlist.cells[netlist.instance_cells[index]]["outputs"]) == 1]
         holds, output_net, chains = find_chains(netlist, pattern)
+        counted = sorted(set(spares) & set(holds))
+        if counted:
+            raise CheckError(f"spare cell {netlist.instance_names[counted[0]]} matches the hold buffer pattern")
+        report(f"{len(spares)} spare cells, {len(spare_buffers)} of them one-input one-output, none counted")
         report(f"{len(holds)} hold buffers in {len(chains)} chains")
         report(f"tracing each chain forward and backward (at most {arguments.limit} pins each way)")
         unresolved = classify(netlist, chains, output_net, arguments.limit)
@@ -843,6 +854,8 @@ def main():
         return 2
 
     summary = summarize(netlist, holds, chains, unresolved, arguments.prefix)
+    summary["spare_cells"] = len(spares)
+    summary["spare_one_input_cells"] = len(spare_buffers)
     print_summary(summary)
     print(flush=True)
 

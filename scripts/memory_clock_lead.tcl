@@ -25,12 +25,12 @@ proc unbuffered_hold {pins} {
     set previous {}
     foreach point [$path_end points] {
       set pin [get_full_name [$point pin]]
-      if {$previous ne {} && [regexp {^hold[0-9]+/Y$} $pin]} {
+      if {$previous ne {} && [regexp {^(hold[0-9]+|eco_hold_[0-9]+)/Y$} $pin]} {
         set buffered [expr {$buffered + [$point arrival] - $previous}]
       }
       set previous [$point arrival]
     }
-    set slack [expr {([$path_end slack] + $buffered) * 1e12}]
+    set slack [expr {([$path_end slack] - $buffered) * 1e12}]
     if {$worst eq {} || $slack < $worst} {
       set worst $slack
     }
