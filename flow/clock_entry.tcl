@@ -61,3 +61,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: [llength $::memory_clock_pins] memory clock pins taken off the tree"
+
+# Free the spare flops for the tree builder, which stops on a dont_touch sink
+foreach inst [$block getInsts] {
+  if {[string match spare_c*_flop [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}

@@ -50,12 +50,22 @@ proc lane_mean {lane} {
   list [expr {$sum / [llength $registers]}] [llength $registers]
 }
 
+# Mean late arrival over a fixed sample of a lane's registers
+proc sample_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_arrival $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
 # Hang each memory clock pin on a buffer of its own, ahead of its lane's registers at SS by the lane's lead
 # Setup into and out of the memories would balance only with the memories clocked 60 to 160 ps after their lanes,
 # which hold at the memory inputs cannot take. Each lane's lead is the smallest at which no memory input of the
-# lane falls below the 15 ps hold margin at FF without hold buffers, as measured on the routed layout.
-set leads {0 45.0 1 72.0}
-set sizes {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# lane falls below the 15 ps hold margin at FF without hold buffers, as make memory-lead measures it on the routed
+# layout.
+set leads {0 64.5 1 82.6}
+set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 estimate_parasitics -placement
 foreach lane {0 1} {
   lassign [lane_mean $lane] mean count
@@ -87,9 +97,10 @@ foreach lane {0 1} {
     set name [string map {. _} $inst_name]_$pin_name
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $inst_name/$pin_name] -location [list $x $y] \
       -buffer_name clkmem_$name -net_name clkmem_net_$name
-    set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    set memory_buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set input [$memory_buffer findITerm A]
     $input disconnect
-    lappend branches [list $inst_name $pin_name]
+    lappend branches [list $inst_name $pin_name $memory_buffer]
     lappend inputs $input
   }
   detailed_placement
@@ -103,14 +114,22 @@ foreach lane {0 1} {
   set feeders [concat [list [list $root [pin_location [$gate findITerm GCLK]] \
     [late_arrival [get_pins [$gate getName]/GCLK]]]] $buffers]
   set bias 0.0
+  # A branch on an early tree net also delays the registers below that net, so each candidate is judged against the
+  # lane's mean as it stands with the candidate in place, read on every 16th register and corrected to the whole lane.
+  set registers [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" u_bank$lane.*] -filter "name == CLK"]]
+  set sample {}
+  for {set index 0} {$index < [llength $registers]} {incr index 16} {
+    lappend sample [lindex $registers $index]
+  }
   foreach pass {1 2 3} {
     lassign [lane_mean $lane] mean count
     set target [expr {$mean - [dict get $leads $lane]}]
+    set offset [expr {$mean - [sample_mean $sample] - [dict get $leads $lane]}]
     set errors {}
     foreach branch $branches input $inputs {
-      lassign $branch inst_name pin_name
+      lassign $branch inst_name pin_name buffer
       set pin [get_pins $inst_name/$pin_name]
-      set buffer [$input getInst]
       lassign [pin_location [$buffer findITerm Y]] branch_x branch_y
 
       # Rank the feeders by their estimated arrival
@@ -124,33 +143,46 @@ foreach lane {0 1} {
       }
       set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
 
-      # Time every size on each of the eight best feeders and keep the pair closest to the target
+      # Time the eight best feeders with a middle size, then every size on the three nearest of those
+      # The weak sizes add delay on one feeder, to fill the gaps between tree levels that left release 1.1's
+      # lane 0 up to 40 ps from its derived lead.
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
+      set coarse {}
+      $buffer swapMaster [$db findMaster BUFx6f_ASAP7_75t_R]
+      foreach candidate $ranked {
+        lassign $candidate rank net estimate
+        $input connect $net
+        estimate_parasitics -placement
+        set aim [expr {[sample_mean $sample] + $offset}]
+        lappend coarse [list [expr {abs([late_arrival $pin] - $aim)}] $net $estimate]
+        $input disconnect
+      }
       set best {}
-      foreach size $sizes {
-        $buffer swapMaster [$db findMaster $size]
-        foreach candidate $ranked {
-          lassign $candidate rank net estimate
+      foreach candidate [lrange [lsort -real -index 0 $coarse] 0 2] {
+        lassign $candidate rank net estimate
+        foreach size $sizes {
+          $buffer swapMaster [$db findMaster $size]
           $input connect $net
           estimate_parasitics -placement
           set arrival [late_arrival $pin]
-          set error [expr {abs($arrival - $target)}]
+          set aim [expr {[sample_mean $sample] + $offset}]
+          set error [expr {abs($arrival - $aim)}]
           if {$best eq {} || $error < [lindex $best 0]} {
-            set best [list $error $size $net $arrival $estimate]
+            set best [list $error $size $net $arrival $estimate $aim]
           }
           $input disconnect
         }
       }
-      lassign $best error size net arrival estimate
+      lassign $best error size net arrival estimate aim
       $buffer swapMaster [$db findMaster $size]
       $input connect $net
       estimate_parasitics -placement
       lappend errors [expr {$arrival - $estimate + $bias}]
       if {$pass == 3} {
-        puts $report [format "  %s/%s through %s (%s) from %s: %.1f ps, target %.1f ps" $inst_name $pin_name \
-          [$buffer getName] $size [$net getName] $arrival $target]
+        puts $report [format "  %s/%s through %s (%s) from %s: %.1f ps, aim %.1f ps" $inst_name $pin_name \
+          [$buffer getName] $size [$net getName] $arrival $aim]
       }
     }
     set bias [expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}]
@@ -172,6 +204,13 @@ foreach entry $::memory_clock_pins {
 
 # Reorder the scan chains by clock arrival before hold repair
 source $::env(FLOW_DIR_TME)scan_order.tcl
+
+# Keep the spare flops out of repair again, now that they hang on the tree
+foreach inst [$block getInsts] {
+  if {[string match spare_c*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Time the ports against the built tree
 set ::clock_tree_built 1

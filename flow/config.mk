@@ -42,6 +42,16 @@ export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR_TME)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR_TME)place_report.tcl
 
+# Spares: clusters placed on the global placement so that every logic cell lies within the radius of one
+# The radius leaves 4 um of the 20 um target for later moves, hold and clock buffers and the 2 um bins of the cover.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_TME)spares.tcl
+export SPARE_RADIUS          = 16
+export SPARE_BIN             = 2
+export SPARE_HALO_X          = $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y          = $(MACRO_ROWS_HALO_Y)
+export SPARE_CELLS           = $(foreach cell,inv0:INVx2 inv1:INVx2 nand0:NAND2x1 nand1:NAND2x1 nor0:NOR2x1 nor1:NOR2x1 \
+  aoi22:AOI22x1 oai22:OAI22x1 xor:XOR2x1 buf:BUFx4 flop:SDFHx1 tie0:TIELOx1 tie1:TIELOx1,$(cell)_ASAP7_75t_R)
+
 # Wire estimates, with clock wires on M5
 export LAYER_PARASITICS_FILE = $(FLOW_DIR_TME)wire_rc.tcl
 
@@ -62,6 +72,20 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR_TME)tool_hooks.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR_TME)route_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Hold ECO on the routed layout, run where the flow would fill metal
+# The target is sign-off's hold slack at FF in both modes, beyond the 8 ps uncertainty of the constraints. The
+# guard is the largest amount by which the stage's extracted view overstated sign-off's own hold slack, 7.4 ps, at
+# the ends within 6 ps of the repair's aim, on release 1.1's layout and again after the ECO, rounded up to whole ps.
+# The new buffers take a prefix of their own, so that they can be counted apart from the flow's hold buffers. The
+# final stages drop FILL_CELLS, so the stage takes the platform's fillers under a name of its own.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR_TME)eco_hold.tcl
+export ECO_HOLD_TARGET       = 6.0
+export ECO_HOLD_GUARD        = 8.0
+export ECO_HOLD_PREFIX       = eco_hold
+# Routing can leave an end a fraction of a picosecond under the target; a second round takes it, a third is spare
+export ECO_HOLD_ROUNDS       = 3
+export ECO_FILL_CELLS        = $(FILL_CELLS)
 
 # Final report: M8 and M9 get the extraction rules' resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR_TME)final_rc.tcl

@@ -1,0 +1,182 @@
+# ECO round on the routed layout
+
+proc eco_signal_net {net} {
+  expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+proc eco_inst_place {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]
+}
+
+# Record the pins of every signal net and the master and place of every instance
+proc eco_snapshot {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[eco_signal_net $net]} {
+      dict set nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [eco_inst_place $inst]
+  }
+  list $nets $insts
+}
+
+# Open a round ahead of the edit
+# The global router follows only the edits made after -start_incremental, so the round opens before any change.
+# The fillers go first to leave room for new cells.
+proc eco_begin {block} {
+  remove_fillers
+  set snapshot [eco_snapshot $block]
+  global_route -start_incremental
+  return $snapshot
+}
+
+# List the signal nets that are new, changed their pins, or reach a cell that moved or changed its master
+proc eco_touched_nets {block snapshot} {
+  lassign $snapshot nets insts
+  set touched {}
+  foreach net [$block getNets] {
+    if {![eco_signal_net $net]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [eco_net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts $name] && [dict get $insts $name] eq [eco_inst_place $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [eco_signal_net $net]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict values $touched
+}
+
+# Count the violations in the router's report and fail on any
+# The router leaves the report empty after a clean route, so a missing report or a line of another form fails too.
+proc eco_drc_check {path report} {
+  if {![file readable $path]} {
+    utl::error FLW 960 "the router wrote no DRC report at $path"
+  }
+  set count 0
+  set number 0
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    incr number
+    if {[regexp {^violation type: } $line]} {
+      incr count
+    } elseif {![regexp {^\s*$|^\s+(srcs:|bbox = )} $line]} {
+      close $handle
+      utl::error FLW 961 "cannot read line $number of $path: $line"
+    }
+  }
+  close $handle
+  puts $report "router DRC violations: $count"
+  flush $report
+  if {$count > 0} {
+    utl::error FLW 962 "the ECO route left $count DRC violations, listed in $path"
+  }
+}
+
+# Close a round: reroute the touched nets, check the route, then fill and connect the supplies
+# Detailed routing keeps the wires that stand, so the wires of every touched net are destroyed first.
+proc eco_finish {block snapshot drc_path report} {
+  set nets [eco_touched_nets $block $snapshot]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $report "nets rerouted: [llength $nets]"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_path -verbose 1
+  eco_drc_check $drc_path $report
+
+  # Check antennas and opens
+  set antennas [check_antennas -report_file [file rootname $drc_path]_antennas.rpt]
+  puts $report "antenna violations: $antennas"
+  flush $report
+  if {$antennas > 0} {
+    utl::error FLW 963 "the ECO route left $antennas antenna violations"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 964 "the ECO route left nets unrouted"
+  }
+
+  filler_placement $::env(ECO_FILL_CELLS)
+  check_placement
+  global_connect
+}
+
+# Extract the routed layout and time every corner on it
+# Sign-off extracts once with the platform's rules and times all three corners on that one file. The via values
+# that the wire estimates load from the platform are the cut resistances that sign-off sets.
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# List the hold ends below a target at one scene, worst first, as pairs of pin and slack
+proc eco_hold_ends {scene target} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $target -sort_by_slack \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_full_name [$path_end pin]]
+    if {![dict exists $ends $pin]} {
+      dict set ends $pin [sta::time_sta_ui [$path_end slack]]
+    }
+  }
+  lsort -real -index 1 [lmap {pin slack} $ends {list $pin $slack}]
+}
+
+proc eco_report_ends {report ends} {
+  puts $report "ends below the target: [llength $ends]"
+  foreach end $ends {
+    puts $report [format "  %-60s %7.2f ps" {*}$end]
+  }
+  flush $report
+}
+
+# Fail where hold ends stay below the target
+proc eco_hold_check {scene target report} {
+  set ends [eco_hold_ends $scene $target]
+  eco_report_ends $report $ends
+  if {[llength $ends] > 0} {
+    utl::error FLW 965 [format "%d ends stay below the hold target of %.1f ps at %s" [llength $ends] $target $scene]
+  }
+}
+
+# Fail where setup falls below zero and below where it stood before the edit
+proc eco_setup_check {scene before report} {
+  set after [worst_slack -max -scene $scene]
+  puts $report [format "worst setup at %s: %.2f ps before, %.2f ps after" $scene $before $after]
+  flush $report
+  if {$after < 0 && $after < $before} {
+    utl::error FLW 966 [format "worst setup at %s fell from %.2f to %.2f ps" $scene $before $after]
+  }
+}
