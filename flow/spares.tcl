@@ -332,7 +332,7 @@ foreach centre $centres {
   set ties {}
   foreach {role inst} $insts {
     if {[string match tie* $role]} {
-      set net [odb::dbNet_create $block ${prefix}_$role]
+      set net [odb::dbNet_create $block ${prefix}_${role}_out]
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
           $iterm connect $net
