@@ -50,7 +50,7 @@ STAGES = \
   --stage 2_floorplan.sdc:2_floorplan.sdc= \
   --stage 3_1_place_gp_skip_io=flow/scan_stitch.tcl \
   --stage 3_2_place_iop= \
-  --stage 3_3_place_gp= \
+  --stage 3_3_place_gp=flow/spares.tcl \
   --stage 3_4_place_resized= \
   --stage 3_5_place_dp=flow/place_report.tcl \
   --stage 3_place= \
@@ -62,7 +62,7 @@ STAGES = \
   --stage 5_3_fillcell= \
   --stage 5_route= \
   --stage 5_route.sdc:5_route.sdc= \
-  --stage 6_1_fill= \
+  --stage 6_1_fill=flow/eco_hold.tcl,flow/eco_route.tcl \
   --stage 6_1_fill.sdc:6_1_fill.sdc= \
   --stage 6_final.sdc:6_final.sdc= \
   --stage 6_report:6_final.odb=flow/final_rc.tcl \
@@ -98,12 +98,16 @@ flow-grt: flow-cts
 	$(call run_stages,5_1_grt)
 
 # Routed database to the DEF, netlist and GDS that sign-off reads
+# The GDS merge writes the time of day into every date record, so the dates are cleared for builds to compare.
 flow-final: flow-grt
 	$(call run_stages,gds)
 	$(MAKE) --no-print-directory export-def EXPORT_STAGE=6_final
 	cmp -s $(WORK_HOME)/6_final.def $(WORK_HOME)/final.def || cp $(WORK_HOME)/6_final.def $(WORK_HOME)/final.def
 	cmp -s $(WORK_HOME)/6_final.v $(WORK_HOME)/final.v || cp $(WORK_HOME)/6_final.v $(WORK_HOME)/final.v
-	cmp -s $(RESULTS)/6_final.gds $(WORK_HOME)/final.gds || cp $(RESULTS)/6_final.gds $(WORK_HOME)/final.gds
+	cp $(RESULTS)/6_final.gds $(WORK_HOME)/final.gds.new
+	python3 scripts/gds_timestamps.py $(WORK_HOME)/final.gds.new
+	cmp -s $(WORK_HOME)/final.gds.new $(WORK_HOME)/final.gds || mv $(WORK_HOME)/final.gds.new $(WORK_HOME)/final.gds
+	rm -f $(WORK_HOME)/final.gds.new
 
 # Database to DEF and netlist, for sign-off, the checks and the picture
 .PHONY: export-def
