@@ -42,8 +42,9 @@ export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR_TME)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_DIR_TME)place_report.tcl
 
-# Spares: clusters placed on the global placement so that every logic cell lies within the radius of one
-# The radius leaves 4 um of the 20 um target for later moves, hold and clock buffers and the 2 um bins of the cover.
+# Spares: clusters placed on the global placement so that every logic cell and every free bin of the core lies
+# within the radius of one. The radius leaves 4 um of the 20 um target for the 2 um bins of the cover (1.4 um)
+# and a cluster's shift from its centre to a free row span (up to 2 um).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR_TME)spares.tcl
 export SPARE_RADIUS          = 16
 export SPARE_BIN             = 2

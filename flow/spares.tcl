@@ -72,32 +72,31 @@ foreach inst [$block getInsts] {
   incr logic
 }
 
-# Count the memory clock buffers too, which clock repair puts 3 um outside the macro beside each clock pin
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach pin {clk rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-      set x [expr {[$box xMin] - 3 * $dbu}]
-    } else {
-      set x [expr {[$box xMax] + 3 * $dbu}]
-    }
-    set column [expr {($x - [$core xMin]) / $bin}]
-    set row [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2 - [$core yMin]) / $bin}]
-    incr ::spare_cells($column,$row)
-    incr logic
-  }
-}
 set columns [expr {[$core dx] / $bin + 1}]
 set rows [expr {[$core dy] / $bin + 1}]
+set free_bins 0
+
+# Count every bin outside the macros and their halos once more
+# The tree builder, clock repair and hold repair put cells where no logic stood at this placement (a leaf buffer
+# 21 um from every cluster of a cover of the logic alone), so the cover takes in the whole free core.
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {[$core xMin] + $column * $bin + $bin / 2}]
+    set y [expr {[$core yMin] + $row * $bin + $bin / 2}]
+    set free 1
+    foreach box $keepouts {
+      lassign $box lx ly ux uy
+      if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      incr ::spare_cells($column,$row)
+      incr free_bins
+    }
+  }
+}
 
 # List the candidate centres: bin centres clear of every macro and its halo by half a cluster
 set reach [expr {$radius / $bin}]
@@ -149,7 +148,8 @@ foreach candidate $candidates {
 }
 set centres {}
 set covered 0
-while {$covered < $logic} {
+set total [expr {$logic + $free_bins}]
+while {$covered < $total} {
   set best {}
   set best_gain 0
   foreach candidate $candidates {
@@ -160,7 +160,7 @@ while {$covered < $logic} {
     }
   }
   if {$best eq {}} {
-    utl::error FLW 942 "[expr {$logic - $covered}] logic cells lie beyond $::env(SPARE_RADIUS) um of every candidate centre"
+    utl::error FLW 942 "[expr {$total - $covered}] cells or free bins lie beyond $::env(SPARE_RADIUS) um of every candidate centre"
   }
   lassign $best column row
   foreach {dx dy} $::spare_disk {
@@ -178,7 +178,7 @@ while {$covered < $logic} {
     }
   }
 }
-puts $spare_report [format "spares: %d logic cells covered by %d clusters within %.1f um" $logic \
+puts $spare_report [format "spares: %d logic cells and %d free bins covered by %d clusters within %.1f um" $logic $free_bins \
   [llength $centres] $::env(SPARE_RADIUS)]
 
 # Collect the free spans of each row: row extent less fixed cells, blockages and macro keep-outs
