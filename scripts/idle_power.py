@@ -378,12 +378,13 @@ def main():
     for name, (groups, text) in results.items():
         summary = re.search(r"^idle_power: activity set on (\d+) nets, (\d+) nets without a driver", text, re.M)
         parasitics = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
-        if not summary or not parasitics:
-            raise CheckError(f"{name}: the power log has no activity or parasitics annotation summary")
+        open_outputs = re.search(r"^idle_power: (\d+) outputs drive nothing", text, re.M)
+        if not summary or not parasitics or not open_outputs:
+            raise CheckError(f"{name}: the power log has no activity, parasitics or open output summary")
         annotated, missing = int(summary.group(1)), int(summary.group(2))
-        unannotated = int(parasitics.group(1))
+        unannotated = int(parasitics.group(1)) - int(open_outputs.group(1))
         print(f"  {name}: activity on {annotated} nets ({missing} without a driver), "
-              f"{unannotated} drivers without parasitics")
+              f"{unannotated} drivers of a loaded net without parasitics, {open_outputs.group(1)} outputs open")
         if missing + unannotated > 0.01 * annotated:
             raise CheckError(f"{name}: more than 1% of the nets lack activity or parasitics")
 

@@ -13,6 +13,18 @@ read_spef $::env(POWER_SPEF)
 read_sdc $::env(POWER_SDC)
 report_parasitic_annotation
 
+# Count the outputs that drive nothing, such as the spare cells', which have no wire to annotate
+# The timer counts each open output as a driver without parasitics.
+set open_outputs 0
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0 || $net eq "NULL" || ([llength [get_pins -quiet -of_objects $net]] <= 1 && \
+      [llength [get_ports -quiet -of_objects $net]] == 0)} {
+    incr open_outputs
+  }
+}
+puts "idle_power: $open_outputs outputs drive nothing"
+
 # Annotate each input port and each net's driver with the window's activity
 # Activity is set on pins, because read_vcd matches only the ports of a flat netlist.
 set activity_file [open $::env(POWER_ACTIVITY)]
