@@ -3,16 +3,16 @@ tme,bench_idle_end_ns,6410
 tme,bench_idle_start_ns,5910
 tme,bench_ops_per_cycle,0.994
 tme,bench_uncontended_latency_cycles,7
-tme,cell_area_um2,6452.61
+tme,cell_area_um2,6531.93
 tme,core_area_um2,28598.3
 tme,die_area_um2,30108.5
 tme,excepted_endpoints,8
 tme,exceptions,7
-tme,hold_slack_ns,0.00467
+tme,hold_slack_ns,0.0088
 tme,max_delays_ns,1.25
 tme,period_ns,1.25
-tme,power_mw,59.9888
-tme,setup_slack_ns,0.108525
+tme,power_mw,59.9859
+tme,setup_slack_ns,0.097659
 tme,synth_cells,36335
-tme,timed_endpoints,43724
-tme,wire_length_um,319405
+tme,timed_endpoints,43852
+tme,wire_length_um,325285
