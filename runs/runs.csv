@@ -26,3 +26,13 @@ r19_hold_buffers run 10,signoff slack,110.3,0.0,3.3,n/a,n/a,n/a
 r19_hold_buffers run 11,signoff slack,109.9,0.0,2.0,n/a,n/a,n/a
 r19_hold_buffers run 12,signoff slack,108.5,0.0,4.7,n/a,n/a,n/a
 r20_release_1_1,signoff,108.5,0.0,4.7,0,0,15441
+r21_eco_base s13,signoff slack,180.2,0.0,6.5,n/a,n/a,n/a
+r21_eco_base s14,signoff slack,173.6,0.0,10.4,n/a,n/a,n/a
+r21_eco_base s15,6_final,n/a,n/a,n/a,n/a,n/a,n/a
+r21_eco_base s16,6_final,n/a,n/a,n/a,n/a,n/a,n/a
+r21_eco_base s17,6_1_fill failed,n/a,n/a,n/a,n/a,n/a,n/a
+r21_eco_base s18,signoff slack,162.0,0.0,9.5,n/a,n/a,n/a
+r21_eco_base s19,signoff slack,178.3,0.0,12.9,n/a,n/a,n/a
+r21_eco_base s20,signoff stopped,n/a,n/a,n/a,n/a,n/a,n/a
+r21_eco_base s21,6_final,n/a,n/a,n/a,n/a,n/a,n/a
+r21_eco_base s22,signoff,97.7,0.0,8.8,0,0,15521

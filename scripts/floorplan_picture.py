@@ -13,6 +13,7 @@ import klayout.lay as lay
 MEMORY_MASTERS = {"fakeram_256x128", "fakeregfile_128x64"}
 FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
 MEMORY_NAME = re.compile(r"^u_bank(\d)\.u_(entry|key|meta)_ram(\d?)\.u_macro$")
+SPARE_NAME = re.compile(r"^(spare_c\d+)_")
 
 # Pale yellow to dark red in steps of 10% density
 DENSITY_COLORS = [
@@ -22,6 +23,7 @@ DENSITY_COLORS = [
 MARGIN_COLOR = 0xe8e8e8
 OUTLINE_COLOR = 0x303030
 MEMORY_COLOR = 0x4a5568
+SPARE_COLOR = 0x1f5fbf
 MEMORY_TEXT_COLOR = 0xffffff
 TEXT_COLOR = 0x202020
 
@@ -113,6 +115,7 @@ def core_box(rows, sizes, units):
 def split_components(components, sizes, units):
     memories = []
     cells = []
+    spares = {}
     missing = set()
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -126,11 +129,14 @@ def split_components(components, sizes, units):
             memories.append((name, box))
         elif not FILL_CELLS.match(master):
             cells.append(box)
+            cluster = SPARE_NAME.match(name)
+            if cluster:
+                spares.setdefault(cluster.group(1), []).append(box)
     if missing:
         raise PictureError(f"no LEF size for {len(missing)} masters, such as {sorted(missing)[0]}")
     if len(memories) != 8:
         raise PictureError(f"expected 8 memories, found {len(memories)}")
-    return sorted(memories), cells
+    return sorted(memories), cells, spares
 
 
 # Add the area of each box to the bins that it overlaps
@@ -235,7 +241,7 @@ def main():
     sizes = read_sizes(args.lef_dir)
     units, die, rows, components = read_def(args.def_file)
     core = core_box(rows, sizes, units)
-    memories, cells = split_components(components, sizes, units)
+    memories, cells, spares = split_components(components, sizes, units)
     print(f"floorplan_picture: {args.def_file}: {len(memories)} memories, {len(cells)} standard cells", flush=True)
 
     # Bin the cell area against the room that memories and halos leave
@@ -271,6 +277,14 @@ def main():
         picture.text("memory_text", memory_label(name), LABEL_HEIGHT_UM, shape.center().x, shape.center().y,
                      rotate=True)
 
+    # Mark each spare cluster with a square at its centre, too small to see at its own size
+    mark = picture.um(1.5)
+    for boxes in spares.values():
+        x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) // 2
+        y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) // 2
+        picture.add("spare", db.Box(x - mark, y - mark, x + mark, y + mark))
+    print(f"floorplan_picture: {len(spares)} spare clusters marked", flush=True)
+
     # Mark the channel between the two east memories of the north group
     top_edge = max(box[3] for _, box in memories)
     north = sorted((box for _, box in memories if box[3] == top_edge), key=lambda box: box[0])
@@ -298,7 +312,12 @@ def main():
     picture.add("memory", db.Box(legend_x, key_y - key_width // 2, legend_x + key_width, key_y + key_width // 2))
     picture.text("text", "SRAM", LEGEND_HEIGHT_UM, text_x, key_y, anchor="left")
 
-    bar_y = key_y - picture.um(14)
+    spare_y = key_y - picture.um(10)
+    picture.add("spare", db.Box(legend_x + key_width // 2 - mark, spare_y - mark,
+                                legend_x + key_width // 2 + mark, spare_y + mark))
+    picture.text("text", "spares", LEGEND_HEIGHT_UM, text_x, spare_y, anchor="left")
+
+    bar_y = spare_y - picture.um(14)
     picture.add("text", db.Box(legend_x, bar_y, legend_x + picture.um(20), bar_y + picture.um(1)))
     picture.text("text", "20 um", LEGEND_HEIGHT_UM, legend_x, bar_y - picture.um(4), anchor="left")
     picture.add("die", die_box)
@@ -309,6 +328,7 @@ def main():
     styles += [
         ("memory", MEMORY_COLOR, OUTLINE_COLOR, 1),
         ("memory_text", MEMORY_TEXT_COLOR, None, 0),
+        ("spare", SPARE_COLOR, None, 0),
         ("text", TEXT_COLOR, None, 0),
         ("frame", None, OUTLINE_COLOR, 1),
         ("die", None, OUTLINE_COLOR, 2),
