@@ -79,8 +79,8 @@ Spacing and routing over the block
 
 The block needs no halo of its own, because the 2.16 um margin between core
 and die holds no cell, rail or supply strap. The east edge (in R0) carries no
-pin. In the released layout (run record ``r20_release_1_1``) no cell comes within
-2.16 um of it, and no signal wire within 9.6 um. The two copies can
+pin. In the released layout (run record ``r22_release_1_2``) no cell comes within
+2.16 um of it, and no signal wire within 8.3 um. The two copies can
 therefore abut along their east edges, an R0 copy with an MY copy to its east,
 each with its arrival and result pins facing its own parser. Another block can
 abut the east edge in the same way. In front of the three pin edges, leave your
@@ -149,12 +149,12 @@ copy's pins.
      - 3% (18.9 mV)
 
 The sign-off figures are static, at SS, from run record
-``r20_release_1_1``. Plan your grid on the 2% limit rather than on the
+``r22_release_1_2``. Plan your grid on the 2% limit rather than on the
 measured drop, because the drop rests on an estimate of the memories' power.
 
 Each copy draws 59.99 mW at SS under full load, of which the eight memory
-macros take 52.29 mW. Idle standard-cell power is 8.74% of full load, against
-a limit of 15% (both run record ``r20_release_1_1``). The memories and
+macros take 52.28 mW. Idle standard-cell power is 8.77% of full load, against
+a limit of 15% (both run record ``r22_release_1_2``). The memories and
 most of the clock tree are gated off when no operation is in flight.
 
 Clocks
@@ -198,8 +198,8 @@ The model also times ``rst_n`` and ``axi_rst_n`` as inputs clocked by
 ``clk``. The block itself bounds them to 1.25 ns, not counting clock delay,
 from an arrival 0.6 ns after its port registers' clock. Meet that budget, and
 do not rely on the model's reset slack. Run records ``r17_views_readback``
-and ``r20_release_1_1`` compare the models with flat timing port group by
-port group. In the ``shift`` models the resets have no arc (see Resets).
+and ``r22_release_1_2`` compare the models with flat timing port group by
+port group, at SS, TT and FF. In the ``shift`` models the resets have no arc (see Resets).
 
 Every data port is registered inside the block, and the registers of each port
 interface sit on one branch of the block's clock tree. The port budgets count
@@ -217,20 +217,21 @@ The Liberty views include these delays in their arcs.
      - ``axi_clk``, mean at the AXI port registers (ps)
      - Largest deviation of a ``clk`` port register from the mean (ps)
    * - SS (0.63 V, 100 C)
-     - 352
-     - 344
-     - 16.9
+     - 360
+     - 354
+     - 24.4
    * - TT (0.70 V, 25 C)
+     - 253
      - 246
-     - 237
-     - 16.0
+     - 19.2
    * - FF (0.77 V, 0 C)
-     - 187
-     - 177
-     - 15.4
+     - 192
+     - 185
+     - 16.5
 
 These figures come from the sign-off of the layout of run record
-``r20_release_1_1``.
+``r22_release_1_2``. The largest deviation is the spare flip-flop at the head
+of chain 7, which counts as a port register because ``scan_in[7]`` feeds it.
 
 Port budgets
 ------------
@@ -280,6 +281,20 @@ each input and that each output sees 5 fF.
      - ``clk`` at 10 ns
      - 2.5
 
+Hold margin
+-----------
+
+The block leaves at least 6.0 ps of hold slack at FF in both modes, over the
+8 ps hold uncertainty of its constraints (+8.8 ps at worst on the released
+layout). The margin is there for flat timing of the NIC: with both copies and
+the top read together, hold inside a block of this kit and size read 4 to
+6 ps worse than in the block alone (the sign-off command's notes on closing,
+section "asap7, at 20,000 cells and more"), so a block that only just met hold
+would miss at the top. A last hold repair on the routed database sees to the
+margin (see Hold ECO in the Tag-matching engine specification). If your flat
+timing still shows a miss inside the block, report it with the path rather
+than adding buffers at the top.
+
 Resets
 ------
 
@@ -327,7 +342,7 @@ Test
 ----
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-9,718 flip-flops in all. You shift them on ``clk`` at 100 MHz (10 ns) with
+9,782 flip-flops in all, the 64 spare flip-flops among them. You shift them on ``clk`` at 100 MHz (10 ns) with
 ``scan_en`` and ``scan_mode`` high. ``scan_en`` also opens every clock gate,
 the AXI clock gate included, so every flip-flop shifts on ``clk`` and
 ``axi_phase`` plays no part. Hold ``scan_en`` and ``scan_mode`` low in
@@ -343,19 +358,100 @@ inverted.
      - Output
      - Load at 100 MHz (us)
    * - 0 to 5
-     - 1,215
+     - 1,223
      - inverted
-     - 12.15
+     - 12.23
    * - 6, 7
-     - 1,214
+     - 1,222
      - not inverted
-     - 12.14
+     - 12.22
 
 The chains are put in order after the clock tree is built, following the
 tree, so take the order of the flip-flops in each chain from the netlist of
 the views (``tme.v``) and not from an earlier release. A shift through every
 chain is simulated on the routed netlist of each release (run record
-``r20_release_1_1``). The shift timing is signed off in the ``shift`` mode.
+``r22_release_1_2``). The shift timing is signed off in the ``shift`` mode.
+
+Spare cells
+-----------
+
+The block carries 64 clusters of spare cells for changes made in
+metal only. Every cluster holds the same 13 RVT cells in one row, 5.5 um
+wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+   * - ``inv0``, ``inv1``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+   * - ``nand0``, ``nand1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - ``nor0``, ``nor1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+   * - ``xor``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R`` (scan flip-flop, inverted output)
+     - 1
+   * - ``tie0``, ``tie1``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+
+An instance is named ``spare_c<NN>_<role>``, for example ``spare_c07_nand1``.
+The clusters stand where the logic is: they were chosen on the global
+placement so that every logic cell, and every free part of the core where a
+later buffer could go, lies within 16 um of a cluster's centre. On the
+released layout no logic cell is more than 16.9 um from the centre of its
+nearest cluster. None stands inside a memory or its 1 um halo. The picture
+below marks each cluster's centre in blue over the cell density.
+
+.. image:: images/tme_floorplan.png
+   :alt: Floorplan with the memories, the cell density and the spare clusters
+   :width: 60%
+
+The spare cells are fixed in place (``FIXED`` in the DEF) and kept out of
+every repair, so the flow neither sizes, buffers nor removes them.
+
+Every input of the gates, and the flip-flop's ``D``, is tied low by the
+cluster's own tie cells, and every gate output is open, so a change can take
+any input or output. The flip-flop is already part of the block:
+
+* Its ``CLK`` hangs on the clock tree, on the region clock of the chain
+  member it stands ahead of (behind the region's root gate, never behind a
+  local clock gate). Taking it into use moves no clock.
+* It is stitched into a scan chain ahead of its nearest chain member, with
+  ``SE`` on ``scan_en``. Leave ``SI`` and the chain connection on ``QN`` as
+  they are, so a flip-flop taken into use is still scanned.
+
+To use a spare in a metal-only change, cut the pins that the change needs off
+the tie net (or off the open output) and connect them to the new nets. Leave
+every unused spare tied. The ECO round in ``flow/eco_route.tcl`` opens a
+round on the routed database (fillers out, global routing in incremental
+mode), and closes it by destroying the wires of every net whose pins changed,
+routing them again, checking the router's DRC and antenna results, and filling
+again. The hold ECO of the release uses the same round. Sign-off's
+``[frozen]`` check then proves that only metal changed.
+
+The spares are 832 cells (1.96% of the placed standard cells), with
+95.2 um2 of cell area and 1.43 uW of leakage at SS from the library's cell
+leakage. ``make spare-report`` lists them and checks the mix, the ties, the
+halos and the distance on the routed layout.
 
 Hand-off views
 --------------
@@ -420,7 +516,9 @@ What is estimated or unchecked
   only for the feed points given above.
 * Power comes from a simulation without delays, so glitches are not counted.
 * DRC ran only on the windows that sign-off samples, 66 of the die's 330
-  (run record ``r20_release_1_1``).
+  (run record ``r22_release_1_2``).
+* The spare cells' leakage is the library's cell leakage, not that of their
+  tied state.
 * The memories are black boxes in DRC and LVS, taken as their LEF pins. The
   kit has no LVS deck, so LVS traces the metal and vias to the cells' pins
   and extracts no device.

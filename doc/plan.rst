@@ -9,8 +9,9 @@ Tag-matching engine interface document, which you should read first. This
 specification describes how the engine is built to meet it.
 
 The macro is one level with no hardened block inside it, so flat timing across
-a hierarchy does not apply to it. It contains eight memory macros and 41,681
-placed standard cells (run record ``r20_release_1_1``).
+a hierarchy does not apply to it. It contains eight memory macros and 42,511
+placed standard cells, 832 of them spare cells (run record
+``r22_release_1_2``).
 
 Fully specified posts are kept in a hash table of 512 bins with four ways each,
 split over two banks. Wildcard posts (any source or any tag) are kept in a
@@ -310,8 +311,8 @@ interface is built, the list cannot grow past its range, and the rest of the
 shortfall lies in the first estimate, not in missing logic
 (run record ``r05_wildcard_depth``). Release 1.1 places 41,681, with 3,332
 fewer hold buffers and 357 more other cells from repair (run record
-``r20_release_1_1``). A
-new post is written at the tail at CM. A removal shifts the entries above it
+``r20_release_1_1``). Release 1.2 places 42,511, of which 832 are spare cells
+(run record ``r22_release_1_2``). A new post is written at the tail at CM. A removal shifts the entries above it
 down by one, which keeps the list in post order. The list has one compare set.
 It takes its search key from the lane that holds the cycle's arrival, which is
 enough because at most one arrival is dispatched a cycle.
@@ -427,9 +428,13 @@ and while a write buffer holds an entry.
 Scan
 ----
 
-Full scan uses eight chains of 1,214 or 1,215 flip-flops, 9,718 in all. The
-chains are first stitched by location after the first global placement, and
-``scan_out`` is tied low in the RTL until then. A chain loads in about 12 us at
+Full scan uses eight chains of 1,222 or 1,223 flip-flops, 9,782 in all, of which
+64 are the spare flip-flops. The chains are first stitched by location
+after the first global placement, and ``scan_out`` is tied low in the RTL
+until then. Each spare flip-flop is stitched in after the second global
+placement, ahead of its nearest chain member and on its scan enable, up to a
+quota for each chain that keeps the lengths within one flip-flop. A spare
+taken into use is still scanned. A chain loads in about 12 us at
 100 MHz. Each ``scan_out`` is then driven by an AND of the chain's last output
 and ``scan_mode``, through a buffer of its own, so it reads 0 in functional
 operation even where the chain ends on a flip-flop without reset (run record
@@ -450,10 +455,10 @@ shares the whole clock path, so it needs no hold buffer. A hop between nets
 captures no later than it launches, apart from the tolerance and the spread
 inside a net. The first synchronizer stages are kept off both chain ends, the
 scan_out gates move beside the new last flip-flops, and the scan pins stay
-where they are. On the release layout the chains hold 1,660 hops between clock
-nets, against 6,977 in the order by location, for 28,081 um of scan wire
-against 26,690 um. A shift through every chain is simulated on the routed
-netlist (run record ``r20_release_1_1``).
+where they are. On the release layout the chains hold 1,665 hops between clock
+nets, against 7,019 in the order by location, for 30,314 um of scan wire
+against 28,003 um. A shift through every chain is simulated on the routed
+netlist (run record ``r22_release_1_2``).
 
 Library and threshold voltages
 ------------------------------
@@ -476,8 +481,8 @@ and LVT and SLVT cells come only from timing repair. The clock tree uses RVT
 buffers only. The reason is idle leakage, measured under Budgets below. The
 layout flow also bars the LVT flip-flops and clock gates and ``DFFHQx4``, which
 has no scan twin. The routed layout holds no excluded cell, and SLVT cells make
-up 4.08% of instances, none of them on a clock net (run record
-``r20_release_1_1``).
+up 3.97% of instances, none of them on a clock net (run record
+``r22_release_1_2``).
 
 Floorplan
 ---------
@@ -530,8 +535,8 @@ which puts the width at 137.916 um after it is snapped to the 0.054 um site.
      - 142.236 x 211.680
 
 The clock tree and hold repair add about 6% of cell area after placement, so
-sign-off reads 54.5% on the routed layout against 53.7% at detailed placement
-(run record ``r20_release_1_1``).
+sign-off reads 54.8% on the routed layout against 53.5% at detailed placement
+(run record ``r22_release_1_2``).
 
 Bank 0's four macros form a group in the north-east corner and bank 1's in the
 south-east corner, flush with the core edges. Every macro is placed in R0 with
@@ -592,6 +597,30 @@ strip alone holds about 650 tracks. The pin placer puts the reserved bits that
 the engine never reads at the ends of their edges. Their positions are given
 in the Tag-matching engine integration notes, section Placement.
 
+Spare cells
+-----------
+
+The block carries clusters of spare cells so that a functional change after
+tape-out can be made in metal only. A cluster is 13 RVT cells in one row:
+two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
+``XOR2x1``, ``BUFx4``, one scan flip-flop ``SDFHx1`` and two ``TIELOx1``.
+That covers a change of a few gates and one register. The clusters are placed
+after the timing-driven global placement, where a greedy cover of the logic
+cells and of the free core puts them, so that every cell lies within 16 um of a
+cluster's centre. The 4 um left of the 20 um target allow for the 2 um bins of
+the cover and for a cluster's shift to a free row span. No cluster stands in a
+macro or its halo. The total follows from that reach rather than from a
+share of the cells: a 16 um cover of the core takes 64 clusters (832 cells,
+1.96% of the placed standard cells, within the usual 1 to 2%), and gives a
+largest distance of 16.9 um on the released layout. A cover of the logic
+alone took 51 clusters but left a clock buffer that the tree builder placed
+later 21 um from every cluster (run record ``r21_eco_base``).
+
+Every input is tied low by the cluster's two tie cells and every output is
+open. The spares are fixed and ``dont_touch``, so no repair sizes, buffers or
+removes them. Each spare flip-flop hangs on a region clock and sits in a scan
+chain (see Scan and Clock tree).
+
 Power grid
 ----------
 
@@ -647,14 +676,16 @@ tree is built from RVT buffers only (``BUFx4``, ``BUFx6f``, ``BUFx8`` and
 An earlier rule of double width and spacing on it was never built by the
 router, which tapered every segment to the default, while the flow's
 estimates still counted it. At sign-off the mean clock arrival at the port
-registers is 352 ps at SS, the skew of the whole tree is 43 ps and the largest
-clock slew is 30.7 ps at TT (run record ``r20_release_1_1``).
+registers is 360 ps at SS, the skew of the whole tree is 44 ps and the largest
+clock slew is 29.4 ps at TT (run record ``r22_release_1_2``).
 
 The SRAM clock pins are taken off the clock net before the tree is built. Each
-is then driven by an RVT buffer of its own (``BUFx6f``, ``BUFx8`` or
-``BUFx12``) placed beside the macro, and the feeder in the lane's tree and the
-buffer size are chosen together to bring the edge nearest the lane's lead
-ahead of the lane's registers.
+is then driven by an RVT buffer of its own (``BUFx2`` to ``BUFx12``) placed
+beside the macro, and the feeder in the lane's tree and the buffer size are
+chosen together to bring the edge nearest the lane's lead ahead of the lane's
+registers. A branch on an early tree net also delays the registers below that
+net, so each candidate is judged against the lane's mean arrival with the
+candidate in place.
 
 The lead gives the paths out of a memory (read data into the RD and SL
 registers) time that it takes from the paths into it (address, enable, write
@@ -665,18 +696,27 @@ memory inputs cannot take that, because the memories need 50 ps of hold and
 their fastest inputs come straight from a register through one gate, and any
 hold buffer added there takes back the setup that a smaller lead gives. Each
 lane's lead is therefore the smallest at which no memory input of the lane
-falls below the flow's 15 ps hold margin at FF without hold buffers, measured
-on the routed layout of the previous release: 45 ps for lane 0 and 72 ps for
-lane 1, whose entry memory has the fastest write-data input (run record
-``r15_lead_from_paths``). Lane 1's tree has no edge between about 36 and
-80 ps ahead at the memories, so its pins land 5 to 10 ps over the target.
-Neither side of any memory holds the block's worst path. On the released
-layout of release 1.0 lane 0's pins led by 44 to 50 ps and lane 1's by 77 to
-82 ps (run record ``r18_release_1_0``). With the wire estimates of release 1.1
-the feeder choice found no edge near 45 ps for two of lane 0's pins, so lane 0
-leads by 23 to 72 ps and lane 1 by 70 to 77 ps. Every memory pin meets setup
-and hold, and the same derivation on that layout gives 32 ps and 63 ps (run
-record ``r20_release_1_1``).
+falls below the flow's 15 ps hold margin at FF with its hold buffers taken out,
+as ``make memory-lead`` measures it on the routed layout. Up to release 1.1 the
+derivation added the delay of the hold buffers instead of taking it out, which
+gave too small a lead on a layout with many buffers (run record
+``r21_eco_base``). The leads are set at the values derived on the layout before
+the release, 64.5 ps for lane 0 and 82.6 ps for lane 1. Derived again on the
+released layout they come to 68.8 ps and 66.5 ps. Lane 0's pins lead by 55.1 to
+68.7 ps and lane 1's by 78.5 to 84.8 ps (run record ``r22_release_1_2``).
+Against its derivation on the released layout, lane 0's meta memory (55.1 and
+55.8 ps) lands 13 ps short and lane 1's pins 12 to 18 ps over. One input of one
+memory sets each lane's derivation, so it moves with every layout, lane 1's by
+16 ps from the layout before to the released one, while a lead can only be set
+from the layout before. Against the leads as set, every pin lands within 4.2 ps
+but lane 0's meta memory, 9 ps short, for which the search found no nearer edge
+among the lane's tree nets and buffer sizes. Every memory pin meets setup and
+hold.
+
+The spare flip-flops hang on the tree from the start. Each takes the region
+clock of its nearest chain member, the net below the region's root gate (or
+``clk`` itself for the post buffer), never a local clock gate's output, so it
+stops at idle with its region and a change that uses it moves no clock.
 
 The registers of each port interface hang on one clock branch, because the port
 budgets count from their mean clock arrival and sign-off allows them only a
@@ -696,6 +736,22 @@ margin is the largest amount by which the flow overstated sign-off's hold at
 an end with hold buffers, 12.1 ps, plus a guard of 2.5 ps, rounded up. At a
 12 ps margin sign-off's worst hold was +2.0 ps, which is within the guard
 (run record ``r19_hold_buffers``).
+
+Hold ECO
+~~~~~~~~
+
+A last repair runs on the routed layout, where the flow would put metal fill.
+It extracts the layout, repairs hold at FF only where an end is below 6 ps
+plus a guard of 8 ps, legalizes only the new and resized cells, destroys the
+wires of each touched net, routes them again and fills again, in up to three
+rounds. It fails on router DRC or antenna violations, unrouted nets, an end
+left below its target, or setup lost below zero. The layout's own extraction
+reads about 10% more capacitance than sign-off's, and the guard is the largest
+amount by which it overstated sign-off's hold near the target, 7.4 ps, rounded
+up (run record ``r21_eco_base``). The 6 ps are the margin that the NIC's flat
+timing needs (see the Tag-matching engine integration notes, section Hold
+margin). On the released layout the ECO added 3 buffers and sign-off's
+worst hold at FF is +8.8 ps in both modes.
 
 The hold buffers that remain stand mostly between the input ports and their
 registers. An input's hold check compares the budget's reference register,
@@ -732,8 +788,9 @@ rest on their typical-only timing model, with a 10% derate, and are estimates.
 
 After placement, at a depth of 16 and with ideal clocks, the worst setup slack
 was +95.5 ps and no pipeline stage had less than 117 ps (run record
-``r04_placed_timing``). The routed layout of release 1.1 has a worst setup
-slack of +108.5 ps at SS (run record ``r20_release_1_1``).
+``r04_placed_timing``). The routed layout of release 1.2 has a worst setup
+slack of +97.7 ps at SS, on the carry chain of the match commit's live count
+(run record ``r22_release_1_2``).
 
 Every port is registered at the port. The time left inside the block is the
 period less the external delay and the uncertainty, counted from the mean clock
@@ -782,8 +839,8 @@ under Results.
 Idle leakage decides the threshold voltages, because idle standard-cell power
 may be only 15% of full load. An LVT netlist was estimated to leak about 0.5 mW
 at SS and 100 C. Measured on the routed netlist with the workload's
-activity, full load takes 8.50 mW and idle 0.743 mW, so idle is 8.74% (run
-record ``r20_release_1_1``). In the earlier layout of run record
+activity, full load takes 8.50 mW and idle 0.746 mW, so idle is 8.77% (run
+record ``r22_release_1_2``). In the earlier layout of run record
 ``r11_idle_power`` (8.98%), leakage was 0.199 mW of the idle figure, and the
 1,018 SLVT cells from timing repair leaked 0.103 mW of it, more than the
 43,161 RVT cells together (0.084 mW).
@@ -813,52 +870,56 @@ its limit.
    * - throughput, uniform keys, 5% wildcard posts
      - at least 0.9 operations a cycle
      - 0.994 (``test=workload``)
-     - ``r20_release_1_1``
+     - ``r22_release_1_2``
    * - arrival to result, engine idle
      - at most 8 cycles
      - 7 (``test=latency``)
-     - ``r20_release_1_1``
+     - ``r22_release_1_2``
    * - worst setup slack, ``func``, SS
-     - 0
-     - +108.5 ps
-     - ``r20_release_1_1``
+     - 0, with a target of release 1.0's +94.0 ps
+     - +97.7 ps
+     - ``r22_release_1_2``
    * - worst hold slack, ``func`` and ``shift``, FF
-     - 0
-     - +4.7 ps
-     - ``r20_release_1_1``
+     - 0, with a target of +6.0 ps for flat timing at the NIC
+     - +8.8 ps
+     - ``r22_release_1_2``
    * - hold buffers in the routed netlist
      - 1,500
-     - 1,388
-     - ``r20_release_1_1``
+     - 1,225
+     - ``r22_release_1_2``
    * - spread of the port registers about their mean clock arrival, SS
      - 62.5 ps (5% of the period)
-     - 16.9 ps
-     - ``r20_release_1_1``
+     - 24.4 ps
+     - ``r22_release_1_2``
+   * - largest distance from a logic cell to a spare cluster
+     - 20 um
+     - 16.9 um
+     - ``r22_release_1_2``
    * - static IR drop, VDD and VSS (estimate)
      - 2% of the supply
      - 1.68% (10.6 mV), 1.54% (9.7 mV)
-     - ``r20_release_1_1``
+     - ``r22_release_1_2``
    * - power at SS, workload (estimate)
      - none
-     - 59.99 mW, memories 52.29 mW
-     - ``r20_release_1_1``
+     - 59.99 mW, memories 52.28 mW
+     - ``r22_release_1_2``
    * - idle to full-load standard-cell power, SS
      - 15%
-     - 8.74%
-     - ``r20_release_1_1``
+     - 8.77%
+     - ``r22_release_1_2``
    * - placed standard cells
      - 96,000
-     - 41,681 (36,335 synthesized)
-     - ``r20_release_1_1``
+     - 42,511 (36,335 synthesized, 832 spare)
+     - ``r22_release_1_2``
    * - SLVT share of instances
      - 25%
-     - 4.08%
-     - ``r20_release_1_1``
+     - 3.97%
+     - ``r22_release_1_2``
    * - excluded cells
      - 0
      - 0
-     - ``r20_release_1_1``
+     - ``r22_release_1_2``
    * - utilization, cells, taps and macros
      - 54% at RTL freeze
-     - 53.7% placed, 54.5% routed
-     - ``r09_placed_outline``, ``r20_release_1_1``
+     - 53.5% placed, 54.8% routed
+     - ``r09_placed_outline``, ``r22_release_1_2``

@@ -36,3 +36,4 @@ r21_eco_base s19,signoff slack,178.3,0.0,12.9,n/a,n/a,n/a
 r21_eco_base s20,signoff stopped,n/a,n/a,n/a,n/a,n/a,n/a
 r21_eco_base s21,6_final,n/a,n/a,n/a,n/a,n/a,n/a
 r21_eco_base s22,signoff,97.7,0.0,8.8,0,0,15521
+r22_release_1_2,signoff,97.7,0.0,8.8,0,0,15521
