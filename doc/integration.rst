@@ -291,9 +291,10 @@ the top read together, hold inside a block of this kit and size read 4 to
 6 ps worse than in the block alone (the sign-off command's notes on closing,
 section "asap7, at 20,000 cells and more"), so a block that only just met hold
 would miss at the top. A last hold repair on the routed database sees to the
-margin (see Hold ECO in the Tag-matching engine specification). If your flat
-timing still shows a miss inside the block, report it with the path rather
-than adding buffers at the top.
+margin (see Hold ECO in the Tag-matching engine specification). A hold miss
+inside the block that your flat timing still shows must be repaired in the
+block, with its spare buffers once the base layers are frozen, and its views
+made again.
 
 Resets
 ------
