@@ -300,8 +300,8 @@ the lead derived again on this layout:
 Lane 0's meta memory lands 9 ps short of its set lead, because the search
 found no nearer edge among the lane's tree nets and buffer sizes, and every
 other pin within 4.2 ps of its set lead. Against the derivation on this
-layout, five pins are more than 10 ps away: lane 0's meta memory 13 ps short
-and lane 1's four memories 12 to 18 ps over. One input of one memory sets
+layout, seven pins of six memories are more than 10 ps away: lane 0's meta
+memory 13 ps short and lane 1's four memories 12 to 18 ps over. One input of one memory sets
 each lane's derivation (lane 0's entry memory, lane 1's entry memory), and
 the derivation moved by 4 ps for lane 0 and 16 ps for lane 1 from the layout
 on which the leads were set. Setting the leads from this layout would move
