@@ -5,14 +5,16 @@ The specification was checked against the requirements by working concrete
 cases through it and recomputing its budgets. Only faults shown with a failing
 case were kept. The first nine rows come from that check, and the four after
 them from a second check of the corrected specification. The Tag-matching
-engine specification already contains every fix below.
+engine specification already contains the fixes of those thirteen rows. Row 14
+comes from the register change of release 1.3, and its fix is stated in the
+Tag-matching engine interface, sections Posts and Registers.
 
 Each row names what covers it now. Tests are the testbench runs
 (``test=NAME``), which pass on the RTL in the sign-off bench check and again on
 the synthesized and the routed netlists. The assertions in the RTL are checked
 in every testbench run. Layout figures come from the run records named, and
 their limits are given in the Tag-matching engine specification, section
-Results.
+Results. Row 14 names the runs of release 1.3, which have not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +183,21 @@ Results.
        at idle), the assertion that the wildcard counts equal the list
        length, both protocol models
      - passes
+   * - 14
+     - A returned post sets the hold, and firmware can read the hold and the
+       window bit, but not which capacity rule returned the post. A full
+       wildcard list calls for keeping wildcard posts in software, a full bin
+       for a new hash seed. Parts of different revisions also read the same
+       ``ID``.
+     - minor
+     - ``ERROR`` bit 5 is set when a full bin returns a post and bit 6 when a
+       full wildcard list does, and neither when the hold or the window
+       returns it first. ``ID`` carries the revision in bits 15:0 and reads
+       0x544D0002.
+     - ``test=hold`` (bin-full and hold returns), ``test=wildcard`` (full
+       wildcard list), ``test=window`` (window returns set neither bit),
+       ``test=registers`` (each bit cleared alone by a write of 1, a bit set in
+       the cycle of a clearing write, ``ID``), ``test=resets`` (core reset
+       clears both), the equivalence and ``[frozen]`` checks of the
+       metal-only change (``r23_release_1_3``)
+     - not yet run

@@ -194,10 +194,18 @@ Each post is handled by the first rule below that applies:
 #. If the return hold is set, the post is returned.
 #. If the sequence window is closed (see below), the post is returned, the
    window error bit is set and the hold is set.
-#. A wildcard post is returned and sets the hold if the wildcard list already
-   holds ``WILDCARD_DEPTH`` live posts. Otherwise it is kept.
-#. A fully specified post is returned and sets the hold if its bin already
-   holds four live posts. Otherwise it is kept.
+#. If the post is a wildcard post and the wildcard list already holds
+   ``WILDCARD_DEPTH`` live posts, the post is returned, the list-full error
+   bit is set and the hold is set. Otherwise a wildcard post is kept.
+#. If the post is fully specified and its bin already holds four live posts,
+   the post is returned, the bin-full error bit is set and the hold is set.
+   Otherwise it is kept.
+
+Only the rule that returns a post sets its error bit. A post that the hold or
+the window returns sets neither the list-full nor the bin-full bit, even when
+the list or its bin is full as well. This holds for two posts that finish in
+the same cycle too. When the older one is returned, it sets the hold first,
+and the younger one is returned by rule 1.
 
 A post that is kept takes the next post sequence number, and the counter
 advances by one, modulo 2^16. A returned post takes no number, issues a result
@@ -244,6 +252,13 @@ returned, so every post that firmware holds is younger than every post in the
 engine, and a match in the engine is never wrong. Firmware takes the returned
 posts from the result port into its own list and matches unexpected arrivals
 with bit 51 set against that list.
+
+``STATUS`` shows the hold, and ``ERROR`` shows which rule set it. A full
+wildcard list means that ``WILDCARD_DEPTH`` is too small for your traffic, and
+wildcard posts must then be kept in software. A full bin points at the hash
+seed, which you can change only while no post is live (see Hash seed below).
+Clear the bits when you release the hold, so that the next return shows its
+own cause.
 
 To release the hold, write the number of returned posts that firmware has
 taken to ``RELEASE``. The engine stops dispatch, lets the operations already
@@ -343,8 +358,8 @@ release.
    * - 0x000
      - ``ID``
      - R
-     - 0x544D0001
-     - identification
+     - 0x544D0002
+     - [15:0] revision (2), [31:16] engine code 0x544D ("TM" in ASCII)
    * - 0x004
      - ``CONFIG``
      - R
@@ -361,7 +376,7 @@ release.
      - R/W1C
      - 0x0
      - sticky: [0] address, [1] seed refused, [2] clear refused, [3] release
-       refused, [4] window return
+       refused, [4] window return, [5] bin full, [6] wildcard list full
    * - 0x010
      - ``CONTROL``
      - W
@@ -520,3 +535,22 @@ Requests that meet
      - The new error stays set.
    * - A counter read while it counts
      - Either value.
+
+Changes by release
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change at the ports and registers
+   * - 1.0
+     - First release. ``ID`` reads 0x544D0001.
+   * - 1.1
+     - No change at the ports or registers. ``rst_n`` and ``axi_rst_n`` must
+       be held high through scan shift (see Resets).
+   * - 1.2
+     - No change at the ports or registers.
+   * - 1.3
+     - ``ERROR`` bits 5 (bin full) and 6 (wildcard list full) are added, and
+       ``ID`` carries the revision in bits 15:0 and reads 0x544D0002.

@@ -11,7 +11,9 @@ MASK64 = (1 << 64) - 1
 
 WAYS = 4
 BINS = 512
-ENGINE_ID = 0x544D0001
+ENGINE_CODE = 0x544D
+ENGINE_REVISION = 0x0002
+ENGINE_ID = (ENGINE_CODE << 16) | ENGINE_REVISION
 
 MATCHED = 0
 UNEXPECTED = 1
@@ -26,6 +28,9 @@ ERROR_SEED = 1 << 1
 ERROR_CLEAR = 1 << 2
 ERROR_RELEASE = 1 << 3
 ERROR_WINDOW = 1 << 4
+ERROR_BIN_FULL = 1 << 5
+ERROR_WILDCARD_FULL = 1 << 6
+ERROR_BITS = 0x7F
 
 CONTROL_APPLY_SEED = 1 << 0
 CONTROL_CLEAR = 1 << 1
@@ -196,6 +201,7 @@ class Engine:
 
         if post.wildcard:
             if len(self.wildcards) >= self.wildcard_depth:
+                self.error |= ERROR_WILDCARD_FULL
                 return self._return(post)
             self._keep(post)
             self.wildcards.append(post)
@@ -203,6 +209,7 @@ class Engine:
 
         bin_posts = self.bins[bin_of(post.key, self.active_seed)]
         if len(bin_posts) >= WAYS:
+            self.error |= ERROR_BIN_FULL
             return self._return(post)
         self._keep(post)
         bin_posts.append(post)
@@ -321,7 +328,7 @@ class Engine:
             return SLVERR
 
         if name == "ERROR":
-            self.error &= ~data
+            self.error &= ~(data & ERROR_BITS)
         elif name == "CONTROL":
             self.control(data)
         elif name == "RELEASE":

@@ -11,9 +11,11 @@ import tme_model  # noqa: E402
 from tme_model import (  # noqa: E402
     ADDRESSES,
     ERROR_ADDRESS,
+    ERROR_BIN_FULL,
     ERROR_CLEAR,
     ERROR_RELEASE,
     ERROR_SEED,
+    ERROR_WILDCARD_FULL,
     ERROR_WINDOW,
     MATCHED,
     OKAY,
@@ -169,6 +171,112 @@ def test_full_wildcard_list():
     assert read(engine, "CONFIG") == 12 | (4 << 8) | (512 << 16)
 
 
+def fill_bin_and_list(engine, depth):
+    # Fill bin 0 and the wildcard list, all kept
+    for way, tag in enumerate(SAME_BIN_TAGS[:4]):
+        assert engine.post(post_word(1, 2, tag, 0x0100 + way)) is None
+    for index in range(depth):
+        assert engine.post(post_word(4, 0, index, 0x0200 + index, any_source=True)) is None
+
+
+def test_full_bin_sets_bin_bit():
+    engine = Engine(wildcard_depth=2)
+    fill_bin_and_list(engine, 1)
+    returned = engine.post(post_word(1, 2, SAME_BIN_TAGS[4], 0x0104))
+    assert (returned.kind, returned.wildcard) == (RETURNED, False)
+    assert read(engine, "ERROR") == ERROR_BIN_FULL
+
+
+def test_full_list_sets_wildcard_bit():
+    engine = Engine(wildcard_depth=2)
+    fill_bin_and_list(engine, 2)
+    returned = engine.post(post_word(4, 0, 99, 0x02FF, any_source=True))
+    assert (returned.kind, returned.wildcard) == (RETURNED, True)
+    assert read(engine, "ERROR") == ERROR_WILDCARD_FULL
+
+
+def test_hold_return_sets_no_capacity_bit():
+    engine = Engine(wildcard_depth=2)
+    fill_bin_and_list(engine, 2)
+
+    # Return by the full bin, then clear its bit
+    assert engine.post(post_word(1, 2, SAME_BIN_TAGS[4], 0x0104)).kind == RETURNED
+    engine.write(ADDRESSES["ERROR"], ERROR_BIN_FULL)
+    assert read(engine, "ERROR") == 0
+
+    # Post to the full list and the full bin under the hold
+    assert engine.post(post_word(4, 0, 99, 0x02FF, any_source=True)).kind == RETURNED
+    assert engine.post(post_word(1, 2, SAME_BIN_TAGS[4], 0x0105)).kind == RETURNED
+    assert read(engine, "ERROR") == 0
+    assert read(engine, "RETURNED") == 3
+
+    # Release, then let the full list return a post
+    engine.write(ADDRESSES["RELEASE"], 3)
+    assert not engine.hold
+    assert engine.post(post_word(4, 0, 99, 0x02FF, any_source=True)).kind == RETURNED
+    assert read(engine, "ERROR") == ERROR_WILDCARD_FULL
+
+
+def test_window_return_sets_no_capacity_bit():
+    engine = Engine(wildcard_depth=1)
+
+    # Keep post L at sequence 0, fill bin 0 and the list up to 0x7fff
+    engine.post(post_word(5, 5, 5, 0x0A00))
+    advance_sequence(engine, 0x7FFA)
+    fill_bin_and_list(engine, 1)
+    assert read(engine, "SEQUENCE") == 0x8000
+
+    # Post to the full bin with the window closed, then to the full list
+    assert engine.post(post_word(1, 2, SAME_BIN_TAGS[4], 0x0104)).kind == RETURNED
+    assert read(engine, "ERROR") == ERROR_WINDOW
+    assert engine.post(post_word(4, 0, 99, 0x02FF, any_source=True)).kind == RETURNED
+    assert read(engine, "ERROR") == ERROR_WINDOW
+
+    # Match L, release, and let the full bin return a post
+    assert engine.arrival(arrival_word(5, 5, 5, 1)).handle == 0x0A00
+    engine.write(ADDRESSES["ERROR"], ERROR_WINDOW)
+    engine.write(ADDRESSES["RELEASE"], 2)
+    assert engine.post(post_word(1, 2, SAME_BIN_TAGS[4], 0x0104)).kind == RETURNED
+    assert read(engine, "ERROR") == ERROR_BIN_FULL
+
+
+@pytest.mark.parametrize(
+    "first, second",
+    [(ERROR_BIN_FULL, ERROR_WILDCARD_FULL), (ERROR_WILDCARD_FULL, ERROR_BIN_FULL)],
+)
+def test_capacity_bits_clear_alone(first, second):
+    engine = Engine(wildcard_depth=1)
+    fill_bin_and_list(engine, 1)
+
+    # Set both bits, one return each
+    engine.post(post_word(1, 2, SAME_BIN_TAGS[4], 0x0104))
+    engine.write(ADDRESSES["RELEASE"], 1)
+    engine.post(post_word(4, 0, 99, 0x02FF, any_source=True))
+    assert read(engine, "ERROR") == ERROR_BIN_FULL | ERROR_WILDCARD_FULL
+
+    # Write zeros and the other bits, which clear nothing
+    engine.write(ADDRESSES["ERROR"], 0)
+    engine.write(ADDRESSES["ERROR"], 0xFFFFFFFF & ~(ERROR_BIN_FULL | ERROR_WILDCARD_FULL))
+    assert read(engine, "ERROR") == ERROR_BIN_FULL | ERROR_WILDCARD_FULL
+
+    # Clear one bit, then the other
+    engine.write(ADDRESSES["ERROR"], first)
+    assert read(engine, "ERROR") == second
+    engine.write(ADDRESSES["ERROR"], second)
+    assert read(engine, "ERROR") == 0
+
+
+def test_reset_clears_capacity_bits():
+    engine = Engine(wildcard_depth=1)
+    fill_bin_and_list(engine, 1)
+    engine.post(post_word(1, 2, SAME_BIN_TAGS[4], 0x0104))
+    engine.write(ADDRESSES["RELEASE"], 1)
+    engine.post(post_word(4, 0, 99, 0x02FF, any_source=True))
+    assert read(engine, "ERROR") == ERROR_BIN_FULL | ERROR_WILDCARD_FULL
+    engine.reset()
+    assert read(engine, "ERROR") == 0
+
+
 def test_release_refused_then_accepted():
     engine = Engine()
 
@@ -183,7 +291,7 @@ def test_release_refused_then_accepted():
 
     # Release with a wrong count
     assert engine.write(ADDRESSES["RELEASE"], 1) == OKAY
-    assert read(engine, "ERROR") == ERROR_RELEASE
+    assert read(engine, "ERROR") == ERROR_BIN_FULL | ERROR_RELEASE
     assert read(engine, "STATUS") & 1
     assert engine.post(post_word(1, 2, 0, 0x0021)).kind == RETURNED
 
@@ -200,9 +308,9 @@ def test_release_refused_then_accepted():
     assert engine.post(post_word(1, 2, 0, 0x0021)) is None
     assert engine.arrival(arrival_word(1, 2, 0, 8)).handle == 0x0020
 
-    # Clear the error bit
+    # Clear the release error bit
     engine.write(ADDRESSES["ERROR"], ERROR_RELEASE)
-    assert read(engine, "ERROR") == 0
+    assert read(engine, "ERROR") == ERROR_BIN_FULL
 
 
 def test_window_closes_and_reopens():
@@ -322,7 +430,7 @@ def test_seed_and_clear_in_one_write():
 
 def test_registers_and_address_errors():
     engine = Engine()
-    assert read(engine, "ID") == 0x544D0001
+    assert read(engine, "ID") == 0x544D0002
     assert read(engine, "CONFIG") == 16 | (4 << 8) | (512 << 16)
     assert read(engine, "STATUS") == 0x2
 
@@ -333,10 +441,17 @@ def test_registers_and_address_errors():
 
     # Write a read-only register
     assert engine.write(ADDRESSES["ID"], 0) == OKAY
-    assert read(engine, "ID") == 0x544D0001
+    assert read(engine, "ID") == 0x544D0002
 
     # Read with low address bits set
-    assert engine.read(ADDRESSES["ID"] + 3) == (0x544D0001, OKAY)
+    assert engine.read(ADDRESSES["ID"] + 3) == (0x544D0002, OKAY)
+
+
+def test_id_fields():
+    engine = Engine()
+    value = read(engine, "ID")
+    assert (value >> 16).to_bytes(2, "big") == b"TM"
+    assert value & 0xFFFF == 0x0002
 
 
 def test_reset_clears_state():
