@@ -20,6 +20,8 @@ module control_registers #(
   input  logic [1:0]  returns_done,
   input  logic        replay_event,
   input  logic        window_event,
+  input  logic        bin_full_event,
+  input  logic        wild_full_event,
   input  logic        release_done,
   input  logic        release_refused,
   output logic [71:0] active_seed,
@@ -61,7 +63,10 @@ module control_registers #(
   localparam logic [11:0] ADDR_SEQUENCE         = 12'h060;
 
   // Constant registers
-  localparam logic [31:0] ID_VALUE = 32'h544D_0001;
+  // Engine code ("TM") and revision
+  localparam logic [15:0] ID_CODE = 16'h544D;
+  localparam logic [15:0] ID_REVISION = 16'h0002;
+  localparam logic [31:0] ID_VALUE = {ID_CODE, ID_REVISION};
   localparam logic [7:0]  DEPTH_FIELD = 8'(WILDCARD_DEPTH);
   localparam logic [31:0] CONFIG_VALUE = {4'd0, 12'd512, 4'd0, 4'd4, DEPTH_FIELD};
 
@@ -79,9 +84,9 @@ module control_registers #(
   logic        clear_request;
   logic        release_start;
   logic        respond;
-  logic [4:0]  error_set;
-  logic [4:0]  error_clear;
-  logic [4:0]  error_bits;
+  logic [6:0]  error_set;
+  logic [6:0]  error_clear;
+  logic [6:0]  error_bits;
   logic [71:0] shadow_seed;
   logic [31:0] arrival_count;
   logic [31:0] post_count;
@@ -107,7 +112,7 @@ module control_registers #(
       ADDR_ID:               read_value = ID_VALUE;
       ADDR_CONFIG:           read_value = CONFIG_VALUE;
       ADDR_STATUS:           read_value = {28'd0, release_walk, init_walk, core_idle, hold};
-      ADDR_ERROR:            read_value = {27'd0, error_bits};
+      ADDR_ERROR:            read_value = {25'd0, error_bits};
       ADDR_CONTROL:          read_value = '0;
       ADDR_RELEASE:          read_value = '0;
       ADDR_RETURNED:         read_value = returned;
@@ -151,7 +156,9 @@ module control_registers #(
   assign error_set[2] = clear_request && !core_idle;
   assign error_set[3] = release_waiting && release_done && release_refused;
   assign error_set[4] = window_event;
-  assign error_clear = write_error ? request_wdata[4:0] : '0;
+  assign error_set[5] = bin_full_event;
+  assign error_set[6] = wild_full_event;
+  assign error_clear = write_error ? request_wdata[6:0] : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -92,6 +92,8 @@ module match_commit (
   output logic [1:0]  returns_done,
   output logic        replay_event,
   output logic        window_event,
+  output logic        bin_full_event,
+  output logic        wild_full_event,
   output logic        busy
 );
 
@@ -172,6 +174,10 @@ module match_commit (
   logic [15:0] post_sequence    [2];
   logic        inserted         [2];
   logic        returned_post    [2];
+  logic        first_return     [2];
+  logic        first_wildcard;
+  logic        hold_before;
+  logic        capacity_event;
 
   logic        arrival_lane;
   logic        arrival_valid;
@@ -373,6 +379,9 @@ module match_commit (
       end
       inserted[l] = commit[l] && is_post[l] && !post_returned[l];
       returned_post[l] = commit[l] && is_post[l] && post_returned[l];
+    end
+    for (int l = 0; l < 2; l++) begin
+      first_return[l] = returned_post[l] && (is_older[l] || !returned_post[1 - l]);
     end
   end
 
@@ -642,6 +651,19 @@ module match_commit (
       window_event <= (returned_post[0] && post_window[0]) || (returned_post[1] && post_window[1]);
     end
   end
+
+  // Tell which capacity rule returned a post, a cycle after the commit
+  // The first return of a commit sets the hold for the younger lane, so only the first returned post can meet a
+  // rule other than the hold. The capacity rules returned it when neither the hold before the commit nor the window
+  // did, and its kind names the rule.
+  always_ff @(posedge clk) begin
+    first_wildcard <= (first_return[0] && kind[0] == WILD_POST) || (first_return[1] && kind[1] == WILD_POST);
+    hold_before <= hold;
+  end
+
+  assign capacity_event = returns_done != 2'd0 && !window_event && !hold_before;
+  assign bin_full_event = capacity_event && !first_wildcard;
+  assign wild_full_event = capacity_event && first_wildcard;
 
   always_comb begin
     window_any = 1'b0;

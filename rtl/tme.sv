@@ -218,6 +218,8 @@ module tme #(
   logic [1:0]  returns_done;
   logic        replay_event;
   logic        window_event;
+  logic        bin_full_event;
+  logic        wild_full_event;
   logic        release_done;
   logic        release_refused;
   logic [71:0] active_seed;
@@ -609,6 +611,8 @@ module tme #(
     .returns_done          (returns_done),
     .replay_event          (replay_event),
     .window_event          (window_event),
+    .bin_full_event        (bin_full_event),
+    .wild_full_event       (wild_full_event),
     .busy                  (commit_busy)
   );
 
@@ -684,6 +688,8 @@ module tme #(
     .returns_done    (returns_done),
     .replay_event    (replay_event),
     .window_event    (window_event),
+    .bin_full_event  (bin_full_event),
+    .wild_full_event (wild_full_event),
     .release_done    (release_done),
     .release_refused (release_refused),
     .active_seed     (active_seed),
