@@ -102,6 +102,7 @@ module tme_tb;
   int unsigned posts_accepted = 0;
   int unsigned arrivals_accepted = 0;
   int unsigned results_taken = 0;
+  int result_edge = 0;
   int last_post_edge = 0;
   int last_arrival_edge = 0;
   bit post_taken = 0;
@@ -160,6 +161,7 @@ module tme_tb;
   int data_edge = 0;
   int write_accept_edge = 0;
   int write_response_edge = 0;
+  int read_accept_edge = 0;
   int read_requests = 0;
   int last_release_edge = -1000;
   bit write_request = 0;
@@ -328,6 +330,7 @@ module tme_tb;
 
       if (res_valid && res_ready) begin
         results_taken++;
+        result_edge = edge_count;
         stall_cycles = 0;
         if (res_data[49:48] == KIND_RETURNED) firmware_taken++;
         if (expected.size() != 0) begin
@@ -516,6 +519,7 @@ module tme_tb;
       end
       if (s_axi_arvalid && s_axi_arready) begin
         read_address_taken = 1;
+        read_accept_edge = edge_count;
         read_requests++;
       end
       if (s_axi_rvalid && s_axi_rready) begin
@@ -674,6 +678,13 @@ module tme_tb;
     if (data !== want) fail($sformatf("read %03h gave %08h, expected %08h", address, data, want));
   endtask
 
+  // Compare one ERROR bit with the rule under test
+  task automatic check_error_bit(input int index, input bit want, input string message);
+    logic [31:0] data;
+    reg_read(REG_ERROR, data);
+    if (data[index] !== want) fail($sformatf("%s (ERROR %08h)", message, data));
+  endtask
+
   // Check STATUS, allowing the release walk of about 130 cycles after a release write
   task automatic check_status(input bit idle);
     logic [31:0] data;
@@ -807,7 +818,7 @@ module tme_tb;
         end
       end
       good = results.size() == captured_results.size() && status[0] == trial.hold &&
-             error_bits[4:0] == trial.error && returned_count == trial.returned &&
+             error_bits[6:0] == trial.error && returned_count == trial.returned &&
              live_count == trial.live_posts;
       foreach (results[j]) begin
         if (good && results[j] != captured_results[j]) good = 0;
@@ -1219,6 +1230,7 @@ module tme_tb;
     logic [31:0] replays_before;
     logic [31:0] replays_after;
     logic [127:0] none[$];
+    logic [63:0] keys[$];
     int sends;
 
     // Match each kind of wildcard post
@@ -1333,6 +1345,65 @@ module tme_tb;
       end
       burst(none, arrivals, 0);
       wait_idle();
+      check_registers();
+    end
+
+    // Set the list-full bit by the list rule and clear it by its own write
+    $display("wildcard: list-full bit");
+    for (int i = 0; i < model.depth; i++) send_post(new_post(rand64(), 1'b1, 1'(i % 2)));
+    send_post(new_post(rand64(), 1'b0, 1'b1));
+    wait_idle();
+    check_error_bit(ERROR_WILDCARD_FULL, 1'b1, "wildcard: ERROR bit 6 not set by a list-full return");
+    check_error_bit(ERROR_BIN_FULL, 1'b0, "wildcard: ERROR bit 5 set by a list-full return");
+    check_registers();
+    reg_write(REG_ERROR, 32'h3F);
+    check_error_bit(ERROR_WILDCARD_FULL, 1'b1, "wildcard: ERROR bit 6 cleared by a write of 1 to the other bits");
+    reg_write(REG_ERROR, 32'h40);
+    check_error_bit(ERROR_WILDCARD_FULL, 1'b0, "wildcard: ERROR bit 6 not cleared by a write of 1 to it");
+    check_registers();
+
+    // Return a wildcard post to the full list by the hold
+    $display("wildcard: return by the hold to the full list");
+    send_post(new_post(rand64(), 1'b1, 1'b1));
+    wait_idle();
+    check_error_bit(ERROR_WILDCARD_FULL, 1'b0,
+                    "wildcard: ERROR bit 6 set by a wildcard post that the hold returned to a full list");
+    check_registers();
+    recover(1'b0);
+    firmware_list.delete();
+
+    // Queue a post to a full bin and a wildcard post during the release walk, so
+    // that they leave as one pair and meet the full bin and the full list in one cycle
+    $display("wildcard: wildcard post paired behind a bin-full return");
+    begin
+      logic [8:0] full_bins[2];
+      logic [31:0] status;
+      for (int bank = 0; bank < 2; bank++) begin
+        full_bins[bank] = random_bin(1'(bank));
+        fill_bin(full_bins[bank], keys);
+      end
+
+      // Set the hold with a list-full return, then release it before each pair
+      send_post(new_post(rand64(), 1'b1, 1'b0));
+      for (int bank = 0; bank < 2; bank++) begin
+        wait_idle();
+        reg_write(REG_ERROR, 32'h60);
+        recover(1'b0);
+        firmware_list.delete();
+        post_key(key_in_bin(full_bins[bank], model.active_seed));
+        send_post(new_post(rand64(), 1'b1, 1'b0));
+        reg_read(REG_STATUS, status);
+        if (!status[3]) fail("wildcard: pair accepted after the release walk");
+        wait_idle();
+        check_error_bit(ERROR_BIN_FULL, 1'b1, "wildcard: ERROR bit 5 not set by a bin-full return");
+        check_error_bit(ERROR_WILDCARD_FULL, 1'b0,
+                        "wildcard: ERROR bit 6 set by a hold return in the cycle of a bin-full return");
+        check_registers();
+      end
+      reg_write(REG_ERROR, 32'h20);
+      drain_live();
+      recover(1'b0);
+      firmware_list.delete();
       check_registers();
     end
 
@@ -1556,6 +1627,53 @@ module tme_tb;
     firmware_list.delete();
   endtask
 
+  // Poll STATUS until the release walk is over
+  task automatic wait_release_walk();
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[3] && polls < 200);
+    if (status[3]) fail("release walk still running after 200 polls");
+  endtask
+
+  // Present a post to a full bin and, around its return, one access: a read of
+  // RETURN_COUNT or a write of 1 to ERROR bit 5. Gives the access's issue edge,
+  // the returned post's result edge and the value read back.
+  task automatic access_beside_return(input logic [8:0] bin, input int lead, input bit is_write,
+                                      output int access_edge, output int return_edge,
+                                      output logic [31:0] value);
+    logic [127:0] post;
+    logic [1:0] response;
+    int base;
+    post = new_post(key_in_bin(bin, model.active_seed));
+    wait_idle();
+    wait_release_walk();
+    axi_edge();
+    base = edge_count;
+    fork
+      begin
+        while (edge_count < base + 16) @(negedge clk);
+        if (is_write) begin
+          axi_write(REG_ERROR, 32'h20, response, 0);
+          access_edge = write_accept_edge;
+        end else begin
+          axi_read(REG_RETURN_COUNT, value, response);
+          access_edge = read_accept_edge;
+        end
+        if (response !== RESP_OKAY) fail("hold: error response to an access beside a bin-full return");
+      end
+      begin
+        while (edge_count < base + lead) @(negedge clk);
+        send_post(post);
+      end
+    join
+    wait_idle();
+    return_edge = result_edge;
+    if (is_write) reg_read(REG_ERROR, value);
+  endtask
+
   task automatic test_hold();
     logic [8:0] full_bin;
     logic [63:0] keys[$];
@@ -1569,6 +1687,88 @@ module tme_tb;
     int write_edge;
     int cleared = 0;
     int held = 0;
+
+    // Set the bin-full bit by the bin rule and clear it by its own write
+    $display("hold: bin-full bit");
+    full_bin = random_bin(1'b1);
+    fill_bin(full_bin, keys);
+    post_key(key_in_bin(full_bin, model.active_seed));
+    wait_idle();
+    check_error_bit(ERROR_BIN_FULL, 1'b1, "hold: ERROR bit 5 not set by a bin-full return");
+    check_error_bit(ERROR_WILDCARD_FULL, 1'b0, "hold: ERROR bit 6 set by a bin-full return");
+    check_registers();
+    reg_write(REG_ERROR, 32'h5F);
+    check_error_bit(ERROR_BIN_FULL, 1'b1, "hold: ERROR bit 5 cleared by a write of 1 to the other bits");
+    reg_write(REG_ERROR, 32'h20);
+    check_error_bit(ERROR_BIN_FULL, 1'b0, "hold: ERROR bit 5 not cleared by a write of 1 to it");
+    check_registers();
+
+    // Return posts to the full bin and to a free bin by the hold
+    $display("hold: returns by the hold leave the bin-full bit clear");
+    post_key(key_in_bin(full_bin, model.active_seed));
+    post_key(key_in_bin(random_bin(1'b0), model.active_seed));
+    wait_idle();
+    check_error_bit(ERROR_BIN_FULL, 1'b0, "hold: ERROR bit 5 set by a post that the hold returned to a full bin");
+    check_registers();
+    clear_hold();
+
+    // Sweep a write of 1 to ERROR bit 5 across a bin-full return. RETURN_COUNT
+    // and the error bits take a commit's events at the same edge, so reads of the
+    // counter in the same sweep show which write lands in the cycle of the event.
+    $display("hold: bin-full bit cleared around a bin-full return");
+    begin
+      int access_edge;
+      int return_edge;
+      int first_new = 1000;
+      int last_old = -1000;
+      int same_cycle;
+      int offset;
+      bit same_seen = 0;
+      logic [31:0] counted;
+      logic [31:0] value;
+      full_bin = random_bin(1'b0);
+      fill_bin(full_bin, keys);
+
+      // Find the first read that counts the return
+      for (int lead = 4; lead <= 20; lead++) begin
+        counted = model.return_count;
+        access_beside_return(full_bin, lead, 1'b0, access_edge, return_edge, value);
+        $display("  read %0d cycles from the result: RETURN_COUNT %0d of %0d", access_edge - return_edge, value,
+                 counted + 1);
+        if (value == counted + 1 && access_edge - return_edge < first_new) first_new = access_edge - return_edge;
+        else if (value == counted && access_edge - return_edge > last_old) last_old = access_edge - return_edge;
+        else if (value != counted && value != counted + 1) fail("hold: RETURN_COUNT beside a bin-full return");
+        recover(1'b0);
+        firmware_list.delete();
+      end
+      if (first_new != last_old + 1) begin
+        fail($sformatf("hold: RETURN_COUNT beside a return changes at no single cycle (old to %0d, new from %0d)",
+                       last_old, first_new));
+      end
+      same_cycle = first_new - 1;
+
+      // Keep the bit when the write lands in the event's cycle or earlier
+      for (int lead = 4; lead <= 20; lead++) begin
+        access_beside_return(full_bin, lead, 1'b1, access_edge, return_edge, value);
+        offset = access_edge - return_edge - same_cycle;
+        $display("  write %0d cycles from the bin-full event: ERROR %08h", offset, value);
+        if (offset == 0) same_seen = 1;
+        if (offset == 0 && !value[ERROR_BIN_FULL]) begin
+          fail("hold: ERROR bit 5 clear after a write in the cycle of a bin-full return");
+        end else if (offset < 0 && !value[ERROR_BIN_FULL]) begin
+          fail($sformatf("hold: ERROR bit 5 clear after a write %0d cycles ahead of a bin-full return", -offset));
+        end else if (offset > 0 && value[ERROR_BIN_FULL]) begin
+          fail($sformatf("hold: ERROR bit 5 still set after a write %0d cycles behind a bin-full return", offset));
+        end
+        model.error[ERROR_BIN_FULL] = offset <= 0;
+        recover(1'b0);
+        firmware_list.delete();
+      end
+      if (!same_seen) fail("hold: no clearing write landed in the cycle of a bin-full return");
+      reg_write(REG_ERROR, 32'h20);
+      check_registers();
+      clear_hold();
+    end
 
     // Flag the arrival of a post returned only because of the hold
     $display("hold: full bin, then a post to a free bin");
@@ -1627,6 +1827,39 @@ module tme_tb;
     wait_idle();
     check_registers();
     clear_hold();
+
+    // Queue a wildcard post and a post to a full bin during the release walk, so
+    // that they leave as one pair and meet the full list and the full bin in one cycle
+    $display("hold: post to a full bin paired behind a list-full return");
+    begin
+      logic [8:0] full_bins[2];
+      logic [31:0] status;
+      for (int i = 0; i < model.depth; i++) send_post(new_post(rand64(), 1'b1, 1'b0));
+      for (int bank = 0; bank < 2; bank++) begin
+        full_bins[bank] = random_bin(1'(bank));
+        fill_bin(full_bins[bank], keys);
+      end
+
+      // Set the hold with a bin-full return, then release it before each pair
+      post_key(key_in_bin(full_bins[0], model.active_seed));
+      for (int bank = 0; bank < 2; bank++) begin
+        wait_idle();
+        reg_write(REG_ERROR, 32'h60);
+        recover(1'b0);
+        firmware_list.delete();
+        send_post(new_post(rand64(), 1'b0, 1'b1));
+        post_key(key_in_bin(full_bins[bank], model.active_seed));
+        reg_read(REG_STATUS, status);
+        if (!status[3]) fail("hold: pair accepted after the release walk");
+        wait_idle();
+        check_error_bit(ERROR_WILDCARD_FULL, 1'b1, "hold: ERROR bit 6 not set by a list-full return");
+        check_error_bit(ERROR_BIN_FULL, 1'b0,
+                        "hold: ERROR bit 5 set by a hold return in the cycle of a list-full return");
+        check_registers();
+      end
+      reg_write(REG_ERROR, 32'h40);
+      clear_hold();
+    end
 
     // Refuse a release with a wrong count and accept the right one
     $display("hold: release refused and accepted");
@@ -1777,6 +2010,9 @@ module tme_tb;
     while (model.next_sequence < 32700) cycles(16);
     stop_traffic();
     wait_idle();
+    // Fill the wildcard list, which the closed window returns a post to further on
+    for (int i = 0; i < model.depth; i++) send_post(new_post(rand64(), 1'b1, 1'b0));
+    if (model.next_sequence > 32757) fail("window: wildcard list filled beyond sequence 32757");
     while (model.next_sequence < 32757) post_key(rand64());
     fill_bin(random_bin(1'b0), keys);
     post_key(key_in_bin(key_bin(keys[0], model.active_seed), model.active_seed));
@@ -1799,6 +2035,29 @@ module tme_tb;
       check_registers();
     end
 
+    // Return posts to the full bin and to the full list by the closed window
+    $display("window: returns to a full bin and a full list");
+    begin
+      logic [127:0] held[$];
+      held = firmware_list;
+      reg_write(REG_ERROR, 32'h70);
+      recover(1'b0);
+      post_key(key_in_bin(key_bin(keys[0], model.active_seed), model.active_seed));
+      wait_idle();
+      check_error_bit(ERROR_WINDOW, 1'b1, "window: ERROR bit 4 not set by a window return to a full bin");
+      check_error_bit(ERROR_BIN_FULL, 1'b0, "window: ERROR bit 5 set by a post that the window returned to a full bin");
+      check_registers();
+      reg_write(REG_ERROR, 32'h10);
+      recover(1'b0);
+      send_post(new_post(rand64(), 1'b1, 1'b0));
+      wait_idle();
+      check_error_bit(ERROR_WINDOW, 1'b1, "window: ERROR bit 4 not set by a window return to a full list");
+      check_error_bit(ERROR_WILDCARD_FULL, 1'b0,
+                      "window: ERROR bit 6 set by a wildcard post that the window returned to a full list");
+      check_registers();
+      firmware_list = held;
+    end
+
     // Match the oldest post first after the release
     recover(1'b0);
     repeat (3) arrive_key(key);
@@ -1813,6 +2072,24 @@ module tme_tb;
       foreach (held[i]) send_post(held[i]);
     end
     reg_write(REG_ERROR, 32'h10);
+
+    // Return the same kinds of post by the capacity rules once the window is open
+    $display("window: bin-full and list-full returns with the window open");
+    if (model.window_closed() || model.hold) fail("window: closed or held before the capacity returns");
+    post_key(key_in_bin(key_bin(keys[0], model.active_seed), model.active_seed));
+    wait_idle();
+    check_error_bit(ERROR_BIN_FULL, 1'b1, "window: ERROR bit 5 not set by a bin-full return with the window open");
+    reg_write(REG_ERROR, 32'h20);
+    recover(1'b0);
+    firmware_list.delete();
+    send_post(new_post(rand64(), 1'b1, 1'b0));
+    wait_idle();
+    check_error_bit(ERROR_WILDCARD_FULL, 1'b1,
+                    "window: ERROR bit 6 not set by a list-full return with the window open");
+    reg_write(REG_ERROR, 32'h40);
+    recover(1'b0);
+    firmware_list.delete();
+    check_registers();
     drain_live();
     check_registers();
   endtask
@@ -1880,6 +2157,11 @@ module tme_tb;
     logic [8:0] bin;
     logic [63:0] keys[$];
     int sends;
+
+    // Read the revision in ID
+    $display("registers: ID revision");
+    reg_read(REG_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("registers: ID reads %08h, expected %08h (revision 2)", data, ID_VALUE));
 
     // Read the reset values
     $display("registers: reset values");
@@ -2155,6 +2437,28 @@ module tme_tb;
     cycles(300);
     check_registers();
     drain_live();
+    check_registers();
+
+    // Keep the full bits through an AXI reset and clear them with a core reset
+    $display("resets: bin-full and list-full bits across an AXI reset and a core reset");
+    fill_bin(random_bin(1'b1), keys);
+    post_key(key_in_bin(key_bin(keys[0], model.active_seed), model.active_seed));
+    wait_idle();
+    recover(1'b0);
+    firmware_list.delete();
+    while (model.wildcard_live() < model.depth) send_post(new_post(rand64(), 1'b0, 1'b1));
+    send_post(new_post(rand64(), 1'b1, 1'b0));
+    wait_idle();
+    check_error_bit(ERROR_BIN_FULL, 1'b1, "resets: ERROR bit 5 not set by a bin-full return");
+    check_error_bit(ERROR_WILDCARD_FULL, 1'b1, "resets: ERROR bit 6 not set by a list-full return");
+    axi_reset(8);
+    check_error_bit(ERROR_BIN_FULL, 1'b1, "resets: ERROR bit 5 cleared by an AXI reset");
+    check_error_bit(ERROR_WILDCARD_FULL, 1'b1, "resets: ERROR bit 6 cleared by an AXI reset");
+    check_registers();
+    core_reset(8);
+    wait_walk(walk_cycles);
+    check_error_bit(ERROR_BIN_FULL, 1'b0, "resets: ERROR bit 5 not cleared by a core reset");
+    check_error_bit(ERROR_WILDCARD_FULL, 1'b0, "resets: ERROR bit 6 not cleared by a core reset");
     check_registers();
   endtask
 

@@ -38,13 +38,15 @@ package tme_tb_pkg;
   localparam logic [11:0] REG_WILDCARD_LIVE = 12'h05C;
   localparam logic [11:0] REG_SEQUENCE = 12'h060;
 
-  localparam logic [31:0] ID_VALUE = 32'h544D_0001;
+  localparam logic [31:0] ID_VALUE = 32'h544D_0002;
 
   localparam int ERROR_ADDRESS = 0;
   localparam int ERROR_SEED = 1;
   localparam int ERROR_CLEAR = 2;
   localparam int ERROR_RELEASE = 3;
   localparam int ERROR_WINDOW = 4;
+  localparam int ERROR_BIN_FULL = 5;
+  localparam int ERROR_WILDCARD_FULL = 6;
 
   // Hash a key with the seed
   function automatic logic [63:0] rotl64(input logic [63:0] x, input int n);
@@ -129,7 +131,7 @@ package tme_tb_pkg;
     int unsigned eighth_live[8];
     logic [71:0] active_seed;
     logic [71:0] shadow_seed;
-    logic [4:0] error;
+    logic [6:0] error;
 
     int unsigned returned;
     int unsigned arrival_count;
@@ -240,6 +242,7 @@ package tme_tb_pkg;
 
       if (is_wildcard_post(data)) begin
         if (wildcard_entries.size() >= depth) begin
+          error[ERROR_WILDCARD_FULL] = 1;
           return_post(data, result);
           return 1;
         end
@@ -261,6 +264,7 @@ package tme_tb_pkg;
         if (!bin_valid[bin][w]) way = w;
       end
       if (way < 0) begin
+        error[ERROR_BIN_FULL] = 1;
         return_post(data, result);
         return 1;
       end
@@ -364,7 +368,7 @@ package tme_tb_pkg;
         return RESP_SLVERR;
       end
       case (word)
-        REG_ERROR: error = error & ~data[4:0];
+        REG_ERROR: error = error & ~data[6:0];
         REG_CONTROL: begin
           if (data[0]) apply_seed(idle);
           if (data[1]) clear_wildcard(idle);
@@ -392,7 +396,7 @@ package tme_tb_pkg;
         REG_ID: return ID_VALUE;
         REG_CONFIG: return {4'h0, 12'd512, 4'h0, 4'd4, 8'(depth)};
         REG_STATUS: return {31'h0, hold};
-        REG_ERROR: return {27'h0, error};
+        REG_ERROR: return {25'h0, error};
         REG_RETURNED: return returned;
         REG_SEED0: return shadow_seed[31:0];
         REG_SEED1: return shadow_seed[63:32];
