@@ -34,11 +34,23 @@ proc eco_snapshot {block} {
   list $nets $insts
 }
 
+# Tell a round that keeps every cell in place from one that may place cells
+# A metal-only change passes keep_placement, and any other word stops the round so that a misspelt mode never
+# removes the fillers of a frozen layout.
+proc eco_keeps_placement {mode} {
+  if {$mode ni {{} keep_placement}} {
+    utl::error FLW 968 "unknown ECO round mode '$mode', expected keep_placement or none"
+  }
+  expr {$mode eq "keep_placement"}
+}
+
 # Open a round ahead of the edit
 # The global router follows only the edits made after -start_incremental, so the round opens before any change.
-# The fillers go first to leave room for new cells.
-proc eco_begin {block} {
-  remove_fillers
+# The fillers go first to leave room for new cells, except in a round that keeps the placement.
+proc eco_begin {block {mode {}}} {
+  if {![eco_keeps_placement $mode]} {
+    remove_fillers
+  }
   set snapshot [eco_snapshot $block]
   global_route -start_incremental
   return $snapshot
@@ -98,9 +110,73 @@ proc eco_drc_check {path report} {
   }
 }
 
+# Count the antenna violations of the route and fail on any
+# The ASAP7 LEFs carry no antenna rule, so on this platform the count is zero for any route. The report gives the
+# number of layers with a rule to show it.
+proc eco_antenna_check {path report} {
+  set layers 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+      incr layers
+    }
+  }
+  set count [check_antennas -report_file $path]
+  puts $report "layers with an antenna rule: $layers"
+  puts $report "antenna violations: $count"
+  flush $report
+  if {$count > 0} {
+    utl::error FLW 963 "the ECO route left $count antenna violations, listed in $path"
+  }
+}
+
+# Fail where a net with two pins or more has no wire
+proc eco_routed_check {report} {
+  set routed [design_is_routed -verbose]
+  puts $report "nets left unrouted: [expr {$routed ? "none" : "some, named in the log"}]"
+  flush $report
+  if {!$routed} {
+    utl::error FLW 964 "the ECO route left nets unrouted"
+  }
+}
+
+# Fail where an instance was added, removed, moved or changed its master since the snapshot
+proc eco_placement_check {block snapshot report} {
+  set insts [lindex $snapshot 1]
+  set changes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [eco_inst_place $inst]
+    if {![dict exists $insts $name]} {
+      lappend changes "$name added as $place"
+    } elseif {[dict get $insts $name] ne $place} {
+      lappend changes "$name from [dict get $insts $name] to $place"
+    }
+  }
+  foreach name [dict keys $insts] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend changes "$name removed"
+    }
+  }
+  puts $report "instances changed since the snapshot: [llength $changes]"
+  foreach change $changes {
+    puts $report "  $change"
+  }
+  flush $report
+  if {[llength $changes] > 0} {
+    utl::error FLW 967 "the round keeps the placement, but [llength $changes] instances were added, removed,\
+      moved or changed master, first [lindex $changes 0]"
+  }
+}
+
 # Close a round: reroute the touched nets, check the route, then fill and connect the supplies
-# Detailed routing keeps the wires that stand, so the wires of every touched net are destroyed first.
-proc eco_finish {block snapshot drc_path report} {
+# Detailed routing keeps the wires that stand, so the wires of every touched net are destroyed first. A round that
+# keeps the placement checks it before routing and places no fillers.
+proc eco_finish {block snapshot drc_path report {mode {}}} {
+  set keep [eco_keeps_placement $mode]
+  if {$keep} {
+    eco_placement_check $block $snapshot $report
+  }
+
   set nets [eco_touched_nets $block $snapshot]
   foreach net $nets {
     set wire [$net getWire]
@@ -112,19 +188,12 @@ proc eco_finish {block snapshot drc_path report} {
   global_route -end_incremental
   detailed_route -output_drc $drc_path -verbose 1
   eco_drc_check $drc_path $report
+  eco_antenna_check [file rootname $drc_path]_antennas.rpt $report
+  eco_routed_check $report
 
-  # Check antennas and opens
-  set antennas [check_antennas -report_file [file rootname $drc_path]_antennas.rpt]
-  puts $report "antenna violations: $antennas"
-  flush $report
-  if {$antennas > 0} {
-    utl::error FLW 963 "the ECO route left $antennas antenna violations"
+  if {!$keep} {
+    filler_placement $::env(ECO_FILL_CELLS)
   }
-  if {![design_is_routed]} {
-    utl::error FLW 964 "the ECO route left nets unrouted"
-  }
-
-  filler_placement $::env(ECO_FILL_CELLS)
   check_placement
   global_connect
 }

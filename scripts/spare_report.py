@@ -37,6 +37,10 @@ FUNCTIONS = (
     ("tie cell", TIE),
 )
 SCAN_PINS = ("SE", "SI")
+SCAN_INPUT = "SI"
+SCAN_OUT_GATE = re.compile(r"^scan_out_gate_\d+$")
+SCAN_OUT_PORT = re.compile(r"^scan_out(\[\d+\])?$")
+CHAIN_CELL = re.compile(r"^(BUF|INV)x")
 POWER_UNITS = {"pW": 1e-6, "nW": 1e-3, "uW": 1.0, "mW": 1e3, "W": 1e6}
 ROTATED = ("W", "E", "FW", "FE")
 
@@ -371,6 +375,15 @@ def base_of(master):
     return match.group("base") if match else master
 
 
+# Name the function of a spare master, or its base name where it has none of the required ones
+def type_of(master):
+    found = functions_of([master])
+    for function, pattern in FUNCTIONS:
+        if function in found:
+            return function
+    return base_of(master)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report and check the spare cells of a placed or routed DEF.")
     parser.add_argument("def_file", metavar="DEF", help="placed.def or final.def")
@@ -384,6 +397,9 @@ def main():
     parser.add_argument("--halo-y", type=float, help="macro halo in y, um (overrides the settings)")
     parser.add_argument("--max-distance", type=float, default=20.0,
                         help="largest distance from a logic cell to the centre of a cluster, um")
+    parser.add_argument("--free-distance", type=float,
+                        help="largest distance from a logic cell to a cluster with a free cell of each type, um; "
+                             "reported and not judged when left out")
     parser.add_argument("--json", help="write the figures here")
     arguments = parser.parse_args()
 
@@ -550,11 +566,12 @@ def report(arguments):
     edges = [step * index for index in range(5)]
     histogram = [0] * 5
     worst = (-1.0, None, None)
+    logic_points = {}
+    for name, entry in logic.items():
+        box = box_of(entry, masters, dbu)
+        logic_points[name] = ((box[0] + box[2]) / 2 / dbu, (box[1] + box[3]) / 2 / dbu)
     if points:
-        for name, entry in logic.items():
-            box = box_of(entry, masters, dbu)
-            x = (box[0] + box[2]) / 2 / dbu
-            y = (box[1] + box[3]) / 2 / dbu
+        for name, (x, y) in logic_points.items():
             nearest = min((x - px) * (x - px) + (y - py) * (y - py) for px, py in points)
             distance = math.sqrt(nearest)
             histogram[min(int(distance / step), 4) if step > 0 else 4] += 1
@@ -568,6 +585,177 @@ def report(arguments):
         print(f"  largest {distance:.2f} um: {name} ({components[name][0]}) at ({x:.2f}, {y:.2f}) um, "
               f"nearest cluster c{cluster} centred at ({centres[cluster][0]:.2f}, {centres[cluster][1]:.2f}) um",
               flush=True)
+
+    # Map pins to nets
+    pin_nets = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_nets[(inst, pin)] = net
+
+    def drivers(net, exclude):
+        found = []
+        for inst, pin in nets[net]:
+            if (inst, pin) != exclude and direction(inst, pin) in ("output", "inout", None):
+                found.append((inst, pin, direction(inst, pin)))
+        return found
+
+    def is_tie(inst):
+        return inst != "PIN" and TIE.match(base_of(components[inst][0])) is not None
+
+    # Sort an input as tied within its own cluster, on a logic net, or wrong
+    # A net with a tie cell among its drivers is never a logic net, so an input on another cluster's tie is wrong.
+    def input_state(inst, pin, cluster):
+        net = pin_nets.get((inst, pin))
+        if net is None:
+            return "wrong", f"{inst}/{pin} is unconnected"
+        sources = drivers(net, (inst, pin))
+        ties = [source for source, source_pin, kind in sources if is_tie(source)]
+        if sources and not ties:
+            return "logic", None
+        if len(sources) != 1:
+            named = ", ".join(f"{source}/{source_pin}" for source, source_pin, kind in sources) or "nothing"
+            return "wrong", f"{inst}/{pin} on net {net} is driven by {named}, not by one tie cell"
+        source = sources[0][0]
+        if spares.get(source) != cluster:
+            owner = f"cluster c{spares[source]}" if source in spares else "the logic"
+            return "wrong", f"{inst}/{pin} on net {net} is tied by {source} of {owner}"
+        return "tied", None
+
+    # List the loads off the scan path, following buffers and inverters
+    # Hold repair and rebuffering put buffers and inverters on the chains, so a free flop's QN may reach the
+    # next SI, the scan-out gate or the scan-out port through them.
+    def off_scan_path(net, seen):
+        seen.add(net)
+        found = []
+        for inst, pin in nets[net]:
+            if direction(inst, pin) == "output":
+                continue
+            if inst == "PIN":
+                if not SCAN_OUT_PORT.match(pin):
+                    found.append(f"port {pin}")
+                continue
+            base = base_of(components[inst][0])
+            if (pin == SCAN_INPUT and FLOP.match(base)) or (pin == "A" and SCAN_OUT_GATE.match(inst)):
+                continue
+            if not CHAIN_CELL.match(base):
+                found.append(f"{inst}/{pin}")
+                continue
+            for output in masters[components[inst][0]]["pins"]:
+                following = pin_nets.get((inst, output))
+                if direction(inst, output) == "output" and following and following not in seen:
+                    found += off_scan_path(following, seen)
+        return found
+
+    # Sort the spares into used and free and check their connections
+    # A spare is used once one of its functional inputs is on a logic net. The flop's CLK, SE and SI serve the
+    # clock and the scan chain, so its D alone counts.
+    gate_problems = []
+    output_problems = []
+    flop_problems = []
+    tie_problems = []
+    used = {}
+    free = {}
+    for name in sorted(spares):
+        cluster = spares[name]
+        master = components[name][0]
+        base = base_of(master)
+        pins = spare_pins[master]
+        outputs = [pin for pin, kind in sorted(pins.items()) if kind == "output"]
+        inputs = [pin for pin, kind in sorted(pins.items()) if kind != "output"]
+
+        if TIE.match(base):
+            for pin in outputs:
+                net = pin_nets.get((name, pin))
+                if net is None:
+                    continue
+                for inst, load in nets[net]:
+                    if (inst, load) == (name, pin):
+                        continue
+                    if inst == "PIN" or spares.get(inst) != cluster:
+                        tie_problems.append(f"{name}/{pin} on net {net} drives {inst}/{load}")
+            continue
+
+        flop = FLOP.match(base) is not None
+        functional = [pin for pin in inputs if not flop or (pin != "CLK" and pin not in SCAN_PINS)]
+        states = {pin: input_state(name, pin, cluster) for pin in functional}
+        logic_pins = [pin for pin in functional if states[pin][0] == "logic"]
+        problems = [problem for state, problem in states.values() if problem]
+        if logic_pins:
+            used[name] = [(pin, pin_nets[(name, pin)]) for pin in logic_pins]
+        else:
+            free[name] = cluster
+
+        if flop:
+            flop_problems += problems
+            for pin in inputs:
+                if pin == "CLK":
+                    net = pin_nets.get((name, pin))
+                    sources = drivers(net, (name, pin)) if net else []
+                    if net is None or not sources:
+                        flop_problems.append(f"{name}/CLK has no driver")
+                    elif any(kind is None for inst, source_pin, kind in sources):
+                        flop_problems.append(f"{name}/CLK on net {net}: cannot tell the driver")
+                    elif any(is_tie(inst) for inst, source_pin, kind in sources):
+                        flop_problems.append(f"{name}/CLK on net {net} is driven by a tie cell")
+                elif pin in SCAN_PINS:
+                    net = pin_nets.get((name, pin))
+                    sources = drivers(net, (name, pin)) if net else []
+                    if not sources:
+                        flop_problems.append(f"{name}/{pin} is not connected to a driver")
+                    elif any(is_tie(inst) for inst, source_pin, kind in sources):
+                        flop_problems.append(f"{name}/{pin} on net {net} is tied, not on the scan chain")
+            if not logic_pins:
+                for pin in outputs:
+                    net = pin_nets.get((name, pin))
+                    loads = off_scan_path(net, set()) if net else []
+                    if loads:
+                        flop_problems.append(f"{name}/{pin} of a free flop on net {net} reaches {', '.join(loads)}")
+            continue
+
+        gate_problems += problems
+        if not logic_pins:
+            for pin in outputs:
+                net = pin_nets.get((name, pin))
+                if net is not None and len(nets[net]) > 1:
+                    loads = ", ".join(f"{inst}/{load}" for inst, load in nets[net] if (inst, load) != (name, pin))
+                    output_problems.append(f"{name}/{pin} on net {net} reaches {loads}")
+
+    # Count used and free spares by type
+    kinds = sorted({type_of(components[name][0]) for name in list(used) + list(free)})
+    used_by_type = collections.Counter(type_of(components[name][0]) for name in used)
+    free_by_type = collections.Counter(type_of(components[name][0]) for name in free)
+
+    # Measure each logic cell against the nearest cluster with a free cell of each type
+    # Types whose free cells sit in the same clusters share one measurement.
+    def farthest(cluster_set):
+        points = [centres[cluster] for cluster in cluster_set if cluster in centres]
+        if not points:
+            return None, None
+        largest = (-1.0, None)
+        for name, (x, y) in logic_points.items():
+            nearest = min((x - px) * (x - px) + (y - py) * (y - py) for px, py in points)
+            if nearest > largest[0]:
+                largest = (nearest, name)
+        return math.sqrt(largest[0]), largest[1]
+
+    measured = {}
+    free_distance = {}
+    for kind in kinds:
+        cluster_set = frozenset(cluster for name, cluster in free.items() if type_of(components[name][0]) == kind)
+        if cluster_set not in measured:
+            measured[cluster_set] = farthest(cluster_set)
+        free_distance[kind] = measured[cluster_set]
+
+    print("Used and free spares by type, tie cells left out", flush=True)
+    print(f"  {'type':<24} {'used':>6} {'free':>6}  largest distance to a cluster with a free one", flush=True)
+    for kind in kinds:
+        distance, name = free_distance[kind]
+        where = f"{distance:.2f} um, from {name}" if distance is not None else "none left"
+        print(f"  {kind:<24} {used_by_type[kind]:>6} {free_by_type[kind]:>6}  {where}", flush=True)
+    print(f"  {'total':<24} {len(used):>6} {len(free):>6}", flush=True)
+    for name, logic_inputs in sorted(used.items()):
+        print(f"  used {name} ({components[name][0]}): "
+              f"{', '.join(f'{pin} on net {net}' for pin, net in logic_inputs)}", flush=True)
 
     print("Checks", flush=True)
 
@@ -628,101 +816,12 @@ def report(arguments):
                         not in SPARE_FLAVOURS]
     verdict("flavours", not flavour_problems, "spare masters end in _ASAP7_75t_R, _L or _SL", flavour_problems)
 
-    # Map spare pins to nets
-    pin_nets = {}
-    for net, connections in nets.items():
-        for inst, pin in connections:
-            if inst in spares:
-                pin_nets[(inst, pin)] = net
-
-    def drivers(net, exclude):
-        found = []
-        for inst, pin in nets[net]:
-            if (inst, pin) != exclude and direction(inst, pin) in ("output", "inout", None):
-                found.append((inst, pin, direction(inst, pin)))
-        return found
-
-    def is_tie(inst):
-        return inst != "PIN" and TIE.match(base_of(components[inst][0])) is not None
-
-    def tied(inst, pin, cluster):
-        net = pin_nets.get((inst, pin))
-        if net is None:
-            return f"{inst}/{pin} is unconnected"
-        sources = drivers(net, (inst, pin))
-        if len(sources) != 1 or not is_tie(sources[0][0]):
-            named = ", ".join(f"{source}/{source_pin}" for source, source_pin, kind in sources) or "nothing"
-            return f"{inst}/{pin} on net {net} is driven by {named}, not by one tie cell"
-        source = sources[0][0]
-        if spares.get(source) != cluster:
-            owner = f"cluster c{spares[source]}" if source in spares else "the logic"
-            return f"{inst}/{pin} on net {net} is tied by {source} of {owner}"
-        return None
-
-    # Check the connections of gates, flops and ties
-    gate_problems = []
-    output_problems = []
-    flop_problems = []
-    tie_problems = []
-    for name in sorted(spares):
-        cluster = spares[name]
-        master = components[name][0]
-        base = base_of(master)
-        pins = spare_pins[master]
-        outputs = [pin for pin, kind in sorted(pins.items()) if kind == "output"]
-        inputs = [pin for pin, kind in sorted(pins.items()) if kind != "output"]
-
-        if TIE.match(base):
-            for pin in outputs:
-                net = pin_nets.get((name, pin))
-                if net is None:
-                    continue
-                for inst, load in nets[net]:
-                    if (inst, load) == (name, pin):
-                        continue
-                    if inst == "PIN" or spares.get(inst) != cluster:
-                        tie_problems.append(f"{name}/{pin} on net {net} drives {inst}/{load}")
-            continue
-
-        if FLOP.match(base):
-            for pin in inputs:
-                if pin == "CLK":
-                    net = pin_nets.get((name, pin))
-                    sources = drivers(net, (name, pin)) if net else []
-                    if net is None or not sources:
-                        flop_problems.append(f"{name}/CLK has no driver")
-                    elif any(kind is None for inst, source_pin, kind in sources):
-                        flop_problems.append(f"{name}/CLK on net {net}: cannot tell the driver")
-                    elif any(is_tie(inst) for inst, source_pin, kind in sources):
-                        flop_problems.append(f"{name}/CLK on net {net} is driven by a tie cell")
-                elif pin in SCAN_PINS:
-                    net = pin_nets.get((name, pin))
-                    sources = drivers(net, (name, pin)) if net else []
-                    if not sources:
-                        flop_problems.append(f"{name}/{pin} is not connected to a driver")
-                    elif any(is_tie(inst) for inst, source_pin, kind in sources):
-                        flop_problems.append(f"{name}/{pin} on net {net} is tied, not on the scan chain")
-                else:
-                    problem = tied(name, pin, cluster)
-                    if problem:
-                        flop_problems.append(problem)
-            continue
-
-        for pin in inputs:
-            problem = tied(name, pin, cluster)
-            if problem:
-                gate_problems.append(problem)
-        for pin in outputs:
-            net = pin_nets.get((name, pin))
-            if net is not None and len(nets[net]) > 1:
-                loads = ", ".join(f"{inst}/{load}" for inst, load in nets[net] if (inst, load) != (name, pin))
-                output_problems.append(f"{name}/{pin} on net {net} reaches {loads}")
-
-    verdict("gate inputs", not gate_problems, f"{len(gate_problems)} inputs not tied within their own cluster",
-            gate_problems)
-    verdict("gate outputs", not output_problems, f"{len(output_problems)} outputs connected", output_problems)
-    verdict("flops", not flop_problems, f"{len(flop_problems)} flop pins wrong (D tied, CLK driven, SE and SI "
-            f"connected)", flop_problems)
+    verdict("gate inputs", not gate_problems, f"{len(gate_problems)} inputs neither tied within their own cluster "
+            f"nor on a logic net", gate_problems)
+    verdict("gate outputs", not output_problems, f"{len(output_problems)} outputs of free gates connected",
+            output_problems)
+    verdict("flops", not flop_problems, f"{len(flop_problems)} flop pins wrong (CLK driven, SE and SI connected, "
+            f"D tied or on a logic net, a free flop's QN on the scan chain alone)", flop_problems)
     verdict("tie loads", not tie_problems, f"{len(tie_problems)} tie loads outside their own cluster", tie_problems)
 
     # Check the distance limit
@@ -730,6 +829,19 @@ def report(arguments):
     verdict("distance", points and distance <= arguments.max_distance,
             f"largest {distance:.2f} um, at most {arguments.max_distance:g} um" if points
             else "no placed cluster")
+
+    # Check the distance to a free cell of each type
+    free_problems = [f"no free {kind} left" for kind in kinds if free_distance[kind][0] is None]
+    if arguments.free_distance is not None:
+        free_problems += [f"{kind}: {free_distance[kind][0]:.2f} um from {free_distance[kind][1]}" for kind in kinds
+                          if free_distance[kind][0] is not None and free_distance[kind][0] > arguments.free_distance]
+    if not kinds:
+        free_problems.append("no spare gate or flop")
+    largest_free = max((value for value, name in free_distance.values() if value is not None), default=None)
+    bar = f", at most {arguments.free_distance:g} um" if arguments.free_distance is not None else ", not judged"
+    verdict("free spares", not free_problems,
+            f"every type left free, largest {largest_free:.2f} um to a free cell of each of {len(kinds)} types{bar}"
+            if largest_free is not None else "no free spare", free_problems)
 
     # Write the figures
     if arguments.json:
@@ -750,6 +862,13 @@ def report(arguments):
             "distance_histogram": {f"{edges[index]:g}-{edges[index + 1]:g}": histogram[index] for index in range(4)}
             | {f"over {arguments.max_distance:g}": histogram[4]},
             "halo_um": [halo_x, halo_y],
+            "used": len(used),
+            "used_names": sorted(used),
+            "used_by_type": {kind: used_by_type[kind] for kind in kinds},
+            "free": len(free),
+            "free_by_type": {kind: free_by_type[kind] for kind in kinds},
+            "free_distance_um": {kind: round(free_distance[kind][0], 3) if free_distance[kind][0] is not None
+                                 else None for kind in kinds},
             "failures": failures,
             "pass": not failures,
         }
