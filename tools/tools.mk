@@ -81,7 +81,7 @@ flow-inputs: $(WORK_HOME)/synth.v $(EXCLUDED_PATTERNS)
 	echo "source $(abspath $(FLOW_SDC))" > $(FLOW_BUILD)/1_2_yosys.sdc
 	cmp -s $(FLOW_BUILD)/1_2_yosys.sdc $(RESULTS)/1_2_yosys.sdc || cp $(FLOW_BUILD)/1_2_yosys.sdc $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-floorplan flow-place flow-cts flow-grt flow-final flow-ci
+.PHONY: flow-floorplan flow-place flow-cts flow-grt flow-full flow-ci
 flow-floorplan: flow-inputs
 	$(call run_stages,2_floorplan.sdc)
 	$(MAKE) --no-print-directory export-def EXPORT_STAGE=2_floorplan
@@ -97,25 +97,61 @@ flow-cts: flow-place
 flow-grt: flow-cts
 	$(call run_stages,5_1_grt)
 
-# Routed database to the DEF, netlist and GDS that sign-off reads
+# Routed database to the DEF, netlist and GDS that sign-off reads, under LAYOUT_HOME
 # The GDS merge writes the time of day into every date record, so the dates are cleared for builds to compare.
-flow-final: flow-grt
+define export_final
+	mkdir -p $(2)
+	$(MAKE) --no-print-directory export-def EXPORT_STAGE=6_final EXPORT_RESULTS=$(1) EXPORT_HOME=$(2)
+	cmp -s $(2)/6_final.def $(2)/final.def || cp $(2)/6_final.def $(2)/final.def
+	cmp -s $(2)/6_final.v $(2)/final.v || cp $(2)/6_final.v $(2)/final.v
+	cp $(1)/6_final.gds $(2)/final.gds.new
+	python3 scripts/gds_timestamps.py $(2)/final.gds.new
+	cmp -s $(2)/final.gds.new $(2)/final.gds || mv $(2)/final.gds.new $(2)/final.gds
+	rm -f $(2)/final.gds.new
+endef
+
+# Every layer of the present RTL
+flow-full: flow-grt
 	$(call run_stages,gds)
-	$(MAKE) --no-print-directory export-def EXPORT_STAGE=6_final
-	cmp -s $(WORK_HOME)/6_final.def $(WORK_HOME)/final.def || cp $(WORK_HOME)/6_final.def $(WORK_HOME)/final.def
-	cmp -s $(WORK_HOME)/6_final.v $(WORK_HOME)/final.v || cp $(WORK_HOME)/6_final.v $(WORK_HOME)/final.v
-	cp $(RESULTS)/6_final.gds $(WORK_HOME)/final.gds.new
-	python3 scripts/gds_timestamps.py $(WORK_HOME)/final.gds.new
-	cmp -s $(WORK_HOME)/final.gds.new $(WORK_HOME)/final.gds || mv $(WORK_HOME)/final.gds.new $(WORK_HOME)/final.gds
-	rm -f $(WORK_HOME)/final.gds.new
+	$(call export_final,$(RESULTS),$(WORK_HOME)/full)
+
+# The change of release 1.3 on the rebuilt release 1.2 layout, in metal only
+# The change is a stage of its own on release 1.2's routed database, written as the 6_1_fill stage of the eco
+# variant, so that the flow's own last report and GDS merge follow it. It runs again when the content of its
+# scripts, settings or start database changes.
+ECO_RESULTS := $(WORK_HOME)/results/asap7/tme/eco
+ECO_LOGS    := $(WORK_HOME)/logs/asap7/tme/eco
+ECO_INPUTS  := flow/eco_function.tcl flow/eco_function_patch.tcl flow/eco_route.tcl flow/tool_hooks.tcl \
+  flow/final_rc.tcl flow/config.mk tools/repair_hooks.tcl
+BASE_RESULTS = $(BASE_HOME)/results/asap7/tme/base
+.PHONY: flow-eco
+flow-eco: base
+	mkdir -p $(ECO_RESULTS) $(ECO_HOME)
+	cat $(ECO_INPUTS) $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc | sha256sum > $(ECO_HOME)/inputs.new
+	if cmp -s $(ECO_HOME)/inputs.new $(ECO_HOME)/inputs.sha256 && test -s $(ECO_RESULTS)/6_final.gds; then \
+	  echo "flow-eco: inputs unchanged, the change stands"; \
+	else \
+	  rm -f $(ECO_HOME)/inputs.sha256 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*; \
+	  cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb; \
+	  cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc; \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco_function.tcl) RUN_LOG_NAME_STEM=6_1_eco_function run; \
+	  test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "flow-eco: the change wrote no database"; exit 1; }; \
+	  cp $(ECO_RESULTS)/6_base.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  cp $(ECO_RESULTS)/6_base.sdc $(ECO_RESULTS)/6_final.sdc; \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	  mv $(ECO_HOME)/inputs.new $(ECO_HOME)/inputs.sha256; \
+	fi
+	$(call export_final,$(ECO_RESULTS),$(ECO_HOME))
 
 # Database to DEF and netlist, for sign-off, the checks and the picture
+EXPORT_RESULTS ?= $(RESULTS)
+EXPORT_HOME ?= $(WORK_HOME)
 .PHONY: export-def
 export-def:
-	EXPORT_DB=$(RESULTS)/$(EXPORT_STAGE).odb EXPORT_DEF=$(WORK_HOME)/$(EXPORT_STAGE).def \
-	EXPORT_NETLIST=$(WORK_HOME)/$(EXPORT_STAGE).v \
-	$(LAYPNR) -exit -no_init flow/export.tcl > $(REPORTS)/export_$(EXPORT_STAGE).log 2>&1 || \
-	  { tail -20 $(REPORTS)/export_$(EXPORT_STAGE).log; exit 1; }
+	EXPORT_DB=$(EXPORT_RESULTS)/$(EXPORT_STAGE).odb EXPORT_DEF=$(EXPORT_HOME)/$(EXPORT_STAGE).def \
+	EXPORT_NETLIST=$(EXPORT_HOME)/$(EXPORT_STAGE).v \
+	$(LAYPNR) -exit -no_init flow/export.tcl > $(EXPORT_HOME)/export_$(EXPORT_STAGE).log 2>&1 || \
+	  { tail -20 $(EXPORT_HOME)/export_$(EXPORT_STAGE).log; exit 1; }
 
 # CI flow: checks on the global placement, then equivalence of its netlist with the RTL
 flow-ci: flow-inputs $(SYNTH_DIR)/reference/ref.v
@@ -159,14 +195,14 @@ reset-check:
 
 # Scan shift through every chain of the stitched netlist, on four simulator threads
 SCAN_CHECK = SIMULATOR="poppy sim --threads 4" python3 scripts/scan_shift_check.py
-SCAN_NETLIST ?= $(WORK_HOME)/final.v
+SCAN_NETLIST ?= $(LAYOUT_HOME)/final.v
 .PHONY: scan-check
 scan-check:
 	$(SCAN_CHECK) $(SCAN_NETLIST)
 
 # Idle-to-full standard-cell power of the routed netlist at SS, from the workload on four simulator threads
 IDLE_POWER = SIMULATOR="poppy sim --threads 4" python3 scripts/idle_power.py
-POWER_NETLIST ?= $(WORK_HOME)/final.v
+POWER_NETLIST ?= $(LAYOUT_HOME)/final.v
 POWER_SPEF ?= $(BUILD)/signoff-full/parasitics/SS.spef
 .PHONY: idle-power
 idle-power:
@@ -174,7 +210,7 @@ idle-power:
 
 # Hand-off views from the routed database, one session a corner and mode so that each model keeps its own delays
 VIEWS_DIR := $(WORK_HOME)/views
-VIEW_DB := $(RESULTS)/6_final.odb
+VIEW_DB := $(LAYOUT_RESULTS)/6_final.odb
 VIEW_PARASITICS := $(BUILD)/signoff-full/parasitics
 corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib \
   $(foreach file,AO_$(2)_$(1)_nldm_211120 INVBUF_$(2)_$(1)_nldm_220122 OA_$(2)_$(1)_nldm_211120 SIMPLE_$(2)_$(1)_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(file).lib.gz)
@@ -190,9 +226,9 @@ view_field = $(word $(2),$(subst :, ,$(1)))
 view_log = $(VIEWS_DIR)/$(call view_field,$(1),1)_$(call view_field,$(1),3).log
 
 .PHONY: flow-views
-flow-views: flow-final
+flow-views: final
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	cp $(WORK_HOME)/final.gds $(VIEWS_DIR)/tme.gds
+	cp $(LAYOUT_HOME)/final.gds $(VIEWS_DIR)/tme.gds
 	$(foreach view,$(VIEW_SESSIONS), \
 	  VIEWS_DIR=$(VIEWS_DIR) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_PARASITICS)/$(call view_field,$(view),2).spef \
 	  VIEW_CORNER=$(call view_field,$(view),1) VIEW_MODE=$(call view_field,$(view),3) \
@@ -209,7 +245,7 @@ LEAD_PARASITICS ?= $(BUILD)/signoff-full/parasitics
 memory-lead:
 	mkdir -p $(LEAD_DIR)
 	@$(foreach corner,SS FF, \
-	  LEAD_CORNER=$(corner) LEAD_LIBS="$(call view_libs,$(corner))" LEAD_DB=$(RESULTS)/6_final.odb \
+	  LEAD_CORNER=$(corner) LEAD_LIBS="$(call view_libs,$(corner))" LEAD_DB=$(LAYOUT_RESULTS)/6_final.odb \
 	  LEAD_SPEF=$(LEAD_PARASITICS)/$(corner).spef LEAD_SDC=$(abspath constraints/func.sdc) \
 	  $(LAYPNR) -exit -no_init -threads 2 scripts/memory_clock_lead.tcl > $(LEAD_DIR)/$(corner).txt 2>&1 || \
 	  { tail -20 $(LEAD_DIR)/$(corner).txt; exit 1; };)
@@ -218,7 +254,8 @@ memory-lead:
 # Hold slack of every endpoint in the flow's two views and sign-off's two modes at FF, then the margin they support
 # Sign-off's view takes the Liberty copies that sign-off edited, where they stand beside its parasitics.
 HOLD_DIR := $(BUILD)/hold-correlation
-HOLD_DB_DIR ?= $(RESULTS)
+# The metal-only change keeps release 1.2's tree and global route, so its flow views come from the rebuilt base
+HOLD_DB_DIR ?= $(if $(filter eco,$(LAYOUT)),$(BASE_RESULTS),$(RESULTS))
 HOLD_PARASITICS ?= $(BUILD)/signoff-full/parasitics
 HOLD_CONSTRAINTS ?= constraints
 HOLD_SIGNOFF_DIR = $(abspath $(HOLD_PARASITICS)/..)
@@ -238,7 +275,7 @@ hold-correlation:
 	  { tail -20 $(HOLD_DIR)/$(call view_field,$(view),1).log; exit 1; };)
 	@$(foreach mode,func shift, \
 	  echo "hold-correlation: sign-off view $(mode)"; \
-	  HOLD_VIEW=signoff HOLD_MODE=$(mode) HOLD_OUT=$(HOLD_DIR)/$(mode).txt HOLD_DB=$(HOLD_DB_DIR)/6_final.odb \
+	  HOLD_VIEW=signoff HOLD_MODE=$(mode) HOLD_OUT=$(HOLD_DIR)/$(mode).txt HOLD_DB=$(LAYOUT_RESULTS)/6_final.odb \
 	  HOLD_SDC=$(abspath $(HOLD_CONSTRAINTS)/$(mode).sdc) HOLD_SPEF=$(HOLD_PARASITICS)/FF.spef \
 	  HOLD_LIBS="$(foreach lib,$(call view_libs,FF),$(call signoff_lib,$(lib)))" \
 	  timeout 600 $(LAYPNR) -exit -no_init -threads 4 scripts/hold_correlation.tcl > $(HOLD_DIR)/$(mode).log 2>&1 || \
