@@ -118,14 +118,14 @@ flow-full: flow-grt
 # The change of release 1.3 on the rebuilt release 1.2 layout, in metal only
 # The change is a stage of its own on release 1.2's routed database, written as the 6_1_fill stage of the eco
 # variant, so that the flow's own last report and GDS merge follow it. It runs again when the content of its
-# scripts, settings or start database changes.
+# scripts, settings or start database changes. Sign-off reads the synthesis of the present RTL beside it.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/tme/eco
 ECO_LOGS    := $(WORK_HOME)/logs/asap7/tme/eco
 ECO_INPUTS  := flow/eco_function.tcl flow/eco_function_patch.tcl flow/eco_route.tcl flow/tool_hooks.tcl \
   flow/final_rc.tcl flow/config.mk tools/repair_hooks.tcl
 BASE_RESULTS = $(BASE_HOME)/results/asap7/tme/base
 .PHONY: flow-eco
-flow-eco: base
+flow-eco: base $(WORK_HOME)/synth.v $(EXCLUDED_PATTERNS)
 	mkdir -p $(ECO_RESULTS) $(ECO_HOME)
 	cat $(ECO_INPUTS) $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc | sha256sum > $(ECO_HOME)/inputs.new
 	if cmp -s $(ECO_HOME)/inputs.new $(ECO_HOME)/inputs.sha256 && test -s $(ECO_RESULTS)/6_final.gds; then \
