@@ -350,6 +350,14 @@ def text_value(value):
     return "untimed" if value is None else f"{value:+.1f}"
 
 
+
+# Checksums that sign-off recorded for the routed DEF, found by its path
+# A change's sign-off also reads the DEF it started from, so only the entry of this file counts.
+def signed_layout(inputs, die_def):
+    target = pathlib.Path(die_def).resolve()
+    return [value for key, value in inputs.items()
+            if key.endswith(".def") and (ROOT / key).resolve() == target]
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
@@ -402,9 +410,9 @@ def main():
     if args.only != "lef":
         # The views, their reports and sign-off must come from one layout
         inputs = json.loads(need(signoff / "report.json").read_text()).get("inputs", {})
-        signed = [value for key, value in inputs.items() if key.endswith("final.def")]
+        signed = signed_layout(inputs, die_def)
         if signed != [digest]:
-            raise CheckError(f"sign-off in {signoff} timed another layout (final.def {signed})")
+            raise CheckError(f"sign-off in {signoff} timed another layout ({die_def.name} {signed})")
         netlist = need(args.netlist)
         for name, source in (("cell_report.txt", die_def), ("idle_power.txt", netlist),
                              ("idle_power.txt", signoff / "parasitics/SS.spef")):

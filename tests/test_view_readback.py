@@ -8,7 +8,7 @@ import pytest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
 
-from view_readback import CheckError, check_model, signoff_libraries  # noqa: E402
+from view_readback import ROOT, CheckError, check_model, signed_layout, signoff_libraries  # noqa: E402
 
 CASES = pathlib.Path(__file__).resolve().parent / "cases" / "readback"
 CELLS = CASES / "cells_TT.lib"
@@ -47,3 +47,12 @@ def test_signoff_corner_without_its_cells():
     cells = pathlib.Path("asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz")
     with pytest.raises(CheckError, match="without asap7sc7p5t_INVBUF_RVT_TT"):
         signoff_libraries(CASES / "signoff_SS.tcl", cells)
+
+
+# Sign-off of a change reads the start DEF too, and only the routed DEF's own entry counts
+def test_signed_layout_takes_its_own_entry():
+    inputs = {"build/base/src/build/tme/final.def": "start", "build/tme/eco/final.def": "change",
+              "build/tme/eco/final.gds": "gds"}
+    assert signed_layout(inputs, ROOT / "build/tme/eco/final.def") == ["change"]
+    assert signed_layout(inputs, ROOT / "build/tme/full/final.def") == []
+
