@@ -14,6 +14,7 @@ MEMORY_MASTERS = {"fakeram_256x128", "fakeregfile_128x64"}
 FILL_CELLS = re.compile(r"^(FILLER|DECAP)")
 MEMORY_NAME = re.compile(r"^u_bank(\d)\.u_(entry|key|meta)_ram(\d?)\.u_macro$")
 SPARE_NAME = re.compile(r"^(spare_c\d+)_")
+SPARE_INPUTS = {"A", "B", "A1", "A2", "B1", "B2", "D"}
 
 # Pale yellow to dark red in steps of 10% density
 DENSITY_COLORS = [
@@ -24,6 +25,7 @@ MARGIN_COLOR = 0xe8e8e8
 OUTLINE_COLOR = 0x303030
 MEMORY_COLOR = 0x4a5568
 SPARE_COLOR = 0x1f5fbf
+USED_SPARE_COLOR = 0x2ca02c
 MEMORY_TEXT_COLOR = 0xffffff
 TEXT_COLOR = 0x202020
 
@@ -109,6 +111,26 @@ def core_box(rows, sizes, units):
         boxes.append((x, y, x + count * step, y + round(sizes[site][1] * units)))
     return (min(box[0] for box in boxes), min(box[1] for box in boxes),
             max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+# Find the clusters with a spare in use: a gate input or a flop's D on a net other than the cluster's ties
+def used_clusters(path):
+    text = open(path).read()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise PictureError(f"no NETS section in {path}")
+    used = set()
+    for statement in text[start:end].split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        net = words[1]
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+            cluster = SPARE_NAME.match(inst)
+            if cluster and pin in SPARE_INPUTS and not net.startswith(cluster.group(1) + "_tie"):
+                used.add(cluster.group(1))
+    return used
 
 
 # Split the components into memories and standard cells, leaving out fill
@@ -278,12 +300,13 @@ def main():
                      rotate=True)
 
     # Mark each spare cluster with a square at its centre, too small to see at its own size
+    in_use = used_clusters(args.def_file)
     mark = picture.um(1.5)
-    for boxes in spares.values():
+    for cluster, boxes in spares.items():
         x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) // 2
         y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) // 2
-        picture.add("spare", db.Box(x - mark, y - mark, x + mark, y + mark))
-    print(f"floorplan_picture: {len(spares)} spare clusters marked", flush=True)
+        picture.add("used_spare" if cluster in in_use else "spare", db.Box(x - mark, y - mark, x + mark, y + mark))
+    print(f"floorplan_picture: {len(spares)} spare clusters marked, {len(in_use)} with a spare in use", flush=True)
 
     # Mark the channel between the two east memories of the north group
     top_edge = max(box[3] for _, box in memories)
@@ -316,8 +339,12 @@ def main():
     picture.add("spare", db.Box(legend_x + key_width // 2 - mark, spare_y - mark,
                                 legend_x + key_width // 2 + mark, spare_y + mark))
     picture.text("text", "spares", LEGEND_HEIGHT_UM, text_x, spare_y, anchor="left")
+    used_y = spare_y - picture.um(7)
+    picture.add("used_spare", db.Box(legend_x + key_width // 2 - mark, used_y - mark,
+                                     legend_x + key_width // 2 + mark, used_y + mark))
+    picture.text("text", "spares in use", LEGEND_HEIGHT_UM, text_x, used_y, anchor="left")
 
-    bar_y = spare_y - picture.um(14)
+    bar_y = used_y - picture.um(14)
     picture.add("text", db.Box(legend_x, bar_y, legend_x + picture.um(20), bar_y + picture.um(1)))
     picture.text("text", "20 um", LEGEND_HEIGHT_UM, legend_x, bar_y - picture.um(4), anchor="left")
     picture.add("die", die_box)
@@ -329,12 +356,13 @@ def main():
         ("memory", MEMORY_COLOR, OUTLINE_COLOR, 1),
         ("memory_text", MEMORY_TEXT_COLOR, None, 0),
         ("spare", SPARE_COLOR, None, 0),
+        ("used_spare", USED_SPARE_COLOR, None, 0),
         ("text", TEXT_COLOR, None, 0),
         ("frame", None, OUTLINE_COLOR, 1),
         ("die", None, OUTLINE_COLOR, 2),
     ]
     margin = picture.um(5)
-    target = db.Box(die[0] - margin, die[1] - margin, legend_x + picture.um(36), die[3] + margin)
+    target = db.Box(die[0] - margin, die[1] - margin, legend_x + picture.um(46), die[3] + margin)
     width, height = picture.save(args.png, target, styles)
     print(f"floorplan_picture: wrote {args.png}, {width} x {height} px", flush=True)
 
