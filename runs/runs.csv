@@ -37,3 +37,8 @@ r21_eco_base s20,signoff stopped,n/a,n/a,n/a,n/a,n/a,n/a
 r21_eco_base s21,6_final,n/a,n/a,n/a,n/a,n/a,n/a
 r21_eco_base s22,signoff,97.7,0.0,8.8,0,0,15521
 r22_release_1_2,signoff,97.7,0.0,8.8,0,0,15521
+r23_release_1_3 eco1,6_1 change stopped at its setup check,-80.4,n/a,n/a,0,0,15521
+r23_release_1_3 eco2,6_final,38.5,0.0,14.2,0,0,15521
+r23_release_1_3 eco3,signoff slack electrical frozen equiv rtl,97.7,0.0,8.8,0,0,15521
+r23_release_1_3 full,signoff slack electrical,114.7,0.0,9.1,0,n/a,n/a
+r23_release_1_3,signoff,97.7,0.0,8.8,0,0,15521

@@ -8,11 +8,11 @@ tme,core_area_um2,28598.3
 tme,die_area_um2,30108.5
 tme,excepted_endpoints,8
 tme,exceptions,7
-tme,hold_slack_ns,0.0088
+tme,hold_slack_ns,0.008787
 tme,max_delays_ns,1.25
 tme,period_ns,1.25
-tme,power_mw,59.9859
-tme,setup_slack_ns,0.097659
-tme,synth_cells,36335
-tme,timed_endpoints,43852
-tme,wire_length_um,325285
+tme,power_mw,59.9866
+tme,setup_slack_ns,0.097694
+tme,synth_cells,36736
+tme,timed_endpoints,43860
+tme,wire_length_um,326261
