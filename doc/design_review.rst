@@ -14,7 +14,7 @@ Each row names what covers it now. Tests are the testbench runs
 the synthesized and the routed netlists. The assertions in the RTL are checked
 in every testbench run. Layout figures come from the run records named, and
 their limits are given in the Tag-matching engine specification, section
-Results. Row 14 names the runs of release 1.3, which have not been made yet.
+Results.
 
 .. list-table::
    :header-rows: 1
@@ -200,4 +200,4 @@ Results. Row 14 names the runs of release 1.3, which have not been made yet.
        the cycle of a clearing write, ``ID``), ``test=resets`` (core reset
        clears both), the equivalence and ``[frozen]`` checks of the
        metal-only change (``r23_release_1_3``)
-     - not yet run
+     - passes

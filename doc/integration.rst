@@ -7,6 +7,27 @@ views. The behaviour at the ports and registers is given in the Tag-matching
 engine interface document, and the design in the Tag-matching engine
 specification.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the registers and is release 1.2's layout changed in
+metal only. If you already integrate release 1.2, this is what changes:
+
+* Registers: ``ERROR`` bit 5 is set when a full bin returns a post and bit 6
+  when a full wildcard list does, with the same sticky R/W1C rules as bits 0
+  to 4. ``ID`` reads 0x544D0002, the revision in bits 15:0. Firmware that
+  masks ``ERROR`` to bits 4:0 sees no change. The Tag-matching engine
+  interface, sections Posts, Registers and Changes by release, gives the
+  rules.
+* Layout: the GDS differs from release 1.2's only on M1 to M7 and the vias V1
+  to V6. Every cell, the base layers, the pins, their order, the outline, the
+  clock tree and V7 to M9 are the same (sign-off's ``[frozen]`` check, run
+  record ``r23_release_1_3``). Masks below M1, and those of V7 and above,
+  made for release 1.2 serve.
+* Views: the LEF is the same as release 1.2's. Make the netlist, the SPEF and
+  the Liberty models again from release 1.3's views, because the netlist
+  carries the new registers in spare flip-flops and 35 spares are now in use.
+
 Placement
 ---------
 
@@ -443,11 +464,22 @@ any input or output. The flip-flop is already part of the block:
 To use a spare in a metal-only change, cut the pins that the change needs off
 the tie net (or off the open output) and connect them to the new nets. Leave
 every unused spare tied. The ECO round in ``flow/eco_route.tcl`` opens a
-round on the routed database (fillers out, global routing in incremental
-mode), and closes it by destroying the wires of every net whose pins changed,
-routing them again, checking the router's DRC and antenna results, and filling
-again. The hold ECO of the release uses the same round. Sign-off's
-``[frozen]`` check then proves that only metal changed.
+round on the routed database (global routing in incremental mode), and closes
+it by destroying the wires of every net whose pins changed, routing them
+again, and checking the router's DRC, antennas and open nets. Opened with
+``keep_placement``, as for a change in metal only, it leaves the fillers in
+and fails if any cell was added, removed, moved or resized. The hold ECO,
+which may add cells, takes the fillers out and puts them back. Sign-off's
+``[frozen]`` check then proves that only metal changed. The ASAP7 LEFs carry
+no antenna rule, so the round's antenna check finds nothing on this kit.
+
+Release 1.3 took 35 spares in 6 clusters into use: 31 gates and 4
+flip-flops, for the two new ``ERROR`` bits, the two registers that tell the
+capacity rules apart, and the changed read data bits 0, 1, 5 and 6 (run
+record ``r23_release_1_3`` lists each spare with its function and nets).
+After it, 669 spares are free, and every type still has a free cell in some
+cluster; ``make spare-report`` gives the largest distance from a logic cell
+to a free cell of each type.
 
 The spares are 832 cells (1.96% of the placed standard cells), with
 95.2 um2 of cell area and 1.43 uW of leakage at SS from the library's cell

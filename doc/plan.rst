@@ -187,6 +187,17 @@ version like any other commit. An unexpected arrival carries the firmware flag
 bin or the wildcard overflow bit is set. The flags can only be set while the
 hold is, so this is the rule of the interface document.
 
+``ERROR`` tells the capacity rules apart (release 1.3). A cycle after each
+commit, ``match_commit`` holds the hold as it stood before the commit
+(``hold_before``) and the kind of the commit's first returned post
+(``first_wildcard``). Only that post can meet a rule other than the hold,
+because its return sets the hold for the younger lane. A capacity rule
+returned it when the returned count (``returns_done``) is not zero and neither
+the window event nor ``hold_before`` is set. ``ERROR`` bit 6 is then set for a
+wildcard post and bit 5 for a fully specified one, in the cycle in which the
+window event sets bit 4. Both registers have no reset, because the returned
+count is zero in reset and masks them.
+
 To release the hold, firmware writes to ``RELEASE`` the number of returned
 posts that it has taken. The engine stops dispatch, lets the operations in
 flight commit, and only then compares the number with ``RETURNED``. If they are
@@ -619,7 +630,8 @@ later 21 um from every cluster (run record ``r21_eco_base``).
 Every input is tied low by the cluster's two tie cells and every output is
 open. The spares are fixed and ``dont_touch``, so no repair sizes, buffers or
 removes them. Each spare flip-flop hangs on a region clock and sits in a scan
-chain (see Scan and Clock tree).
+chain (see Scan and Clock tree). Release 1.3 took 35 of them, 31 gates and 4
+flip-flops in 6 clusters (see Metal-only change).
 
 Power grid
 ----------
@@ -759,6 +771,33 @@ early, with the capturing register, late, and credits no common clock path,
 so the derates alone put about 20 ps of the requirement there. The memories
 need 50 ps of hold at their inputs.
 
+Metal-only change
+-----------------
+
+Release 1.3 is release 1.2's layout with the register change in metal only.
+``make base`` rebuilds release 1.2 from its own commit into ``build/base`` and
+stops unless its DEF and GDS carry the checksums of its release record
+(``flow/release_1_2.sha256``). The change then runs as a stage of its own on
+the routed database, as the ``eco`` variant of the flow:
+
+#. ``flow/eco_function.tcl`` checks that every spare that the patch names is
+   still free, with its inputs on its own cluster's ties and its output open.
+#. It moves the pins that ``flow/eco_function_patch.tcl`` lists. The table was
+   written by hand from the fan-in cones of the changed registers in the
+   synthesized new RTL. Each tapped net of release 1.2 was matched to its
+   function by random-pattern simulation of both netlists
+   (``scripts/net_signatures.py``).
+#. One ECO round of ``flow/eco_route.tcl`` that keeps every cell in place
+   destroys the wires of each touched net and routes them again, and fails on
+   router DRC, antennas, open nets, any cell added, removed, moved or resized,
+   setup lost below zero, or hold below the hold ECO's bar.
+#. The flow's last report and GDS merge follow.
+
+The new registers sit in spare flip-flops that already hang on region clocks
+and in scan chains, so no clock and no chain changes. Sign-off's ``[frozen]``
+check compares the result with the rebuilt release 1.2 DEF. ``LAYOUT=full``
+builds every layer of the present RTL instead, for the next base-layer spin.
+
 Budgets
 -------
 
@@ -870,56 +909,61 @@ its limit.
    * - throughput, uniform keys, 5% wildcard posts
      - at least 0.9 operations a cycle
      - 0.994 (``test=workload``)
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - arrival to result, engine idle
      - at most 8 cycles
      - 7 (``test=latency``)
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - worst setup slack, ``func``, SS
      - 0, with a target of release 1.0's +94.0 ps
      - +97.7 ps
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - worst hold slack, ``func`` and ``shift``, FF
      - 0, with a target of +6.0 ps for flat timing at the NIC
      - +8.8 ps
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - hold buffers in the routed netlist
      - 1,500
      - 1,225
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - spread of the port registers about their mean clock arrival, SS
      - 62.5 ps (5% of the period)
      - 24.4 ps
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - largest distance from a logic cell to a spare cluster
      - 20 um
-     - 16.9 um
-     - ``r22_release_1_2``
+     - 16.9 um (35 of 832 spares used by release 1.3)
+     - ``r23_release_1_3``
+   * - cells added, removed, moved or resized by the metal-only change
+     - 0
+     - 0, with 71 nets rerouted on M1 to M7
+     - ``r23_release_1_3``
    * - static IR drop, VDD and VSS (estimate)
      - 2% of the supply
      - 1.68% (10.6 mV), 1.54% (9.7 mV)
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - power at SS, workload (estimate)
      - none
      - 59.99 mW, memories 52.28 mW
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - idle to full-load standard-cell power, SS
      - 15%
      - 8.77%
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - placed standard cells
      - 96,000
-     - 42,511 (36,335 synthesized, 832 spare)
-     - ``r22_release_1_2``
+     - 42,511 (832 spare; 36,335 synthesized for release 1.2, whose
+       placement release 1.3 keeps)
+     - ``r23_release_1_3``
    * - SLVT share of instances
      - 25%
      - 3.97%
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - excluded cells
      - 0
      - 0
-     - ``r22_release_1_2``
+     - ``r23_release_1_3``
    * - utilization, cells, taps and macros
      - 54% at RTL freeze
      - 53.5% placed, 54.8% routed
-     - ``r09_placed_outline``, ``r22_release_1_2``
+     - ``r09_placed_outline``, ``r23_release_1_3``
