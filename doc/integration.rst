@@ -24,9 +24,11 @@ metal only. If you already integrate release 1.2, this is what changes:
   clock tree and V7 to M9 are the same (sign-off's ``[frozen]`` check, run
   record ``r23_release_1_3``). Masks below M1, and those of V7 and above,
   made for release 1.2 serve.
-* Views: the LEF is the same as release 1.2's. Make the netlist, the SPEF and
-  the Liberty models again from release 1.3's views, because the netlist
-  carries the new registers in spare flip-flops and 35 spares are now in use.
+* Views: the LEF and both SDC files are the same as release 1.2's. Take the
+  netlist, the SPEF and the Liberty models from release 1.3's views, because
+  the netlist carries the new registers in spare flip-flops and 35 spares are
+  now in use. The Liberty models differ from release 1.2's only in the last
+  digits of some tables.
 
 Placement
 ---------
