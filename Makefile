@@ -147,6 +147,28 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_HOME)/final.def PICTURE_PNG=$(abspath doc/images/tme_routed.png) PICTURE_RESOLUTION=0.4 \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init flow/picture.tcl
 
+# Release 1.4 tests release 1.3's layout as it is: its netlist, DEF and GDS must match release 1.3's checksums
+RELEASE_SUMS := flow/release_1_3.sha256
+.PHONY: release-check
+release-check:
+	cd $(ECO_HOME) && sha256sum --check $(abspath $(RELEASE_SUMS))
+
+# Stuck-at grading of the routed netlist with the ports accessible and held, then the STIL patterns and their
+# read-back, in about an hour on eight threads (not part of CI)
+STUCK_AT_DIR := $(BUILD)/stuck_at
+STUCK_AT_CASES := ports held
+.PHONY: stuck-at
+stuck-at: release-check
+	python3 scripts/fault_grade.py --netlist $(LAYOUT_HOME)/final.v --def $(LAYOUT_HOME)/final.def \
+	  --out $(STUCK_AT_DIR) --case both --seed 1 --threads 8 2>&1 | tee $(STUCK_AT_DIR).log
+	for case in $(STUCK_AT_CASES); do \
+	  python3 scripts/stil_write.py --patterns $(STUCK_AT_DIR)/patterns_$$case.json \
+	    --chains $(STUCK_AT_DIR)/chain_map.json --out $(STUCK_AT_DIR)/tme_$$case.stil.gz && \
+	  python3 scripts/stil_readback.py --stil $(STUCK_AT_DIR)/tme_$$case.stil.gz --netlist $(LAYOUT_HOME)/final.v \
+	    --def $(LAYOUT_HOME)/final.def --patterns $(STUCK_AT_DIR)/patterns_$$case.json || exit 1; \
+	done
+	cd $(STUCK_AT_DIR) && sha256sum chain_map.json tme_*.stil.gz | tee checksums.sha256
+
 model:
 	bash model/murphi/run_models.sh
 
