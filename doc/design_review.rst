@@ -7,7 +7,9 @@ case were kept. The first nine rows come from that check, and the four after
 them from a second check of the corrected specification. The Tag-matching
 engine specification already contains the fixes of those thirteen rows. Row 14
 comes from the register change of release 1.3, and its fix is stated in the
-Tag-matching engine interface, sections Posts and Registers.
+Tag-matching engine interface, sections Posts and Registers. Row 15 comes from
+the test integration of release 1.4, and its fix is stated in the interface,
+section Scan test, and in the specification, section Stuck-at test.
 
 Each row names what covers it now. Tests are the testbench runs
 (``test=NAME``), which pass on the RTL in the sign-off bench check and again on
@@ -201,3 +203,19 @@ Results.
        clears both), the equivalence and ``[frozen]`` checks of the
        metal-only change (``r23_release_1_3``)
      - passes
+   * - 15
+     - Only the scan shift was simulated. Nothing showed that capture works
+       through the root and local clock gates, the AXI gate and the reset
+       bypass, what the memories do in capture was not stated, and the block
+       had no stuck-at patterns or coverage figure for the NIC's test.
+     - serious
+     - The test protocol is stated, with the memories as unknown outputs and
+       unobserved inputs. The project's own grader makes stuck-at patterns
+       and coverage from the routed netlist, and the patterns are simulated
+       through load, capture and unload on the routed netlist. The layout is
+       unchanged; the losses and their fixes are proposals for a later
+       release.
+     - ``make stuck-at`` and ``make scan-capture`` (run record
+       ``r24_release_1_4``), the grader's tests on hand-counted netlists, the
+       capture simulation's three failing inputs
+     - passes; coverage aim missed

@@ -536,6 +536,53 @@ Requests that meet
    * - A counter read while it counts
      - Either value.
 
+Scan test
+---------
+
+A stuck-at test runs with ``scan_mode`` high from its start to its end. Each
+pattern is loaded into the eight chains, captured with one clock pulse and
+unloaded, and the unload of one pattern overlaps the load of the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``scan_en``
+     - ``clk``
+     - Other inputs and outputs
+   * - Load and unload
+     - high
+     - one pulse a bit, 100 MHz
+     - ``rst_n``, ``axi_rst_n`` and ``axi_phase`` high, data and handshake
+       inputs low; ``scan_out`` strobed before each pulse
+   * - Capture
+     - low
+     - one pulse at the shift rate (10 ns period)
+     - every input set by the pattern after the load; every output strobed
+       before the pulse
+
+During capture the block works as in functional operation, with these
+differences:
+
+* ``rst_n`` and ``axi_rst_n`` reach the core and AXI resets directly, without
+  their synchronizers. A pattern that drives one low resets, in the capture
+  cycle, the flip-flops that the reset clears and whose clock is on.
+* ``axi_phase`` is the enable of the AXI clock gate, so the flip-flops on
+  ``axi_clk`` capture only in patterns that drive it high.
+* A clock gate passes the capture pulse only if its enable, held while
+  ``clk`` is low, is high. The root gates follow the idle detector's register,
+  which the load sets, and the local gates their own enables. A flip-flop
+  behind a closed gate keeps its loaded value.
+
+The memories are clocked during load and capture, so a pattern can rely on
+no memory content. A pattern takes every memory output as unknown and
+observes no memory input.
+
+Every flip-flop of the block is on a chain, the reset synchronizers and the
+spare flip-flops included. The latches inside the clock gates are the only
+state off the chains. Transition (at-speed) faults are not targeted: the
+capture pulse comes at the shift rate.
+
 Changes by release
 ------------------
 
@@ -554,3 +601,6 @@ Changes by release
    * - 1.3
      - ``ERROR`` bits 5 (bin full) and 6 (wildcard list full) are added, and
        ``ID`` carries the revision in bits 15:0 and reads 0x544D0002.
+   * - 1.4
+     - No change at the ports or registers. The stuck-at test protocol is
+       stated (see Scan test).

@@ -471,6 +471,46 @@ nets, against 7,019 in the order by location, for 30,314 um of scan wire
 against 28,003 um. A shift through every chain is simulated on the routed
 netlist (run record ``r22_release_1_2``).
 
+Stuck-at test
+-------------
+
+The test protocol is given in the Tag-matching engine interface, section Scan
+test. Patterns come from the project's own grader (``make stuck-at``), which
+reads the routed netlist and takes every cell's function from the kit's
+Liberty files. It grades one capture cycle of the full-scan design: the scan
+flip-flops are pseudo-inputs and pseudo-outputs, tie cells are constants, a
+flip-flop captures only when every clock gate on its clock path is open (the
+gate's latch holds ``ENA`` or ``SE`` while ``clk`` is low, from the
+statetable), the memory outputs are unknown and the memory inputs are not
+observed. Simulation is three-valued, so a fault counts as detected only where
+an observed point has a known good value and the opposite known faulty value.
+
+The fault list holds stuck-at 0 and 1 on every pin of every instance, the
+memories and spares included, and on every port bit. Two faults of one cell
+are equivalent when the cell's faulty functions are the same, and a net with
+one load makes its driver's fault equivalent to the load's. Random patterns
+with fault dropping come first, then a SAT top-off on each remaining fault's
+cone, which merges compatible assignments into one pattern, and then
+reverse-order compaction. A fault that changes the shift (a scan path, a clock,
+a scan enable at the value the shift does not hold) is credited to the chain
+test alone, because the capture model takes the load and unload as working.
+The chain test loads a ``0011`` stream twice from an unknown start, and its
+shift cycles are simulated in three values with the data inputs unknown. A
+flip-flop whose clock never pulses holds its unknown start value, so a fault
+that stops a clock counts where one chain shows it from both an all-0 and an
+all-1 start.
+
+A fault is untestable (UT) when it has no path to an observed point, its site
+is held at the stuck value by ties, every path is blocked by ties, or SAT
+proves that no pattern detects it in a wider model with every port free and
+the memory outputs known. A fault that is not untestable and that no pattern
+detects is ATPG-untestable (AU). Its cause is found by relaxing one constraint
+at a time: the memories (``memory``), the held ports (``held``), or, where
+neither serves, the capture constants ``scan_mode`` = 1 and ``scan_en`` = 0
+(``test_mode``). A fault that changes the shift and that the chain test does
+not show is AU with the cause ``shift``. A SAT call that reaches its conflict
+budget or a cone of more than 60,000 nodes leaves the fault not detected (ND).
+
 Library and threshold voltages
 ------------------------------
 
