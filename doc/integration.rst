@@ -7,6 +7,14 @@ views. The behaviour at the ports and registers is given in the Tag-matching
 engine interface document, and the design in the Tag-matching engine
 specification.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's RTL and layout, byte for byte, so every view of
+release 1.3 serves unchanged. It adds the stuck-at test: the protocol in the
+Tag-matching engine interface, section Scan test, and the STIL patterns, the
+chain map and the coverage under Test below.
+
 Release 1.3
 -----------
 
@@ -396,6 +404,182 @@ the views (``tme.v``) and not from an earlier release. A shift through every
 chain is simulated on the routed netlist of each release (run record
 ``r22_release_1_2``). The shift timing is signed off in the ``shift`` mode.
 
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+The test protocol is given in the Tag-matching engine interface, section Scan
+test. In short, you keep ``scan_mode`` high, load and unload with ``scan_en``
+high and ``rst_n``, ``axi_rst_n`` and ``axi_phase`` high, and capture with
+``scan_en`` low and one ``clk`` pulse at the shift rate. You apply the
+pattern's inputs after the load and strobe the outputs before the capture
+pulse. In capture the pattern drives ``rst_n`` and ``axi_rst_n``, which then
+reach the core and AXI resets without their synchronizers, and ``axi_phase``,
+which opens the AXI clock gate. Every flip-flop is scanned, and the memories
+are taken as unknown outputs and unobserved inputs.
+
+``make stuck-at`` grades the routed netlist and writes these views under
+``build/stuck_at``. Each file names its generator and the checksums of its
+inputs. The files are too large to keep in the repository, so run record
+``r24_release_1_4`` gives their checksums, and a rebuild gives the same bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tme_ports.stil.gz``
+     - STIL (IEEE 1450) patterns for a tester that controls and observes
+       every port: signals, the eight scan structures with their cells in
+       order from ``scan_in`` and their inversions, a 100 MHz waveform table,
+       the ``load_unload`` and ``capture`` procedures and the patterns
+   * - ``tme_held.stil.gz``
+     - the same for the block inside the NIC without wrapper cells, where only
+       ``clk``, ``scan_*``, ``rst_n``, ``axi_rst_n`` and ``axi_phase`` are set
+       and ``scan_out`` observed; the other inputs are driven ``N``
+       (unknown) and the other outputs are not compared
+   * - ``chain_map.json``
+     - the chains traced in the netlist and checked against the routed DEF:
+       each cell in order from ``scan_in`` and its inversion from ``scan_in``
+       and to ``scan_out``
+   * - ``faults_ports.tsv``, ``faults_held.tsv``
+     - every fault with its class, reason, equivalence class, unit and the
+       first pattern that detects it
+
+The first two patterns of each file are the chain test: a ``0011`` stream
+loaded twice without a capture. The scan data in the STIL is listed in shift
+order, first bit first; a chain shorter than the longest takes its load in the
+last cycles and gives its unload in the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run record ``r24_release_1_4``)
+     - Ports accessible
+     - Ports held
+   * - patterns, chain test included
+     - 2,321
+     - 2,356
+   * - shift cycles (1,223 a pattern, one unload more)
+     - 2,839,806
+     - 2,882,611
+   * - test time at 100 MHz
+     - 28.4 ms
+     - 28.9 ms
+   * - scan and port data
+     - 46.5 Mbit
+     - 47.2 Mbit
+   * - faults, uncollapsed (collapsed)
+     - 341,712 (218,555)
+     - 341,712 (218,555)
+   * - detected (DT)
+     - 301,765 (191,019)
+     - 294,051 (188,268)
+   * - untestable (UT)
+     - 5,587 (4,244)
+     - 5,587 (4,244)
+   * - ATPG-untestable (AU)
+     - 34,287 (23,243)
+     - 42,001 (25,994)
+   * - not detected (ND)
+     - 73 (49)
+     - 73 (49)
+   * - fault coverage, DT / all
+     - 88.31% (87.40%)
+     - 86.05% (86.14%)
+   * - test coverage, DT / (all - UT)
+     - 89.78% (89.13%)
+     - 87.48% (87.85%)
+
+The specification aims at 98% test coverage with the ports accessible. The
+release reaches 89.78%, and these causes lose more than 0.2% of the faults
+each (ports accessible):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cause
+     - Faults
+     - Proposed fix and its cost (not built)
+   * - Memory outputs unknown: logic fed by the read data (AU ``memory``)
+     - 14,452 (4.23%)
+     - In scan mode, give each memory's read data its own write data through
+       a 2:1 multiplexer, 896 in all. It adds one multiplexer to every read
+       path (SRAM read to hit register, an estimated 495 ps of the 1,250 ps
+       cycle).
+   * - Memory inputs unobserved: logic that reaches only write data,
+       addresses and enables (AU ``memory``)
+     - 10,440 (3.06%)
+     - The bypass above observes the write data. An XOR of each memory's
+       address and enables into an added scan flip-flop observes the rest:
+       8 flip-flops and about 150 XOR gates, one more load on those nets.
+   * - Other faults that need a known memory output, the memory pins
+       included (AU ``memory``)
+     - 3,176 (0.93%)
+     - The bypass gives the logic a known value; the memory pins themselves
+       stay for the memories' own test at the NIC.
+   * - Scan enables stuck low: on flip-flops (4,610), on clock gates (935)
+       and in the scan enable tree (656) (AU ``shift``)
+     - 6,201 (1.81%)
+     - None in the design. Such a flip-flop holds its start value while
+       shifting, which a tester sees, but the grader's chain-test rule
+       proves it only for stopped clocks. A rule that tracks a held unknown
+       value as one constant would credit them, at no cell cost.
+   * - Free spare cells, outputs open (UT ``unused``)
+     - 3,776 (1.11%)
+     - None: they wait for metal-only changes. Untestable faults do not
+       count against the test coverage.
+   * - Redundant logic, most of it in the result queue (UT ``redundant``)
+     - 977 (0.29%)
+     - None needed for test coverage. The next synthesis of the RTL could
+       remove it.
+
+With the ports held, every data, handshake and AXI4-Lite port is lost as well
+(7,714 faults are AU with the cause ``held``). Wrapper cells on those ports,
+a scan flip-flop and a multiplexer for each of the 324 input and 108 output
+bits outside the test ports, would give them back. They would add about 430
+flip-flops to the chains and one multiplexer to every port path, whose budget
+inside the block is 610 to 760 ps at SS.
+
+Findings in the scan design, listed for a later release and not fixed in
+this one (the layout stays release 1.3's):
+
+* Unknown values reach scan cells. In capture the memories' read data is
+  unknown, and the 584 read registers of the two banks (``sl_key_row``,
+  ``sl_entry_row``, ``sl_version`` and their flags, 292 in each bank) take it
+  whenever their clock gate opens, in 1,133 to 1,168 of the 2,319 capture
+  patterns. Those unload bits are ``X`` in the STIL, and the faults on these
+  flip-flops' D and scan enable pins (1,752) and on the enables of the 80
+  clock gates that clock nothing else (160) are AU. Cause: the memories have no
+  bypass in scan mode. Fix: the read-data bypass above, which gives each of
+  these registers a known value.
+* No flip-flop was found that cannot capture: all 9,782 are on the eight
+  chains, both stuck values on every clock pin are detected, and the faults
+  on every D pin are detected in capture except on the 584 read registers
+  above and at the tied inputs of spare flip-flops (UT ``tied``).
+* No clock or reset was found outside the patterns' control: ``rst_n``,
+  ``axi_rst_n`` and ``axi_phase`` are each detected stuck at 0 and at 1 in
+  capture, so the reset bypass and the AXI gate respond to the patterns, and
+  the capture simulation below ran through them.
+
+Transition (at-speed) faults are not graded and no at-speed pattern is
+written. The capture pulse comes at the shift rate, so these patterns test
+for stuck-at faults only.
+
+``make scan-capture`` applies the first 68 patterns of the accessible
+case, the chain test and the first top-off patterns among them, to the routed
+netlist in a gate-level simulation without delays, with every cell's function
+taken from the kit's Liberty. It runs the whole protocol, loads the eight
+chains serially, applies the inputs, strobes the outputs, pulses the clock
+once and unloads, and it compares every unloaded bit and every strobed
+output with the grader's expected values. It passed on the release, and it
+failed, as it must, with one expected bit flipped, with one chain's order
+reversed, and with each of 20 detected faults forced in the netlist. This
+shows that capture works through the root and local clock gates, the AXI
+gate, the reset bypass and the logic around the memories in these patterns.
+It does not show timing, since the simulation has no delays, the memories'
+own behaviour, or the patterns that were not simulated.
+
 Spare cells
 -----------
 
@@ -559,6 +743,16 @@ What is estimated or unchecked
   and extracts no device.
 * No gate-level simulation with delays was run. The testbench passes on the
   synthesized and final netlists without delays, and the scan shift is
-  simulated the same way. Scan capture and the test-mode reset bypass are not
-  simulated.
+  simulated the same way. The stuck-at patterns were simulated through load,
+  capture and unload on the routed netlist without delays, 68 of the
+  2,321 patterns of the accessible case (see Test), so the reset bypass,
+  the clock gates and the AXI gate were exercised in capture; the capture
+  timing at 100 MHz rests on static timing of the ``func`` mode, which has the
+  tighter clock.
+* Stuck-at coverage rests on a three-valued model in which every memory
+  output is unknown and no memory input is observed. The memories' own test
+  (built-in self-test at the NIC) is not part of this block. A fault that
+  changes the shift counts only where the chain test shows it from an
+  unknown start, so some faults that a tester would see are counted AU
+  (cause ``shift``). Transition faults are not graded.
 * The simulation model of the register-file macro is the project's own.

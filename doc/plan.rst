@@ -511,6 +511,18 @@ neither serves, the capture constants ``scan_mode`` = 1 and ``scan_en`` = 0
 not show is AU with the cause ``shift``. A SAT call that reaches its conflict
 budget or a cone of more than 60,000 nodes leaves the fault not detected (ND).
 
+On release 1.4 the stuck-at test coverage is 89.78% with every port
+accessible and 87.48% with the data, handshake and AXI4-Lite ports held, in
+2,321 and 2,356 patterns (run record ``r24_release_1_4``). The memories cost
+8.21% of all faults, because their outputs are unknown and their inputs
+unobserved in the test, so the 98% aim is missed. The Tag-matching engine
+integration notes, section Test, give the losses by cause and the proposed
+fixes: a read-data bypass and observe points for the memories in scan mode,
+and wrapper cells for the held ports. None is built. The grading found
+one kind of scan defect: the memories' unknown read data reaches 584 scan
+flip-flops, the banks' read registers, whenever their clock gate opens; the
+bypass would fix it.
+
 Library and threshold voltages
 ------------------------------
 
@@ -936,7 +948,7 @@ Results
 -------
 
 Every figure below was measured on the routed layout or its netlist and passes
-its limit.
+its limit. The stuck-at coverage has no limit and misses its aim.
 
 .. list-table::
    :header-rows: 1
@@ -1003,6 +1015,10 @@ its limit.
      - 0
      - 0
      - ``r23_release_1_3``
+   * - stuck-at test coverage, every port accessible
+     - none; the aim is 98%
+     - 89.78% (missed; see Stuck-at test)
+     - ``r24_release_1_4``
    * - utilization, cells, taps and macros
      - 54% at RTL freeze
      - 53.5% placed, 54.8% routed
