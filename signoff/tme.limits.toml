@@ -31,6 +31,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
 
+# Scan capture at the shift clock's rate, for paths that exist only in scan mode
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
+optional = true
+
 # Scan shift ports
 [[timing.port]]
 name = "*"
@@ -39,6 +47,16 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Scan capture ports, applied after the load and strobed before the capture pulse
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+optional = true
 
 # Arrival interface, west
 [[timing.port]]
