@@ -3,6 +3,7 @@
 module bank_lane (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_mode,
   input  logic         ds_present,
   input  logic         ds_valid,
   input  logic         ds_read,
@@ -134,6 +135,7 @@ module bank_lane (
 
   sram_256x128 u_key_ram0 (
     .clk          (clk),
+    .scan_mode    (scan_mode),
     .chip_enable  (ds_read || (writing && !buffer_sel[buffer_read])),
     .write_enable (writing && !buffer_sel[buffer_read]),
     .address      (ram_address),
@@ -143,6 +145,7 @@ module bank_lane (
 
   sram_256x128 u_key_ram1 (
     .clk          (clk),
+    .scan_mode    (scan_mode),
     .chip_enable  (ds_read || (writing && buffer_sel[buffer_read])),
     .write_enable (writing && buffer_sel[buffer_read]),
     .address      (ram_address),
@@ -152,6 +155,7 @@ module bank_lane (
 
   sram_256x128 u_entry_ram (
     .clk          (clk),
+    .scan_mode    (scan_mode),
     .chip_enable  (ds_read || writing),
     .write_enable (writing),
     .address      (ram_address),
@@ -161,6 +165,7 @@ module bank_lane (
 
   regfile_128x64 u_meta_ram (
     .clk           (clk),
+    .scan_mode     (scan_mode),
     .read_enable   (ds_read),
     .read_address  (ds_bin[7:1]),
     .read_data     (meta_rdata),

@@ -1,7 +1,8 @@
-// Register file, 128 x 64, one read and one write port
+// Register file, 128 x 64, one read and one write port, with its test collar
 
 module regfile_128x64 (
   input  logic        clk,
+  input  logic        scan_mode,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -11,16 +12,41 @@ module regfile_128x64 (
   input  logic [63:0] write_mask
 );
 
+  logic [63:0] macro_read_data;
+  (* keep *) logic [3:0] observe;
+
+  // A memory built-in self-test would take the macro's inputs here, through a multiplexer of its own between the
+  // observe taps below and the macro's pins, and compare macro_read_data ahead of the bypass.
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
     .wclk      (clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
-    .rdata_out (read_data),
+    .rdata_out (macro_read_data),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  (write_mask)
   );
+
+  // Test collar, active only in scan mode
+  // The read data that the logic sees is the write data, which the patterns set and the read registers observe,
+  // so no register captures the macro's unknown output.
+  assign read_data = scan_mode ? write_data : macro_read_data;
+
+  // The enables, both addresses and the write mask reach four observe flip-flops through XOR trees. The bank lane
+  // drives the mask's 64 bits with five distinct functions (bits 63, 52, 51, 20 and 19 stand for them; bits 62 to
+  // 53 and 31 to 21 copy bit 63, 50 to 32 copy 51, 18 to 0 copy 19), and a tree over copies of one function would
+  // cancel, so one bit of each function is taken. They load only in scan mode and hold in functional operation.
+  always_ff @(posedge clk) begin
+    if (scan_mode) begin
+      observe <= {
+        ^{read_address[2:0], write_mask[51], write_mask[20]},
+        ^{read_enable, read_address[6:3]},
+        ^{write_address[2:0], write_mask[63], write_mask[52], write_mask[19]},
+        ^{write_enable, write_address[6:3]}
+      };
+    end
+  end
 
 endmodule

@@ -391,6 +391,7 @@ module tme #(
   bank_lane u_bank0 (
     .clk                (clk_lane0),
     .rst                (core_rst),
+    .scan_mode          (scan_mode),
     .ds_present         (ds_present),
     .ds_valid           (ds0_valid),
     .ds_read            (ds0_read),
@@ -440,6 +441,7 @@ module tme #(
   bank_lane u_bank1 (
     .clk                (clk_lane1),
     .rst                (core_rst),
+    .scan_mode          (scan_mode),
     .ds_present         (ds_present),
     .ds_valid           (ds1_valid),
     .ds_read            (ds1_read),
