@@ -115,34 +115,6 @@ flow-full: flow-grt
 	$(call run_stages,gds)
 	$(call export_final,$(RESULTS),$(WORK_HOME)/full)
 
-# The change of release 1.3 on the rebuilt release 1.2 layout, in metal only
-# The change is a stage of its own on release 1.2's routed database, written as the 6_1_fill stage of the eco
-# variant, so that the flow's own last report and GDS merge follow it. It runs again when the content of its
-# scripts, settings or start database changes. Sign-off reads the synthesis of the present RTL beside it.
-ECO_RESULTS := $(WORK_HOME)/results/asap7/tme/eco
-ECO_LOGS    := $(WORK_HOME)/logs/asap7/tme/eco
-ECO_INPUTS  := flow/eco_function.tcl flow/eco_function_patch.tcl flow/eco_route.tcl flow/tool_hooks.tcl \
-  flow/final_rc.tcl flow/config.mk tools/repair_hooks.tcl
-BASE_RESULTS = $(BASE_HOME)/results/asap7/tme/base
-.PHONY: flow-eco
-flow-eco: base $(WORK_HOME)/synth.v $(EXCLUDED_PATTERNS)
-	mkdir -p $(ECO_RESULTS) $(ECO_HOME)
-	cat $(ECO_INPUTS) $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc | sha256sum > $(ECO_HOME)/inputs.new
-	if cmp -s $(ECO_HOME)/inputs.new $(ECO_HOME)/inputs.sha256 && test -s $(ECO_RESULTS)/6_final.gds; then \
-	  echo "flow-eco: inputs unchanged, the change stands"; \
-	else \
-	  rm -f $(ECO_HOME)/inputs.sha256 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*; \
-	  cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_base.odb; \
-	  cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_base.sdc; \
-	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco_function.tcl) RUN_LOG_NAME_STEM=6_1_eco_function run; \
-	  test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "flow-eco: the change wrote no database"; exit 1; }; \
-	  cp $(ECO_RESULTS)/6_base.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	  cp $(ECO_RESULTS)/6_base.sdc $(ECO_RESULTS)/6_final.sdc; \
-	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
-	  mv $(ECO_HOME)/inputs.new $(ECO_HOME)/inputs.sha256; \
-	fi
-	$(call export_final,$(ECO_RESULTS),$(ECO_HOME))
-
 # Database to DEF and netlist, for sign-off, the checks and the picture
 EXPORT_RESULTS ?= $(RESULTS)
 EXPORT_HOME ?= $(WORK_HOME)
@@ -269,8 +241,7 @@ memory-lead:
 # Hold slack of every endpoint in the flow's two views and sign-off's two modes at FF, then the margin they support
 # Sign-off's view takes the Liberty copies that sign-off edited, where they stand beside its parasitics.
 HOLD_DIR := $(BUILD)/hold-correlation
-# The metal-only change keeps release 1.2's tree and global route, so its flow views come from the rebuilt base
-HOLD_DB_DIR ?= $(if $(filter eco,$(LAYOUT)),$(BASE_RESULTS),$(RESULTS))
+HOLD_DB_DIR ?= $(RESULTS)
 HOLD_PARASITICS ?= $(BUILD)/signoff-full/parasitics
 HOLD_CONSTRAINTS ?= constraints
 HOLD_SIGNOFF_DIR = $(abspath $(HOLD_PARASITICS)/..)
