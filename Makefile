@@ -20,23 +20,11 @@ LAYOUT_DONT_USE = $(shell cat $(EXCLUDED_PATTERNS) 2>/dev/null) DFFHQx4_ASAP7_75
 
 PLACED_DEF := $(WORK_HOME)/placed.def
 
-# Layout to build and sign off: eco, the change of release 1.3 in metal only on the rebuilt release 1.2 layout,
-# or full, every layer of the present RTL for the next base-layer spin
-LAYOUT ?= eco
-LAYOUT_HOME = $(WORK_HOME)/$(LAYOUT)
-LAYOUT_RESULTS = $(WORK_HOME)/results/asap7/tme/$(if $(filter eco,$(LAYOUT)),eco,base)
+# Routed layout of the present RTL, every layer, and the flow's results behind it
+LAYOUT_HOME = $(WORK_HOME)/full
+LAYOUT_RESULTS = $(RESULTS)
 
-# Release 1.2, rebuilt from its own commit into a folder of its own and checked against its release record
-BASE_COMMIT := 957e13dd8be20b7e2bfcac96983bec12f85b2916
-BASE_DIR    := $(BUILD)/base
-BASE_HOME   := $(BASE_DIR)/src/build/tme
-BASE_SUMS   := flow/release_1_2.sha256
-ECO_HOME    := $(WORK_HOME)/eco
-
-# The metal-only change keeps the placement of release 1.2
-LAYOUT_PLACED_DEF = $(if $(filter eco,$(LAYOUT)),$(BASE_HOME)/placed.def,$(PLACED_DEF))
-
-.PHONY: all ci test bench-full synth floorplan place cts grt final base views views-readback signoff signoff-slack ci-flow early check-floorplan picture model bench
+.PHONY: all ci test bench-full synth floorplan place cts grt final views views-readback signoff signoff-slack ci-flow early check-floorplan picture model bench
 all: place
 
 include tools/tools.mk
@@ -55,24 +43,7 @@ cts: flow-cts
 
 grt: flow-grt
 
-final: flow-$(LAYOUT)
-
-# Rebuild release 1.2 unless its layout stands with the recorded checksums
-# A make below this one would take this make's settings, so it starts with none.
-base:
-	if cmp -s $(BASE_SUMS) $(BASE_DIR)/release.sha256 && \
-	  (cd $(BASE_HOME) && sha256sum --quiet --check $(abspath $(BASE_SUMS))) 2>/dev/null; then \
-	  echo "base: release 1.2 layout in $(BASE_HOME) matches $(BASE_SUMS)"; \
-	else \
-	  echo "base: rebuilding release 1.2 from commit $(BASE_COMMIT)"; \
-	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/src; \
-	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src; \
-	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_DIR)/src final > $(BASE_DIR)/build.log 2>&1 || \
-	    { tail -20 $(BASE_DIR)/build.log; exit 1; }; \
-	  (cd $(BASE_HOME) && sha256sum --check $(abspath $(BASE_SUMS))) || \
-	    { echo "base: the rebuilt release 1.2 layout differs from its record, so no change is made on it"; exit 1; }; \
-	  cp $(BASE_SUMS) $(BASE_DIR)/release.sha256; \
-	fi
+final: flow-full
 
 # GDS, abstract, Liberty and SPEF for each corner, netlist and constraints, under build/tme/views, with sign-off's
 # cell and idle power reports beside them; each report must have passed on the database that the views come from
@@ -125,12 +96,12 @@ signoff: final
 	python3 scripts/cell_report.py $(LAYOUT_HOME)/final.def --excluded $(EXCLUDED_LIST) $(call check_log,cell_report) || status=1; \
 	$(call check_header,spare_report,$(LAYOUT_HOME)/final.def); \
 	python3 scripts/spare_report.py $(LAYOUT_HOME)/final.def --settings flow/config.mk $(call check_log,spare_report) || status=1; \
-	$(call check_header,utilization,$(LAYOUT_PLACED_DEF)); \
-	python3 scripts/utilization.py $(LAYOUT_PLACED_DEF) --target 54 --tolerance 1 $(call check_log,utilization) || status=1; \
+	$(call check_header,utilization,$(PLACED_DEF)); \
+	python3 scripts/utilization.py $(PLACED_DEF) --target 54 --tolerance 1 $(call check_log,utilization) || status=1; \
 	$(call check_header,reset_x_check,$(LAYOUT_HOME)/final.v); \
 	$(RESET_CHECK) $(LAYOUT_HOME)/final.v $(call check_log,reset_x_check) || status=1; \
-	$(call check_header,check_floorplan,$(LAYOUT_PLACED_DEF)); \
-	python3 scripts/check_floorplan.py --def $(LAYOUT_PLACED_DEF) --settings flow/config.mk $(call check_log,check_floorplan) || status=1; \
+	$(call check_header,check_floorplan,$(PLACED_DEF)); \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk $(call check_log,check_floorplan) || status=1; \
 	$(call check_header,scan_shift_check,$(LAYOUT_HOME)/final.v); \
 	$(SCAN_CHECK) $(LAYOUT_HOME)/final.v $(call check_log,scan_shift_check) || status=1; \
 	$(call check_header,idle_power,$(LAYOUT_HOME)/final.v $(BUILD)/signoff-full/parasitics/SS.spef); \
@@ -142,23 +113,17 @@ picture:
 	mkdir -p doc/images
 	$(or $(PYTHON_EXE),python3) scripts/floorplan_picture.py --def $(LAYOUT_HOME)/final.def \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --png doc/images/tme_floorplan.png
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_PLACED_DEF) PICTURE_PNG=$(abspath doc/images/tme_placed.png) PICTURE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath doc/images/tme_placed.png) PICTURE_RESOLUTION=0.25 \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_HOME)/final.def PICTURE_PNG=$(abspath doc/images/tme_routed.png) PICTURE_RESOLUTION=0.4 \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init flow/picture.tcl
-
-# Release 1.4 tests release 1.3's layout as it is: its netlist, DEF and GDS must match release 1.3's checksums
-RELEASE_SUMS := flow/release_1_3.sha256
-.PHONY: release-check
-release-check:
-	cd $(ECO_HOME) && sha256sum --check $(abspath $(RELEASE_SUMS))
 
 # Stuck-at grading of the routed netlist with the ports accessible and held, then the STIL patterns and their
 # read-back, in about an hour on eight threads (not part of CI)
 STUCK_AT_DIR := $(BUILD)/stuck_at
 STUCK_AT_CASES := ports held
 .PHONY: stuck-at
-stuck-at: release-check
+stuck-at:
 	python3 scripts/fault_grade.py --netlist $(LAYOUT_HOME)/final.v --def $(LAYOUT_HOME)/final.def \
 	  --out $(STUCK_AT_DIR) --case both --seed 1 --threads 8 2>&1 | tee $(STUCK_AT_DIR).log
 	for case in $(STUCK_AT_CASES); do \

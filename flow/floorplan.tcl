@@ -22,42 +22,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Grow the synthesized cell area to the placed one
-# Scan flops, repair buffers, the scan-out gates and taps add 23% to the synthesized cell area at detailed
-# placement (5,827 um2 placed with taps from 4,736 um2 synthesized), so the outline is sized on that.
-set growth 1.23
-set placed_area [expr {$growth * $cell_area}]
-
-# Size a 3:2 core, long side vertical, at 54% utilization of the placed area
-set utilization 0.54
-set core_area [expr {($placed_area + $macro_area) / $utilization}]
-set width [expr {sqrt($core_area / 1.5)}]
-set height [expr {1.5 * $width}]
-
-# Snap the width to the placement site and the height to steps of eight rows
-# Eight rows (2.16 um) are a whole number of M4 track pitches (0.048 um), so the pins of memories
-# flush with the core's north and south edges lie on M4 tracks and the router can reach them.
-foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findSite $::env(PLACE_SITE)]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set step [expr {8 * $row_height}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {round($height / $step) * $step}]
-
-# Leave a margin of the same step for pins between core and die
-set margin $step
+# Keep the outline of release 1.2, which the NIC places twice and routes to
+# The core was sized at 54% utilization of the placed area on the first netlist: 137.916 x 207.360 um, a 3:2
+# core with its long side vertical, its height a whole number of steps of eight rows (2.16 um, a whole number
+# of M4 track pitches, so the pins of memories flush with the north and south edges lie on M4 tracks), and a
+# margin of one such step for the pins between core and die.
+set width 137.916
+set height 207.360
+set margin 2.160
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 
+# Estimate the utilization of the kept core
+# Scan flops, repair buffers, the scan-out gates and taps added 23% to the synthesized cell area at detailed
+# placement of the first netlist (5,827 um2 placed with taps from 4,736 um2 synthesized).
+set growth 1.23
+set placed_area [expr {$growth * $cell_area}]
+set core_area [expr {$width * $height}]
+
 puts [format "floorplan: synthesized cells %.1f um2, placed estimate %.1f um2 (x%.2f)" $cell_area $placed_area $growth]
 puts [format "floorplan: placed cells %.1f um2 + macros %.1f um2 = %.1f um2" $placed_area $macro_area [expr {$placed_area + $macro_area}]]
-puts [format "floorplan: core area %.1f um2 at %.0f%% utilization" $core_area [expr {100 * $utilization}]]
-puts [format "floorplan: core %.3f x %.3f um (3:2, vertical), die %.3f x %.3f um" $width $height $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um, %.1f um2, estimated utilization %.1f%%" $width $height $core_area \
+  [expr {100 * ($placed_area + $macro_area) / $core_area}]]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

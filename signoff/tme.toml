@@ -5,15 +5,11 @@ design = "design.json"
 
 [files]
 synth = "build/tme/synth.v"
-def = "build/tme/eco/final.def"
-gds = "build/tme/eco/final.gds"
+def = "build/tme/full/final.def"
+gds = "build/tme/full/final.gds"
 
-# Release 1.3 changes release 1.2 in metal only
-# The change is routed on signal layers M1 to M7 and the vias up to V6, so every layer above stays as it was.
-[frozen]
-start = "build/base/src/build/tme/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+# Release 2.0 is a new layout of every layer in release 1.2's outline and pins, so no earlier layout is held
+# frozen; the pins are checked against release 1.2's abstract by the project's own pin check.
 
 # Supply feed points of the NIC's bump array
 # Each rail's bumps stand on a 50 um square grid, the two rails offset by 25 um in both axes. A bump
