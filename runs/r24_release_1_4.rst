@@ -41,9 +41,10 @@ Release 1.3's layout first
 --------------------------
 
 ``make release-check`` compared the rebuilt layout with
-``flow/release_1_3.sha256`` before any other step read it::
+``flow/release_1_3.sha256`` before any other step read it, from the checkout's
+root::
 
-   cd /tmp/rel14/main/build/tme/eco && sha256sum --check /tmp/rel14/main/flow/release_1_3.sha256
+   cd build/tme/eco && sha256sum --check ../../../flow/release_1_3.sha256
    final.def: OK
    final.gds: OK
    final.v: OK
@@ -391,9 +392,8 @@ Checksums of the views, with their sizes (``build/stuck_at/checksums.sha256``)::
    daf92428233962e7a68bd30dea41d0bf3d4e7a0e8cee76fb52fc765bad4c57a5  tme_ports.stil.gz  (7.8 MB)
    e31d6f81cf12e9bbff43f3961d9d1b1c5cc8c2c9300228e8e5bb0daa3c01c8a3  tme_held.stil.gz   (7.9 MB)
 
-Each file names its inputs by their paths in the build (here
-``/tmp/rel14/main/build``), so these bytes repeat in a checkout at the same
-path. The pattern file of the accessible case equals, field by field apart
+Each file names its inputs by their absolute paths in the release clone's
+build folder, so these bytes repeat only in a checkout at the same path. The pattern file of the accessible case equals, field by field apart
 from those paths, the one that the main checkout's build gave from the same
 code.
 
