@@ -1,0 +1,67 @@
+# Output ports off a netlist copy
+
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "drop_ports.py"
+CASES = ROOT / "tests" / "cases" / "ports"
+
+
+def run(tmp_path, *options, netlist="netlist.v"):
+    output = tmp_path / "net.v"
+    print(f"drop_ports on {netlist}", *options, flush=True)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / netlist), str(output), *options],
+                            capture_output=True, text=True, timeout=60)
+    print(result.stdout, result.stderr)
+    return result, output
+
+
+def test_bus_output_becomes_wire(tmp_path):
+    result, output = run(tmp_path, "--port", "scan_out")
+    assert result.returncode == 0
+    assert "drop_ports: small.scan_out [1:0] is now a wire" in result.stdout
+    text = output.read_text()
+    assert "module small(clk, a, y, z, scan_in);" in text
+    assert "  wire [1:0] scan_out;" in text
+    assert "output [1:0] scan_out" not in text
+
+    # Every line below the declarations stands as it was
+    source = (CASES / "netlist.v").read_text()
+    assert text.split("wire n1;")[1] == source.split("wire n1;")[1]
+
+
+def test_one_name_of_a_shared_declaration(tmp_path):
+    result, output = run(tmp_path, "--port", "z", "--port", "scan_out")
+    assert result.returncode == 0
+    text = output.read_text()
+    assert "module small(clk, a, y, scan_in);" in text
+    assert "  output y;\n  wire z;\n" in text
+
+
+def test_input_is_refused(tmp_path):
+    result, output = run(tmp_path, "--port", "scan_in")
+    assert result.returncode == 1
+    assert "scan_in of small is an input, and only outputs are dropped" in result.stderr
+    assert not output.exists()
+
+
+def test_unknown_port_is_refused(tmp_path):
+    result, output = run(tmp_path, "--port", "scan_enable")
+    assert result.returncode == 1
+    assert "scan_enable is no port of small" in result.stderr
+    assert not output.exists()
+
+
+def test_several_modules_need_the_top(tmp_path):
+    result, output = run(tmp_path, "--port", "scan_out", netlist="two_modules.v")
+    assert result.returncode == 1
+    assert "2 modules and no --top" in result.stderr
+
+    result, output = run(tmp_path, "--port", "scan_out", "--top", "small", netlist="two_modules.v")
+    assert result.returncode == 0
+    text = output.read_text()
+    assert "module small(a, y);" in text
+    assert "  wire scan_out;" in text
+    assert "module leaf(a, y);" in text
