@@ -15,21 +15,29 @@ space := $(empty) $(empty)
 comma := ,
 
 # Synthesis: four threads, RVT cells at the slow corner, the functional constraints
+define synthesize
+PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(1) SYNTH_THREADS=4 \
+	EXCLUDED_CELLS=$(EXCLUDED_PATTERNS) RTL_FILES="$(2)" SDC_FILE=$(abspath $(FUNC_SDC)) \
+	$(GATESYN) tools/synth.tcl 2>&1 | tee $(1)/synth.log
+endef
+
 $(WORK_HOME)/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(EXCLUDED_PATTERNS)
 	mkdir -p $(SYNTH_DIR) $(WORK_HOME)
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=4 \
-	EXCLUDED_CELLS=$(EXCLUDED_PATTERNS) RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(FUNC_SDC)) \
-	$(GATESYN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(abspath $(RTL_FILES)))
 	cmp -s $(SYNTH_DIR)/tme.v $@ || cp $(SYNTH_DIR)/tme.v $@
 	touch $@
 
 # Reference of the RTL for equivalence, without the scan outputs that the layout drives
-$(SYNTH_DIR)/reference/ref.v: $(RTL_FILES)
-	mkdir -p $(dir $@)
-	$(GATESYN) ref --top tme --remove-port scan_out \
+define write_reference
+$(GATESYN) ref --top tme --remove-port scan_out \
 	  --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	  --lib $(LIB_DIR)/fakeram_256x128.lib --lib $(LIB_DIR)/fakeregfile_128x64.lib \
-	  -o $@ --findings $@.found $(abspath $(RTL_FILES))
+	  -o $(1) --findings $(1).found $(2)
+endef
+
+$(SYNTH_DIR)/reference/ref.v: $(RTL_FILES)
+	mkdir -p $(dir $@)
+	$(call write_reference,$@,$(abspath $(RTL_FILES)))
 
 # Layout flow on the router's OpenROAD-compatible binary, stage by stage
 # The tree builder takes a skew bound of 30 ps and no inverters, options that OpenROAD's lacks.
@@ -157,6 +165,83 @@ equivalence: $(SYNTH_DIR)/reference/ref.v
 	  cp -r $(realpath $(SYNTH_DIR))/hints in/hints && \
 	  sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(CHECK_LIBS)))|" $(abspath tools/equivalence.yaml) > job.yaml && \
 	  $(EQCHECK) --config job.yaml 2>&1 | tee equivalence.log
+
+# Equivalence with release 1.3: the synthesized present RTL against the RTL of the release's commit
+# scan_mode is held low beside scan_en, which gives the memories' read data to the macros and stops the observe
+# flip-flops of the test collar. Nothing reads those flip-flops and the release lacks them, so they need no partner.
+RELEASE_COMMIT    := 9bda036c4cd7a38f6384696a4d60bab615c19f05
+RELEASE_EQUIV_DIR := $(BUILD)/equiv-release-1-3
+RELEASE_WALL_S    := 600
+INVERTED_DIR      := $(RELEASE_EQUIV_DIR)/inverted
+
+.PHONY: equiv-release-1-3-reference
+equiv-release-1-3-reference:
+	rm -rf $(RELEASE_EQUIV_DIR)/release $(RELEASE_EQUIV_DIR)/reference
+	mkdir -p $(RELEASE_EQUIV_DIR)/release $(RELEASE_EQUIV_DIR)/reference
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_EQUIV_DIR)/release
+	$(call write_reference,$(RELEASE_EQUIV_DIR)/reference/ref.v,$$(ls $(RELEASE_EQUIV_DIR)/release/rtl/*.sv))
+
+# Proof in folder $(1) of netlist $(2) with the hints $(3), leaving the exit status and seconds in $(1)/outcome
+# The job is the flow's own with scan_mode added to its constants, four threads and a wall budget of its own.
+# timeout stops a checker that overruns that budget, and its status 124 then counts as no answer.
+define release_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(RELEASE_EQUIV_DIR)/reference/ref.v $(RELEASE_EQUIV_DIR)/reference/ref.v.boxes $(1)/in/
+	python3 scripts/drop_ports.py --port scan_out $(2) $(1)/in/net.v
+	cp -r $(3) $(1)/in/hints
+	sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(CHECK_LIBS)))|" \
+	  -e "s|^constants: .*|constants: {scan_en: 0, scan_mode: 0}|" \
+	  -e "s|^budget_wall_s: .*|budget_wall_s: $(RELEASE_WALL_S)|" $(abspath tools/equivalence.yaml) > $(1)/job.yaml
+	echo "threads: 4" >> $(1)/job.yaml
+	grep -qx "constants: {scan_en: 0, scan_mode: 0}" $(1)/job.yaml
+	grep -qx "budget_wall_s: $(RELEASE_WALL_S)" $(1)/job.yaml
+	cd -P $(1) && start=$$(date +%s) && status=0 && \
+	  { timeout -k 30 $$(($(RELEASE_WALL_S) + 60)) $(EQCHECK) --config job.yaml > equivalence.log 2>&1 || status=$$?; } && \
+	  echo "$$status $$(($$(date +%s) - start))" > outcome && \
+	  { grep -h "Found difference\|Verdict" equivalence.log || tail -n 5 equivalence.log; }
+endef
+
+# Outcome of the proof in folder $(1) in words
+define proof_outcome
+read status seconds < $(1)/outcome; \
+	case $$status in \
+	  0) words="equivalent";; \
+	  1) words="not equivalent";; \
+	  2) words="no answer within the budget";; \
+	  3) words="netlist refused";; \
+	  4) words="job, library or reference refused";; \
+	  124|137) words="stopped by timeout past the budget, no answer";; \
+	  *) words="the checker could not run";; \
+	esac
+endef
+
+.PHONY: equiv-release-1-3
+equiv-release-1-3: $(WORK_HOME)/synth.v equiv-release-1-3-reference
+	$(call release_proof,$(RELEASE_EQUIV_DIR)/proof,$(WORK_HOME)/synth.v,$(SYNTH_DIR)/hints)
+	$(call proof_outcome,$(RELEASE_EQUIV_DIR)/proof); \
+	if test $$status = 0; then \
+	  echo "equiv-release-1-3: PASS, $$words in $$seconds s"; \
+	else \
+	  echo "equiv-release-1-3: FAIL, $$words (exit $$status after $$seconds s)"; exit 1; \
+	fi
+
+# The same proof must fail on a copy of the present RTL whose bypass gives the macro's data in scan mode
+INVERTED_RTL := $(abspath $(addprefix $(INVERTED_DIR)/,$(RTL_FILES)))
+.PHONY: equiv-release-1-3-inverted
+equiv-release-1-3-inverted: $(EXCLUDED_PATTERNS) equiv-release-1-3-reference
+	rm -rf $(INVERTED_DIR) && mkdir -p $(INVERTED_DIR)/rtl $(INVERTED_DIR)/synth
+	cp $(RTL_FILES) $(INVERTED_DIR)/rtl/
+	sed -i "s/scan_mode ? write_data : macro_read_data;/scan_mode ? macro_read_data : write_data;/" $(INVERTED_RTL)
+	test "$$(cat $(INVERTED_RTL) | grep -c -F 'scan_mode ? macro_read_data : write_data;')" = 2
+	$(call synthesize,$(INVERTED_DIR)/synth,$(INVERTED_RTL)) > /dev/null
+	test -s $(INVERTED_DIR)/synth/tme.v
+	$(call release_proof,$(INVERTED_DIR)/proof,$(INVERTED_DIR)/synth/tme.v,$(INVERTED_DIR)/synth/hints)
+	$(call proof_outcome,$(INVERTED_DIR)/proof); \
+	if test $$status = 1; then \
+	  echo "equiv-release-1-3-inverted: PASS, the inverted bypass is $$words (after $$seconds s)"; \
+	else \
+	  echo "equiv-release-1-3-inverted: FAIL, the inverted bypass gave $$words (exit $$status), not a difference"; exit 1; \
+	fi
 
 # Four-state reset check of the RTL and a netlist, on four simulator threads
 RESET_CHECK = SIMULATOR="poppy sim --threads 4" scripts/reset_x_check.sh
