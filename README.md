@@ -217,6 +217,8 @@ placed layout. Other targets:
 | `python3 scripts/net_signatures.py --compare A.v B.v` | the next state and clock enable of every register of two flat netlists, compared on random patterns (`--find` matches nets) |
 | `make hold-correlation` | every hold end's slack at FF in the flow's two views and in sign-off's, and the hold margin they support |
 | `make release-check` | the netlist, DEF and GDS of `build/tme/eco` against release 1.3's checksums (`flow/release_1_3.sha256`) |
+| `make equiv-release-1-3` | equivalence of the synthesized present RTL, with `scan_en` and `scan_mode` held low, with the RTL of release 1.3's commit, under `build/equiv-release-1-3` (not in CI) |
+| `make equiv-release-1-3-inverted` | the same proof on a copy of the present RTL whose memory bypass is inverted, which passes only when the proof finds a difference (not in CI) |
 | `make stuck-at` | stuck-at grading of the routed netlist with the ports accessible and held, patterns, STIL and chain map, and the STIL read back, under `build/stuck_at` (about an hour on eight threads, 64 minutes beside sign-off in the release run; not in CI) |
 | `make scan-capture` | load, capture and unload of the first stuck-at patterns on the routed netlist, and the three inputs that must fail |
 | `python3 scripts/fault_losses.py build/stuck_at/faults_ports.tsv --netlist build/tme/eco/final.v` | the faults not detected, by cause, place and unit |
