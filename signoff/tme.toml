@@ -49,6 +49,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # SRAM macros
 [[macro]]
 name = "fakeram_256x128"
@@ -59,6 +63,8 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # Resets
+# The capture mode needs no entry: the patterns drive both resets in step with clk, and that mode times them as
+# clocked inputs, so they cross no domain there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
