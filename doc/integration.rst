@@ -311,6 +311,10 @@ each input and that each output sees 5 fF.
      - all but ``clk``, and the resets, which are held high
      - ``clk`` at 10 ns
      - 2.5
+   * - every port in the ``capture`` mode
+     - all but ``clk``, the resets and ``axi_phase`` included
+     - ``clk`` at 10 ns
+     - 2.5
 
 Hold margin
 -----------
@@ -403,6 +407,16 @@ tree, so take the order of the flip-flops in each chain from the netlist of
 the views (``tme.v``) and not from an earlier release. A shift through every
 chain is simulated on the routed netlist of each release (run record
 ``r22_release_1_2``). The shift timing is signed off in the ``shift`` mode.
+
+The capture cycle is signed off in a mode of its own, ``capture``, with
+``clk`` at 10 ns, ``scan_mode`` held high and ``scan_en`` held low. The
+pattern drives the resets and ``axi_phase`` like any other input, so this mode
+times them as inputs clocked by ``clk``, hold included, and the AXI registers
+take ``clk`` through the AXI clock gate. The paths that exist only in scan mode
+are timed there: the memories' read-data bypass and observe flip-flops, the
+reset bypass and the enable of the AXI clock gate. The mode has no timing
+exception. Take ``tme_capture.sdc`` and the capture models of the views for
+your own capture mode.
 
 Stuck-at patterns
 ~~~~~~~~~~~~~~~~~
@@ -695,14 +709,18 @@ Hand-off views
        ``tme_shift_fast.lib``
      - scan shift timing model for each corner, with ``scan_en`` and
        ``scan_mode`` held high
+   * - ``tme_capture_slow.lib``, ``tme_capture_typical.lib``,
+       ``tme_capture_fast.lib``
+     - scan capture timing model for each corner, with ``scan_mode`` held
+       high and ``scan_en`` held low
    * - ``tme.v``
      - Verilog of the routed block with the scan chains stitched, without
        physical-only cells (taps, fill and decaps)
    * - ``tme_slow.spef``, ``tme_typical.spef``, ``tme_fast.spef``
      - sign-off's parasitics of the routed block, one file for each corner
-   * - ``tme_func.sdc``, ``tme_shift.sdc``
-     - the block's constraints for the ``func`` and ``shift`` modes, against
-       the built tree
+   * - ``tme_func.sdc``, ``tme_shift.sdc``, ``tme_capture.sdc``
+     - the block's constraints for the ``func``, ``shift`` and ``capture``
+       modes, against the built tree
    * - ``cell_report.txt``, ``idle_power.txt``
      - the excluded-cell count and Vt mix of the routed layout, and its
        idle-to-full power ratio at SS, each headed by the checksum of the
@@ -746,9 +764,11 @@ What is estimated or unchecked
   simulated the same way. The stuck-at patterns were simulated through load,
   capture and unload on the routed netlist without delays, 68 of the
   2,321 patterns of the accessible case (see Test), so the reset bypass,
-  the clock gates and the AXI gate were exercised in capture; the capture
-  timing at 100 MHz rests on static timing of the ``func`` mode, which has the
-  tighter clock.
+  the clock gates and the AXI gate were exercised in capture. The capture
+  cycle at 100 MHz is timed statically in the ``capture`` mode (see Test).
+* Every mode holds ``scan_en`` constant, so its change between the last shift
+  pulse and the capture pulse, and back, is not timed into the test enables
+  of the clock gates or the scan enables of the flip-flops.
 * Stuck-at coverage rests on a three-valued model in which every memory
   output is unknown and no memory input is observed. The memories' own test
   (built-in self-test at the NIC) is not part of this block. A fault that
