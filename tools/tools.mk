@@ -290,10 +290,11 @@ view_libs = $(foreach vt,RVT LVT SLVT,$(call corner_libs,$(1),$(vt))) $(LIB_DIR)
 
 # Sessions as corner:library corner:mode:constraints, in order
 # The common sessions write the abstract, the netlist and each mode's SDC. The functional session of a corner
-# hands on sign-off's parasitics, which the shift model of that corner then reads.
-VIEW_SESSIONS = common:SS:func:func common:SS:shift:shift \
+# hands on sign-off's parasitics, which the shift and capture models of that corner then read.
+VIEW_SESSIONS = common:SS:func:func common:SS:shift:shift common:SS:capture:capture \
   slow:SS:func:views typical:TT:func:views fast:FF:func:views \
-  slow:SS:shift:views_shift typical:TT:shift:views_shift fast:FF:shift:views_shift
+  slow:SS:shift:views_shift typical:TT:shift:views_shift fast:FF:shift:views_shift \
+  slow:SS:capture:views_capture typical:TT:capture:views_capture fast:FF:capture:views_capture
 view_field = $(word $(2),$(subst :, ,$(1)))
 view_log = $(VIEWS_DIR)/$(call view_field,$(1),1)_$(call view_field,$(1),3).log
 
