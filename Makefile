@@ -45,9 +45,16 @@ grt: flow-grt
 
 final: flow-full
 
+# Files of the build as the reports name them, relative to the checkout
+checkout_path = $(patsubst $(CURDIR)/%,%,$(1))
+
+# Roots that no hand-off file may name
+BUILD_ROOTS = $(foreach root,$(sort $(CURDIR) $(realpath $(CURDIR)) $(BUILD) $(realpath $(BUILD))),--root $(root))
+
 # GDS, abstract, Liberty and SPEF for each corner, netlist and constraints, under build/tme/views, with sign-off's
 # cell and idle power reports beside them; each report must have passed on the database that the views come from
-VIEW_REPORTS = cell_report:$(LAYOUT_HOME)/final.def idle_power:$(LAYOUT_HOME)/final.v idle_power:$(VIEW_PARASITICS)/SS.spef
+VIEW_REPORTS = $(addprefix cell_report:,$(call checkout_path,$(LAYOUT_HOME)/final.def)) \
+  $(addprefix idle_power:,$(call checkout_path,$(LAYOUT_HOME)/final.v $(VIEW_PARASITICS)/SS.spef))
 views: flow-views
 	for entry in $(VIEW_REPORTS); do \
 	  report=$(CHECKS_DIR)/$${entry%%:*}.txt; database=$${entry#*:}; \
@@ -58,6 +65,7 @@ views: flow-views
 	  cp $$report $(VIEWS_DIR)/; \
 	done
 	ls -l $(VIEWS_DIR)/*.txt
+	python3 scripts/build_paths.py $(BUILD_ROOTS) $(VIEWS_DIR)
 
 # Read the views back as an integrator would and compare them with sign-off's flat timing (not part of CI)
 views-readback: views
@@ -84,7 +92,7 @@ signoff-slack: final
 # Whole sign-off of the routed layout, then the project's own checks; every step runs and any failure fails
 # Each check's output goes to its own file under build/signoff-checks, headed by the files it read and the commit.
 CHECKS_DIR := $(BUILD)/signoff-checks
-check_header = { for file in $(2); do echo "database $$file sha256 $$(sha256sum < $$file | cut -c1-64)"; done; \
+check_header = { for file in $(call checkout_path,$(2)); do echo "database $$file sha256 $$(sha256sum < $$file | cut -c1-64)"; done; \
   echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty)"; } > $(CHECKS_DIR)/$(1).txt
 check_log = 2>&1 | tee -a $(CHECKS_DIR)/$(1).txt
 
@@ -133,6 +141,7 @@ stuck-at:
 	    --def $(LAYOUT_HOME)/final.def --patterns $(STUCK_AT_DIR)/patterns_$$case.json || exit 1; \
 	done
 	cd $(STUCK_AT_DIR) && sha256sum chain_map.json tme_*.stil.gz | tee checksums.sha256
+	python3 scripts/build_paths.py $(BUILD_ROOTS) $(STUCK_AT_DIR)/chain_map.json $(STUCK_AT_DIR)/tme_*.stil.gz
 
 model:
 	bash model/murphi/run_models.sh

@@ -7,6 +7,8 @@ import json
 import re
 import sys
 
+from build_paths import shown_name
+
 CELL_NAME = re.compile(r"^(?P<base>\w+)_ASAP7_75t_(?P<flavour>\w+)$")
 FLAVOURS = ("R", "L", "SL", "SRAM")
 MACROS = ("fakeram_256x128", "fakeregfile_128x64")
@@ -253,10 +255,10 @@ def main():
 
     try:
         excluded = read_excluded(arguments.excluded)
-        print(f"cell_report: {len(excluded)} excluded cells listed in {arguments.excluded}", flush=True)
+        print(f"cell_report: {len(excluded)} excluded cells listed in {shown_name(arguments.excluded)}", flush=True)
 
         # Read the design
-        print(f"cell_report: reading {arguments.design}", flush=True)
+        print(f"cell_report: reading {shown_name(arguments.design)}", flush=True)
         clock_nets = None
         master_of = {}
         if arguments.design.endswith(".def"):

@@ -12,6 +12,8 @@ import sys
 import time
 import zlib
 
+from build_paths import source_name
+
 LIBRARY_GROUPS = ("INVBUF", "SEQ", "SIMPLE")
 LIBRARY_VT = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 LIBRARY_CORNER = "SS"
@@ -829,8 +831,8 @@ def load_chains(netlist_path, def_path, liberty=None, progress=quiet):
 
     return {
         "generator": "scripts/chain_map.py",
-        "netlist": netlist_path, "netlist_sha256": netlist_hash,
-        "def": def_path, "def_sha256": def_hash,
+        "netlist": source_name(netlist_path), "netlist_sha256": netlist_hash,
+        "def": source_name(def_path), "def_sha256": def_hash,
         "shift_length": max(chain["length"] for chain in chains),
         "chains": chains,
     }

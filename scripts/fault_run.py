@@ -9,6 +9,7 @@ import time
 import numpy as np
 
 import fault_model as fm
+from build_paths import source_name
 import fault_sat
 
 WORD = 64
@@ -736,7 +737,7 @@ class Case:
         volume = pattern_count * 2 * flops + capture_count * (len(self.pattern_inputs) + len(self.model.netlist.outputs))
         summary = {
             "case": self.name,
-            "netlist": str(grader.args.netlist),
+            "netlist": source_name(grader.args.netlist),
             "netlist_sha256": grader.netlist.sha256,
             "seed": grader.args.seed,
             "threads": grader.args.threads,
@@ -837,9 +838,9 @@ class Case:
                                 "inputs": "".join(inputs), "outputs": "".join(expected), "unload": unload})
         document = {
             "generator": "scripts/fault_grade.py",
-            "netlist": str(grader.args.netlist),
+            "netlist": source_name(grader.args.netlist),
             "netlist_sha256": grader.netlist.sha256,
-            "chain_map": str(grader.out / "chain_map.json"),
+            "chain_map": source_name(grader.out / "chain_map.json"),
             "case": self.name,
             "seed": grader.args.seed,
             "threads": grader.args.threads,

@@ -10,6 +10,8 @@ import shutil
 import subprocess
 import sys
 
+from build_paths import shown_name
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCOPE = ("tme_tb", "dut")
 SATURATION_LEAD_CYCLES = 300
@@ -73,7 +75,7 @@ def simulate(netlist, simulator, cell_models, out):
     if vcd.exists():
         vcd.unlink()
 
-    report(f"simulating the workload on {netlist.name} ({log})")
+    report(f"simulating the workload on {netlist.name} ({shown_name(log)})")
     try:
         with open(log, "w") as handle:
             status = subprocess.run(simulator + ["-f", str(file_list)], stdout=handle, stderr=subprocess.STDOUT,
@@ -356,7 +358,7 @@ def main():
                            POWER_SPEF=str(spef), POWER_SDC=str(sdc), POWER_ACTIVITY=str(path),
                            POWER_INSTANCES=str(out / f"{name}_instances.txt"))
         log = open(out / f"{name}_power.log", "w")
-        report(f"{name}: power at SS ({out / f'{name}_power.log'})")
+        report(f"{name}: power at SS ({shown_name(out / f'{name}_power.log')})")
         processes[name] = (subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit",
                                              str(ROOT / "scripts/idle_power.tcl")],
                                             stdout=log, stderr=subprocess.STDOUT, env=environment), log)

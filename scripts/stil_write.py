@@ -11,6 +11,8 @@ import re
 import sys
 import time
 
+from build_paths import source_name
+
 CLOCK = "clk"
 SCAN_ENABLE = "scan_en"
 SCAN_MODE = "scan_mode"
@@ -261,9 +263,10 @@ def main(argv=None):
         report(f"FAIL malformed pattern file or chain map: {error!r}")
         return 1
 
-    sources = [("patterns", args.patterns, patterns_hash), ("chains", args.chains, chains_hash),
-               ("netlist", chains.get("netlist"), chains.get("netlist_sha256")),
-               ("def", chains.get("def"), chains.get("def_sha256"))]
+    # Name the sources by their place in the checkout, so that the file does not depend on where it was built
+    sources = [("patterns", source_name(args.patterns), patterns_hash), ("chains", source_name(args.chains), chains_hash),
+               ("netlist", source_name(chains.get("netlist")), chains.get("netlist_sha256")),
+               ("def", source_name(chains.get("def")), chains.get("def_sha256"))]
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     temporary = args.out + ".partial"
     try:
