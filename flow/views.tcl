@@ -37,7 +37,27 @@ if {$corner eq "common"} {
   # corners' files are the same.
   set spef $out/tme_$corner.spef
   if {$mode eq "func"} {
-    file copy -force $::env(VIEW_SPEF) $spef
+    # Copy the parasitics with an empty *DATE. The extraction always writes the time it ran, so the same layout
+    # would otherwise give other bytes at each build.
+    set source [open $::env(VIEW_SPEF) r]
+    set target [open $spef w]
+    fconfigure $source -translation binary
+    fconfigure $target -translation binary
+    set dated 0
+    while {[gets $source line] >= 0} {
+      if {[string match {[*]DATE *} $line]} {
+        puts $target {*DATE ""}
+        set dated 1
+        break
+      }
+      puts $target $line
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    if {!$dated} {
+      error "views: $::env(VIEW_SPEF) has no *DATE line"
+    }
   }
   read_spef $spef
 
