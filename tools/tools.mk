@@ -296,11 +296,14 @@ VIEW_SESSIONS = common:SS:func:func common:SS:shift:shift common:SS:capture:capt
   slow:SS:shift:views_shift typical:TT:shift:views_shift fast:FF:shift:views_shift \
   slow:SS:capture:views_capture typical:TT:capture:views_capture fast:FF:capture:views_capture
 view_field = $(word $(2),$(subst :, ,$(1)))
-view_log = $(VIEWS_DIR)/$(call view_field,$(1),1)_$(call view_field,$(1),3).log
+
+# The session logs name build paths, so they stand beside the views and not among them
+VIEW_LOGS := $(WORK_HOME)/views-logs
+view_log = $(VIEW_LOGS)/$(call view_field,$(1),1)_$(call view_field,$(1),3).log
 
 .PHONY: flow-views
 flow-views: final
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR) $(VIEW_LOGS) && mkdir -p $(VIEWS_DIR) $(VIEW_LOGS)
 	cp $(LAYOUT_HOME)/final.gds $(VIEWS_DIR)/tme.gds
 	$(foreach view,$(VIEW_SESSIONS), \
 	  VIEWS_DIR=$(VIEWS_DIR) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_PARASITICS)/$(call view_field,$(view),2).spef \
@@ -310,6 +313,19 @@ flow-views: final
 	  $(LAYPNR) -exit -no_init flow/views.tcl > $(call view_log,$(view)) 2>&1 || \
 	  { tail -20 $(call view_log,$(view)); exit 1; };)
 	ls -l $(VIEWS_DIR)
+
+# Release 1.2's abstract from its rebuilt routed database, in the views' common session with its own constraints
+# It runs on the database that make base left and never rebuilds it.
+BASE_VIEWS_DIR := $(BUILD)/base-views
+.PHONY: base-abstract
+base-abstract:
+	test -s $(BASE_RESULTS)/6_final.odb || { echo "base-abstract: $(BASE_RESULTS)/6_final.odb is missing, run make base"; exit 1; }
+	rm -rf $(BASE_VIEWS_DIR) && mkdir -p $(BASE_VIEWS_DIR)
+	VIEWS_DIR=$(BASE_VIEWS_DIR) VIEW_DB=$(BASE_RESULTS)/6_final.odb VIEW_CORNER=common VIEW_MODE=func \
+	VIEW_LIBS="$(call view_libs,SS)" VIEW_SDC=$(abspath $(BASE_DIR)/src/constraints/func.sdc) \
+	  $(LAYPNR) -exit -no_init flow/views.tcl > $(BUILD)/base-abstract.log 2>&1 || \
+	  { tail -20 $(BUILD)/base-abstract.log; exit 1; }
+	sha256sum $(BASE_VIEWS_DIR)/tme.lef
 
 # Memory clock leads and the slacks into and out of each memory, on the routed database with sign-off's parasitics
 LEAD_DIR := $(BUILD)/memory-lead
