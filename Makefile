@@ -143,6 +143,18 @@ stuck-at:
 	cd $(STUCK_AT_DIR) && sha256sum chain_map.json tme_*.stil.gz | tee checksums.sha256
 	python3 scripts/build_paths.py $(BUILD_ROOTS) $(STUCK_AT_DIR)/chain_map.json $(STUCK_AT_DIR)/tme_*.stil.gz
 
+# Pins of release 1.2's abstract, which every later layout keeps by name, layer and rectangle
+PIN_TABLE := flow/pins_release_1_2.txt
+PIN_LEF ?= $(VIEWS_DIR)/tme.lef
+.PHONY: pin-table pin-check
+pin-table: base-abstract
+	python3 scripts/pin_check.py --lef $(BASE_VIEWS_DIR)/tme.lef --write $(PIN_TABLE) \
+	  --tcl flow/pins_release_1_2.tcl --tcl-variable release_1_2_pins \
+	  --source "release 1.2's abstract (commit $$(echo $(BASE_COMMIT) | cut -c1-7))"
+
+pin-check:
+	python3 scripts/pin_check.py --lef $(PIN_LEF) --table $(PIN_TABLE)
+
 model:
 	bash model/murphi/run_models.sh
 
