@@ -432,9 +432,12 @@ which opens the AXI clock gate. Every flip-flop is scanned, and the memories
 are taken as unknown outputs and unobserved inputs.
 
 ``make stuck-at`` grades the routed netlist and writes these views under
-``build/stuck_at``. Each file names its generator and the checksums of its
-inputs. The files are too large to keep in the repository, so run record
-``r24_release_1_4`` gives their checksums, and a rebuild gives the same bytes.
+``build/stuck_at``. Each file names its generator, and its inputs by their
+paths in the checkout with their checksums, so a rebuild gives the same bytes
+at any path. The files are too large to keep in the repository. Run record
+``r24_release_1_4`` gives the checksums of release 1.4's files, which still
+named their inputs by absolute paths, so a rebuild now gives other checksums
+for the same patterns.
 
 .. list-table::
    :header-rows: 1
@@ -728,6 +731,23 @@ Hand-off views
 
 ``make views`` copies the two reports from ``make signoff`` only if each
 ended in PASS on the same routed database, so run ``make signoff`` first.
+
+The views name no build path and no date, so the same layout gives the same
+bytes in a checkout at any path. The reports name the files they read by
+their paths in the checkout (``build/tme/eco/final.def``), the SPEF files carry
+an empty ``*DATE``, the GDS dates are cleared, and the session logs, which do
+name build paths, are written to ``build/tme/views-logs``. ``make views`` ends
+with a search of every view for the checkout, the build folder and dates, and
+fails on any.
+
+The pins are those of release 1.2, by name, layer and rectangle, so the
+routing at your level to this block stays as it is. ``make pin-check``
+compares the abstract in ``build/tme/views`` with the pin table
+``flow/pins_release_1_2.txt`` and lists every pin that moved, changed size,
+layer or direction, or is missing or extra. ``make pin-table`` writes that
+table from release 1.2's abstract, and ``flow/pins_release_1_2.tcl`` beside
+it lists each signal pin's layer and rectangle in microns from the die
+origin for the pin placement.
 
 The memory macros are empty cells in the GDS, because the kit has no layout
 for ``fakeram_256x128`` and ``fakeregfile_128x64``. Merge their own layout at
