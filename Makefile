@@ -92,7 +92,8 @@ signoff-slack: final
 # Whole sign-off of the routed layout, then the project's own checks; every step runs and any failure fails
 # Each check's output goes to its own file under build/signoff-checks, headed by the files it read and the commit.
 CHECKS_DIR := $(BUILD)/signoff-checks
-check_header = { for file in $(call checkout_path,$(2)); do echo "database $$file sha256 $$(sha256sum < $$file | cut -c1-64)"; done; \
+check_header = { for file in $(call checkout_path,$(2)); do \
+  echo "database $$file sha256 $$(sha256sum < $$file | cut -c1-64)"; done; \
   echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty)"; } > $(CHECKS_DIR)/$(1).txt
 check_log = 2>&1 | tee -a $(CHECKS_DIR)/$(1).txt
 

@@ -9,8 +9,8 @@ import time
 import numpy as np
 
 import fault_model as fm
-from build_paths import source_name
 import fault_sat
+from build_paths import source_name
 
 WORD = 64
 SAMPLE_SIZE = 20

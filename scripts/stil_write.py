@@ -263,10 +263,15 @@ def main(argv=None):
         report(f"FAIL malformed pattern file or chain map: {error!r}")
         return 1
 
-    # Name the sources by their place in the checkout, so that the file does not depend on where it was built
-    sources = [("patterns", source_name(args.patterns), patterns_hash), ("chains", source_name(args.chains), chains_hash),
-               ("netlist", source_name(chains.get("netlist")), chains.get("netlist_sha256")),
-               ("def", source_name(chains.get("def")), chains.get("def_sha256"))]
+    # Name the sources by their place in the checkout, so that the file does not depend on where it was built.
+    # The chain map names its own sources already, unless an older writer gave them in full.
+    def recorded(name):
+        return source_name(name) if name and os.path.isabs(name) else name
+
+    sources = [("patterns", source_name(args.patterns), patterns_hash),
+               ("chains", source_name(args.chains), chains_hash),
+               ("netlist", recorded(chains.get("netlist")), chains.get("netlist_sha256")),
+               ("def", recorded(chains.get("def")), chains.get("def_sha256"))]
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     temporary = args.out + ".partial"
     try:

@@ -1,6 +1,7 @@
 # Build paths and dates in the STIL, the chain map and the hand-off files
 
 import gzip
+import json
 import os
 import pathlib
 import shutil
@@ -18,6 +19,7 @@ WRITTEN = ("chain_map.json", "patterns_ports.json", "tme_ports.stil.gz")
 
 sys.path.insert(0, str(SCRIPTS))
 import build_paths  # noqa: E402
+import chain_map  # noqa: E402
 
 
 def run(script, *options):
@@ -65,6 +67,21 @@ def test_written_files_name_no_build_path(builds, name):
 def test_written_files_repeat_at_another_path(builds, name):
     first, second = builds
     assert (first / name).read_bytes() == (second / name).read_bytes()
+
+
+# A chain map of the older writer names its sources in full, and the STIL header still takes only the file names
+def test_stil_from_an_older_chain_map(tmp_path):
+    chains = chain_map.load_chains(CASES / "chains" / "small.v", CASES / "chains" / "small.def")
+    chains["netlist"], chains["def"] = "/old/build/tme/eco/final.v", "/old/build/tme/eco/final.def"
+    (tmp_path / "chain_map.json").write_text(json.dumps(chains, indent=1))
+    stil = tmp_path / "small.stil"
+    assert run("stil_write.py", "--patterns", CASES / "stil" / "patterns.json", "--chains", tmp_path / "chain_map.json",
+               "--out", stil).returncode == 0
+    text = stil.read_text()
+    assert "Ann {* netlist final.v sha256 " in text
+    assert "Ann {* def final.def sha256 " in text
+    assert "Ann {* patterns tests/cases/stil/patterns.json sha256 " in text
+    assert build_paths.findings(str(stil), ["/old", str(tmp_path), str(ROOT)]) == []
 
 
 def test_sources_named_in_the_checkout(tmp_path):
