@@ -50,7 +50,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 STAGES = \
   --stage 1_synth=$(RESULTS)/1_2_yosys.v,$(RESULTS)/1_2_yosys.sdc,flow/config.mk,flow/wire_rc.tcl,$(FLOW_BUILD)/dont_use.txt,$(subst $(space),$(comma),$(wildcard constraints/*.sdc)) \
-  --stage 2_1_floorplan=flow/floorplan.tcl,flow/scan_swap.tcl,flow/pins.tcl,flow/tool_hooks.tcl,tools/repair_hooks.tcl \
+  --stage 2_1_floorplan=flow/floorplan.tcl,flow/scan_swap.tcl,flow/pins.tcl,flow/pins_release_1_2.tcl,flow/tool_hooks.tcl,tools/repair_hooks.tcl \
   --stage 2_2_floorplan_macro=flow/macros.tcl \
   --stage 2_3_floorplan_tapcell= \
   --stage 2_4_floorplan_pdn=flow/pdn.tcl \
