@@ -144,11 +144,37 @@ stuck-at:
 	cd $(STUCK_AT_DIR) && sha256sum chain_map.json tme_*.stil.gz | tee checksums.sha256
 	python3 scripts/build_paths.py $(BUILD_ROOTS) $(STUCK_AT_DIR)/chain_map.json $(STUCK_AT_DIR)/tme_*.stil.gz
 
+# Release 1.2, rebuilt from its own commit into a folder of its own and checked against its release record
+BASE_COMMIT := 957e13dd8be20b7e2bfcac96983bec12f85b2916
+BASE_DIR    := $(BUILD)/base
+BASE_HOME   := $(BASE_DIR)/src/build/tme
+BASE_RESULTS = $(BASE_HOME)/results/asap7/tme/base
+BASE_SUMS   := flow/release_1_2.sha256
+
+# Rebuild release 1.2 unless its layout stands with the recorded checksums
+# A make below this one would take this make's settings, so it starts with none.
+.PHONY: base
+base:
+	if cmp -s $(BASE_SUMS) $(BASE_DIR)/release.sha256 && \
+	  (cd $(BASE_HOME) && sha256sum --quiet --check $(abspath $(BASE_SUMS))) 2>/dev/null; then \
+	  echo "base: release 1.2 layout in $(BASE_HOME) matches $(BASE_SUMS)"; \
+	else \
+	  echo "base: rebuilding release 1.2 from commit $(BASE_COMMIT)"; \
+	  rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/src; \
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src; \
+	  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_DIR)/src final > $(BASE_DIR)/build.log 2>&1 || \
+	    { tail -20 $(BASE_DIR)/build.log; exit 1; }; \
+	  (cd $(BASE_HOME) && sha256sum --check $(abspath $(BASE_SUMS))) || \
+	    { echo "base: the rebuilt release 1.2 layout differs from its record"; exit 1; }; \
+	  cp $(BASE_SUMS) $(BASE_DIR)/release.sha256; \
+	fi
+
 # Pins of release 1.2's abstract, which every later layout keeps by name, layer and rectangle
 PIN_TABLE := flow/pins_release_1_2.txt
 PIN_LEF ?= $(VIEWS_DIR)/tme.lef
 .PHONY: pin-table pin-check
-pin-table: base-abstract
+pin-table: base
+	$(MAKE) --no-print-directory base-abstract
 	python3 scripts/pin_check.py --lef $(BASE_VIEWS_DIR)/tme.lef --write $(PIN_TABLE) \
 	  --tcl flow/pins_release_1_2.tcl --tcl-variable release_1_2_pins \
 	  --source "release 1.2's abstract (commit $$(echo $(BASE_COMMIT) | cut -c1-7))"

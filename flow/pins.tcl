@@ -1,16 +1,26 @@
-# Pin sides by interface
+# Pins of release 1.2
 
-# Put arrival and result on the west edge
-set_io_pin_constraint -region left:* -pin_names {arr_valid arr_data[*] arr_ready res_valid res_data[*] res_ready}
+# Place every signal pin on the layer and rectangle of release 1.2's abstract
+# The NIC routes to both placed macros, so a pin that moved would break its wiring.
+source $::env(FLOW_DIR_TME)pins_release_1_2.tcl
+foreach entry $release_1_2_pins {
+  lassign $entry name layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
 
-# Put posted receives on the north edge
-set_io_pin_constraint -region top:* -pin_names {post_valid post_data[*] post_ready}
-
-# Put control, clock, resets and test on the south edge
-set_io_pin_constraint -region bottom:* -pin_names {s_axi_* clk rst_n axi_rst_n axi_phase scan_*}
-
-# Fix the clock entry in the south-west, where the root clock gates will stand above it
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set clock_x [expr {0.3 * [[$block getDieArea] dx] / $dbu}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.084} -force_to_die_boundary
+# Fail on a signal pin of the netlist that the table leaves out
+set signal_pins 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  if {[llength [$bterm getBPins]] == 0} {
+    utl::error FLW 930 "pin [$bterm getName] is not in release 1.2's pin table"
+  }
+}
+puts "pins: [llength $release_1_2_pins] pins placed from release 1.2's table, $signal_pins signal pins in the netlist"
+if {[llength $release_1_2_pins] != $signal_pins} {
+  utl::error FLW 931 "release 1.2's pin table holds [llength $release_1_2_pins] pins and the netlist $signal_pins"
+}
