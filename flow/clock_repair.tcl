@@ -63,8 +63,9 @@ proc sample_mean {pins} {
 # Setup into and out of the memories would balance only with the memories clocked 60 to 160 ps after their lanes,
 # which hold at the memory inputs cannot take. Each lane's lead is the smallest at which no memory input of the
 # lane falls below the 15 ps hold margin at FF without hold buffers, as make memory-lead measures it on the routed
-# layout.
-set leads {0 64.5 1 82.6}
+# layout. The derivation moved by up to 13 ps between release 2.0's three trial layouts, which differ only from
+# the tree on, so each lane takes the mean of the three (run record r25_release_2_0).
+set leads {0 56.0 1 66.6}
 set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 estimate_parasitics -placement
 foreach lane {0 1} {
@@ -141,11 +142,13 @@ foreach lane {0 1} {
         set estimate [expr {$arrival + 45.0 + 0.2 * $distance + $bias}]
         lappend ranked [list [expr {abs($estimate - $target)}] $net $estimate]
       }
-      set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
+      set ranked [lrange [lsort -real -index 0 $ranked] 0 15]
 
-      # Time the eight best feeders with a middle size, then every size on the three nearest of those
-      # The weak sizes add delay on one feeder, to fill the gaps between tree levels that left release 1.1's
-      # lane 0 up to 40 ps from its derived lead.
+      # Time the sixteen best feeders with a middle size, then every size on the three nearest that arrive early
+      # and the two nearest that arrive late
+      # The weak sizes add delay on an early feeder, to fill the gaps between tree levels that left release 1.1's
+      # lane 0 up to 40 ps from its derived lead. Taking the nearest feeders alone, early or late, left memory
+      # pins of release 2.0's trial layouts 10 to 26 ps late, with an early tree level a weak size from the aim.
       if {[$input getNet] ne "NULL"} {
         $input disconnect
       }
@@ -156,11 +159,21 @@ foreach lane {0 1} {
         $input connect $net
         estimate_parasitics -placement
         set aim [expr {[sample_mean $sample] + $offset}]
-        lappend coarse [list [expr {abs([late_arrival $pin] - $aim)}] $net $estimate]
+        lappend coarse [list [expr {[late_arrival $pin] - $aim}] $net $estimate]
         $input disconnect
       }
+      set early {}
+      set late {}
+      foreach candidate $coarse {
+        if {[lindex $candidate 0] < 0} {
+          lappend early [lreplace $candidate 0 0 [expr {-[lindex $candidate 0]}]]
+        } else {
+          lappend late $candidate
+        }
+      }
+      set nearest [concat [lrange [lsort -real -index 0 $early] 0 2] [lrange [lsort -real -index 0 $late] 0 1]]
       set best {}
-      foreach candidate [lrange [lsort -real -index 0 $coarse] 0 2] {
+      foreach candidate $nearest {
         lassign $candidate rank net estimate
         foreach size $sizes {
           $buffer swapMaster [$db findMaster $size]
