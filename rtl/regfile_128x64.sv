@@ -13,26 +13,44 @@ module regfile_128x64 (
 );
 
   logic [63:0] macro_read_data;
-  (* keep *) logic [3:0] observe;
+  (* keep *) logic [63:0] collar_read_data;
+  (* keep *) logic        macro_read_enable;
+  (* keep *) logic [6:0]  macro_read_address;
+  (* keep *) logic        macro_write_enable;
+  (* keep *) logic [6:0]  macro_write_address;
+  (* keep *) logic [63:0] macro_write_data;
+  (* keep *) logic [63:0] macro_write_mask;
+  (* keep *) logic [3:0]  observe;
+
+  // Drive the macro's pins and the collar's taps from the same kept nets
+  // Without them synthesis gave the macro pins inverters of their own, whose faults no pattern could observe.
+  assign macro_read_enable = read_enable;
+  assign macro_read_address = read_address;
+  assign macro_write_enable = write_enable;
+  assign macro_write_address = write_address;
+  assign macro_write_data = write_data;
+  assign macro_write_mask = write_mask;
 
   // A memory built-in self-test would take the macro's inputs here, through a multiplexer of its own between the
   // observe taps below and the macro's pins, and compare macro_read_data ahead of the bypass.
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
     .wclk      (clk),
-    .ren_in    (read_enable),
-    .raddr_in  (read_address),
+    .ren_in    (macro_read_enable),
+    .raddr_in  (macro_read_address),
     .rdata_out (macro_read_data),
-    .wen_in    (write_enable),
-    .waddr_in  (write_address),
-    .wdata_in  (write_data),
-    .wmask_in  (write_mask)
+    .wen_in    (macro_write_enable),
+    .waddr_in  (macro_write_address),
+    .wdata_in  (macro_write_data),
+    .wmask_in  (macro_write_mask)
   );
 
   // Test collar, active only in scan mode
   // The read data that the logic sees is the write data, which the patterns set and the read registers observe,
-  // so no register captures the macro's unknown output.
-  assign read_data = scan_mode ? write_data : macro_read_data;
+  // so no register captures the macro's unknown output. The kept net holds the choice at the macro's pins, where
+  // synthesis had moved it behind logic on the macro's data, which no pattern could then test.
+  assign collar_read_data = scan_mode ? macro_write_data : macro_read_data;
+  assign read_data = collar_read_data;
 
   // The enables, both addresses and the write mask reach four observe flip-flops through XOR trees. The bank lane
   // drives the mask's 64 bits with five distinct functions (bits 63, 52, 51, 20 and 19 stand for them; bits 62 to
@@ -41,10 +59,10 @@ module regfile_128x64 (
   always_ff @(posedge clk) begin
     if (scan_mode) begin
       observe <= {
-        ^{read_address[2:0], write_mask[51], write_mask[20]},
-        ^{read_enable, read_address[6:3]},
-        ^{write_address[2:0], write_mask[63], write_mask[52], write_mask[19]},
-        ^{write_enable, write_address[6:3]}
+        ^{macro_read_address[2:0], macro_write_mask[51], macro_write_mask[20]},
+        ^{macro_read_enable, macro_read_address[6:3]},
+        ^{macro_write_address[2:0], macro_write_mask[63], macro_write_mask[52], macro_write_mask[19]},
+        ^{macro_write_enable, macro_write_address[6:3]}
       };
     end
   end

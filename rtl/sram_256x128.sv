@@ -11,29 +11,43 @@ module sram_256x128 (
 );
 
   logic [127:0] macro_read_data;
-  (* keep *) logic [1:0] observe;
+  (* keep *) logic [127:0] collar_read_data;
+  (* keep *) logic         macro_chip_enable;
+  (* keep *) logic         macro_write_enable;
+  (* keep *) logic [7:0]   macro_address;
+  (* keep *) logic [127:0] macro_write_data;
+  (* keep *) logic [1:0]   observe;
+
+  // Drive the macro's pins and the collar's taps from the same kept nets
+  // Without them synthesis gave the macro pins inverters of their own, whose faults no pattern could observe.
+  assign macro_chip_enable = chip_enable;
+  assign macro_write_enable = write_enable;
+  assign macro_address = address;
+  assign macro_write_data = write_data;
 
   // A memory built-in self-test would take the macro's inputs here, through a multiplexer of its own between the
   // observe taps below and the macro's pins, and compare macro_read_data ahead of the bypass.
   fakeram_256x128 u_macro (
     .clk     (clk),
-    .ce_in   (chip_enable),
-    .we_in   (write_enable),
-    .addr_in (address),
-    .wd_in   (write_data),
+    .ce_in   (macro_chip_enable),
+    .we_in   (macro_write_enable),
+    .addr_in (macro_address),
+    .wd_in   (macro_write_data),
     .rd_out  (macro_read_data)
   );
 
   // Test collar, active only in scan mode
   // The read data that the logic sees is the write data, which the patterns set and the read registers observe,
-  // so no register captures the macro's unknown output.
-  assign read_data = scan_mode ? write_data : macro_read_data;
+  // so no register captures the macro's unknown output. The kept net holds the choice at the macro's pins, where
+  // synthesis had moved it behind logic on the macro's data, which no pattern could then test.
+  assign collar_read_data = scan_mode ? macro_write_data : macro_read_data;
+  assign read_data = collar_read_data;
 
   // The enables and the address reach two observe flip-flops through XOR trees. They load only in scan mode and
   // hold in functional operation.
   always_ff @(posedge clk) begin
     if (scan_mode) begin
-      observe <= {^{write_enable, address[7:4]}, ^{chip_enable, address[3:0]}};
+      observe <= {^{macro_write_enable, macro_address[7:4]}, ^{macro_chip_enable, macro_address[3:0]}};
     end
   end
 
