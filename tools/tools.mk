@@ -231,8 +231,8 @@ INVERTED_RTL := $(abspath $(addprefix $(INVERTED_DIR)/,$(RTL_FILES)))
 equiv-release-1-3-inverted: $(EXCLUDED_PATTERNS) equiv-release-1-3-reference
 	rm -rf $(INVERTED_DIR) && mkdir -p $(INVERTED_DIR)/rtl $(INVERTED_DIR)/synth
 	cp $(RTL_FILES) $(INVERTED_DIR)/rtl/
-	sed -i "s/scan_mode ? write_data : macro_read_data;/scan_mode ? macro_read_data : write_data;/" $(INVERTED_RTL)
-	test "$$(cat $(INVERTED_RTL) | grep -c -F 'scan_mode ? macro_read_data : write_data;')" = 2
+	sed -i "s/scan_mode ? macro_write_data : macro_read_data;/scan_mode ? macro_read_data : macro_write_data;/" $(INVERTED_RTL)
+	test "$$(cat $(INVERTED_RTL) | grep -c -F 'scan_mode ? macro_read_data : macro_write_data;')" = 2
 	$(call synthesize,$(INVERTED_DIR)/synth,$(INVERTED_RTL)) > /dev/null
 	test -s $(INVERTED_DIR)/synth/tme.v
 	$(call release_proof,$(INVERTED_DIR)/proof,$(INVERTED_DIR)/synth/tme.v,$(INVERTED_DIR)/synth/hints)
