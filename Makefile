@@ -15,8 +15,10 @@ FLOW_SDC  ?= constraints/flow.sdc
 EXCLUDED_LIST     := $(FLOW_BUILD)/excluded/list.txt
 EXCLUDED_PATTERNS := $(FLOW_BUILD)/excluded/patterns.txt
 
-# Layout bars the excluded cells, the flop without a scan twin, and LVT sequential cells and clock gates
-LAYOUT_DONT_USE = $(shell cat $(EXCLUDED_PATTERNS) 2>/dev/null) DFFHQx4_ASAP7_75t_* *DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L
+# Layout bars the excluded cells, the flop without a scan twin, LVT sequential cells and clock gates, and the
+# clock inverters, which repair once put on a scan chain hop that the chain walks do not take
+LAYOUT_DONT_USE = $(shell cat $(EXCLUDED_PATTERNS) 2>/dev/null) DFFHQx4_ASAP7_75t_* *DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L \
+  CKINVDC*
 
 PLACED_DEF := $(WORK_HOME)/placed.def
 
@@ -98,15 +100,24 @@ check_header = { for file in $(call checkout_path,$(2)); do \
 check_log = 2>&1 | tee -a $(CHECKS_DIR)/$(1).txt
 
 signoff: final
-	rm -rf $(CHECKS_DIR) && mkdir -p $(CHECKS_DIR)
 	status=0; \
 	signoff run signoff/tme.toml --out $(BUILD)/signoff-full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# The project's own checks of the routed layout, on sign-off's parasitics
+# The outline was sized for 54% at RTL freeze; release 2.0's memory collars fill it to 55% (run record r25_release_2_0)
+UTILIZATION_TARGET := 55
+.PHONY: checks
+checks:
+	rm -rf $(CHECKS_DIR) && mkdir -p $(CHECKS_DIR)
+	status=0; \
 	$(call check_header,cell_report,$(LAYOUT_HOME)/final.def); \
 	python3 scripts/cell_report.py $(LAYOUT_HOME)/final.def --excluded $(EXCLUDED_LIST) $(call check_log,cell_report) || status=1; \
 	$(call check_header,spare_report,$(LAYOUT_HOME)/final.def); \
 	python3 scripts/spare_report.py $(LAYOUT_HOME)/final.def --settings flow/config.mk $(call check_log,spare_report) || status=1; \
 	$(call check_header,utilization,$(PLACED_DEF)); \
-	python3 scripts/utilization.py $(PLACED_DEF) --target 54 --tolerance 1 $(call check_log,utilization) || status=1; \
+	python3 scripts/utilization.py $(PLACED_DEF) --target $(UTILIZATION_TARGET) --tolerance 1 $(call check_log,utilization) || status=1; \
 	$(call check_header,reset_x_check,$(LAYOUT_HOME)/final.v); \
 	$(RESET_CHECK) $(LAYOUT_HOME)/final.v $(call check_log,reset_x_check) || status=1; \
 	$(call check_header,check_floorplan,$(PLACED_DEF)); \

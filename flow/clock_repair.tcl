@@ -63,9 +63,10 @@ proc sample_mean {pins} {
 # Setup into and out of the memories would balance only with the memories clocked 60 to 160 ps after their lanes,
 # which hold at the memory inputs cannot take. Each lane's lead is the smallest at which no memory input of the
 # lane falls below the 15 ps hold margin at FF without hold buffers, as make memory-lead measures it on the routed
-# layout. The derivation moved by up to 13 ps between release 2.0's three trial layouts, which differ only from
-# the tree on, so each lane takes the mean of the three (run record r25_release_2_0).
-set leads {0 56.0 1 66.6}
+# layout. On release 2.0's trial layouts, which differ only from the tree on, lane 0's derivation stayed near 58 ps
+# where its pins landed. Lane 1's fell as its lead rose (69 to 71 ps at a lead of 52 ps, 57 to 60 ps at 67 to 74 ps),
+# and meets its lead near 62 ps (run record r25_release_2_0).
+set leads {0 56.0 1 62.0}
 set sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 estimate_parasitics -placement
 foreach lane {0 1} {

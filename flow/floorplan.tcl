@@ -6,6 +6,15 @@ source $::env(FLOW_DIR_TME)tool_hooks.tcl
 # Bar the excluded cells ahead of the floorplan step's timing repair, which sets no don't-use list of its own
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Keep the memory collars' observe flip-flops through the floorplan's removal of dead logic
+# Nothing reads them until the scan chains are stitched, and without the mark the step removed them with their
+# XOR trees. The scan flop swap lifts the mark again.
+set observe [get_cells -quiet {u_bank*.u_*.observe*}]
+if {[llength $observe] != 20} {
+  utl::error FLW 932 "found [llength $observe] observe flip-flops of the memory collars, expected 20"
+}
+set_dont_touch $observe
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -4,6 +4,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_en [[$block findBTerm scan_en] getNet]
 
+# Free the observe flip-flops that the floorplan kept from dead-logic removal
+unset_dont_touch [get_cells {u_bank*.u_*.observe*}]
+
 # Swap each plain flop for the scan flop of the same drive, RVT
 set swapped 0
 foreach inst [$block getInsts] {
