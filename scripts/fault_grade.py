@@ -61,7 +61,7 @@ def load_engine(build):
                                  ctypes.c_int]
     engine.shift_sim.argtypes = [pointer, ctypes.c_int, pointer, pointer, ctypes.c_int, pointer, ctypes.c_int, pointer,
                                  ctypes.c_int, pointer, pointer, ctypes.c_int, ctypes.c_int, pointer, pointer, pointer,
-                                 pointer, pointer, pointer, pointer, pointer, ctypes.c_int]
+                                 pointer, pointer, pointer, pointer, pointer, pointer, ctypes.c_int]
     return engine
 
 
@@ -372,6 +372,188 @@ class Grader:
             if name.startswith("spare_c"):
                 spare_state[name] = "used" if name in used else "free"
         self.site_spare = [spare_state.get(model.site_instance[k], "-") for k in range(len(model.sites))]
+
+    # Scan paths that the chain test breaks when they stick, for credit by implication
+    def implication_rule(self, shift_value):
+        """Map (node, stuck value) to the rule that credits the fault when the chain test shows it unknown."""
+        model = self.model
+        graph = model.graph
+        fanout = self.fanout_lists()
+        rule = {}
+
+        def root(node):
+            parity = 0
+            while graph.op[node] in (fm.BUF, fm.NOT) and graph.fanin[node]:
+                parity ^= graph.op[node] == fm.NOT
+                node = graph.fanin[node][0]
+            return node, parity
+
+        # Scan enable pins, and whether each one breaks the shift when it sticks low
+        breaking = {}
+        kept = collections.Counter()
+        for name, node, kind in model.sites:
+            instance, _, pin = name.rpartition("/")
+            cell = self.cells.get(model.instance_master.get(instance, ""))
+            if cell is None or pin != "SE" or cell.kind() not in ("flop", "clock_gate"):
+                continue
+            if cell.kind() == "flop":
+                same = root(model.pin_node[f"{instance}/D"]) == root(model.pin_node[f"{instance}/SI"])
+                breaking[node] = not same
+                if same:
+                    kept["flops whose D is their SI"] += 1
+            else:
+                always = shift_value[model.pin_node[f"{instance}/ENA"]] == 1
+                breaking[node] = not always
+                if always:
+                    kept["clock gates enabled while shifting"] += 1
+
+        # Scan enable tree: buffers and inverters from scan_en to those pins
+        start = model.input_ports.get("scan_en")
+        tree = set()
+        if start is not None:
+            ahead = {start}
+            stack = [start]
+            while stack:
+                node = stack.pop()
+                for target, _ in fanout[node]:
+                    if target not in ahead and graph.op[target] in (fm.BUF, fm.NOT):
+                        ahead.add(target)
+                        stack.append(target)
+            behind = set(pin for pin in breaking if pin in ahead)
+            stack = list(behind)
+            while stack:
+                node = stack.pop()
+                for source in graph.fanin[node]:
+                    if source in ahead and source not in behind:
+                        behind.add(source)
+                        stack.append(source)
+            tree = behind
+        reaches = set(pin for pin in tree if breaking.get(pin))
+        stack = list(reaches)
+        while stack:
+            node = stack.pop()
+            for source in graph.fanin[node]:
+                if source in tree and source not in reaches:
+                    reaches.add(source)
+                    stack.append(source)
+        for node in reaches:
+            if shift_value[node] in (0, 1):
+                rule[(node, 1 - int(shift_value[node]))] = "scan enable"
+        blocked = len(tree) - len(reaches)
+
+        # Chain path: from scan_in or a cell's output to the next SI or scan_out, through buffers, inverters and
+        # gates whose other inputs hold their non-controlling value while shifting
+        output_node = {name: node for name, node, kind in model.sites if kind == "output"}
+        path = set()
+        unmatched = 0
+        for chain in self.chains["chains"]:
+            source = model.input_ports.get(chain["scan_in"])
+            sinks = []
+            for cell in chain["cells"]:
+                sinks.append((model.pin_node.get(f"{cell['name']}/SI"), source))
+                outputs = [output_node[f"{cell['name']}/{pin}"] for pin in self.cells[model.instance_master[
+                    cell["name"]]].outputs if f"{cell['name']}/{pin}" in output_node]
+                source = outputs
+            sinks.append((model.output_ports.get(chain["scan_out"]), source))
+            for sink, sources in sinks:
+                sources = set(sources if isinstance(sources, list) else [sources])
+                walk = []
+                node = sink
+                while node is not None and node not in sources:
+                    walk.append(node)
+                    node = self.shift_transparent(node, shift_value)
+                if node is None:
+                    unmatched += 1
+                    continue
+                path.update(walk)
+                path.add(node)
+        for node in path:
+            for stuck in (0, 1):
+                rule.setdefault((node, stuck), "scan path")
+        excluded = ", ".join(f"{count} {what}" for what, count in kept.items()) or "none"
+        report(f"implication rule: {len(tree)} scan enable tree nodes and pins, {len(tree) - blocked} reach a pin that "
+               f"breaks the shift when low; not credited: {excluded}, {blocked} tree nodes that reach no such pin; "
+               f"{len(path)} scan path nodes, {unmatched} links not traced")
+        return rule
+
+    def shift_transparent(self, node, shift_value):
+        """The one input that a node passes on while shifting, or None."""
+        graph = self.model.graph
+        op = graph.op[node]
+        inputs = graph.fanin[node]
+        if op in (fm.BUF, fm.NOT) and inputs:
+            return inputs[0]
+        if op in (fm.AND, fm.OR):
+            quiet = 1 if op == fm.AND else 0
+            moving = [source for source in inputs if shift_value[source] != quiet]
+            return moving[0] if len(moving) == 1 else None
+        return None
+
+    def fanout_lists(self):
+        if not hasattr(self, "fanout_pairs"):
+            fanout = [[] for _ in self.model.graph.op]
+            for node, inputs in enumerate(self.model.graph.fanin):
+                for index, source in enumerate(inputs):
+                    fanout[source].append((node, index))
+            self.fanout_pairs = fanout
+        return self.fanout_pairs
+
+    # Memory collars: cells that take a memory's read data and scan_mode, and the observe flip-flops
+    def collar_points(self):
+        model = self.model
+        graph = model.graph
+        fanout = self.fanout_lists()
+        pin_instance = {node: name.rpartition("/")[0] for name, node, kind in model.sites if kind == "pin"}
+        outputs = collections.defaultdict(list)
+        for (instance, pin, bit), node in model.output_node.items():
+            outputs[instance].append(node)
+
+        def passes(instance):
+            cell = self.cells[model.instance_master[instance]]
+            return cell.kind() == "logic" and len(cell.inputs) == 1 and len(cell.outputs) == 1
+
+        def sources(instance):
+            """Nodes that reach an instance's inputs through buffers and inverters only."""
+            found = set()
+            stack = [model.pin_node[f"{instance}/{pin}"] for pin in self.cells[model.instance_master[instance]].inputs
+                     if f"{instance}/{pin}" in model.pin_node]
+            while stack:
+                node = stack.pop()
+                if node in found:
+                    continue
+                found.add(node)
+                driver = graph.fanin[node][0] if graph.fanin[node] else None
+                label = graph.label[driver] if driver is not None else None
+                if label and label[0] == "output" and passes(label[1].rsplit("/", 1)[0]):
+                    owner = label[1].rsplit("/", 1)[0]
+                    stack.extend(model.pin_node[f"{owner}/{pin}"] for pin in
+                                 self.cells[model.instance_master[owner]].inputs)
+                elif driver is not None:
+                    found.add(driver)
+            return found
+
+        scan_mode = model.input_ports.get("scan_mode")
+        bypass = set()
+        direct = set()
+        for memory_output in model.macro_outputs:
+            stack = [memory_output]
+            seen = set()
+            while stack:
+                node = stack.pop()
+                for target, _ in fanout[node]:
+                    instance = pin_instance.get(target)
+                    if instance is None or instance in seen:
+                        continue
+                    seen.add(instance)
+                    cell = self.cells[model.instance_master[instance]]
+                    if cell.kind() == "logic" and passes(instance):
+                        stack.extend(outputs[instance])
+                    elif cell.kind() == "logic" and scan_mode in sources(instance):
+                        bypass.update(outputs[instance])
+                    elif cell.kind() == "flop":
+                        direct.add(instance)
+        observe = [k for k, (name, _, _, _) in enumerate(model.flops) if ".observe[" in name]
+        return sorted(bypass), observe, sorted(direct)
 
     def used_spares(self):
         """A spare is used when a non-spare cell or a port reads one of its outputs."""

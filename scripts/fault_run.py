@@ -450,21 +450,23 @@ class Case:
                                     for node, stuck in zip(self.fault_nodes, self.fault_stuck)], dtype=bool)
             self.shift_fault = shift_fault
             cache = grader.__dict__.setdefault("chain_cache", {})
+            unknown = grader.__dict__.setdefault("chain_unknown", {})
             candidates = [index for index in range(len(shift_fault))
                           if shift_fault[index] and self.structural_class[index] == ""]
             todo = [index for index in candidates if index not in cache]
             self.report(f"case {self.name}: chain test over {cycles} shift cycles on {len(todo)} faults "
                         f"({len(candidates) - len(todo)} known from the other case)")
             if todo or not hasattr(grader, "chain_checked"):
-                detected, trace = self.shift_run(todo, base, extra_of, scan_in, scan_out, stream, compare, 2)
+                detected, lost, trace = self.shift_run(todo, base, extra_of, scan_in, scan_out, stream, compare, 2)
                 wrong = int(((compare == 1) & (trace != expected)).sum())
                 if wrong:
                     cycle, column = np.argwhere((compare == 1) & (trace != expected))[0]
                     raise RuntimeError(f"chain test: the good machine unloads {wrong} bits other than loaded, "
                                        f"first on {chains[column]['scan_out']} at shift cycle {cycle - length}")
                 grader.chain_checked = int(compare.sum())
-                for index, hit in zip(todo, detected):
+                for index, hit, blur in zip(todo, detected, lost):
                     cache[index] = bool(hit.any())
+                    unknown[index] = bool(blur.any())
                 # A flip-flop whose clock never pulses holds its power-up value, so a chain unloads that one value
                 # after its last such flip-flop. Where one chain shows the fault from an all-0 and from an all-1
                 # start, it shows it from any start. This holds for a stopped clock and for a gate whose enable is
@@ -473,8 +475,8 @@ class Case:
                            (int(self.fault_nodes[index]) in grader.clock_nodes or
                             int(self.fault_nodes[index]) in self.closed_gate_test_pins(stuck_at=0, index=index))]
                 if stopped:
-                    low, _ = self.shift_run(stopped, base, extra_of, scan_in, scan_out, stream, compare, 0)
-                    high, _ = self.shift_run(stopped, base, extra_of, scan_in, scan_out, stream, compare, 1)
+                    low, _, _ = self.shift_run(stopped, base, extra_of, scan_in, scan_out, stream, compare, 0)
+                    high, _, _ = self.shift_run(stopped, base, extra_of, scan_in, scan_out, stream, compare, 1)
                     for index, one, other in zip(stopped, low, high):
                         cache[index] = bool((one & other).any())
         finally:
@@ -482,6 +484,21 @@ class Case:
         self.chain_detected = {index for index in candidates if cache[index]}
         self.report(f"case {self.name}: chain test detects {len(self.chain_detected)} of {len(candidates)}; "
                     f"the good machine unloads all {grader.chain_checked} compared bits as loaded")
+
+        # Credit by implication: a stuck scan enable or scan path that leaves the unload unknown where the good
+        # machine knows it. A fault whose faulty unload is known and right throughout is never credited.
+        if not hasattr(grader, "implication"):
+            grader.implication = grader.implication_rule(grader.shift_value)
+        self.chain_implied = {}
+        for index in candidates:
+            if cache[index] or not unknown.get(index):
+                continue
+            rule = grader.implication.get((int(self.fault_nodes[index]), int(self.fault_stuck[index])))
+            if rule:
+                self.chain_implied[index] = rule
+        self.report(f"case {self.name}: {len(self.chain_implied)} more detected by implication "
+                    f"({sum(1 for rule in self.chain_implied.values() if rule == 'scan enable')} scan enable, "
+                    f"{sum(1 for rule in self.chain_implied.values() if rule == 'scan path')} scan path)")
 
     def closed_gate_test_pins(self, stuck_at, index):
         """Test pins of clock gates whose enable is a tie constant 0, when the fault holds the pin at 0."""
@@ -559,6 +576,7 @@ class Case:
         free_sources = np.array([node for node in range(len(ops)) if ops[node] == fm.INPUT], dtype=np.int32)
         zeros = np.zeros(len(free_sources), dtype=np.uint64)
         hi, lo = self.sim.good(free_sources, zeros, zeros, np.arange(len(ops), dtype=np.int32))
+        grader.shift_value = np.where(hi & np.uint64(1), 1, np.where(lo & np.uint64(1), 0, -1)).astype(np.int8)
         neutral = set()
         for node in base:
             if hi[node] & np.uint64(1):
@@ -607,6 +625,7 @@ class Case:
         sites = np.ascontiguousarray(self.fault_nodes[fault_order], dtype=np.int32)
         stuck = np.ascontiguousarray(self.fault_stuck[fault_order], dtype=np.int8)
         detected = np.zeros((len(fault_order), len(scan_out)), dtype=np.uint8)
+        unknown = np.zeros((len(fault_order), len(scan_out)), dtype=np.uint8)
         trace = np.zeros(compare.shape, dtype=np.int8)
         watch = np.array(scan_out, dtype=np.int32)
         sources = np.array(scan_in, dtype=np.int32)
@@ -622,9 +641,10 @@ class Case:
                                   len(watch), watch.ctypes.data, compare.ctypes.data, initial, len(groups),
                                   group_faults.ctypes.data, node_start.ctypes.data, node_count.ctypes.data,
                                   nodes.ctypes.data, sites.ctypes.data, stuck.ctypes.data, detected.ctypes.data,
-                                  trace.ctypes.data, self.threads)
+                                  unknown.ctypes.data, trace.ctypes.data, self.threads)
         position = {index: k for k, index in enumerate(fault_order)}
-        return [detected[position[index]] for index in faults], trace
+        return ([detected[position[index]] for index in faults], [unknown[position[index]] for index in faults],
+                trace)
 
     def pattern_cells(self, row, chain):
         index = {name: k for k, name in enumerate(self.flop_names)}
@@ -636,15 +656,19 @@ class Case:
         classes = np.array(["ND"] * total, dtype=object)
         reasons = np.array(["aborted"] * total, dtype=object)
         pattern = np.full(total, -1, dtype=np.int64)
+        subclass = np.array(["-"] * total, dtype=object)
         pending = []
         shift_left = set()
         for index in range(total):
             if self.structural_class[index]:
                 classes[index], reasons[index] = "UT", self.structural_class[index]
             elif index in self.chain_detected:
-                classes[index], reasons[index], pattern[index] = "DT", "chain", 0
+                classes[index], reasons[index], pattern[index], subclass[index] = "DT", "chain", 0, "DS"
+            elif index in self.chain_implied:
+                classes[index], reasons[index], pattern[index], subclass[index] = "DT", "chain", 0, "DI"
             elif self.first[index] >= 0:
-                classes[index], reasons[index], pattern[index] = "DT", "capture", self.first[index]
+                classes[index], reasons[index], subclass[index] = "DT", "capture", "DS"
+                pattern[index] = self.first[index]
             else:
                 pending.append(index)
                 if self.shift_fault[index]:
@@ -683,7 +707,7 @@ class Case:
             relax = left
         for index in relax:
             classes[index], reasons[index] = "AU", "undecided" if index in undecided else "test_mode"
-        self.classes, self.reasons, self.pattern = classes, reasons, pattern
+        self.classes, self.reasons, self.pattern, self.subclass = classes, reasons, pattern, subclass
 
     def write(self, seconds):
         grader = self.grader
@@ -691,6 +715,7 @@ class Case:
         position = {int(fault): k for k, fault in enumerate(grader.collapsed)}
         rows = []
         counts = {"uncollapsed": collections.Counter(), "collapsed": collections.Counter()}
+        implied = {"uncollapsed": collections.Counter(), "collapsed": collections.Counter()}
         reason_counts = collections.Counter()
         unit_loss = collections.Counter()
         unit_total = collections.Counter()
@@ -699,7 +724,7 @@ class Case:
             site = fault // 2
             representative = int(grader.representative[fault])
             k = position[representative]
-            klass, reason, pattern = self.classes[k], self.reasons[k], self.pattern[k]
+            klass, reason, pattern, subclass = self.classes[k], self.reasons[k], self.pattern[k], self.subclass[k]
             if klass == "UT" and reason in ("unused", "tied", "blocked"):
                 # Equivalent faults share the class; each takes the structural reason of its own site
                 reason = self.reason_at(int(grader.fault_node[fault]), int(grader.fault_stuck[fault]),
@@ -708,17 +733,21 @@ class Case:
             spare = grader.site_spare[site]
             counts["uncollapsed"][klass] += 1
             reason_counts[(klass, reason)] += 1
+            if subclass == "DI":
+                implied["uncollapsed"][self.chain_implied[k]] += 1
             unit_total[unit] += 1
             if klass != "DT":
                 unit_loss[(unit, klass, reason)] += 1
             spare_counts[(spare, klass)] += 1
             rows.append("\t".join([grader.site_names[site], str(fault % 2), klass, reason,
                                    f"{grader.site_names[representative // 2]}/{representative % 2}", unit, spare,
-                                   str(pattern) if pattern >= 0 else "-"]))
+                                   str(pattern) if pattern >= 0 else "-", subclass]))
         for k in range(len(grader.collapsed)):
             counts["collapsed"][self.classes[k]] += 1
+            if self.subclass[k] == "DI":
+                implied["collapsed"][self.chain_implied[k]] += 1
         with open(out / f"faults_{self.name}.tsv", "w") as handle:
-            handle.write("site\tstuck\tclass\treason\trepresentative\tunit\tspare\tpattern\n")
+            handle.write("site\tstuck\tclass\treason\trepresentative\tunit\tspare\tpattern\tsubclass\n")
             handle.write("\n".join(rows) + "\n")
 
         def coverages(counter):
@@ -727,6 +756,7 @@ class Case:
             return (round(100.0 * counter["DT"] / total, 2) if total else 0.0,
                     round(100.0 * counter["DT"] / testable, 2) if testable else 0.0)
 
+        unknown, collar = self.write_patterns()
         length = grader.chains["shift_length"]
         pattern_count = len(self.kinds)
         capture_count = pattern_count - CHAIN_PATTERNS
@@ -745,6 +775,11 @@ class Case:
                                                                              for c in ("DT", "UT", "AU", "ND")}},
             "collapsed": {"total": sum(counts["collapsed"].values()), **{c: counts["collapsed"][c]
                                                                          for c in ("DT", "UT", "AU", "ND")}},
+            "detected_by_implication": {
+                "uncollapsed": sum(implied["uncollapsed"].values()),
+                "collapsed": sum(implied["collapsed"].values()),
+                "by_rule": {rule: implied["uncollapsed"][rule] for rule in ("scan enable", "scan path")},
+            },
             "fault_coverage": {"uncollapsed": coverages(counts["uncollapsed"])[0],
                                "collapsed": coverages(counts["collapsed"])[0]},
             "test_coverage": {"uncollapsed": coverages(counts["uncollapsed"])[1],
@@ -752,6 +787,8 @@ class Case:
             "reasons": {f"{klass} {reason}": value for (klass, reason), value in sorted(reason_counts.items())},
             "patterns": {"total": pattern_count, **{kind: self.kinds.count(kind)
                                                     for kind in ("chain", "random", "topoff")}},
+            "unknown_unload_bits": unknown,
+            "memory_collar": collar,
             "shift_length": length,
             "chains": len(grader.chains["chains"]),
             "scan_flops": flops,
@@ -780,13 +817,75 @@ class Case:
                             "kind": grader.site_kinds[fault // 2], "reason": self.reasons[k],
                             "pattern": int(self.pattern[k])})
         (out / f"faults_sample_{self.name}.json").write_text(json.dumps(records, indent=1) + "\n")
-        self.write_patterns()
         self.report(f"case {self.name}: wrote faults_{self.name}.tsv, summary_{self.name}.json, "
                     f"patterns_{self.name}.json")
         unc = summary["uncollapsed"]
-        print(f"fault_grade: done case {self.name}: {unc['total']} faults, DT {unc['DT']}, UT {unc['UT']}, "
-              f"AU {unc['AU']}, ND {unc['ND']}, test coverage {summary['test_coverage']['uncollapsed']}%, "
-              f"{pattern_count} patterns", flush=True)
+        print(f"fault_grade: done case {self.name}: {unc['total']} faults, DT {unc['DT']} "
+              f"(DI {summary['detected_by_implication']['uncollapsed']}), UT {unc['UT']}, AU {unc['AU']}, "
+              f"ND {unc['ND']}, test coverage {summary['test_coverage']['uncollapsed']}%, {pattern_count} patterns, "
+              f"{unknown['total']} unknown unload bits", flush=True)
+
+    # Sources of unknown values, grouped by what a reader would fix: a memory, a held port, an open pin
+    def unknown_groups(self):
+        model = self.model
+        groups = collections.defaultdict(list)
+        memory_of = {}
+        macro_outputs = set(model.macro_outputs)
+        for name, node, kind in model.sites:
+            if kind == "output" and node in macro_outputs:
+                memory_of[node] = name.rsplit("/", 1)[0]
+        held = {model.input_ports[port]: port for port in self.held_inputs}
+        for node, op in enumerate(self.ops):
+            if op != fm.XSRC:
+                continue
+            if node in memory_of:
+                groups[f"memory {memory_of[node]}"].append(node)
+            elif node in held:
+                groups[f"held input {held[node].split('[', 1)[0]}"].append(node)
+            else:
+                label = self.graph.label[node]
+                groups[f"open pin {label[1] if label else node}"].append(node)
+        return groups
+
+    def unknown_causes(self, hi, lo, flops, unknown_rows):
+        """Name the source of each unknown unload bit: the groups that make it known when they alone are fixed."""
+        groups = self.__dict__.setdefault("x_groups", self.unknown_groups())
+        unknown_flops = np.nonzero(unknown_rows)[0].tolist()
+        suspects = sorted({group for flop in unknown_flops for group in self.cone_groups(flop, groups)})
+        resolved = {}
+        for group in suspects:
+            nodes = groups[group]
+            resolved[group] = np.zeros(flops, dtype=np.uint64)
+            for value in (fm.CONST0, fm.CONST1):
+                self.sim.set_ops(nodes, [value] * len(nodes))
+                fixed_hi, fixed_lo = self.sim.good(self.sources, hi, lo, self.flop_capture)
+                resolved[group] |= (fixed_hi | fixed_lo) & unknown_rows
+            self.sim.set_ops(nodes, [self.ops[node] for node in nodes])
+        causes = collections.Counter()
+        for flop in unknown_flops:
+            word = int(unknown_rows[flop])
+            for bit in range(WORD):
+                if not (word >> bit) & 1:
+                    continue
+                names = [group for group in suspects if (int(resolved[group][flop]) >> bit) & 1]
+                if not names:
+                    # No single source settles it: name every source in the flop's cone
+                    names = self.cone_groups(flop, groups)
+                if not names:
+                    raise RuntimeError(f"unknown unload bit of {self.flop_names[flop]} has no unknown source")
+                causes[(bit, " + ".join(names))] += 1
+        return causes
+
+    def cone_groups(self, flop, groups):
+        cache = self.__dict__.setdefault("cone_group_cache", {})
+        if flop not in cache:
+            if not hasattr(self, "x_member"):
+                self.x_member = {node: group for group, nodes in groups.items() for node in nodes}
+            if not hasattr(self, "cones"):
+                self.cones = fault_sat.Cones(self.graph.op, self.graph.fanin)
+            found = self.cones.backward([int(self.flop_capture[flop])])
+            cache[flop] = sorted({self.x_member[node] for node in found if node in self.x_member})
+        return cache[flop]
 
     def write_patterns(self):
         grader = self.grader
@@ -796,23 +895,45 @@ class Case:
         input_column = {port: len(self.flop_state) + k for k, port in enumerate(self.input_sources)}
         outputs = model.netlist.outputs
         observed_outputs = set(self.observed_outputs)
+        bypass, observe, direct = grader.__dict__.setdefault("collar", grader.collar_points())
+        bypass_sites = np.ascontiguousarray(np.repeat(np.array(bypass, dtype=np.int32), 2))
+        bypass_stuck = np.ascontiguousarray(np.tile(np.array([0, 1], dtype=np.int8), len(bypass)))
+        bypass_active = np.ones(len(bypass_sites), dtype=np.uint8)
         records = []
+        unknown_total = 0
+        unknown_patterns = 0
+        unknown_by_cause = collections.Counter()
+        collar_patterns = 0
 
         # The chain test, loaded twice so that the second load unloads the first
         for index in range(CHAIN_PATTERNS):
             records.append({"index": index, "source": "chain",
                             "load": ["".join(str(v) for v in values) for values in self.chain_values],
                             "capture": False, "inputs": "", "outputs": "",
-                            "unload": ["".join(str(v) for v in values) for values in self.chain_values]})
+                            "unload": ["".join(str(v) for v in values) for values in self.chain_values],
+                            "unknown_unload": 0, "unknown_causes": {}, "collar": {"bypass": 0, "observe": 0}})
 
         def text(hi, lo, bit):
             return "1" if (int(hi) >> bit) & 1 else "0" if (int(lo) >> bit) & 1 else "X"
 
         for start in range(0, len(self.bits), WORD):
             chunk = self.bits[start:start + WORD]
-            hi, lo, _ = self.pack(chunk)
+            hi, lo, mask = self.pack(chunk)
             read_hi, read_lo = self.sim.good(self.sources, hi, lo, self.read_nodes)
             flops = len(self.flop_capture)
+
+            # Unknown unload bits and their sources
+            unknown_rows = ~(read_hi[:flops] | read_lo[:flops]) & np.uint64(mask)
+            causes = self.unknown_causes(hi, lo, flops, unknown_rows) if unknown_rows.any() else {}
+            self.sim.good(self.sources, hi, lo, self.read_nodes)
+
+            # Read data bits that a register captures through a collar's bypass
+            sensitized = np.zeros(0, dtype=np.uint64)
+            if len(bypass_sites):
+                self.sim.set_observed(set(self.flop_capture.tolist()))
+                detect = self.sim.faults(bypass_sites, bypass_stuck, bypass_active, mask)
+                self.sim.set_observed(self.observed)
+                sensitized = detect[0::2] | detect[1::2]
             for row in range(chunk.shape[0]):
                 index = start + row + CHAIN_PATTERNS
                 values = chunk[row]
@@ -834,8 +955,24 @@ class Case:
                         expected.append(text(read_hi[flops + k], read_lo[flops + k], row))
                     else:
                         expected.append("X")
+                row_causes = {name: count for (bit, name), count in sorted(causes.items()) if bit == row}
+                row_unknown = sum(bits.count("X") for bits in unload)
+                if row_unknown != sum(row_causes.values()):
+                    raise RuntimeError(f"pattern {index}: {row_unknown} unknown unload bits but "
+                                       f"{sum(row_causes.values())} with a named source")
+                unknown_total += row_unknown
+                unknown_patterns += row_unknown > 0
+                unknown_by_cause.update(row_causes)
+                through = int(sum((int(word) >> row) & 1 for word in sensitized))
+                changed = 0
+                for flop in observe:
+                    after = text(read_hi[flop], read_lo[flop], row)
+                    changed += after != "X" and int(after) != int(values[flop])
+                collar_patterns += through + changed > 0
                 records.append({"index": index, "source": self.kinds[index], "load": load, "capture": True,
-                                "inputs": "".join(inputs), "outputs": "".join(expected), "unload": unload})
+                                "inputs": "".join(inputs), "outputs": "".join(expected), "unload": unload,
+                                "unknown_unload": row_unknown, "unknown_causes": row_causes,
+                                "collar": {"bypass": through, "observe": changed}})
         document = {
             "generator": "scripts/fault_grade.py",
             "netlist": source_name(grader.args.netlist),
@@ -846,9 +983,23 @@ class Case:
             "threads": grader.args.threads,
             "inputs": self.pattern_inputs,
             "outputs": outputs,
+            "unknown_unload_bits": unknown_total,
+            "unknown_by_cause": dict(unknown_by_cause.most_common()),
+            "collar_patterns": collar_patterns,
             "patterns": records,
         }
         (grader.out / f"patterns_{self.name}.json").write_text(json.dumps(document) + "\n")
+        unknown = {"total": unknown_total, "patterns": unknown_patterns,
+                   "by_cause": dict(unknown_by_cause.most_common())}
+        collar = {"bypass_cells": len(bypass), "observe_flops": len(observe),
+                  "registers_without_bypass": len(direct), "patterns": collar_patterns}
+        named = ", ".join(f"{name} {count}" for name, count in unknown_by_cause.most_common(5))
+        self.report(f"case {self.name}: {unknown_total} unknown unload bits in {unknown_patterns} patterns"
+                    + (f", most from {named}" if named else ""))
+        self.report(f"case {self.name}: {collar_patterns} of {len(records) - CHAIN_PATTERNS} capture patterns "
+                    f"capture through a memory collar ({len(bypass)} bypass cells, {len(observe)} observe flops, "
+                    f"{len(direct)} flops that take read data with no bypass)")
+        return unknown, collar
 
 
 def run_case(grader, case, engine, report):

@@ -274,14 +274,16 @@ void fault_sim(void *handle, int fault_count, const int32_t *site, const int8_t 
 
 // Sequential simulation of shift cycles, one faulty machine a bit (lane 0 is the good machine).
 // Each group of up to 63 faults evaluates only its own nodes, in order; every other node stays X.
-// detected gets a flag for each fault and watched node.
+// detected gets a flag for each fault and watched node, unknown a flag where the faulty machine gave an X
+// at a compared bit that the good machine knows.
 // States take their next values from the capture nodes; sources change by cycle as given.
 void shift_sim(void *handle, int state_count, const int32_t *state, const int32_t *next_state,
                int source_count, const int32_t *sources, int cycles, const int8_t *source_values,
                int watch_count, const int32_t *watch, const int8_t *compare, int initial,
                int group_count, const int32_t *group_faults, const int64_t *node_start, const int32_t *node_count,
                const int32_t *nodes,
-               const int32_t *site, const int8_t *stuck, uint8_t *detected, int8_t *good_trace, int threads) {
+               const int32_t *site, const int8_t *stuck, uint8_t *detected, uint8_t *unknown, int8_t *good_trace,
+               int threads) {
   Model *model = static_cast<Model *>(handle);
   threads = std::max(1, threads);
   Value start = initial == 1 ? Value{ALL, 0} : initial == 0 ? Value{0, ALL} : Value{0, 0};
@@ -299,6 +301,7 @@ void shift_sim(void *handle, int state_count, const int32_t *state, const int32_
     }
     for (int i = 0; i < state_count; i++) values[state[i]] = start;
     std::vector<uint64_t> found(watch_count, 0);
+    std::vector<uint64_t> lost(watch_count, 0);
     for (int cycle = 0; cycle < cycles; cycle++) {
       for (int i = 0; i < source_count; i++) {
         int8_t v = source_values[(size_t)cycle * source_count + i];
@@ -319,6 +322,7 @@ void shift_sim(void *handle, int state_count, const int32_t *state, const int32_
         if (!compare[(size_t)cycle * watch_count + i]) continue;
         uint64_t good_hi = (v.hi & 1) ? ALL : 0, good_lo = (v.lo & 1) ? ALL : 0;
         found[i] |= (good_hi & v.lo) | (good_lo & v.hi);
+        lost[i] |= (good_hi | good_lo) & ~(v.hi | v.lo);
       }
       for (int i = 0; i < state_count; i++) held[i] = values[next_state[i]];
       for (int i = 0; i < state_count; i++) {
@@ -331,7 +335,10 @@ void shift_sim(void *handle, int state_count, const int32_t *state, const int32_
       }
     }
     for (int f = first; f < last; f++) {
-      for (int i = 0; i < watch_count; i++) detected[(size_t)f * watch_count + i] = (found[i] >> (f - first + 1)) & 1;
+      for (int i = 0; i < watch_count; i++) {
+        detected[(size_t)f * watch_count + i] = (found[i] >> (f - first + 1)) & 1;
+        unknown[(size_t)f * watch_count + i] = (lost[i] >> (f - first + 1)) & 1;
+      }
       force_mask[site[f]] = force_hi[site[f]] = force_lo[site[f]] = 0;
     }
   };

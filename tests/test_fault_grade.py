@@ -14,29 +14,38 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "fault_grade.py"
 CASES = ROOT / "tests" / "cases" / "stuck_at"
 TIMEOUT_S = 120
-DONE = re.compile(r"^fault_grade: (?:\[[^\]]*\] )?done case ports: (\d+) faults, DT (\d+), UT (\d+), AU (\d+), "
-                  r"ND (\d+), test coverage [\d.]+%, \d+ patterns$")
+DONE = re.compile(r"^fault_grade: (?:\[[^\]]*\] )?done case ports: (\d+) faults, DT (\d+) \(DI (\d+)\), UT (\d+), "
+                  r"AU (\d+), ND (\d+), test coverage [\d.]+%, \d+ patterns, (\d+) unknown unload bits$")
 FAILED = re.compile(r"^fault_grade: (?:\[[^\]]*\] )?FAIL \S")
 
 # Counts worked out by hand at the top of each case netlist. A fault that changes the shift is credited to the
-# chain test alone. In clock_gate, scan_en/0 is detected in reality but not by the grader's rule, which gives it
-# AU shift; test_closed_gate_scan_enable keeps that miss.
+# chain test alone, by simulation or by implication (DI, a part of DT).
 TOTALS = {
     "redundant": {"total": 86, "DT": 78, "UT": 6, "AU": 2, "ND": 0},
     "tied": {"total": 82, "DT": 68, "UT": 12, "AU": 2, "ND": 0},
-    "clock_gate": {"total": 108, "DT": 92, "UT": 13, "AU": 3, "ND": 0},
-    "memory_x": {"total": 596, "DT": 50, "UT": 254, "AU": 292, "ND": 0},
+    "clock_gate": {"total": 108, "DT": 93, "UT": 13, "AU": 2, "ND": 0},
+    "memory_x": {"total": 596, "DT": 52, "UT": 254, "AU": 290, "ND": 0},
     "reconvergent": {"total": 196, "DT": 192, "UT": 2, "AU": 2, "ND": 0},
+    "shift_neutral": {"total": 84, "DT": 71, "UT": 2, "AU": 11, "ND": 0},
+}
+
+# Faults detected by implication, all of them DT chain
+IMPLIED = {
+    "redundant": set(),
+    "tied": set(),
+    "clock_gate": {"scan_en/0"},
+    "memory_x": {"scan_en/0", "u_bank0.hit[0]$_DFF_P_/SE/0"},
+    "reconvergent": set(),
+    "shift_neutral": set(),
 }
 
 REASONS = {
     "redundant": {"DT chain": 34, "DT capture": 44, "UT redundant": 6, "AU test_mode": 2},
     "tied": {"DT chain": 34, "DT capture": 34, "UT tied": 4, "UT blocked": 8, "AU test_mode": 2},
-    "clock_gate": {"DT chain": 57, "DT capture": 35, "UT tied": 2, "UT redundant": 11, "AU test_mode": 2,
-                   "AU shift": 1},
-    "memory_x": {"DT chain": 32, "DT capture": 18, "UT unused": 254, "AU memory": 288, "AU test_mode": 2,
-                 "AU shift": 2},
+    "clock_gate": {"DT chain": 58, "DT capture": 35, "UT tied": 2, "UT redundant": 11, "AU test_mode": 2},
+    "memory_x": {"DT chain": 34, "DT capture": 18, "UT unused": 254, "AU memory": 288, "AU test_mode": 2},
     "reconvergent": {"DT chain": 34, "DT capture": 158, "UT redundant": 2, "AU test_mode": 2},
+    "shift_neutral": {"DT chain": 42, "DT capture": 29, "UT redundant": 2, "AU shift": 5, "AU test_mode": 6},
 }
 
 # Chain faults that every case with the three-stage shift register shares
@@ -108,7 +117,7 @@ NAMED = {
         "u_ctrl.open$_DFF_P_/D/0": "DT capture",
         "u_ctrl.open$_DFF_P_/SE/0": "DT chain",
         "u_open_inv/A/1": "DT capture",
-        "scan_en/0": "AU shift",
+        "scan_en/0": "DT chain",
         "scan_en/1": "DT capture",
         "scan_mode/1": "AU test_mode",
         "clk/1": "DT chain",
@@ -120,7 +129,7 @@ NAMED = {
         "u_bank0_mask/Y/0": "AU memory",
         "u_bank0_mask/Y/1": "DT capture",
         "u_bank0.hit[0]$_DFF_P_/D/1": "DT capture",
-        "u_bank0.hit[0]$_DFF_P_/SE/0": "AU shift",
+        "u_bank0.hit[0]$_DFF_P_/SE/0": "DT chain",
         "u_bank0.hit[0]$_DFF_P_/CLK/0": "DT chain",
         "u_bank0.hit[0]$_DFF_P_/SE/1": "DT capture",
         "u_bank0.hit[0]$_DFF_P_/QN/1": "DT chain",
@@ -132,7 +141,7 @@ NAMED = {
         "u_bank0.u_key_ram0.u_macro/we_in/1": "AU memory",
         "u_bank0.u_key_ram0.u_macro/clk/0": "AU memory",
         "mem_in/1": "AU memory",
-        "scan_en/0": "AU shift",
+        "scan_en/0": "DT chain",
     },
     "reconvergent": {
         **SHIFT,
@@ -143,6 +152,21 @@ NAMED = {
         "u_high_a/A/1": "UT redundant",
         "tag[23]/1": "DT capture",
         "u_low/Y/1": "DT capture",
+    },
+    "shift_neutral": {
+        "scan_en/0": "AU shift",
+        "u_ctrl.same$_DFF_P_/SE/0": "UT redundant",
+        "u_ctrl.same$_DFF_P_/SE/1": "UT redundant",
+        "u_se_buf/A/0": "AU shift",
+        "u_se_buf/Y/0": "AU shift",
+        "u_mode_gate/SE/0": "AU shift",
+        "u_ctrl.masked$_DFF_P_/SE/0": "AU shift",
+        "u_ctrl.masked$_DFF_P_/SE/1": "DT capture",
+        "u_mode_gate/ENA/0": "DT capture",
+        "u_mode_gate/ENA/1": "AU test_mode",
+        "u_se_buf/Y/1": "AU test_mode",
+        "u_ctrl.gated$_DFF_P_/SE/0": "DT chain",
+        "u_ctrl.head$_DFF_P_/SE/0": "DT chain",
     },
 }
 
@@ -166,7 +190,7 @@ def read_faults(path):
     faults = {}
     for line in lines[1:]:
         fields = line.split("\t")
-        assert len(fields) == 8, line
+        assert len(fields) == 9, line
         name = f"{fields[0]}/{fields[1]}"
         assert name not in faults, f"{name} listed twice"
         faults[name] = fields
@@ -197,7 +221,8 @@ def test_totals(graded, case):
     match = DONE.match(lines[-1]) if lines else None
     assert match, f"unexpected last line: {lines[-1:]}"
     counts = [int(value) for value in match.groups()]
-    assert counts == [expected[key] for key in ("total", "DT", "UT", "AU", "ND")], lines[-1]
+    assert counts[:2] + counts[3:6] == [expected[key] for key in ("total", "DT", "UT", "AU", "ND")], lines[-1]
+    assert counts[2] == len(IMPLIED[case]), lines[-1]
 
     # Check the summary
     summary = json.loads((out / "summary_ports.json").read_text())
@@ -206,6 +231,8 @@ def test_totals(graded, case):
     collapsed = summary["collapsed"]
     assert collapsed["total"] == sum(collapsed[key] for key in ("DT", "UT", "AU", "ND"))
     assert collapsed["total"] <= expected["total"]
+    assert summary["detected_by_implication"]["uncollapsed"] == len(IMPLIED[case])
+    assert summary["detected_by_implication"]["collapsed"] <= len(IMPLIED[case])
 
     # Check the fault list
     faults = read_faults(out / "faults_ports.tsv")
@@ -278,13 +305,72 @@ def test_bad_input_fails(tmp_path, netlist, layout, word):
     assert word in failures[-1], failures[-1]
 
 
-# A listed miss: with scan_en stuck at 0, the gate behind the tie stays shut while shifting and the flops after it
-# copy its power-up value, so the unload cannot match. The grader credits a stopped clock only at clock pins and at
-# the test pin of a gate whose enable is tied low, so it gives this fault no credit.
-@pytest.mark.xfail(strict=True, reason="the chain test rule does not prove scan_en/0 of the clock_gate case")
+# With scan_en stuck at 0, the gate behind the tie stays shut while shifting and the flops after it copy its
+# power-up value, so the unload cannot match. The grader credits it by implication.
 def test_closed_gate_scan_enable(graded):
     status, lines, output, out = graded("clock_gate")
     assert status == 0, output[-3000:]
     rows = [line.split("\t") for line in (out / "faults_ports.tsv").read_text().splitlines()[1:]]
     classes = {f"{row[0]}/{row[1]}": f"{row[2]} {row[3]}" for row in rows}
     assert classes["scan_en/0"] == "DT chain"
+
+
+# Detected by implication are exactly the faults counted by hand; in shift_neutral the scan enables whose low
+# value the shift does not see must stay out, though each sits on the scan enable tree
+@pytest.mark.parametrize("case", IMPLIED)
+def test_implied_faults(graded, case):
+    status, lines, output, out = graded(case)
+    assert status == 0, output[-3000:]
+    faults = read_faults(out / "faults_ports.tsv")
+    implied = {name for name, fields in faults.items() if fields[8] == "DI"}
+    assert implied == IMPLIED[case]
+    for name, fields in faults.items():
+        expected = ("DS", "DI") if fields[2] == "DT" else ("-",)
+        assert fields[8] in expected, f"{name}: class {fields[2]} with subclass {fields[8]}"
+        if fields[8] == "DI":
+            assert fields[2:4] == ["DT", "chain"] and fields[7] == "0", f"{name}: {fields}"
+
+
+# Unknown unload bits are counted per pattern and named by their source
+def test_unknown_unload_bits(graded):
+    status, lines, output, out = graded("memory_x")
+    assert status == 0, output[-3000:]
+    patterns = json.loads((out / "patterns_ports.json").read_text())
+    summary = json.loads((out / "summary_ports.json").read_text())
+    counted = 0
+    for pattern in patterns["patterns"]:
+        bits = sum(chain.count("X") for chain in pattern["unload"])
+        assert pattern["unknown_unload"] == bits, pattern["index"]
+        assert sum(pattern["unknown_causes"].values()) == bits, pattern["index"]
+        assert set(pattern["unknown_causes"]) <= {"memory u_bank0.u_key_ram0.u_macro"}, pattern["unknown_causes"]
+        counted += bits
+    assert counted > 0
+    assert patterns["unknown_unload_bits"] == counted
+    assert summary["unknown_unload_bits"]["total"] == counted
+    assert summary["unknown_unload_bits"]["by_cause"] == {"memory u_bank0.u_key_ram0.u_macro": counted}
+    assert lines[-1].endswith(f", {counted} unknown unload bits")
+
+
+# Every capture of the collar case reads the bypass into key[0]; memory_x has no collar
+def test_memory_collar(graded):
+    status, lines, output, out = graded("collar")
+    assert status == 0, output[-3000:]
+    patterns = json.loads((out / "patterns_ports.json").read_text())
+    summary = json.loads((out / "summary_ports.json").read_text())
+    assert summary["memory_collar"]["bypass_cells"] == 1
+    assert summary["memory_collar"]["observe_flops"] == 1
+    assert summary["memory_collar"]["registers_without_bypass"] == 0
+    assert summary["unknown_unload_bits"]["total"] == 0
+    captures = [pattern for pattern in patterns["patterns"] if pattern["capture"]]
+    assert captures and all(pattern["collar"]["bypass"] == 1 for pattern in captures)
+    # observe[0] is the last cell of the chain
+    for pattern in captures:
+        changed = pattern["load"][0][-1] != pattern["unload"][0][-1]
+        assert pattern["collar"]["observe"] == int(changed), pattern["index"]
+    assert patterns["collar_patterns"] == summary["memory_collar"]["patterns"] == len(captures)
+
+    status, lines, output, out = graded("memory_x")
+    assert status == 0, output[-3000:]
+    summary = json.loads((out / "summary_ports.json").read_text())
+    assert summary["memory_collar"] == {"bypass_cells": 0, "observe_flops": 0, "registers_without_bypass": 0,
+                                        "patterns": 0}

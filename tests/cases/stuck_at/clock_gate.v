@@ -60,9 +60,8 @@
 // Total 108: DT 93 (58 chain, 35 capture), UT 13 (2 tied, 11 redundant),
 // AU 2 (test_mode), ND 0.
 //
-// The grader credits a lost pulse only at a clock pin or at the test pin of a gate whose enable is tied
-// low, so it does not prove scan_en/0 and gives it AU shift: DT 92 (57 chain), AU 3 (2 test_mode, 1 shift).
-// test_fault_grade.py keeps this as a failing test.
+// The grader's simulation leaves the value of closed unknown under scan_en/0, so
+// it credits that fault by implication (DI, one of the 58 chain).
 module tme (a,
     clk,
     scan_en,

@@ -18,8 +18,8 @@
 //   D is 0 or X, so they need a known rd_out[0].                     6 AU memory
 //   rd_out[0] of the macro, both values                              2 AU memory
 //   hit[0]/SE/1: with hit[0] = 0 the good next value is a known 1.    1 DT capture
-//   hit[0]/SE/0: while shifting hit[0] stores !(X & hit[0]), which is
-//   X from the first 1 on. In capture it needs scan_en = 1.          1 AU test_mode
+//   hit[0]/SE/0: while shifting hit[0] stores !(X & hit[0]) in place
+//   of head's value, which is X from the first 1 on.                 1 DT chain
 //   hit[0] CLK, SI and QN                                            6 DT chain
 // Memory macro:
 //   rd_out[1] to rd_out[127] drive nothing.                        254 UT unused
@@ -33,15 +33,17 @@
 //   scan_en/1                                                        1 DT capture
 //   clk, scan_in[0], scan_out[0], scan_mode/0, gate A, Y and B/0    12 DT chain
 //   scan_mode/1 and gate B/1                                         2 AU test_mode
-//   scan_en/0: hit[0] takes its X D, tail copies it, the unload is X. 1 AU test_mode
+//   scan_en/0: hit[0] takes its X D, tail copies it, the unload is X. 1 DT chain
 // The clk pin of the macro is read as a memory input like the others. The chain
 // test is read as in clock_gate.v: a flop without pulses holds its power-up value.
 //
-// Total 596: DT 50 (32 chain, 18 capture), UT 254 (unused), AU 292 (288 memory,
-// 4 test_mode), ND 0.
+// Total 596: DT 52 (34 chain, 18 capture), UT 254 (unused), AU 290 (288 memory,
+// 2 test_mode), ND 0.
 //
-// The grader names the cause of the two faults that change the shift (hit[0] SE/0 and scan_en/0) shift,
-// not test_mode: 2 AU shift and 2 AU test_mode.
+// hit[0]/SE/0 and scan_en/0 are detected by implication (DI): the chain loses
+// its value at hit[0], and the unload is right only if rd_out[0] follows the
+// stream in the last shift cycles, which no simulation with an unknown memory
+// output can rule out. Without the rule both are AU shift.
 module tme (clk,
     mem_in,
     scan_en,
