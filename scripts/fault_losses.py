@@ -10,7 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import fault_model as fm  # noqa: E402
 
-COLUMNS = ("site", "stuck", "class", "reason", "representative", "unit", "spare", "pattern")
+COLUMNS = ("site", "stuck", "class", "reason", "representative", "unit", "spare", "pattern", "subclass")
 
 
 def report(message):
@@ -58,6 +58,7 @@ def main():
         report("FAIL the fault list has no header of the grader's columns")
         return 1
     causes = collections.Counter()
+    implied = collections.Counter()
     units = collections.Counter()
     unit_totals = collections.Counter()
     total = 0
@@ -66,12 +67,17 @@ def main():
         if len(fields) != len(COLUMNS):
             report(f"FAIL line {number} has {len(fields)} fields")
             return 1
-        site, stuck, klass, reason, _, unit, spare, _ = fields
+        site, stuck, klass, reason, _, unit, spare, _, subclass = fields
         if klass not in ("DT", "UT", "AU", "ND"):
             report(f"FAIL line {number}: unknown class {klass}")
             return 1
+        if subclass not in (("DS", "DI") if klass == "DT" else ("-",)):
+            report(f"FAIL line {number}: subclass {subclass} with class {klass}")
+            return 1
         total += 1
         unit_totals[unit] += 1
+        if subclass == "DI":
+            implied[where(site, masters, cells)] += 1
         if klass == "DT":
             continue
         place = "free spare" if spare == "free" else where(site, masters, cells)
@@ -88,6 +94,15 @@ def main():
         mark = " *" if 100.0 * count / total > args.threshold else ""
         print(f"{klass:5} {reason:10} {place:22} {count:8d} {100.0 * count / total:6.2f}%{mark}")
     print(f"\n* more than {args.threshold}% of all faults\n")
+
+    # Detected by implication, counted as detected above
+    credited = sum(implied.values())
+    print(f"{credited} faults detected by implication (DI, {100.0 * credited / total:.2f}%), included in DT\n")
+    if credited:
+        print(f"{'where':22} {'faults':>8} {'share':>7}")
+        for place, count in sorted(implied.items(), key=lambda item: -item[1]):
+            print(f"{place:22} {count:8d} {100.0 * count / total:6.2f}%")
+        print()
     print(f"{'unit':22} {'class':5} {'reason':10} {'faults':>8} {'of unit':>8}")
     for (unit, klass, reason), count in sorted(units.items(), key=lambda item: -item[1]):
         if 100.0 * count / total > args.threshold / 4:

@@ -37,3 +37,18 @@ def test_missing_header_fails():
     result = run("no_header.tsv")
     assert result.returncode == 1
     assert "FAIL the fault list has no header" in result.stdout
+
+
+def test_implied_apart():
+    result = run("implied.tsv")
+    assert result.returncode == 0
+    assert "4 faults, 1 not detected (25.00%)" in result.stdout
+    assert "2 faults detected by implication (DI, 50.00%), included in DT" in result.stdout
+    assert "scan flop SE                  1  25.00%" in result.stdout
+    assert "port                          1  25.00%" in result.stdout
+
+
+def test_implied_undetected_fails():
+    result = run("implied_lost.tsv")
+    assert result.returncode == 1
+    assert "fault_losses: FAIL line 3: subclass DI with class AU" in result.stdout
