@@ -402,7 +402,7 @@ def load_patterns(path, design):
     return data
 
 
-def select_patterns(data, count, topoff, selection):
+def select_patterns(data, count, topoff, selection, collar_floor=0):
     patterns = data["patterns"]
     if selection:
         chosen = set()
@@ -415,7 +415,49 @@ def select_patterns(data, count, topoff, selection):
     missing = sorted(index for index in chosen if index >= len(patterns) or index < 0)
     if missing:
         raise InputError(f"patterns {missing[:5]} are not in the pattern file ({len(patterns)} patterns)")
+
+    # Add the next patterns that capture through a memory collar until the floor holds
+    if collar_floor and not selection:
+        held = sum(1 for index in chosen if through_collar(patterns[index]))
+        for pattern in patterns:
+            if held >= collar_floor:
+                break
+            if pattern["index"] not in chosen and through_collar(pattern):
+                chosen.add(pattern["index"])
+                held += 1
     return sorted(chosen)
+
+
+# A capture goes through a memory collar when a register takes the value of a collar's bypass (the grader sees the
+# capture change when it flips the bypass output), or when an observe flip-flop captures a value other than its load
+def through_collar(pattern):
+    counts = pattern.get("collar")
+    if not pattern["capture"]:
+        return False
+    if not isinstance(counts, dict) or not all(isinstance(counts.get(key), int) for key in ("bypass", "observe")):
+        raise InputError(f"pattern {pattern['index']} has no memory collar count")
+    return counts["bypass"] + counts["observe"] > 0
+
+
+def collar_count(design, data, indices):
+    """Patterns that capture through a memory collar, checking the grader's observe count against the load."""
+    observe = [(number, position) for number, chain in enumerate(design.chains)
+               for position, cell in enumerate(chain["cells"]) if ".observe[" in cell["name"]]
+    patterns = bits = flops = 0
+    for index in indices:
+        pattern = data["patterns"][index]
+        if not pattern["capture"]:
+            continue
+        changed = sum(1 for number, position in observe
+                      if pattern["unload"][number][position].upper() in "01"
+                      and pattern["unload"][number][position] != pattern["load"][number][position])
+        if changed != pattern["collar"]["observe"]:
+            raise InputError(f"pattern {index}: {changed} observe flip-flops capture a new value, the pattern file "
+                             f"says {pattern['collar']['observe']}")
+        patterns += through_collar(pattern)
+        bits += pattern["collar"]["bypass"]
+        flops += changed
+    return patterns, bits, flops, len(observe)
 
 
 def flip(bit):
@@ -842,6 +884,8 @@ def main():
     parser.add_argument("--count", type=int, default=64, help="number of patterns to apply from the first")
     parser.add_argument("--topoff", type=int, default=4, help="number of top-off patterns to add to them")
     parser.add_argument("--select", help="pattern indices instead, for example 0-9,70")
+    parser.add_argument("--collar-floor", type=int, default=0,
+                        help="capture patterns through a memory collar that the applied patterns must hold")
     parser.add_argument("--faults", help="faults to force, each with the pattern that should detect it")
     parser.add_argument("--flip-check", action="store_true",
                         help="also flip one expected unload bit in a copy of the patterns and expect a failure")
@@ -888,7 +932,7 @@ def main():
                 raise InputError(f"the {label} was made from another netlist (sha256 {value}, this one {digest})")
         design = Design(netlist, chain_map)
         data = load_patterns(args.patterns, design)
-        indices = select_patterns(data, args.count, args.topoff, args.select)
+        indices = select_patterns(data, args.count, args.topoff, args.select, args.collar_floor)
         sources = {}
         for index in indices:
             source = data["patterns"][index]["source"]
@@ -898,6 +942,16 @@ def main():
                f"{len(data['patterns'])} patterns ({mix})")
         if args.select is None and args.topoff > 0 and "topoff" not in sources:
             report("note: the pattern file has no top-off patterns")
+        if args.collar_floor:
+            collared, bits, flops, observe = collar_count(design, data, indices)
+            captures = sum(1 for index in indices if data["patterns"][index]["capture"])
+            report(f"memory collar: {collared} of {captures} capture patterns capture through a collar "
+                   f"({bits} read data bits from a bypass, {flops} new values in {observe} observe flip-flops), "
+                   f"floor {args.collar_floor}")
+            if collared < args.collar_floor:
+                report(f"FAIL memory collar: {collared} capture patterns through a collar, under the floor of "
+                       f"{args.collar_floor}")
+                return 1
         model_files, directions = build_models(netlist.masters(), liberty_dir, writer, out)
     except (InputError, KeyError, ValueError, TypeError, json.JSONDecodeError) as error:
         kind = "input" if isinstance(error, InputError) else type(error).__name__

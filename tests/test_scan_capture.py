@@ -150,3 +150,39 @@ def test_unparsed_netlist_line_fails(tmp_path):
     result = run(tmp_path, netlist=netlist)
     assert result.returncode == 2
     assert "cannot parse 'always @(a) b = a;'" in last_line(result)
+
+
+# With the grader's collar counts, selection adds capture patterns through a memory collar until the floor holds.
+# The small case has no memory, so the counts below are set by hand to try the selection and the floor.
+def with_collar(tmp_path, counts):
+    data = json.loads((CASE / "patterns.json").read_text())
+    for pattern in data["patterns"]:
+        pattern["collar"] = {"bypass": counts.get(pattern["index"], 0), "observe": 0}
+    path = tmp_path / "patterns.json"
+    path.write_text(json.dumps(data))
+    return path
+
+
+def test_collar_floor_selects_patterns(tmp_path):
+    patterns = with_collar(tmp_path, {3: 2, 4: 1})
+    result = run(tmp_path, "--count", "3", "--topoff", "0", "--collar-floor", "1", patterns=patterns)
+    assert result.returncode == 0
+    assert "applying 4 of 5 patterns (1 chain, 2 random, 1 topoff)" in result.stdout
+    assert ("memory collar: 1 of 3 capture patterns capture through a collar (2 read data bits from a bypass, "
+            "0 new values in 0 observe flip-flops), floor 1") in result.stdout
+    assert last_line(result).startswith("scan_capture_sim: PASS 4 patterns")
+
+
+def test_collar_floor_fails(tmp_path):
+    patterns = with_collar(tmp_path, {4: 1})
+    result = run(tmp_path, "--collar-floor", "2", patterns=patterns)
+    assert result.returncode == 1
+    assert "memory collar: 1 of 4 capture patterns capture through a collar" in result.stdout
+    assert last_line(result) == ("scan_capture_sim: FAIL memory collar: 1 capture patterns through a collar, "
+                                 "under the floor of 2")
+
+
+def test_collar_count_missing_fails(tmp_path):
+    result = run(tmp_path, "--collar-floor", "1")
+    assert result.returncode == 2
+    assert last_line(result) == "scan_capture_sim: FAIL input: pattern 1 has no memory collar count"
