@@ -258,6 +258,7 @@ scan-check:
 	$(SCAN_CHECK) $(SCAN_NETLIST)
 
 # Scan capture of the routed netlist with the stuck-at grader's patterns, then the three inputs that must fail
+# At least 16 of the applied patterns must capture through a memory collar; the selection adds them as needed.
 # Both are exported because the small capture case in the tests runs the same simulator and cell model writer.
 # The simulator's compile takes every core it finds (822% CPU on the routed netlist), so --build-threads 3
 # keeps the whole run within four cores (372%).
@@ -269,7 +270,7 @@ CAPTURE_FAULTS ?= $(STUCK_AT_DIR)/faults_sample_ports.json
 .PHONY: scan-capture
 scan-capture:
 	python3 scripts/scan_capture_sim.py --netlist $(CAPTURE_NETLIST) --chains $(STUCK_AT_DIR)/chain_map.json \
-	  --patterns $(STUCK_AT_DIR)/patterns_ports.json --count 64 --faults $(CAPTURE_FAULTS) \
+	  --patterns $(STUCK_AT_DIR)/patterns_ports.json --count 64 --collar-floor 16 --faults $(CAPTURE_FAULTS) \
 	  --flip-check --reverse-check --out $(BUILD)/scan_capture
 
 # Idle-to-full standard-cell power of the routed netlist at SS, from the workload on four simulator threads
