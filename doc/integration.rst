@@ -459,13 +459,69 @@ for the same patterns.
        each cell in order from ``scan_in`` and its inversion from ``scan_in``
        and to ``scan_out``
    * - ``faults_ports.tsv``, ``faults_held.tsv``
-     - every fault with its class, reason, equivalence class, unit and the
-       first pattern that detects it
+     - every fault with its class, reason, equivalence class, unit, the
+       first pattern that detects it and, for a detected fault, its subclass
+       (``DS`` by simulation, ``DI`` by implication)
 
 The first two patterns of each file are the chain test: a ``0011`` stream
 loaded twice without a capture. The scan data in the STIL is listed in shift
 order, first bit first; a chain shorter than the longest takes its load in the
 last cycles and gives its unload in the first.
+
+A fault that changes the shift is graded on the chain test alone, because the
+capture patterns take the load and the unload as working. The grader
+simulates the chain test from an unknown power-up state, with the data inputs
+and the memory outputs unknown while shifting. A fault that this simulation
+shows as a wrong value at a compared unload bit is detected by simulation.
+Many faults on the scan paths only turn the unload unknown in that
+simulation, although a tester sees them. A scan enable stuck low is the usual
+case. The flip-flop then takes D in place of SI, and D often holds the
+flip-flop's own unknown start value or depends on an unknown input. The grader
+credits a fault as detected by implication (``DI``) when all of these hold:
+
+* It sits on the scan enable tree at the value that holds a scan enable pin
+  low, or on a scan path at either value. The scan enable tree is the
+  ``scan_en`` port, the buffers and inverters from it, and the SE pins of the
+  scan flip-flops and clock gates. A scan path runs from ``scan_in`` or a
+  cell's output to the next SI or to ``scan_out``, through the buffers,
+  inverters and gates that pass it while shifting.
+* On the scan enable tree, it reaches a pin whose low value breaks the shift.
+  The SE pin of a flip-flop whose D is the same signal as its SI does not
+  count, because the flip-flop still shifts correctly. Nor does the SE pin of
+  a clock gate whose functional enable is 1 throughout the shift, because the
+  gate still passes every pulse. A buffer of the tree whose loads are only
+  such pins is not credited either.
+* The chain test's simulation shows an unknown value at one or more compared
+  unload bits whose good value is known.
+
+The last condition is the check that keeps the rule honest. A fault whose
+unload the simulation shows known and right at every compared bit is never
+credited, wherever it sits. This also holds for a flip-flop whose D equals SI
+only through logic that the shift holds transparent, and for a stuck scan
+enable whose inversions cancel along a chain. The test case
+``shift_neutral`` holds both, and a rule that credits them fails its test.
+
+The credit rests on one assumption, that an unknown value does not repeat
+the ``0011`` stream at the place where the chain lost it. A flip-flop that
+holds its unknown start value meets it for certain, since the chain after it
+unloads one value throughout. A value from a data input meets it as well
+with the ports accessible, since the protocol holds those inputs low while
+shifting, and with the ports held the rule takes the same of the NIC. With the
+memory collars the read data in scan mode is the write data, so no memory
+output takes part.
+
+``DI`` faults count as detected in the fault coverage and in the test
+coverage, and the summary and the losses report (``fault_losses.py``) give
+them apart.
+
+The grader also counts the unknown (``X``) bits of each pattern's expected
+unload, which the tester masks, and names the source of each one: the memory,
+held input or open pin whose unknown value reaches the flip-flop. The count is
+in each pattern of the pattern file (``unknown_unload``), in the file's total
+and in the summary (``unknown_unload_bits``). A bit whose source cannot be
+named stops the grader. Release 1.4's patterns hold 671,892 such bits in the
+accessible case, in 1,710 patterns, all from the memories' read data. With the
+memory collars there are none.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +596,8 @@ each (ports accessible):
      - 6,201 (1.81%)
      - None in the design. Such a flip-flop holds its start value while
        shifting, which a tester sees, but the grader's chain-test rule
-       proves it only for stopped clocks. A rule that tracks a held unknown
-       value as one constant would credit them, at no cell cost.
+       proved it only for stopped clocks. The grader now credits these
+       faults by implication (``DI``), as described above.
    * - Free spare cells, outputs open (UT ``unused``)
      - 3,776 (1.11%)
      - None: they wait for metal-only changes. Untestable faults do not
@@ -596,6 +652,15 @@ shows that capture works through the root and local clock gates, the AXI
 gate, the reset bypass and the logic around the memories in these patterns.
 It does not show timing, since the simulation has no delays, the memories'
 own behaviour, or the patterns that were not simulated.
+
+With the memory collars, ``make scan-capture`` also adds further patterns
+until 16 of those applied capture through a collar, prints that count and
+fails below 16. A pattern captures through a memory collar when a flip-flop
+clocked in the capture takes read data from a collar's bypass, so that its
+expected value changes when the grader flips the bypass cell's output, or
+when an observe flip-flop captures a value other than its load. The grader
+writes this count for each pattern, and the simulation checks the observe
+part against the pattern's own load and unload.
 
 Spare cells
 -----------
