@@ -521,7 +521,8 @@ in each pattern of the pattern file (``unknown_unload``), in the file's total
 and in the summary (``unknown_unload_bits``). A bit whose source cannot be
 named stops the grader. Release 1.4's patterns hold 671,892 such bits in the
 accessible case, in 1,710 patterns, all from the memories' read data. With the
-memory collars there are none.
+memory collars the accessible case has none, and with the ports held the
+unknown bits come from the held inputs alone.
 
 .. list-table::
    :header-rows: 1
