@@ -13,5 +13,3 @@ source [file join $constraints derates.sdc]
 source [file join $constraints boundary.sdc]
 source [file join $constraints ports_func.sdc]
 source [file join $constraints resets.sdc]
-# The resets keep their hold check here, unlike in the func mode, because scan capture drives them as clocked inputs
-# into the first synchronizer stages, and the flow, which holds scan_mode low, must pad those paths for it.

@@ -12,7 +12,3 @@ source [file join $constraints derates.sdc]
 source [file join $constraints boundary.sdc]
 source [file join $constraints ports_func.sdc]
 source [file join $constraints resets.sdc]
-
-# The first synchronizer stage resolves a reset change that lands in its hold window, so that path has no hold check.
-# Scan shift holds both resets inactive, and scan capture times them as clocked inputs of its own budget.
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

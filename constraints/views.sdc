@@ -15,6 +15,3 @@ set_load 5 [all_outputs]
 
 source [file join $constraints ports_func.sdc]
 source [file join $constraints resets.sdc]
-
-# The first synchronizer stage resolves a reset change that lands in its hold window, so that path has no hold check.
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
