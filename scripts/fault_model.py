@@ -314,8 +314,9 @@ class Netlist:
         high, low, names = match.groups()
         result = []
         for name in names.split(","):
+            escaped = name.strip().startswith("\\")
             name = clean(name)
-            if not re.match(NAME + "$", name) and not name.startswith("\\"):
+            if not re.match(NAME + "$", name) and not escaped:
                 raise ModelError(f"{self.path}: cannot parse {kind} declaration '{text[:60]}'")
             if high is None:
                 result.append(name)

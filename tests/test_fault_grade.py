@@ -374,3 +374,27 @@ def test_memory_collar(graded):
     summary = json.loads((out / "summary_ports.json").read_text())
     assert summary["memory_collar"] == {"bypass_cells": 0, "observe_flops": 0, "registers_without_bypass": 0,
                                         "patterns": 0}
+
+
+# A kept net of a wrapper comes out as an escaped name that holds its bit, which the reader must take whole
+ESCAPED_NETLIST = """module top (a, y);
+  input a;
+  output y;
+  wire \\u_ram.kept[0] ;
+  BUFx2_ASAP7_75t_R \\u_ram.buffer  (.A(a), .Y(\\u_ram.kept[0] ));
+  BUFx2_ASAP7_75t_R out (.A(\\u_ram.kept[0] ), .Y(y));
+endmodule
+"""
+
+
+def test_escaped_wire_declaration(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import fault_model
+    path = tmp_path / "escaped.v"
+    path.write_text(ESCAPED_NETLIST)
+    netlist = fault_model.Netlist(path)
+    nets = {net for _, _, pins in netlist.instances for pin_nets in pins.values() for net in pin_nets}
+    assert "u_ram.kept[0]" in nets
+    path.write_text(ESCAPED_NETLIST.replace("wire \\u_ram.kept[0] ;", "wire u_ram.kept[0] ;"))
+    with pytest.raises(fault_model.ModelError, match="cannot parse wire declaration"):
+        fault_model.Netlist(path)
