@@ -215,8 +215,11 @@ def window_activity(vcd, windows):
         raise CheckError("the activity dump ends before a power window")
 
     # Name each bit as the netlist does
+    # An escaped name, such as a kept net that holds its bit, comes without its backslash, as the timer names it.
     bit_names = {}
     for ident, name in names.items():
+        if name.startswith("\\"):
+            name = name[1:].strip()
         width = widths.get(ident, 1)
         for bit in range(width):
             bit_names[(ident, bit)] = name if width == 1 else f"{name}[{width - 1 - bit}]"
