@@ -18,7 +18,6 @@ CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 MODES = ("func", "shift")
 GROUPS = ("arr_in", "arr_out", "post_in", "post_out", "res_in", "res_out", "s_axi_in", "s_axi_out", "axi_phase",
           "resets", "scan_in", "scan_out")
-SIDES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
 SUPPLY_WIDTH_UM = 1.8
 SUPPLY_PITCH_UM = 5.6
 # Checks that a Liberty model cannot carry, so its slack differs from flat timing by design
@@ -140,21 +139,32 @@ def read_die(path):
 
 
 def planned_sides():
+    # The plan is release 1.2's pin table, which the layout keeps: each signal pin's edge and layer
+    table = need(ROOT / "flow/pins_release_1_2.txt").read_text()
+    size = re.search(r"^size\s+(\S+)\s+(\S+)\s*$", table, re.M)
+    if not size:
+        raise CheckError("flow/pins_release_1_2.txt gives no size")
+    width, height = float(size.group(1)), float(size.group(2))
     sides = {}
-    text = need(ROOT / "flow/pins.tcl").read_text()
-    for region, names in re.findall(r"set_io_pin_constraint\s+-region\s+(\w+):\*\s+-pin_names\s+\{([^}]*)\}", text):
-        for pattern in names.split():
-            sides[pattern] = SIDES[region]
-    if not sides:
-        raise CheckError("flow/pins.tcl has no set_io_pin_constraint")
-    settings = need(ROOT / "flow/config.mk").read_text()
     layers = {}
-    for axis, sides_of_axis in (("H", ("west", "east")), ("V", ("north", "south"))):
-        match = re.search(rf"^export\s+IO_PLACER_{axis}\s*=\s*(\S+)", settings, re.M)
-        if not match:
-            raise CheckError(f"flow/config.mk sets no IO_PLACER_{axis}")
-        for side in sides_of_axis:
-            layers[side] = match.group(1)
+    for line in table.splitlines():
+        fields = line.split()
+        if not fields or fields[0] != "pin":
+            continue
+        if len(fields) != 9:
+            raise CheckError(f"flow/pins_release_1_2.txt: cannot read '{line}'")
+        _, name, _, use, layer, x0, y0, x1, y1 = fields
+        if use in ("power", "ground"):
+            continue
+        x0, y0, x1, y1 = (float(value) for value in (x0, y0, x1, y1))
+        edges = [side for side, touches in (("west", x0 <= 0), ("east", x1 >= width), ("south", y0 <= 0),
+                                             ("north", y1 >= height)) if touches]
+        if len(edges) != 1:
+            raise CheckError(f"flow/pins_release_1_2.txt: pin {name} touches {len(edges)} die edges")
+        sides[name] = edges[0]
+        layers[name] = layer
+    if not sides:
+        raise CheckError("flow/pins_release_1_2.txt holds no signal pin")
     return sides, layers
 
 
@@ -177,7 +187,7 @@ def check_lef(lef, die_def, netlist):
     if abs(size[0] - width) > 0.0005 or abs(size[1] - height) > 0.0005:
         findings.append(f"macro size {size[0]} x {size[1]} um differs from the die {width} x {height} um")
 
-    # Signal pins: one for each port bit, with the netlist's direction, on the planned side and layer
+    # Signal pins: one for each port bit, with the netlist's direction, on the side and layer of release 1.2's table
     ports = dict(bits(netlist_ports(netlist)))
     sides, layers = planned_sides()
     signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -191,10 +201,7 @@ def check_lef(lef, die_def, netlist):
             continue
         if pin["direction"] != ports[name].upper():
             findings.append(f"pin {name} is {pin['direction']}, the netlist has {ports[name]}")
-        base = name.split("[")[0]
-        plan = [side for pattern, side in sides.items()
-                if re.fullmatch(pattern.replace("[", r"\[").replace("]", r"\]").replace("*", ".*"), name)
-                or re.fullmatch(pattern.replace("*", ".*"), base)]
+        plan = [sides[name]] if name in sides else []
         if not pin["shapes"]:
             findings.append(f"pin {name} has no shape")
             continue
@@ -207,11 +214,11 @@ def check_lef(lef, die_def, netlist):
             placed.setdefault(edges[0], 0)
             placed[edges[0]] += 1
             if len(plan) != 1:
-                findings.append(f"pin {name} has no planned side in flow/pins.tcl")
+                findings.append(f"pin {name} is not in release 1.2's pin table")
             elif edges[0] != plan[0]:
                 findings.append(f"pin {name} is on the {edges[0]} edge, planned {plan[0]}")
-            if layer != layers[edges[0]]:
-                findings.append(f"pin {name} is on {layer}, the {edges[0]} edge uses {layers[edges[0]]}")
+            if name in layers and layer != layers[name]:
+                findings.append(f"pin {name} is on {layer}, release 1.2's pin table has {layers[name]}")
     report("LEF signal pins by edge: " + ", ".join(f"{side} {count}" for side, count in sorted(placed.items())))
 
     # Obstructions over the whole block on every routing layer that it uses
