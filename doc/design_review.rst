@@ -9,7 +9,10 @@ engine specification already contains the fixes of those thirteen rows. Row 14
 comes from the register change of release 1.3, and its fix is stated in the
 Tag-matching engine interface, sections Posts and Registers. Row 15 comes from
 the test integration of release 1.4, and its fix is stated in the interface,
-section Scan test, and in the specification, section Stuck-at test.
+section Scan test, and in the specification, section Stuck-at test. Rows 16
+to 21 come from release 1.4's stuck-at figures and from the layouts of
+releases 1.2 and 1.3, and release 2.0, a new layout in the same outline and
+pins, holds their fixes (run record ``r25_release_2_0``).
 
 Each row names what covers it now. Tests are the testbench runs
 (``test=NAME``), which pass on the RTL in the sign-off bench check and again on
@@ -219,3 +222,64 @@ Results.
        ``r24_release_1_4``), the grader's tests on hand-counted netlists, the
        capture simulation's three failing inputs
      - passes; coverage aim missed
+   * - 16
+     - 7.98% of all faults were ATPG-untestable around the memories: their
+       outputs were unknown and their inputs unobserved in the test, so the
+       logic fed by the read data, the logic that reaches only memory inputs
+       and the memory pins could not be tested.
+     - serious
+     - A test collar in each memory wrapper: in scan mode the read data is
+       the memory's write data, and XOR trees take the enables, addresses and
+       mask to 20 observe flip-flops. Kept nets hold the collar's taps and
+       choice at the macro's pins. The function with ``scan_mode`` low is
+       release 1.3's.
+     - ``make stuck-at`` (losses by cause), ``make equiv-release-1-3`` and
+       its inverted-bypass check, the locked bench
+     - passes; coverage 97.13%, aim of 98% missed (run record ``r25_release_2_0``)
+   * - 17
+     - 1.62% of all faults, scan enables stuck low on scan flip-flops and
+       clock gates, were counted ATPG-untestable though a chain test shows
+       them.
+     - minor
+     - The grader classes faults that the chain test breaks as detected by
+       implication (DI): a scan enable stuck at its capture value, the
+       scan-in pins and the chain nets, except where the chain still shifts
+       correctly.
+     - the grader's hand-counted netlists, one of which fails when the rule
+       over-credits; the former strict xfail passes by the rule
+     - passes
+   * - 18
+     - The banks' 584 read registers captured the memories' unknown read data
+       in about half of the capture patterns (671,892 unknown unload bits).
+     - serious
+     - The collar's bypass (row 16).
+     - the grader's count of unknown unload bits in every pattern
+     - passes; no unknown unload bit with the ports accessible
+   * - 19
+     - No sign-off mode had ``scan_mode`` high and ``scan_en`` low, so the
+       reset bypass, the clock gates' test enables, the AXI gate and the
+       collars were never timed in capture.
+     - serious
+     - A third sign-off mode, ``capture``, at 10 ns with the resets and
+       ``axi_phase`` driven by the patterns. It found the reset ports missing
+       hold at their first synchronizer stages, so the flow's constraints now
+       keep that hold check and pad those paths.
+     - sign-off slack in the ``capture`` mode at SS, TT and FF
+     - passes; capture setup +6.57 ns at SS, hold +9.2 ps at FF
+   * - 20
+     - The memory clock leads were off their derivation: lane 0's meta memory
+       by -13 to -14 ps and lane 1's memories by +12 to +18 ps.
+     - minor
+     - The leads were derived again on release 2.0's trial layouts, and the
+       search for each memory's feeder times sixteen tree nets and every
+       buffer size on the nearest early and late ones.
+     - ``make memory-lead`` on the release layout
+     - open; no pin lands within 10 ps of the release layout's derivation, each listed with its reason in ``r25_release_2_0``
+   * - 21
+     - After release 1.3 took 35 spares, a logic cell around the control
+       registers and the match stage could be 28 to 33 um from a free spare
+       of some types.
+     - minor
+     - The new layout places all 65 clusters afresh, with every spare free.
+     - ``make spare-report``, largest distance to a free spare of each type
+     - passes; 16.4 um to a free cell of every type

@@ -7,6 +7,30 @@ views. The behaviour at the ports and registers is given in the Tag-matching
 engine interface document, and the design in the Tag-matching engine
 specification.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of every layer, in release 1.2's outline and
+with release 1.2's pins. It adds a test collar at each memory, a chain-test
+rule in the grader and a third sign-off mode, ``capture``, so that the
+stuck-at test reaches the memories' logic and the capture cycle is timed. The
+function with ``scan_mode`` low is release 1.3's, the register map and the
+interface are unchanged, and ``ID`` still reads 0x544D0002. If you already
+integrate release 1.3 or 1.4, this is what changes:
+
+* Take anew: the GDS, the netlist, the SPEF, the Liberty models (now also for
+  the ``capture`` mode), the SDC files (now also ``tme_capture.sdc``), the
+  STIL patterns and the chain map. The base layers, the cells and the clock
+  tree are new, so no mask of release 1.2 to 1.4 serves.
+* Keep: the outline, 142.236 x 211.680 um, and every pin's name, layer and
+  rectangle. ``make pin-check`` compares the abstract's pins with release
+  1.2's, so your placement of the two macros and your routing to them stay.
+* Test: the memories' read data and inputs now take part in the stuck-at
+  test (section Test). The memories themselves have no test access in this
+  release. No port or register reaches them from outside the macro, so they
+  cannot be tested by a built-in self-test at the NIC. The specification,
+  section Memories, says where a later memory self-test would attach.
+
 Release 1.4
 -----------
 
@@ -319,9 +343,9 @@ each input and that each output sees 5 fF.
 Hold margin
 -----------
 
-The block leaves at least 6.0 ps of hold slack at FF in both modes, over the
-8 ps hold uncertainty of its constraints (+8.8 ps at worst on the released
-layout). The margin is there for flat timing of the NIC: with both copies and
+The block leaves at least 6.0 ps of hold slack at FF in every mode, over the
+8 ps hold uncertainty of its constraints (+9.2 ps at worst on release 2.0's
+layout, in the shift and capture modes). The margin is there for flat timing of the NIC: with both copies and
 the top read together, hold inside a block of this kit and size read 4 to
 6 ps worse than in the block alone (the sign-off command's notes on closing,
 section "asap7, at 20,000 cells and more"), so a block that only just met hold
@@ -378,7 +402,8 @@ Test
 ----
 
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-9,782 flip-flops in all, the 64 spare flip-flops among them. You shift them on ``clk`` at 100 MHz (10 ns) with
+9,807 flip-flops in all, the 65 spare flip-flops and the memory collars' 20
+observe flip-flops among them. You shift them on ``clk`` at 100 MHz (10 ns) with
 ``scan_en`` and ``scan_mode`` high. ``scan_en`` also opens every clock gate,
 the AXI clock gate included, so every flip-flop shifts on ``clk`` and
 ``axi_phase`` plays no part. Hold ``scan_en`` and ``scan_mode`` low in
@@ -393,14 +418,14 @@ inverted.
      - Flip-flops each
      - Output
      - Load at 100 MHz (us)
-   * - 0 to 5
-     - 1,223
-     - inverted
-     - 12.23
-   * - 6, 7
-     - 1,222
+   * - 0 to 6
+     - 1,226
      - not inverted
-     - 12.22
+     - 12.26
+   * - 7
+     - 1,225
+     - inverted
+     - 12.25
 
 The chains are put in order after the clock tree is built, following the
 tree, so take the order of the flip-flops in each chain from the netlist of
@@ -429,15 +454,15 @@ pattern's inputs after the load and strobe the outputs before the capture
 pulse. In capture the pattern drives ``rst_n`` and ``axi_rst_n``, which then
 reach the core and AXI resets without their synchronizers, and ``axi_phase``,
 which opens the AXI clock gate. Every flip-flop is scanned, and the memories
-are taken as unknown outputs and unobserved inputs.
+take part only through their collars: the logic sees each memory's write data
+in place of its read data, and observe flip-flops take its other inputs.
 
 ``make stuck-at`` grades the routed netlist and writes these views under
 ``build/stuck_at``. Each file names its generator, and its inputs by their
 paths in the checkout with their checksums, so a rebuild gives the same bytes
-at any path. The files are too large to keep in the repository. Run record
-``r24_release_1_4`` gives the checksums of release 1.4's files, which still
-named their inputs by absolute paths, so a rebuild now gives other checksums
-for the same patterns.
+at any path. The files are too large to keep in the repository, so run
+record ``r25_release_2_0`` gives their checksums. Release 1.4's files still
+named their inputs by absolute paths.
 
 .. list-table::
    :header-rows: 1
@@ -527,46 +552,52 @@ unknown bits come from the held inputs alone.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run record ``r24_release_1_4``)
+   * - Figure (run record ``r25_release_2_0``)
      - Ports accessible
      - Ports held
    * - patterns, chain test included
-     - 2,321
-     - 2,356
-   * - shift cycles (1,223 a pattern, one unload more)
-     - 2,839,806
-     - 2,882,611
+     - 3,366
+     - 3,362
+   * - shift cycles (1,226 a pattern, one unload more)
+     - 4,127,942
+     - 4,123,038
    * - test time at 100 MHz
-     - 28.4 ms
-     - 28.9 ms
+     - 41.3 ms
+     - 41.3 ms
    * - scan and port data
-     - 46.5 Mbit
-     - 47.2 Mbit
+     - 67.5 Mbit
+     - 67.5 Mbit
    * - faults, uncollapsed (collapsed)
-     - 341,712 (218,555)
-     - 341,712 (218,555)
+     - 361,482 (227,871)
+     - 361,482 (227,871)
    * - detected (DT)
-     - 301,765 (191,019)
-     - 294,051 (188,268)
+     - 346,175 (217,434)
+     - 338,929 (214,672)
+   * - of these detected by implication (DI)
+     - 4,531 (4,289)
+     - 4,531 (4,289)
    * - untestable (UT)
-     - 5,587 (4,244)
-     - 5,587 (4,244)
+     - 5,083 (3,853)
+     - 5,083 (3,853)
    * - ATPG-untestable (AU)
-     - 34,287 (23,243)
-     - 42,001 (25,994)
+     - 10,196 (6,561)
+     - 17,441 (9,322)
    * - not detected (ND)
-     - 73 (49)
-     - 73 (49)
+     - 28 (23)
+     - 29 (24)
    * - fault coverage, DT / all
-     - 88.31% (87.40%)
-     - 86.05% (86.14%)
+     - 95.77% (95.42%)
+     - 93.76% (94.21%)
    * - test coverage, DT / (all - UT)
-     - 89.78% (89.13%)
-     - 87.48% (87.85%)
+     - 97.13% (97.06%)
+     - 95.10% (95.83%)
+   * - unknown unload bits
+     - 0
+     - 404,524 in 3,151 patterns, all from held inputs
 
 The specification aims at 98% test coverage with the ports accessible. The
-release reaches 89.78%, and these causes lose more than 0.2% of the faults
-each (ports accessible):
+release reaches 97.13%, against 89.78% in release 1.4, and these causes lose
+more than 0.2% of the faults each (ports accessible):
 
 .. list-table::
    :header-rows: 1
@@ -574,67 +605,63 @@ each (ports accessible):
 
    * - Cause
      - Faults
-     - Proposed fix and its cost (not built)
-   * - Memory outputs unknown: logic fed by the read data (AU ``memory``)
-     - 14,452 (4.23%)
-     - In scan mode, give each memory's read data its own write data through
-       a 2:1 multiplexer, 896 in all. It adds one multiplexer to every read
-       path (SRAM read to hit register, an estimated 495 ps of the 1,250 ps
-       cycle).
-   * - Memory inputs unobserved: logic that reaches only write data,
-       addresses and enables (AU ``memory``)
-     - 10,440 (3.06%)
-     - The bypass above observes the write data. An XOR of each memory's
-       address and enables into an added scan flip-flop observes the rest:
-       8 flip-flops and about 150 XOR gates, one more load on those nets.
-   * - Other faults that need a known memory output, the memory pins
-       included (AU ``memory``)
-     - 3,176 (0.93%)
-     - The bypass gives the logic a known value; the memory pins themselves
-       stay for the memories' own test at the NIC.
-   * - Scan enables stuck low: on flip-flops (4,610), on clock gates (935)
-       and in the scan enable tree (656) (AU ``shift``)
-     - 6,201 (1.81%)
-     - None in the design. Such a flip-flop holds its start value while
-       shifting, which a tester sees, but the grader's chain-test rule
-       proved it only for stopped clocks. The grader now credits these
-       faults by implication (``DI``), as described above.
+     - What limits it
+   * - Choice cells and scan-mode logic at the memory collars (AU
+       ``test_mode``)
+     - 4,352 (1.20%)
+     - Each read bit's ``AO22`` takes the macro's data on one side, which is
+       unknown in the test, and ``scan_mode`` on the other, which the test
+       holds high. Those pins can only be tested in functional operation or
+       by a memory test through the macro.
    * - Free spare cells, outputs open (UT ``unused``)
-     - 3,776 (1.11%)
+     - 4,030 (1.11%)
      - None: they wait for metal-only changes. Untestable faults do not
        count against the test coverage.
-   * - Redundant logic, most of it in the result queue (UT ``redundant``)
-     - 977 (0.29%)
-     - None needed for test coverage. The next synthesis of the RTL could
-       remove it.
+   * - Memory input pins (AU ``memory``)
+     - 2,208 (0.61%)
+     - The collars observe every net that reaches a memory input, but not
+       the macro's own pin.
+   * - Logic that reaches only memory inputs (AU ``memory``)
+     - 1,908 (0.53%)
+     - Copies of one signal on several macro pins, such as the register
+       files' write mask, of which the observe trees take one bit of each
+       function.
+   * - Memory output pins (AU ``test_mode``)
+     - 1,704 (0.47%)
+     - In scan mode the logic takes the write data in their place.
+
+The memory boundary thus costs 10,172 faults (2.81% of all faults), against
+the 7,128 that the aim allows. Two collars were built and graded: with the
+choice folded into the logic by synthesis, 96.04% on a trial layout; with
+kept nets holding the taps and the choice at the macro pins and the observe
+flip-flops kept through the floorplan, the release's 97.13%. Reaching 98%
+needs the memories' own pins and the collar's macro side to be tested, by a
+memory self-test at the macro pins or by patterns that write a memory and
+read it back in two capture cycles; neither is in this release. The chain
+test credits 4,531 faults by implication (``DI``), and one fault that
+changes the shift is left AU.
 
 With the ports held, every data, handshake and AXI4-Lite port is lost as well
-(7,714 faults are AU with the cause ``held``). Wrapper cells on those ports,
-a scan flip-flop and a multiplexer for each of the 324 input and 108 output
-bits outside the test ports, would give them back. They would add about 430
+(7,245 faults are AU with the cause ``held``), and the held inputs are the
+only source of unknown unload bits. Wrapper cells on those ports, a scan
+flip-flop and a multiplexer for each of the 324 input and 108 output bits
+outside the test ports, would give them back. They would add about 430
 flip-flops to the chains and one multiplexer to every port path, whose budget
-inside the block is 610 to 760 ps at SS.
+inside the block is 610 to 760 ps at SS; they stay a proposal.
 
-Findings in the scan design, listed for a later release and not fixed in
-this one (the layout stays release 1.3's):
+Findings in the scan design of release 1.4, and their state in release 2.0:
 
-* Unknown values reach scan cells. In capture the memories' read data is
-  unknown, and the 584 read registers of the two banks (``sl_key_row``,
-  ``sl_entry_row``, ``sl_version`` and their flags, 292 in each bank) take it
-  whenever their clock gate opens, in 1,133 to 1,168 of the 2,319 capture
-  patterns. Those unload bits are ``X`` in the STIL, and the faults on these
-  flip-flops' D and scan enable pins (1,752) and on the enables of the 80
-  clock gates that clock nothing else (160) are AU. Cause: the memories have no
-  bypass in scan mode. Fix: the read-data bypass above, which gives each of
-  these registers a known value.
-* No flip-flop was found that cannot capture: all 9,782 are on the eight
+* Unknown values reached scan cells: the 584 read registers of the two banks
+  took the memories' unknown read data whenever their clock gate opened.
+  Fixed: with the collars, no flip-flop takes read data without a bypass, and
+  the accessible case has no unknown unload bit.
+* No flip-flop was found that cannot capture: all 9,807 are on the eight
   chains, both stuck values on every clock pin are detected, and the faults
-  on every D pin are detected in capture except on the 584 read registers
-  above and at the tied inputs of spare flip-flops (UT ``tied``).
+  on every D pin are detected in capture except at the tied inputs of spare
+  flip-flops (UT ``tied``) and two behind scan-mode logic.
 * No clock or reset was found outside the patterns' control: ``rst_n``,
   ``axi_rst_n`` and ``axi_phase`` are each detected stuck at 0 and at 1 in
-  capture, so the reset bypass and the AXI gate respond to the patterns, and
-  the capture simulation below ran through them.
+  capture, so the reset bypass and the AXI gate respond to the patterns.
 
 Transition (at-speed) faults are not graded and no at-speed pattern is
 written. The capture pulse comes at the shift rate, so these patterns test
@@ -666,7 +693,7 @@ part against the pattern's own load and unload.
 Spare cells
 -----------
 
-The block carries 64 clusters of spare cells for changes made in
+The block carries 65 clusters of spare cells for changes made in
 metal only. Every cluster holds the same 13 RVT cells in one row, 5.5 um
 wide:
 
@@ -707,9 +734,9 @@ wide:
 An instance is named ``spare_c<NN>_<role>``, for example ``spare_c07_nand1``.
 The clusters stand where the logic is: they were chosen on the global
 placement so that every logic cell, and every free part of the core where a
-later buffer could go, lies within 16 um of a cluster's centre. On the
-released layout no logic cell is more than 16.9 um from the centre of its
-nearest cluster. None stands inside a memory or its 1 um halo. The picture
+later buffer could go, lies within 16 um of a cluster's centre. On release
+2.0's layout no logic cell is more than 16.4 um from the centre of its
+nearest cluster, and so from a free cell of every type. None stands inside a memory or its 1 um halo. The picture
 below marks each cluster's centre in blue over the cell density.
 
 .. image:: images/tme_floorplan.png
@@ -738,20 +765,21 @@ it by destroying the wires of every net whose pins changed, routing them
 again, and checking the router's DRC, antennas and open nets. Opened with
 ``keep_placement``, as for a change in metal only, it leaves the fillers in
 and fails if any cell was added, removed, moved or resized. The hold ECO,
-which may add cells, takes the fillers out and puts them back. Sign-off's
-``[frozen]`` check then proves that only metal changed. The ASAP7 LEFs carry
+which may add cells, takes the fillers out and puts them back. For release
+1.3, sign-off's ``[frozen]`` check proved that only metal changed; a later
+change on release 2.0 needs a frozen start of release 2.0's DEF again. The ASAP7 LEFs carry
 no antenna rule, so the round's antenna check finds nothing on this kit.
 
 Release 1.3 took 35 spares in 6 clusters into use: 31 gates and 4
 flip-flops, for the two new ``ERROR`` bits, the two registers that tell the
 capacity rules apart, and the changed read data bits 0, 1, 5 and 6 (run
 record ``r23_release_1_3`` lists each spare with its function and nets).
-After it, 669 spares are free, and every type still has a free cell in some
-cluster; ``make spare-report`` gives the largest distance from a logic cell
-to a free cell of each type.
+Release 2.0 builds that change into its RTL and places every cluster afresh,
+so all its spares are free; ``make spare-report`` gives the largest distance
+from a logic cell to a free cell of each type.
 
-The spares are 832 cells (1.96% of the placed standard cells), with
-95.2 um2 of cell area and 1.43 uW of leakage at SS from the library's cell
+The spares are 845 cells (1.85% of the placed standard cells), with
+96.7 um2 of cell area and 1.46 uW of leakage at SS from the library's cell
 leakage. ``make spare-report`` lists them and checks the mix, the ties, the
 halos and the distance on the routed layout.
 
@@ -849,16 +877,19 @@ What is estimated or unchecked
   synthesized and final netlists without delays, and the scan shift is
   simulated the same way. The stuck-at patterns were simulated through load,
   capture and unload on the routed netlist without delays, 68 of the
-  2,321 patterns of the accessible case (see Test), so the reset bypass,
-  the clock gates and the AXI gate were exercised in capture. The capture
+  3,366 patterns of the accessible case (see Test), so the reset bypass,
+  the clock gates, the AXI gate and the memory collars were exercised in
+  capture. The capture
   cycle at 100 MHz is timed statically in the ``capture`` mode (see Test).
 * Every mode holds ``scan_en`` constant, so its change between the last shift
   pulse and the capture pulse, and back, is not timed into the test enables
   of the clock gates or the scan enables of the flip-flops.
 * Stuck-at coverage rests on a three-valued model in which every memory
-  output is unknown and no memory input is observed. The memories' own test
-  (built-in self-test at the NIC) is not part of this block. A fault that
-  changes the shift counts only where the chain test shows it from an
-  unknown start, so some faults that a tester would see are counted AU
-  (cause ``shift``). Transition faults are not graded.
+  output is unknown and no memory input is observed; the collars give the
+  logic known values in their place. The memories have no test access in
+  this release: no port or register reaches them from outside the macro, so
+  no built-in self-test at the NIC can test them. Faults that break the
+  shift are credited by implication (``DI``) under one assumption, that an
+  unknown value does not repeat the chain test's stream where the chain lost
+  it (see Test). Transition faults are not graded.
 * The simulation model of the register-file macro is the project's own.

@@ -566,7 +566,8 @@ differences:
 
 * ``rst_n`` and ``axi_rst_n`` reach the core and AXI resets directly, without
   their synchronizers. A pattern that drives one low resets, in the capture
-  cycle, the flip-flops that the reset clears and whose clock is on.
+  cycle, the flip-flops that the reset clears and whose clock is on. Each
+  synchronizer's first stage captures 1, its inactive value.
 * ``axi_phase`` is the enable of the AXI clock gate, so the flip-flops on
   ``axi_clk`` capture only in patterns that drive it high.
 * A clock gate passes the capture pulse only if its enable, held while
@@ -575,8 +576,12 @@ differences:
   behind a closed gate keeps its loaded value.
 
 The memories are clocked during load and capture, so a pattern can rely on
-no memory content. A pattern takes every memory output as unknown and
-observes no memory input.
+no memory content. Each memory has a test collar that acts while
+``scan_mode`` is high: the read data that the logic sees is the memory's own
+write data of the same cycle, and an observe flip-flop inside the collar
+captures the XOR of a group of the memory's other inputs (enables, addresses
+and, for the register files, the write mask). The memory's own outputs and
+the state it holds play no part in a pattern.
 
 Every flip-flop of the block is on a chain, the reset synchronizers and the
 spare flip-flops included. The latches inside the clock gates are the only
@@ -604,3 +609,7 @@ Changes by release
    * - 1.4
      - No change at the ports or registers. The stuck-at test protocol is
        stated (see Scan test).
+   * - 2.0
+     - No change at the ports or registers in functional operation. In scan
+       mode each memory has a test collar, and the reset synchronizers' first
+       stages capture their inactive value (see Scan test).

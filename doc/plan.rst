@@ -9,9 +9,9 @@ Tag-matching engine interface document, which you should read first. This
 specification describes how the engine is built to meet it.
 
 The macro is one level with no hardened block inside it, so flat timing across
-a hierarchy does not apply to it. It contains eight memory macros and 42,511
-placed standard cells, 832 of them spare cells (run record
-``r22_release_1_2``).
+a hierarchy does not apply to it. It contains eight memory macros and 45,620
+placed standard cells, 845 of them spare cells (run record
+``r25_release_2_0``).
 
 Fully specified posts are kept in a hash table of 512 bins with four ways each,
 split over two banks. Wildcard posts (any source or any tag) are kept in a
@@ -310,6 +310,41 @@ returns unknown data for such a read, so the testbench catches any commit that
 used one. The key and entry macros are written only in cycles without a read,
 so they have no such case.
 
+Each wrapper also holds the memory's test collar, which acts only while
+``scan_mode`` is high. The read data that the lane sees is then the memory's
+own write data, so the logic behind every memory takes values that the
+patterns set, the read registers observe the write data, and no scan
+flip-flop captures the macro's unknown output. XOR trees take the memory's
+other inputs to observe flip-flops inside the wrapper: chip enable, write
+enable and the address of each 256 x 128 memory into two, and both enables,
+both addresses and one bit of each of the five distinct write-mask functions
+of each register file into four. The 20 observe flip-flops load only in scan
+mode, hold in functional operation, and are scanned like every other
+flip-flop. Kept nets drive each macro input pin together with its tap, and
+hold the choice of read data at the macro's output pins, so that synthesis
+puts no logic of its own between a tap and its pin. With ``scan_mode`` low
+the function is release 1.3's, and an equivalence proof of the synthesized
+netlist against release 1.3's RTL shows it (``make equiv-release-1-3``). A
+bypass from the write data was chosen over scan flip-flops that load the read
+data, because it costs no register for each of the 896 read bits and makes
+the write data observable through the existing read registers. The memory's
+own pins and the side of each choice cell that takes the macro's data stay
+untested (Tag-matching engine integration notes, section Test).
+
+The choice is one AO22 cell on each read bit. Against release 1.3,
+synthesis gives 1,841 more cells, 20 of them flip-flops, and 145.7 um2 more
+cell area (38,585 cells and 14,187.3 um2 with the macros). On the worst read
+path of each memory at SS the choice cell takes 40 to 66 ps, and against
+release 1.4's layout those paths lost 62 to 228 ps beyond the change of their
+memory's clock lead (lane 1's meta memory gained 38 ps), because synthesis
+and placement rebuilt the compares behind them. Every read path still meets
+setup at SS by 275 ps or more (run record ``r25_release_2_0``).
+
+A memory built-in self-test would attach inside the wrapper: a multiplexer
+on the macro's inputs, between the observe taps and the macro's pins, and a
+comparator on ``macro_read_data`` ahead of the bypass. This release has none,
+and no port or register reaches the memories from outside the macro.
+
 After a core reset each lane walks its 128 meta rows to zero while the ports
 are not ready. The walk, including the reset synchronizer, takes about 140
 cycles, with ``STATUS`` bit 2 set.
@@ -323,7 +358,8 @@ shortfall lies in the first estimate, not in missing logic
 (run record ``r05_wildcard_depth``). Release 1.1 places 41,681, with 3,332
 fewer hold buffers and 357 more other cells from repair (run record
 ``r20_release_1_1``). Release 1.2 places 42,511, of which 832 are spare cells
-(run record ``r22_release_1_2``). A new post is written at the tail at CM. A removal shifts the entries above it
+(run record ``r22_release_1_2``), and release 2.0, with the memory collars,
+45,620, of which 845 are spare cells (run record ``r25_release_2_0``). A new post is written at the tail at CM. A removal shifts the entries above it
 down by one, which keeps the list in post order. The list has one compare set.
 It takes its search key from the lane that holds the cycle's arrival, which is
 enough because at most one arrival is dispatched a cycle.
@@ -389,14 +425,24 @@ cycle, so no synchronizer is needed between the two clocks.
    * - ``shift``
      - ``clk`` at 10 ns. ``scan_en`` opens every clock gate, the AXI gate
        included, so every flip-flop shifts on ``clk``.
+   * - ``capture``
+     - ``clk`` at 10 ns, with ``scan_mode`` high and ``scan_en`` low. The
+       patterns drive ``rst_n``, ``axi_rst_n`` and ``axi_phase``, so the reset
+       bypass, the AXI gate, the clock gates' test enables and the memory
+       collars are timed in this mode.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
 active low and synchronized inside by two-flop synchronizers (``reset_sync``).
-Every flip-flop has a synchronous reset or none, because no ASAP7 scan
-flip-flop has an asynchronous one. No port accepts a transfer while the logic
+In ``scan_mode`` the synchronized reset follows the port directly and the
+first stage loads its inactive value, so scan capture, which drives the reset
+ports as clocked inputs, times no hold into the first stage. The path from
+each reset port to its first stage is bounded to one core period in
+functional operation and needs no hold buffer. Every flip-flop has a
+synchronous reset or none, because no ASAP7 scan flip-flop has an
+asynchronous one. No port accepts a transfer while the logic
 behind it is in reset.
 
 .. list-table::
@@ -439,8 +485,8 @@ and while a write buffer holds an entry.
 Scan
 ----
 
-Full scan uses eight chains of 1,222 or 1,223 flip-flops, 9,782 in all, of which
-64 are the spare flip-flops. The chains are first stitched by location
+Full scan uses eight chains of 1,225 or 1,226 flip-flops, 9,807 in all, of which
+65 are the spare flip-flops and 20 the memory collars' observe flip-flops. The chains are first stitched by location
 after the first global placement, and ``scan_out`` is tied low in the RTL
 until then. Each spare flip-flop is stitched in after the second global
 placement, ahead of its nearest chain member and on its scan enable, up to a
@@ -482,8 +528,11 @@ flip-flops are pseudo-inputs and pseudo-outputs, tie cells are constants, a
 flip-flop captures only when every clock gate on its clock path is open (the
 gate's latch holds ``ENA`` or ``SE`` while ``clk`` is low, from the
 statetable), the memory outputs are unknown and the memory inputs are not
-observed. Simulation is three-valued, so a fault counts as detected only where
-an observed point has a known good value and the opposite known faulty value.
+observed. With ``scan_mode`` high the memory collars give the logic the
+memories' write data in place of their outputs, so no unknown value reaches a
+flip-flop when every port is accessible. Simulation is three-valued, so a
+fault counts as detected only where an observed point has a known good value
+and the opposite known faulty value.
 
 The fault list holds stuck-at 0 and 1 on every pin of every instance, the
 memories and spares included, and on every port bit. Two faults of one cell
@@ -498,7 +547,11 @@ The chain test loads a ``0011`` stream twice from an unknown start, and its
 shift cycles are simulated in three values with the data inputs unknown. A
 flip-flop whose clock never pulses holds its unknown start value, so a fault
 that stops a clock counts where one chain shows it from both an all-0 and an
-all-1 start.
+all-1 start. A fault on the scan enable tree at its capture value, or on a
+scan path, that the chain test's simulation shows as an unknown unload bit is
+detected by implication (DI) where it breaks the shift. The Tag-matching
+engine integration notes, section Test, give the rule and its exclusions. DI
+faults count as detected and are reported apart.
 
 A fault is untestable (UT) when it has no path to an observed point, its site
 is held at the stuck value by ties, every path is blocked by ties, or SAT
@@ -511,17 +564,16 @@ neither serves, the capture constants ``scan_mode`` = 1 and ``scan_en`` = 0
 not show is AU with the cause ``shift``. A SAT call that reaches its conflict
 budget or a cone of more than 60,000 nodes leaves the fault not detected (ND).
 
-On release 1.4 the stuck-at test coverage is 89.78% with every port
-accessible and 87.48% with the data, handshake and AXI4-Lite ports held, in
-2,321 and 2,356 patterns (run record ``r24_release_1_4``). The memories cost
-8.21% of all faults, because their outputs are unknown and their inputs
-unobserved in the test, so the 98% aim is missed. The Tag-matching engine
-integration notes, section Test, give the losses by cause and the proposed
-fixes: a read-data bypass and observe points for the memories in scan mode,
-and wrapper cells for the held ports. None is built. The grading found
-one kind of scan defect: the memories' unknown read data reaches 584 scan
-flip-flops, the banks' read registers, whenever their clock gate opens; the
-bypass would fix it.
+On release 2.0 the stuck-at test coverage is 97.13% with every port
+accessible (4,531 faults detected by implication among the detected) and
+95.10% with the data, handshake and AXI4-Lite ports held, in 3,366 and
+3,362 patterns (run record ``r25_release_2_0``). With the ports accessible
+no pattern has an unknown unload bit. The 98% aim is missed: the memories'
+own pins and the collar cells' sides that take the macro's data or hold the
+scan-mode value cost 2.81% of all faults, which a single-capture scan test
+with the memories as black boxes cannot reach. Release 1.4 reached 89.78%
+and 87.48%. The Tag-matching engine integration notes, section Test, give the
+losses by cause.
 
 Library and threshold voltages
 ------------------------------
@@ -581,9 +633,12 @@ the cells and taps cover 6,372 um2, 1.22 times the synthesized area (run record
 about 28,450 um2. A width w and a height of 1.5 w give w = 137.7 um and a
 height of 206.6 um. The height is rounded to steps of 2.16 um (eight rows, 45
 M4 pitches), so that the memory pins flush with the north and south core edges
-lie on M4 tracks (run record ``r08_macro_pin_tracks``). Note that the
-floorplan script still applies the factor of 1.23 measured at a depth of 16,
-which puts the width at 137.916 um after it is snapped to the 0.054 um site.
+lie on M4 tracks (run record ``r08_macro_pin_tracks``). The factor of 1.23
+measured at a depth of 16 put the width at 137.916 um after it was snapped to
+the 0.054 um site. From release 2.0 the floorplan script keeps this outline
+and places every signal pin on the layer and rectangle of release 1.2's
+abstract, so that a new netlist keeps the NIC's placement of the two macros
+and its routing to them.
 
 .. list-table::
    :header-rows: 1
@@ -673,9 +728,11 @@ cells and of the free core puts them, so that every cell lies within 16 um of a
 cluster's centre. The 4 um left of the 20 um target allow for the 2 um bins of
 the cover and for a cluster's shift to a free row span. No cluster stands in a
 macro or its halo. The total follows from that reach rather than from a
-share of the cells: a 16 um cover of the core takes 64 clusters (832 cells,
-1.96% of the placed standard cells, within the usual 1 to 2%), and gives a
-largest distance of 16.9 um on the released layout. A cover of the logic
+share of the cells: a 16 um cover of the core took 64 clusters (832 cells,
+1.96% of the placed standard cells, within the usual 1 to 2%) and a largest
+distance of 16.9 um on release 1.2's layout, and 65 clusters (845 cells,
+1.85%) with a largest distance of 16.4 um to a free cell of every type on
+release 2.0's. A cover of the logic
 alone took 51 clusters but left a clock buffer that the tree builder placed
 later 21 um from every cluster (run record ``r21_eco_base``).
 
@@ -683,7 +740,8 @@ Every input is tied low by the cluster's two tie cells and every output is
 open. The spares are fixed and ``dont_touch``, so no repair sizes, buffers or
 removes them. Each spare flip-flop hangs on a region clock and sits in a scan
 chain (see Scan and Clock tree). Release 1.3 took 35 of them, 31 gates and 4
-flip-flops in 6 clusters (see Metal-only change).
+flip-flops in 6 clusters (see Metal-only change). Release 2.0 places every
+cluster afresh, so all its spares are free.
 
 Power grid
 ----------
@@ -764,17 +822,20 @@ falls below the flow's 15 ps hold margin at FF with its hold buffers taken out,
 as ``make memory-lead`` measures it on the routed layout. Up to release 1.1 the
 derivation added the delay of the hold buffers instead of taking it out, which
 gave too small a lead on a layout with many buffers (run record
-``r21_eco_base``). The leads are set at the values derived on the layout before
-the release, 64.5 ps for lane 0 and 82.6 ps for lane 1. Derived again on the
-released layout they come to 68.8 ps and 66.5 ps. Lane 0's pins lead by 55.1 to
-68.7 ps and lane 1's by 78.5 to 84.8 ps (run record ``r22_release_1_2``).
-Against its derivation on the released layout, lane 0's meta memory (55.1 and
-55.8 ps) lands 13 ps short and lane 1's pins 12 to 18 ps over. One input of one
-memory sets each lane's derivation, so it moves with every layout, lane 1's by
-16 ps from the layout before to the released one, while a lead can only be set
-from the layout before. Against the leads as set, every pin lands within 4.2 ps
-but lane 0's meta memory, 9 ps short, for which the search found no nearer edge
-among the lane's tree nets and buffer sizes. Every memory pin meets setup and
+``r21_eco_base``). The search times the sixteen tree nets whose estimated
+arrival comes nearest the aim with a middle buffer size, then every size on
+the three nearest that arrive early and the two nearest that arrive late.
+Release 2.0's leads are 56.0 ps for lane 0 and 62.0 ps for lane 1, from the
+derivations on its trial layouts. On the release layout's placement estimate
+every pin lands within 11 ps of its set lead, and on the routed layout lane
+0's pins lead by 47.1 to 67.2 ps and lane 1's by 44.9 to 64.2 ps. Derived
+again on the release layout the leads come to 35.6 ps and 81.3 ps, so no pin
+lands within 10 ps of its derivation (run record ``r25_release_2_0``). One
+input of each lane's entry memory sets the derivation, and its hold without
+buffers, taken against its lead, moved by up to 13 ps at FF between layouts
+of the same netlist, so the derivation moved by up to 25 ps. A lead set from
+one layout therefore cannot be held to 10 ps on the next; it would have to
+be trimmed on the routed layout itself. Every memory pin meets setup and
 hold.
 
 The spare flip-flops hang on the tree from the start. Each takes the region
@@ -814,8 +875,9 @@ reads about 10% more capacitance than sign-off's, and the guard is the largest
 amount by which it overstated sign-off's hold near the target, 7.4 ps, rounded
 up (run record ``r21_eco_base``). The 6 ps are the margin that the NIC's flat
 timing needs (see the Tag-matching engine integration notes, section Hold
-margin). On the released layout the ECO added 3 buffers and sign-off's
-worst hold at FF is +8.8 ps in both modes.
+margin). On release 2.0's layout the ECO added 7 buffers and resized 2 cells,
+and sign-off's worst hold at FF is +9.9 ps in the func mode and +9.2 ps in the
+shift and capture modes.
 
 The hold buffers that remain stand mostly between the input ports and their
 registers. An input's hold check compares the budget's reference register,
@@ -826,29 +888,17 @@ need 50 ps of hold at their inputs.
 Metal-only change
 -----------------
 
-Release 1.3 is release 1.2's layout with the register change in metal only.
-``make base`` rebuilds release 1.2 from its own commit into ``build/base`` and
-stops unless its DEF and GDS carry the checksums of its release record
-(``flow/release_1_2.sha256``). The change then runs as a stage of its own on
-the routed database, as the ``eco`` variant of the flow:
-
-#. ``flow/eco_function.tcl`` checks that every spare that the patch names is
-   still free, with its inputs on its own cluster's ties and its output open.
-#. It moves the pins that ``flow/eco_function_patch.tcl`` lists. The table was
-   written by hand from the fan-in cones of the changed registers in the
-   synthesized new RTL. Each tapped net of release 1.2 was matched to its
-   function by random-pattern simulation of both netlists
-   (``scripts/net_signatures.py``).
-#. One ECO round of ``flow/eco_route.tcl`` that keeps every cell in place
-   destroys the wires of each touched net and routes them again, and fails on
-   router DRC, antennas, open nets, any cell added, removed, moved or resized,
-   setup lost below zero, or hold below the hold ECO's bar.
-#. The flow's last report and GDS merge follow.
-
-The new registers sit in spare flip-flops that already hang on region clocks
-and in scan chains, so no clock and no chain changes. Sign-off's ``[frozen]``
-check compares the result with the rebuilt release 1.2 DEF. ``LAYOUT=full``
-builds every layer of the present RTL instead, for the next base-layer spin.
+Release 1.3 was release 1.2's layout with the register change in metal only,
+made as a stage of its own on the routed database (the ``eco`` variant of the
+flow at commit ``9bda036``): a hand-written patch moved pins onto free
+spares, one ECO round of ``flow/eco_route.tcl`` that keeps every cell in
+place rerouted the touched nets, and sign-off's ``[frozen]`` check compared
+the result with the rebuilt release 1.2. Release 2.0 lays out every layer
+again, so ``[frozen]`` no longer applies and the sign-off configuration holds
+no frozen start. Its base is ECO-ready as release 1.2's was: the hold ECO
+runs as a scripted stage on the routed database, every spare is free, and the
+grader classes the spares apart. A later metal-only change takes the same
+steps on release 2.0's routed database.
 
 Budgets
 -------
@@ -948,7 +998,9 @@ Results
 -------
 
 Every figure below was measured on the routed layout or its netlist and passes
-its limit. The stuck-at coverage has no limit and misses its aim.
+its limit. The stuck-at coverage has no limit and misses its aim, and the
+memory clock leads miss their 10 ps window (see Clock tree and run record
+``r25_release_2_0``).
 
 .. list-table::
    :header-rows: 1
@@ -961,65 +1013,68 @@ its limit. The stuck-at coverage has no limit and misses its aim.
    * - throughput, uniform keys, 5% wildcard posts
      - at least 0.9 operations a cycle
      - 0.994 (``test=workload``)
-     - ``r23_release_1_3``
+     - ``r25_release_2_0``
    * - arrival to result, engine idle
      - at most 8 cycles
      - 7 (``test=latency``)
-     - ``r23_release_1_3``
+     - ``r25_release_2_0``
    * - worst setup slack, ``func``, SS
      - 0, with a target of release 1.0's +94.0 ps
-     - +97.7 ps
-     - ``r23_release_1_3``
-   * - worst hold slack, ``func`` and ``shift``, FF
+     - +99.4 ps
+     - ``r25_release_2_0``
+   * - worst hold slack at FF, ``func``, ``shift`` and ``capture``
      - 0, with a target of +6.0 ps for flat timing at the NIC
-     - +8.8 ps
-     - ``r23_release_1_3``
+     - +9.9, +9.2 and +9.2 ps
+     - ``r25_release_2_0``
+   * - worst setup slack, ``capture``, SS
+     - 0 at 10 ns
+     - +6.57 ns
+     - ``r25_release_2_0``
    * - hold buffers in the routed netlist
      - 1,500
-     - 1,225
-     - ``r23_release_1_3``
+     - 1,190
+     - ``r25_release_2_0``
    * - spread of the port registers about their mean clock arrival, SS
      - 62.5 ps (5% of the period)
-     - 24.4 ps
-     - ``r23_release_1_3``
-   * - largest distance from a logic cell to a spare cluster
+     - 31.2 ps
+     - ``r25_release_2_0``
+   * - largest distance from a logic cell to a free spare of each type
      - 20 um
-     - 16.9 um (35 of 832 spares used by release 1.3)
-     - ``r23_release_1_3``
-   * - cells added, removed, moved or resized by the metal-only change
-     - 0
-     - 0, with 71 nets rerouted on M1 to M7
-     - ``r23_release_1_3``
+     - 16.4 um (845 spares, all free)
+     - ``r25_release_2_0``
    * - static IR drop, VDD and VSS (estimate)
      - 2% of the supply
-     - 1.68% (10.6 mV), 1.54% (9.7 mV)
-     - ``r23_release_1_3``
+     - 1.69% (10.6 mV), 1.54% (9.7 mV)
+     - ``r25_release_2_0``
    * - power at SS, workload (estimate)
      - none
-     - 59.99 mW, memories 52.28 mW
-     - ``r23_release_1_3``
+     - 60.73 mW, memories 52.28 mW
+     - ``r25_release_2_0``
    * - idle to full-load standard-cell power, SS
      - 15%
-     - 8.77%
-     - ``r23_release_1_3``
+     - 6.71% (0.621 of 9.253 mW)
+     - ``r25_release_2_0``
    * - placed standard cells
      - 96,000
-     - 42,511 (832 spare; 36,335 synthesized for release 1.2, whose
-       placement release 1.3 keeps)
-     - ``r23_release_1_3``
+     - 45,620 (845 spare; 38,577 synthesized)
+     - ``r25_release_2_0``
    * - SLVT share of instances
      - 25%
-     - 3.97%
-     - ``r23_release_1_3``
+     - 0.94%
+     - ``r25_release_2_0``
    * - excluded cells
      - 0
      - 0
-     - ``r23_release_1_3``
+     - ``r25_release_2_0``
    * - stuck-at test coverage, every port accessible
      - none; the aim is 98%
-     - 89.78% (missed; see Stuck-at test)
-     - ``r24_release_1_4``
+     - 97.13% (missed; see Stuck-at test)
+     - ``r25_release_2_0``
+   * - unknown unload bits, every port accessible
+     - 0, or each named with its cause
+     - 0
+     - ``r25_release_2_0``
    * - utilization, cells, taps and macros
      - 54% at RTL freeze
-     - 53.5% placed, 54.8% routed
-     - ``r09_placed_outline``, ``r23_release_1_3``
+     - 54.3% placed, 55.3% routed
+     - ``r09_placed_outline``, ``r25_release_2_0``

@@ -150,3 +150,40 @@ were repeated on the synthesized and the final netlists of the current build,
 from the random and all-ones starts. All 24 items passed. These netlists
 predate the assertions, which leave the netlist unchanged. Timing at gate
 level with delays was not checked.
+
+Release 2.0
+-----------
+
+The memory collars change the RTL, so the mutant check draws some mutants
+anew. On release 2.0's release build it caught 27 of 30 (90%, one proved
+equivalent, one set aside) and 18 of 20 in the control draw (90%, one proved
+equivalent); both bars are met. Four survivors are those above (4, 6, and 103
+and 109 now numbered 104 and 110). One is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port or register of the runs shows it
+   * - 10
+     - bit 4 of ``collar_read_data`` of lane 0's meta memory stuck at 1
+       (``rtl/regfile_128x64.sv:52``)
+     - Bit 4 is bit 0 of the version of lane 0's even bins. The version
+       counts commits to a bin and only decides whether the sequence window
+       replays an arrival whose bin changed after its read. With the bit
+       stuck, every version read of such a bin is odd, so a commit writes
+       back an even number that reads odd again, and two versions one apart
+       can read the same. By this reading the window misses a change only
+       when two commits to one even bin of lane 0 fall inside one
+       operation's window with versions one apart, which the runs do not
+       produce. The reading was not checked by a proof or a run of its own.
+
+A better test for mutant 10 needs a testbench run that commits twice to one
+bin of lane 0 while an arrival to the same bin waits in the window, with
+version numbers that differ only in bit 0. The testbench is locked, so this
+release cannot add the run, and the mutant stays a listed weakness. The
+mutant check sets aside by rule the mutants that change only scan mode; the
+collars' scan-mode behaviour is covered by the stuck-at grader, the capture
+simulation and the equivalence proof with ``scan_mode`` low, not by the
+testbench.

@@ -14,114 +14,121 @@ over AXI4-Lite. It is one hard macro, placed twice in the NIC, on ASAP7 at
 
 ## Status
 
-Release 1.4 is commit `9753e0a`. The design is signed off: the whole sign-off
-of the routed layout ended SIGNOFF PASS with the outline goal and the frozen
-check judged, the release bars passed on the same build, and the project's own
-checks pass. Release 1.4 changes neither the RTL nor the layout: its netlist,
-DEF and GDS are release 1.3's, byte for byte, checked against the checksums of
-run record `r23_release_1_3` before anything else. It adds the stuck-at test
-that the NIC's test integration needs: the test protocol (interface, section
-Scan test), the project's own fault grader and pattern generator, patterns in
-STIL with the chain map, the coverage with its losses by cause, and a
-simulation of load, capture and unload on the routed netlist. The stuck-at
-test coverage with every port accessible is 89.78%, short of the 98% aim,
-because the memories are unknown outputs and unobserved inputs in the test;
-the fixes are proposed for a later release and none is built. The figures
-below come from the release run on a clean checkout of commit `9753e0a` (run
-record `r24_release_1_4`), except where another run is named; every layout
-figure equals release 1.3's.
+Release 2.0 is commit `0d5a3c1`. It is a new layout of every layer in
+release 1.2's outline and with release 1.2's pins, of an RTL whose function
+with `scan_mode` low is release 1.3's, proved by equivalence with release
+1.3's RTL. It adds a test collar at each of the eight memories, so that the
+stuck-at test reaches the logic around them and no scan cell captures an
+unknown value, a grader class for faults that the chain test detects by
+implication (DI), and a third sign-off mode, `capture`, that times the
+paths that exist only in scan mode. The whole sign-off of the release layout
+ended SIGNOFF PASS with func, shift and capture judged, the release bars
+passed on the same build, and the project's own checks pass. The stuck-at
+test coverage with every port accessible is 97.13%, short of the 98% aim:
+the memories' own pins and the side of each collar cell that takes the
+macro's data cannot be tested by scan. The figures below come from the
+release run on clean checkouts of commit `0d5a3c1` (run record
+`r25_release_2_0`), except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.25 ns, and no worse than release 1.0's +94.0 ps | +97.7 ps (TT +315.7, FF +383.7), TNS 0; release 1.2 +97.7 | sign-off slack, r24_release_1_4 |
-| Hold at FF, 8 ps uncertainty, both modes | 0 ps; +6.0 ps for flat timing at the NIC | +8.8 ps in both modes (SS +38.1) | sign-off slack, r24_release_1_4 |
-| Change in metal only | no cell added, removed, moved or resized; base layers, pins, pin order, outline and clock tree kept | 0, 0, 0, 0; 71 nets rerouted; M1 to M7 and V1 to V6 changed, V7 to M9 held | sign-off frozen, `scripts/gds_layer_diff.py`, r24_release_1_4 |
-| Function of the change | the routed netlist equals the new RTL | equiv against its synthesis and rtl against the RTL pass | sign-off equiv and rtl, r24_release_1_4 |
-| Hold buffers in the routed netlist, spares not counted | at most 1,500 | 1,225, as in release 1.2 | `scripts/hold_buffers.py`, r24_release_1_4 |
-| Spare cells, largest distance from a logic cell to a cluster | 20 um | 64 clusters, 832 cells, 16.9 um; 35 used, 669 gates and flip-flops free | `scripts/spare_report.py`, r24_release_1_4 |
-| Scan shift clock, 100 MHz | 10 ns | +6.80 ns at SS | sign-off slack, r24_release_1_4 |
-| AXI4-Lite clock, 400 MHz from `axi_phase` | 2.5 ns | met in the func mode | sign-off slack, r24_release_1_4 |
-| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns) | as stated | met, port register spread 24.4 ps in func (limit 62.5) | sign-off sdc and clocks, r24_release_1_4 |
-| Throughput, uniform keys, 5% wildcard posts, about 48 live posts | at least 0.9 op/cycle | 0.994, no post returned | testbench `test=workload`, r24_release_1_4 |
+| Core clock, setup at SS with 5% OCV | 1.25 ns, and no worse than release 1.0's +94.0 ps | +99.4 ps (TT +278.1, FF +367.9), TNS 0; release 1.4 +97.7 | sign-off slack, r25_release_2_0 |
+| Hold at FF, 8 ps uncertainty, every mode | 0 ps; +6.0 ps for flat timing at the NIC | func +9.9, shift +9.2, capture +9.2 ps (SS +19.5 or more) | sign-off slack, r25_release_2_0 |
+| Scan capture, 100 MHz, `scan_mode` high and `scan_en` low | 10 ns, every scan-mode path timed | setup +6.57 ns at SS, hold +9.2 ps at FF, no exception | sign-off slack, r25_release_2_0 |
+| Scan shift clock, 100 MHz | 10 ns | +6.70 ns at SS | sign-off slack, r25_release_2_0 |
+| Function with `scan_mode` low | release 1.3's RTL | equivalent, 23 s | `make equiv-release-1-3`, r25_release_2_0 |
+| Outline and pins | release 1.2's: 142.236 x 211.680 um, every pin's name, layer and rectangle | equal, 456 pins and 503 rectangles | `make pin-check`, r25_release_2_0 |
+| Memory clock leads | within 10 ps of their derivation, or listed | none within 10 ps; each pin listed with its reason, setup and hold met at every memory pin | `make memory-lead`, r25_release_2_0 |
+| Free spares, largest distance from a logic cell to a free spare of each type | 20 um | 16.4 um for every type; 65 clusters, 845 cells, all free | `make spare-report`, r25_release_2_0 |
+| Hold buffers in the routed netlist, spares not counted | at most 1,500 | 1,190 | `scripts/hold_buffers.py`, r25_release_2_0 |
+| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns; 2.5 ns in shift and capture) | as stated | met, port register spread 31.2 ps in func (limit 62.5) | sign-off sdc and clocks, r25_release_2_0 |
+| Throughput, uniform keys, 5% wildcard posts, about 48 live posts | at least 0.9 op/cycle | 0.994, no post returned | testbench `test=workload`, r25_release_2_0 |
 | Arrival to result, no contention | at most 8 cycles | 7 (6 when running) | testbench `test=latency` |
-| Excluded cells, clock tree, hold buffers and spares included | 0 | 0 | `scripts/cell_report.py`, r24_release_1_4 |
-| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 3.97%; none | `scripts/cell_report.py`, r24_release_1_4 |
-| Idle standard-cell power against full load | at most 15% | 8.77% (0.746 of 8.500 mW), as in release 1.2 | `scripts/idle_power.py`, r24_release_1_4 |
-| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.68% VDD, 1.54% VSS | sign-off ir, r24_release_1_4 |
-| Outline at RTL freeze (goal) | at most 30,110 um2 | 142.236 x 211.680 um = 30,108.5 um2, unchanged | sign-off goals, r24_release_1_4 |
-| Utilization at RTL freeze | 54% | outline sized at 54%; 53.5% placed, 54.8% routed | r09_placed_outline, r24_release_1_4 |
-| Outline, 3:2, long side vertical | 1.5 | core 137.916 x 207.360 um (1.504) | r09_placed_outline |
-| Placed instances | 96,000 at most | 42,511, 832 of them spares | sign-off placement, r24_release_1_4 |
-| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r24_release_1_4 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 100% and 99.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants, r24_release_1_4 |
-| Stuck-at test coverage, every port accessible | none; aim 98% | 89.78% (2,321 patterns, 28.4 ms at 100 MHz); fault coverage 88.31% | `make stuck-at`, r24_release_1_4 |
-| Stuck-at test coverage, ports held (no wrapper cells) | none | 87.48% (2,356 patterns) | `make stuck-at`, r24_release_1_4 |
-| Scan capture on the routed netlist | every unloaded bit and strobe as the grader expects | 68 patterns, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r24_release_1_4 |
+| Excluded cells, clock tree, hold buffers and spares included | 0 | 0 | `scripts/cell_report.py`, r25_release_2_0 |
+| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 0.94%; none | `scripts/cell_report.py`, r25_release_2_0 |
+| Idle standard-cell power against full load | at most 15% | 6.71% (0.621 of 9.253 mW), against 8.77% in release 1.4 | `scripts/idle_power.py`, r25_release_2_0 |
+| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.69% VDD, 1.54% VSS | sign-off ir, r25_release_2_0 |
+| Outline (goal) | at most 30,110 um2 | 142.236 x 211.680 um = 30,108.5 um2, unchanged | sign-off goals, r25_release_2_0 |
+| Utilization | 54% at RTL freeze | 54.3% placed, 55.3% routed (release 1.4: 53.5% and 54.8%) | `scripts/utilization.py`, r25_release_2_0 |
+| Placed instances | 96,000 at most | 45,620, 845 of them spares (release 1.4: 42,511 and 832) | sign-off placement, r25_release_2_0 |
+| Memory collars | none | 1,841 more synthesized cells (20 flip-flops), 145.7 um2; 40 to 66 ps on each memory's worst read path at SS, every read path 275 ps or more inside setup | synthesis, r25_release_2_0 |
+| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r25_release_2_0 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.1% and 98.8%; 27 of 30 and 18 of 20 | sign-off coverage and mutants, r25_release_2_0 |
+| Stuck-at test coverage, every port accessible | aim 98% | 97.13% (collapsed 97.06%), DI 4,531 faults counted as detected; 3,366 patterns, 41.3 ms at 100 MHz | `make stuck-at`, r25_release_2_0 |
+| Stuck-at test coverage, ports held (no wrapper cells) | none | 95.10% (collapsed 95.83%), 3,362 patterns; 404,524 unknown unload bits, all from the held inputs; wrapper cells stay a proposal | `make stuck-at`, r25_release_2_0 |
+| Unknown unload bits, every port accessible | 0, or each named with its cause | 0 | `make stuck-at`, r25_release_2_0 |
+| Scan capture on the routed netlist | at least 64 patterns, 16 of them through a memory collar, 0 wrong | 68 patterns, 66 captures, all 66 through a memory collar, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r25_release_2_0 |
+| Checksums of DEF, GDS and netlist | equal in two clean builds at two paths | equal | r25_release_2_0 |
 
 The engine was first planned at about 48,000 placed instances. With the
 wildcard list at 24 entries, the top of its accepted range, release 1.0
-placed 44,656 and every function of the interface is built. Releases 1.2 and
-1.3 place 42,511, of which 832 are spare cells. Nothing was added to reach the
+placed 44,656 and every function of the interface is built. Release 2.0
+places 45,620, of which 845 are spare cells. Nothing was added to reach the
 first figure.
 
 Power and IR drop rest on the memories' typical-only model and the
-specification's 4 mW per memory, so they are estimates. The block is one
-level with no hardened block inside, so flat timing across a hierarchy does
-not apply.
+specification's 4 mW per memory, so they are estimates, as are the figures of
+every path through a memory. The block is one level with no hardened block
+inside, so flat timing across a hierarchy does not apply.
 
 Open points, none of which fails a limit:
 
-- The worst functional setup at SS is +97.7 ps, as in release 1.2, 10.8 ps
-  less than release 1.1's +108.5 ps and above release 1.0's +94.0 ps. It is
-  the carry chain of the match commit's live count.
-- After release 1.3 took 35 spares around the control registers and the match
-  stage, a logic cell there can be up to 33.4 um from a free OAI22 and 28 to
-  29 um from a free NAND2, NOR2, inverter or flip-flop. No limit applies to
-  free spares; `make spare-report` gives the figure for each type.
-- The all-layer flow of the present RTL (`make final LAYOUT=full`) was built
-  once and passed sign-off's slack and electrical checks (setup +114.7 ps,
-  hold +9.1 ps), but was not signed off as a whole (`r23_release_1_3`).
-- The memory clock leads do not all land within 10 ps of their derivation
-  (lane 0 68.8 ps, lane 1 66.5 ps): lane 0's meta memory leads by 55.1 ps and
-  lane 1's pins by 78.5 to 84.8 ps, as in release 1.2. Setup and hold pass at
-  every memory pin (`r21_eco_base`, `r23_release_1_3`).
-- Of the 1,225 hold buffers, 881 stand between input ports and their
-  registers. An input's hold check compares the budget's reference register,
-  early, with the capturing register, late, and credits no common clock path,
-  so the derates alone ask for about 20 ps there (`r19_hold_buffers`).
-- The change's antenna check finds nothing on this kit, because the ASAP7
+- Stuck-at test coverage misses the 98% aim: 97.13% with every port
+  accessible. Two attempts were built and graded: the collar with its choice
+  folded into the logic by synthesis (96.04% on a trial layout), and the
+  collar held at the macro pins by kept nets with its observe flip-flops kept
+  through the floorplan (the release). What is left is mostly the memory
+  boundary: the memories' input and output pins (3,912 faults, 1.08%),
+  logic that reaches only memory inputs (1,908, 0.53%) and the choice cells'
+  side that takes the macro's data or holds the scan-mode value (4,352,
+  1.20%), which a stuck-at scan test with the memories as black boxes
+  cannot reach. A memory self-test at the macro pins, or
+  patterns that write and then read a memory, would be needed; neither is in
+  this release, and no third attempt was made.
+- The memories have no test access in this release: no port or register
+  reaches them from outside the macro. The specification, section Memories,
+  says where a later self-test would attach.
+- The memory clock leads do not land within 10 ps of their derivation on the
+  release layout (lane 0 35.6 ps, lane 1 81.3 ps; pins at 47.1 to 67.2 ps and
+  44.9 to 64.2 ps). The derivation moved by up to 25 ps between layouts of
+  the same netlist, with the entry memories' shortest input path. Setup and
+  hold pass at every memory pin.
+- A fifth mutant survives, on the version bit of lane 0's even bins; the
+  testbench is locked, so no run was added (`runs/mutants.rst`). Four others
+  survive as before because nothing at a port or register can show them.
+- The worst functional setup at SS is +99.4 ps, 1.7 ps more than release
+  1.4's and above release 1.0's +94.0 ps, on the match commit's live count
+  and on lane 1's key memory address.
+- The whole sign-off run of `make signoff` on the release build failed only
+  its record check, because the new layout moved the recorded figures; a run
+  with `--record` renewed them and passed, and the release run passed on the
+  commit that holds them.
+- The second clean build's grading was stopped after 78 minutes to leave the
+  machine to the release build. Its chain map equals the first build's, and
+  its STIL files, written at its own path from the first build's patterns,
+  equal them too; the patterns themselves were graded once. Of its 21 view
+  files 20 are equal; the idle-power report records the checksum of
+  sign-off's SS parasitics, which carry the time of sign-off's extraction,
+  so that line differs between the builds.
+- The release run's clones started at an earlier commit and moved in place to
+  the release commit through three commits that the run itself called for
+  (the idle-power names, the record, the read-back's pin plan); none changes
+  the layout, the grader or sign-off's inputs (`r25_release_2_0`).
+- The ECO rounds' antenna check finds nothing on this kit, because the ASAP7
   LEFs carry no antenna rule.
-- Four mutants survive because nothing at a port or register can show them;
-  `runs/mutants.rst` gives the reasoning for each. Among them, the bins'
-  overflow flags are only ever set together with the return hold, so they
-  never change a result.
+- The views' read-back compares the func and shift Liberty models with flat
+  timing, not the capture models.
 - The protocol models run at reduced sizes and leave out a release written
   during traffic and the progress of a replayed operation
   (`model/murphi/README.rst`), and they hold no register such as `ERROR`.
   The testbench covers all three.
 - The workload's measured window opens with about 21 posts live and reaches
   48 within its first 500 of 4,000 cycles.
-- Stuck-at test coverage misses the 98% aim: 89.78% with every port
-  accessible and 87.48% with the ports held. The memories' outputs are
-  unknown and their inputs unobserved in the test, which costs 8.21% of
-  all faults; a read-data bypass and observe points in scan mode are proposed
-  (Tag-matching engine integration notes, section Test), not built.
-- Unknown values reach scan cells: the 584 read registers of the two banks
-  capture the memories' unknown read data whenever their clock gate opens
-  (about half the patterns), so those unload bits are masked. No flip-flop
-  was found that cannot capture, and no clock or reset outside the patterns'
-  control. The read-data bypass would fix it in a later release.
-- The grader credits a fault that changes the shift only where the chain test
-  shows it from an unknown start by three-valued simulation. A scan enable
-  stuck low on an enable flip-flop or a clock gate makes it hold its start
-  value while shifting, which a tester sees, but the grader cannot prove it and
-  counts it AU (1.81% of all faults). One hand-counted case of the
-  grader's tests keeps such a fault as a failing test.
-- The capture simulation applies 68 of the 2,321 patterns of the accessible
-  case, and none of the held case. Where a forced fault stops a clock, the
-  simulation shows the stopped flip-flop's unknown start value (`x`) in the
-  unload; the grader's rule for stopped clocks, not the simulation, covers
-  both values.
+- No mode times the change of `scan_en` between the last shift pulse and the
+  capture pulse into the clock gates' test enables and the flip-flops' scan
+  enables; every mode holds it constant.
+- The capture simulation applies 68 of the 3,366 patterns of the
+  accessible case, and none of the held case.
 - The STIL files were read back only by the project's own reader; no
   third-party STIL tool has read them.
 
@@ -134,29 +141,33 @@ Open points, none of which fails a limit:
 | 1.2 | `957e13d` | `r22_release_1_2` | base for metal-only changes: 64 spare clusters, a hold ECO on the routed layout to +6 ps, memory clock leads from the corrected derivation, typical models read back |
 | 1.3 | `9bda036` | `r23_release_1_3` | `ERROR` bits 5 and 6 tell the capacity rules apart, `ID` carries the revision; made in metal only on release 1.2's layout with 35 spares |
 | 1.4 | `9753e0a` | `r24_release_1_4` | stuck-at test: protocol, the project's own grader and pattern generator, STIL patterns and chain map, coverage with its losses, capture simulation on the routed netlist; layout and RTL as release 1.3 |
+| 2.0 | `0d5a3c1` | `r25_release_2_0` | new layout in release 1.2's outline and pins: a test collar at each memory, reset synchronizers inactive in scan mode, a DI class in the grader, the `capture` mode, memory clock leads and spare clusters placed afresh; stuck-at test coverage 97.13% |
 
-Release 1.4 was built from a clean checkout: `make base` rebuilt release 1.2
-from commit `957e13d` and checked it against `r22_release_1_2`, `make final`
-made release 1.3's change on it, and `make release-check` found the netlist,
-DEF and GDS equal to release 1.3's. `make signoff` ran the whole sign-off and
-the project's checks, `make views` and `make views-readback` wrote and read
-back the hand-off views, `make stuck-at` graded both port cases and wrote and
-read back the STIL, `make scan-capture` simulated the patterns on the routed
-netlist, and `signoff run signoff/tme.toml --release` on the same build ended
-SIGNOFF PASS. Releases 1.2 and 1.3 stay buildable from their own commits, and
-`make final LAYOUT=full` builds every layer of the present RTL for the next
-base-layer spin.
+Release 2.0 was built twice from clean checkouts of its commit at two
+paths. `make final` built the layout, and the DEF, GDS and netlist of the
+two builds are equal, byte for byte. In the first build `make signoff` ran
+the whole sign-off and the project's checks, a sign-off run with `--record`
+renewed the record of its figures, `make views`, `make pin-check` and
+`make views-readback` wrote and checked the hand-off views, `make stuck-at`
+graded both port cases and wrote and read back the STIL, `make scan-capture`
+simulated the patterns on the routed netlist, and `signoff run
+signoff/tme.toml --release` on the same build ended SIGNOFF PASS. The second
+build wrote the views and the chain map, which equal the first build's but
+for one line of the idle-power report (see the open points).
+Releases 1.2, 1.3 and 1.4 stay buildable from their own commits.
 
 Signed off by the sign-off command: function (testbench on the RTL and the
 netlists, coverage, mutants, equivalence), clock-domain crossings, setup and
-hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV,
+hold in the func, shift and capture modes at SS, TT and FF with extracted
+parasitics and 5% OCV,
 port budgets, slew, capacitance, placement, routing, the power grid, static
 IR drop, DRC, LVS and the outline goal. Passed by the project's own checks on
 the same build: four-state reset, scan shift through every chain, scan
 capture with the stuck-at patterns, excluded
 cells and Vt mix, utilization, floorplan targets, idle-to-full power and the
-spare cells. The frozen check, equivalence against the resynthesized RTL and
-the rtl check decide the metal-only change.
+spare cells and the pins against release 1.2's. The equivalence with release
+1.3's RTL with `scan_mode` low is the project's own proof
+(`make equiv-release-1-3`), run on the release commit's synthesis.
 
 Resting on estimates:
 
@@ -173,16 +184,17 @@ Not checked, with the reason:
 - Gate-level simulation with delays: not run. The testbench, the scan shift
   and the scan capture with 68 of the stuck-at patterns run on the
   netlists without delays, and static timing covers the delays.
+- The memories themselves: they have no test access in this release, and
+  the stuck-at test takes them as black boxes.
 - Transition (at-speed) faults: not graded, and no at-speed pattern is
   written.
 
-The hand-off views, the spare cells and how to use them, what release 1.3
-changed for the NIC, and the stuck-at patterns of release 1.4 with their
-coverage and losses are described in the Tag-matching engine integration
-notes; run record
-`r24_release_1_4` gives the grading, the capture simulation and the views'
-checksums, run record `r23_release_1_3` lists the patch spare by spare, and
-run record `r16_worst_paths` lists the worst paths of release 1.0's layout.
+The hand-off views, what release 2.0 changes for the NIC, the spare cells and
+how to use them, and the stuck-at patterns with their coverage and losses are
+described in the Tag-matching engine integration notes; run record
+`r25_release_2_0` gives the release run, the grading, the capture simulation
+and the checksums at two paths, and run record `r16_worst_paths` lists the
+worst paths of release 1.0's layout.
 
 ![Routed layout](doc/images/tme_routed.png)
 
@@ -204,25 +216,25 @@ placed layout. Other targets:
 | `make synth` | the synthesized netlist, `build/tme/synth.v` |
 | `make place` | floorplan, scan, power grid and placement, `build/tme/placed.def` |
 | `make cts`, `make grt` | through the clock tree, or through global routing |
-| `make base` | release 1.2 rebuilt from its own commit into `build/base`, checked against the checksums of its release record |
-| `make final` | the released layout: release 1.3's change in metal only on release 1.2's routed database, `build/tme/eco/final.def`, `final.v`, `final.gds` |
-| `make final LAYOUT=full` | every layer of the present RTL, for the next base-layer spin: detailed routing, fill and the GDS, `build/tme/full/final.def`, `final.v`, `final.gds` |
-| `make views` | the hand-off views under `build/tme/views`: GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC per mode, and the cell and idle-power reports (after `make signoff`) |
+| `make final` | the released layout, every layer of the present RTL in release 1.2's outline and pins: detailed routing, the hold ECO and the GDS, `build/tme/full/final.def`, `final.v`, `final.gds` |
+| `make views` | the hand-off views under `build/tme/views`: GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC per mode, and the cell and idle-power reports (after `make signoff`), checked to name no build path or date |
+| `make pin-check` | every pin of the views' LEF against release 1.2's, by name, layer and rectangle (`flow/pins_release_1_2.txt`) |
+| `make pin-table` | the pin table written again from release 1.2's abstract (`make base` rebuilds release 1.2 from its own commit first) |
 | `make views-readback` | the views read back: Liberty against flat timing per port group, and the LEF |
 | `python3 scripts/worst_paths.py build/signoff-full --out build/worst-paths` | the worst endpoints and the worst path of each port group, from sign-off's timing |
 | `make memory-lead` | each memory clock pin's lead and the slacks into and out of its memory, on sign-off's parasitics |
-| `python3 scripts/hold_buffers.py build/tme/eco/final.v` | the hold buffers of the routed netlist, by what each chain drives and what launches it |
+| `python3 scripts/hold_buffers.py build/tme/full/final.v` | the hold buffers of the routed netlist, by what each chain drives and what launches it |
 | `make spare-report` | the spare cells of the routed layout by type, used and free, their area and leakage, and the largest distance from a logic cell to a cluster and to a free cell of each type |
-| `$PYTHON_EXE scripts/gds_layer_diff.py build/base/src/build/tme/final.gds build/tme/eco/final.gds` | the layers on which the change's GDS differs from release 1.2's |
+| `$PYTHON_EXE scripts/gds_layer_diff.py A.gds B.gds` | the layers on which two GDS files differ |
 | `python3 scripts/net_signatures.py --compare A.v B.v` | the next state and clock enable of every register of two flat netlists, compared on random patterns (`--find` matches nets) |
 | `make hold-correlation` | every hold end's slack at FF in the flow's two views and in sign-off's, and the hold margin they support |
-| `make release-check` | the netlist, DEF and GDS of `build/tme/eco` against release 1.3's checksums (`flow/release_1_3.sha256`) |
 | `make equiv-release-1-3` | equivalence of the synthesized present RTL, with `scan_en` and `scan_mode` held low, with the RTL of release 1.3's commit, under `build/equiv-release-1-3` (not in CI) |
 | `make equiv-release-1-3-inverted` | the same proof on a copy of the present RTL whose memory bypass is inverted, which passes only when the proof finds a difference (not in CI) |
-| `make stuck-at` | stuck-at grading of the routed netlist with the ports accessible and held, patterns, STIL and chain map, and the STIL read back, under `build/stuck_at` (about an hour on eight threads, 64 minutes beside sign-off in the release run; not in CI) |
+| `make stuck-at` | stuck-at grading of the routed netlist with the ports accessible and held, patterns, STIL and chain map, and the STIL read back, under `build/stuck_at` (about two hours on eight threads beside sign-off in the release run; not in CI) |
 | `make scan-capture` | load, capture and unload of the first stuck-at patterns on the routed netlist, and the three inputs that must fail |
-| `python3 scripts/fault_losses.py build/stuck_at/faults_ports.tsv --netlist build/tme/eco/final.v` | the faults not detected, by cause, place and unit |
-| `make signoff` | everything from a clean checkout to GDS (release 1.2 rebuilt and checked, the change made on it), then the whole sign-off and the project's own checks |
+| `python3 scripts/fault_losses.py build/stuck_at/faults_ports.tsv --netlist build/tme/full/final.v` | the faults not detected, by cause, place and unit |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make checks` | the project's own checks alone, on the parasitics of a sign-off run in `build/signoff-full` |
 | `make signoff-slack` | sign-off's slack and electrical checks alone, between layouts |
 | `make reset-check`, `make scan-check`, `make idle-power` | the four-state reset check, the scan shift through every chain, the idle-to-full power ratio |
 | `make bench`, `make bench-full` | the testbench alone, or with coverage and mutants |
@@ -248,9 +260,9 @@ python-sat==1.9.dev24`), and the synthesis, layout, simulation and equivalence t
 | `tb/` | the top-level testbench and the models of the two memory macros, and `tb/pending`, empty at a release |
 | `model/` | the Python reference model, the throughput estimate and the protocol models (`model/murphi/`) |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | layout settings and hook scripts, among them the spare cells, the hold ECO, the metal-only change of release 1.3 with its patch table, and the checksums of release 1.2 |
+| `flow/` | layout settings and hook scripts, among them the spare cells, the hold ECO, release 1.2's pin table, and the checksums of release 1.2 |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks (excluded cells and Vt mix, utilization, four-state reset, floorplan targets, scan shift, scan capture, idle power, spare cells, net signatures), the stuck-at grader and pattern generator (`fault_grade.py` with its engine `fault_sim.cpp`), the chain map, the STIL writer and read-back and the record scripts (memory clock leads, worst paths, views read-back, floorplan picture, hold buffer count, hold correlation, GDS dates, GDS layer comparison) |
+| `scripts/` | the project's own checks (excluded cells and Vt mix, utilization, four-state reset, floorplan targets, scan shift, scan capture, idle power, spare cells, net signatures, pins against release 1.2, build paths in the views), the stuck-at grader and pattern generator (`fault_grade.py` with its engine `fault_sim.cpp`), the chain map, the STIL writer and read-back and the record scripts (memory clock leads, worst paths, views read-back, floorplan picture, hold buffer count, hold correlation, GDS dates, GDS layer comparison, scan outputs taken off a netlist for the proof against release 1.3) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tests/` | tests of the reference model and the inputs of the project's checks |
