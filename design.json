@@ -9,6 +9,7 @@
     "rtl/ingress_buffer.sv",
     "rtl/key_hash.sv",
     "rtl/match_commit.sv",
+    "rtl/memory_bist.sv",
     "rtl/op_queue.sv",
     "rtl/regfile_128x64.sv",
     "rtl/reset_sync.sv",

@@ -47,6 +47,23 @@ module bank_lane (
   input  logic         buffer_push,
   input  logic [15:0]  buffer_sequence,
   input  logic         release_walk_start,
+  input  logic         test_walk_start,
+  input  logic         test_march,
+  input  logic         test_access,
+  input  logic         test_write,
+  input  logic [7:0]   test_row,
+  input  logic [1:0]   test_data,
+  input  logic         test_check,
+  input  logic [1:0]   test_expect,
+  input  logic         test_meta_read,
+  input  logic         test_meta_write,
+  input  logic [6:0]   test_meta_row,
+  input  logic [1:0]   test_meta_data,
+  input  logic [1:0]   test_meta_mask,
+  input  logic         test_meta_check,
+  input  logic [1:0]   test_meta_expect,
+  output logic [3:0]   mismatch,
+  output logic [3:0][6:0] mismatch_bit,
   output logic         busy
 );
 
@@ -60,7 +77,17 @@ module bank_lane (
   logic         unused_meta;
 
   logic         writing;
+  logic [7:0]   leg_address;
   logic [7:0]   ram_address;
+  logic         key0_leg_enable;
+  logic         key0_leg_write;
+  logic         key1_leg_enable;
+  logic         key1_leg_write;
+  logic         entry_leg_enable;
+  logic         entry_leg_write;
+  logic [127:0] key_leg_data;
+  logic [127:0] entry_leg_data;
+  logic [5:0]   meta_mismatch_bit;
   logic         meta_wen;
   logic [6:0]   meta_waddr;
   logic [63:0]  meta_wdata;
@@ -130,50 +157,92 @@ module bank_lane (
   logic [127:0] cm_entry_row;
 
   // Read on dispatch, write the buffer head when the bank is not read
+  // The self-test drives the buffer's leg of each multiplexer, with the write enable low for its reads, so the
+  // read address from dispatch passes no gate of its own.
   assign writing = !ds_read && buffer_count != 2'd0;
-  assign ram_address = ds_read ? ds_bin : buffer_bin[buffer_read];
+  assign leg_address = test_march ? test_row : buffer_bin[buffer_read];
+  assign ram_address = ds_read ? ds_bin : leg_address;
+  assign key_leg_data = test_march ? {64{test_data}} : buffer_key[buffer_read];
+  assign entry_leg_data = test_march ? {64{test_data}} : buffer_entry[buffer_read];
+
+  // Enables of the buffer and self-test leg
+  always_comb begin
+    if (test_march) begin
+      key0_leg_enable = test_access;
+      key0_leg_write = test_write;
+      key1_leg_enable = test_access;
+      key1_leg_write = test_write;
+      entry_leg_enable = test_access;
+      entry_leg_write = test_write;
+    end else begin
+      key0_leg_enable = buffer_count != 2'd0 && !buffer_sel[buffer_read];
+      key0_leg_write = key0_leg_enable;
+      key1_leg_enable = buffer_count != 2'd0 && buffer_sel[buffer_read];
+      key1_leg_write = key1_leg_enable;
+      entry_leg_enable = buffer_count != 2'd0;
+      entry_leg_write = entry_leg_enable;
+    end
+  end
 
   sram_256x128 u_key_ram0 (
     .clk          (clk),
     .scan_mode    (scan_mode),
-    .chip_enable  (ds_read || (writing && !buffer_sel[buffer_read])),
-    .write_enable (writing && !buffer_sel[buffer_read]),
+    .chip_enable  (ds_read || key0_leg_enable),
+    .write_enable (!ds_read && key0_leg_write),
     .address      (ram_address),
-    .write_data   (buffer_key[buffer_read]),
-    .read_data    (key0_rdata)
+    .write_data   (key_leg_data),
+    .read_data    (key0_rdata),
+    .test_check   (test_check),
+    .test_expect  (test_expect),
+    .mismatch     (mismatch[0]),
+    .mismatch_bit (mismatch_bit[0])
   );
 
   sram_256x128 u_key_ram1 (
     .clk          (clk),
     .scan_mode    (scan_mode),
-    .chip_enable  (ds_read || (writing && buffer_sel[buffer_read])),
-    .write_enable (writing && buffer_sel[buffer_read]),
+    .chip_enable  (ds_read || key1_leg_enable),
+    .write_enable (!ds_read && key1_leg_write),
     .address      (ram_address),
-    .write_data   (buffer_key[buffer_read]),
-    .read_data    (key1_rdata)
+    .write_data   (key_leg_data),
+    .read_data    (key1_rdata),
+    .test_check   (test_check),
+    .test_expect  (test_expect),
+    .mismatch     (mismatch[1]),
+    .mismatch_bit (mismatch_bit[1])
   );
 
   sram_256x128 u_entry_ram (
     .clk          (clk),
     .scan_mode    (scan_mode),
-    .chip_enable  (ds_read || writing),
-    .write_enable (writing),
+    .chip_enable  (ds_read || entry_leg_enable),
+    .write_enable (!ds_read && entry_leg_write),
     .address      (ram_address),
-    .write_data   (buffer_entry[buffer_read]),
-    .read_data    (entry_rdata)
+    .write_data   (entry_leg_data),
+    .read_data    (entry_rdata),
+    .test_check   (test_check),
+    .test_expect  (test_expect),
+    .mismatch     (mismatch[2]),
+    .mismatch_bit (mismatch_bit[2])
   );
 
   regfile_128x64 u_meta_ram (
     .clk           (clk),
     .scan_mode     (scan_mode),
-    .read_enable   (ds_read),
-    .read_address  (ds_bin[7:1]),
+    .read_enable   (ds_read || test_meta_read),
+    .read_address  (test_march ? test_meta_row : ds_bin[7:1]),
     .read_data     (meta_rdata),
     .write_enable  (meta_wen),
     .write_address (meta_waddr),
     .write_data    (meta_wdata),
-    .write_mask    (meta_wmask)
+    .write_mask    (meta_wmask),
+    .test_check    (test_meta_check),
+    .test_expect   (test_meta_expect),
+    .mismatch      (mismatch[3]),
+    .mismatch_bit  (meta_mismatch_bit)
   );
+
+  assign mismatch_bit[3] = {1'b0, meta_mismatch_bit};
 
   // Form the meta write of a commit or a walk
   always_comb begin
@@ -187,7 +256,12 @@ module bank_lane (
   end
 
   always_comb begin
-    if (init_walking || release_walking) begin
+    if (test_march) begin
+      meta_wen = test_meta_write;
+      meta_waddr = test_meta_row;
+      meta_wdata = {32{test_meta_data}};
+      meta_wmask = {32{test_meta_mask}};
+    end else if (init_walking || release_walking) begin
       meta_wen = 1'b1;
       meta_waddr = walk_row;
       meta_wdata = 64'b0;
@@ -200,11 +274,14 @@ module bank_lane (
     end
   end
 
-  // Walk the meta rows after reset and after a release
+  // Walk the meta rows after reset, after a release and after the self-test
   always_ff @(posedge clk) begin
     if (rst) begin
       init_walking <= 1'b1;
       release_walking <= 1'b0;
+      walk_row <= 7'd0;
+    end else if (test_walk_start) begin
+      init_walking <= 1'b1;
       walk_row <= 7'd0;
     end else if (release_walk_start) begin
       release_walking <= 1'b1;
@@ -282,6 +359,13 @@ module bank_lane (
     if (!rst) begin
       assert (!(meta_write && (init_walking || release_walking)));
       assert (!(ds_read && (init_walking || release_walking)));
+    end
+  end
+
+  // Keep the self-test apart from dispatch, commits, the write buffer and the walks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(test_march && (ds_read || meta_write || buffer_count != 2'd0 || init_walking || release_walking)));
     end
   end
 

@@ -24,6 +24,11 @@ module control_registers #(
   input  logic        wild_full_event,
   input  logic        release_done,
   input  logic        release_refused,
+  input  logic        results_waiting,
+  input  logic        self_test_running,
+  input  logic [8:0]  self_test_result,
+  input  logic [31:0] self_test_failure,
+  output logic        self_test_start,
   output logic [71:0] active_seed,
   output logic        wildcard_clear,
   output logic        release_request,
@@ -46,9 +51,11 @@ module control_registers #(
   localparam logic [11:0] ADDR_CONTROL          = 12'h010;
   localparam logic [11:0] ADDR_RELEASE          = 12'h014;
   localparam logic [11:0] ADDR_RETURNED         = 12'h018;
+  localparam logic [11:0] ADDR_SELF_TEST        = 12'h01C;
   localparam logic [11:0] ADDR_SEED0            = 12'h020;
   localparam logic [11:0] ADDR_SEED1            = 12'h024;
   localparam logic [11:0] ADDR_SEED2            = 12'h028;
+  localparam logic [11:0] ADDR_SELF_TEST_FAIL   = 12'h02C;
   localparam logic [11:0] ADDR_ACTIVE_SEED0     = 12'h030;
   localparam logic [11:0] ADDR_ACTIVE_SEED1     = 12'h034;
   localparam logic [11:0] ADDR_ACTIVE_SEED2     = 12'h038;
@@ -65,7 +72,7 @@ module control_registers #(
   // Constant registers
   // Engine code ("TM") and revision
   localparam logic [15:0] ID_CODE = 16'h544D;
-  localparam logic [15:0] ID_REVISION = 16'h0002;
+  localparam logic [15:0] ID_REVISION = 16'h0003;
   localparam logic [31:0] ID_VALUE = {ID_CODE, ID_REVISION};
   localparam logic [7:0]  DEPTH_FIELD = 8'(WILDCARD_DEPTH);
   localparam logic [31:0] CONFIG_VALUE = {4'd0, 12'd512, 4'd0, 4'd4, DEPTH_FIELD};
@@ -83,10 +90,14 @@ module control_registers #(
   logic        seed_allowed;
   logic        clear_request;
   logic        release_start;
+  logic        release_blocked;
+  logic        engine_idle;
+  logic        start_request;
+  logic        start_allowed;
   logic        respond;
-  logic [6:0]  error_set;
-  logic [6:0]  error_clear;
-  logic [6:0]  error_bits;
+  logic [7:0]  error_set;
+  logic [7:0]  error_clear;
+  logic [7:0]  error_bits;
   logic [71:0] shadow_seed;
   logic [31:0] arrival_count;
   logic [31:0] post_count;
@@ -111,14 +122,16 @@ module control_registers #(
     case (byte_address)
       ADDR_ID:               read_value = ID_VALUE;
       ADDR_CONFIG:           read_value = CONFIG_VALUE;
-      ADDR_STATUS:           read_value = {28'd0, release_walk, init_walk, core_idle, hold};
-      ADDR_ERROR:            read_value = {25'd0, error_bits};
+      ADDR_STATUS:           read_value = {27'd0, self_test_running, release_walk, init_walk, engine_idle, hold};
+      ADDR_ERROR:            read_value = {24'd0, error_bits};
       ADDR_CONTROL:          read_value = '0;
       ADDR_RELEASE:          read_value = '0;
       ADDR_RETURNED:         read_value = returned;
+      ADDR_SELF_TEST:        read_value = {23'd0, self_test_result};
       ADDR_SEED0:            read_value = shadow_seed[31:0];
       ADDR_SEED1:            read_value = shadow_seed[63:32];
       ADDR_SEED2:            read_value = {24'd0, shadow_seed[71:64]};
+      ADDR_SELF_TEST_FAIL:   read_value = self_test_failure;
       ADDR_ACTIVE_SEED0:     read_value = active_seed[31:0];
       ADDR_ACTIVE_SEED1:     read_value = active_seed[63:32];
       ADDR_ACTIVE_SEED2:     read_value = {24'd0, active_seed[71:64]};
@@ -141,24 +154,35 @@ module control_registers #(
   assign write_control = write_access && byte_address == ADDR_CONTROL;
   assign write_release = write_access && byte_address == ADDR_RELEASE;
 
+  // The engine counts as busy while the self-test and its walk run
+  assign engine_idle = core_idle && !self_test_running;
+
   // Seed apply and wildcard clear
   assign seed_apply = write_control && request_wdata[0];
-  assign seed_allowed = core_idle && live_posts == '0;
+  assign seed_allowed = engine_idle && live_posts == '0;
   assign clear_request = write_control && request_wdata[1];
-  assign wildcard_clear = clear_request && core_idle;
+  assign wildcard_clear = clear_request && engine_idle;
 
-  // Release, ignored while the hold is clear
-  assign release_start = write_release && hold;
+  // Self-test start, on the state before the write
+  // A release that waits for its comparison holds every other access back, so it needs no term here.
+  assign start_request = write_control && request_wdata[2];
+  assign start_allowed = engine_idle && live_posts == '0 && !results_waiting && !init_walk && !release_walk;
+  assign self_test_start = start_request && start_allowed;
+
+  // Release, ignored while the hold is clear and refused during the self-test
+  assign release_blocked = write_release && self_test_running;
+  assign release_start = write_release && hold && !self_test_running;
 
   // Sticky error bits, a new error winning over a clear
   assign error_set[0] = request_pending && !mapped;
   assign error_set[1] = seed_apply && !seed_allowed;
-  assign error_set[2] = clear_request && !core_idle;
-  assign error_set[3] = release_waiting && release_done && release_refused;
+  assign error_set[2] = clear_request && !engine_idle;
+  assign error_set[3] = (release_waiting && release_done && release_refused) || release_blocked;
   assign error_set[4] = window_event;
   assign error_set[5] = bin_full_event;
   assign error_set[6] = wild_full_event;
-  assign error_clear = write_error ? request_wdata[6:0] : '0;
+  assign error_set[7] = start_request && !start_allowed;
+  assign error_clear = write_error ? request_wdata[7:0] : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -9,7 +9,11 @@ module regfile_128x64 (
   input  logic        write_enable,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
-  input  logic [63:0] write_mask
+  input  logic [63:0] write_mask,
+  input  logic        test_check,
+  input  logic [1:0]  test_expect,
+  output logic        mismatch,
+  output logic [5:0]  mismatch_bit
 );
 
   logic [63:0] macro_read_data;
@@ -21,6 +25,10 @@ module regfile_128x64 (
   (* keep *) logic [63:0] macro_write_data;
   (* keep *) logic [63:0] macro_write_mask;
   (* keep *) logic [3:0]  observe;
+  logic        check_valid;
+  logic [1:0]  check_expect;
+  logic [63:0] difference;
+  logic [5:0]  lowest;
 
   // Drive the macro's pins and the collar's taps from the same kept nets
   // Without them synthesis gave the macro pins inverters of their own, whose faults no pattern could observe.
@@ -31,8 +39,6 @@ module regfile_128x64 (
   assign macro_write_data = write_data;
   assign macro_write_mask = write_mask;
 
-  // A memory built-in self-test would take the macro's inputs here, through a multiplexer of its own between the
-  // observe taps below and the macro's pins, and compare macro_read_data ahead of the bypass.
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
     .wclk      (clk),
@@ -65,6 +71,31 @@ module regfile_128x64 (
         ^{macro_write_enable, macro_write_address[6:3]}
       };
     end
+  end
+
+  // Self-test checker
+  // The read data enters through AND gates that the registered compare enable opens, so the checker holds still
+  // in functional operation. Expected words alternate between even and odd bits.
+  always_ff @(posedge clk) begin
+    check_valid <= test_check;
+    check_expect <= test_expect;
+  end
+
+  assign difference = (collar_read_data & {64{check_valid}}) ^ {32{check_expect}};
+
+  // Find the lowest differing bit
+  always_comb begin
+    lowest = 6'd0;
+    for (int b = 63; b >= 0; b--) begin
+      if (difference[b]) begin
+        lowest = 6'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mismatch <= |difference;
+    mismatch_bit <= lowest;
   end
 
 endmodule

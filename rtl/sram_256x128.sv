@@ -7,7 +7,11 @@ module sram_256x128 (
   input  logic         write_enable,
   input  logic [7:0]   address,
   input  logic [127:0] write_data,
-  output logic [127:0] read_data
+  output logic [127:0] read_data,
+  input  logic         test_check,
+  input  logic [1:0]   test_expect,
+  output logic         mismatch,
+  output logic [6:0]   mismatch_bit
 );
 
   logic [127:0] macro_read_data;
@@ -17,6 +21,10 @@ module sram_256x128 (
   (* keep *) logic [7:0]   macro_address;
   (* keep *) logic [127:0] macro_write_data;
   (* keep *) logic [1:0]   observe;
+  logic         check_valid;
+  logic [1:0]   check_expect;
+  logic [127:0] difference;
+  logic [6:0]   lowest;
 
   // Drive the macro's pins and the collar's taps from the same kept nets
   // Without them synthesis gave the macro pins inverters of their own, whose faults no pattern could observe.
@@ -25,8 +33,6 @@ module sram_256x128 (
   assign macro_address = address;
   assign macro_write_data = write_data;
 
-  // A memory built-in self-test would take the macro's inputs here, through a multiplexer of its own between the
-  // observe taps below and the macro's pins, and compare macro_read_data ahead of the bypass.
   fakeram_256x128 u_macro (
     .clk     (clk),
     .ce_in   (macro_chip_enable),
@@ -49,6 +55,31 @@ module sram_256x128 (
     if (scan_mode) begin
       observe <= {^{macro_write_enable, macro_address[7:4]}, ^{macro_chip_enable, macro_address[3:0]}};
     end
+  end
+
+  // Self-test checker
+  // The read data enters through AND gates that the registered compare enable opens, so the checker holds still
+  // in functional operation. Expected words alternate between even and odd bits.
+  always_ff @(posedge clk) begin
+    check_valid <= test_check;
+    check_expect <= test_expect;
+  end
+
+  assign difference = (collar_read_data & {128{check_valid}}) ^ {64{check_expect}};
+
+  // Find the lowest differing bit
+  always_comb begin
+    lowest = 7'd0;
+    for (int b = 127; b >= 0; b--) begin
+      if (difference[b]) begin
+        lowest = 7'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mismatch <= |difference;
+    mismatch_bit <= lowest;
   end
 
 endmodule

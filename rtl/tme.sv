@@ -235,6 +235,29 @@ module tme #(
   logic        response_error;
   logic        core_ready;
 
+  // Memory self-test
+  logic        self_test_start;
+  logic        self_test_running;
+  logic        self_test_walk_start;
+  logic [8:0]  self_test_result;
+  logic [31:0] self_test_failure;
+  logic [7:0]  test_mismatch;
+  logic [7:0][6:0] test_mismatch_bit;
+  logic        test_march;
+  logic        test_access;
+  logic        test_write;
+  logic [7:0]  test_row;
+  logic [1:0]  test_data;
+  logic        test_check;
+  logic [1:0]  test_expect;
+  logic        test_meta_read;
+  logic        test_meta_write;
+  logic [6:0]  test_meta_row;
+  logic [1:0]  test_meta_data;
+  logic [1:0]  test_meta_mask;
+  logic        test_meta_check;
+  logic [1:0]  test_meta_expect;
+
   // Tie the scan outputs until the chains are stitched
   assign scan_out = 8'b0;
 
@@ -243,7 +266,7 @@ module tme #(
   assign unused_inputs = ^{arr_data[127:96], post_data[127:82], scan_in, post_hs_data[95:82]};
 
   assign core_idle = arrival_count == 2'd0 && post_count == 2'd0 && !queue_busy;
-  assign engine_busy = !core_idle || bank0_busy || bank1_busy || commit_busy || result_busy;
+  assign engine_busy = !core_idle || bank0_busy || bank1_busy || commit_busy || result_busy || self_test_running;
 
   clock_reset u_clock_reset (
     .clk          (clk),
@@ -270,7 +293,7 @@ module tme #(
   ingress_buffer u_arrival_buffer (
     .clk          (clk),
     .rst          (core_rst),
-    .walking      (bank0_init_walking || bank1_init_walking),
+    .walking      (bank0_init_walking || bank1_init_walking || self_test_running),
     .in_valid     (arr_valid),
     .in_data      (arr_data[95:0]),
     .in_ready     (arr_ready),
@@ -289,7 +312,7 @@ module tme #(
   ingress_buffer u_post_buffer (
     .clk          (clk),
     .rst          (core_rst),
-    .walking      (bank0_init_walking || bank1_init_walking),
+    .walking      (bank0_init_walking || bank1_init_walking || self_test_running),
     .in_valid     (post_valid),
     .in_data      ({14'b0, post_data[81:0]}),
     .in_ready     (post_ready),
@@ -344,14 +367,14 @@ module tme #(
     .post_hs_valid      (post_hs_valid),
     .post_hs_bin        (post_hs_bin),
     .post_hs_data       (post_hs_data[81:0]),
-    .lane0_walking      (bank0_init_walking || bank0_release_walking),
+    .lane0_walking      (bank0_init_walking || bank0_release_walking || self_test_running),
     .lane0_buffer_full  (bank0_buffer_full),
     .lane0_post_block   (bank0_post_block),
     .lane0_buffer_valid (bank0_buffer_valid),
     .lane0_buffer_bin0  (bank0_buffer_bin0),
     .lane0_buffer_bin1  (bank0_buffer_bin1),
     .lane0_stage_valid  (bank0_stage_valid),
-    .lane1_walking      (bank1_init_walking || bank1_release_walking),
+    .lane1_walking      (bank1_init_walking || bank1_release_walking || self_test_running),
     .lane1_buffer_full  (bank1_buffer_full),
     .lane1_post_block   (bank1_post_block),
     .lane1_buffer_valid (bank1_buffer_valid),
@@ -435,6 +458,23 @@ module tme #(
     .buffer_push        (lane0_buffer_push),
     .buffer_sequence    (lane0_buffer_sequence),
     .release_walk_start (release_walk_start),
+    .test_walk_start    (self_test_walk_start),
+    .test_march         (test_march),
+    .test_access        (test_access),
+    .test_write         (test_write),
+    .test_row           (test_row),
+    .test_data          (test_data),
+    .test_check         (test_check),
+    .test_expect        (test_expect),
+    .test_meta_read     (test_meta_read),
+    .test_meta_write    (test_meta_write),
+    .test_meta_row      (test_meta_row),
+    .test_meta_data     (test_meta_data),
+    .test_meta_mask     (test_meta_mask),
+    .test_meta_check    (test_meta_check),
+    .test_meta_expect   (test_meta_expect),
+    .mismatch           (test_mismatch[3:0]),
+    .mismatch_bit       (test_mismatch_bit[3:0]),
     .busy               (bank0_busy)
   );
 
@@ -485,6 +525,23 @@ module tme #(
     .buffer_push        (lane1_buffer_push),
     .buffer_sequence    (lane1_buffer_sequence),
     .release_walk_start (release_walk_start),
+    .test_walk_start    (self_test_walk_start),
+    .test_march         (test_march),
+    .test_access        (test_access),
+    .test_write         (test_write),
+    .test_row           (test_row),
+    .test_data          (test_data),
+    .test_check         (test_check),
+    .test_expect        (test_expect),
+    .test_meta_read     (test_meta_read),
+    .test_meta_write    (test_meta_write),
+    .test_meta_row      (test_meta_row),
+    .test_meta_data     (test_meta_data),
+    .test_meta_mask     (test_meta_mask),
+    .test_meta_check    (test_meta_check),
+    .test_meta_expect   (test_meta_expect),
+    .mismatch           (test_mismatch[7:4]),
+    .mismatch_bit       (test_mismatch_bit[7:4]),
     .busy               (bank1_busy)
   );
 
@@ -694,6 +751,11 @@ module tme #(
     .wild_full_event (wild_full_event),
     .release_done    (release_done),
     .release_refused (release_refused),
+    .results_waiting (result_busy),
+    .self_test_running (self_test_running),
+    .self_test_result  (self_test_result),
+    .self_test_failure (self_test_failure),
+    .self_test_start   (self_test_start),
     .active_seed     (active_seed),
     .wildcard_clear  (wildcard_clear),
     .release_request (release_request),
@@ -706,6 +768,35 @@ module tme #(
     .response_rdata  (response_rdata),
     .response_error  (response_error),
     .core_ready      (core_ready)
+  );
+
+  // Memory self-test
+  memory_bist u_memory_bist (
+    .clk              (clk_control),
+    .rst              (core_rst),
+    .start            (self_test_start),
+    .lanes_quiet      (!bank0_busy && !bank1_busy && !commit_busy),
+    .walking          (bank0_init_walking || bank1_init_walking),
+    .mismatch         (test_mismatch),
+    .mismatch_bit     (test_mismatch_bit),
+    .running          (self_test_running),
+    .walk_start       (self_test_walk_start),
+    .result           (self_test_result),
+    .first_failure    (self_test_failure),
+    .test_march       (test_march),
+    .test_access      (test_access),
+    .test_write       (test_write),
+    .test_row         (test_row),
+    .test_data        (test_data),
+    .test_check       (test_check),
+    .test_expect      (test_expect),
+    .test_meta_read   (test_meta_read),
+    .test_meta_write  (test_meta_write),
+    .test_meta_row    (test_meta_row),
+    .test_meta_data   (test_meta_data),
+    .test_meta_mask   (test_meta_mask),
+    .test_meta_check  (test_meta_check),
+    .test_meta_expect (test_meta_expect)
   );
 
 endmodule
