@@ -12,7 +12,7 @@ MASK64 = (1 << 64) - 1
 WAYS = 4
 BINS = 512
 ENGINE_CODE = 0x544D
-ENGINE_REVISION = 0x0002
+ENGINE_REVISION = 0x0003
 ENGINE_ID = (ENGINE_CODE << 16) | ENGINE_REVISION
 
 MATCHED = 0
@@ -30,10 +30,30 @@ ERROR_RELEASE = 1 << 3
 ERROR_WINDOW = 1 << 4
 ERROR_BIN_FULL = 1 << 5
 ERROR_WILDCARD_FULL = 1 << 6
-ERROR_BITS = 0x7F
+ERROR_SELF_TEST = 1 << 7
+ERROR_BITS = 0xFF
 
 CONTROL_APPLY_SEED = 1 << 0
 CONTROL_CLEAR = 1 << 1
+CONTROL_SELF_TEST = 1 << 2
+
+SELF_TEST_DONE = 1 << 8
+SELF_TEST_RECORDED = 1 << 31
+
+# Memories in SELF_TEST bit order: rows, width, meta
+MEMORIES = [(256, 128, False), (256, 128, False), (256, 128, False), (128, 64, True)] * 2
+
+FAULT_KINDS = ("data", "address", "mask")
+
+# March C-: ascending, operations on each row
+MARCH_C_MINUS = (
+    (True, ("w0",)),
+    (True, ("r0", "w1")),
+    (True, ("r1", "w0")),
+    (False, ("r0", "w1")),
+    (False, ("r1", "w0")),
+    (False, ("r0",)),
+)
 
 REGISTERS = {
     0x000: "ID",
@@ -43,9 +63,11 @@ REGISTERS = {
     0x010: "CONTROL",
     0x014: "RELEASE",
     0x018: "RETURNED",
+    0x01C: "SELF_TEST",
     0x020: "SEED0",
     0x024: "SEED1",
     0x028: "SEED2",
+    0x02C: "SELF_TEST_FAIL",
     0x030: "ACTIVE_SEED0",
     0x034: "ACTIVE_SEED1",
     0x038: "ACTIVE_SEED2",
@@ -92,6 +114,62 @@ def arrival_word(context, source, tag, header_id):
 def is_older(first, second):
     # Compare sequence numbers modulo 2^16, as the hardware does.
     return 0 < ((second - first) & MASK16) < 0x8000
+
+
+# Operations of one memory in run order: element, row, r or w, word, mask
+def march_operations(rows, width, meta):
+    ones = (1 << width) - 1
+    even = ones // 3
+    odd = ones ^ even
+
+    # Solid, then checkerboard
+    for background in range(2):
+        for step, (upward, operations) in enumerate(MARCH_C_MINUS):
+            element = 6 * background + step
+            for row in range(rows) if upward else range(rows - 1, -1, -1):
+                zero = (odd if row % 2 == 0 else even) if background else 0
+                for operation in operations:
+                    word = zero if operation[1] == "0" else zero ^ ones
+                    yield element, row, operation[0], word, ones
+
+    if not meta:
+        return
+
+    # Mask elements on a zero background
+    for row in range(rows):
+        yield 12, row, "w", 0, ones
+    for row in range(rows):
+        yield 13, row, "w", ones, even
+        yield 13, row, "r", even, ones
+    for row in range(rows):
+        yield 14, row, "w", odd, odd
+        yield 14, row, "r", ones, ones
+
+
+# Cycle, element, row and lowest bit of the first failing compare
+def first_failure(rows, width, meta, faults):
+    contents = [0] * rows
+    for cycle, (element, row, operation, word, mask) in enumerate(march_operations(rows, width, meta)):
+        address = row
+        for kind, bit in faults:
+            if kind == "address":
+                address &= ~(1 << bit)
+
+        if operation == "w":
+            for kind, bit in faults:
+                if kind == "mask":
+                    mask |= 1 << bit
+            contents[address] = (contents[address] & ~mask) | (word & mask)
+            continue
+
+        data = contents[address]
+        for kind, bit in faults:
+            if kind == "data":
+                data |= 1 << bit
+        difference = data ^ word
+        if difference:
+            return cycle, element, row, (difference & -difference).bit_length() - 1
+    return None
 
 
 @dataclass
@@ -161,6 +239,7 @@ class Engine:
     def __init__(self, wildcard_depth=16):
         self.wildcard_depth = wildcard_depth
         self.idle = True
+        self.memory_faults = []
         self.reset()
 
     def reset(self):
@@ -178,6 +257,8 @@ class Engine:
         self.match_count = 0
         self.unexpected_count = 0
         self.return_count = 0
+        self.self_test = 0
+        self.self_test_fail = 0
 
     @property
     def live_posts(self):
@@ -265,11 +346,13 @@ class Engine:
         self.returned = 0
 
     def control(self, value):
-        # Judge both bits against the state before the write, as one register write does.
+        # Judge every bit against the state before the write, as one register write does.
         apply_seed = bool(value & CONTROL_APPLY_SEED)
         clear = bool(value & CONTROL_CLEAR)
+        start = bool(value & CONTROL_SELF_TEST)
         seed_allowed = self.idle and self.live_posts == 0
         clear_allowed = self.idle
+        start_allowed = self.idle and self.live_posts == 0
 
         if apply_seed:
             if seed_allowed:
@@ -284,6 +367,37 @@ class Engine:
                 self.wildcards = []
             else:
                 self.error |= ERROR_CLEAR
+
+        if start:
+            if start_allowed:
+                self._run_self_test()
+            else:
+                self.error |= ERROR_SELF_TEST
+
+    def _run_self_test(self):
+        self.self_test = 0
+        self.self_test_fail = 0
+
+        # Find each failing memory and its first compare
+        failures = []
+        for macro, (rows, width, meta) in enumerate(MEMORIES):
+            faults = [(kind, bit) for number, kind, bit in self.memory_faults if number == macro]
+            if not faults:
+                continue
+            failure = first_failure(rows, width, meta, faults)
+            if failure is not None:
+                cycle, element, row, bit = failure
+                failures.append((cycle, macro, element, row, bit))
+                self.self_test |= 1 << macro
+
+        # Record the earliest, the lowest macro on a tie
+        if failures:
+            _, macro, element, row, bit = min(failures)
+            self.self_test_fail = SELF_TEST_RECORDED | (element << 20) | (macro << 16) | (bit << 8) | row
+
+        # Walk the meta rows to zero
+        self.bins = [[] for _ in range(BINS)]
+        self.self_test |= SELF_TEST_DONE
 
     def read(self, address):
         name = REGISTERS.get(address & 0xFFC)
@@ -301,6 +415,8 @@ class Engine:
             "CONTROL": 0,
             "RELEASE": 0,
             "RETURNED": self.returned,
+            "SELF_TEST": self.self_test,
+            "SELF_TEST_FAIL": self.self_test_fail,
             "SEED0": self.shadow_seed & 0xFFFFFFFF,
             "SEED1": (self.shadow_seed >> 32) & 0xFFFFFFFF,
             "SEED2": (self.shadow_seed >> 64) & 0xFF,
@@ -367,6 +483,12 @@ def run_command(engine, words):
         return None
     if command == "reset":
         engine.reset()
+        return None
+    if command == "fault":
+        macro, bit = int(words[1], 0), int(words[3], 0)
+        if words[2] not in FAULT_KINDS or not 0 <= macro < len(MEMORIES) or not 0 <= bit < MEMORIES[macro][1]:
+            raise ValueError(f"unknown fault '{' '.join(words[1:4])}'")
+        engine.memory_faults.append((macro, words[2], bit))
         return None
     raise ValueError(f"unknown command '{command}'")
 

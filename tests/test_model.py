@@ -10,11 +10,15 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model")
 import tme_model  # noqa: E402
 from tme_model import (  # noqa: E402
     ADDRESSES,
+    CONTROL_APPLY_SEED,
+    CONTROL_CLEAR,
+    CONTROL_SELF_TEST,
     ERROR_ADDRESS,
     ERROR_BIN_FULL,
     ERROR_CLEAR,
     ERROR_RELEASE,
     ERROR_SEED,
+    ERROR_SELF_TEST,
     ERROR_WILDCARD_FULL,
     ERROR_WINDOW,
     MATCHED,
@@ -430,28 +434,28 @@ def test_seed_and_clear_in_one_write():
 
 def test_registers_and_address_errors():
     engine = Engine()
-    assert read(engine, "ID") == 0x544D0002
+    assert read(engine, "ID") == 0x544D0003
     assert read(engine, "CONFIG") == 16 | (4 << 8) | (512 << 16)
     assert read(engine, "STATUS") == 0x2
 
     # Access unmapped addresses
-    assert engine.read(0x01C) == (0, SLVERR)
+    assert engine.read(0x064) == (0, SLVERR)
     assert engine.write(0xFFC, 1) == SLVERR
     assert read(engine, "ERROR") == ERROR_ADDRESS
 
     # Write a read-only register
     assert engine.write(ADDRESSES["ID"], 0) == OKAY
-    assert read(engine, "ID") == 0x544D0002
+    assert read(engine, "ID") == 0x544D0003
 
     # Read with low address bits set
-    assert engine.read(ADDRESSES["ID"] + 3) == (0x544D0002, OKAY)
+    assert engine.read(ADDRESSES["ID"] + 3) == (0x544D0003, OKAY)
 
 
 def test_id_fields():
     engine = Engine()
     value = read(engine, "ID")
     assert (value >> 16).to_bytes(2, "big") == b"TM"
-    assert value & 0xFFFF == 0x0002
+    assert value & 0xFFFF == 0x0003
 
 
 def test_reset_clears_state():
@@ -471,3 +475,202 @@ def test_directed_file(capsys):
     assert "matched    handle=0x0005" in output
     assert "returned   handle=0x0104" in output
     assert "hold=0" in output.splitlines()[-1]
+
+
+# Memory self-test
+
+SELF_TEST_KEPT = (
+    "STATUS",
+    "ERROR",
+    "RETURNED",
+    "SEQUENCE",
+    "POST_COUNT",
+    "ARRIVAL_COUNT",
+    "MATCH_COUNT",
+    "RETURN_COUNT",
+    "SEED0",
+    "ACTIVE_SEED0",
+    "WILDCARD_LIVE",
+)
+
+
+def start_self_test(engine, value=CONTROL_SELF_TEST):
+    assert engine.write(ADDRESSES["CONTROL"], value) == OKAY
+
+
+def failure_word(macro, element, row, bit):
+    return (1 << 31) | (element << 20) | (macro << 16) | (bit << 8) | row
+
+
+def test_self_test_registers():
+    engine = Engine()
+    assert engine.read(0x01C) == (0, OKAY)
+    assert engine.read(0x02C) == (0, OKAY)
+
+    # Write both, which are read-only
+    assert engine.write(0x01C, 0xFFFFFFFF) == OKAY
+    assert engine.write(0x02C, 0xFFFFFFFF) == OKAY
+    assert read(engine, "SELF_TEST") == 0
+    assert read(engine, "SELF_TEST_FAIL") == 0
+    assert read(engine, "ERROR") == 0
+
+
+def test_self_test_taken_keeps_state():
+    engine = Engine()
+
+    # Set the hold with a full bin, then match every live post
+    for way, tag in enumerate(SAME_BIN_TAGS[:4]):
+        engine.post(post_word(1, 2, tag, 0x0100 + way))
+    assert engine.post(post_word(1, 2, SAME_BIN_TAGS[4], 0x0104)).kind == RETURNED
+    for tag in SAME_BIN_TAGS[:4]:
+        assert engine.arrival(arrival_word(1, 2, tag, tag)).kind == MATCHED
+
+    # Apply a seed with no post live
+    engine.write(ADDRESSES["SEED0"], 0x1234)
+    start_self_test(engine, CONTROL_APPLY_SEED)
+    kept = {name: read(engine, name) for name in SELF_TEST_KEPT}
+    assert kept["STATUS"] == 0x3 and kept["ACTIVE_SEED0"] == 0x1234
+
+    # Start and check the result
+    start_self_test(engine)
+    assert read(engine, "SELF_TEST") == 0x100
+    assert read(engine, "SELF_TEST_FAIL") == 0
+    assert all(not posts for posts in engine.bins)
+    assert {name: read(engine, name) for name in SELF_TEST_KEPT} == kept
+
+    # Release and match as after a reset
+    engine.write(ADDRESSES["RELEASE"], 1)
+    assert engine.post(post_word(1, 2, 3, 0x0044)) is None
+    assert engine.arrival(arrival_word(1, 2, 3, 9)).handle == 0x0044
+
+
+def test_self_test_refused_with_live_post():
+    engine = Engine()
+    start_self_test(engine)
+    assert read(engine, "SELF_TEST") == 0x100
+
+    # Start with a post live
+    engine.post(post_word(1, 2, 3, 0x0070))
+    start_self_test(engine)
+    assert read(engine, "ERROR") == ERROR_SELF_TEST
+    assert read(engine, "SELF_TEST") == 0x100
+    assert read(engine, "LIVE_POSTS") == 1
+    assert engine.arrival(arrival_word(1, 2, 3, 1)).handle == 0x0070
+
+    # Clear the refused bit alone
+    engine.write(ADDRESSES["ERROR"], 0x7F)
+    assert read(engine, "ERROR") == ERROR_SELF_TEST
+    engine.write(ADDRESSES["ERROR"], ERROR_SELF_TEST)
+    assert read(engine, "ERROR") == 0
+
+
+def test_self_test_refused_while_busy():
+    engine = Engine()
+    engine.idle = False
+    start_self_test(engine)
+    assert read(engine, "ERROR") == ERROR_SELF_TEST
+    assert read(engine, "SELF_TEST") == 0
+
+    engine.idle = True
+    start_self_test(engine)
+    assert read(engine, "SELF_TEST") == 0x100
+
+
+def test_self_test_judged_before_the_write():
+    engine = Engine()
+
+    # Clear a live wildcard post and start in one write
+    engine.post(post_word(2, 0, 9, 0x0060, any_source=True))
+    start_self_test(engine, CONTROL_CLEAR | CONTROL_SELF_TEST)
+    assert read(engine, "WILDCARD_LIVE") == 0
+    assert read(engine, "ERROR") == ERROR_SELF_TEST
+    assert read(engine, "SELF_TEST") == 0
+
+    # Apply a seed and start in one write
+    engine.write(ADDRESSES["SEED0"], 0x5)
+    start_self_test(engine, CONTROL_APPLY_SEED | CONTROL_SELF_TEST)
+    assert read(engine, "ACTIVE_SEED0") == 0x5
+    assert read(engine, "SELF_TEST") == 0x100
+    assert read(engine, "CONTROL") == 0
+
+
+@pytest.mark.parametrize(
+    "faults, self_test, self_test_fail",
+    [
+        ([(0, "data", 37)], 0x101, failure_word(0, 1, 0, 37)),
+        ([(6, "address", 3)], 0x140, failure_word(6, 1, 8, 0)),
+        ([(2, "address", 7)], 0x104, failure_word(2, 1, 128, 0)),
+        ([(3, "mask", 0)], 0x108, failure_word(3, 14, 0, 0)),
+        ([(7, "mask", 1)], 0x180, failure_word(7, 13, 0, 1)),
+        ([(2, "data", 9), (1, "data", 5)], 0x106, failure_word(1, 1, 0, 5)),
+        ([(0, "data", 0), (3, "data", 2)], 0x109, failure_word(3, 1, 0, 2)),
+    ],
+)
+def test_self_test_faults(faults, self_test, self_test_fail):
+    engine = Engine()
+    engine.memory_faults = faults
+    start_self_test(engine)
+    assert read(engine, "SELF_TEST") == self_test
+    assert read(engine, "SELF_TEST_FAIL") == self_test_fail
+
+
+def test_march_words():
+    key = list(tme_model.march_operations(256, 128, False))
+    meta = list(tme_model.march_operations(128, 64, True))
+    alternating = int("5" * 32, 16)
+
+    # Solid, then checkerboard from element 6
+    assert key[0] == (0, 0, "w", 0, (1 << 128) - 1)
+    assert key[256:258] == [(1, 0, "r", 0, (1 << 128) - 1), (1, 0, "w", (1 << 128) - 1, (1 << 128) - 1)]
+    assert key[1280][:2] == (3, 255)
+    assert key[2560][:4] == (6, 0, "w", alternating << 1)
+    assert key[2561][:4] == (6, 1, "w", alternating)
+
+    # Mask elements on the meta memories
+    assert meta[2560] == (12, 0, "w", 0, (1 << 64) - 1)
+    assert meta[2688] == (13, 0, "w", (1 << 64) - 1, int("5" * 16, 16))
+    assert meta[2689][:4] == (13, 0, "r", int("5" * 16, 16))
+    assert meta[2944] == (14, 0, "w", int("A" * 16, 16), int("A" * 16, 16))
+    assert meta[2945][:4] == (14, 0, "r", (1 << 64) - 1)
+
+
+def test_fault_free_run_reads_every_word_back():
+    for rows, width, meta in {(256, 128, False), (128, 64, True)}:
+        operations = list(tme_model.march_operations(rows, width, meta))
+        assert len(operations) == (3200 if meta else 5120)
+        assert tme_model.first_failure(rows, width, meta, []) is None
+
+
+def test_reset_clears_self_test():
+    engine = Engine()
+    engine.memory_faults = [(4, "data", 100)]
+    start_self_test(engine)
+    assert read(engine, "SELF_TEST") == 0x110
+    assert read(engine, "SELF_TEST_FAIL") == failure_word(4, 1, 0, 100)
+
+    engine.reset()
+    assert read(engine, "SELF_TEST") == 0
+    assert read(engine, "SELF_TEST_FAIL") == 0
+
+    # Start again on the same faulty part
+    start_self_test(engine)
+    assert read(engine, "SELF_TEST") == 0x110
+
+
+def test_start_clears_the_last_run():
+    engine = Engine()
+    engine.memory_faults = [(4, "data", 100)]
+    start_self_test(engine)
+
+    # Start on another part
+    engine.memory_faults = [(1, "address", 0)]
+    start_self_test(engine)
+    assert read(engine, "SELF_TEST") == 0x102
+    assert read(engine, "SELF_TEST_FAIL") == failure_word(1, 1, 1, 0)
+
+
+def test_directed_self_test(capsys):
+    tme_model.main(["directed", str(CASES / "model_selftest.txt")])
+    output = [line.split() for line in capsys.readouterr().out.splitlines()]
+    reads = [line[-3] for line in output if "read" in line]
+    assert reads == ["0x00000100", "0x00000000", "0x00000080", "0x00000100", "0x00000109", "0x80100004"]
