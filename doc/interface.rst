@@ -304,8 +304,186 @@ Removed posts issue no result.
 The engine is idle when no operation is buffered at a port, queued or in
 flight. Results may still wait in the result queue, and a walk may run (the
 walks are shown by their own bits in ``STATUS``). When one ``CONTROL`` write
-sets both bits, each is judged on the state before the write, so the seed is
-refused while a wildcard post that the same write clears is still live.
+sets several bits, each is judged on the state before the write, so the seed
+is refused while a wildcard post that the same write clears is still live.
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+The engine can test its eight memories in place with a built-in self-test,
+which you start over the AXI4-Lite port. A run applies March C- to every
+memory, first on a solid and then on a checkerboard background, and then two
+mask elements to the meta memories. To run it:
+
+#. Stop new arrivals and posts at their sources, and take every result.
+#. Check that ``LIVE_POSTS`` reads zero and that ``STATUS`` shows the engine
+   idle. If ``ERROR`` bit 7 is set from an earlier start, clear it.
+#. Write ``CONTROL`` with 0x4, and check that ``ERROR`` bit 7 is still clear.
+#. Read ``SELF_TEST`` until bit 8 is set. A passing run reads 0x100.
+#. If any of bits 7:0 is set, read ``SELF_TEST_FAIL`` for the first failure.
+#. Resume traffic.
+
+The run overwrites the bins, so it needs every post to be gone. If posts are
+live and you cannot wait for them to match, run it after a core reset.
+
+The start is judged on the state before the write, as the seed apply is. It
+is taken only if all of these hold:
+
+* The engine is idle.
+* ``LIVE_POSTS`` is zero.
+* No result waits in the result queue (``res_valid`` is low).
+* No walk runs (``STATUS`` bits 2 and 3 are clear).
+* No release waits for its comparison.
+* No self-test runs.
+
+Otherwise nothing starts and ``ERROR`` bit 7 is set. The write response is
+OKAY in both cases. The hold does not stop a start, and the run leaves it set.
+
+Let edge E be the edge at which the ``CONTROL`` write of a start that is taken
+takes effect, and edge F the edge at which the walk after the run ends. The
+self-test runs from E to F. The outcome of each request that meets it is given
+under Requests that meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E
+     - ``SELF_TEST`` and ``SELF_TEST_FAIL`` are cleared and ``STATUS`` bit 4
+       is set. From here to F, ``STATUS`` bit 1 (idle) reads 0 and no
+       operation is dispatched.
+   * - E + 1
+     - The last edge at which an arrival or a post can be accepted.
+       ``arr_ready`` and ``post_ready`` are low after it.
+   * - after the last compare
+     - Each bank walks its meta memory to zero with ``STATUS`` bit 2 set, as
+       after a core reset, and the AXI4-Lite port accepts no request.
+   * - F, about 5,260 cycles after E
+     - ``STATUS`` bits 2 and 4 fall and ``SELF_TEST`` bit 8 is set.
+   * - F + 1
+     - ``arr_ready`` and ``post_ready`` can rise again.
+
+An arrival or post accepted at edge E or E + 1 waits in its ingress buffer or
+the operation queue and runs after F. It matches as against an empty engine,
+and its result comes after the run. ``res_valid`` stays low from E to F,
+because the result queue was empty and nothing is dispatched.
+
+After the run every bin is empty, as after the walk of a core reset. The
+wildcard list, the hold, ``RETURNED``, ``SEQUENCE``, the counters, the seeds
+and ``ERROR`` keep their values, and matching goes on as after a core reset
+with those values.
+
+A core reset during a run stops it and clears ``SELF_TEST`` and
+``SELF_TEST_FAIL`` with the rest of the core state, and the reset's own walk
+follows. An AXI reset alone does not stop the run.
+
+Every memory takes one operation a cycle, and all eight start together. The
+six 256 x 128 memories run over rows 0 to 255 and the two meta memories over
+rows 0 to 127, so the meta memories finish first. "Up" runs from row 0 to the
+last row and "down" back to row 0. The elements are numbered as
+``SELF_TEST_FAIL`` reports them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations on each row
+     - Background
+   * - 0
+     - up
+     - w0
+     - solid
+   * - 1
+     - up
+     - r0, w1
+     - solid
+   * - 2
+     - up
+     - r1, w0
+     - solid
+   * - 3
+     - down
+     - r0, w1
+     - solid
+   * - 4
+     - down
+     - r1, w0
+     - solid
+   * - 5
+     - down
+     - r0
+     - solid
+   * - 6 to 11
+     - as 0 to 5
+     - as 0 to 5
+     - checkerboard
+   * - 12 (meta memories only)
+     - up
+     - w0
+     - solid
+   * - 13 (meta memories only)
+     - up
+     - write all ones through the even mask bits, then read and expect
+       0x5555...5555 (even bits 1)
+     - zero, left by element 12
+   * - 14 (meta memories only)
+     - up
+     - write 0xAAAA...AAAA (odd bits 1) through the odd mask bits, then read
+       and expect all ones
+     - left by element 13
+
+On the solid background the "0" word is all zeros and the "1" word all ones.
+On the checkerboard, bit i of the "0" word of row r is (r bit 0) XOR (i bit 0),
+so row 0 takes 0xAAAA...AAAA and row 1 0x5555...5555, and the "1" word is its
+complement. Up to element 12 the meta memories are written with the whole
+mask. Each read is compared with its expected word one cycle after the read.
+
+.. list-table:: ``SELF_TEST`` (0x01C)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [0]
+     - bank 0 key memory 0 failed
+   * - [1]
+     - bank 0 key memory 1 failed
+   * - [2]
+     - bank 0 entry memory failed
+   * - [3]
+     - bank 0 meta memory failed
+   * - [7:4]
+     - the same for bank 1
+   * - [8]
+     - done
+   * - [31:9]
+     - zero
+
+.. list-table:: ``SELF_TEST_FAIL`` (0x02C)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - row (0 to 255, or 0 to 127 for a meta memory)
+   * - [14:8]
+     - lowest failing bit of the word (0 to 127, or 0 to 63 for a meta
+       memory)
+   * - [18:16]
+     - memory, as its bit number in ``SELF_TEST``
+   * - [23:20]
+     - March element (0 to 14)
+   * - [31]
+     - a failure is recorded
+   * - others
+     - zero
+
+A failure bit of ``SELF_TEST`` is set at the first failing compare of its
+memory and stays set to the end of the run, so you can read it during the run.
+Bit 8 is set at edge F. ``SELF_TEST_FAIL`` holds the run's first failing
+compare. When several memories fail in the same compare cycle, it records the
+lowest memory number. A refused start leaves both registers as they were.
 
 Backpressure and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -358,8 +536,8 @@ release.
    * - 0x000
      - ``ID``
      - R
-     - 0x544D0002
-     - [15:0] revision (2), [31:16] engine code 0x544D ("TM" in ASCII)
+     - 0x544D0003
+     - [15:0] revision (3), [31:16] engine code 0x544D ("TM" in ASCII)
    * - 0x004
      - ``CONFIG``
      - R
@@ -369,19 +547,22 @@ release.
      - ``STATUS``
      - R
      - 0x2
-     - [0] hold, [1] idle, [2] initialization walk running, [3] release walk
-       running; the value after the initialization walk, with no traffic
+     - [0] hold, [1] idle, [2] initialization walk or walk after a self-test
+       running, [3] release walk running, [4] self-test running; the value
+       after the initialization walk, with no traffic
    * - 0x00C
      - ``ERROR``
      - R/W1C
      - 0x0
      - sticky: [0] address, [1] seed refused, [2] clear refused, [3] release
-       refused, [4] window return, [5] bin full, [6] wildcard list full
+       refused, [4] window return, [5] bin full, [6] wildcard list full, [7]
+       self-test start refused
    * - 0x010
      - ``CONTROL``
      - W
      - 
-     - [0] apply seed, [1] clear the wildcard list; reads zero
+     - [0] apply seed, [1] clear the wildcard list, [2] start the memory
+       self-test; reads zero
    * - 0x014
      - ``RELEASE``
      - W
@@ -392,6 +573,11 @@ release.
      - R
      - 0x0
      - posts returned since the hold was last cleared
+   * - 0x01C
+     - ``SELF_TEST``
+     - R
+     - 0x0
+     - [7:0] memory failed, [8] done (see Memory self-test)
    * - 0x020
      - ``SEED0``
      - R/W
@@ -407,6 +593,11 @@ release.
      - R/W
      - 0x0
      - [7:0] shadow seed bits 71:64, others read zero
+   * - 0x02C
+     - ``SELF_TEST_FAIL``
+     - R
+     - 0x0
+     - first failure of the last self-test (see Memory self-test)
    * - 0x030
      - ``ACTIVE_SEED0``
      - R
@@ -484,8 +675,9 @@ inside. Keep each low for at least four cycles of its clock.
 
 A core reset alone clears every operation in the ingress buffers, the queues
 and the pipelines, every undelivered result, every live post, the hold,
-``RETURNED``, the counters, the sequence counter, ``ERROR``, and both the
-shadow and the active seed. After ``rst_n`` rises the engine walks its meta
+``RETURNED``, the counters, the sequence counter, ``ERROR``, both the
+shadow and the active seed, ``SELF_TEST`` and ``SELF_TEST_FAIL``, and it stops
+a running self-test. After ``rst_n`` rises the engine walks its meta
 memories to zero, and the ports are ready at most 150 cycles after ``rst_n``
 rises. While the core is in reset or
 walking, ``arr_ready`` and ``post_ready`` are low, ``res_valid`` is low, and
@@ -495,7 +687,8 @@ core reset is still answered; whether a write in it took effect is free.
 
 An AXI reset alone clears only the AXI4-Lite protocol state. A response that
 was not yet given is lost, and whether its write took effect is free. The
-engine keeps matching, and every register keeps its value. While the AXI side
+engine keeps matching, a running self-test goes on, and every register keeps
+its value. While the AXI side
 is in reset, its ready and valid outputs are low.
 
 When either reset ends, the first transfer can be presented in the first
@@ -527,6 +720,32 @@ Requests that meet
        release point.
    * - ``CONTROL`` apply seed or clear during traffic
      - Refused, error bit set, nothing changes.
+   * - ``CONTROL`` self-test start during traffic, with a post live or with a
+       result waiting
+     - Refused, ``ERROR`` bit 7 set, nothing changes.
+   * - An arrival or post accepted at edge E or E + 1 of a self-test
+     - Runs after the walk that ends the self-test, as against an empty
+       engine.
+   * - Arrivals, posts and ``res_ready`` during a self-test
+     - ``arr_ready`` and ``post_ready`` are low after edge E + 1 and
+       ``res_valid`` is low, until the walk after the run ends.
+   * - An AXI4-Lite read or write during a self-test, before its walk
+     - Accepted. Reads return the current values, and writes to ``SEED0`` to
+       ``SEED2`` and ``ERROR`` act as at any time.
+   * - A ``CONTROL`` write during a self-test
+     - Apply seed and clear are refused with ``ERROR`` bits 1 and 2, because
+       ``STATUS`` does not read idle, and a start is refused with bit 7.
+       Nothing changes.
+   * - A ``RELEASE`` write during a self-test
+     - Refused and answered at once with OKAY, whether the hold is set or not.
+       ``ERROR`` bit 3 is set, and the hold and ``RETURNED`` keep their values.
+   * - An AXI4-Lite request during the walk after a self-test
+     - Not accepted until the first cycle after the walk ends.
+   * - A core reset during a self-test
+     - The run stops, its results are cleared with the rest of the core
+       state, and the reset's own walk follows.
+   * - An AXI reset during a self-test
+     - The run goes on. An AXI4-Lite response not yet given is lost.
    * - An AXI4-Lite request during a core reset or walk
      - Not accepted until the walk ends.
    * - An AXI4-Lite write and read waiting together
@@ -613,3 +832,9 @@ Changes by release
      - No change at the ports or registers in functional operation. In scan
        mode each memory has a test collar, and the reset synchronizers' first
        stages capture their inactive value (see Scan test).
+   * - 2.1
+     - The memory self-test is added (see Memory self-test). ``CONTROL`` bit 2
+       starts it, ``STATUS`` bit 4 shows it running and ``ERROR`` bit 7 a
+       refused start. ``SELF_TEST`` (0x01C) and ``SELF_TEST_FAIL`` (0x02C),
+       unmapped before, give its result. ``ERROR`` bit 3 is also set by a
+       ``RELEASE`` write during a self-test. ``ID`` reads 0x544D0003.
