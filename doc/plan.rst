@@ -106,8 +106,9 @@ the only reasons that hold the head of the queue:
    next-cycle part only saves a replay.
 #. Result credit. An operation is issued only while the result queue has room
    for a result from every operation in flight, so no result is ever dropped.
-#. Release and walks. Dispatch stops while a release waits for its comparison,
-   and during the initialization and release walks.
+#. Release, walks and self-test. Dispatch stops while a release waits for its
+   comparison, during the initialization and release walks, and from the
+   start of a memory self-test until the walk after it ends.
 
 Ordering and replay
 -------------------
@@ -262,15 +263,16 @@ covers every post accepted before it, even while the result port is stalled.
 The clear advances the wildcard version and takes the removed entries out of
 the live-post and sequence-window counts.
 
-When one ``CONTROL`` write sets both bits, both conditions are judged on the
-state before the write. The seed is then refused if a wildcard post was live,
-even though the same write removes it.
+When one ``CONTROL`` write sets several bits (apply seed, clear and the
+self-test start), each condition is judged on the state before the write. The seed is then refused if a wildcard post was live, even though the
+same write removes it.
 
 Memories
 --------
 
 Each bank has four memories. Every macro sits inside a wrapper as instance
-``u_macro``.
+``u_macro``. The self-test bit is the macro's bit in ``SELF_TEST`` and its
+number in ``SELF_TEST_FAIL`` (see Memory self-test).
 
 .. list-table::
    :header-rows: 1
@@ -278,18 +280,23 @@ Each bank has four memories. Every macro sits inside a wrapper as instance
    * - Instance (N = 0, 1)
      - Wrapper and macro
      - Row
+     - Self-test bit
    * - ``u_bankN.u_key_ram0``
      - ``sram_256x128``, fakeram_256x128
      - keys of ways 0 and 1 of one bin
+     - 4N
    * - ``u_bankN.u_key_ram1``
      - ``sram_256x128``, fakeram_256x128
      - keys of ways 2 and 3
+     - 4N + 1
    * - ``u_bankN.u_entry_ram``
      - ``sram_256x128``, fakeram_256x128
      - sequence number (16 bits) and buffer handle (16 bits) of each way
+     - 4N + 2
    * - ``u_bankN.u_meta_ram``
      - ``regfile_128x64``, fakeregfile_128x64 (1R1W, bit mask)
      - two bins of 21 bits each: valid mask (4), version (16), overflow flag (1)
+     - 4N + 3
 
 The key and entry macros have no write mask, so a post writes whole 128-bit
 rows. It reads its rows in DS, finds its free way from the valid mask and
@@ -328,8 +335,9 @@ netlist against release 1.3's RTL shows it (``make equiv-release-1-3``). A
 bypass from the write data was chosen over scan flip-flops that load the read
 data, because it costs no register for each of the 896 read bits and makes
 the write data observable through the existing read registers. The memory's
-own pins and the side of each choice cell that takes the macro's data stay
-untested (Tag-matching engine integration notes, section Test).
+own pins and the side of each choice cell that takes the macro's data cannot
+be reached by scan (Tag-matching engine integration notes, section Test). The
+memory self-test reaches them in functional operation.
 
 The choice is one AO22 cell on each read bit. Against release 1.3,
 synthesis gives 1,841 more cells, 20 of them flip-flops, and 145.7 um2 more
@@ -339,11 +347,6 @@ release 1.4's layout those paths lost 62 to 228 ps beyond the change of their
 memory's clock lead (lane 1's meta memory gained 38 ps), because synthesis
 and placement rebuilt the compares behind them. Every read path still meets
 setup at SS by 275 ps or more (run record ``r25_release_2_0``).
-
-A memory built-in self-test would attach inside the wrapper: a multiplexer
-on the macro's inputs, between the observe taps and the macro's pins, and a
-comparator on ``macro_read_data`` ahead of the bypass. This release has none,
-and no port or register reaches the memories from outside the macro.
 
 After a core reset each lane walks its 128 meta rows to zero while the ports
 are not ready. The walk, including the reset synchronizer, takes about 140
@@ -363,6 +366,224 @@ fewer hold buffers and 357 more other cells from repair (run record
 down by one, which keeps the list in post order. The list has one compare set.
 It takes its search key from the lane that holds the cycle's arrival, which is
 enough because at most one arrival is dispatched a cycle.
+
+Memory self-test
+----------------
+
+The memory built-in self-test checks the eight macros in place, through the
+pins that the functional logic uses. Firmware starts it over the AXI4-Lite
+port. The registers and the firmware procedure are given in the Tag-matching
+engine interface, section Memory self-test. The controller ``memory_bist``
+sits in the control region on ``clk``, and each memory wrapper
+(``sram_256x128``, ``regfile_128x64``) holds the checker of its macro.
+
+March sequence
+~~~~~~~~~~~~~~
+
+The controller runs March C- on a solid background, then again on a
+checkerboard, and ends with two mask elements on the meta memories. Every
+memory takes one operation a cycle over its own rows, the six 256 x 128
+memories over rows 0 to 255 and the two meta memories over rows 0 to 127, so
+no row is visited twice in one element. The three 256 x 128 memories of a bank
+see the same address and data, and both banks run the same sequence. The
+element numbers are those that ``SELF_TEST_FAIL`` reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 14 13 13
+
+   * - Element
+     - Order
+     - Operations on each row
+     - Background
+     - Operations, 256 rows
+     - Operations, 128 rows
+   * - 0
+     - up
+     - w0
+     - solid
+     - 256
+     - 128
+   * - 1
+     - up
+     - r0, w1
+     - solid
+     - 512
+     - 256
+   * - 2
+     - up
+     - r1, w0
+     - solid
+     - 512
+     - 256
+   * - 3
+     - down
+     - r0, w1
+     - solid
+     - 512
+     - 256
+   * - 4
+     - down
+     - r1, w0
+     - solid
+     - 512
+     - 256
+   * - 5
+     - down
+     - r0
+     - solid
+     - 256
+     - 128
+   * - 6 to 11
+     - as 0 to 5
+     - as 0 to 5
+     - checkerboard
+     - 2,560
+     - 1,280
+   * - 12
+     - up
+     - w0 with the whole mask
+     - solid
+     -
+     - 128
+   * - 13
+     - up
+     - write all ones through the even mask bits, then read and expect
+       0x5555...5555
+     - zero
+     -
+     - 256
+   * - 14
+     - up
+     - write 0xAAAA...AAAA through the odd mask bits, then read and expect
+       all ones
+     - as left by 13
+     -
+     - 256
+   * - total
+     -
+     -
+     -
+     - 5,120
+     - 3,200
+
+On the solid background the "0" word is all zeros and the "1" word all ones.
+On the checkerboard, bit i of the "0" word of row r is (r bit 0) XOR (i bit 0),
+so row 0 takes 0xAAAA...AAAA and row 1 0x5555...5555, and the "1" word is the
+complement. Up to element 12 the meta memories are written through their
+write port with the whole mask set, and every meta read uses the read port.
+The expected word of every read is derived from the background and the
+element, and it is compared one cycle after the read with the read data as
+the logic sees it, after the collar with ``scan_mode`` low.
+
+The mask elements find the mask faults that whole-mask writes cannot show. A
+mask bit stuck at 1 on an odd bit lets element 13 write a one where the
+alternating word expects a zero, and one on an even bit lets element 14 write
+a zero where all ones are expected. Element 12 first restores the zero
+background, because the checkerboard pass leaves ones in the odd bits of the
+even rows and element 13 would then fail a good part. The faults that the
+testbench forces give these first failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Element
+     - Row
+     - Bit
+   * - read data bit k of a 256 x 128 memory stuck at 1
+     - 1
+     - 0
+     - k
+   * - address bit k of a 256 x 128 memory stuck at 0 (row r reads and
+       writes row r with bit k cleared)
+     - 1, because row 0 already holds ones when row 2^k is read
+     - 2^k
+     - 0
+   * - write-mask bit 0 of a meta memory stuck at 1
+     - 14, the first element that writes with mask bit 0 low
+     - 0
+     - 0
+
+The meta sequence ends first and waits. One cycle after the last read of the
+256-row sequence its compare is made, and then each lane walks its 128 meta
+rows to zero with ``STATUS`` bit 2 set, as after a reset. ``STATUS`` bit 4
+then falls, ``SELF_TEST`` bit 8 is set, and the ports open one edge later.
+From the edge at which the start takes effect to the edge at which ``STATUS``
+bit 4 falls, the run takes about 5,260 cycles (6.6 us at 800 MHz).
+
+The run leaves every meta row zero, so every bin is empty, as after the walk
+of a reset. The key and entry memories keep the last March data, which no bin
+refers to. The wildcard list, the hold, ``RETURNED``, the sequence counter,
+the event counters, the seeds and ``ERROR`` are not touched.
+
+Start and refusal
+~~~~~~~~~~~~~~~~~
+
+A start (``CONTROL`` bit 2) is judged on the state before the write, like the
+seed apply. It is taken only if the engine is idle, ``LIVE_POSTS`` is zero,
+the result queue is empty, no walk runs, no release waits for its comparison
+and no self-test runs. Otherwise nothing starts and ``ERROR`` bit 7 is set.
+The conditions keep the run clear of other work:
+
+* An idle engine and no walk leave the memories to the run.
+* No post may be live, because the run overwrites every bin.
+* The result queue must be empty, because the walk after the run sets
+  ``STATUS`` bit 2, which the interface allows only while ``res_valid`` is
+  low, and a presented result cannot be withdrawn.
+* A waiting release and a running self-test would both need the meta write
+  port.
+
+The decision is registered in ``memory_bist`` at edge E, the edge at which
+the ``CONTROL`` write takes effect, and ``STATUS`` bit 4 is set from that
+edge. ``arr_ready`` and ``post_ready`` close one edge later, at E + 1, so
+that the decision never reaches the port registers in the cycle in which it
+is made. An arrival or post accepted at E or E + 1 waits in its ingress buffer
+or the operation queue and runs after the walk, against empty bins.
+
+From E until the walk after the run ends, dispatch stops (see Operation queue
+and dispatch), the idle detector reports busy and the root gates stay open,
+and ``STATUS`` does not read idle. A seed apply or a clear is therefore
+refused as during traffic, and a second start is refused with ``ERROR``
+bit 7. A ``RELEASE`` write is refused with ``ERROR`` bit 3 and answered at
+once, because the release walk would take the meta write port in the middle
+of the March. The AXI4-Lite slave serves accesses during the March, and it
+accepts none during the walk after the run, as during the walk after a reset.
+A core reset stops the run and clears ``SELF_TEST`` and ``SELF_TEST_FAIL``,
+and the reset's own walk follows. An AXI reset alone does not stop the run.
+
+Attach points
+~~~~~~~~~~~~~
+
+Stimulus reaches each 256 x 128 memory through the leg of its address, data
+and enable multiplexers that the write buffer already drives. A read takes
+that leg with the write enable low, so the read-address path from dispatch
+gains no gate. The meta memories are driven through the multiplexer in front
+of their write port, which the walks already use, and through a leg of their
+own on the read address.
+
+Each checker compares the collar's output with the expected word one cycle
+after the read. With ``scan_mode`` low the collar passes the macro's read
+data, so the compare also covers the collar's functional side and its select.
+The checker registers a mismatch bit and the index of the lowest differing
+bit, and ``memory_bist`` keeps each macro's failure bit and the first failure
+with its row and element, the lowest macro number when several fail in one
+cycle. The checker's inputs, the read data through AND gates and the expected
+word, are held while the self-test is off, so the checker does not toggle
+with functional reads.
+
+In scan mode the flip-flops of ``memory_bist`` and of the checkers are on the
+chains, and the collars work as in release 2.0. The stuck-at grader credits
+the faults that a fault simulation of the run on the routed netlist detects
+as a class of their own (DB), and gives test coverage with and without them.
+
+Timing and cost
+~~~~~~~~~~~~~~~
+
+The self-test runs at 800 MHz and is timed in the ``func`` mode with the rest
+of the logic. The functional paths keep the setup floor of +94.0 ps at SS
+(see Results). The checkers, the held checker inputs, the stimulus legs and
+the controller are planned at about 3,000 cells.
 
 Units
 -----
@@ -385,8 +606,9 @@ Units
    * - ``op_queue``
      - order FIFO, operation queue, dispatch, stalls, replay restart
    * - ``bank_lane`` (``u_bank0``, ``u_bank1``)
-     - memory wrappers, way compare, oldest hit in the bin, free way, row
-       merge, write buffer, meta walk
+     - memory wrappers with their collars and self-test checkers, way
+       compare, oldest hit in the bin, free way, row merge, write buffer,
+       meta walk
    * - ``wildcard_list``
      - entries, insertion, removal with compaction, one compare set for the
        arrival of either lane
@@ -398,7 +620,12 @@ Units
    * - ``axi_slave``
      - AXI4-Lite protocol on ``axi_clk``
    * - ``control_registers``
-     - seed, counters, status, error bits, release, on ``clk``
+     - seed, counters, status, error bits, release, self-test registers, on
+       ``clk``
+   * - ``memory_bist``
+     - memory self-test controller in the control region: start decision,
+       March addresses and data for both banks, expected words, first
+       failure
 
 Clocks
 ------
@@ -453,13 +680,15 @@ behind it is in reset.
    * - core (``rst_n``)
      - Clears the ingress buffers, queues, pipelines and undelivered results,
        every live post, the hold, ``RETURNED``, the counters, the sequence
-       counter, ``ERROR`` and both seeds, then walks the meta memories.
+       counter, ``ERROR``, both seeds and the self-test registers, and stops
+       a memory self-test, then walks the meta memories.
        ``arr_ready``, ``post_ready`` and ``res_valid`` stay low until the walk
        ends. The AXI side keeps running and answers an access that it had
        already accepted, but it accepts no new one until the walk ends.
    * - AXI (``axi_rst_n``)
      - Clears only the AXI protocol state, and a pending response is lost. The
-       engine keeps matching and every register keeps its value. The AXI ready
+       engine keeps matching, a memory self-test goes on, and every register
+       keeps its value. The AXI ready
        and valid outputs are low while the reset lasts.
 
 Clock gating and idle
@@ -470,17 +699,18 @@ trunk below it stops when the engine is idle. The regions are the operation
 queue and dispatch, each lane with its SRAM clock pins, the wildcard list, the
 result queue and the control registers. The idle detector closes the gates
 when no operation is buffered or in flight, the queues and write buffers are
-empty, no walk runs and no AXI access is pending. Leaf gates are inferred from
-register enables. At idle 162 flip-flops stay clocked: 143 in the AXI slave on
-``axi_clk``, 14 in the ingress control and 5 in the clock and reset control
-(run record ``r11_idle_power``). The trunk from the clock entry to the root
+empty, no walk or memory self-test runs and no AXI access is pending. Leaf
+gates are inferred from register enables. At idle 162 flip-flops stay clocked:
+143 in the AXI slave on ``axi_clk``, 14 in the ingress control and 5 in the
+clock and reset control (run record ``r11_idle_power``). The trunk from the clock entry to the root
 gates also keeps running.
 
 A synchronous reset reaches no flip-flop behind a closed gate. To avoid this,
 every root gate is held open while the synchronized core reset is asserted and
 until the meta walk after it ends, and the idle detector resets to busy. The
-gates also stay open during the release walk, while an AXI access is pending
-and while a write buffer holds an entry.
+gates also stay open during the release walk, from the start of a memory
+self-test until the walk after it ends, while an AXI access is pending and
+while a write buffer holds an entry.
 
 Scan
 ----
