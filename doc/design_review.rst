@@ -12,14 +12,18 @@ the test integration of release 1.4, and its fix is stated in the interface,
 section Scan test, and in the specification, section Stuck-at test. Rows 16
 to 21 come from release 1.4's stuck-at figures and from the layouts of
 releases 1.2 and 1.3, and release 2.0, a new layout in the same outline and
-pins, holds their fixes (run record ``r25_release_2_0``).
+pins, holds their fixes (run record ``r25_release_2_0``). Rows 22 to 26 come
+from a review of the memory self-test of release 2.1, and their fixes are
+stated in the specification and the interface, sections Memory self-test.
 
 Each row names what covers it now. Tests are the testbench runs
-(``test=NAME``), which pass on the RTL in the sign-off bench check and again on
-the synthesized and the routed netlists. The assertions in the RTL are checked
-in every testbench run. Layout figures come from the run records named, and
-their limits are given in the Tag-matching engine specification, section
-Results.
+(``test=NAME``, given as ``+test=NAME`` on the simulator's command line). For
+rows 1 to 21 they pass on the RTL in the sign-off bench check and again on
+the synthesized and the routed netlists. The runs of rows 22 to 26 belong to
+release 2.1 and are named here before they are run. The assertions in the RTL
+are checked in every testbench run. Layout figures come from the run records
+named, and their limits are given in the Tag-matching engine specification,
+section Results.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +287,69 @@ Results.
      - The new layout places all 65 clusters afresh, with every spare free.
      - ``make spare-report``, largest distance to a free spare of each type
      - passes; 16.4 um to a free cell of every type
+   * - 22
+     - With the hold set, no post live and the engine idle, a self-test start
+       was taken and ``STATUS`` still read idle. Firmware following the hold
+       recovery wrote ``RELEASE``, and the release walk took the meta write
+       port for 128 cycles in the middle of the March, so a good part failed
+       both meta memories. A second start during the run was also taken.
+     - serious
+     - From the start until the walk after the run ends, ``STATUS`` idle
+       reads 0, ``RELEASE`` is refused with ``ERROR`` bit 3 and a start is
+       refused with bit 7.
+     - Test: ``+test=selftest_events`` (hold set, start, ``RELEASE`` 100
+       cycles into the run, ``SELF_TEST`` 0x100 and the hold still set after
+       the walk), ``+test=selftest_refused`` (second start during the run sets
+       bit 7)
+     - run in release 2.1
+   * - 23
+     - The mask element ran after the checkerboard pass, whose ones in the
+       even rows failed 64 rows of each meta memory on a good part. On a zero
+       background alone no element wrote an even bit with its mask bit low,
+       so mask bit 0 stuck at 1 passed. The 128-row meta memories on the
+       256-row sequence visited rows twice in one element.
+     - serious
+     - The meta memories run their own 128-row sequence, with two mask
+       elements on a zero background after it (elements 12 to 14). Every
+       expected word is derived from the background and the element.
+     - Test: ``+test=selftest`` (fault-free, ``SELF_TEST`` 0x100),
+       ``+test=selftest_faults +fault=mask`` (mask bit 0 forced to 1 fails
+       its meta memory), the stuck-at grader's DB class (every mask pin fault
+       detected)
+     - run in release 2.1
+   * - 24
+     - With the ports closed at the start edge, the start decision
+       (``CONTROL`` decode, write data, idle, live posts, walks) had to reach
+       the ``arr_ready`` and ``post_ready`` port registers in one cycle, from
+       the AXI slave's request address, where release 2.0's worst path
+       begins, to the north and upper west edges about 90 um away. An
+       estimate by reasoning, without a timing run, put the cost at tens of
+       picoseconds against 5.4 ps of slack above the +94.0 ps floor.
+     - serious
+     - The decision is registered and the ports close one edge later.
+       Operations accepted at both start edges wait and run after the walk.
+     - Placed timing reporting both ready registers. Test:
+       ``+test=selftest_traffic`` (arrivals and posts offered at both start
+       edges)
+     - run in release 2.1
+   * - 25
+     - With ``res_ready`` low and one result queued the engine was idle, so a
+       start was taken. The walk after the run then set ``STATUS`` bit 2
+       while ``res_valid`` was high, against the interface's walk rule, and
+       pulling ``res_valid`` low would have withdrawn a presented result.
+     - minor
+     - A start also needs the result queue empty.
+     - Test: ``+test=selftest_refused`` (start with a result waiting is
+       refused, ``ERROR`` bit 7 set)
+     - run in release 2.1
+   * - 26
+     - Each checker registered one reduced bit, so ``SELF_TEST_FAIL`` could
+       not name the failing bit it promised, and the specification listed the
+       memories in pairs, so the bit order of ``SELF_TEST`` had two readings.
+     - minor
+     - Each checker also registers the index of its lowest differing bit, and
+       the specification's Memories table names the ``SELF_TEST`` bit of each
+       of the eight memories.
+     - Test: ``+test=selftest_faults +fault=data`` (a stuck read data bit
+       forced in simulation, ``SELF_TEST_FAIL`` read back)
+     - run in release 2.1
