@@ -398,6 +398,35 @@ from them. Set the same case analysis in your own shift mode. In functional
 operation both ports are timed only against the 1.25 ns bound to their
 synchronizers, with no hold check.
 
+Memory self-test
+----------------
+
+Each copy can test its eight memories with a built-in self-test, which your
+firmware or your test program starts over the AXI4-Lite port. It needs no
+port of its own. It runs in functional operation on ``clk``, with
+``scan_mode`` and ``scan_en`` low, and each copy has its own controller and
+registers.
+
+The Tag-matching engine interface, section Memory self-test, gives the
+procedure, the start rules and the registers. In short, you stop arrivals and
+posts at the copy and take every result, check that ``LIVE_POSTS`` reads zero
+and that ``STATUS`` shows the engine idle, and write ``CONTROL`` with 0x4.
+You then check that ``ERROR`` bit 7 is clear, since a refused start is
+answered OKAY as well, and read ``SELF_TEST`` until bit 8 is set. A passing
+run reads 0x100. Otherwise ``SELF_TEST`` names each failing memory, and
+``SELF_TEST_FAIL`` gives the first failure with its memory, row, bit and
+March element. Resume traffic when you have read them.
+
+A run takes about 5,260 cycles, 6.6 us at 800 MHz, from the write to the end
+of the walk that closes it. Meanwhile the copy accepts no arrival or post and
+gives no result, and during that walk its AXI4-Lite port accepts no request.
+
+The run leaves every bin empty, as after a core reset. The wildcard list, the
+return hold, ``RETURNED``, the counters, the sequence counter, the seeds and
+``ERROR`` keep their values, so traffic can resume without a reset. A start
+is refused while a post is live, so run the self-test after the walk that
+follows a core reset, or while the host has no receive posted.
+
 Test
 ----
 
