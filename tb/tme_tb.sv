@@ -650,12 +650,12 @@ module tme_tb;
 
   // Access registers and compare with the model
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit idle = 1,
-                           input int order = -1);
+                           input int order = -1, input bit quiet = 1);
     logic [1:0] response;
     logic [1:0] want;
     if (order < 0) order = rand_below(3);
     axi_write(address, data, response, order, 4'(rand32()));
-    want = model.write_register(address, data, idle);
+    want = model.write_register(address, data, idle, quiet);
     if (response !== want) fail($sformatf("write %03h response %0d, expected %0d", address, response, want));
   endtask
 
@@ -818,7 +818,7 @@ module tme_tb;
         end
       end
       good = results.size() == captured_results.size() && status[0] == trial.hold &&
-             error_bits[6:0] == trial.error && returned_count == trial.returned &&
+             error_bits[7:0] == trial.error && returned_count == trial.returned &&
              live_count == trial.live_posts;
       foreach (results[j]) begin
         if (good && results[j] != captured_results[j]) good = 0;
@@ -2144,7 +2144,7 @@ module tme_tb;
                                   REG_ACTIVE_SEED1, REG_ACTIVE_SEED2, REG_ARRIVAL_COUNT, REG_POST_COUNT,
                                   REG_MATCH_COUNT, REG_UNEXPECTED_COUNT, REG_RETURN_COUNT,
                                   REG_LIVE_POSTS, REG_WILDCARD_LIVE, REG_SEQUENCE};
-    logic [11:0] unmapped[$] = '{12'h01C, 12'h02C, 12'h03C, 12'h064, 12'h068, 12'h0FC, 12'h100,
+    logic [11:0] unmapped[$] = '{12'h03C, 12'h064, 12'h068, 12'h0FC, 12'h100,
                                  12'h7F0, 12'hFFC};
     logic [11:0] shadows[$] = '{REG_SEED0, REG_SEED1, REG_SEED2};
     logic [31:0] data;
@@ -2161,7 +2161,7 @@ module tme_tb;
     // Read the revision in ID
     $display("registers: ID revision");
     reg_read(REG_ID, data);
-    if (data !== ID_VALUE) fail($sformatf("registers: ID reads %08h, expected %08h (revision 2)", data, ID_VALUE));
+    if (data !== ID_VALUE) fail($sformatf("registers: ID reads %08h, expected %08h (revision 3)", data, ID_VALUE));
 
     // Read the reset values
     $display("registers: reset values");
@@ -2545,10 +2545,915 @@ module tme_tb;
     check_registers();
   endtask
 
+  // Follow a memory self-test run at the ports
+  // A run closes both ingress ports one edge after its start edge E and opens them one edge after the edge F at
+  // which STATUS bit 4 falls. The sampled ready is the value before the edge, so E and F are two edges before the
+  // first samples that see the change.
+  bit run_watch = 0;
+  int run_start_edge = -1;
+  int run_end_edge = -1;
+  int arrival_close_edge = -1;
+  int post_close_edge = -1;
+  int arrival_open_edge = -1;
+  int post_open_edge = -1;
+  int run_cycles = 0;
+  int start_delay = -1;
+  int run_read_edges[$];
+
+  // Keep the STATUS values read during a run
+  bit poll_stop = 1;
+  bit poll_running = 0;
+  logic [31:0] poll_values[$];
+  int poll_edges[$];
+
+  always @(posedge clk) begin
+    if (run_watch) begin
+      if (axi_phase && s_axi_arvalid && s_axi_arready) run_read_edges.push_back(edge_count);
+      if (arrival_close_edge < 0 && !arr_ready) arrival_close_edge = edge_count;
+      if (post_close_edge < 0 && !post_ready) post_close_edge = edge_count;
+      if (arrival_close_edge >= 0 && arrival_open_edge < 0 && arr_ready) arrival_open_edge = edge_count;
+      if (post_close_edge >= 0 && post_open_edge < 0 && post_ready) post_open_edge = edge_count;
+
+      if (run_start_edge < 0 && arrival_close_edge >= 0 && post_close_edge >= 0) begin
+        if (arrival_close_edge != post_close_edge) begin
+          fail($sformatf("self-test: arr_ready fell before edge %0d, post_ready before edge %0d",
+                         arrival_close_edge - 1, post_close_edge - 1));
+        end
+        run_start_edge = (arrival_close_edge > post_close_edge ? arrival_close_edge : post_close_edge) - 2;
+      end
+
+      if (run_start_edge >= 0 && run_end_edge < 0) begin
+        if (res_valid) fail("self-test: res_valid high during the run");
+        if (arrival_open_edge >= 0 && post_open_edge >= 0) begin
+          if (arrival_open_edge != post_open_edge) begin
+            fail($sformatf("self-test: arr_ready rose before edge %0d, post_ready before edge %0d",
+                           arrival_open_edge - 1, post_open_edge - 1));
+          end
+          run_end_edge = (arrival_open_edge > post_open_edge ? arrival_open_edge : post_open_edge) - 2;
+        end
+      end
+    end
+  end
+
+  task automatic arm_run_watch();
+    run_start_edge = -1;
+    run_end_edge = -1;
+    arrival_close_edge = -1;
+    post_close_edge = -1;
+    arrival_open_edge = -1;
+    post_open_edge = -1;
+    run_read_edges.delete();
+    run_watch = 1;
+  endtask
+
+  // Wait at falling edges until the next rising edge is the given one
+  task automatic wait_edge(input int target, input string what);
+    if (edge_count > target) fail($sformatf("%s: edge %0d already passed at edge %0d", what, target, edge_count));
+    while (edge_count < target) @(negedge clk);
+  endtask
+
+  // Wait until the ports close after a start that the model took
+  task automatic await_run_start(input string what);
+    int deadline;
+    deadline = edge_count + 64;
+    while (run_start_edge < 0 && edge_count < deadline) @(negedge clk);
+    if (run_start_edge < 0) begin
+      fail($sformatf("%s: ports still open 64 cycles after the start write", what));
+      run_watch = 0;
+    end
+  endtask
+
+  // Start a run with a CONTROL write that the test expects to be taken
+  task automatic start_run(input string what, input logic [31:0] control = 32'h4);
+    arm_run_watch();
+    reg_write(REG_CONTROL, control, 1'b1, 0);
+    if (!model.testing) fail($sformatf("%s: the model refused the start", what));
+    await_run_start(what);
+    if (run_start_edge < 0) return;
+    start_delay = run_start_edge - write_accept_edge;
+    $display("  start write accepted at edge %0d, run from edge %0d", write_accept_edge, run_start_edge);
+    if (start_delay < 1) fail($sformatf("%s: run starts %0d edges after the write's acceptance", what, start_delay));
+  endtask
+
+  // Wait for the ports to open and compare the result registers
+  task automatic finish_run(input string what, input logic [31:0] result, input logic [31:0] failure);
+    int deadline;
+    logic [31:0] status;
+    deadline = run_start_edge + 7000;
+    while (run_end_edge < 0 && edge_count < deadline) @(negedge clk);
+    run_watch = 0;
+    if (run_end_edge < 0) begin
+      fail($sformatf("%s: ports still closed 7000 cycles after the start", what));
+      return;
+    end
+    run_cycles = run_end_edge - run_start_edge;
+    $display("  run from edge %0d to edge %0d: %0d cycles", run_start_edge, run_end_edge, run_cycles);
+
+    // Take 5,120 operations of the 256-row sequence and the 128-row walk as the floor
+    if (run_cycles < 5248 || run_cycles > 5300) begin
+      fail($sformatf("%s: run of %0d cycles, expected 5,248 to 5,300", what, run_cycles));
+    end
+
+    model.finish_self_test(result, failure);
+    reg_check(REG_SELF_TEST);
+    reg_check(REG_SELF_TEST_FAIL);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_SELF_TEST] || status[2] || status[3]) fail($sformatf("%s: STATUS %08h after the run", what, status));
+  endtask
+
+  // Poll STATUS until told to stop, keeping each value with its acceptance edge
+  task automatic poll_status();
+    logic [31:0] value;
+    poll_running = 1;
+    poll_values.delete();
+    poll_edges.delete();
+    while (!poll_stop) begin
+      reg_read(REG_STATUS, value);
+      poll_values.push_back(value);
+      poll_edges.push_back(read_accept_edge);
+    end
+    poll_running = 0;
+  endtask
+
+  task automatic stop_polls();
+    poll_stop = 1;
+    while (poll_running) @(negedge clk);
+  endtask
+
+  // Judge the STATUS reads and the read acceptances of the last run
+  task automatic check_polls(input string what);
+    int last_before = -1;
+    int first_after = -1;
+    int widest = 0;
+    bit walk_seen = 0;
+    foreach (poll_edges[i]) begin
+      logic [31:0] value;
+      value = poll_values[i];
+      if (poll_edges[i] > run_start_edge && poll_edges[i] <= run_end_edge) begin
+        if (!value[STATUS_SELF_TEST] || value[1] || value[3] || value[0] !== model.hold) begin
+          fail($sformatf("%s: STATUS %08h read at edge %0d of the run", what, value, poll_edges[i] - run_start_edge));
+        end
+        if (value[2] && poll_edges[i] < run_end_edge - 140) begin
+          fail($sformatf("%s: walk bit set at edge %0d of the run", what, poll_edges[i] - run_start_edge));
+        end
+        if (value[2]) walk_seen = 1;
+      end else if (poll_edges[i] > run_end_edge && value[STATUS_SELF_TEST]) begin
+        fail($sformatf("%s: STATUS %08h read %0d edges after the run", what, value, poll_edges[i] - run_end_edge));
+      end
+    end
+
+    // Find the reads around the walk and the widest gap during the March
+    foreach (run_read_edges[i]) begin
+      if (run_read_edges[i] <= run_end_edge) last_before = run_read_edges[i];
+      if (run_read_edges[i] > run_end_edge && first_after < 0) first_after = run_read_edges[i];
+      if (i > 0 && run_read_edges[i] > run_start_edge + 20 && run_read_edges[i] < run_end_edge - 140 &&
+          run_read_edges[i] - run_read_edges[i - 1] > widest) begin
+        widest = run_read_edges[i] - run_read_edges[i - 1];
+      end
+    end
+    $display("  reads: widest gap %0d cycles in the March, last at edge %0d and first at edge %0d from the end%s",
+             widest, last_before - run_end_edge, first_after - run_end_edge, walk_seen ? ", walk bit seen" : "");
+    if (widest > 24) fail($sformatf("%s: no read accepted for %0d cycles during the March", what, widest));
+    if (last_before > run_end_edge - 120) fail($sformatf("%s: read accepted %0d edges before the end of the walk", what,
+                                                         run_end_edge - last_before));
+    if (first_after < 0 || first_after > run_end_edge + 4) begin
+      fail($sformatf("%s: read waiting through the walk accepted %0d edges after its end", what,
+                     first_after - run_end_edge));
+    end
+  endtask
+
+  // Write CONTROL with the start bit and expect a refusal that leaves the results alone
+  task automatic refused_start(input string reason, input bit idle = 1, input bit quiet = 1, input bit ports_open = 1);
+    logic [31:0] status;
+    $display("  start refused: %s", reason);
+    if (ports_open) arm_run_watch();
+    reg_write(REG_CONTROL, 32'h4, idle, 0, quiet);
+    check_error_bit(ERROR_START, 1'b1, $sformatf("selftest_refused: ERROR bit 7 not set by a start with %s", reason));
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_SELF_TEST] !== model.testing) begin
+      fail($sformatf("selftest_refused: STATUS %08h after a start with %s", status, reason));
+    end
+    reg_check(REG_SELF_TEST);
+    reg_check(REG_SELF_TEST_FAIL);
+    if (ports_open) begin
+      cycles(40);
+      run_watch = 0;
+      if (arrival_close_edge >= 0 || post_close_edge >= 0) begin
+        fail($sformatf("selftest_refused: ports closed after a start with %s", reason));
+      end
+    end
+    reg_write(REG_ERROR, 32'h80);
+    check_error_bit(ERROR_START, 1'b0, "selftest_refused: ERROR bit 7 not cleared by a write of 1 to it");
+  endtask
+
+  // Present the start write, giving the edge at which it takes effect as the last clean run did
+  task automatic present_start(output int start_edge);
+    logic [1:0] response;
+    fork
+      begin
+        axi_write(REG_CONTROL, 32'h4, response, 0);
+        if (response !== RESP_OKAY) fail("self-test: start write response");
+      end
+    join_none
+    do @(negedge clk); while (!(s_axi_awvalid && s_axi_wvalid));
+    start_edge = edge_count + (axi_phase ? 0 : 1) + start_delay;
+  endtask
+
+  // Check the self-test registers against the model
+  task automatic check_self_test_registers();
+    reg_check(REG_SELF_TEST);
+    reg_check(REG_SELF_TEST_FAIL);
+    reg_check(REG_ERROR);
+  endtask
+
+  // Send arrivals whose keys are words that the March leaves in the key memories
+  task automatic arrive_march_words();
+    logic [63:0] words[4] = '{64'h0, '1, 64'hAAAA_AAAA_AAAA_AAAA, 64'h5555_5555_5555_5555};
+    foreach (words[i]) arrive_key(words[i]);
+  endtask
+
+  // Run the self-test on a good part
+  task automatic test_selftest();
+    logic [31:0] data;
+    $display("selftest: registers at reset");
+    reg_read(REG_ID, data);
+    if (data !== 32'h544D_0003) fail($sformatf("selftest: ID reads %08h, expected 544d0003", data));
+    check_self_test_registers();
+    check_status(1'b1);
+
+    $display("selftest: writes to SELF_TEST and SELF_TEST_FAIL");
+    reg_write(REG_SELF_TEST, rand32());
+    reg_write(REG_SELF_TEST_FAIL, rand32());
+    check_self_test_registers();
+
+    // Leave data and versions in every memory
+    $display("selftest: traffic ahead of the run");
+    set_pool(0);
+    wildcard_percent = 5;
+    match_percent = 90;
+    start_traffic();
+    cycles(600);
+    stop_traffic();
+    drain_live();
+    check_registers();
+
+    $display("selftest: fault-free run");
+    start_run("selftest");
+    poll_stop = 0;
+    fork
+      poll_status();
+    join_none
+    cycles(300);
+    check_self_test_registers();
+    reg_check(REG_CONTROL);
+    finish_run("selftest", SELF_TEST_DONE, 32'h0);
+    stop_polls();
+    check_polls("selftest");
+    $display("FIGURE self_test_cycles %0d", run_cycles);
+    check_registers();
+
+    // Match as after a reset
+    $display("selftest: matching after the run");
+    arrive_march_words();
+    start_traffic();
+    cycles(600);
+    stop_traffic();
+    wait_idle();
+    check_registers();
+    drain_live();
+    check_registers();
+    check_self_test_registers();
+  endtask
+
+  // Inject one memory fault through the models and read the first failure back
+  task automatic test_selftest_faults();
+    string fault;
+    int macro;
+    int row;
+    int failing_bit;
+    int element;
+    int seen_edge;
+    logic [31:0] result;
+    logic [31:0] failure;
+    logic [31:0] value;
+    int walk_cycles;
+
+    if (!$value$plusargs("fault=%s", fault)) fault = "";
+    case (fault)
+      "data": begin
+        macro = 4;
+        row = 0;
+        failing_bit = 37;
+        element = 1;
+      end
+      "address": begin
+        macro = 2;
+        row = 8;
+        failing_bit = 0;
+        element = 1;
+      end
+      "mask": begin
+        macro = 7;
+        row = 0;
+        failing_bit = 0;
+        element = 14;
+      end
+      default: begin
+        fail($sformatf("selftest_faults: +fault=%s names no fault (data, address or mask)", fault));
+        return;
+      end
+    endcase
+    result = SELF_TEST_DONE | (32'h1 << macro);
+    failure = {1'b1, 7'h0, 4'(element), 1'b0, 3'(macro), 1'b0, 7'(failing_bit), 8'(row)};
+    $display("selftest_faults: %s fault, expecting SELF_TEST %08h and SELF_TEST_FAIL %08h", fault, result, failure);
+
+    // Watch the failure appear before the run ends
+    start_run("selftest_faults");
+    seen_edge = -1;
+    while (seen_edge < 0 && run_end_edge < 0) begin
+      reg_read(REG_SELF_TEST, value);
+      if (value[macro]) seen_edge = read_accept_edge;
+    end
+    if (seen_edge < 0) begin
+      fail("selftest_faults: failure bit never read during the run");
+    end else begin
+      $display("  failure bit read at edge %0d of the run: SELF_TEST %08h", seen_edge - run_start_edge, value);
+      if (value !== (32'h1 << macro)) fail($sformatf("selftest_faults: SELF_TEST %08h during the run", value));
+      reg_read(REG_SELF_TEST_FAIL, value);
+      if (value !== failure) fail($sformatf("selftest_faults: SELF_TEST_FAIL %08h during the run", value));
+    end
+    finish_run("selftest_faults", result, failure);
+    reg_read(REG_SELF_TEST_FAIL, value);
+    $display("  SELF_TEST_FAIL %08h: element %0d, macro %0d, bit %0d, row %0d, recorded %0d", value, value[23:20],
+             value[18:16], value[14:8], value[7:0], value[31]);
+    check_registers();
+
+    // Clear both registers with a core reset in the middle of a failing run
+    $display("selftest_faults: core reset after the failure is recorded");
+    start_run("selftest_faults");
+    do reg_read(REG_SELF_TEST, value); while (!value[macro] && run_end_edge < 0);
+    run_watch = 0;
+    core_reset(8);
+    wait_walk(walk_cycles);
+    $display("  walk of %0d cycles", walk_cycles);
+    check_self_test_registers();
+    check_registers();
+  endtask
+
+  // Refuse starts in every state that the start rule names
+  task automatic test_selftest_refused();
+    logic [63:0] key;
+    logic [63:0] keys[$];
+    logic [127:0] wildcard_post;
+    logic [31:0] status;
+    logic [31:0] seed_words[3];
+    int sends;
+    int first_cycles;
+    int walk_cycles;
+    int start_edge;
+
+    $display("selftest_refused: a run to fill SELF_TEST");
+    start_run("selftest_refused");
+    finish_run("selftest_refused", SELF_TEST_DONE, 32'h0);
+    first_cycles = run_cycles;
+
+    $display("selftest_refused: live posts");
+    key = rand64();
+    post_key(key);
+    wait_idle();
+    refused_start("a fully specified post live");
+    arrive_key(key);
+    wildcard_post = new_post(rand64(), 1'b1, 1'b0);
+    send_post(wildcard_post);
+    wait_idle();
+    refused_start("a wildcard post live");
+    arrive_key(key_of_post(wildcard_post));
+    wait_idle();
+
+    // Land the write two edges after an arrival is accepted
+    $display("selftest_refused: an operation in flight");
+    present_start(start_edge);
+    wait_edge(start_edge - 2, "selftest_refused");
+    arr_valid = 1'b1;
+    arr_data = new_arrival(rand64());
+    arrival_taken = 0;
+    @(negedge clk);
+    arr_valid = 1'b0;
+    if (!arrival_taken || last_arrival_edge != start_edge - 2) fail("selftest_refused: arrival not accepted ahead of the start");
+    while (write_request) @(negedge clk);
+    void'(model.write_register(REG_CONTROL, 32'h4, 1'b0));
+    $display("  arrival accepted at edge %0d, start write taking effect at edge %0d", last_arrival_edge, start_edge);
+    check_error_bit(ERROR_START, 1'b1, "selftest_refused: ERROR bit 7 not set by a start with an arrival in flight");
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_SELF_TEST]) fail($sformatf("selftest_refused: STATUS %08h after a start beside an arrival", status));
+    check_self_test_registers();
+    reg_write(REG_ERROR, 32'h80);
+    wait_idle();
+
+    $display("selftest_refused: operations queued behind a stalled result port");
+    res_ready_percent = 0;
+    sends = 1;
+    fork
+      begin
+        repeat (24) arrive_key(rand64());
+        sends = 0;
+      end
+    join_none
+    cycles(80);
+    refused_start("operations queued", 1'b0, 1'b0, 1'b0);
+    res_ready_percent = 100;
+    while (sends != 0) @(negedge clk);
+    wait_idle();
+
+    $display("selftest_refused: one result waiting");
+    res_ready_percent = 0;
+    arrive_key(rand64());
+    wait_status_idle();
+    cycles(10);
+    if (!res_valid) fail("selftest_refused: no result waiting");
+    refused_start("a result waiting", 1'b1, 1'b0, 1'b1);
+    res_ready_percent = 100;
+    wait_idle();
+
+    $display("selftest_refused: release walk");
+    fill_bin(random_bin(1'b1), keys);
+    post_key(key_in_bin(key_bin(keys[0], model.active_seed), model.active_seed));
+    foreach (keys[i]) arrive_key(keys[i]);
+    wait_idle();
+    check_registers();
+    reg_write(REG_RELEASE, firmware_taken);
+    if (!model.hold) firmware_taken = 0;
+    firmware_list.delete();
+    reg_read(REG_STATUS, status);
+    if (!status[3]) fail($sformatf("selftest_refused: STATUS %08h after the release", status));
+    refused_start("the release walk running", 1'b1, 1'b0, 1'b1);
+    reg_read(REG_STATUS, status);
+    if (!status[3]) fail("selftest_refused: release walk over before the start was judged");
+    reg_write(REG_ERROR, 32'h20);
+    wait_release_walk();
+    check_registers();
+
+    // The AXI port is closed during the walk after a core reset, so the start waits and is judged after it
+    $display("selftest_refused: start presented during the walk after a core reset");
+    core_reset(8);
+    fork
+      begin
+        logic [1:0] response;
+        axi_write(REG_CONTROL, 32'h4, response, 0);
+        if (response !== RESP_OKAY) fail("selftest_refused: start write response after the core reset");
+      end
+    join_none
+    wait_walk(walk_cycles);
+    arm_run_watch();
+    while (write_request) @(negedge clk);
+    void'(model.write_register(REG_CONTROL, 32'h4, 1'b1));
+    $display("  walk of %0d cycles ended at edge %0d, start write accepted at edge %0d", walk_cycles, walk_end_edge,
+             write_accept_edge);
+    if (write_accept_edge < walk_end_edge - 2) fail("selftest_refused: start write accepted during the walk");
+    await_run_start("selftest_refused");
+    finish_run("selftest_refused", SELF_TEST_DONE, 32'h0);
+    check_registers();
+
+    $display("selftest_refused: second start during a run");
+    start_run("selftest_refused");
+    cycles(300);
+    refused_start("a run going on", 1'b1, 1'b1, 1'b0);
+    finish_run("selftest_refused", SELF_TEST_DONE, 32'h0);
+    if (run_cycles != first_cycles) fail($sformatf("selftest_refused: run of %0d cycles after a second start, %0d before",
+                                                   run_cycles, first_cycles));
+    check_registers();
+
+    $display("selftest_refused: seed, clear and start in one write");
+    foreach (seed_words[i]) seed_words[i] = rand32();
+    reg_write(REG_SEED0, seed_words[0]);
+    reg_write(REG_SEED1, seed_words[1]);
+    reg_write(REG_SEED2, seed_words[2]);
+    start_run("selftest_refused", 32'h7);
+    finish_run("selftest_refused", SELF_TEST_DONE, 32'h0);
+    check_registers();
+    start_traffic();
+    cycles(300);
+    stop_traffic();
+    wait_idle();
+    drain_live();
+    check_registers();
+  endtask
+
+  // Write RELEASE, CONTROL, SEED0 and ERROR during a run and reset either domain during one
+  task automatic test_selftest_events();
+    logic [8:0] bin;
+    logic [63:0] keys[$];
+    logic [1:0] response;
+    logic [31:0] status;
+    logic [31:0] count;
+    int first_cycles;
+    int walk_cycles;
+    int answer_cycles;
+
+    $display("selftest_events: hold set with no post live");
+    bin = random_bin(1'b0);
+    fill_bin(bin, keys);
+    post_key(key_in_bin(bin, model.active_seed));
+    foreach (keys[i]) arrive_key(keys[i]);
+    wait_idle();
+    check_registers();
+    if (!model.hold || model.live_posts != 0) fail("selftest_events: hold clear or posts live before the start");
+
+    $display("selftest_events: RELEASE 100 cycles into the run");
+    start_run("selftest_events");
+    wait_edge(run_start_edge + 100, "selftest_events");
+    count = firmware_taken;
+    axi_write(REG_RELEASE, count, response, 0);
+    answer_cycles = write_response_edge - write_accept_edge;
+    void'(model.write_register(REG_RELEASE, count, 1'b1));
+    $display("  write accepted at edge %0d of the run, answered %0d cycles later", write_accept_edge - run_start_edge,
+             answer_cycles);
+    if (response !== RESP_OKAY) fail("selftest_events: RELEASE response during the run");
+    if (answer_cycles > 12) fail($sformatf("selftest_events: RELEASE answered %0d cycles after its acceptance", answer_cycles));
+    reg_check(REG_ERROR);
+    reg_check(REG_RETURNED);
+    reg_read(REG_STATUS, status);
+    if (status !== 32'h11) fail($sformatf("selftest_events: STATUS %08h after the refused release", status));
+
+    $display("selftest_events: seed apply, clear, SEED0 and ERROR during the run");
+    reg_write(REG_SEED0, rand32());
+    reg_check(REG_SEED0);
+    reg_write(REG_CONTROL, 32'h3, 1'b1);
+    reg_check(REG_ERROR);
+    reg_check(REG_ACTIVE_SEED0);
+    reg_write(REG_ERROR, 32'h6);
+    reg_check(REG_ERROR);
+    finish_run("selftest_events", SELF_TEST_DONE, 32'h0);
+    first_cycles = run_cycles;
+    check_registers();
+    if (!model.hold) fail("selftest_events: model lost the hold");
+
+    // Release the hold after the run
+    reg_write(REG_ERROR, 32'h8);
+    recover(1'b0);
+    firmware_list.delete();
+    check_registers();
+
+    $display("selftest_events: AXI reset during the run");
+    start_run("selftest_events");
+    cycles(1000);
+    axi_reset(8);
+    reg_check(REG_SELF_TEST);
+    finish_run("selftest_events", SELF_TEST_DONE, 32'h0);
+    if (run_cycles != first_cycles) fail($sformatf("selftest_events: run of %0d cycles across an AXI reset, %0d before",
+                                                   run_cycles, first_cycles));
+    check_registers();
+
+    $display("selftest_events: core reset after a run");
+    core_reset(8);
+    wait_walk(walk_cycles);
+    check_self_test_registers();
+    check_registers();
+
+    $display("selftest_events: core reset during the run");
+    start_run("selftest_events");
+    cycles(2000);
+    run_watch = 0;
+    core_reset(8);
+    wait_walk(walk_cycles);
+    $display("  walk of %0d cycles after the reset", walk_cycles);
+    check_self_test_registers();
+    check_registers();
+
+    $display("selftest_events: matching after the reset");
+    set_pool(0);
+    wildcard_percent = 5;
+    match_percent = 80;
+    start_traffic();
+    cycles(600);
+    stop_traffic();
+    wait_idle();
+    check_registers();
+    drain_live();
+    start_run("selftest_events");
+    finish_run("selftest_events", SELF_TEST_DONE, 32'h0);
+    check_registers();
+  endtask
+
+  // Offer posts and arrivals from the start edge through the run
+  task automatic test_selftest_traffic();
+    logic [63:0] keys[8];
+    logic [127:0] posts[$];
+    logic [127:0] arrivals[$];
+    int post_edges[$];
+    int arrival_edges[$];
+    int start_edge;
+    int senders;
+
+    $display("selftest_traffic: calibrating the start edge");
+    start_run("selftest_traffic");
+    finish_run("selftest_traffic", SELF_TEST_DONE, 32'h0);
+    $display("  start takes effect %0d edges after the write is accepted", start_delay);
+
+    // Leave posts in some bins, then match them, so the meta rows hold versions
+    set_pool(0);
+    start_traffic();
+    cycles(300);
+    stop_traffic();
+    drain_live();
+    check_registers();
+
+    // Pair each post with an arrival, some matching across the start and the walk
+    foreach (keys[i]) keys[i] = rand64();
+    posts = '{new_post(keys[0]), new_post(keys[1]), new_post(keys[2]), new_post(keys[3], 1'b1, 1'b0),
+              new_post(keys[4]), new_post(keys[5])};
+    arrivals = '{new_arrival(keys[0]), new_arrival(keys[2]), new_arrival(keys[1]),
+                 new_arrival(key_of_post(posts[3])), new_arrival(keys[6]), new_arrival(keys[5])};
+
+    $display("selftest_traffic: posts and arrivals from the start edge");
+    arm_run_watch();
+    present_start(start_edge);
+    wait_edge(start_edge, "selftest_traffic");
+    model.start_self_test(1'b1, 1'b1);
+    senders = 2;
+    fork
+      begin
+        foreach (posts[i]) begin
+          send_post(posts[i]);
+          post_edges.push_back(last_post_edge);
+        end
+        senders--;
+      end
+      begin
+        foreach (arrivals[i]) begin
+          send_arrival(arrivals[i]);
+          arrival_edges.push_back(last_arrival_edge);
+        end
+        senders--;
+      end
+    join_none
+    await_run_start("selftest_traffic");
+    finish_run("selftest_traffic", SELF_TEST_DONE, 32'h0);
+    while (senders != 0) @(negedge clk);
+    wait_idle();
+    foreach (post_edges[i]) $display("  post %0d accepted at edge %0d, arrival %0d at edge %0d", i,
+                                     post_edges[i] - run_start_edge, i, arrival_edges[i] - run_start_edge);
+
+    // Accept at E and E+1, then only after the walk
+    if (run_start_edge != start_edge) fail($sformatf("selftest_traffic: run started at edge %0d, expected %0d",
+                                                     run_start_edge, start_edge));
+    for (int i = 0; i < 2; i++) begin
+      if (post_edges[i] != run_start_edge + i || arrival_edges[i] != run_start_edge + i) begin
+        fail($sformatf("selftest_traffic: pair %0d accepted at edges %0d and %0d, expected %0d", i, post_edges[i],
+                       arrival_edges[i], run_start_edge + i));
+      end
+    end
+    if (post_edges[2] != run_end_edge + 2 || arrival_edges[2] != run_end_edge + 2) begin
+      fail($sformatf("selftest_traffic: third pair accepted at edges %0d and %0d, ports open at %0d", post_edges[2],
+                     arrival_edges[2], run_end_edge + 1));
+    end
+    check_registers();
+
+    $display("selftest_traffic: traffic after the run");
+    arrive_march_words();
+    set_pool(0);
+    wildcard_percent = 5;
+    match_percent = 90;
+    start_traffic();
+    cycles(800);
+    stop_traffic();
+    wait_idle();
+    check_registers();
+    drain_live();
+    check_registers();
+  endtask
+
+  // Present accesses in the first cycle after the run's walk and after each reset
+  task automatic test_first_access();
+    logic [31:0] value;
+    logic [31:0] word;
+    logic [1:0] response;
+    int walk_cycles;
+    int length;
+    int presented;
+    int read_edge;
+    int write_edge;
+    bit read_done;
+    bit write_done;
+
+    $display("first_access: a run to learn its length");
+    start_run("first_access");
+    finish_run("first_access", SELF_TEST_DONE, 32'h0);
+    length = run_cycles;
+
+    // Present a read and a write in the middle of the walk after the run
+    $display("first_access: accesses waiting through the walk after a run");
+    start_run("first_access");
+    wait_edge(run_start_edge + length - 60, "first_access");
+    word = rand32();
+    read_done = 0;
+    write_done = 0;
+    fork
+      begin
+        axi_read(REG_SELF_TEST, value, response);
+        read_edge = read_accept_edge;
+        if (response !== RESP_OKAY || value !== SELF_TEST_DONE) begin
+          fail($sformatf("first_access: SELF_TEST read across the walk gave %08h, response %0d", value, response));
+        end
+        read_done = 1;
+      end
+      begin
+        axi_write(REG_SEED1, word, response, 0);
+        write_edge = write_accept_edge;
+        if (response !== RESP_OKAY) fail("first_access: SEED1 write across the walk");
+        write_done = 1;
+      end
+    join_none
+    finish_run("first_access", SELF_TEST_DONE, 32'h0);
+    while (!(read_done && write_done)) @(negedge clk);
+    void'(model.write_register(REG_SEED1, word, 1'b1));
+    $display("  write accepted %0d and read %0d edges after the run's last edge", write_edge - run_end_edge,
+             read_edge - run_end_edge);
+    if (write_edge <= run_end_edge || write_edge > run_end_edge + 4) fail("first_access: write across the walk accepted late or early");
+    if (read_edge <= run_end_edge || read_edge > run_end_edge + 6) fail("first_access: read across the walk accepted late or early");
+    reg_check(REG_SEED1);
+
+    // Present a read in the first cycle after the walk
+    $display("first_access: read presented in the first cycle after the walk");
+    start_run("first_access");
+    wait_edge(run_start_edge + length + 1, "first_access");
+    presented = edge_count;
+    axi_read(REG_STATUS, value, response);
+    read_edge = read_accept_edge;
+    finish_run("first_access", SELF_TEST_DONE, 32'h0);
+    $display("  presented at edge %0d and accepted at edge %0d from the run's last edge", presented - run_end_edge,
+             read_edge - run_end_edge);
+    if (run_end_edge != run_start_edge + length) fail("first_access: run length changed");
+    if (response !== RESP_OKAY || value !== ({31'h0, model.hold} | 32'h2)) begin
+      fail($sformatf("first_access: STATUS %08h in the first cycle after the walk", value));
+    end
+    if (read_edge > presented + 4) fail("first_access: read in the first cycle after the walk waited");
+    check_registers();
+
+    $display("first_access: accesses presented in the first cycle after a core reset");
+    core_reset(8);
+    word = rand32();
+    read_done = 0;
+    write_done = 0;
+    fork
+      begin
+        axi_read(REG_STATUS, value, response);
+        read_edge = read_accept_edge;
+        if (response !== RESP_OKAY || value !== 32'h2) fail($sformatf("first_access: STATUS %08h after the core reset", value));
+        read_done = 1;
+      end
+      begin
+        axi_write(REG_SEED2, word, response, 0);
+        write_edge = write_accept_edge;
+        if (response !== RESP_OKAY) fail("first_access: SEED2 write after the core reset");
+        write_done = 1;
+      end
+    join_none
+    wait_walk(walk_cycles);
+    while (!(read_done && write_done)) @(negedge clk);
+    void'(model.write_register(REG_SEED2, word, 1'b1));
+    $display("  walk ended at edge %0d, write accepted at %0d and read at %0d", walk_end_edge - reset_rise_edge,
+             write_edge - reset_rise_edge, read_edge - reset_rise_edge);
+    if (write_edge < walk_end_edge - 2 || write_edge > walk_end_edge + 4) fail("first_access: write after the core reset accepted late or early");
+    if (read_edge < walk_end_edge - 2 || read_edge > walk_end_edge + 6) fail("first_access: read after the core reset accepted late or early");
+    check_registers();
+
+    $display("first_access: accesses presented in the first cycle after an AXI reset");
+    axi_reset(8);
+    presented = edge_count;
+    word = rand32();
+    read_done = 0;
+    write_done = 0;
+    fork
+      begin
+        axi_read(REG_ID, value, response);
+        read_edge = read_accept_edge;
+        if (response !== RESP_OKAY || value !== ID_VALUE) fail($sformatf("first_access: ID %08h after the AXI reset", value));
+        read_done = 1;
+      end
+      begin
+        axi_write(REG_SEED0, word, response, 0);
+        write_edge = write_accept_edge;
+        if (response !== RESP_OKAY) fail("first_access: SEED0 write after the AXI reset");
+        write_done = 1;
+      end
+    join_none
+    while (!(read_done && write_done)) @(negedge clk);
+    void'(model.write_register(REG_SEED0, word, 1'b1));
+    $display("  write accepted %0d and read %0d edges after axi_rst_n rose", write_edge - presented, read_edge - presented);
+    if (write_edge - presented > 16 || read_edge - presented > 16) fail("first_access: access after the AXI reset waited");
+    check_registers();
+
+    // Start a run right after the AXI reset as well
+    start_run("first_access");
+    finish_run("first_access", SELF_TEST_DONE, 32'h0);
+    check_registers();
+  endtask
+
+  // Commit to one even bin of lane 0 at every spacing of the version window
+  task automatic window_case(input int gap, input bit row_mate, input int expected);
+    logic [8:0] bin;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    bin = {1'b0, 7'(rand32()), 1'b0};
+    first = key_in_bin(bin, model.active_seed);
+    second = key_in_bin(row_mate ? bin | 9'd1 : bin, model.active_seed);
+    post_key(first);
+    post_key(second);
+    wait_idle();
+    read_replays(replays_before);
+
+    // Wake the engine with an arrival in the other lane, then send the pair gap edges apart
+    fork
+      arrive_key(key_in_bin(random_bin(1'b1), model.active_seed));
+      begin
+        cycles(2);
+        arrive_key(first);
+        cycles(gap - 1);
+        arrive_key(second);
+      end
+    join
+    wait_idle();
+    read_replays(replays_after);
+    $display("  %s bin, arrivals %0d edges apart: %0d replays", row_mate ? "row-mate" : "same", gap, replays_after - replays_before);
+    if (replays_after - replays_before != expected) begin
+      fail($sformatf("version_window: %0d replays with the %s bin %0d edges behind, expected %0d", replays_after - replays_before,
+                     row_mate ? "row-mate" : "same", gap, expected));
+    end
+  endtask
+
+  task automatic test_version_window();
+    logic [8:0] bin;
+    logic [63:0] keys[$];
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+
+    // Two matching arrivals to one bin or to its row-mate, gap edges apart
+    $display("version_window: second commit behind the first");
+    for (int gap = 1; gap <= 5; gap++) begin
+      window_case(gap, 1'b0, gap <= 3);
+      window_case(gap, 1'b1, gap == 3);
+    end
+    check_registers();
+
+    // Commit three times to one bin back to back, each replay restarting the next arrival
+    $display("version_window: three commits to one bin");
+    for (int round = 0; round < 4; round++) begin
+      bin = {1'b0, 7'(rand32()), 1'b0};
+      fill_bin(bin, keys);
+      wait_idle();
+      read_replays(replays_before);
+      fork
+        arrive_key(key_in_bin(random_bin(1'b1), model.active_seed));
+        begin
+          cycles(2);
+          foreach (keys[i]) if (i < 3) arrive_key(keys[i]);
+        end
+      join
+      wait_idle();
+      read_replays(replays_after);
+      $display("  round %0d: %0d replays", round, replays_after - replays_before);
+      if (replays_after - replays_before != 2) fail($sformatf("version_window: %0d replays for three back-to-back commits, expected 2",
+                                              replays_after - replays_before));
+      arrive_key(keys[3]);
+    end
+    check_registers();
+
+    // Space three commits to one bin four slots apart, outside each other's window
+    $display("version_window: three commits four slots apart");
+    for (int round = 0; round < 4; round++) begin
+      bin = {1'b0, 7'(rand32()), 1'b0};
+      fill_bin(bin, keys);
+      wait_idle();
+      read_replays(replays_before);
+      fork
+        arrive_key(key_in_bin(random_bin(1'b1), model.active_seed));
+        begin
+          cycles(2);
+          arrive_key(keys[0]);
+          cycles(3);
+          arrive_key(keys[1]);
+          cycles(3);
+          arrive_key(keys[2]);
+        end
+      join
+      wait_idle();
+      read_replays(replays_after);
+      $display("  round %0d: %0d replays", round, replays_after - replays_before);
+      if (replays_after - replays_before != 0) fail($sformatf("version_window: %0d replays for commits four slots apart", replays_after - replays_before));
+      arrive_key(keys[3]);
+    end
+    check_registers();
+  endtask
+
   // Give each run a process of its own, which keeps every compiled process small
   event run_start;
   bit run_done = 0;
-  string run_names[$] = '{"workload", "latency", "ordering", "wildcard", "replay", "hold", "window", "backpressure", "registers", "resets", "random"};
+  string run_names[$] = '{"workload", "latency", "ordering", "wildcard", "replay", "hold", "window", "backpressure", "registers", "resets", "random",
+                          "selftest", "selftest_faults", "selftest_refused", "selftest_events", "selftest_traffic",
+                          "first_access", "version_window"};
 
   initial begin
     @(run_start);
@@ -2634,6 +3539,62 @@ module tme_tb;
     @(run_start);
     if (test_name == "random") begin
       test_random();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "selftest") begin
+      test_selftest();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "selftest_faults") begin
+      test_selftest_faults();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "selftest_refused") begin
+      test_selftest_refused();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "selftest_events") begin
+      test_selftest_events();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "selftest_traffic") begin
+      test_selftest_traffic();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "first_access") begin
+      test_first_access();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "version_window") begin
+      test_version_window();
       run_done = 1;
     end
   end

@@ -22,9 +22,11 @@ package tme_tb_pkg;
   localparam logic [11:0] REG_CONTROL = 12'h010;
   localparam logic [11:0] REG_RELEASE = 12'h014;
   localparam logic [11:0] REG_RETURNED = 12'h018;
+  localparam logic [11:0] REG_SELF_TEST = 12'h01C;
   localparam logic [11:0] REG_SEED0 = 12'h020;
   localparam logic [11:0] REG_SEED1 = 12'h024;
   localparam logic [11:0] REG_SEED2 = 12'h028;
+  localparam logic [11:0] REG_SELF_TEST_FAIL = 12'h02C;
   localparam logic [11:0] REG_ACTIVE_SEED0 = 12'h030;
   localparam logic [11:0] REG_ACTIVE_SEED1 = 12'h034;
   localparam logic [11:0] REG_ACTIVE_SEED2 = 12'h038;
@@ -38,7 +40,7 @@ package tme_tb_pkg;
   localparam logic [11:0] REG_WILDCARD_LIVE = 12'h05C;
   localparam logic [11:0] REG_SEQUENCE = 12'h060;
 
-  localparam logic [31:0] ID_VALUE = 32'h544D_0002;
+  localparam logic [31:0] ID_VALUE = 32'h544D_0003;
 
   localparam int ERROR_ADDRESS = 0;
   localparam int ERROR_SEED = 1;
@@ -47,6 +49,10 @@ package tme_tb_pkg;
   localparam int ERROR_WINDOW = 4;
   localparam int ERROR_BIN_FULL = 5;
   localparam int ERROR_WILDCARD_FULL = 6;
+  localparam int ERROR_START = 7;
+
+  localparam int STATUS_SELF_TEST = 4;
+  localparam logic [31:0] SELF_TEST_DONE = 32'h0000_0100;
 
   // Hash a key with the seed
   function automatic logic [63:0] rotl64(input logic [63:0] x, input int n);
@@ -94,7 +100,7 @@ package tme_tb_pkg;
   function automatic bit register_mapped(input logic [11:0] address);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
-    return word <= REG_RETURNED || (word >= REG_SEED0 && word <= REG_SEED2) ||
+    return word <= REG_SELF_TEST || (word >= REG_SEED0 && word <= REG_SELF_TEST_FAIL) ||
            (word >= REG_ACTIVE_SEED0 && word <= REG_ACTIVE_SEED2) ||
            (word >= REG_ARRIVAL_COUNT && word <= REG_SEQUENCE);
   endfunction
@@ -131,7 +137,10 @@ package tme_tb_pkg;
     int unsigned eighth_live[8];
     logic [71:0] active_seed;
     logic [71:0] shadow_seed;
-    logic [6:0] error;
+    logic [7:0] error;
+    bit testing;
+    logic [31:0] self_test;
+    logic [31:0] self_test_fail;
 
     int unsigned returned;
     int unsigned arrival_count;
@@ -155,6 +164,9 @@ package tme_tb_pkg;
       active_seed = '0;
       shadow_seed = '0;
       error = '0;
+      testing = 0;
+      self_test = '0;
+      self_test_fail = '0;
       returned = 0;
       arrival_count = 0;
       post_count = 0;
@@ -177,6 +189,9 @@ package tme_tb_pkg;
       twin.active_seed = active_seed;
       twin.shadow_seed = shadow_seed;
       twin.error = error;
+      twin.testing = testing;
+      twin.self_test = self_test;
+      twin.self_test_fail = self_test_fail;
       twin.returned = returned;
       twin.arrival_count = arrival_count;
       twin.post_count = post_count;
@@ -345,12 +360,12 @@ package tme_tb_pkg;
     endfunction
 
     function void apply_seed(input bit idle);
-      if (idle && live_posts == 0) active_seed = shadow_seed;
+      if (idle && !testing && live_posts == 0) active_seed = shadow_seed;
       else error[ERROR_SEED] = 1;
     endfunction
 
     function void clear_wildcard(input bit idle);
-      if (!idle) begin
+      if (!idle || testing) begin
         error[ERROR_CLEAR] = 1;
         return;
       end
@@ -358,9 +373,27 @@ package tme_tb_pkg;
       wildcard_entries.delete();
     endfunction
 
+    // Take or refuse a memory self-test start, where quiet says that no result
+    // waits and no walk runs
+    function void start_self_test(input bit idle, input bit quiet);
+      if (idle && quiet && !testing && live_posts == 0) begin
+        testing = 1;
+        self_test = '0;
+        self_test_fail = '0;
+      end else begin
+        error[ERROR_START] = 1;
+      end
+    endfunction
+
+    function void finish_self_test(input logic [31:0] result, input logic [31:0] failure);
+      testing = 0;
+      self_test = result;
+      self_test_fail = failure;
+    endfunction
+
     // Write a register, with idle telling whether the engine is idle then
     function logic [1:0] write_register(input logic [11:0] address, input logic [31:0] data,
-                                        input bit idle);
+                                        input bit idle, input bit quiet = 1);
       logic [11:0] word;
       word = {address[11:2], 2'b00};
       if (!register_mapped(address)) begin
@@ -368,12 +401,16 @@ package tme_tb_pkg;
         return RESP_SLVERR;
       end
       case (word)
-        REG_ERROR: error = error & ~data[6:0];
+        REG_ERROR: error = error & ~data[7:0];
         REG_CONTROL: begin
           if (data[0]) apply_seed(idle);
           if (data[1]) clear_wildcard(idle);
+          if (data[2]) start_self_test(idle, quiet);
         end
-        REG_RELEASE: release_hold(data);
+        REG_RELEASE: begin
+          if (testing) error[ERROR_RELEASE] = 1;
+          else release_hold(data);
+        end
         REG_SEED0: shadow_seed[31:0] = data;
         REG_SEED1: shadow_seed[63:32] = data;
         REG_SEED2: shadow_seed[71:64] = data[7:0];
@@ -396,8 +433,10 @@ package tme_tb_pkg;
         REG_ID: return ID_VALUE;
         REG_CONFIG: return {4'h0, 12'd512, 4'h0, 4'd4, 8'(depth)};
         REG_STATUS: return {31'h0, hold};
-        REG_ERROR: return {25'h0, error};
+        REG_ERROR: return {24'h0, error};
         REG_RETURNED: return returned;
+        REG_SELF_TEST: return self_test;
+        REG_SELF_TEST_FAIL: return self_test_fail;
         REG_SEED0: return shadow_seed[31:0];
         REG_SEED1: return shadow_seed[63:32];
         REG_SEED2: return {24'h0, shadow_seed[71:64]};
