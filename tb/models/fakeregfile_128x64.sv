@@ -14,11 +14,28 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
   logic        collision;
+  logic [63:0] mask;
+  logic [63:0] mask_stuck_high;
+
+  // Stick one pin for the self-test's fault runs
+  // The testbench may not name anything inside the engine, so the model finds its own instance by its path.
+  // +fault=mask holds wmask_in[0] of bank 1's meta memory at 1.
+  initial begin
+    string fault;
+    string path;
+    mask_stuck_high = '0;
+    path = $sformatf("%m");
+    if ($value$plusargs("fault=%s", fault)) begin
+      if (fault == "mask" && contains(path, "u_bank1.u_meta_ram.")) mask_stuck_high[0] = 1'b1;
+    end
+  end
+
+  assign mask = wmask_in | mask_stuck_high;
 
   // Write the masked bits
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= (memory[waddr_in] & ~mask) | (wdata_in & mask);
     end
   end
 
@@ -35,5 +52,12 @@ module fakeregfile_128x64 (
       rdata_out <= 'x;
     end
   end
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
 
 endmodule
