@@ -60,7 +60,16 @@
       "+test=registers",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=selftest",
+      "+test=selftest_faults +fault=data",
+      "+test=selftest_faults +fault=address",
+      "+test=selftest_faults +fault=mask",
+      "+test=selftest_refused",
+      "+test=selftest_events",
+      "+test=selftest_traffic",
+      "+test=first_access",
+      "+test=version_window"
     ]
   },
   "spec": "doc/interface.rst",
