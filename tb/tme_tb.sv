@@ -2560,6 +2560,23 @@ module tme_tb;
   int start_delay = -1;
   int run_read_edges[$];
 
+  // Note the edges at which AXI4-Lite requests first show, and the first rise of the read ready once cleared
+  int read_present_edge = -1;
+  int write_present_edge = -1;
+  int read_ready_edge = -1;
+  bit read_valid_before = 0;
+  bit write_valid_before = 0;
+  bit read_ready_before = 0;
+
+  always @(posedge clk) begin
+    if (s_axi_arvalid && !read_valid_before) read_present_edge = edge_count;
+    if (s_axi_awvalid && !write_valid_before) write_present_edge = edge_count;
+    if (s_axi_arready && !read_ready_before && read_ready_edge < 0) read_ready_edge = edge_count;
+    read_valid_before = s_axi_arvalid;
+    write_valid_before = s_axi_awvalid;
+    read_ready_before = s_axi_arready;
+  end
+
   // Keep the STATUS values read during a run
   bit poll_stop = 1;
   bit poll_running = 0;
@@ -2582,7 +2599,9 @@ module tme_tb;
         run_start_edge = (arrival_close_edge > post_close_edge ? arrival_close_edge : post_close_edge) - 2;
       end
 
+      // Hold the result stall count, because operations accepted at the start edges wait for the whole run
       if (run_start_edge >= 0 && run_end_edge < 0) begin
+        stall_cycles = 0;
         if (res_valid) fail("self-test: res_valid high during the run");
         if (arrival_open_edge >= 0 && post_open_edge >= 0) begin
           if (arrival_open_edge != post_open_edge) begin
@@ -2697,15 +2716,16 @@ module tme_tb;
           fail($sformatf("%s: walk bit set at edge %0d of the run", what, poll_edges[i] - run_start_edge));
         end
         if (value[2]) walk_seen = 1;
-      end else if (poll_edges[i] > run_end_edge && value[STATUS_SELF_TEST]) begin
-        fail($sformatf("%s: STATUS %08h read %0d edges after the run", what, value, poll_edges[i] - run_end_edge));
+      end else if (poll_edges[i] > run_end_edge) begin
+        if (value[STATUS_SELF_TEST]) fail($sformatf("%s: STATUS %08h read %0d edges after the run", what, value,
+                                                    poll_edges[i] - run_end_edge));
+        if (first_after < 0) first_after = poll_edges[i];
       end
     end
 
-    // Find the reads around the walk and the widest gap during the March
+    // Find the last read ahead of the walk and the widest gap during the March
     foreach (run_read_edges[i]) begin
       if (run_read_edges[i] <= run_end_edge) last_before = run_read_edges[i];
-      if (run_read_edges[i] > run_end_edge && first_after < 0) first_after = run_read_edges[i];
       if (i > 0 && run_read_edges[i] > run_start_edge + 20 && run_read_edges[i] < run_end_edge - 140 &&
           run_read_edges[i] - run_read_edges[i - 1] > widest) begin
         widest = run_read_edges[i] - run_read_edges[i - 1];
@@ -2786,18 +2806,7 @@ module tme_tb;
     reg_write(REG_SELF_TEST_FAIL, rand32());
     check_self_test_registers();
 
-    // Leave data and versions in every memory
-    $display("selftest: traffic ahead of the run");
-    set_pool(0);
-    wildcard_percent = 5;
-    match_percent = 90;
-    start_traffic();
-    cycles(600);
-    stop_traffic();
-    drain_live();
-    check_registers();
-
-    $display("selftest: fault-free run");
+    $display("selftest: fault-free run after reset");
     start_run("selftest");
     poll_stop = 0;
     fork
@@ -2810,6 +2819,20 @@ module tme_tb;
     stop_polls();
     check_polls("selftest");
     $display("FIGURE self_test_cycles %0d", run_cycles);
+    check_registers();
+
+    // Leave data and versions in every memory
+    $display("selftest: fault-free run after traffic");
+    set_pool(0);
+    wildcard_percent = 5;
+    match_percent = 90;
+    start_traffic();
+    cycles(600);
+    stop_traffic();
+    drain_live();
+    check_registers();
+    start_run("selftest");
+    finish_run("selftest", SELF_TEST_DONE, 32'h0);
     check_registers();
 
     // Match as after a reset
@@ -3277,8 +3300,8 @@ module tme_tb;
     $display("first_access: read presented in the first cycle after the walk");
     start_run("first_access");
     wait_edge(run_start_edge + length + 1, "first_access");
-    presented = edge_count;
     axi_read(REG_STATUS, value, response);
+    presented = read_present_edge;
     read_edge = read_accept_edge;
     finish_run("first_access", SELF_TEST_DONE, 32'h0);
     $display("  presented at edge %0d and accepted at edge %0d from the run's last edge", presented - run_end_edge,
@@ -3287,7 +3310,8 @@ module tme_tb;
     if (response !== RESP_OKAY || value !== ({31'h0, model.hold} | 32'h2)) begin
       fail($sformatf("first_access: STATUS %08h in the first cycle after the walk", value));
     end
-    if (read_edge > presented + 4) fail("first_access: read in the first cycle after the walk waited");
+    if (presented > run_end_edge + 4) fail("first_access: read presented late after the walk");
+    if (read_edge > presented + 1) fail("first_access: read in the first cycle after the walk waited");
     check_registers();
 
     $display("first_access: accesses presented in the first cycle after a core reset");
@@ -3321,6 +3345,7 @@ module tme_tb;
     $display("first_access: accesses presented in the first cycle after an AXI reset");
     axi_reset(8);
     presented = edge_count;
+    read_ready_edge = -1;
     word = rand32();
     read_done = 0;
     write_done = 0;
@@ -3340,7 +3365,9 @@ module tme_tb;
     join_none
     while (!(read_done && write_done)) @(negedge clk);
     void'(model.write_register(REG_SEED0, word, 1'b1));
-    $display("  write accepted %0d and read %0d edges after axi_rst_n rose", write_edge - presented, read_edge - presented);
+    $display("  write accepted %0d and read %0d edges after axi_rst_n rose, read ready from edge %0d", write_edge - presented,
+             read_edge - presented, read_ready_edge - presented);
+    if (read_ready_edge < 0 || read_edge > read_ready_edge + 2) fail("first_access: read after the AXI reset waited past its ready");
     if (write_edge - presented > 16 || read_edge - presented > 16) fail("first_access: access after the AXI reset waited");
     check_registers();
 
