@@ -2681,6 +2681,8 @@ module tme_tb;
   endtask
 
   // Poll STATUS until told to stop, keeping each value with its acceptance edge
+  // Each read is followed by a free cycle, because Verilator's semaphore may hand the read port straight back to
+  // the poller and starve the test's own reads.
   task automatic poll_status();
     logic [31:0] value;
     poll_running = 1;
@@ -2690,6 +2692,7 @@ module tme_tb;
       reg_read(REG_STATUS, value);
       poll_values.push_back(value);
       poll_edges.push_back(read_accept_edge);
+      @(negedge clk);
     end
     poll_running = 0;
   endtask
