@@ -2577,12 +2577,7 @@ module tme_tb;
     read_ready_before = s_axi_arready;
   end
 
-  // Keep the STATUS values read during a run
-  bit poll_stop = 1;
-  bit poll_running = 0;
-  logic [31:0] poll_values[$];
-  int poll_edges[$];
-
+  // Find the start and end edges of a run, and the reads accepted during it
   always @(posedge clk) begin
     if (run_watch) begin
       if (axi_phase && s_axi_arvalid && s_axi_arready) run_read_edges.push_back(edge_count);
@@ -2679,6 +2674,12 @@ module tme_tb;
     reg_read(REG_STATUS, status);
     if (status[STATUS_SELF_TEST] || status[2] || status[3]) fail($sformatf("%s: STATUS %08h after the run", what, status));
   endtask
+
+  // Keep the STATUS values read during a run
+  bit poll_stop = 1;
+  bit poll_running = 0;
+  logic [31:0] poll_values[$];
+  int poll_edges[$];
 
   // Poll STATUS until told to stop, keeping each value with its acceptance edge
   // Each read is followed by a free cycle, because Verilator's semaphore may hand the read port straight back to
@@ -2867,7 +2868,7 @@ module tme_tb;
     if (!$value$plusargs("fault=%s", fault)) fault = "";
     case (fault)
       "data": begin
-        macro = 4;
+        macro = 5;
         row = 0;
         failing_bit = 37;
         element = 1;
@@ -2955,6 +2956,19 @@ module tme_tb;
     refused_start("a wildcard post live");
     arrive_key(key_of_post(wildcard_post));
     wait_idle();
+
+    // Clear a wildcard post and start in one write, the start judged with the post still live
+    $display("selftest_refused: a wildcard post that the same write clears");
+    send_post(new_post(rand64(), 1'b0, 1'b1));
+    wait_idle();
+    arm_run_watch();
+    reg_write(REG_CONTROL, 32'h6, 1'b1, 0);
+    check_error_bit(ERROR_START, 1'b1, "selftest_refused: ERROR bit 7 not set by a start beside a clear");
+    cycles(40);
+    run_watch = 0;
+    if (arrival_close_edge >= 0 || post_close_edge >= 0) fail("selftest_refused: ports closed after a start beside a clear");
+    check_registers();
+    reg_write(REG_ERROR, 32'h80);
 
     // Land the write two edges after an arrival is accepted
     $display("selftest_refused: an operation in flight");
@@ -3195,7 +3209,7 @@ module tme_tb;
     arm_run_watch();
     present_start(start_edge);
     wait_edge(start_edge, "selftest_traffic");
-    model.start_self_test(1'b1, 1'b1);
+    model.start_self_test(1'b1, 1'b1, model.live_posts);
     senders = 2;
     fork
       begin

@@ -374,9 +374,9 @@ package tme_tb_pkg;
     endfunction
 
     // Take or refuse a memory self-test start, where quiet says that no result
-    // waits and no walk runs
-    function void start_self_test(input bit idle, input bit quiet);
-      if (idle && quiet && !testing && live_posts == 0) begin
+    // waits and no walk runs, and live is the count before the write
+    function void start_self_test(input bit idle, input bit quiet, input int unsigned live);
+      if (idle && quiet && !testing && live == 0) begin
         testing = 1;
         self_test = '0;
         self_test_fail = '0;
@@ -403,9 +403,11 @@ package tme_tb_pkg;
       case (word)
         REG_ERROR: error = error & ~data[7:0];
         REG_CONTROL: begin
+          int unsigned live;
+          live = live_posts;
           if (data[0]) apply_seed(idle);
           if (data[1]) clear_wildcard(idle);
-          if (data[2]) start_self_test(idle, quiet);
+          if (data[2]) start_self_test(idle, quiet, live);
         end
         REG_RELEASE: begin
           if (testing) error[ERROR_RELEASE] = 1;

@@ -17,7 +17,7 @@ module fakeram_256x128 (
 
   // Stick one pin for the self-test's fault runs
   // The testbench may not name anything inside the engine, so the model finds its own instance by its path.
-  // +fault=data holds rd_out[37] of bank 1's key memory 0 at 1, and +fault=address holds addr_in[3] of bank 0's
+  // +fault=data holds rd_out[37] of bank 1's key memory 1 at 1, and +fault=address holds addr_in[3] of bank 0's
   // entry memory at 0, so that row 8 aliases row 0.
   initial begin
     string fault;
@@ -26,7 +26,7 @@ module fakeram_256x128 (
     address_stuck_low = '0;
     path = $sformatf("%m");
     if ($value$plusargs("fault=%s", fault)) begin
-      if (fault == "data" && contains(path, "u_bank1.u_key_ram0.")) data_stuck_high[37] = 1'b1;
+      if (fault == "data" && contains(path, "u_bank1.u_key_ram1.")) data_stuck_high[37] = 1'b1;
       if (fault == "address" && contains(path, "u_bank0.u_entry_ram.")) address_stuck_low[3] = 1'b1;
     end
   end
