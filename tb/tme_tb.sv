@@ -3110,6 +3110,7 @@ module tme_tb;
              answer_cycles);
     if (response !== RESP_OKAY) fail("selftest_events: RELEASE response during the run");
     if (answer_cycles > 12) fail($sformatf("selftest_events: RELEASE answered %0d cycles after its acceptance", answer_cycles));
+    check_error_bit(ERROR_RELEASE, 1'b1, "selftest_events: ERROR bit 3 not set by a RELEASE during the run");
     reg_check(REG_ERROR);
     reg_check(REG_RETURNED);
     reg_read(REG_STATUS, status);
@@ -3125,8 +3126,9 @@ module tme_tb;
     reg_check(REG_ERROR);
     finish_run("selftest_events", SELF_TEST_DONE, 32'h0);
     first_cycles = run_cycles;
+    reg_read(REG_STATUS, status);
+    if (status !== 32'h3) fail($sformatf("selftest_events: STATUS %08h after the walk, expected the hold set", status));
     check_registers();
-    if (!model.hold) fail("selftest_events: model lost the hold");
 
     // Release the hold after the run
     reg_write(REG_ERROR, 32'h8);
