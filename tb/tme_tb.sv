@@ -2783,6 +2783,13 @@ module tme_tb;
     start_edge = edge_count + (axi_phase ? 0 : 1) + start_delay;
   endtask
 
+  // Read STATUS during a run
+  task automatic check_status_in_run();
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status !== {27'h0, 1'b1, 3'h0, model.hold}) fail($sformatf("self-test: STATUS %08h during the run", status));
+  endtask
+
   // Check the self-test registers against the model
   task automatic check_self_test_registers();
     reg_check(REG_SELF_TEST);
@@ -3113,8 +3120,7 @@ module tme_tb;
     check_error_bit(ERROR_RELEASE, 1'b1, "selftest_events: ERROR bit 3 not set by a RELEASE during the run");
     reg_check(REG_ERROR);
     reg_check(REG_RETURNED);
-    reg_read(REG_STATUS, status);
-    if (status !== 32'h11) fail($sformatf("selftest_events: STATUS %08h after the refused release", status));
+    check_status_in_run();
 
     $display("selftest_events: seed apply, clear, SEED0 and ERROR during the run");
     reg_write(REG_SEED0, rand32());
@@ -3136,8 +3142,12 @@ module tme_tb;
     firmware_list.delete();
     check_registers();
 
-    $display("selftest_events: AXI reset during the run");
+    $display("selftest_events: RELEASE with the hold clear and AXI reset during the run");
     start_run("selftest_events");
+    reg_write(REG_RELEASE, 32'h0);
+    check_error_bit(ERROR_RELEASE, 1'b1, "selftest_events: ERROR bit 3 not set by a RELEASE with the hold clear");
+    reg_write(REG_ERROR, 32'h8);
+    check_status_in_run();
     cycles(1000);
     axi_reset(8);
     reg_check(REG_SELF_TEST);
