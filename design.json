@@ -50,26 +50,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=ordering",
-      "+test=wildcard",
-      "+test=replay",
-      "+test=hold",
-      "+test=window",
-      "+test=backpressure",
-      "+test=registers",
+      "+test=latency,replay",
+      "+test=ordering,wildcard",
+      "+test=hold,window",
+      "+test=backpressure,registers",
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=selftest",
+      "+test=selftest,selftest_refused,selftest_events,selftest_traffic,first_access,version_window",
       "+test=selftest_faults +fault=data",
       "+test=selftest_faults +fault=address",
-      "+test=selftest_faults +fault=mask",
-      "+test=selftest_refused",
-      "+test=selftest_events",
-      "+test=selftest_traffic",
-      "+test=first_access",
-      "+test=version_window"
+      "+test=selftest_faults +fault=mask"
     ]
   },
   "spec": "doc/interface.rst",

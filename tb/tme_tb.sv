@@ -903,9 +903,9 @@ module tme_tb;
     axi_rst_n = 1'b1;
     reset_rise_edge = edge_count;
     model = new(16);
-    do @(negedge clk); while (!(arr_ready === 1'b1 && post_ready === 1'b1) && edge_count < 3000);
+    do @(negedge clk); while (!(arr_ready === 1'b1 && post_ready === 1'b1) && edge_count - reset_rise_edge < 3000);
     walk_cycles = edge_count - reset_rise_edge;
-    if (edge_count >= 3000) fail("ports not ready after power-on reset");
+    if (edge_count - reset_rise_edge >= 3000) fail("ports not ready after power-on reset");
     monitor_on = 1;
     $display("reset done, walk %0d cycles", walk_cycles);
 
@@ -3511,7 +3511,7 @@ module tme_tb;
                           "selftest", "selftest_faults", "selftest_refused", "selftest_events", "selftest_traffic",
                           "first_access", "version_window"};
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "workload") begin
       test_workload();
@@ -3519,7 +3519,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "latency") begin
       test_latency();
@@ -3527,7 +3527,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "ordering") begin
       test_ordering();
@@ -3535,7 +3535,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "wildcard") begin
       test_wildcard();
@@ -3543,7 +3543,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "replay") begin
       test_replay();
@@ -3551,7 +3551,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "hold") begin
       test_hold();
@@ -3559,7 +3559,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "window") begin
       test_window();
@@ -3567,7 +3567,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "backpressure") begin
       test_backpressure();
@@ -3575,7 +3575,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "registers") begin
       test_registers();
@@ -3583,7 +3583,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "resets") begin
       test_resets();
@@ -3591,7 +3591,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "random") begin
       test_random();
@@ -3599,7 +3599,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "selftest") begin
       test_selftest();
@@ -3607,7 +3607,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "selftest_faults") begin
       test_selftest_faults();
@@ -3615,7 +3615,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "selftest_refused") begin
       test_selftest_refused();
@@ -3623,7 +3623,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "selftest_events") begin
       test_selftest_events();
@@ -3631,7 +3631,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "selftest_traffic") begin
       test_selftest_traffic();
@@ -3639,7 +3639,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "first_access") begin
       test_first_access();
@@ -3647,7 +3647,7 @@ module tme_tb;
     end
   end
 
-  initial begin
+  always begin
     @(run_start);
     if (test_name == "version_window") begin
       test_version_window();
@@ -3655,29 +3655,83 @@ module tme_tb;
     end
   end
 
+  // Bring the bench back to its starting state ahead of the next test of a run
+  task automatic restart();
+    monitor_on = 0;
+    core_quiet = 0;
+    axi_quiet = 0;
+    stall_cycles = 0;
+    expected.delete();
+    firmware_list.delete();
+    firmware_taken = 0;
+    target_pool.delete();
+    capture_on = 0;
+    capture_taken = 0;
+    captured_is_post.delete();
+    captured_data.delete();
+    captured_edge.delete();
+    captured_results.delete();
+    captured_result_edge.delete();
+    traffic_stop = 1;
+    key_space = 0;
+    key_pool.delete();
+    wildcard_percent = 5;
+    match_percent = 90;
+    post_percent = 100;
+    arrival_percent = 100;
+    pending_limit = 48;
+    res_ready_percent = 100;
+    measure_on = 0;
+    last_release_edge = -1000;
+    axi_slow_response = 0;
+    arr_valid = 1'b0;
+    post_valid = 1'b0;
+    res_ready = 1'b0;
+    if (traffic_running != 0) fail($sformatf("%0d traffic processes still running at the end of %s", traffic_running, test_name));
+  endtask
+
   // Select and finish the run
+  // A run may name several tests, separated by commas, each from its own power-on reset.
   initial begin
     int seed;
+    string test_list;
+    string names[$];
+    int first;
     seed = 1;
-    void'($value$plusargs("test=%s", test_name));
+    test_list = test_name;
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ test_name.len();
-    foreach (test_name[i]) random_state = random_state * 31 + test_name[i];
-    if (random_state == 0) random_state = 1;
-    $display("test %s seed %0d", test_name, seed);
-    if (run_names.find(name) with (name == test_name).size() == 0) begin
-      fail($sformatf("unknown test %s", test_name));
-      $finish;
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
     end
 
-    power_on();
-    ->run_start;
-    while (!run_done) @(negedge clk);
+    foreach (names[n]) begin
+      test_name = names[n];
+      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ test_name.len();
+      foreach (test_name[i]) random_state = random_state * 31 + test_name[i];
+      if (random_state == 0) random_state = 1;
+      $display("test %s seed %0d", test_name, seed);
+      if (run_names.find(name) with (name == test_name).size() == 0) begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
 
-    wait_idle();
-    if (expected.size() != 0) fail($sformatf("%0d results never issued", expected.size()));
-    $display("%0d posts, %0d arrivals, %0d results in %0d cycles", posts_accepted, arrivals_accepted,
-             results_taken, edge_count);
+      if (n > 0) restart();
+      power_on();
+      run_done = 0;
+      ->run_start;
+      while (!run_done) @(negedge clk);
+
+      wait_idle();
+      if (expected.size() != 0) fail($sformatf("%0d results never issued in %s", expected.size(), test_name));
+      $display("%s: %0d posts, %0d arrivals, %0d results by cycle %0d", test_name, posts_accepted, arrivals_accepted,
+               results_taken, edge_count);
+    end
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
