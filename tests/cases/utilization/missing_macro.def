@@ -14,4 +14,7 @@ COMPONENTS 4 ;
     - u_tap TAPCELL_ASAP7_75t_R + FIXED ( 1080 1620 ) FS ;
     - u_memory fakeram_512x512 + FIXED ( 10000 5000 ) N ;
 END COMPONENTS
+NETS 1 ;
+    - _001_ ( u_inverter Y ) ( u_flop D ) + USE SIGNAL ;
+END NETS
 END DESIGN
