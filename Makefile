@@ -55,6 +55,7 @@ BUILD_ROOTS = $(foreach root,$(sort $(CURDIR) $(realpath $(CURDIR)) $(BUILD) $(r
 
 # GDS, abstract, Liberty and SPEF for each corner, netlist and constraints, under build/tme/views, with sign-off's
 # cell and idle power reports beside them; each report must have passed on the database that the views come from
+# The parasitics' checksum leaves out their *DATE line, which holds the time of the extraction.
 VIEW_REPORTS = $(addprefix cell_report:,$(call checkout_path,$(LAYOUT_HOME)/final.def)) \
   $(addprefix idle_power:,$(call checkout_path,$(LAYOUT_HOME)/final.v $(VIEW_PARASITICS)/SS.spef))
 views: flow-views
@@ -62,7 +63,11 @@ views: flow-views
 	  report=$(CHECKS_DIR)/$${entry%%:*}.txt; database=$${entry#*:}; \
 	  test -s $$report || { echo "views: $$report is missing"; exit 1; }; \
 	  tail -n 1 $$report | grep -q 'PASS$$' || { echo "views: $$report does not end in PASS"; exit 1; }; \
-	  grep -qx "database $$database sha256 $$(sha256sum < $$database | cut -c1-64)" $$report || \
+	  case $$database in \
+	    *.spef) digest="$$(python3 scripts/idle_power.py --checksum $$database) without its *DATE line";; \
+	    *) digest=$$(sha256sum < $$database | cut -c1-64);; \
+	  esac; \
+	  grep -qxF "database $$database sha256 $$digest" $$report || \
 	    { echo "views: $$report was not made from $$database as it stands"; exit 1; }; \
 	  cp $$report $(VIEWS_DIR)/; \
 	done
@@ -127,7 +132,7 @@ checks:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk $(call check_log,check_floorplan) || status=1; \
 	$(call check_header,scan_shift_check,$(LAYOUT_HOME)/final.v); \
 	$(SCAN_CHECK) $(LAYOUT_HOME)/final.v $(call check_log,scan_shift_check) || status=1; \
-	$(call check_header,idle_power,$(LAYOUT_HOME)/final.v $(BUILD)/signoff-full/parasitics/SS.spef); \
+	$(call check_header,idle_power,$(LAYOUT_HOME)/final.v); \
 	$(IDLE_POWER) --netlist $(LAYOUT_HOME)/final.v --spef $(BUILD)/signoff-full/parasitics/SS.spef $(call check_log,idle_power) || status=1; \
 	exit $$status
 

@@ -2,6 +2,7 @@
 """Idle-to-full standard-cell power."""
 
 import argparse
+import hashlib
 import os
 import pathlib
 import re
@@ -34,6 +35,25 @@ class CheckError(Exception):
 
 def report(message):
     print(f"idle_power: {message}", flush=True)
+
+
+# Checksum of a SPEF without its *DATE line
+# The extraction writes the time it ran into that line, so two builds of one layout would differ by it alone.
+def undated_sha256(path):
+    digest = hashlib.sha256()
+    dated = 0
+    try:
+        with open(path, "rb") as handle:
+            for line in handle:
+                if line.startswith(b"*DATE"):
+                    dated += 1
+                else:
+                    digest.update(line)
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    if dated != 1:
+        raise CheckError(f"{path} has {dated} *DATE lines, not one")
+    return digest.hexdigest()
 
 
 # Make models of every Vt flavour, renamed from the RVT models at run time
@@ -297,11 +317,17 @@ def instance_groups(path, masters):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default=str(ROOT / "build/tme/final.v"), help="routed netlist")
-    parser.add_argument("--spef", required=True, help="SS parasitics of that netlist")
+    parser.add_argument("--spef", help="SS parasitics of that netlist")
+    parser.add_argument("--checksum", metavar="SPEF", help="print the sha256 of a SPEF without its *DATE line, and stop")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/func.sdc"), help="functional constraints")
     parser.add_argument("--out", default=str(ROOT / "build/scripts/idle_power"), help="work folder")
     parser.add_argument("--limit", type=float, default=15.0, help="largest idle-to-full ratio in percent")
     args = parser.parse_args()
+    if args.checksum:
+        print(undated_sha256(args.checksum))
+        return 0
+    if not args.spef:
+        parser.error("--spef is required")
     out = pathlib.Path(args.out).resolve()
     netlist = pathlib.Path(args.netlist).resolve()
     spef = pathlib.Path(args.spef).resolve()
@@ -322,6 +348,9 @@ def main():
         if not path.is_file() or path.stat().st_size == 0:
             raise CheckError(f"{path} is missing or empty")
     out.mkdir(parents=True, exist_ok=True)
+
+    # Name the parasitics by their content, which the views check against the database
+    print(f"database {shown_name(args.spef)} sha256 {undated_sha256(spef)} without its *DATE line", flush=True)
 
     # Simulate and find the windows
     vcd, idle_start, idle_end = simulate(netlist, simulator, cell_models, out)

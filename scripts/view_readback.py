@@ -12,6 +12,8 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import idle_power
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TIMEOUT_S = 1800
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
@@ -421,9 +423,11 @@ def main():
         if signed != [digest]:
             raise CheckError(f"sign-off in {signoff} timed another layout ({die_def.name} {signed})")
         netlist = need(args.netlist)
-        for name, source in (("cell_report.txt", die_def), ("idle_power.txt", netlist),
-                             ("idle_power.txt", signoff / "parasitics/SS.spef")):
-            if not re.search(rf"^database \S+ sha256 {sha256(need(source))}$", need(views / name).read_text(), re.M):
+        parasitics = need(signoff / "parasitics/SS.spef")
+        for name, source, digest in (
+                ("cell_report.txt", die_def, sha256(die_def)), ("idle_power.txt", netlist, sha256(netlist)),
+                ("idle_power.txt", parasitics, idle_power.undated_sha256(parasitics) + r" without its \*DATE line")):
+            if not re.search(rf"^database \S+ sha256 {digest}$", need(views / name).read_text(), re.M):
                 failures.append(name)
                 record(f"{name} beside the views was not made from {source}")
 
@@ -545,6 +549,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except CheckError as error:
+    except (CheckError, idle_power.CheckError) as error:
         report(f"FAIL {error}")
         sys.exit(2)
