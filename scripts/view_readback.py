@@ -17,9 +17,9 @@ import idle_power
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TIMEOUT_S = 1800
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 GROUPS = ("arr_in", "arr_out", "post_in", "post_out", "res_in", "res_out", "s_axi_in", "s_axi_out", "axi_phase",
-          "resets", "scan_in", "scan_out")
+          "resets", "scan_en", "scan_in", "scan_out")
 SUPPLY_WIDTH_UM = 1.8
 SUPPLY_PITCH_UM = 5.6
 # Checks that a Liberty model cannot carry, so its slack differs from flat timing by design
@@ -514,13 +514,13 @@ def main():
 
         # Model against flat timing, port group by port group
         record("")
-        record("mode   group       corner     setup: model     flat     diff      hold: model     flat     diff")
+        record("mode    group       corner     setup: model     flat     diff      hold: model     flat     diff")
         for mode in MODES:
             for group in GROUPS:
                 for corner in corners:
                     model = models[(mode, corner)][0][group]
                     stand_in = flat[(mode, corner)][0][group]
-                    row = f"{mode:6s} {group:11s} {corner:6s}"
+                    row = f"{mode:7s} {group:11s} {corner:6s}"
                     for index, side in enumerate(("setup", "hold")):
                         if model[index] is None or stand_in[index] is None:
                             difference = "" if model[index] == stand_in[index] else "MISSING"

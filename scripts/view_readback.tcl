@@ -92,15 +92,19 @@ if {$kind eq "model" && $mode eq "func"} {
 } elseif {$kind eq "model"} {
   lassign $::env(READBACK_ARRIVALS) core_early core_late
 
-  # Shift clock at the block's pin, and the tester's side of the ports
+  # Test clock at the block's pin, and the tester's side of the ports
   create_clock -name clk -period 10000 [get_ports clk]
   set_propagated_clock [get_clocks clk]
   port_clocks nic_core 10000 {0 5000} $core_early $core_late
   set_clock_uncertainty -setup 40 [all_clocks]
   set_clock_uncertainty -hold 8 [all_clocks]
 
-  # Scan shift holds both test ports high
-  set_case_analysis 1 [get_ports {scan_en scan_mode}]
+  # Hold the test mode high, and the scan enable low for capture
+  # In shift the scan enable is timed like any other input.
+  set_case_analysis 1 [get_ports scan_mode]
+  if {$mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
   set_load 5 [all_outputs]
 
@@ -146,7 +150,8 @@ foreach {group direction ports} {
                 s_axi_rresp[*]}
   axi_phase from {axi_phase}
   resets from {rst_n axi_rst_n}
-  scan_in from {scan_en scan_mode scan_in[*]}
+  scan_en from {scan_en}
+  scan_in from {scan_mode scan_in[*]}
   scan_out to {scan_out[*]}
 } {
   puts "readback: slack $group [worst max $direction $ports] [worst min $direction $ports]"
