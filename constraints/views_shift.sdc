@@ -3,8 +3,10 @@
 set constraints [file dirname [info script]]
 source [file join $constraints clocks_shift.sdc]
 
-# Scan shift holds the scan enable high, which also opens every clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# scan_en is left free, as in the shift mode's sign-off, so that the model carries its setup and hold arcs and the
+# top can time its own scan enable tree into the block.
+
 # The test mode is high during shift, so the synchronized resets follow the reset ports directly.
 set_case_analysis 1 [get_ports scan_mode]
 # The tester and the top level hold both resets inactive from before scan_en rises until after it falls, so they are constant in shift.
