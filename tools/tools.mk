@@ -27,9 +27,9 @@ $(WORK_HOME)/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	cmp -s $(SYNTH_DIR)/tme.v $@ || cp $(SYNTH_DIR)/tme.v $@
 	touch $@
 
-# Reference of the RTL for equivalence, without the scan outputs that the layout drives
+# Reference of the RTL for equivalence, without the scan outputs that the layout drives or the outputs $(3)
 define write_reference
-$(GATESYN) ref --top tme --remove-port scan_out \
+$(GATESYN) ref --top tme $(addprefix --remove-port ,$(or $(3),scan_out)) \
 	  --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	  --lib $(LIB_DIR)/fakeram_256x128.lib --lib $(LIB_DIR)/fakeregfile_128x64.lib \
 	  -o $(1) --findings $(1).found $(2)
@@ -170,6 +170,7 @@ equivalence: $(SYNTH_DIR)/reference/ref.v
 # scan_mode is held low beside scan_en, which gives the memories' read data to the macros and stops the observe
 # flip-flops of the test collar. Nothing reads those flip-flops and the release lacks them, so they need no partner.
 RELEASE_COMMIT    := 9bda036c4cd7a38f6384696a4d60bab615c19f05
+RELEASE_CONSTANTS := {scan_en: 0, scan_mode: 0}
 RELEASE_EQUIV_DIR := $(BUILD)/equiv-release-1-3
 RELEASE_WALL_S    := 600
 INVERTED_DIR      := $(RELEASE_EQUIV_DIR)/inverted
@@ -182,18 +183,19 @@ equiv-release-1-3-reference:
 	$(call write_reference,$(RELEASE_EQUIV_DIR)/reference/ref.v,$$(ls $(RELEASE_EQUIV_DIR)/release/rtl/*.sv))
 
 # Proof in folder $(1) of netlist $(2) with the hints $(3), leaving the exit status and seconds in $(1)/outcome
-# The job is the flow's own with scan_mode added to its constants, four threads and a wall budget of its own.
+# The job is the flow's own with the constants $(4), four threads and a wall budget of its own. The reference
+# comes from folder $(5), release 1.3's by default, and drop_ports.py copies the netlist with options $(6).
 # timeout stops a checker that overruns that budget, and its status 124 then counts as no answer.
 define release_proof
 	rm -rf $(1) && mkdir -p $(1)/in
-	cp $(RELEASE_EQUIV_DIR)/reference/ref.v $(RELEASE_EQUIV_DIR)/reference/ref.v.boxes $(1)/in/
-	python3 scripts/drop_ports.py --port scan_out $(2) $(1)/in/net.v
+	cp $(or $(5),$(RELEASE_EQUIV_DIR)/reference)/ref.v $(or $(5),$(RELEASE_EQUIV_DIR)/reference)/ref.v.boxes $(1)/in/
+	python3 scripts/drop_ports.py $(or $(6),--port scan_out) $(2) $(1)/in/net.v
 	cp -r $(3) $(1)/in/hints
 	sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(CHECK_LIBS)))|" \
-	  -e "s|^constants: .*|constants: {scan_en: 0, scan_mode: 0}|" \
+	  -e "s|^constants: .*|constants: $(4)|" \
 	  -e "s|^budget_wall_s: .*|budget_wall_s: $(RELEASE_WALL_S)|" $(abspath tools/equivalence.yaml) > $(1)/job.yaml
 	echo "threads: 4" >> $(1)/job.yaml
-	grep -qx "constants: {scan_en: 0, scan_mode: 0}" $(1)/job.yaml
+	grep -qx "constants: $(4)" $(1)/job.yaml
 	grep -qx "budget_wall_s: $(RELEASE_WALL_S)" $(1)/job.yaml
 	cd -P $(1) && start=$$(date +%s) && status=0 && \
 	  { timeout -k 30 $$(($(RELEASE_WALL_S) + 60)) $(EQCHECK) --config job.yaml > equivalence.log 2>&1 || status=$$?; } && \
@@ -217,7 +219,7 @@ endef
 
 .PHONY: equiv-release-1-3
 equiv-release-1-3: $(WORK_HOME)/synth.v equiv-release-1-3-reference
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/proof,$(WORK_HOME)/synth.v,$(SYNTH_DIR)/hints)
+	$(call release_proof,$(RELEASE_EQUIV_DIR)/proof,$(WORK_HOME)/synth.v,$(SYNTH_DIR)/hints,$(RELEASE_CONSTANTS))
 	$(call proof_outcome,$(RELEASE_EQUIV_DIR)/proof); \
 	if test $$status = 0; then \
 	  echo "equiv-release-1-3: PASS, $$words in $$seconds s"; \
@@ -235,12 +237,113 @@ equiv-release-1-3-inverted: $(EXCLUDED_PATTERNS) equiv-release-1-3-reference
 	test "$$(cat $(INVERTED_RTL) | grep -c -F 'scan_mode ? macro_read_data : macro_write_data;')" = 2
 	$(call synthesize,$(INVERTED_DIR)/synth,$(INVERTED_RTL)) > /dev/null
 	test -s $(INVERTED_DIR)/synth/tme.v
-	$(call release_proof,$(INVERTED_DIR)/proof,$(INVERTED_DIR)/synth/tme.v,$(INVERTED_DIR)/synth/hints)
+	$(call release_proof,$(INVERTED_DIR)/proof,$(INVERTED_DIR)/synth/tme.v,$(INVERTED_DIR)/synth/hints,$(RELEASE_CONSTANTS))
 	$(call proof_outcome,$(INVERTED_DIR)/proof); \
 	if test $$status = 1; then \
 	  echo "equiv-release-1-3-inverted: PASS, the inverted bypass is $$words (after $$seconds s)"; \
 	else \
 	  echo "equiv-release-1-3-inverted: FAIL, the inverted bypass gave $$words (exit $$status), not a difference"; exit 1; \
+	fi
+
+# Equivalence with release 2.0: the present RTL with the self-test start tied low, synthesized, against the RTL of
+# the release's commit. The AXI read data and both responses are left out on both sides, because the revision, the
+# self-test's registers, status and error bits and the two new addresses show there. scan_out stays in, tied low.
+# The checker compares the macro pins in every frame, through the reset too, and the self-test's flip-flops power up
+# free and drive the lanes' macro legs until the synchronized reset reaches them, so the whole netlist differs in
+# frame 1 (Tools, Log excerpts). The proof is therefore split in two. The checker proves the netlist with the
+# self-test's state and lane outputs held at their reset values, and sby proves on the same RTL copy that these
+# flip-flops keep their reset values from the end of an 8-edge reset on.
+RELEASE_2_0_COMMIT    := 0d5a3c1a6a5908998eb0c12364f714cae08e283f
+RELEASE_2_0_DIR       := $(BUILD)/equiv-release-2-0
+RELEASE_2_0_LEFT_OUT  := s_axi_rdata s_axi_bresp s_axi_rresp
+RELEASE_2_0_CONSTANTS := {scan_en: 0}
+SELF_TEST_HELD := state walk_start test_march test_access test_write test_row test_data test_check test_expect \
+  test_meta_read test_meta_write test_meta_row test_meta_data test_meta_mask test_meta_check test_meta_expect
+RELEASE_2_0_DROP := $(addprefix --port ,$(RELEASE_2_0_LEFT_OUT)) \
+  $(foreach register,$(SELF_TEST_HELD),--hold u_memory_bist.$(register)=0)
+IDLE_WALL_S := 900
+
+.PHONY: equiv-release-2-0-reference
+equiv-release-2-0-reference:
+	rm -rf $(RELEASE_2_0_DIR)/release $(RELEASE_2_0_DIR)/reference
+	mkdir -p $(RELEASE_2_0_DIR)/release $(RELEASE_2_0_DIR)/reference
+	git archive $(RELEASE_2_0_COMMIT) rtl | tar -x -C $(RELEASE_2_0_DIR)/release
+	$(call write_reference,$(RELEASE_2_0_DIR)/reference/ref.v,$$(ls $(RELEASE_2_0_DIR)/release/rtl/*.sv),$(RELEASE_2_0_LEFT_OUT))
+
+# Copy of the present RTL in folder $(1) with the self-test start tied to $(2)
+define self_test_copy
+	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/synth
+	cp $(RTL_FILES) $(1)/rtl/
+	sed -i "s/assign self_test_start = start_request && start_allowed;/assign self_test_start = 1'b$(2);/" $(1)/rtl/control_registers.sv
+	test "$$(grep -c -F "assign self_test_start = 1'b$(2);" $(1)/rtl/control_registers.sv)" = 1
+endef
+
+# Synthesis of the copy in folder $(1)
+define self_test_synth
+	$(call synthesize,$(1)/synth,$(abspath $(addprefix $(1)/,$(RTL_FILES)))) > /dev/null
+	test -s $(1)/synth/tme.v
+endef
+
+# Idle check in folder $(2) of the RTL copy in folder $(1), leaving the exit status and seconds in $(2)/outcome
+# Every held register must appear in the property, so that both halves cover the same flip-flops.
+define self_test_idle
+	rm -rf $(2) && mkdir -p $(2)
+	$(foreach register,$(SELF_TEST_HELD),grep -q "u_memory_bist\.$(register)\b" scripts/self_test_idle.sby && ) true
+	sed -e "s|@RTL@|$(abspath $(addprefix $(1)/,$(RTL_FILES)))|" scripts/self_test_idle.sby > $(2)/idle.sby
+	cd $(2) && start=$$(date +%s) && status=0 && \
+	  { timeout -k 30 $(IDLE_WALL_S) sby -f idle.sby > idle.log 2>&1 || status=$$?; } && \
+	  echo "$$status $$(($$(date +%s) - start))" > outcome && \
+	  { grep -h "summary: engine_0 .*returned\|DONE" idle.log || tail -n 5 idle.log; }
+endef
+
+# Outcome of the idle check in folder $(1) in words
+define idle_outcome
+read status seconds < $(1)/outcome; \
+	case $$status in \
+	  0) words="keep their reset values";; \
+	  2) words="leave their reset values";; \
+	  4) words="undecided";; \
+	  8) words="out of time";; \
+	  124|137) words="stopped by timeout, no answer";; \
+	  *) words="the prover could not run";; \
+	esac
+endef
+
+.PHONY: equiv-release-2-0
+equiv-release-2-0: $(EXCLUDED_PATTERNS) equiv-release-2-0-reference
+	$(call self_test_copy,$(RELEASE_2_0_DIR)/tied,0)
+	$(call self_test_synth,$(RELEASE_2_0_DIR)/tied)
+	$(call release_proof,$(RELEASE_2_0_DIR)/proof,$(RELEASE_2_0_DIR)/tied/synth/tme.v,$(RELEASE_2_0_DIR)/tied/synth/hints,$(RELEASE_2_0_CONSTANTS),$(RELEASE_2_0_DIR)/reference,$(RELEASE_2_0_DROP))
+	$(call self_test_idle,$(RELEASE_2_0_DIR)/tied,$(RELEASE_2_0_DIR)/idle)
+	$(call proof_outcome,$(RELEASE_2_0_DIR)/proof); \
+	proof_status=$$status; proof_seconds=$$seconds; proof_words=$$words; \
+	$(call idle_outcome,$(RELEASE_2_0_DIR)/idle); \
+	if test $$proof_status = 0 && test $$status = 0; then \
+	  echo "equiv-release-2-0: PASS, $$proof_words with the self-test held in $$proof_seconds s, and its flip-flops $$words after reset in $$seconds s"; \
+	else \
+	  echo "equiv-release-2-0: FAIL, with the self-test held $$proof_words (exit $$proof_status after $$proof_seconds s), its flip-flops $$words after reset (exit $$status after $$seconds s)"; exit 1; \
+	fi
+
+# The same two halves must fail on bad copies: the proof on a copy whose meta read address takes the self-test's row
+# while test_march is low, and the idle check on a copy whose self-test start is tied high
+BROKEN_2_0_DIR  := $(RELEASE_2_0_DIR)/broken
+STARTED_2_0_DIR := $(RELEASE_2_0_DIR)/started
+.PHONY: equiv-release-2-0-broken
+equiv-release-2-0-broken: $(EXCLUDED_PATTERNS) equiv-release-2-0-reference
+	$(call self_test_copy,$(BROKEN_2_0_DIR),0)
+	sed -i "s/(test_march ? test_meta_row : ds_bin\[7:1\])/(!test_march ? test_meta_row : ds_bin[7:1])/" $(BROKEN_2_0_DIR)/rtl/bank_lane.sv
+	test "$$(grep -c -F '(!test_march ? test_meta_row : ds_bin[7:1])' $(BROKEN_2_0_DIR)/rtl/bank_lane.sv)" = 1
+	$(call self_test_synth,$(BROKEN_2_0_DIR))
+	$(call release_proof,$(BROKEN_2_0_DIR)/proof,$(BROKEN_2_0_DIR)/synth/tme.v,$(BROKEN_2_0_DIR)/synth/hints,$(RELEASE_2_0_CONSTANTS),$(RELEASE_2_0_DIR)/reference,$(RELEASE_2_0_DROP))
+	$(call self_test_copy,$(STARTED_2_0_DIR),1)
+	$(call self_test_idle,$(STARTED_2_0_DIR),$(STARTED_2_0_DIR)/idle)
+	$(call proof_outcome,$(BROKEN_2_0_DIR)/proof); \
+	proof_status=$$status; proof_seconds=$$seconds; proof_words=$$words; \
+	$(call idle_outcome,$(STARTED_2_0_DIR)/idle); \
+	if test $$proof_status = 1 && test $$status = 2; then \
+	  echo "equiv-release-2-0-broken: PASS, the meta address copy is $$proof_words (after $$proof_seconds s), and with the start tied high the self-test's flip-flops $$words (after $$seconds s)"; \
+	else \
+	  echo "equiv-release-2-0-broken: FAIL, the meta address copy gave $$proof_words (exit $$proof_status), the start tied high gave $$words (exit $$status)"; exit 1; \
 	fi
 
 # Four-state reset check of the RTL and a netlist, on four simulator threads
