@@ -166,14 +166,12 @@ equivalence: $(SYNTH_DIR)/reference/ref.v
 	  sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(CHECK_LIBS)))|" $(abspath tools/equivalence.yaml) > job.yaml && \
 	  $(EQCHECK) --config job.yaml 2>&1 | tee equivalence.log
 
-# Equivalence with release 1.3: the synthesized present RTL against the RTL of the release's commit
-# scan_mode is held low beside scan_en, which gives the memories' read data to the macros and stops the observe
-# flip-flops of the test collar. Nothing reads those flip-flops and the release lacks them, so they need no partner.
+# Release 1.3's RTL, against which release 2.0 was proven with scan_mode and scan_en held low (run record
+# r25_release_2_0, commit 0d5a3c1). Release 2.1 changes the register map, so its proof is against release 2.0.
 RELEASE_COMMIT    := 9bda036c4cd7a38f6384696a4d60bab615c19f05
 RELEASE_CONSTANTS := {scan_en: 0, scan_mode: 0}
 RELEASE_EQUIV_DIR := $(BUILD)/equiv-release-1-3
 RELEASE_WALL_S    := 600
-INVERTED_DIR      := $(RELEASE_EQUIV_DIR)/inverted
 
 .PHONY: equiv-release-1-3-reference
 equiv-release-1-3-reference:
@@ -216,34 +214,6 @@ read status seconds < $(1)/outcome; \
 	  *) words="the checker could not run";; \
 	esac
 endef
-
-.PHONY: equiv-release-1-3
-equiv-release-1-3: $(WORK_HOME)/synth.v equiv-release-1-3-reference
-	$(call release_proof,$(RELEASE_EQUIV_DIR)/proof,$(WORK_HOME)/synth.v,$(SYNTH_DIR)/hints,$(RELEASE_CONSTANTS))
-	$(call proof_outcome,$(RELEASE_EQUIV_DIR)/proof); \
-	if test $$status = 0; then \
-	  echo "equiv-release-1-3: PASS, $$words in $$seconds s"; \
-	else \
-	  echo "equiv-release-1-3: FAIL, $$words (exit $$status after $$seconds s)"; exit 1; \
-	fi
-
-# The same proof must fail on a copy of the present RTL whose bypass gives the macro's data in scan mode
-INVERTED_RTL := $(abspath $(addprefix $(INVERTED_DIR)/,$(RTL_FILES)))
-.PHONY: equiv-release-1-3-inverted
-equiv-release-1-3-inverted: $(EXCLUDED_PATTERNS) equiv-release-1-3-reference
-	rm -rf $(INVERTED_DIR) && mkdir -p $(INVERTED_DIR)/rtl $(INVERTED_DIR)/synth
-	cp $(RTL_FILES) $(INVERTED_DIR)/rtl/
-	sed -i "s/scan_mode ? macro_write_data : macro_read_data;/scan_mode ? macro_read_data : macro_write_data;/" $(INVERTED_RTL)
-	test "$$(cat $(INVERTED_RTL) | grep -c -F 'scan_mode ? macro_read_data : macro_write_data;')" = 2
-	$(call synthesize,$(INVERTED_DIR)/synth,$(INVERTED_RTL)) > /dev/null
-	test -s $(INVERTED_DIR)/synth/tme.v
-	$(call release_proof,$(INVERTED_DIR)/proof,$(INVERTED_DIR)/synth/tme.v,$(INVERTED_DIR)/synth/hints,$(RELEASE_CONSTANTS))
-	$(call proof_outcome,$(INVERTED_DIR)/proof); \
-	if test $$status = 1; then \
-	  echo "equiv-release-1-3-inverted: PASS, the inverted bypass is $$words (after $$seconds s)"; \
-	else \
-	  echo "equiv-release-1-3-inverted: FAIL, the inverted bypass gave $$words (exit $$status), not a difference"; exit 1; \
-	fi
 
 # Equivalence with release 2.0: the present RTL with the self-test start tied low, synthesized, against the RTL of
 # the release's commit. The AXI read data and both responses are left out on both sides, because the revision, the
