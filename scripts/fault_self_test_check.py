@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+"""Cross-check of the sequential fault simulator's good machine against the event simulator."""
+
+import argparse
+import collections
+import os
+import pathlib
+import shlex
+import signal
+import subprocess
+import sys
+import threading
+import time
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import fault_self_test as st  # noqa: E402
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SHOWN = 10
+
+
+def report(message):
+    print(f"fault_self_test_check: {message}", flush=True)
+
+
+def bits_of(ports):
+    """Port bits grouped by port, highest bit first, as a Verilog concatenation lists them."""
+    groups = collections.OrderedDict()
+    for column, port in enumerate(ports):
+        name, _, bit = port.partition("[")
+        groups.setdefault(name, []).append((int(bit[:-1]) if bit else None, column))
+    return groups
+
+
+def connection(vector, members):
+    if len(members) == 1 and members[0][0] is None:
+        return f"{vector}[{members[0][1]}]"
+    ordered = sorted(members, key=lambda item: -item[0])
+    return "{" + ", ".join(f"{vector}[{column}]" for _, column in ordered) + "}"
+
+
+def testbench(top, inputs, outputs, cycles, vectors, trace):
+    """A testbench that applies one row a cycle with the clock low and strobes every output before the edge."""
+    ports = [f"    .clk(clk)"]
+    ports += [f"    .{name}({connection('drive', members)})" for name, members in bits_of(inputs).items()]
+    ports += [f"    .{name}({connection('strobe', members)})" for name, members in bits_of(outputs).items()]
+    lines = [
+        "`timescale 1ns/1ps",
+        "module fault_self_test_tb;",
+        f"  reg [{len(inputs) - 1}:0] stimulus [0:{cycles - 1}];",
+        f"  reg [{len(inputs) - 1}:0] drive;",
+        f"  wire [{len(outputs) - 1}:0] strobe;",
+        "  reg clk = 1'b0;",
+        "  integer cycle;",
+        "  integer trace;",
+        "",
+        f"  {top} dut (",
+        ",\n".join(ports),
+        "  );",
+        "",
+        "  initial begin",
+        f'    $readmemb("{vectors}", stimulus);',
+        f'    trace = $fopen("{trace}", "w");',
+        '    $display("fault_self_test_tb: start");',
+        f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
+        "      #1 drive = stimulus[cycle];",
+        '      #3 $fwrite(trace, "%b\\n", strobe);',
+        "      #1 clk = 1'b1;",
+        "      #5 clk = 1'b0;",
+        "    end",
+        "    $fclose(trace);",
+        f'    $display("fault_self_test_tb: done {cycles} cycles");',
+        "    $finish;",
+        "  end",
+        "endmodule",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def run_simulator(command, files, out, timeout):
+    file_list = out / "run.f"
+    file_list.write_text("\n".join(files) + "\n")
+    log = out / "run.log"
+    report(f"simulating ({log})")
+    started = time.monotonic()
+    with open(log, "w") as handle:
+        process = subprocess.Popen(command + ["-f", str(file_list), "--top", "fault_self_test_tb"],
+                                   stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+        watchdog = threading.Timer(timeout, os.killpg, (process.pid, signal.SIGKILL))
+        watchdog.start()
+        status = process.wait()
+        timed_out = not watchdog.is_alive()
+        watchdog.cancel()
+    text = log.read_text()
+    seconds = time.monotonic() - started
+    if timed_out:
+        raise st.Failure(f"the simulator timed out after {timeout:g} s")
+    if "fault_self_test_tb: done" not in text:
+        tail = "\n".join("  " + line for line in text.splitlines()[-15:])
+        raise st.Failure(f"the simulation did not finish (exit {status}), last lines:\n{tail}")
+    report(f"the simulator ran {seconds:.0f} s")
+    return seconds
+
+
+def read_trace(path, outputs, cycles):
+    lines = pathlib.Path(path).read_text().split()
+    if len(lines) != cycles:
+        raise st.Failure(f"the trace has {len(lines)} strobes, the stimulus {cycles} cycles")
+    levels = {"0": 0, "1": 1}
+    trace = np.full((cycles, len(outputs)), 2, dtype=np.int8)
+    for cycle, line in enumerate(lines):
+        if len(line) != len(outputs):
+            raise st.Failure(f"strobe {cycle} has {len(line)} bits, the netlist {len(outputs)} outputs")
+        trace[cycle] = [levels.get(char, 2) for char in reversed(line)]
+    return trace
+
+
+def compare(engine_strobes, simulator_strobes, outputs, label):
+    """Strobes where the simulator knows the value: equal, or unknown in the engine, or wrong.
+
+    While the resets are low, an unknown gated clock counts as an edge in the simulator and as no sure edge in the
+    engine, so there the engine may leave a value unknown that the simulator knows. That is allowed in those cycles
+    only, and counted."""
+    known = simulator_strobes != 2
+    wrong = known & (engine_strobes != 2) & (engine_strobes != simulator_strobes)
+    blurred = known & (engine_strobes == 2)
+    in_reset = blurred.copy()
+    in_reset[st.RESET_CYCLES:] = False
+    blurred &= ~in_reset
+    report(f"{label}: {int(known.sum())} strobes known in the simulator, {int(wrong.sum())} differ, "
+           f"{int(blurred.sum())} unknown in the engine only after the resets rise "
+           f"({int(in_reset.sum())} while they are low), "
+           f"{int(((~known) & (engine_strobes != 2)).sum())} known in the engine only")
+    for cycle, column in np.argwhere(wrong)[:SHOWN]:
+        report(f"  cycle {cycle}: {outputs[column]} engine {engine_strobes[cycle, column]} simulator "
+               f"{simulator_strobes[cycle, column]}")
+    for cycle, column in np.argwhere(blurred)[:SHOWN]:
+        report(f"  cycle {cycle}: {outputs[column]} unknown in the engine, {simulator_strobes[cycle, column]} "
+               f"in the simulator")
+    return int(wrong.sum()), int(blurred.sum())
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--program", choices=sorted(st.PROGRAMS), default="self-test")
+    parser.add_argument("--expected-id", type=lambda text: int(text, 0), default=None)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--timeout", type=float, default=3600)
+    parser.add_argument("--liberty-dir", default=str(st.LIBERTY_DIR))
+    parser.add_argument("--build", default=str(ROOT / "build" / "stuck_at" / "engine"))
+    args = parser.parse_args()
+    out = pathlib.Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    try:
+        simulator = shlex.split(os.environ.get("SIMULATOR", ""))
+        writer = shlex.split(os.environ.get("CELL_MODELS", ""))
+        for variable, command in (("SIMULATOR", simulator), ("CELL_MODELS", writer)):
+            if not command:
+                raise st.Failure(f"{variable} is not set (see tools/tools.mk)")
+        netlist_path = pathlib.Path(args.netlist).resolve()
+        if not netlist_path.is_file():
+            raise st.Failure(f"{netlist_path} is missing")
+
+        # Good machine of the engine, and the stimulus it gives
+        engine = st.load_engine(args.build)
+        model, _ = st.load_model(netlist_path, args.liberty_dir)
+        sequential = st.Sequential(engine, model)
+        stimulus, strobes, results = st.run_program(sequential, args.program, args.expected_id)
+        cycles = stimulus.shape[0]
+        vectors = out / "vectors.mem"
+        with open(vectors, "w") as handle:
+            for row in stimulus:
+                handle.write("".join("01x"[int(level)] for level in reversed(row)) + "\n")
+        trace = out / "trace.txt"
+        bench = out / "fault_self_test_tb.sv"
+        bench.write_text(testbench(model.netlist.top, sequential.inputs, sequential.outputs, cycles, vectors, trace))
+
+        # The same stimulus in the event simulator, on the kit's cell functions and the memory models
+        import scan_capture_sim
+        masters = sorted({master for master, _, _ in model.netlist.instances})
+        try:
+            model_files, _ = scan_capture_sim.build_models(masters, pathlib.Path(args.liberty_dir), writer, out)
+        except scan_capture_sim.InputError as error:
+            raise st.Failure(str(error))
+        files = ["+nospecify", str(netlist_path)] + [f"-v {path}" for path in model_files] + [str(bench)]
+        run_simulator(simulator, files, out, args.timeout)
+        simulated = read_trace(trace, sequential.outputs, cycles)
+
+        # Compare, then compare once more with one known strobe flipped, which must show
+        wrong, blurred = compare(strobes, simulated, sequential.outputs, f"{args.program}, {cycles} cycles")
+        known = np.argwhere((simulated != 2) & (strobes != 2))
+        if len(known) == 0:
+            raise st.Failure("no strobe is known in both")
+        cycle, column = known[len(known) // 2]
+        flipped = strobes.copy()
+        flipped[cycle, column] ^= 1
+        flipped_wrong, _ = compare(flipped, simulated, sequential.outputs, "with one strobe flipped")
+        if flipped_wrong != 1:
+            raise st.Failure(f"the comparison missed a flipped strobe at cycle {cycle} on {sequential.outputs[column]}")
+        if wrong or blurred:
+            raise st.Failure(f"the engine's good machine differs from the simulator at {wrong} strobes and leaves "
+                             f"{blurred} unknown that the simulator knows")
+    except st.Failure as error:
+        report(f"FAIL {error}")
+        return 1
+    report(f"PASS {cycles} cycles of the {args.program} stimulus agree at every strobe that the simulator knows; "
+           f"the flipped strobe was seen")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
