@@ -19,6 +19,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import chain_map  # noqa: E402
 import fault_model as fm  # noqa: E402
 import fault_run  # noqa: E402
+import fault_self_test  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 ENGINE_SOURCE = pathlib.Path(__file__).resolve().parent / "fault_sim.cpp"
@@ -584,6 +585,8 @@ def main():
     parser.add_argument("--conflicts", type=int, default=20000)
     parser.add_argument("--max-support", type=int, default=60000,
                         help="largest cone, in model nodes, that a SAT call takes on")
+    parser.add_argument("--self-test", choices=("none",) + tuple(sorted(fault_self_test.PROGRAMS)), default="none",
+                        help="then move the faults that this program's fault simulation detects to class DB")
     parser.add_argument("--liberty-dir", default=str(pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                                                      / "platforms/asap7/lib/NLDM"))
     parser.add_argument("--build", default=str(ROOT / "build" / "stuck_at" / "engine"))
@@ -596,7 +599,9 @@ def main():
         cases = ("ports", "held") if args.case == "both" else (args.case,)
         for case in cases:
             fault_run.run_case(grader, case, load_engine(pathlib.Path(args.build)), report)
-    except (Failure, RuntimeError) as error:
+        if args.self_test != "none":
+            fault_self_test.grade(grader, grader.out, cases, pathlib.Path(args.build), args.threads, args.self_test)
+    except (Failure, fault_self_test.Failure, RuntimeError) as error:
         print(f"fault_grade: FAIL {error}", flush=True)
         return 1
     return 0

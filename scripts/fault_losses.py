@@ -59,6 +59,7 @@ def main():
         return 1
     causes = collections.Counter()
     implied = collections.Counter()
+    self_test = collections.Counter()
     units = collections.Counter()
     unit_totals = collections.Counter()
     total = 0
@@ -68,7 +69,7 @@ def main():
             report(f"FAIL line {number} has {len(fields)} fields")
             return 1
         site, stuck, klass, reason, _, unit, spare, _, subclass = fields
-        if klass not in ("DT", "UT", "AU", "ND"):
+        if klass not in ("DT", "DB", "UT", "AU", "ND"):
             report(f"FAIL line {number}: unknown class {klass}")
             return 1
         if subclass not in (("DS", "DI") if klass == "DT" else ("-",)):
@@ -78,7 +79,9 @@ def main():
         unit_totals[unit] += 1
         if subclass == "DI":
             implied[where(site, masters, cells)] += 1
-        if klass == "DT":
+        if klass == "DB":
+            self_test[(reason, where(site, masters, cells))] += 1
+        if klass in ("DT", "DB"):
             continue
         place = "free spare" if spare == "free" else where(site, masters, cells)
         causes[(klass, reason, place)] += 1
@@ -102,6 +105,15 @@ def main():
         print(f"{'where':22} {'faults':>8} {'share':>7}")
         for place, count in sorted(implied.items(), key=lambda item: -item[1]):
             print(f"{place:22} {count:8d} {100.0 * count / total:6.2f}%")
+        print()
+    # Detected by the memory self-test, counted apart from DT
+    tested = sum(self_test.values())
+    if tested:
+        print(f"{tested} faults detected by the memory self-test (DB, {100.0 * tested / total:.2f}%), not included "
+              f"in DT nor in the losses above\n")
+        print(f"{'reason':10} {'where':22} {'faults':>8} {'share':>7}")
+        for (reason, place), count in sorted(self_test.items(), key=lambda item: -item[1]):
+            print(f"{reason:10} {place:22} {count:8d} {100.0 * count / total:6.2f}%")
         print()
     print(f"{'unit':22} {'class':5} {'reason':10} {'faults':>8} {'of unit':>8}")
     for (unit, klass, reason), count in sorted(units.items(), key=lambda item: -item[1]):

@@ -83,6 +83,7 @@ def load_engine(build):
     engine.seq_machine_new.argtypes = [pointer]
     engine.seq_machine_free.argtypes = [pointer]
     engine.seq_machine_step.argtypes = [pointer, pointer, pointer]
+    engine.seq_machine_inject.argtypes = [pointer, ctypes.c_int, ctypes.c_int]
     engine.seq_machine_peek.argtypes = [pointer, ctypes.c_int, pointer, pointer]
     engine.seq_faults.argtypes = [pointer, ctypes.c_int, pointer, ctypes.c_int, pointer, pointer, pointer, ctypes.c_int,
                                   pointer, pointer, pointer, ctypes.c_int]
@@ -216,10 +217,12 @@ class Sequential:
 class Bench:
     """Drives the ports cycle by cycle against the good machine and keeps every cycle's inputs and strobes."""
 
-    def __init__(self, sequential):
+    def __init__(self, sequential, inject=()):
         self.sequential = sequential
         self.engine = sequential.engine
         self.machine = self.engine.seq_machine_new(sequential.handle)
+        for node, stuck in inject:
+            self.engine.seq_machine_inject(self.machine, int(node), int(stuck))
         self.row = np.zeros(len(sequential.inputs), dtype=np.int8)
         self.rows = []
         self.strobes = []
@@ -354,8 +357,6 @@ def program_functional(bench, expected_id):
         value, response = bench.read(register)
         results[name] = value
         report(f"good machine: {name} reads {hexa(value)} (response {response}) at cycle {len(bench.rows)}")
-    if results["ID"] != expected_id:
-        raise Failure(f"the good machine reads ID {hexa(results['ID'])}, not 0x{expected_id:08X}")
     return results
 
 
@@ -372,22 +373,21 @@ def program_self_test(bench, expected_id):
         if value is not None and value & SELF_TEST_DONE:
             break
         if len(bench.rows) - started > RUN_TIMEOUT:
-            raise Failure(f"the good machine's self-test did not finish within {RUN_TIMEOUT} cycles "
-                          f"(SELF_TEST {hexa(value)})")
-    report(f"good machine: SELF_TEST done after {polls} polls, at cycle {len(bench.rows)}")
-    results = {}
+            report(f"good machine: SELF_TEST reads {hexa(value)} {RUN_TIMEOUT} cycles after the start")
+            break
+    finished = value is not None and value & SELF_TEST_DONE
+    if finished:
+        report(f"good machine: SELF_TEST done after {polls} polls, at cycle {len(bench.rows)}")
+    results = {"finished": bool(finished), "polls": polls}
     for name, register in (("SELF_TEST", SELF_TEST), ("SELF_TEST_FAIL", SELF_TEST_FAIL), ("ERROR", ERROR),
                            ("STATUS", STATUS), ("ID", ID)):
         value, response = bench.read(register)
         results[name] = value
         report(f"good machine: {name} reads {hexa(value)} (response {response})")
-    if results["SELF_TEST"] != SELF_TEST_DONE:
-        raise Failure(f"the good machine reads SELF_TEST {hexa(results['SELF_TEST'])}, not a pass (0x100)")
-    if results["SELF_TEST_FAIL"] != 0:
-        raise Failure(f"the good machine reads SELF_TEST_FAIL {hexa(results['SELF_TEST_FAIL'])}, not 0")
-    if results["ID"] != expected_id:
-        raise Failure(f"the good machine reads ID {hexa(results['ID'])}, not 0x{expected_id:08X}")
-    results["polls"] = polls
+    failure = results["SELF_TEST_FAIL"]
+    if failure is not None and failure >> 31:
+        report(f"good machine: first failure at element {(failure >> 20) & 0xF}, macro {(failure >> 16) & 7}, "
+               f"bit {(failure >> 8) & 0x7F}, row {failure & 0xFF}")
     return results
 
 
@@ -414,20 +414,35 @@ def program_traffic(bench, expected_id):
         value, _ = bench.read(register)
         results[name] = value
         report(f"good machine: {name} reads {hexa(value)}")
-    if results["ID"] != expected_id:
-        raise Failure(f"the good machine reads ID {hexa(results['ID'])}, not 0x{expected_id:08X}")
     return results
+
+
+def verdict(program, results, expected_id):
+    """The good machine's reads as the program expects them, or a Failure."""
+    if results.get("ID") != expected_id:
+        raise Failure(f"the good machine reads ID {hexa(results.get('ID'))}, not 0x{expected_id:08X}")
+    if program != "self-test":
+        return
+    if not results["finished"]:
+        raise Failure(f"the good machine's self-test did not finish within {RUN_TIMEOUT} cycles")
+    if results["SELF_TEST"] != SELF_TEST_DONE:
+        raise Failure(f"the good machine reads SELF_TEST {hexa(results['SELF_TEST'])}, not a pass (0x100)")
+    if results["SELF_TEST_FAIL"] != 0:
+        raise Failure(f"the good machine reads SELF_TEST_FAIL {hexa(results['SELF_TEST_FAIL'])}, not 0")
 
 
 PROGRAMS = {"self-test": (program_self_test, 0x544D0003), "functional": (program_functional, 0x544D0002),
             "traffic": (program_traffic, 0x544D0002)}
 
 
-def run_program(sequential, program, expected_id=None):
+def run_program(sequential, program, expected_id=None, inject=(), check=True):
     function, default_id = PROGRAMS[program]
-    bench = Bench(sequential)
+    expected_id = default_id if expected_id is None else expected_id
+    bench = Bench(sequential, inject)
     try:
-        results = function(bench, default_id if expected_id is None else expected_id)
+        results = function(bench, expected_id)
+        if check:
+            verdict(program, results, expected_id)
         for _ in range(4):
             bench.axi_cycle()
         stimulus, strobes = bench.stimulus()
@@ -572,8 +587,8 @@ def grade(grader, out, cases, engine_build, threads, program="self-test", expect
             "program": "vectors" if vectors else program,
             "cycles": int(stimulus.shape[0]),
             "observed": "every output" if case == "ports" else "the AXI4-Lite port's outputs",
-            "registers": {name: hexa(value) if isinstance(value, int) or value is None else value
-                          for name, value in results.items()},
+            "registers": {name: hexa(value) for name, value in results.items() if name.isupper()},
+            "polls": results.get("polls"),
             "simulated_collapsed": int(len(targets)),
             "DB": {"uncollapsed": after["DB"], "collapsed": after_collapsed["DB"]},
             "taken_from": dict(taken.most_common()),

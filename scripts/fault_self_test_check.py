@@ -42,7 +42,15 @@ def connection(vector, members):
     return "{" + ", ".join(f"{vector}[{column}]" for _, column in ordered) + "}"
 
 
-def testbench(top, inputs, outputs, cycles, vectors, trace):
+def hierarchical(site):
+    """The testbench path of a fault site: a port, or an instance pin."""
+    if "/" not in site:
+        return f"dut.{site}"
+    instance, _, pin = site.rpartition("/")
+    return f"dut.\\{instance} .{pin}"
+
+
+def testbench(top, inputs, outputs, cycles, vectors, trace, forces=()):
     """A testbench that applies one row a cycle with the clock low and strobes every output before the edge."""
     ports = [f"    .clk(clk)"]
     ports += [f"    .{name}({connection('drive', members)})" for name, members in bits_of(inputs).items()]
@@ -62,6 +70,7 @@ def testbench(top, inputs, outputs, cycles, vectors, trace):
         "  );",
         "",
         "  initial begin",
+        *[f"    force {hierarchical(site)} = 1'b{stuck};" for site, stuck in forces],
         f'    $readmemb("{vectors}", stimulus);',
         f'    trace = $fopen("{trace}", "w");',
         '    $display("fault_self_test_tb: start");',
@@ -151,6 +160,8 @@ def main():
     parser.add_argument("--expected-id", type=lambda text: int(text, 0), default=None)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=float, default=3600)
+    parser.add_argument("--inject", action="append", default=[], metavar="SITE/VALUE",
+                        help="stick a memory pin in both machines; the self-test must then fail")
     parser.add_argument("--liberty-dir", default=str(st.LIBERTY_DIR))
     parser.add_argument("--build", default=str(ROOT / "build" / "stuck_at" / "engine"))
     args = parser.parse_args()
@@ -170,7 +181,26 @@ def main():
         engine = st.load_engine(args.build)
         model, _ = st.load_model(netlist_path, args.liberty_dir)
         sequential = st.Sequential(engine, model)
-        stimulus, strobes, results = st.run_program(sequential, args.program, args.expected_id)
+        forces = []
+        for text in args.inject:
+            site, _, value = text.rpartition("/")
+            if site not in model.site_index or value not in ("0", "1"):
+                raise st.Failure(f"--inject {text}: no such fault site, or a value other than 0 and 1")
+            node = model.sites[model.site_index[site]][1]
+            instance = site.rpartition("/")[0]
+            if not model.cells[model.instance_master.get(instance, "")].macro:
+                raise st.Failure(f"--inject {text}: only memory pins are forced in both simulations")
+            forces.append((site, int(value), node))
+        inject = [(node, value) for _, value, node in forces]
+        stimulus, strobes, results = st.run_program(sequential, args.program, args.expected_id, inject,
+                                                    check=not inject)
+        if inject:
+            try:
+                st.verdict(args.program, results, args.expected_id or st.PROGRAMS[args.program][1])
+            except st.Failure as error:
+                report(f"the injected run fails the good-machine check, as it must: {error}")
+            else:
+                raise st.Failure("the injected run passes the good-machine check")
         cycles = stimulus.shape[0]
         vectors = out / "vectors.mem"
         with open(vectors, "w") as handle:
@@ -178,7 +208,8 @@ def main():
                 handle.write("".join("01x"[int(level)] for level in reversed(row)) + "\n")
         trace = out / "trace.txt"
         bench = out / "fault_self_test_tb.sv"
-        bench.write_text(testbench(model.netlist.top, sequential.inputs, sequential.outputs, cycles, vectors, trace))
+        bench.write_text(testbench(model.netlist.top, sequential.inputs, sequential.outputs, cycles, vectors, trace,
+                                   [(site, value) for site, value, _ in forces]))
 
         # The same stimulus in the event simulator, on the kit's cell functions and the memory models
         import scan_capture_sim
@@ -208,7 +239,8 @@ def main():
     except st.Failure as error:
         report(f"FAIL {error}")
         return 1
-    report(f"PASS {cycles} cycles of the {args.program} stimulus agree at every strobe that the simulator knows; "
+    injected = f" with {', '.join(args.inject)} stuck" if args.inject else ""
+    report(f"PASS {cycles} cycles of the {args.program} stimulus{injected} agree at every strobe that the simulator knows; "
            f"the flipped strobe was seen")
     return 0
 

@@ -472,6 +472,16 @@ void seq_machine_step(void *machine, const int8_t *inputs, int8_t *outputs) {
   m->edge(scratch);
 }
 
+// Stick a node at a value in every lane, so that the stepped machine runs as a faulty one
+void seq_machine_inject(void *machine, int node, int stuck) {
+  Machine *m = static_cast<Machine *>(machine);
+  int index = m->design->index[node];
+  if (!m->force_mask[index]) m->forced.push_back(index);
+  m->force_mask[index] = ALL;
+  m->force_hi[index] = stuck ? ALL : 0;
+  m->force_lo[index] = stuck ? 0 : ALL;
+}
+
 // Value of any node in the good machine after the last step
 void seq_machine_peek(void *machine, int count, const int32_t *nodes, int8_t *values) {
   Machine *m = static_cast<Machine *>(machine);
