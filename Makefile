@@ -146,14 +146,22 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_HOME)/final.def PICTURE_PNG=$(abspath doc/images/tme_routed.png) PICTURE_RESOLUTION=0.4 \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_init flow/picture.tcl
 
-# Stuck-at grading of the routed netlist with the ports accessible and held, then the STIL patterns and their
-# read-back, in about an hour on eight threads (not part of CI)
+# Stuck-at grading of the routed netlist with the ports accessible and held, then the memory self-test's fault
+# simulation (class DB), the STIL patterns and their read-back, in about two hours on eight threads (not part of CI).
+# The self-test's stimulus is first run in the simulator, whose strobes must equal the fault simulator's good machine.
 STUCK_AT_DIR := $(BUILD)/stuck_at
 STUCK_AT_CASES := ports held
 .PHONY: stuck-at
 stuck-at:
+	mkdir -p $(STUCK_AT_DIR)
+	python3 scripts/fault_self_test_check.py --netlist $(LAYOUT_HOME)/final.v --program self-test \
+	  --out $(BUILD)/self_test_check 2>&1 | tee $(STUCK_AT_DIR)_check.log
 	python3 scripts/fault_grade.py --netlist $(LAYOUT_HOME)/final.v --def $(LAYOUT_HOME)/final.def \
-	  --out $(STUCK_AT_DIR) --case both --seed 1 --threads 8 2>&1 | tee $(STUCK_AT_DIR).log
+	  --out $(STUCK_AT_DIR) --case both --seed 1 --threads 8 --self-test self-test 2>&1 | tee $(STUCK_AT_DIR).log
+	for case in $(STUCK_AT_CASES); do \
+	  python3 scripts/fault_losses.py $(STUCK_AT_DIR)/faults_$$case.tsv --netlist $(LAYOUT_HOME)/final.v \
+	    > $(STUCK_AT_DIR)/losses_$$case.txt || exit 1; \
+	done
 	for case in $(STUCK_AT_CASES); do \
 	  python3 scripts/stil_write.py --patterns $(STUCK_AT_DIR)/patterns_$$case.json \
 	    --chains $(STUCK_AT_DIR)/chain_map.json --out $(STUCK_AT_DIR)/tme_$$case.stil.gz && \
