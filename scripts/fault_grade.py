@@ -587,6 +587,7 @@ def main():
                         help="largest cone, in model nodes, that a SAT call takes on")
     parser.add_argument("--self-test", choices=("none",) + tuple(sorted(fault_self_test.PROGRAMS)), default="none",
                         help="then move the faults that this program's fault simulation detects to class DB")
+    parser.add_argument("--self-test-vectors", help="input vectors that stand for the self-test program")
     parser.add_argument("--liberty-dir", default=str(pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                                                      / "platforms/asap7/lib/NLDM"))
     parser.add_argument("--build", default=str(ROOT / "build" / "stuck_at" / "engine"))
@@ -599,8 +600,9 @@ def main():
         cases = ("ports", "held") if args.case == "both" else (args.case,)
         for case in cases:
             fault_run.run_case(grader, case, load_engine(pathlib.Path(args.build)), report)
-        if args.self_test != "none":
-            fault_self_test.grade(grader, grader.out, cases, pathlib.Path(args.build), args.threads, args.self_test)
+        if args.self_test != "none" or args.self_test_vectors:
+            fault_self_test.grade(grader, grader.out, cases, pathlib.Path(args.build), args.threads, args.self_test,
+                                  vectors=args.self_test_vectors)
     except (Failure, fault_self_test.Failure, RuntimeError) as error:
         print(f"fault_grade: FAIL {error}", flush=True)
         return 1

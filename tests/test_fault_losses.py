@@ -52,3 +52,19 @@ def test_implied_undetected_fails():
     result = run("implied_lost.tsv")
     assert result.returncode == 1
     assert "fault_losses: FAIL line 3: subclass DI with class AU" in result.stdout
+
+
+def test_self_test_apart():
+    result = run("self_test.tsv")
+    assert result.returncode == 0
+    assert "5 faults, 2 not detected (40.00%)" in result.stdout
+    assert "2 faults detected by the memory self-test (DB, 40.00%), not included in DT nor in the losses above" \
+        in result.stdout
+    assert "memory     logic                         1  20.00%" in result.stdout
+    assert "test_mode  port                          1  20.00%" in result.stdout
+
+
+def test_self_test_subclass_fails():
+    result = run("self_test_subclass.tsv")
+    assert result.returncode == 1
+    assert "fault_losses: FAIL line 2: subclass DI with class DB" in result.stdout
