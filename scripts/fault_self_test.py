@@ -453,7 +453,7 @@ def run_program(sequential, program, expected_id=None, inject=(), check=True):
 
 
 def read_vectors(path, sequential):
-    """A vector file: a header of input bit names, then one line of 0, 1 and X a cycle."""
+    """A vector file: a header of input bit names, then a line a cycle of 0, 1 and X, spaced or not."""
     lines = [line.split() for line in pathlib.Path(path).read_text().splitlines() if line.strip()]
     if not lines:
         raise Failure(f"{path} is empty")
@@ -462,11 +462,13 @@ def read_vectors(path, sequential):
     if missing:
         raise Failure(f"{path} drives no value on {missing[0]}")
     columns = [header.index(port) for port in sequential.inputs]
+    levels = {"0": 0, "1": 1, "x": 2, "X": 2}
     rows = []
     for number, fields in enumerate(lines[1:], start=2):
+        if len(fields) == 1 and len(header) > 1:
+            fields = list(fields[0])
         if len(fields) != len(header):
             raise Failure(f"{path} line {number}: {len(fields)} values for {len(header)} inputs")
-        levels = {"0": 0, "1": 1, "x": 2, "X": 2}
         try:
             rows.append([levels[fields[k]] for k in columns])
         except KeyError as error:
