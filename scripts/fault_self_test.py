@@ -452,6 +452,19 @@ def run_program(sequential, program, expected_id=None, inject=(), check=True):
     return stimulus, strobes, results
 
 
+def replay(sequential, stimulus, inject=()):
+    """Strobes of a machine, faulty where inject says, under fixed vectors."""
+    bench = Bench(sequential, inject)
+    try:
+        for row in stimulus:
+            bench.row = np.array(row, dtype=np.int8)
+            bench.engine.seq_machine_step(bench.machine, address(bench.row), address(bench.strobe))
+            bench.strobes.append(bench.strobe.copy())
+    finally:
+        bench.close()
+    return np.array(bench.strobes, dtype=np.int8)
+
+
 def read_vectors(path, sequential):
     """A vector file: a header of input bit names, then a line a cycle of 0, 1 and X, spaced or not."""
     lines = [line.split() for line in pathlib.Path(path).read_text().splitlines() if line.strip()]

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import os
+import random
 import pathlib
 import shlex
 import signal
@@ -20,6 +21,7 @@ import fault_self_test as st  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SHOWN = 10
+MEMORIES = ("u_key_ram0", "u_key_ram1", "u_entry_ram", "u_meta_ram")
 
 
 def report(message):
@@ -153,6 +155,58 @@ def compare(engine_strobes, simulator_strobes, outputs, label):
     return int(wrong.sum()), int(blurred.sum())
 
 
+def draw_faults(model, count, seed):
+    """Output pins of the memories, their wrappers' flip-flops and the self-test controller's, with a value."""
+    chosen = random.Random(seed)
+    sites = [name for name, node, kind in model.sites if kind == "output"
+             and (name.startswith("u_memory_bist") or any(f".{memory}" in name for memory in MEMORIES))]
+    return [(site, chosen.randint(0, 1)) for site in chosen.sample(sorted(sites), min(count, len(sites)))]
+
+
+def first_difference(faulty, good):
+    differ = (faulty != 2) & (good != 2) & (faulty != good)
+    cycles = np.nonzero(differ.any(axis=1))[0]
+    return int(cycles[0]) if len(cycles) else -1
+
+
+def sampled(drawn, model, sequential, stimulus, strobes, simulated, simulator, model_files, netlist_path, out,
+            timeout):
+    """Each drawn fault in the engine and, forced at its pin, in the simulator; the two faulty machines must agree."""
+    report(f"{len(drawn)} faults drawn from the banks' and the controller's cell outputs")
+    vectors = out / "vectors.mem"
+    cycles = stimulus.shape[0]
+    problems = []
+    shown = collections.Counter()
+    for number, (site, value) in enumerate(drawn):
+        node = model.sites[model.site_index[site]][1]
+        engine_trace = st.replay(sequential, stimulus, [(node, value)])
+        folder = out / f"fault_{number:02d}"
+        folder.mkdir(exist_ok=True)
+        trace = folder / "trace.txt"
+        bench = folder / "fault_self_test_tb.sv"
+        bench.write_text(testbench(model.netlist.top, sequential.inputs, sequential.outputs, cycles, vectors, trace,
+                                   [(site, value)]))
+        files = ["+nospecify", str(netlist_path)] + [f"-v {path}" for path in model_files] + [str(bench)]
+        run_simulator(simulator, files, folder, timeout)
+        simulator_trace = read_trace(trace, sequential.outputs, cycles)
+        engine_cycle = first_difference(engine_trace, strobes)
+        simulator_cycle = first_difference(simulator_trace, simulated)
+        known = (engine_trace != 2) & (simulator_trace != 2)
+        wrong = int((known & (engine_trace != simulator_trace)).sum())
+        blurred = int(((engine_trace == 2) & (simulator_trace != 2)).sum())
+        verdict = "detected" if engine_cycle >= 0 else "undetected"
+        shown[verdict] += 1
+        report(f"  {site}/{value}: engine {verdict} (cycle {engine_cycle}), simulator cycle {simulator_cycle}, "
+               f"{wrong} strobes differ, {blurred} unknown in the engine only")
+        if wrong:
+            problems.append(f"{site}/{value}: {wrong} strobes differ")
+        if engine_cycle >= 0 and simulator_cycle < 0:
+            problems.append(f"{site}/{value}: detected by the engine only")
+    report(f"drawn faults: {shown['detected']} detected and {shown['undetected']} undetected by the engine")
+    if problems:
+        raise st.Failure(f"{len(problems)} drawn faults disagree, first {problems[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -160,6 +214,9 @@ def main():
     parser.add_argument("--expected-id", type=lambda text: int(text, 0), default=None)
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=float, default=3600)
+    parser.add_argument("--faults", type=int, default=0,
+                        help="then simulate this many faults drawn from the self-test's logic in both, one a run")
+    parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--inject", action="append", default=[], metavar="SITE/VALUE",
                         help="stick a memory pin in both machines; the self-test must then fail")
     parser.add_argument("--liberty-dir", default=str(st.LIBERTY_DIR))
@@ -236,12 +293,17 @@ def main():
         if wrong or blurred:
             raise st.Failure(f"the engine's good machine differs from the simulator at {wrong} strobes and leaves "
                              f"{blurred} unknown that the simulator knows")
+        if args.faults:
+            drawn = draw_faults(model, args.faults, args.seed)
+            sampled(drawn, model, sequential, stimulus, strobes, simulated, simulator, model_files, netlist_path,
+                    out, args.timeout)
     except st.Failure as error:
         report(f"FAIL {error}")
         return 1
     injected = f" with {', '.join(args.inject)} stuck" if args.inject else ""
-    report(f"PASS {cycles} cycles of the {args.program} stimulus{injected} agree at every strobe that the simulator knows; "
-           f"the flipped strobe was seen")
+    drawn = f"; {args.faults} drawn faults agree" if args.faults else ""
+    report(f"PASS {cycles} cycles of the {args.program} stimulus{injected} agree at every strobe that the simulator "
+           f"knows; the flipped strobe was seen{drawn}")
     return 0
 
 
