@@ -50,7 +50,8 @@ def site_faults(model, clock_nodes, prefixes):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--instance", required=True, help="checker flip-flop, for example u_bank0.u_key_ram0.mismatch$_DFF_P_")
+    parser.add_argument("--instance", required=True,
+                        help="checker flip-flop, for example u_bank0.u_key_ram0.mismatch$_DFF_P_")
     parser.add_argument("--pin", default="D")
     parser.add_argument("--value", choices=("0", "1"), required=True)
     parser.add_argument("--sites", action="append", required=True, help="fault sites that start with this prefix")

@@ -158,7 +158,8 @@ def test_missing_input_fails(tmp_path):
     vectors = tmp_path / "vectors.txt"
     lines = VECTORS.read_text().splitlines()
     vectors.write_text("\n".join(" ".join(line.split()[1:]) for line in lines) + "\n")
-    result = run([sys.executable, str(SIMULATOR), "--netlist", str(NETLIST), "--def", str(LAYOUT), "--out",
-                  str(tmp_path), "--vectors", str(vectors), "--all-faults", "--threads", "1"], "vectors without gate_en")
+    command = [sys.executable, str(SIMULATOR), "--netlist", str(NETLIST), "--def", str(LAYOUT), "--out", str(tmp_path),
+               "--vectors", str(vectors), "--all-faults", "--threads", "1"]
+    result = run(command, "vectors without gate_en")
     assert result.returncode == 1
     assert result.stdout.splitlines()[-1] == f"fault_self_test: FAIL {vectors} drives no value on gate_en"
