@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+import utilization as utilization_check
+
 BANK_GROUPS = {"u_bank0": "north", "u_bank1": "south"}
 MEMORY_MASTERS = {"fakeram_256x128", "fakeregfile_128x64"}
 PIN_SIDES = [
@@ -19,8 +21,9 @@ SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CHAIN_COUNT = 8
 MIN_CHANNEL_UM = 14.0
 MIN_ROW_UM = 14.0
-# The outline holds 54% of the placed area, taps included, which floorplan.tcl estimates
-# from the synthesized area; a point either way allows for the estimate.
+# The outline holds 54% of the placed area at RTL freeze, taps included, which floorplan.tcl estimates from the
+# synthesized area; a point either way allows for the estimate. The cells added since freeze are left out, as the
+# utilization check finds them, and stated apart.
 UTILIZATION_RANGE = (0.53, 0.55)
 ASPECT = 1.5
 PIN_FACING_WEST = {"N", "FS"}
@@ -204,7 +207,12 @@ def main():
         masters = read_lefs(args.lef_dir)
         print(f"reading {args.def_file}", flush=True)
         design = read_def(args.def_file)
-        check(design, settings, masters, report)
+        lef_files = [os.path.join(args.lef_dir, name) for name in utilization_check.PLATFORM_LEFS]
+        added = utilization_check.added_since_freeze(args.def_file, lef_files)
+        check(design, settings, masters, report, added)
+    except utilization_check.ReadError as error:
+        print(f"FAIL  input: cells added since RTL freeze: {error}")
+        sys.exit(2)
     except (OSError, CheckError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL  input: {error}")
         sys.exit(2)
@@ -215,7 +223,7 @@ def main():
     print("all checks passed")
 
 
-def check(design, settings, masters, report):
+def check(design, settings, masters, report, added):
     dbu = design["units"]
     components = design["components"]
     nets = design["nets"]
@@ -267,8 +275,12 @@ def check(design, settings, masters, report):
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for m, b, o in macros.values())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / core_area
-    report.result("utilization", UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
-                  f"{100 * utilization:.1f}% ({len(logic)} placed cells and {len(placed) - len(logic)} taps "
+    added_area, added_count = added
+    frozen = utilization - added_area * dbu**2 / core_area
+    report.result("utilization", UTILIZATION_RANGE[0] <= frozen <= UTILIZATION_RANGE[1],
+                  f"{100 * frozen:.1f}% without the {added_count} cells added since RTL freeze "
+                  f"({added_area:.0f} um2), {100 * utilization:.1f}% with them "
+                  f"({len(logic)} placed cells and {len(placed) - len(logic)} taps "
                   f"of {cell_area / dbu**2:.0f} um2, "
                   f"macros {macro_area / dbu**2:.0f} um2), "
                   f"allowed {100 * UTILIZATION_RANGE[0]:.0f} to {100 * UTILIZATION_RANGE[1]:.0f}%")

@@ -167,6 +167,20 @@ def added_cells(groups, components, nets, masters, directions):
     return {instance: name for instance, name in owner.items() if logic(instance)}
 
 
+# Cell area and count added since RTL freeze in a DEF, for other checks that judge utilization
+def added_since_freeze(def_path, lef_files):
+    masters = {}
+    directions = {}
+    for path in lef_files:
+        read_lef(path, masters, directions)
+    _, _, components, nets = read_def(def_path)
+    missing = sorted({master for master in components.values() if master not in masters})
+    if missing:
+        raise ReadError(f"no LEF macro for {', '.join(missing)}")
+    owner = added_cells(ADDED, components, nets, masters, directions)
+    return sum(masters[components[instance]][0] for instance in owner), len(owner)
+
+
 def core_box(rows, sites, scale):
     # Take the core as the box around every row, which is how the placer defines it
     left = bottom = float("inf")
