@@ -187,3 +187,46 @@ mutant check sets aside by rule the mutants that change only scan mode; the
 collars' scan-mode behaviour is covered by the stuck-at grader, the capture
 simulation and the equivalence proof with ``scan_mode`` low, not by the
 testbench.
+
+Release 2.1
+-----------
+
+Release 2.1 adds the memory self-test, so the mutant check draws again. On
+the testbench of release 2.1 it caught 28 of 30 (93.3%) and 18 of 20 in the
+control draw (90%, one proved equivalent); both bars are met. The survivors
+are the four listed above (numbered 6, 16, 103 and 110 in this draw; 16 is
+the former mutant 4). Mutant 10 of this draw is a different change, the
+lowest-bit encoder of bank 1's key memory 1 checker, and the data fault run
+now takes that memory so that the run reports the bit it names.
+
+Mutant 10 of release 2.0 (bit 4 of ``collar_read_data`` of lane 0's meta
+memory stuck at 1) was made by hand in a copy of the RTL outside the
+repository and run with the release 2.1 testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Mutant
+   * - ``test=selftest``
+     - BENCH PASS
+     - BENCH FAIL: ``SELF_TEST`` reads 0x008 mid-run, ``SELF_TEST_FAIL``
+       0x80130400 (meta memory of bank 0, element 1, bit 4, row 0)
+   * - ``test=version_window``
+     - BENCH PASS
+     - BENCH PASS
+
+The self-test kills the mutant, because it compares the meta memory's read
+data after the collar. The version run was written as planned: it sends
+matching arrivals to one even bin of lane 0, or to its row-mate, one to five
+cycles apart, then three arrivals that commit to one bin back to back and
+three spaced four slots apart, and checks the exact replay counts. It does
+not kill the mutant, and by reasoning no functional run can. With the
+bit stuck every version read is odd and every version written back is even,
+so a read never equals a later write. In the RTL, a commit to the bin inside
+an arrival's window always lands after the arrival's read, so the versions
+differ there too, and a second commit to the same bin inside one window
+replays before it commits. The reading in the Release 2.0 section above, that
+two versions one apart could read the same, does not hold. This rests on
+reasoning and on the runs above, not on a proof.
