@@ -136,6 +136,11 @@ checks:
 	$(IDLE_POWER) --netlist $(LAYOUT_HOME)/final.v --spef $(BUILD)/signoff-full/parasitics/SS.spef $(call check_log,idle_power) || status=1; \
 	exit $$status
 
+# Setup of the arrival and post ready registers at SS, worst and from the self-test's start, on sign-off's run
+.PHONY: ready-timing
+ready-timing:
+	SIGNOFF_DIR=$(BUILD)/signoff-full openroad -no_splash -no_init -exit scripts/ready_timing.tcl
+
 # Pictures of the floorplan with the cell density, and of the placed and the routed layout
 picture:
 	mkdir -p doc/images

@@ -417,8 +417,8 @@ run reads 0x100. Otherwise ``SELF_TEST`` names each failing memory, and
 ``SELF_TEST_FAIL`` gives the first failure with its memory, row, bit and
 March element. Resume traffic when you have read them.
 
-A run takes about 5,260 cycles, 6.6 us at 800 MHz, from the write to the end
-of the walk that closes it. Meanwhile the copy accepts no arrival or post and
+A run takes 5,255 cycles, 6.6 us at 800 MHz, from the edge at which the write
+takes effect to the end of the walk that closes it. Meanwhile the copy accepts no arrival or post and
 gives no result, and during that walk its AXI4-Lite port accepts no request.
 
 The run leaves every bin empty, as after a core reset. The wildcard list, the

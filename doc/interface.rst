@@ -340,8 +340,8 @@ Otherwise nothing starts and ``ERROR`` bit 7 is set. The write response is
 OKAY in both cases. The hold does not stop a start, and the run leaves it set.
 
 Let edge E be the edge at which the ``CONTROL`` write of a start that is taken
-takes effect, and edge F the edge at which the walk after the run ends. The
-self-test runs from E to F. The outcome of each request that meets it is given
+takes effect, and edge F the edge after the one at which the walk after the
+run ends. The self-test runs from E to F. The outcome of each request that meets it is given
 under Requests that meet.
 
 .. list-table::
@@ -359,8 +359,10 @@ under Requests that meet.
    * - after the last compare
      - Each bank walks its meta memory to zero with ``STATUS`` bit 2 set, as
        after a core reset, and the AXI4-Lite port accepts no request.
-   * - F, about 5,260 cycles after E
-     - ``STATUS`` bits 2 and 4 fall and ``SELF_TEST`` bit 8 is set.
+   * - F - 1
+     - The walk ends and ``STATUS`` bit 2 falls.
+   * - F, 5,255 cycles after E
+     - ``STATUS`` bit 4 falls and ``SELF_TEST`` bit 8 is set.
    * - F + 1
      - ``arr_ready`` and ``post_ready`` can rise again.
 

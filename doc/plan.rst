@@ -510,7 +510,8 @@ The meta sequence ends first and waits. One cycle after the last read of the
 rows to zero with ``STATUS`` bit 2 set, as after a reset. ``STATUS`` bit 4
 then falls, ``SELF_TEST`` bit 8 is set, and the ports open one edge later.
 From the edge at which the start takes effect to the edge at which ``STATUS``
-bit 4 falls, the run takes about 5,260 cycles (6.6 us at 800 MHz).
+bit 4 falls, the run takes 5,255 cycles (6.6 us at 800 MHz), as the testbench
+measures it.
 
 The run leaves every meta row zero, so every bin is empty, as after the walk
 of a reset. The key and entry memories keep the last March data, which no bin
@@ -583,7 +584,15 @@ Timing and cost
 The self-test runs at 800 MHz and is timed in the ``func`` mode with the rest
 of the logic. The functional paths keep the setup floor of +94.0 ps at SS
 (see Results). The checkers, the held checker inputs, the stimulus legs and
-the controller are planned at about 3,000 cells.
+the controller were planned at about 3,000 cells. Synthesis gives 40,348
+cells, 10,004 of them flip-flops, and 14,526.8 um2 with the memories, against
+release 2.0's 38,585 cells, 9,742 flip-flops and 14,187.3 um2: 1,763 cells,
+262 flip-flops and 339.5 um2 more. In the routed layout the utilization check
+counts 4,791 cells and 455 um2 (1.59 points of the core) as the self-test's,
+which takes in every cell that feeds only the self-test's flip-flops. The
+worst setup path of the whole layout at SS is a checker's compare, from its
+registered enable to its lowest-bit register, with +107.0 ps; the worst
+functional path keeps more (run record ``r26_release_2_1``).
 
 Units
 -----
