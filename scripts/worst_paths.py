@@ -52,6 +52,8 @@ STAGES = [
     (r"", r".*/SI$", "scan chain"),
     (r"[^./]+$", r"", "port input"),
     (r"", r"[^./]+$", "port output"),
+    (r"", r".*u_\w+_ram\d?\.(mismatch|check_valid|check_expect)", "self-test compare"),
+    (r"", r"u_memory_bist\.", "self-test controller"),
     (r".*u_entry_ram\.u_macro/rd_out", r"", "RD, entry read"),
     (r".*u_key_ram[01]\.u_macro/rd_out", r"", "RD, key read"),
     (r".*u_meta_ram\.u_macro/rdata_out", r"", "RD, meta read"),
