@@ -19,8 +19,10 @@ stated in the specification and the interface, sections Memory self-test.
 Each row names what covers it now. Tests are the testbench runs
 (``test=NAME``, given as ``+test=NAME`` on the simulator's command line). For
 rows 1 to 21 they pass on the RTL in the sign-off bench check and again on
-the synthesized and the routed netlists. The runs of rows 22 to 26 belong to
-release 2.1 and are named here before they are run. The assertions in the RTL
+the synthesized and the routed netlists; the runs of rows 22 to 26 did so on
+release 2.1's release build (run record ``r26_release_2_1``). Several tests
+share one bench run, each from its own power-on reset, because sign-off's
+bench takes at most twelve runs; each can also be run alone. The assertions in the RTL
 are checked in every testbench run. Layout figures come from the run records
 named, and their limits are given in the Tag-matching engine specification,
 section Results.
@@ -301,7 +303,7 @@ section Results.
        cycles into the run, ``SELF_TEST`` 0x100 and the hold still set after
        the walk), ``+test=selftest_refused`` (second start during the run sets
        bit 7)
-     - run in release 2.1
+     - passes; ``RELEASE`` 104 cycles into the run answered OKAY in 4 cycles with ``ERROR`` bit 3, ``SELF_TEST`` 0x100 and the hold still set after the walk; the second start refused
    * - 23
      - The mask element ran after the checkerboard pass, whose ones in the
        even rows failed 64 rows of each meta memory on a good part. On a zero
@@ -316,7 +318,7 @@ section Results.
        ``+test=selftest_faults +fault=mask`` (mask bit 0 forced to 1 fails
        its meta memory), the stuck-at grader's DB class (every mask pin fault
        detected)
-     - run in release 2.1
+     - passes in the testbench (mask fault: ``SELF_TEST`` 0x180, element 14, row 0, bit 0); open in the grader: the meta memories' 128 write-mask faults stuck at 0 stay unknown in its three-valued simulation and are not credited (run record ``r26_release_2_1``)
    * - 24
      - With the ports closed at the start edge, the start decision
        (``CONTROL`` decode, write data, idle, live posts, walks) had to reach
@@ -328,10 +330,11 @@ section Results.
      - serious
      - The decision is registered and the ports close one edge later.
        Operations accepted at both start edges wait and run after the walk.
-     - Placed timing reporting both ready registers. Test:
+     - Routed timing of both ready registers at SS (``make ready-timing``;
+       sign-off's parasitics stand in for the placed estimate). Test:
        ``+test=selftest_traffic`` (arrivals and posts offered at both start
        edges)
-     - run in release 2.1
+     - passes; routed at SS the ready registers keep +320.3 ps (arrival) and +252.9 ps (post), +529.8 and +528.0 ps from the self-test's state (``make ready-timing``); the operations accepted at both edges run after the walk
    * - 25
      - With ``res_ready`` low and one result queued the engine was idle, so a
        start was taken. The walk after the run then set ``STATUS`` bit 2
@@ -341,7 +344,7 @@ section Results.
      - A start also needs the result queue empty.
      - Test: ``+test=selftest_refused`` (start with a result waiting is
        refused, ``ERROR`` bit 7 set)
-     - run in release 2.1
+     - passes; refused with ``ERROR`` bit 7
    * - 26
      - Each checker registered one reduced bit, so ``SELF_TEST_FAIL`` could
        not name the failing bit it promised, and the specification listed the
@@ -352,4 +355,4 @@ section Results.
        of the eight memories.
      - Test: ``+test=selftest_faults +fault=data`` (a stuck read data bit
        forced in simulation, ``SELF_TEST_FAIL`` read back)
-     - run in release 2.1
+     - passes; ``SELF_TEST`` 0x120, ``SELF_TEST_FAIL`` 0x80152500 (element 1, memory 5, bit 37, row 0)

@@ -7,6 +7,31 @@ views. The behaviour at the ports and registers is given in the Tag-matching
 engine interface document, and the design in the Tag-matching engine
 specification.
 
+Release 2.1
+-----------
+
+Release 2.1 adds a memory built-in self-test that your firmware starts over
+the AXI4-Lite port (section Memory self-test), and is a new layout of every
+layer in release 2.0's outline, pins, power grid and memory placement. With
+the self-test never started the function at the arrival, post, result and
+scan ports is release 2.0's. The register map gains the self-test's bits and
+registers, and ``ID`` reads 0x544D0003. If you integrate release 2.0, this is
+what changes:
+
+* Take anew: the GDS, the netlist, the SPEF, the Liberty models, the SDC
+  files, the STIL patterns and the chain map. The shift mode's models and
+  constraints now time ``scan_en`` from its port within the 2.5 ns budget,
+  so your test logic that drives ``scan_en`` can be timed against them.
+* Keep: the outline, 142.236 x 211.680 um, and every pin's name, layer and
+  rectangle (``make pin-check`` against release 1.2's pins).
+* Firmware: ``CONTROL`` bit 2, ``STATUS`` bit 4, ``ERROR`` bit 7,
+  ``SELF_TEST`` at 0x01C and ``SELF_TEST_FAIL`` at 0x02C are new. Reads of
+  0x01C and 0x02C no longer return SLVERR. While a self-test runs,
+  ``STATUS`` does not show the engine idle and a ``RELEASE`` write is
+  refused with ``ERROR`` bit 3, so a hold recovery waits for the run.
+* Test: the stuck-at coverage counts the faults that the self-test run
+  detects (section Test).
+
 Release 2.0
 -----------
 
@@ -26,10 +51,8 @@ integrate release 1.3 or 1.4, this is what changes:
   rectangle. ``make pin-check`` compares the abstract's pins with release
   1.2's, so your placement of the two macros and your routing to them stay.
 * Test: the memories' read data and inputs now take part in the stuck-at
-  test (section Test). The memories themselves have no test access in this
-  release. No port or register reaches them from outside the macro, so they
-  cannot be tested by a built-in self-test at the NIC. The specification,
-  section Memories, says where a later memory self-test would attach.
+  test (section Test). The memories themselves had no test access in this
+  release; release 2.1 adds the memory self-test.
 
 Release 1.4
 -----------
@@ -490,7 +513,7 @@ in place of its read data, and observe flip-flops take its other inputs.
 ``build/stuck_at``. Each file names its generator, and its inputs by their
 paths in the checkout with their checksums, so a rebuild gives the same bytes
 at any path. The files are too large to keep in the repository, so run
-record ``r25_release_2_0`` gives their checksums. Release 1.4's files still
+record ``r26_release_2_1`` gives their checksums. Release 1.4's files still
 named their inputs by absolute paths.
 
 .. list-table::
@@ -581,52 +604,67 @@ unknown bits come from the held inputs alone.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run record ``r25_release_2_0``)
+   * - Figure (run record ``r26_release_2_1``)
      - Ports accessible
      - Ports held
    * - patterns, chain test included
-     - 3,366
-     - 3,362
-   * - shift cycles (1,226 a pattern, one unload more)
-     - 4,127,942
-     - 4,123,038
+     - 4,293
+     - 4,283
+   * - shift cycles (1,258 a pattern, one unload more)
+     - 5,401,852
+     - 5,389,272
    * - test time at 100 MHz
-     - 41.3 ms
-     - 41.3 ms
+     - 54.1 ms
+     - 53.9 ms
    * - scan and port data
-     - 67.5 Mbit
-     - 67.5 Mbit
+     - 88.3 Mbit
+     - 88.1 Mbit
    * - faults, uncollapsed (collapsed)
-     - 361,482 (227,871)
-     - 361,482 (227,871)
-   * - detected (DT)
-     - 346,175 (217,434)
-     - 338,929 (214,672)
+     - 380,958 (245,190)
+     - 380,958 (245,190)
+   * - detected by the patterns (DT)
+     - 365,482 (234,312)
+     - 358,254 (231,556)
    * - of these detected by implication (DI)
-     - 4,531 (4,289)
-     - 4,531 (4,289)
+     - 4,862 (4,641)
+     - 4,862 (4,641)
+   * - detected by the self-test run alone (DB)
+     - 7,880 (4,901)
+     - 8,275 (5,095)
    * - untestable (UT)
-     - 5,083 (3,853)
-     - 5,083 (3,853)
-   * - ATPG-untestable (AU)
-     - 10,196 (6,561)
-     - 17,441 (9,322)
+     - 4,641 (3,538)
+     - 4,641 (3,538)
+   * - ATPG-untestable (AU), after DB
+     - 2,902 (2,396)
+     - 9,735 (4,958)
    * - not detected (ND)
-     - 28 (23)
-     - 29 (24)
-   * - fault coverage, DT / all
-     - 95.77% (95.42%)
-     - 93.76% (94.21%)
-   * - test coverage, DT / (all - UT)
-     - 97.13% (97.06%)
-     - 95.10% (95.83%)
+     - 53 (43)
+     - 53 (43)
+   * - test coverage without DB, DT / (all - UT)
+     - 97.12% (96.96%)
+     - 95.20% (95.82%)
+   * - test coverage with DB, (DT + DB) / (all - UT)
+     - 99.21% (98.99%)
+     - 97.40% (97.93%)
    * - unknown unload bits
      - 0
-     - 404,524 in 3,151 patterns, all from held inputs
+     - 517,810 in 3,978 patterns, all from held inputs
+
+The DB class holds the faults that no pattern detects and that a fault
+simulation of the self-test run on the routed netlist does detect. The run is
+the firmware procedure at the ports: both resets, the walk, a ``CONTROL``
+write of 0x4, polls of ``SELF_TEST`` until bit 8 and reads of the result
+registers, 5,460 cycles in all, with the memories as behavioural arrays. A
+fault counts when an output differs from the good machine where the good
+value is known; with the ports held only the AXI4-Lite outputs are observed,
+and the AXI4-Lite port, the clock, the resets and ``axi_phase`` are taken as
+driven by the system. The good machine's outputs equal the simulator's at
+every strobe of the same run, and the grader stops if the good machine does
+not read 0x100.
 
 The specification aims at 98% test coverage with the ports accessible. The
-release reaches 97.13%, against 89.78% in release 1.4, and these causes lose
-more than 0.2% of the faults each (ports accessible):
+release reaches 99.21% with DB and 97.12% without it. These causes lose more
+than 0.2% of the faults each (ports accessible):
 
 .. list-table::
    :header-rows: 1
@@ -635,40 +673,27 @@ more than 0.2% of the faults each (ports accessible):
    * - Cause
      - Faults
      - What limits it
-   * - Choice cells and scan-mode logic at the memory collars (AU
-       ``test_mode``)
-     - 4,352 (1.20%)
-     - Each read bit's ``AO22`` takes the macro's data on one side, which is
-       unknown in the test, and ``scan_mode`` on the other, which the test
-       holds high. Those pins can only be tested in functional operation or
-       by a memory test through the macro.
    * - Free spare cells, outputs open (UT ``unused``)
-     - 4,030 (1.11%)
+     - 3,658 (0.96%)
      - None: they wait for metal-only changes. Untestable faults do not
        count against the test coverage.
-   * - Memory input pins (AU ``memory``)
-     - 2,208 (0.61%)
-     - The collars observe every net that reaches a memory input, but not
-       the macro's own pin.
+   * - Scan-mode side of the memory collars and its logic (AU
+       ``test_mode``)
+     - 1,615 (0.42%)
+     - The choice cells' ``scan_mode`` pins and the logic that reaches them
+       hold one value in every pattern, and the self-test runs with
+       ``scan_mode`` low.
    * - Logic that reaches only memory inputs (AU ``memory``)
-     - 1,908 (0.53%)
-     - Copies of one signal on several macro pins, such as the register
-       files' write mask, of which the observe trees take one bit of each
-       function.
-   * - Memory output pins (AU ``test_mode``)
-     - 1,704 (0.47%)
-     - In scan mode the logic takes the write data in their place.
+     - 1,070 (0.28%)
+     - Copies of one signal on several macro pins whose faults change no
+       word that the self-test reads back, such as write-mask copies
+       written with the value the row already holds.
 
-The memory boundary thus costs 10,172 faults (2.81% of all faults), against
-the 7,128 that the aim allows. Two collars were built and graded: with the
-choice folded into the logic by synthesis, 96.04% on a trial layout; with
-kept nets holding the taps and the choice at the macro pins and the observe
-flip-flops kept through the floorplan, the release's 97.13%. Reaching 98%
-needs the memories' own pins and the collar's macro side to be tested, by a
-memory self-test at the macro pins or by patterns that write a memory and
-read it back in two capture cycles; neither is in this release. The chain
-test credits 4,531 faults by implication (``DI``), and one fault that
-changes the shift is left AU.
+The memory pins themselves leave 178 faults (0.05%): the meta memories' 128
+write-mask bits stuck at 0, whose bit is never written and so stays unknown
+in the three-valued simulation, and the memories' enables and clocks. The
+self-test reads every bit expecting 0 and expecting 1, so by reasoning it
+detects a never-written bit, but the grader does not credit it.
 
 With the ports held, every data, handshake and AXI4-Lite port is lost as well
 (7,245 faults are AU with the cause ``held``), and the held inputs are the
@@ -678,7 +703,8 @@ outside the test ports, would give them back. They would add about 430
 flip-flops to the chains and one multiplexer to every port path, whose budget
 inside the block is 610 to 760 ps at SS; they stay a proposal.
 
-Findings in the scan design of release 1.4, and their state in release 2.0:
+Findings in the scan design of release 1.4, and their state in release 2.0
+(unchanged in release 2.1):
 
 * Unknown values reached scan cells: the 584 read registers of the two banks
   took the memories' unknown read data whenever their clock gate opened.
@@ -696,8 +722,8 @@ Transition (at-speed) faults are not graded and no at-speed pattern is
 written. The capture pulse comes at the shift rate, so these patterns test
 for stuck-at faults only.
 
-``make scan-capture`` applies the first 68 patterns of the accessible
-case, the chain test and the first top-off patterns among them, to the routed
+``make scan-capture`` applies the first 64 patterns of the accessible
+case, the chain test, the random patterns and the first top-off patterns, to the routed
 netlist in a gate-level simulation without delays, with every cell's function
 taken from the kit's Liberty. It runs the whole protocol, loads the eight
 chains serially, applies the inputs, strobes the outputs, pulses the clock
@@ -905,19 +931,19 @@ What is estimated or unchecked
 * No gate-level simulation with delays was run. The testbench passes on the
   synthesized and final netlists without delays, and the scan shift is
   simulated the same way. The stuck-at patterns were simulated through load,
-  capture and unload on the routed netlist without delays, 68 of the
-  3,366 patterns of the accessible case (see Test), so the reset bypass,
+  capture and unload on the routed netlist without delays, 64 of the
+  4,293 patterns of the accessible case (see Test), so the reset bypass,
   the clock gates, the AXI gate and the memory collars were exercised in
   capture. The capture
   cycle at 100 MHz is timed statically in the ``capture`` mode (see Test).
-* Every mode holds ``scan_en`` constant, so its change between the last shift
-  pulse and the capture pulse, and back, is not timed into the test enables
-  of the clock gates or the scan enables of the flip-flops.
+* The shift mode times ``scan_en`` from its port to every clock gate's test
+  enable and flip-flop's scan enable within the 2.5 ns budget; the func and
+  capture modes hold it constant.
 * Stuck-at coverage rests on a three-valued model in which every memory
   output is unknown and no memory input is observed; the collars give the
-  logic known values in their place. The memories have no test access in
-  this release: no port or register reaches them from outside the macro, so
-  no built-in self-test at the NIC can test them. Faults that break the
+  logic known values in their place. The self-test's DB class is graded by
+  the project's own sequential fault simulator, with the memories as
+  behavioural arrays. Faults that break the
   shift are credited by implication (``DI``) under one assumption, that an
   unknown value does not repeat the chain test's stream where the chain lost
   it (see Test). Transition faults are not graded.
