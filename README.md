@@ -14,57 +14,58 @@ over AXI4-Lite. It is one hard macro, placed twice in the NIC, on ASAP7 at
 
 ## Status
 
-Release 2.0 is commit `0d5a3c1`. It is a new layout of every layer in
-release 1.2's outline and with release 1.2's pins, of an RTL whose function
-with `scan_mode` low is release 1.3's, proved by equivalence with release
-1.3's RTL. It adds a test collar at each of the eight memories, so that the
-stuck-at test reaches the logic around them and no scan cell captures an
-unknown value, a grader class for faults that the chain test detects by
-implication (DI), and a third sign-off mode, `capture`, that times the
-paths that exist only in scan mode. The whole sign-off of the release layout
-ended SIGNOFF PASS with func, shift and capture judged, the release bars
-passed on the same build, and the project's own checks pass. The stuck-at
-test coverage with every port accessible is 97.13%, short of the 98% aim:
-the memories' own pins and the side of each collar cell that takes the
-macro's data cannot be tested by scan. The figures below come from the
-release run on clean checkouts of commit `0d5a3c1` (run record
-`r25_release_2_0`), except where another run is named.
+Release 2.1 is commit `8d6e075`. It adds a memory built-in self-test that
+firmware starts over AXI4-Lite: a March C- run on a solid and a checkerboard
+background over all eight memories, two write-mask elements on the meta
+memories, and a checker at each memory that names the first failing row,
+bit and element. It is a new layout of every layer in release 2.0's outline,
+pins, power grid and memory placement. With the self-test never started the
+function is release 2.0's, proved by equivalence with release 2.0's RTL with
+the AXI read data and responses left out and the self-test's lane registers
+proved idle from reset. The whole sign-off of the release layout ended
+SIGNOFF PASS with func, shift and capture judged, the release bars passed on
+the same build, and the project's own checks pass. The stuck-at test
+coverage with every port accessible is 99.21%, counting 7,880 faults that a
+fault simulation of the self-test run detects (DB); without them it is
+97.12%. The figures below come from the release run on clean checkouts of
+commit `8d6e075` (run record `r26_release_2_1`), except where another run
+is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.25 ns, and no worse than release 1.0's +94.0 ps | +99.4 ps (TT +278.1, FF +367.9), TNS 0; release 1.4 +97.7 | sign-off slack, r25_release_2_0 |
-| Hold at FF, 8 ps uncertainty, every mode | 0 ps; +6.0 ps for flat timing at the NIC | func +9.9, shift +9.2, capture +9.2 ps (SS +19.5 or more) | sign-off slack, r25_release_2_0 |
-| Scan capture, 100 MHz, `scan_mode` high and `scan_en` low | 10 ns, every scan-mode path timed | setup +6.57 ns at SS, hold +9.2 ps at FF, no exception | sign-off slack, r25_release_2_0 |
-| Scan shift clock, 100 MHz | 10 ns | +6.70 ns at SS | sign-off slack, r25_release_2_0 |
-| Function with `scan_mode` low | release 1.3's RTL | equivalent, 23 s | `make equiv-release-1-3`, r25_release_2_0 |
-| Outline and pins | release 1.2's: 142.236 x 211.680 um, every pin's name, layer and rectangle | equal, 456 pins and 503 rectangles | `make pin-check`, r25_release_2_0 |
-| Memory clock leads | within 10 ps of their derivation, or listed | none within 10 ps; each pin listed with its reason, setup and hold met at every memory pin | `make memory-lead`, r25_release_2_0 |
-| Free spares, largest distance from a logic cell to a free spare of each type | 20 um | 16.4 um for every type; 65 clusters, 845 cells, all free | `make spare-report`, r25_release_2_0 |
-| Hold buffers in the routed netlist, spares not counted | at most 1,500 | 1,190 | `scripts/hold_buffers.py`, r25_release_2_0 |
-| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns; 2.5 ns in shift and capture) | as stated | met, port register spread 31.2 ps in func (limit 62.5) | sign-off sdc and clocks, r25_release_2_0 |
-| Throughput, uniform keys, 5% wildcard posts, about 48 live posts | at least 0.9 op/cycle | 0.994, no post returned | testbench `test=workload`, r25_release_2_0 |
+| Core clock, setup at SS with 5% OCV | 1.25 ns, and no worse than release 1.0's +94.0 ps | +107.0 ps (TT +276.4, FF +360.9), TNS 0, on a self-test checker's compare; worst functional path +111.7 ps; release 2.0 +99.4 | sign-off slack, r26_release_2_1 |
+| Hold at FF, 8 ps uncertainty, every mode | 0 ps; +6.0 ps for flat timing at the NIC | func +10.3, shift +10.3, capture +10.3 ps (SS +26.6 or more) | sign-off slack, r26_release_2_1 |
+| Scan capture, 100 MHz, `scan_mode` high and `scan_en` low | 10 ns, every scan-mode path timed | setup +6.66 ns at SS, hold +10.3 ps at FF, no exception | sign-off slack, r26_release_2_1 |
+| Scan shift clock, 100 MHz, with the scan-enable tree timed from its port | 10 ns; 2.5 ns port budget | +6.80 ns at SS; scan-enable tree setup +6.94 ns at SS, hold +22.5 ps at FF and +26.6 ps at SS | sign-off slack, r26_release_2_1 |
+| Memory self-test | timed at 800 MHz in func; run time and cost stated | 5,255 cycles (6.6 us); 1,763 synthesized cells, 262 flip-flops, 339.5 um2; worst path a checker's compare, +107.0 ps at SS | testbench `test=selftest`, synthesis, sign-off slack, r26_release_2_1 |
+| Self-test on faulty memories | each fault fails exactly its memory, with its row, bit and element | stuck data bit, stuck address bit and stuck mask bit each as specified; a fault-free check fails on each | testbench `test=selftest_faults`, r26_release_2_1 |
+| Function with the self-test never started | release 2.0's RTL | equivalent (AXI read data and responses left out), self-test registers idle from reset | `make equiv-release-2-0`, r26_release_2_1 |
+| Outline and pins | release 1.2's: 142.236 x 211.680 um, every pin's name, layer and rectangle | equal, 456 pins and 503 rectangles | `make pin-check`, r26_release_2_1 |
+| Memory clock leads | within 10 ps of their derivation, or listed | 5 of 10 pins within 10 ps (lane 0 derived 67.0 ps, lane 1 50.0 ps); the others listed with their reason, setup and hold met at every memory pin | `make memory-lead`, r26_release_2_1 |
+| Free spares, largest distance from a logic cell to a free spare of each type | 20 um | 16.9 um for every type; 59 clusters, 767 cells, all free | `make spare-report`, r26_release_2_1 |
+| Hold buffers in the routed netlist, spares not counted | at most 1,500 | 1,141 | `scripts/hold_buffers.py`, r26_release_2_1 |
+| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns; 2.5 ns in shift and capture) | as stated | met | sign-off sdc and clocks, r26_release_2_1 |
+| Throughput, uniform keys, 5% wildcard posts, about 48 live posts | at least 0.9 op/cycle | 0.994, no post returned | testbench `test=workload`, r26_release_2_1 |
 | Arrival to result, no contention | at most 8 cycles | 7 (6 when running) | testbench `test=latency` |
-| Excluded cells, clock tree, hold buffers and spares included | 0 | 0 | `scripts/cell_report.py`, r25_release_2_0 |
-| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 0.94%; none | `scripts/cell_report.py`, r25_release_2_0 |
-| Idle standard-cell power against full load | at most 15% | 6.71% (0.621 of 9.253 mW), against 8.77% in release 1.4 | `scripts/idle_power.py`, r25_release_2_0 |
-| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.69% VDD, 1.54% VSS | sign-off ir, r25_release_2_0 |
-| Outline (goal) | at most 30,110 um2 | 142.236 x 211.680 um = 30,108.5 um2, unchanged | sign-off goals, r25_release_2_0 |
-| Utilization | 54% at RTL freeze | 54.3% placed, 55.3% routed (release 1.4: 53.5% and 54.8%) | `scripts/utilization.py`, r25_release_2_0 |
-| Placed instances | 96,000 at most | 45,620, 845 of them spares (release 1.4: 42,511 and 832) | sign-off placement, r25_release_2_0 |
-| Memory collars | none | 1,841 more synthesized cells (20 flip-flops), 145.7 um2; 40 to 66 ps on each memory's worst read path at SS, every read path 275 ps or more inside setup | synthesis, r25_release_2_0 |
-| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r25_release_2_0 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.1% and 98.8%; 27 of 30 and 18 of 20 | sign-off coverage and mutants, r25_release_2_0 |
-| Stuck-at test coverage, every port accessible | aim 98% | 97.13% (collapsed 97.06%), DI 4,531 faults counted as detected; 3,366 patterns, 41.3 ms at 100 MHz | `make stuck-at`, r25_release_2_0 |
-| Stuck-at test coverage, ports held (no wrapper cells) | none | 95.10% (collapsed 95.83%), 3,362 patterns; 404,524 unknown unload bits, all from the held inputs; wrapper cells stay a proposal | `make stuck-at`, r25_release_2_0 |
-| Unknown unload bits, every port accessible | 0, or each named with its cause | 0 | `make stuck-at`, r25_release_2_0 |
-| Scan capture on the routed netlist | at least 64 patterns, 16 of them through a memory collar, 0 wrong | 68 patterns, 66 captures, all 66 through a memory collar, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r25_release_2_0 |
-| Checksums of DEF, GDS and netlist | equal in two clean builds at two paths | equal | r25_release_2_0 |
+| Excluded cells, clock tree, hold buffers and spares included | 0 | 0 | `scripts/cell_report.py`, r26_release_2_1 |
+| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 3.05%; none | `scripts/cell_report.py`, r26_release_2_1 |
+| Idle standard-cell power against full load | at most 15% | 7.68% (0.726 of 9.456 mW), against 6.71% in release 2.0 | `scripts/idle_power.py`, r26_release_2_1 |
+| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.69% VDD, 1.55% VSS | sign-off ir, r26_release_2_1 |
+| Outline (goal) | at most 30,110 um2 | 142.236 x 211.680 um = 30,108.5 um2, unchanged | sign-off goals, r26_release_2_1 |
+| Utilization | 54% at RTL freeze, the cells added since stated apart | 55.4% placed, 56.4% routed; without the cells added since (collars 0.50, self-test 1.59 points) 53.3% and 54.3% | `scripts/utilization.py`, r26_release_2_1 |
+| Placed instances | 96,000 at most | 45,502, 767 of them spares (release 2.0: 45,620 and 845) | sign-off placement, r26_release_2_1 |
+| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r26_release_2_1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.1% and 98.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants, r26_release_2_1 |
+| Stuck-at test coverage, every port accessible | 98% | 99.21% (collapsed 98.99%) with 7,880 faults detected by the self-test run alone (DB) counted and given apart; 97.12% without DB; DI 4,862 counted as detected; 4,293 patterns, 54.1 ms at 100 MHz | `make stuck-at`, r26_release_2_1 |
+| Stuck-at test coverage, ports held (no wrapper cells) | none | 97.40% with DB (8,275), 95.20% without (collapsed 97.93% and 95.82%), 4,283 patterns; 517,810 unknown unload bits, all from the held inputs; wrapper cells stay a proposal | `make stuck-at`, r26_release_2_1 |
+| Unknown unload bits, every port accessible | 0, or each named with its cause | 0 | `make stuck-at`, r26_release_2_1 |
+| Scan capture on the routed netlist | at least 64 patterns, 16 of them through a memory collar, 0 wrong | 64 patterns, 62 captures, 60 through a memory collar, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r26_release_2_1 |
+| Checksums of DEF, GDS, netlist and STIL | equal in two clean builds at two paths | equal, and the chain map, both STIL files and the 20 view files equal too | r26_release_2_1 |
 
 The engine was first planned at about 48,000 placed instances. With the
 wildcard list at 24 entries, the top of its accepted range, release 1.0
-placed 44,656 and every function of the interface is built. Release 2.0
-places 45,620, of which 845 are spare cells. Nothing was added to reach the
-first figure.
+placed 44,656 and every function of the interface is built. Release 2.1
+places 45,502, of which 767 are spare cells. Nothing was added to reach the first figure.
 
 Power and IR drop rest on the memories' typical-only model and the
 specification's 4 mW per memory, so they are estimates, as are the figures of
@@ -73,61 +74,53 @@ inside, so flat timing across a hierarchy does not apply.
 
 Open points, none of which fails a limit:
 
-- Stuck-at test coverage misses the 98% aim: 97.13% with every port
-  accessible. Two attempts were built and graded: the collar with its choice
-  folded into the logic by synthesis (96.04% on a trial layout), and the
-  collar held at the macro pins by kept nets with its observe flip-flops kept
-  through the floorplan (the release). What is left is mostly the memory
-  boundary: the memories' input and output pins (3,912 faults, 1.08%),
-  logic that reaches only memory inputs (1,908, 0.53%) and the choice cells'
-  side that takes the macro's data or holds the scan-mode value (4,352,
-  1.20%), which a stuck-at scan test with the memories as black boxes
-  cannot reach. A memory self-test at the macro pins, or
-  patterns that write and then read a memory, would be needed; neither is in
-  this release, and no third attempt was made.
-- The memories have no test access in this release: no port or register
-  reaches them from outside the macro. The specification, section Memories,
-  says where a later self-test would attach.
-- The memory clock leads do not land within 10 ps of their derivation on the
-  release layout (lane 0 35.6 ps, lane 1 81.3 ps; pins at 47.1 to 67.2 ps and
-  44.9 to 64.2 ps). The derivation moved by up to 25 ps between layouts of
-  the same netlist, with the entry memories' shortest input path. Setup and
-  hold pass at every memory pin.
-- A fifth mutant survives, on the version bit of lane 0's even bins; the
-  testbench is locked, so no run was added (`runs/mutants.rst`). Four others
-  survive as before because nothing at a port or register can show them.
-- The worst functional setup at SS is +99.4 ps, 1.7 ps more than release
-  1.4's and above release 1.0's +94.0 ps, on the match commit's live count
-  and on lane 1's key memory address.
-- The whole sign-off run of `make signoff` on the release build failed only
-  its record check, because the new layout moved the recorded figures; a run
-  with `--record` renewed them and passed, and the release run passed on the
-  commit that holds them.
-- The second clean build's grading was stopped after 78 minutes to leave the
-  machine to the release build. Its chain map equals the first build's, and
-  its STIL files, written at its own path from the first build's patterns,
-  equal them too; the patterns themselves were graded once. Of its 21 view
-  files 20 are equal; the idle-power report records the checksum of
-  sign-off's SS parasitics, which carry the time of sign-off's extraction,
-  so that line differs between the builds.
-- The release run's clones started at an earlier commit and moved in place to
-  the release commit through three commits that the run itself called for
-  (the idle-power names, the record, the read-back's pin plan); none changes
-  the layout, the grader or sign-off's inputs (`r25_release_2_0`).
+- The equivalence with release 2.0 is split in two. The equivalence checker
+  compares the memory pins in every frame, and the self-test's flip-flops,
+  which have no partner in release 2.0, power up free and can drive the
+  memories until the synchronized reset reaches them, so the whole netlist
+  differs in the first frame. The checker proves the netlist with the 36
+  self-test flip-flops that reach a compared pin held at their reset values,
+  and a model check proves on the RTL that they keep those values from the
+  end of a reset on. The clock edges after power-up and before the reset
+  reaches the self-test are covered by neither half (`tools/README.rst`).
+- The grader credits none of the meta memories' 128 write-mask faults stuck
+  at 0. Such a bit is never written, so its three-valued simulation holds it
+  unknown and a read of it is only a possible detection. By reasoning the
+  self-test detects each of them, because every bit is read once expecting 0
+  and once expecting 1, but no run shows it. With the enables and clocks of
+  the memories, 178 memory-pin faults stay undetected (0.05%).
+- The DB class rests on the project's own sequential fault simulator. Its
+  good machine agreed with the simulator at every strobe of the self-test
+  run on the routed netlist, and 24 drawn faults agreed with it in detection
+  and cycle; no third-party fault simulator has graded the run.
+- Five of the ten memory clock pins do not land within 10 ps of their
+  derivation on the release layout: lane 0 (derived 67.0 ps) has its entry
+  memory at 50.3 ps and its meta memory at 52.7 and 53.6 ps, and lane 1
+  (derived 50.0 ps) its key memory 0 at 66.9 ps and its meta write clock at
+  67.5 ps. The derivation rests on each lane's shortest memory input path
+  and moves between layouts of the same netlist, as in release 2.0. Setup
+  and hold pass at every memory pin.
+- Mutant 10 of release 2.0 (the version bit of lane 0's even bins) is killed
+  by the self-test run. The version run that the plan asked for does not
+  kill it, and by reasoning no functional run can (`runs/mutants.rst`). Four
+  other mutants survive as before, because nothing at a port or register
+  can show them.
+- The bench runs several tests in one run, each from its own power-on
+  reset, because sign-off's bench takes at most twelve runs.
+- The release run's clones started at commit `71a530a` and moved in place to
+  `3b298a0` (the grader's DB class and the floorplan check's utilization
+  rule) and to the release commit `8d6e075` (the renewed sign-off record);
+  none changes an input of the layout, and the steps that a change concerns
+  ran again at the later commit (`r26_release_2_1`).
 - The ECO rounds' antenna check finds nothing on this kit, because the ASAP7
   LEFs carry no antenna rule.
-- The views' read-back compares the func and shift Liberty models with flat
-  timing, not the capture models.
 - The protocol models run at reduced sizes and leave out a release written
-  during traffic and the progress of a replayed operation
+  during traffic, the progress of a replayed operation and the self-test
   (`model/murphi/README.rst`), and they hold no register such as `ERROR`.
-  The testbench covers all three.
+  The testbench covers all of them.
 - The workload's measured window opens with about 21 posts live and reaches
   48 within its first 500 of 4,000 cycles.
-- No mode times the change of `scan_en` between the last shift pulse and the
-  capture pulse into the clock gates' test enables and the flip-flops' scan
-  enables; every mode holds it constant.
-- The capture simulation applies 68 of the 3,366 patterns of the
+- The capture simulation applies 64 of the 4,293 patterns of the
   accessible case, and none of the held case.
 - The STIL files were read back only by the project's own reader; no
   third-party STIL tool has read them.
@@ -142,32 +135,33 @@ Open points, none of which fails a limit:
 | 1.3 | `9bda036` | `r23_release_1_3` | `ERROR` bits 5 and 6 tell the capacity rules apart, `ID` carries the revision; made in metal only on release 1.2's layout with 35 spares |
 | 1.4 | `9753e0a` | `r24_release_1_4` | stuck-at test: protocol, the project's own grader and pattern generator, STIL patterns and chain map, coverage with its losses, capture simulation on the routed netlist; layout and RTL as release 1.3 |
 | 2.0 | `0d5a3c1` | `r25_release_2_0` | new layout in release 1.2's outline and pins: a test collar at each memory, reset synchronizers inactive in scan mode, a DI class in the grader, the `capture` mode, memory clock leads and spare clusters placed afresh; stuck-at test coverage 97.13% |
+| 2.1 | `8d6e075` | `r26_release_2_1` | memory built-in self-test over AXI4-Lite with a checker at each memory, a DB class in the grader, the scan-enable tree timed in shift, capture models read back; new layout in release 2.0's outline, pins, grid and memory placement; stuck-at test coverage 99.21% with DB |
 
-Release 2.0 was built twice from clean checkouts of its commit at two
-paths. `make final` built the layout, and the DEF, GDS and netlist of the
-two builds are equal, byte for byte. In the first build `make signoff` ran
-the whole sign-off and the project's checks, a sign-off run with `--record`
-renewed the record of its figures, `make views`, `make pin-check` and
-`make views-readback` wrote and checked the hand-off views, `make stuck-at`
-graded both port cases and wrote and read back the STIL, `make scan-capture`
-simulated the patterns on the routed netlist, and `signoff run
+Release 2.1 was built twice from clean checkouts at two paths. `make final`
+built the layout, and the DEF, GDS and netlist of the two builds are equal,
+byte for byte. In the first build `make signoff` ran the whole sign-off and
+the project's checks, a sign-off run with `--record` renewed the record of
+its figures, `make views`, `make pin-check` and `make views-readback` wrote
+and checked the hand-off views, `make stuck-at` graded both port cases with
+the self-test's DB class and wrote and read back the STIL, `make
+scan-capture` simulated the patterns on the routed netlist, and `signoff run
 signoff/tme.toml --release` on the same build ended SIGNOFF PASS. The second
-build wrote the views and the chain map, which equal the first build's but
-for one line of the idle-power report (see the open points).
-Releases 1.2, 1.3 and 1.4 stay buildable from their own commits.
+build wrote the views and graded the faults again; its chain map and STIL
+files equal the first build's. Releases 1.2, 1.3, 1.4 and 2.0 stay buildable
+from their own commits.
 
 Signed off by the sign-off command: function (testbench on the RTL and the
 netlists, coverage, mutants, equivalence), clock-domain crossings, setup and
 hold in the func, shift and capture modes at SS, TT and FF with extracted
-parasitics and 5% OCV,
-port budgets, slew, capacitance, placement, routing, the power grid, static
-IR drop, DRC, LVS and the outline goal. Passed by the project's own checks on
-the same build: four-state reset, scan shift through every chain, scan
-capture with the stuck-at patterns, excluded
-cells and Vt mix, utilization, floorplan targets, idle-to-full power and the
-spare cells and the pins against release 1.2's. The equivalence with release
-1.3's RTL with `scan_mode` low is the project's own proof
-(`make equiv-release-1-3`), run on the release commit's synthesis.
+parasitics and 5% OCV, the scan-enable tree in shift, port budgets, slew,
+capacitance, placement, routing, the power grid, static IR drop, DRC, LVS
+and the outline goal. Passed by the project's own checks on the same build:
+four-state reset, scan shift through every chain, scan capture with the
+stuck-at patterns, excluded cells and Vt mix, utilization, floorplan targets,
+idle-to-full power and the spare cells and the pins against release 1.2's.
+The equivalence with release 2.0's RTL with the self-test never started is
+the project's own proof (`make equiv-release-2-0`), run on the release
+commit's RTL.
 
 Resting on estimates:
 
@@ -182,18 +176,20 @@ Not checked, with the reason:
 - The memories' own layout in DRC and LVS: the kit has no layout for them, so
   they are black boxes taken as their LEF pins, and the kit has no LVS deck.
 - Gate-level simulation with delays: not run. The testbench, the scan shift
-  and the scan capture with 68 of the stuck-at patterns run on the
+  and the scan capture with 64 of the stuck-at patterns run on the
   netlists without delays, and static timing covers the delays.
-- The memories themselves: they have no test access in this release, and
-  the stuck-at test takes them as black boxes.
+- The memories beyond March C-: the self-test finds stuck and coupling
+  faults that its elements reach and the write-mask faults, not retention,
+  neighbourhood-pattern or read-disturb faults, and it ran only on the
+  memories' behavioural models.
 - Transition (at-speed) faults: not graded, and no at-speed pattern is
   written.
 
-The hand-off views, what release 2.0 changes for the NIC, the spare cells and
-how to use them, and the stuck-at patterns with their coverage and losses are
-described in the Tag-matching engine integration notes; run record
-`r25_release_2_0` gives the release run, the grading, the capture simulation
-and the checksums at two paths, and run record `r16_worst_paths` lists the
+The hand-off views, what release 2.1 changes for the NIC, how to run the
+memory self-test, the spare cells and how to use them, and the stuck-at
+patterns with their coverage and losses are described in the Tag-matching
+engine integration notes; run record `r26_release_2_1` gives the release
+run, the grading, the capture simulation and the checksums at two paths, and run record `r16_worst_paths` lists the
 worst paths of release 1.0's layout.
 
 ![Routed layout](doc/images/tme_routed.png)
@@ -228,9 +224,10 @@ placed layout. Other targets:
 | `$PYTHON_EXE scripts/gds_layer_diff.py A.gds B.gds` | the layers on which two GDS files differ |
 | `python3 scripts/net_signatures.py --compare A.v B.v` | the next state and clock enable of every register of two flat netlists, compared on random patterns (`--find` matches nets) |
 | `make hold-correlation` | every hold end's slack at FF in the flow's two views and in sign-off's, and the hold margin they support |
-| `make equiv-release-1-3` | equivalence of the synthesized present RTL, with `scan_en` and `scan_mode` held low, with the RTL of release 1.3's commit, under `build/equiv-release-1-3` (not in CI) |
-| `make equiv-release-1-3-inverted` | the same proof on a copy of the present RTL whose memory bypass is inverted, which passes only when the proof finds a difference (not in CI) |
-| `make stuck-at` | stuck-at grading of the routed netlist with the ports accessible and held, patterns, STIL and chain map, and the STIL read back, under `build/stuck_at` (about two hours on eight threads beside sign-off in the release run; not in CI) |
+| `make equiv-release-2-0` | equivalence of the present RTL with the self-test start tied low, synthesized, with the RTL of release 2.0's commit, the AXI read data and responses left out, and the proof that the self-test's flip-flops stay at their reset values, under `build/equiv-release-2-0` (not in CI) |
+| `make equiv-release-2-0-broken` | the same two proofs on two copies with a functional change, which pass only when each finds a difference (not in CI) |
+| `make ready-timing` | the setup of the arrival and post ready registers at SS on sign-off's parasitics, worst and from the self-test's start |
+| `make stuck-at` | stuck-at grading of the routed netlist with the ports accessible and held, the self-test run checked against the simulator and fault-simulated for the DB class, losses, patterns, STIL and chain map, and the STIL read back, under `build/stuck_at` (about two hours and 17 minutes on eight threads beside sign-off in the release run; not in CI) |
 | `make scan-capture` | load, capture and unload of the first stuck-at patterns on the routed netlist, and the three inputs that must fail |
 | `python3 scripts/fault_losses.py build/stuck_at/faults_ports.tsv --netlist build/tme/full/final.v` | the faults not detected, by cause, place and unit |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
