@@ -69,7 +69,7 @@ The placer put the self-test by its data flow without guidance: the 175
 flip-flops of ``memory_bist`` lie between x 14 and 45 um and y 85 and 112 um,
 in the middle band next to the control registers (centroid x 17, y 84 um)
 and between the two lanes that it drives, and each checker's flip-flops lie
-at the pin edge of its own memory.
+west of their own memory, on the side that faces its pins.
 
 .. list-table::
    :header-rows: 1
