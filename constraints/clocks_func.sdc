@@ -1,7 +1,12 @@
 # Clocks in functional mode
 
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+# The speed grade's period is 1000 ps. A script sets ::clk_period to 1250 before reading the constraints to time
+# and measure the same layout for the 800 MHz case.
+if {![info exists ::clk_period]} {
+    set ::clk_period 1000
+}
+create_clock -name clk -period $::clk_period [get_ports clk]
 
 # AXI clock
 set axi_gate [get_cells -hierarchical -filter "full_name =~ *u_axi_gate?u_cell" *]

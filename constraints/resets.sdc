@@ -12,7 +12,7 @@ set_input_delay {*}$control -min 0 [get_ports axi_rst_n]
 
 set resets [get_ports {rst_n axi_rst_n}]
 # Both resets change at any time and enter two-flop synchronizers, so the path to the first stage is bounded to one core period and not timed to an edge.
-set_max_delay 1250 -ignore_clock_latency -from $resets
+set_max_delay $::clk_period -ignore_clock_latency -from $resets
 # The first synchronizer stage resolves a reset change that lands in its hold window, so that path has no hold check.
 # Scan shift holds both resets inactive, and in scan capture the first stage loads its inactive value.
 set_false_path -hold -from $resets
