@@ -141,6 +141,21 @@ checks:
 ready-timing:
 	SIGNOFF_DIR=$(BUILD)/signoff-full openroad -no_splash -no_init -exit scripts/ready_timing.tcl
 
+# Setup and hold by endpoint class in func at a chosen period, on a sign-off run's database and parasitics,
+# each corner in a session of its own
+PERIOD_PS ?= 1000
+PERIOD_SIGNOFF ?= $(BUILD)/signoff-full
+PERIOD_DIR ?= $(BUILD)/period-$(PERIOD_PS)
+.PHONY: period-timing
+period-timing:
+	mkdir -p $(PERIOD_DIR)
+	for corner in SS TT FF; do \
+	  PERIOD_RUN=$(PERIOD_SIGNOFF)/timing/func/$$corner PERIOD_PS=$(PERIOD_PS) PERIOD_ROOT=$(CURDIR) \
+	    PERIOD_SETUP_BOUND_PS=300 PERIOD_HOLD_BOUND_PS=25 \
+	    openroad -no_splash -no_init -exit -threads 4 scripts/period_timing.tcl > $(PERIOD_DIR)/$$corner.txt 2>&1 & \
+	done; wait
+	python3 scripts/period_classes.py $(PERIOD_DIR)/SS.txt $(PERIOD_DIR)/TT.txt $(PERIOD_DIR)/FF.txt | tee $(PERIOD_DIR)/classes.txt
+
 # Pictures of the floorplan with the cell density, and of the placed and the routed layout
 picture:
 	mkdir -p doc/images
