@@ -3,10 +3,12 @@ Tag-matching engine specification
 
 The tag-matching engine (``tme``) pairs the message arrivals of one NIC port
 with the receives that the host has posted. The NIC has two ports, so the
-engine is built once as a hard macro and placed twice. It is made in ASAP7 and
-runs at 800 MHz. Its behaviour at the ports and registers is given in the
-Tag-matching engine interface document, which you should read first. This
-specification describes how the engine is built to meet it.
+engine is built once as a hard macro and placed twice. It is made in ASAP7 in
+two speed grades with the same function. Release 2.1 runs at 800 MHz and
+release 3.0 at 1 GHz (see Speed grades). Its behaviour at the ports and
+registers is given in the Tag-matching engine interface document, which you
+should read first. This specification describes how the engine is built to
+meet it.
 
 The macro is one level with no hardened block inside it, so flat timing across
 a hierarchy does not apply to it. It contains eight memory macros and 45,620
@@ -510,8 +512,8 @@ The meta sequence ends first and waits. One cycle after the last read of the
 rows to zero with ``STATUS`` bit 2 set, as after a reset. ``STATUS`` bit 4
 then falls, ``SELF_TEST`` bit 8 is set, and the ports open one edge later.
 From the edge at which the start takes effect to the edge at which ``STATUS``
-bit 4 falls, the run takes 5,255 cycles (6.6 us at 800 MHz), as the testbench
-measures it.
+bit 4 falls, the run takes 5,255 cycles (6.6 us at 800 MHz, 5.3 us at 1 GHz),
+as the testbench measures it.
 
 The run leaves every meta row zero, so every bin is empty, as after the walk
 of a reset. The key and entry memories keep the last March data, which no bin
@@ -581,10 +583,11 @@ as a class of their own (DB), and gives test coverage with and without them.
 Timing and cost
 ~~~~~~~~~~~~~~~
 
-The self-test runs at 800 MHz and is timed in the ``func`` mode with the rest
-of the logic. The functional paths keep the setup floor of +94.0 ps at SS
-(see Results). The checkers, the held checker inputs, the stimulus legs and
-the controller were planned at about 3,000 cells. Synthesis gives 40,348
+The self-test runs on the core clock and is timed in the ``func`` mode with
+the rest of the logic. In the 800 MHz grade the functional paths keep the
+setup floor of +94.0 ps at SS (see Results). The checkers, the held checker
+inputs, the stimulus legs and the controller were planned at about 3,000
+cells. Synthesis gives 40,348
 cells, 10,004 of them flip-flops, and 14,526.8 um2 with the memories, against
 release 2.0's 38,585 cells, 9,742 flip-flops and 14,187.3 um2: 1,763 cells,
 262 flip-flops and 339.5 um2 more. In the routed layout the utilization check
@@ -639,13 +642,20 @@ Units
 Clocks
 ------
 
-``clk`` is the core clock at 800 MHz (1.25 ns). ``axi_clk`` is made inside
-``u_clock_reset`` by the AXI clock gate, whose enable is the input
-``axi_phase``. It is declared as a clock generated from ``clk`` with edges 1,
-2 and 5, so it has a period of 2.5 ns and is high during the first half of
-every other core cycle. ``axi_phase`` is sampled on ``clk`` and must be high in
-the core cycle that ends with a rising edge of the NIC's own 400 MHz clock, so
-the AXI port sees that clock's phase at the boundary.
+``clk`` is the core clock. It runs at 1.0 ns in the 1 GHz grade and at
+1.25 ns in the 800 MHz grade. The functional constraints take the period from
+``::clk_period``, which is 1,000 ps unless a script sets it to 1,250 before
+the constraints are read, so one set of constraints times a layout for either
+grade.
+
+``axi_clk`` is made inside ``u_clock_reset`` by the AXI clock gate, whose
+enable is the input ``axi_phase``. It is declared as a clock generated from
+``clk`` with edges 1, 2 and 5, so its period is two core periods and it is
+high during the first half of every other core cycle. ``axi_phase`` is
+sampled on ``clk`` and must be high in the core cycle that ends with a rising
+edge of the NIC's control clock, so the AXI port sees that clock's phase at
+the boundary. The control clock therefore runs at half the core clock, 400 MHz
+in the 800 MHz grade and 500 MHz in the 1 GHz grade.
 
 The AXI4-Lite port is timed to ``axi_clk``. The control registers live on
 ``clk``, and the AXI slave reaches them over synchronous paths of one core
@@ -653,19 +663,27 @@ cycle, so no synchronizer is needed between the two clocks.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 43 43
 
    * - Mode
-     - Clocks
+     - 800 MHz grade (release 2.1)
+     - 1 GHz grade (release 3.0)
    * - ``func``
      - ``clk`` at 1.25 ns, ``axi_clk`` at 2.5 ns
+     - ``clk`` at 1.0 ns, ``axi_clk`` at 2.0 ns
    * - ``shift``
      - ``clk`` at 10 ns. ``scan_en`` opens every clock gate, the AXI gate
        included, so every flip-flop shifts on ``clk``.
+     - as in the 800 MHz grade
    * - ``capture``
      - ``clk`` at 10 ns, with ``scan_mode`` high and ``scan_en`` low. The
        patterns drive ``rst_n``, ``axi_rst_n`` and ``axi_phase``, so the reset
        bypass, the AXI gate, the clock gates' test enables and the memory
        collars are timed in this mode.
+     - as in the 800 MHz grade
+
+Both grades take 40 ps of setup and 8 ps of hold uncertainty on ``clk`` and
+``axi_clk``.
 
 Resets
 ------
@@ -676,7 +694,8 @@ In ``scan_mode`` the synchronized reset follows the port directly and the
 first stage loads its inactive value, so scan capture, which drives the reset
 ports as clocked inputs, times no hold into the first stage. The path from
 each reset port to its first stage is bounded to one core period in
-functional operation and needs no hold buffer. Every flip-flop has a
+functional operation (1.25 ns in the 800 MHz grade, 1.0 ns in the 1 GHz
+grade) and needs no hold buffer. Every flip-flop has a
 synchronous reset or none, because no ASAP7 scan flip-flop has an
 asynchronous one. No port accepts a transfer while the logic
 behind it is in reset.
@@ -837,6 +856,10 @@ layout flow also bars the LVT flip-flops and clock gates and ``DFFHQx4``, which
 has no scan twin. The routed layout holds no excluded cell, and SLVT cells make
 up 3.97% of instances, none of them on a clock net (run record
 ``r22_release_1_2``).
+
+These are the rules of the 800 MHz grade. The 1 GHz grade also allows LVT
+flip-flops, and its LVT and SLVT logic comes from a scripted step under a
+leakage budget (see Speed grades).
 
 Floorplan
 ---------
@@ -1142,9 +1165,11 @@ steps on release 2.0's routed database.
 Budgets
 -------
 
-The timing budgets are at SS (0.63 V, 100 C) with 5% OCV and 40 ps setup
-uncertainty, against the 1,250 ps core cycle. Figures that involve the SRAMs
-rest on their typical-only timing model, with a 10% derate, and are estimates.
+The timing budgets below were drawn for the 800 MHz grade, at SS (0.63 V,
+100 C) with 5% OCV and 40 ps setup uncertainty, against the 1,250 ps core
+cycle. The 1 GHz grade is planned instead from the timing of a routed layout
+by endpoint class (see Speed grades). Figures that involve the SRAMs rest on
+their typical-only timing model, with a 10% derate, and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1174,38 +1199,40 @@ slack of +97.7 ps at SS, on the carry chain of the match commit's live count
 
 Every port is registered at the port. The time left inside the block is the
 period less the external delay and the uncertainty, counted from the mean clock
-arrival at the port registers.
+arrival at the port registers. The external delays are the same in both
+grades, so at 1 GHz a port on ``clk`` keeps 250 ps less inside the block and
+a port on ``axi_clk`` 500 ps less.
 
 .. list-table::
    :header-rows: 1
 
    * - Port path
-     - Period (ps)
      - External delay (ps)
-     - Inside the block (ps)
+     - Inside at 800 MHz (ps)
+     - Inside at 1 GHz (ps)
    * - ``arr_valid``, ``arr_data`` in, ``arr_ready`` out
-     - 1,250
      - 450
      - 760
+     - 510
    * - ``res_ready`` in, ``res_valid``, ``res_data`` out
-     - 1,250
      - 550
      - 660
+     - 410
    * - ``post_valid``, ``post_data`` in, ``post_ready`` out
-     - 1,250
      - 600
      - 610
+     - 360
    * - ``axi_phase`` in
-     - 1,250
      - 600
      - 610
+     - 360
    * - ``s_axi_*`` in and out, on ``axi_clk``
-     - 2,500
      - 1,200
      - 1,260
-   * - scan ports in ``shift``
-     - 10,000
+     - 760
+   * - scan ports in ``shift``, ``clk`` at 10 ns
      - 2,500
+     - 7,460
      - 7,460
 
 A cycle model of the dispatch rules (``model/throughput.py``) gave 1.07
@@ -1231,13 +1258,14 @@ down to those pins adds to it, so the level above owns the rest of the chip's
 budget. If the chip holds the 5% that sign-off allows, the level above gets 3%
 (18.9 mV) to the block's pins. The memories dominate the load. Each is assumed
 to draw 4 mW beyond its Liberty power, so every power and IR figure below that
-includes them is an estimate.
+includes them is an estimate. Sign-off takes the 4 mW in both grades, although
+a memory draws about a quarter more at 1 GHz (see Speed grades).
 
 Results
 -------
 
-Every figure below was measured on the routed layout or its netlist and passes
-its limit. The stuck-at coverage has no limit and misses its aim, and the
+Every figure below belongs to the 800 MHz grade, was measured on the routed
+layout or its netlist and passes its limit. The stuck-at coverage has no limit and misses its aim, and the
 memory clock leads miss their 10 ps window (see Clock tree and run record
 ``r25_release_2_0``).
 
