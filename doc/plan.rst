@@ -1261,6 +1261,335 @@ to draw 4 mW beyond its Liberty power, so every power and IR figure below that
 includes them is an estimate. Sign-off takes the 4 mW in both grades, although
 a memory draws about a quarter more at 1 GHz (see Speed grades).
 
+Speed grades
+------------
+
+The engine is made in two speed grades with the same function. Release 2.1 is
+the 800 MHz grade and stays buildable from its own commit. Release 3.0 is the
+1 GHz grade. It keeps release 2.1's function cycle for cycle at every port,
+the latency of 7 cycles at idle and the rate of at least 0.9 operations a
+cycle, and it is laid out in release 2.1's outline, pins, M9 supply pins and
+memory placement. A part closed at 1 GHz also runs at 800 MHz, so release 3.0
+can take the place of release 2.1 in the NIC. The tests of release 2.1's
+testbench hold the function, the latency and the rate in both grades.
+
+Only the core clock differs between the grades (see Clocks). The ports keep
+their external delays (see Budgets), the reset bound is one core period, and
+the uncertainties, the 5% OCV and the memories' 10% derate are unchanged. At
+1.0 ns every path timed over one core period loses 250 ps, and the paths from
+``axi_clk`` to ``axi_clk`` and the AXI4-Lite port paths lose 500 ps.
+
+An RTL change in the 1 GHz grade is a restructuring inside a stage. It keeps
+the same registers with the same next-state functions, and the equivalence
+checker proves it against release 2.1's RTL. Where a register moves, a
+sequential proof at the ports shows the function unchanged. No change adds a
+pipeline stage or a cycle.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 2.1's routed layout was timed at 1.0 ns in the ``func`` mode on
+sign-off's parasitics (``make period-timing``, run record
+``r27a_1ghz_starting_point``). At SS 2,065 endpoints fail, with a worst slack
+of -143.0 ps and a total negative slack of -66,563.6 ps. Setup is met at TT
+(+26.4 ps) and FF (+110.9 ps). Hold is met at every corner, with +10.3 ps at
+FF as at 800 MHz, because hold does not depend on the period. Timed the same
+way at 1.25 ns, the layout keeps +107.0 ps at SS, which is sign-off's figure
+for release 2.1.
+
+Each endpoint is counted once, in the first class of the table that its worst
+path fits. A path that ends where a worse path ends is therefore counted in
+the worse path's class. The memory read class, for example, holds only the
+endpoints whose worst path starts at a memory, and the worst path out of each
+memory is given under Memory clock leads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class, SS
+     - Worst slack at 1.25 ns (ps)
+     - Worst slack at 1.0 ns (ps)
+     - Failing endpoints at 1.0 ns
+     - Total negative slack at 1.0 ns (ps)
+   * - memory read to the hit and commit registers
+     - +162.6
+     - -87.4
+     - 4
+     - -203.7
+   * - dispatch to memory address and write data
+     - +118.7
+     - -131.3
+     - 98
+     - -7,251.3
+   * - self-test checker compare
+     - +107.0
+     - -143.0
+     - 11
+     - -920.0
+   * - wildcard two-hit pick
+     - +111.7
+     - -138.3
+     - 776
+     - -28,467.8
+   * - reset inputs to the synchronizers
+     - +120.6
+     - -129.4
+     - 4
+     - -320.7
+   * - AXI request registers to the core
+     - +168.4
+     - -81.6
+     - 3
+     - -126.4
+   * - AXI clock and AXI ports
+     - not listed
+     - +139.4
+     - 0
+     - 0
+   * - queue tail to the ready registers
+     - +252.9
+     - +2.9
+     - 0
+     - 0
+   * - clock gate enables
+     - +130.3
+     - -119.7
+     - 436
+     - -11,813.6
+   * - result queue
+     - +175.7
+     - -74.3
+     - 459
+     - -9,495.0
+   * - other ports
+     - +155.2
+     - -94.8
+     - 65
+     - -2,622.2
+   * - match and commit
+     - +155.9
+     - -94.1
+     - 49
+     - -1,887.6
+   * - lane registers
+     - +186.6
+     - -63.4
+     - 90
+     - -1,732.1
+   * - ingress buffers
+     - +181.2
+     - -68.8
+     - 52
+     - -1,110.9
+   * - other registers
+     - +182.1
+     - -67.9
+     - 18
+     - -609.2
+
+The report lists only endpoints below a slack bound, and at 1.25 ns no AXI
+clock or AXI port endpoint is among them, because these paths keep at least
+250 ps more there than at 1.0 ns. Release 2.1's worst paths pointed at the
+memories, the checkers, the wildcard pick and the AXI request registers.
+Timing every endpoint also shows the clock gate enables and the result queue,
+which hold 895 of the failing endpoints, and the reset inputs and the other
+port paths, whose time inside the block shrinks with the period.
+
+Levers
+~~~~~~
+
+Each class is closed with the levers below, in the order given. Restructuring
+and placement come first because they add little or no leakage, and Vt comes
+last, LVT before SLVT (see Threshold voltages and leakage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Class
+     - Levers, in order
+   * - memory read to the hit and commit registers
+     - The compare and select cones after the memories restructured, cells
+       placed at the macro pins, then LVT and SLVT.
+   * - dispatch to memory address and write data
+     - The address multiplexer's select decoded a stage earlier where it is a
+       register's function, cells placed at the macro pins, then LVT and SLVT.
+   * - self-test checker compare
+     - A lowest-bit encoder of log depth in each checker, then LVT and SLVT.
+   * - wildcard two-hit pick
+     - A pick of log depth, then LVT and SLVT.
+   * - reset inputs to the synchronizers
+     - The first synchronizer stages placed at the reset pins. The outside
+       budget stays 600 ps, so the path from each pin to its first stage has
+       about 400 ps at 1.0 ns.
+   * - AXI request registers to the core
+     - Placement, then LVT and SLVT. These paths launch on ``axi_clk`` and
+       capture on ``clk`` one core period later, so they lose the whole
+       250 ps.
+   * - AXI clock and AXI ports
+     - None needed.
+   * - queue tail to the ready registers
+     - Watched. The post ready register keeps +2.9 ps and the arrival ready
+       register +70.3 ps, each 250 ps below its slack at 1.25 ns.
+   * - clock gate enables, result queue
+     - The worst paths of both classes start at the sequence-window register
+       ``u_match_commit.grow_eighth``, and the cone behind it in CM is
+       restructured first, then LVT and SLVT on the logic. The clock gates
+       stay RVT.
+   * - other ports
+     - Port registers placed at their pins, then LVT and SLVT. The post
+       inputs keep 360 ps inside the block.
+   * - match and commit, lane registers, ingress buffers, other registers
+     - Placement, then LVT and SLVT.
+
+Memory clock leads
+~~~~~~~~~~~~~~~~~~
+
+The memory clock leads stay as derived. Each lane's lead is the smallest at
+which every memory input keeps the flow's 15 ps hold margin at FF (see Clock
+tree), and hold does not depend on the period. ``make memory-lead`` at 1.0 ns
+on release 2.1's layout therefore derives the same leads as at 1.25 ns,
+67.0 ps for lane 0 and 50.0 ps for lane 1 (run record
+``r27a_1ghz_starting_point``).
+
+A larger lead gives the read side time that it takes from the address side,
+and a smaller one does the reverse and also takes the memory inputs below
+their hold margin. At 1.0 ns the address side fails at every memory and the
+read side at every key and meta memory, so moving a lead only trades one side
+for the other. Both memory classes are closed by restructuring, placement at
+the macro pins and Vt instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory and clock pin
+     - Lead at SS (ps)
+     - Setup into the memory at SS (ps)
+     - Setup out of the memory at SS (ps)
+     - Hold into the memory at FF (ps)
+   * - ``u_bank0.u_entry_ram``, ``clk``
+     - 50.3
+     - -114.3
+     - +39.3
+     - +20.4
+   * - ``u_bank0.u_key_ram0``, ``clk``
+     - 64.7
+     - -129.8
+     - -78.0
+     - +41.3
+   * - ``u_bank0.u_key_ram1``, ``clk``
+     - 63.5
+     - -131.4
+     - -87.9
+     - +39.1
+   * - ``u_bank0.u_meta_ram``, ``rclk``
+     - 52.7
+     - -74.5
+     - -103.1
+     - +35.7
+   * - ``u_bank0.u_meta_ram``, ``wclk``
+     - 53.6
+     - -80.2
+     -
+     - +23.7
+   * - ``u_bank1.u_entry_ram``, ``clk``
+     - 53.2
+     - -111.3
+     - +16.9
+     - +20.4
+   * - ``u_bank1.u_key_ram0``, ``clk``
+     - 66.9
+     - -131.0
+     - -97.1
+     - +40.0
+   * - ``u_bank1.u_key_ram1``, ``clk``
+     - 50.3
+     - -122.3
+     - -101.0
+     - +35.7
+   * - ``u_bank1.u_meta_ram``, ``rclk``
+     - 58.9
+     - -83.4
+     - -56.8
+     - +40.1
+   * - ``u_bank1.u_meta_ram``, ``wclk``
+     - 67.5
+     - -42.0
+     -
+     - +29.3
+
+All figures through a memory rest on its typical-only timing model and are
+estimates.
+
+Threshold voltages and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Faster cells leak more, and the idle-to-full ratio must hold at both clocks,
+because the NIC may run a release 3.0 part at either. At SS and 100 C an
+``INVx1`` leaks 0.7 nW in RVT, 4.8 nW in LVT and 31 nW in SLVT, and SLVT is
+about 15% faster than LVT. Cells are chosen by these rules:
+
+* Flip-flops are RVT or LVT, never SLVT.
+* Clock gates and clock buffers stay RVT.
+* Logic is RVT by default, LVT where setup needs it, and SLVT last, only on
+  paths that LVT does not close.
+
+The budget is the tighter of two bars. SLVT cells may make up at most 25% of
+instances, and idle standard-cell power may be at most 15% of full load at
+both 1.0 and 1.25 ns. Added leakage is the same at both clocks while full load
+is lower at 800 MHz, so the 800 MHz case binds. With release 2.1's 0.726 mW
+idle and 9.456 mW full load (run record ``r26_release_2_1``), the ratio
+(0.726 + x) / (9.456 + x) stays within 0.15 only for an added leakage x of at
+most 0.81 mW. At 1 GHz full load is about 9.456 x 1.25 = 11.8 mW, and the
+same leakage gives a lower ratio there.
+
+The SLVT cells of run record ``r11_idle_power`` leaked about 0.1 uW each
+(1,018 cells, 0.103 mW), and 0.81 mW is therefore about 8,000 SLVT cells.
+That is fewer than the 25% share, about 11,400 of release 2.1's 45,502
+instances, and the leakage bar binds first.
+
+Vt assignment is a scripted step. It reports the cells that it moved, by
+class, and the leakage that they add. The project's idle-power check runs at
+1.0 and 1.25 ns on every layout that changes the Vt mix (``make checks``).
+
+Hold
+~~~~
+
+Faster cells on short paths cost hold buffers at FF. The cap stays 1,500
+hold buffers in the routed netlist, and the hold ECO keeps its +6 ps margin
+for the NIC's flat timing (see Hold ECO).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Standard-cell dynamic power rises with the clock. Sign-off's IR drop takes
+the 4 mW of extra power for each memory and feeds the grid at the block's M9
+pins under the NIC's bumps. At 1 GHz a memory draws about a quarter more, so
+the project's own IR run (``make ir-drop``) also states the drop with 5 mW
+for each memory. Scaled from release 2.1's 1.69% on VDD (run record
+``r26_release_2_1``), the drop at 1 GHz comes to about 1.9% with 4 mW and
+2.1% with 5 mW, against the 2% limit. These figures rest on the memories' typical-only
+model and are estimates.
+
+The M9 straps are the block's supply pins, which the pin check holds, so a
+strap added on M9 would change the abstract. Margin comes from M5 to M8
+straps instead, near the memories first, and the run record of a layout that
+adds them states the signal tracks that they cost. The integration notes give
+the NIC the block's supply current at both clocks, because each of the two
+copies draws more at 1 GHz.
+
+If 1.0 ns is missed
+~~~~~~~~~~~~~~~~~~~
+
+The target is not relaxed. If 1.0 ns does not close with the function
+unchanged after three different, well-founded attempts, each named in its run
+record, then 1.0 ns stays listed with its best slack and what limits it. The
+release goes on from the best routed database, and the README states that it
+is not signed off at 1.0 ns. The shortest period at which that layout closes
+may be given as a figure only. A release signed off at such a period would
+not be the 1 GHz grade, and its ``axi_clk`` would match no NIC clock.
+
 Results
 -------
 
