@@ -28,7 +28,7 @@ which both valid and ready are high.
      - in
      - 1
      -
-     - core clock, 800 MHz
+     - core clock, 800 MHz or 1 GHz by speed grade (see Clocks)
    * - ``rst_n``
      - in
      - 1
@@ -100,11 +100,40 @@ which both valid and ready are high.
 Clocks
 ~~~~~~
 
+The engine is made in two speed grades, which differ only in the core clock.
+Release 2.1 runs at 800 MHz and release 3.0 at 1 GHz, and a release 3.0 part
+also runs at 800 MHz. Every cycle count in this document holds in both.
+
 ``axi_clk`` is made inside the engine by gating ``clk`` with ``axi_phase``.
 Drive ``axi_phase`` high in every other core cycle, so that ``axi_clk`` runs at
-400 MHz in phase with the NIC's own 400 MHz clock. ``axi_clk`` rises at the
-``clk`` edge that ends a cycle in which ``axi_phase`` was high. Drive and
-sample the AXI4-Lite signals at those edges only.
+half the core clock, in phase with the clock of your AXI4-Lite master.
+``axi_clk`` rises at the ``clk`` edge that ends a cycle in which ``axi_phase``
+was high. Drive and sample the AXI4-Lite signals at those edges only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``clk`` at 800 MHz
+     - ``clk`` at 1 GHz
+   * - ``axi_clk``
+     - 400 MHz (2.5 ns)
+     - 500 MHz (2.0 ns)
+   * - ``axi_phase``
+     - high in every other core cycle
+     - high in every other core cycle
+   * - AXI4-Lite master
+     - the NIC's 400 MHz control clock, in phase with ``axi_clk``
+     - a 500 MHz control clock made from the core clock's source, in phase
+       with ``axi_clk``
+
+At 1 GHz a 400 MHz clock lasts 2.5 core cycles, which no ``axi_phase``
+pattern gives, so a NIC that runs the engine at 1 GHz runs its control fabric
+at 500 MHz. This is the only change of integration between the grades. The
+AXI4-Lite port keeps its 1.2 ns budget outside the block at both clocks
+(Tag-matching engine integration notes, section Port budgets). At 500 MHz the
+block therefore keeps 760 ps of the 2.0 ns cycle inside, after the 40 ps
+uncertainty.
 
 Field layouts
 -------------
@@ -840,3 +869,7 @@ Changes by release
        refused start. ``SELF_TEST`` (0x01C) and ``SELF_TEST_FAIL`` (0x02C),
        unmapped before, give its result. ``ERROR`` bit 3 is also set by a
        ``RELEASE`` write during a self-test. ``ID`` reads 0x544D0003.
+   * - 3.0
+     - No change at the ports or registers, and ``ID`` still reads
+       0x544D0003. This is the 1 GHz speed grade, where ``axi_clk`` runs at
+       500 MHz (see Clocks).
