@@ -7,6 +7,66 @@ views. The behaviour at the ports and registers is given in the Tag-matching
 engine interface document, and the design in the Tag-matching engine
 specification.
 
+Release 3.0, the 1 GHz speed grade
+----------------------------------
+
+Release 3.0 is the engine's 1 GHz speed grade, laid out to close with
+``clk`` at 1.0 ns. It keeps release 2.1's function at every port cycle for
+cycle, its register map and ``ID`` (0x544D0003), and its outline, pins, M9
+supply pins and memory placement. The README and run record
+``r27_release_3_0`` state whether it is signed off at 1.0 ns. A release 3.0
+part also runs at 800 MHz, so it can take the place of release 2.1, which
+stays the 800 MHz release. Because ``ID`` is the same, firmware cannot tell the grades apart
+from the registers. If you integrate release 2.1, this is what changes:
+
+* Clocks: at 1 GHz ``axi_clk`` runs at 500 MHz, so your AXI4-Lite master runs
+  on a 500 MHz control clock made from the core clock's source (see Clocks).
+  This is the grade's one change of integration. At 800 MHz nothing changes.
+* Take anew: the GDS, the netlist, the SPEF, the Liberty models, the SDC
+  files, the STIL patterns and the chain map, because the layout is new.
+* Keep: the outline, 142.236 x 211.680 um, every pin's name, layer and
+  rectangle, and the M9 supply straps (``make pin-check`` against release
+  1.2's pins).
+* Supply: each copy draws more current at 1 GHz (see Supply current below).
+
+The port budgets outside the block are the same at both clocks (see Port
+budgets). ``axi_clk`` follows the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock
+     - ``axi_clk`` and your AXI4-Lite clock
+   * - 800 MHz (1.25 ns)
+     - 400 MHz (2.5 ns)
+   * - 1 GHz (1.0 ns)
+     - 500 MHz (2.0 ns)
+
+Supply current
+~~~~~~~~~~~~~~
+
+The block's supply current rises with the clock, because standard-cell
+dynamic power does and a memory draws about a quarter more at 1 GHz. Run
+record ``r27_release_3_0`` gives the power of one copy at SS under full load
+at 1.0 ns and at 1.25 ns. The current that a copy draws from your grid at
+each clock is that power divided by the SS supply of 0.63 V, and your grid
+feeds two copies. The memories' share rests on an assumed extra power for
+each memory, 4 mW in sign-off and 5 mW in the project's IR run at 1 GHz, so
+the current is an estimate. For comparison, release 2.1 draws 61.07 mW at SS
+under full load at 800 MHz (run record ``r26_release_2_1``), which is about
+97 mA for each copy.
+
+Views
+~~~~~
+
+``make views`` writes the functional Liberty models from
+``constraints/views.sdc`` and ``tme_func.sdc`` from ``constraints/func.sdc``.
+Both take the core clock at 1.0 ns, so the views of release 3.0 are those of
+the 1 GHz grade. For a NIC that runs release 3.0 at 800 MHz, the same views
+are written at 1.25 ns by setting ``::clk_period`` to 1250 in each session
+before the constraints are read. The layout is the same, and the constraints
+differ only in the clock periods and the reset bound.
+
 Release 2.1
 -----------
 
@@ -230,36 +290,42 @@ The sign-off figures are static, at SS, from run record
 ``r22_release_1_2``. Plan your grid on the 2% limit rather than on the
 measured drop, because the drop rests on an estimate of the memories' power.
 
-Each copy draws 59.99 mW at SS under full load, of which the eight memory
-macros take 52.28 mW. Idle standard-cell power is 8.77% of full load, against
-a limit of 15% (both run record ``r22_release_1_2``). The memories and
+At 800 MHz each copy draws 59.99 mW at SS under full load, of which the
+eight memory macros take 52.28 mW. Idle standard-cell power is 8.77% of full
+load, against a limit of 15% (both run record ``r22_release_1_2``). The memories and
 most of the clock tree are gated off when no operation is in flight.
 
 Clocks
 ------
 
-Drive ``clk`` with the NIC core clock at 800 MHz. The AXI4-Lite clock
-``axi_clk`` is made inside the macro by gating ``clk``, so the macro has no AXI
-clock pin. Instead you drive ``axi_phase``, which must be high in each core
-cycle that ends with a rising edge of the NIC's 400 MHz clock and low in the
-others. ``axi_phase`` goes straight to the enable of the AXI clock gate at the
-clock entry, with no register in between. Generate it from a flip-flop on
-``clk`` that toggles in step with the 400 MHz clock, and never from logic that
-can glitch. It has an input budget of 0.60 ns on ``clk`` (see Port budgets).
+Drive ``clk`` with the NIC core clock, at 800 MHz or, for release 3.0, at
+1 GHz. The AXI4-Lite clock ``axi_clk`` is made inside the macro by gating
+``clk``, so the macro has no AXI clock pin. Instead you drive ``axi_phase``,
+which must be high in each core cycle that ends with a rising edge of your
+AXI4-Lite clock and low in the others. ``axi_phase`` goes straight to the
+enable of the AXI clock gate at the clock entry, with no register in between.
+Generate it from a flip-flop on ``clk`` that toggles in step with your
+AXI4-Lite clock, and never from logic that can glitch. It has an input budget
+of 0.60 ns on ``clk`` (see Port budgets).
 
-Your AXI4-Lite master runs on the NIC's 400 MHz clock, which must be divided
-by two from the core clock and in phase with ``axi_clk``. The block's own
-constraints time the AXI4-Lite port to ``axi_clk`` with 1.2 ns input and
-output delays. The Liberty model has no ``axi_clk``, because that clock does
+Your AXI4-Lite master runs at half the core clock, on the NIC's 400 MHz
+control clock with an 800 MHz core clock and on a 500 MHz one with a 1 GHz
+core clock. A 400 MHz clock lasts 2.5 cycles of a 1 GHz core clock, which no
+``axi_phase`` pattern gives, so at 1 GHz make the 500 MHz clock from the core
+clock's source. In both cases it must be divided by two from the core clock
+and in phase with ``axi_clk``.
+
+The block's own constraints time the AXI4-Lite port to ``axi_clk`` with
+1.2 ns input and output delays. The Liberty model has no ``axi_clk``, because that clock does
 not reach the boundary. It times every ``s_axi_*`` pin against ``clk``, with
 setup and hold arcs at the inputs and clock-to-output arcs at the outputs,
 and these arcs include the delay through the AXI clock gate and its tree.
 ``axi_phase`` has setup and hold arcs to ``clk``, since it is the gate's
-enable. At the NIC level, constrain the paths between your 400 MHz registers
-and the ``s_axi_*`` pins as follows:
+enable. At the NIC level, constrain the paths between your AXI4-Lite
+registers and the ``s_axi_*`` pins as follows:
 
-* Define your 400 MHz clock as a clock generated from ``clk`` divided by two,
-  in phase with ``axi_clk``, and propagate ``clk`` into the block.
+* Define your AXI4-Lite clock as a clock generated from ``clk`` divided by
+  two, in phase with ``axi_clk``, and propagate ``clk`` into the block.
 * Give the paths a multicycle path of two core cycles, because the block
   samples and launches them only at every other ``clk`` edge: ``-setup 2
   -end`` and ``-hold 1 -end`` into the block, ``-setup 2 -start`` and ``-hold 1
@@ -273,9 +339,10 @@ and the ``s_axi_*`` pins as follows:
   clock-reconvergence credit.
 
 The model also times ``rst_n`` and ``axi_rst_n`` as inputs clocked by
-``clk``. The block itself bounds them to 1.25 ns, not counting clock delay,
-from an arrival 0.6 ns after its port registers' clock. Meet that budget, and
-do not rely on the model's reset slack. Run records ``r17_views_readback``
+``clk``. The block itself bounds them to one core period (1.25 ns at
+800 MHz, 1.0 ns at 1 GHz), not counting clock delay, from an arrival 0.6 ns
+after its port registers' clock. Meet that budget, and do not rely on the
+model's reset slack. Run records ``r17_views_readback``
 and ``r22_release_1_2`` compare the models with flat timing port group by
 port group, at SS, TT and FF. In the ``shift`` models the resets have no arc (see Resets).
 
@@ -320,7 +387,9 @@ runs from your launching edge to the pin, and for an output from the pin to
 your capturing register, its setup included. Hold was checked with a minimum
 external delay of 0 ns at every port, that is for an outside path of no delay
 from a balanced clock. The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives
-each input and that each output sees 5 fF.
+each input and that each output sees 5 fF. They are the same at 800 MHz and
+at 1 GHz, so at 1 GHz the block keeps less of each cycle inside
+(Tag-matching engine specification, section Budgets).
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +487,8 @@ directly, so your test controller drives them. It must hold both high from
 before ``scan_en`` rises until after it falls. The block's shift constraints
 set case analysis 1 on both ports, so its ``shift`` timing model has no arc
 from them. Set the same case analysis in your own shift mode. In functional
-operation both ports are timed only against the 1.25 ns bound to their
-synchronizers, with no hold check.
+operation both ports are timed only against the bound of one core period to
+their synchronizers, with no hold check.
 
 Memory self-test
 ----------------
@@ -440,9 +509,10 @@ run reads 0x100. Otherwise ``SELF_TEST`` names each failing memory, and
 ``SELF_TEST_FAIL`` gives the first failure with its memory, row, bit and
 March element. Resume traffic when you have read them.
 
-A run takes 5,255 cycles, 6.6 us at 800 MHz, from the edge at which the write
-takes effect to the end of the walk that closes it. Meanwhile the copy accepts no arrival or post and
-gives no result, and during that walk its AXI4-Lite port accepts no request.
+A run takes 5,255 cycles, 6.6 us at 800 MHz and 5.3 us at 1 GHz, from the
+edge at which the write takes effect to the end of the walk that closes it.
+Meanwhile the copy accepts no arrival or post and gives no result, and during
+that walk its AXI4-Lite port accepts no request.
 
 The run leaves every bin empty, as after a core reset. The wildcard list, the
 return hold, ``RETURNED``, the counters, the sequence counter, the seeds and
@@ -919,7 +989,9 @@ What is estimated or unchecked
   is an estimate with a 10% derate.
 * The power of each memory macro is its Liberty figure plus an assumed 4 mW.
   The block's power and IR drop are therefore estimates, and the IR drop holds
-  only for the feed points given above.
+  only for the feed points given above. At 1 GHz a memory draws about a
+  quarter more, which the project's own IR run takes as 5 mW while sign-off
+  keeps 4 mW.
 * Power comes from a simulation without delays, so glitches are not counted.
 * DRC ran only on the windows that sign-off samples, 66 of the die's 330
   (run record ``r22_release_1_2``).
