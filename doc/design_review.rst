@@ -15,13 +15,20 @@ releases 1.2 and 1.3, and release 2.0, a new layout in the same outline and
 pins, holds their fixes (run record ``r25_release_2_0``). Rows 22 to 26 come
 from a review of the memory self-test of release 2.1, and their fixes are
 stated in the specification and the interface, sections Memory self-test.
+Rows 27 to 31 come from a review of the plan for the 1 GHz speed grade
+(release 3.0), and their fixes are stated in the specification, section Speed
+grades, and in the interface and the integration notes, sections Clocks. The
+figures in those rows that name no run are arithmetic from release 2.1's run
+record ``r26_release_2_1``. That review did not check utilization in the
+fixed outline or hold in scan shift with LVT flip-flops.
 
 Each row names what covers it now. Tests are the testbench runs
 (``test=NAME``, given as ``+test=NAME`` on the simulator's command line). For
 rows 1 to 21 they pass on the RTL in the sign-off bench check and again on
 the synthesized and the routed netlists; the runs of rows 22 to 26 did so on
-release 2.1's release build (run record ``r26_release_2_1``). Several tests
-share one bench run, each from its own power-on reset, because sign-off's
+release 2.1's release build (run record ``r26_release_2_1``). Rows 27 to 31
+are covered by runs on release 3.0's layout, and each stays open until its
+run has passed there. Several tests share one bench run, each from its own power-on reset, because sign-off's
 bench takes at most twelve runs; each can also be run alone. The assertions in the RTL
 are checked in every testbench run. Layout figures come from the run records
 named, and their limits are given in the Tag-matching engine specification,
@@ -356,3 +363,77 @@ section Results.
      - Test: ``+test=selftest_faults +fault=data`` (a stuck read data bit
        forced in simulation, ``SELF_TEST_FAIL`` read back)
      - passes; ``SELF_TEST`` 0x120, ``SELF_TEST_FAIL`` 0x80152500 (element 1, memory 5, bit 37, row 0)
+   * - 27
+     - With ``axi_phase`` high in every other cycle, ``axi_clk`` runs at
+       500 MHz at 1 GHz. The edges of a 400 MHz control clock (0, 2.5, 5 and
+       7.5 ns) meet it only every 10 ns, so a request launched at 7.5 ns was
+       captured 0.5 ns later and a ready was sampled at the edge at which it
+       changed. The testbench makes ``axi_phase`` from its own core clock, so
+       it cannot show this.
+     - serious
+     - ``axi_clk`` stays ``clk`` divided by two and synchronous. At 1 GHz the
+       NIC runs its control fabric at 500 MHz from the core clock's source,
+       which is the grade's one change of integration. At 800 MHz nothing
+       changes.
+     - ``func`` timed with ``axi_clk`` at 2.0 ns in sign-off, the interface's
+       clock table with both grades
+     - open until release 3.0's sign-off; on release 2.1's layout the AXI
+       clock and AXI port paths keep +139.4 ps at SS with ``axi_clk`` at
+       2.0 ns (``r27a_1ghz_starting_point``)
+   * - 28
+     - The closure plan counted on moving the memory clock leads. Each lane's
+       lead is the smallest that keeps the macros' 50 ps hold at FF, and hold
+       does not depend on the period, so at 1.0 ns the derivation returns the
+       same 67.0 and 50.0 ps. Lane 0's key memory 1 stands at -131 ps into
+       the memory and -88 ps out of it, so a lead moved either way only
+       trades one side for the other, and an attempt spent there would be one
+       of the three.
+     - serious
+     - The leads stay as derived. Both memory classes close by restructuring,
+       cells placed at the macro pins and Vt.
+     - ``make memory-lead`` at 1.0 ns, with the setup into and out of every
+       memory (run record ``r27a_1ghz_starting_point`` on release 2.1's
+       layout, then ``r27_release_3_0``)
+     - open on release 3.0's layout; on release 2.1's the leads derive to
+       67.0 and 50.0 ps as at 1.25 ns, with setup into the memories from
+       -42.0 to -131.4 ps at SS
+   * - 29
+     - Added leakage is the same at both clocks, while full load is a fifth
+       lower at 800 MHz. With release 2.1's 0.726 mW idle and 9.456 mW full
+       load, 1.0 mW of added leakage gives 13.5% at 1 GHz but 16.5% at
+       800 MHz, over the 15% limit, and sign-off measures power only at the
+       constraints' period. About 10,000 SLVT cells add that much within the
+       25% share.
+     - serious
+     - The leakage budget is set by the 800 MHz case, at most 0.81 mW, and
+       the project's idle-power check runs at 1.0 and 1.25 ns. The Vt step
+       reports the cells moved by class and the leakage added.
+     - the idle-power check at 1.0 and 1.25 ns on every layout that changes
+       the Vt mix (``make checks``), the Vt step's leakage report
+     - open
+   * - 30
+     - Sign-off feeds the grid at the block's M9 pins, which the pin check
+       holds, so straps added on M9 between the bumps would change the
+       abstract and leave the figure as it was. Scaled from release 2.1's
+       1.69%, the drop at 1 GHz is about 1.9% with 4 mW for each memory and
+       2.1% with the 5 mW that a memory draws there.
+     - moderate
+     - Margin comes from M5 to M8 straps, near the memories first, with the
+       signal tracks that they cost. The NIC is given the block's current at
+       both clocks.
+     - the project's IR run at 5 mW for each memory (``make ir-drop``) on
+       every trial layout, beside sign-off's at 4 mW
+     - open
+   * - 31
+     - The fallback released the grade at 1.05 or 1.111 ns as signed off.
+       That relaxed the grade, and its ``axi_clk`` would match no NIC clock.
+     - moderate
+     - After three different, well-founded attempts, each named in its run
+       record, a missed 1.0 ns stays listed with its best slack and cause,
+       the release goes on from the best routed database, and the README
+       says that it is not signed off at 1.0 ns. A shorter closing period is
+       a figure only.
+     - the rule in the specification, section Speed grades, and the README's
+       status
+     - open until release 3.0's run (``r27_release_3_0``) sets the README's
+       status; the rule is stated in the specification
