@@ -16,9 +16,10 @@ EXCLUDED_LIST     := $(FLOW_BUILD)/excluded/list.txt
 EXCLUDED_PATTERNS := $(FLOW_BUILD)/excluded/patterns.txt
 
 # Layout bars the excluded cells, the flop without a scan twin, LVT sequential cells and clock gates, and the
-# clock inverters, which repair once put on a scan chain hop that the chain walks do not take
+# clock inverters, which repair once put on a scan chain hop that the chain walks do not take. Repair keeps off
+# SLVT too, which only the Vt step gives (flow/vt_assign.tcl).
 LAYOUT_DONT_USE = $(shell cat $(EXCLUDED_PATTERNS) 2>/dev/null) DFFHQx4_ASAP7_75t_* *DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L \
-  CKINVDC*
+  CKINVDC* *_ASAP7_75t_SL
 
 PLACED_DEF := $(WORK_HOME)/placed.def
 
@@ -132,9 +133,23 @@ checks:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk $(call check_log,check_floorplan) || status=1; \
 	$(call check_header,scan_shift_check,$(LAYOUT_HOME)/final.v); \
 	$(SCAN_CHECK) $(LAYOUT_HOME)/final.v $(call check_log,scan_shift_check) || status=1; \
+	$(call check_header,vt_report,$(LAYOUT_HOME)/final.def $(REPORTS)/vt_swaps.tsv); \
+	$(VT_REPORT) $(call check_log,vt_report) || status=1; \
 	$(call check_header,idle_power,$(LAYOUT_HOME)/final.v); \
 	$(IDLE_POWER) --netlist $(LAYOUT_HOME)/final.v --spef $(BUILD)/signoff-full/parasitics/SS.spef $(call check_log,idle_power) || status=1; \
 	exit $$status
+
+# Vt mix of the routed layout, the Vt step's moves by endpoint class and the leakage above RVT at SS
+# The budget is the added leakage that keeps idle power within 15% of full load at 800 MHz (specification, Speed
+# grades), the tighter of the two clocks.
+LEAKAGE_BUDGET_MW := 0.81
+VT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach family,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+VT_REPORT = python3 scripts/vt_report.py --def $(LAYOUT_HOME)/final.def --swaps $(REPORTS)/vt_swaps.tsv \
+  $(addprefix --lib ,$(VT_LIBS)) --budget-mw $(LEAKAGE_BUDGET_MW)
+.PHONY: vt-report
+vt-report:
+	$(VT_REPORT)
 
 # Setup of the arrival and post ready registers at SS, worst and from the self-test's start, on sign-off's run
 .PHONY: ready-timing

@@ -230,6 +230,12 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(POST_CTS_SDC)
 
+# Move the logic of paths under the margin to LVT ahead of repair, which then sizes and buffers what remains
+# Repair keeps off SLVT, which the step after global routing gives only to the paths that LVT leaves short.
+source $::env(FLOW_DIR_TME)vt_assign.tcl
+file delete $::env(REPORTS_DIR)/vt_swaps.tsv
+vt_assign lvt $::env(VT_LVT_MARGIN) cts $::env(REPORTS_DIR)/vt_swaps.tsv
+
 # Repair setup, and hold to the uncertainty only, then legalize
 # Placement estimates read hold 6 to 14 ps worse than sign-off on average where hold buffers go, so the hold
 # margin is kept for the repair after global routing, whose estimates correlate (run record r19_hold_buffers).

@@ -68,9 +68,15 @@ export SETUP_SLACK_MARGIN = 0
 # estimates with sign-off (run record r19_hold_buffers). The repair after the tree aims at the uncertainty alone.
 export HOLD_SLACK_MARGIN  = 15
 
+# Threshold voltages: logic is RVT from synthesis, repair may take LVT, and the Vt step moves the logic of paths
+# under its margin to LVT after the tree and after global routing, then to SLVT where LVT leaves a path failing.
+# The LVT margin covers the estimate's spread between the tree, global routing and extraction; SLVT aims at zero.
+export VT_LVT_MARGIN  = 10
+export VT_SLVT_MARGIN = 0
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR_TME)tool_hooks.tcl
-export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR_TME)route_report.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR_TME)vt_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
@@ -86,6 +92,8 @@ export ECO_HOLD_GUARD        = 8.0
 export ECO_HOLD_PREFIX       = eco_hold
 # Routing can leave an end a fraction of a picosecond under the target; a second round takes it, a third is spare
 export ECO_HOLD_ROUNDS       = 3
+# Setup margin of the Vt step on the routed layout, ahead of hold repair
+export ECO_VT_MARGIN         = 3
 export ECO_FILL_CELLS        = $(FILL_CELLS)
 
 # Final report: M8 and M9 get the extraction rules' resistance

@@ -13,6 +13,11 @@ puts $report [format "target: hold slack of %.1f ps at the fast corner, %.1f ps 
 
 # Time the routed layout on extracted wires
 eco_extract $spef
+
+# Give LVT, then SLVT, to the logic of paths that miss setup on extracted wires, ahead of hold repair
+source $::env(FLOW_DIR_TME)vt_assign.tcl
+vt_assign lvt $::env(ECO_VT_MARGIN) eco $::env(REPORTS_DIR)/vt_swaps.tsv
+vt_assign slvt $::env(ECO_VT_MARGIN) eco $::env(REPORTS_DIR)/vt_swaps.tsv
 set setup_before [worst_slack -max -scene slow]
 puts $report [format "before: worst hold %.2f ps at the fast corner, worst setup %.2f ps at the slow corner" \
   [worst_slack -min -scene fast] $setup_before]
