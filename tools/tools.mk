@@ -45,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(WORK_HOME) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 CTS_TOOL_ARGS="-max_skew 30 -no_inverters" \
   TME_NETLIST=$(WORK_HOME)/synth.v TME_SDC=$(abspath $(FLOW_SDC)) TOOL_HOOKS=$(abspath tools/repair_hooks.tcl) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" VT_EXCLUDED_CELLS=$(EXCLUDED_PATTERNS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 STAGES = \
@@ -63,14 +63,14 @@ STAGES = \
   --stage 3_5_place_dp=flow/place_report.tcl \
   --stage 3_place= \
   --stage 3_place.sdc:3_place.sdc= \
-  --stage 4_1_cts=flow/clock_entry.tcl,flow/clock_repair.tcl,flow/scan_order.tcl \
+  --stage 4_1_cts=flow/clock_entry.tcl,flow/clock_repair.tcl,flow/scan_order.tcl,flow/vt_assign.tcl \
   --stage 4_cts= \
-  --stage 5_1_grt:5_1_grt.odb=flow/route_report.tcl \
+  --stage 5_1_grt:5_1_grt.odb=flow/route_report.tcl,flow/vt_route.tcl,flow/vt_assign.tcl \
   --stage 5_2_route= \
   --stage 5_3_fillcell= \
   --stage 5_route= \
   --stage 5_route.sdc:5_route.sdc= \
-  --stage 6_1_fill=flow/eco_hold.tcl,flow/eco_route.tcl \
+  --stage 6_1_fill=flow/eco_hold.tcl,flow/eco_route.tcl,flow/vt_assign.tcl \
   --stage 6_1_fill.sdc:6_1_fill.sdc= \
   --stage 6_final.sdc:6_final.sdc= \
   --stage 6_report:6_final.odb=flow/final_rc.tcl \
