@@ -446,3 +446,30 @@ hold-correlation:
 	  --signoff func=$(HOLD_DIR)/func.txt --signoff shift=$(HOLD_DIR)/shift.txt \
 	  $(foreach mode,func shift,$(if $(wildcard $(HOLD_SIGNOFF_DIR)/timing/$(mode)/FF/sta.tsv), \
 	    --reference $(mode)=$(HOLD_SIGNOFF_DIR)/timing/$(mode)/FF/sta.tsv)) | tee $(HOLD_DIR)/correlation.txt
+
+# Write-mask faults of the meta memories, each forced alone in a self-test run of the routed netlist with the
+# memories filled with 0 and then with 1. Three runs go side by side, each on one simulator thread; --build-threads 0
+# keeps each near one core, where 1 took 270%.
+MASK_NETLIST ?= $(LAYOUT_HOME)/final.v
+MASK_DIR := $(BUILD)/mask_faults
+MASK_SIMULATOR := poppy sim --threads 1 --build-threads 0
+.PHONY: mask-faults
+mask-faults:
+	mkdir -p $(MASK_DIR)
+	SIMULATOR="$(MASK_SIMULATOR)" python3 scripts/mask_faults.py --netlist $(MASK_NETLIST) --out $(MASK_DIR) \
+	  --jobs 3 2>&1 | tee $(MASK_DIR)/mask_faults.log
+
+# The same runs with each meta memory's read enable stuck at 1, which the self-test cannot see, so the check must fail
+MASK_UNOBSERVED_DIR := $(BUILD)/mask_faults_unobserved
+.PHONY: mask-faults-unobserved
+mask-faults-unobserved:
+	mkdir -p $(MASK_UNOBSERVED_DIR)
+	status=0; SIMULATOR="$(MASK_SIMULATOR)" python3 scripts/mask_faults.py --netlist $(MASK_NETLIST) \
+	  --out $(MASK_UNOBSERVED_DIR) --pin ren_in --stuck 1 --expect 2 --jobs 3 \
+	  > $(MASK_UNOBSERVED_DIR)/mask_faults.log 2>&1 || status=$$?; \
+	tail -n 1 $(MASK_UNOBSERVED_DIR)/summary.txt; \
+	if test $$status = 1 && grep -qx "mask_faults: 0 of 2 detected, FAIL" $(MASK_UNOBSERVED_DIR)/summary.txt; then \
+	  echo "mask-faults-unobserved: PASS, the check fails as it must"; \
+	else \
+	  echo "mask-faults-unobserved: FAIL, the check gave exit $$status"; exit 1; \
+	fi
