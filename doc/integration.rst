@@ -762,8 +762,13 @@ than 0.2% of the faults each (ports accessible):
 The memory pins themselves leave 178 faults (0.05%): the meta memories' 128
 write-mask bits stuck at 0, whose bit is never written and so stays unknown
 in the three-valued simulation, and the memories' enables and clocks. The
-self-test reads every bit expecting 0 and expecting 1, so by reasoning it
-detects a never-written bit, but the grader does not credit it.
+self-test reads every bit expecting 0 and expecting 1, so it detects a
+never-written bit whatever the bit powers up with, but the grader does not
+credit it. ``make mask-faults`` checks these 128 faults in the simulator, with
+each pin held at 0 in its own run and the meta memories filled with 0 and then
+with 1 (the memory model itself powers up unknown). A fault counts as
+detected only when ``SELF_TEST`` and ``SELF_TEST_FAIL`` name its memory alone
+and its bit in both fills.
 
 With the ports held, every data, handshake and AXI4-Lite port is lost as well
 (7,245 faults are AU with the cause ``held``), and the held inputs are the

@@ -85,10 +85,13 @@ Open points, none of which fails a limit:
   reaches the self-test are covered by neither half (`tools/README.rst`).
 - The grader credits none of the meta memories' 128 write-mask faults stuck
   at 0. Such a bit is never written, so its three-valued simulation holds it
-  unknown and a read of it is only a possible detection. By reasoning the
-  self-test detects each of them, because every bit is read once expecting 0
-  and once expecting 1, but no run shows it. With the enables and clocks of
-  the memories, 178 memory-pin faults stay undetected (0.05%).
+  unknown and a read of it is only a possible detection. `make mask-faults`
+  shows them in the simulator instead: each pin is held at 0 in a gate-level
+  self-test run of its own, once with the meta memories filled with 0 and
+  once with 1. On release 2.1's routed netlist the self-test failed in the
+  right memory and first at the pin's bit in all 128, in both fills. The
+  coverage figures still leave them out, and with the enables and clocks of
+  the memories 178 memory-pin faults stay undetected there (0.05%).
 - The DB class rests on the project's own sequential fault simulator. Its
   good machine agreed with the simulator at every strobe of the self-test
   run on the routed netlist, and 24 drawn faults agreed with it in detection
@@ -229,6 +232,8 @@ placed layout. Other targets:
 | `make ready-timing` | the setup of the arrival and post ready registers at SS on sign-off's parasitics, worst and from the self-test's start |
 | `make stuck-at` | stuck-at grading of the routed netlist with the ports accessible and held, the self-test run checked against the simulator and fault-simulated for the DB class, losses, patterns, STIL and chain map, and the STIL read back, under `build/stuck_at` (about two hours and 17 minutes on eight threads beside sign-off in the release run; not in CI) |
 | `make scan-capture` | load, capture and unload of the first stuck-at patterns on the routed netlist, and the three inputs that must fail |
+| `make mask-faults` | each write-mask pin of the two meta memories held at 0 in a gate-level self-test run of its own on the routed netlist (`MASK_NETLIST`, by default `build/tme/full/final.v`), with the meta memories filled with 0 and then with 1, and the self-test's result read over AXI4-Lite, in `build/mask_faults/summary.txt` (about 10 minutes on three simulator threads; not in CI) |
+| `make mask-faults-unobserved` | the same runs with each meta memory's read enable stuck at 1, which the self-test does not see, and passes only when the check fails |
 | `python3 scripts/fault_losses.py build/stuck_at/faults_ports.tsv --netlist build/tme/full/final.v` | the faults not detected, by cause, place and unit |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
 | `make checks` | the project's own checks alone, on the parasitics of a sign-off run in `build/signoff-full` |
