@@ -232,7 +232,7 @@ placed layout. Other targets:
 | `make ready-timing` | the setup of the arrival and post ready registers at SS on sign-off's parasitics, worst and from the self-test's start |
 | `make stuck-at` | stuck-at grading of the routed netlist with the ports accessible and held, the self-test run checked against the simulator and fault-simulated for the DB class, losses, patterns, STIL and chain map, and the STIL read back, under `build/stuck_at` (about two hours and 17 minutes on eight threads beside sign-off in the release run; not in CI) |
 | `make scan-capture` | load, capture and unload of the first stuck-at patterns on the routed netlist, and the three inputs that must fail |
-| `make mask-faults` | each write-mask pin of the two meta memories held at 0 in a gate-level self-test run of its own on the routed netlist (`MASK_NETLIST`, by default `build/tme/full/final.v`), with the meta memories filled with 0 and then with 1, and the self-test's result read over AXI4-Lite, in `build/mask_faults/summary.txt` (about 10 minutes on three simulator threads; not in CI) |
+| `make mask-faults` | each write-mask pin of the two meta memories held at 0 in a gate-level self-test run of its own on the routed netlist (`MASK_NETLIST`, by default `build/tme/full/final.v`), with the meta memories filled with 0 and then with 1, and the self-test's result read over AXI4-Lite, in `build/mask_faults/summary.txt` (10 to 12 minutes on three simulator threads; not in CI) |
 | `make mask-faults-unobserved` | the same runs with each meta memory's read enable stuck at 1, which the self-test does not see, and passes only when the check fails |
 | `python3 scripts/fault_losses.py build/stuck_at/faults_ports.tsv --netlist build/tme/full/final.v` | the faults not detected, by cause, place and unit |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
