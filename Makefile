@@ -171,6 +171,14 @@ period-timing:
 	done; wait
 	python3 scripts/period_classes.py $(PERIOD_DIR)/SS.txt $(PERIOD_DIR)/TT.txt $(PERIOD_DIR)/FF.txt | tee $(PERIOD_DIR)/classes.txt
 
+# Reset inputs against their bound at SS, timed from the port's own arrival, on a sign-off run's parasitics
+# The budget is the reset ports' outside delay in constraints/resets.sdc.
+RESET_BUDGET_PS ?= 600
+.PHONY: reset-bound
+reset-bound:
+	PERIOD_RUN=$(PERIOD_SIGNOFF)/timing/func/SS PERIOD_PS=$(PERIOD_PS) PERIOD_ROOT=$(CURDIR) RESET_BUDGET_PS=$(RESET_BUDGET_PS) \
+	  openroad -no_splash -no_init -exit -threads 4 scripts/reset_bound.tcl
+
 # Pictures of the floorplan with the cell density, and of the placed and the routed layout
 picture:
 	mkdir -p doc/images
