@@ -89,6 +89,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR_TME)eco_hold.tcl
 export ECO_HOLD_TARGET       = 6.0
 export ECO_HOLD_GUARD        = 8.0
+# Paths from input ports take 3 ps more: on release 3.0's first layout the stage overstated sign-off's hold slack at
+# the post data inputs by up to 8.9 ps, where only the capturing clock's extraction differs
+export ECO_HOLD_PORT_GUARD   = 3.0
 export ECO_HOLD_PREFIX       = eco_hold
 # Routing can leave an end a fraction of a picosecond under the target; a second round takes it, a third is spare
 export ECO_HOLD_ROUNDS       = 3
