@@ -133,6 +133,8 @@ checks:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/config.mk $(call check_log,check_floorplan) || status=1; \
 	$(call check_header,scan_shift_check,$(LAYOUT_HOME)/final.v); \
 	$(SCAN_CHECK) $(LAYOUT_HOME)/final.v $(call check_log,scan_shift_check) || status=1; \
+	$(call check_header,period_check,$(LAYOUT_HOME)/final.def); \
+	$(MAKE) --no-print-directory period-check $(call check_log,period_check) || status=1; \
 	$(call check_header,vt_report,$(LAYOUT_HOME)/final.def $(REPORTS)/vt_swaps.tsv); \
 	$(VT_REPORT) $(call check_log,vt_report) || status=1; \
 	$(call check_header,idle_power,$(LAYOUT_HOME)/final.v); \
@@ -178,6 +180,19 @@ RESET_BUDGET_PS ?= 600
 reset-bound:
 	PERIOD_RUN=$(PERIOD_SIGNOFF)/timing/func/SS PERIOD_PS=$(PERIOD_PS) PERIOD_ROOT=$(CURDIR) RESET_BUDGET_PS=$(RESET_BUDGET_PS) \
 	  openroad -no_splash -no_init -exit -threads 4 scripts/reset_bound.tcl
+
+# Every endpoint met in func at 1.0 ns and at 1.25 ns on sign-off's parasitics, and the resets from their ports
+# At 1.0 ns the reset inputs are left to make reset-bound, since sign-off's bound for them counts the clock latency
+# on the launch side alone (signoff/pending).
+PERIOD_EXEMPT := reset inputs to the synchronizers
+.PHONY: period-check
+period-check:
+	$(MAKE) --no-print-directory period-timing PERIOD_PS=1000 PERIOD_DIR=$(BUILD)/period-1000
+	python3 scripts/period_classes.py $(foreach corner,SS TT FF,$(BUILD)/period-1000/$(corner).txt) --judge \
+	  --exempt "$(PERIOD_EXEMPT)"
+	$(MAKE) --no-print-directory period-timing PERIOD_PS=1250 PERIOD_DIR=$(BUILD)/period-1250
+	python3 scripts/period_classes.py $(foreach corner,SS TT FF,$(BUILD)/period-1250/$(corner).txt) --judge
+	$(MAKE) --no-print-directory reset-bound
 
 # Pictures of the floorplan with the cell density, and of the placed and the routed layout
 picture:

@@ -69,7 +69,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--near", type=float, default=25.0, help="bound of the near endpoints, ps")
+    parser.add_argument("--judge", action="store_true", help="fail where an endpoint outside the exempt classes fails")
+    parser.add_argument("--exempt", action="append", default=[], help="a class that --judge leaves to its own check")
     arguments = parser.parse_args()
+    names = [name for name, _ in CLASSES]
+    for name in arguments.exempt:
+        if name not in names:
+            sys.exit(f"period_classes: FAIL no class named {name!r}")
+    failed = 0
 
     for path in arguments.reports:
         corner, totals, endpoints = read(path)
@@ -85,6 +92,8 @@ def main():
                 if slack < 0:
                     row["failing"] += 1
                     row["tns"] += slack
+                    if classify(fields) not in arguments.exempt:
+                        failed += 1
                 elif slack < arguments.near:
                     row["near"] += 1
                 if row["worst"] is None or slack < row["worst"]:
@@ -103,8 +112,14 @@ def main():
                     row = rows[name]
                     print(f"    {name:44s} worst {row['worst']:8.1f}  failing {row['failing']:5d}  "
                           f"TNS {row['tns']:10.1f}  near {row['near']:5d}  {row['example']}")
+    if arguments.judge:
+        exempt = f" outside {', '.join(arguments.exempt)}" if arguments.exempt else ""
+        print(f"period_classes: {failed} failing endpoints{exempt}")
+        print("period_classes: " + ("PASS" if failed == 0 else "FAIL"))
+        return 1 if failed else 0
     print("period_classes: DONE")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -44,12 +44,17 @@ if {$kind eq "model" && $mode eq "func"} {
   lassign $::env(READBACK_ARRIVALS) core_early core_late axi_early axi_late
 
   # Core clock at the block's pin, propagated so that the model's own clock tree counts
-  create_clock -name clk -period 1250 [get_ports clk]
+  # The period is the constraints' own, 1000 ps unless a script sets ::clk_period for the 800 MHz case.
+  if {![info exists ::clk_period]} {
+    set ::clk_period 1000
+  }
+  set half [expr {$::clk_period / 2}]
+  create_clock -name clk -period $::clk_period [get_ports clk]
   set_propagated_clock [get_clocks clk]
 
-  # The NIC's core clock and its 400 MHz clock, in phase with axi_clk inside the block
-  port_clocks nic_core 1250 {0 625} $core_early $core_late
-  port_clocks nic_axi 2500 {0 625} $axi_early $axi_late
+  # The NIC's core clock and its control clock at half that rate, in phase with axi_clk inside the block
+  port_clocks nic_core $::clk_period [list 0 $half] $core_early $core_late
+  port_clocks nic_axi [expr {2 * $::clk_period}] [list 0 $half] $axi_early $axi_late
   set_clock_uncertainty -setup 40 [all_clocks]
   set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -48,3 +48,30 @@ def test_bound_that_hides_failing_ends_fails(tmp_path):
     result = run(tmp_path, GOOD.replace("TNS -30.0 ps", "TNS -90.0 ps"))
     assert result.returncode != 0
     assert "leaves failing endpoints out" in result.stdout + result.stderr
+
+
+def test_judge_passes_with_the_failing_class_exempt(tmp_path):
+    report = tmp_path / "SS.txt"
+    report.write_text(GOOD.replace("\t-20.0\tu_op_queue", "\t20.0\tu_op_queue").replace("TNS -30.0", "TNS -10.0"))
+    result = subprocess.run([sys.executable, str(SCRIPT), str(report), "--judge", "--exempt",
+                             "wildcard two-hit pick"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "0 failing endpoints outside wildcard two-hit pick" in result.stdout
+
+
+def test_judge_fails_on_another_class(tmp_path):
+    report = tmp_path / "SS.txt"
+    report.write_text(GOOD)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(report), "--judge", "--exempt",
+                             "wildcard two-hit pick"], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "period_classes: FAIL" in result.stdout
+
+
+def test_unknown_exempt_class_fails(tmp_path):
+    report = tmp_path / "SS.txt"
+    report.write_text(GOOD)
+    result = subprocess.run([sys.executable, str(SCRIPT), str(report), "--judge", "--exempt", "resets"],
+                            capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "no class named" in result.stdout + result.stderr
