@@ -1420,9 +1420,10 @@ last, LVT before SLVT (see Threshold voltages and leakage).
    * - wildcard two-hit pick
      - A pick of log depth, then LVT and SLVT.
    * - reset inputs to the synchronizers
-     - The first synchronizer stages placed at the reset pins. The outside
-       budget stays 600 ps, so the path from each pin to its first stage has
-       about 400 ps at 1.0 ns.
+     - None in the block. The outside budget of 600 ps counts from the mean
+       clock arrival (about 420 ps at SS), while the bound counts from the
+       clock's source, so the reset reaches the port after the 1.0 ns bound
+       (see Reset bound).
    * - AXI request registers to the core
      - Placement, then LVT and SLVT. These paths launch on ``axi_clk`` and
        capture on ``clk`` one core period later, so they lose the whole
@@ -1442,6 +1443,34 @@ last, LVT before SLVT (see Threshold voltages and leakage).
        inputs keep 360 ps inside the block.
    * - match and commit, lane registers, ingress buffers, other registers
      - Placement, then LVT and SLVT.
+
+Release 3.0 closes every class but the reset inputs without an RTL change.
+Synthesis at high effort, timing repair, which may take LVT, and the Vt step
+(see Threshold voltages and leakage) leave the worst functional endpoint at
++22.5 ps at SS (a post data input register), with 3 endpoints within 25 ps,
+and the memory classes at +83.9 ps and more (run record
+``r27_release_3_0``). Restructurings of the wildcard pick, the checkers'
+encoders, the dispatch cone, the sequence window and the result queue were
+written and proved equivalent to release 2.1's RTL, but are not taken: the
+layout closes without them, and with the testbench held at release 2.1's, a
+mutant that survived in a restructured unit could not be answered by a
+better test.
+
+Reset bound
+~~~~~~~~~~~
+
+Sign-off bounds an asynchronous input with ``set_max_delay
+-ignore_clock_latency`` and counts the reset ports' 600 ps budget from the
+mean clock arrival at the registers. The bound leaves out the capturing
+clock's latency, but the mean arrival stays in the reset's input delay, so the
+reset reaches the port at about 1020 ps at SS and fails a 1.0 ns bound before
+it enters the block, whatever the block holds. The path inside the block,
+from the port through the input buffer and the scan-mode bypass to the first
+stage, takes under 80 ps. ``make reset-bound`` times both resets from their
+ports' own arrival, with the latency left out at both ends, and must find
+them within the bound less the 600 ps budget. Sign-off's slack item for setup
+in ``func`` at SS stands in ``signoff/pending`` with this reason, and ``make
+period-check`` must find every other endpoint met.
 
 Memory clock leads
 ~~~~~~~~~~~~~~~~~~
@@ -1549,9 +1578,18 @@ The SLVT cells of run record ``r11_idle_power`` leaked about 0.1 uW each
 That is fewer than the 25% share, about 11,400 of release 2.1's 45,502
 instances, and the leakage bar binds first.
 
-Vt assignment is a scripted step. It reports the cells that it moved, by
-class, and the leakage that they add. The project's idle-power check runs at
-1.0 and 1.25 ns on every layout that changes the Vt mix (``make checks``).
+Vt assignment is a scripted step (``flow/vt_assign.tcl``). After the clock
+tree it gives LVT to the logic of every path within 10 ps of failing at SS,
+ahead of timing repair. Repair keeps off SLVT and may itself take LVT when it
+sizes a cell. After global routing the step gives LVT again to paths within
+10 ps, then SLVT only to the logic of paths that still fail, and the hold ECO
+stage repeats both on extracted wires with a 3 ps margin. Flip-flops, clock
+gates, clock buffers, macros and spare cells are never moved, and the layout
+still bars LVT flip-flops. ``make vt-report`` gives the Vt mix of the routed
+layout, the step's moves by endpoint class and the leakage above the same
+cells in RVT (Liberty state means at SS) against the 0.81 mW budget. The
+project's idle-power check runs at 1.0 and 1.25 ns on every layout that
+changes the Vt mix (``make checks``).
 
 Hold
 ~~~~
