@@ -28,8 +28,9 @@ $(WORK_HOME)/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	touch $@
 
 # Reference of the RTL for equivalence, without the scan outputs that the layout drives or the outputs $(3)
+# ($(3) = none keeps every port)
 define write_reference
-$(GATESYN) ref --top tme $(addprefix --remove-port ,$(or $(3),scan_out)) \
+$(GATESYN) ref --top tme $(addprefix --remove-port ,$(filter-out none,$(or $(3),scan_out))) \
 	  --lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	  --lib $(LIB_DIR)/fakeram_256x128.lib --lib $(LIB_DIR)/fakeregfile_128x64.lib \
 	  -o $(1) --findings $(1).found $(2)
@@ -182,12 +183,13 @@ equiv-release-1-3-reference:
 
 # Proof in folder $(1) of netlist $(2) with the hints $(3), leaving the exit status and seconds in $(1)/outcome
 # The job is the flow's own with the constants $(4), four threads and a wall budget of its own. The reference
-# comes from folder $(5), release 1.3's by default, and drop_ports.py copies the netlist with options $(6).
+# comes from folder $(5), release 1.3's by default, and drop_ports.py copies the netlist with options $(6), or
+# cp copies it whole where $(6) is none.
 # timeout stops a checker that overruns that budget, and its status 124 then counts as no answer.
 define release_proof
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(or $(5),$(RELEASE_EQUIV_DIR)/reference)/ref.v $(or $(5),$(RELEASE_EQUIV_DIR)/reference)/ref.v.boxes $(1)/in/
-	python3 scripts/drop_ports.py $(or $(6),--port scan_out) $(2) $(1)/in/net.v
+	$(if $(filter none,$(6)),cp $(2) $(1)/in/net.v,python3 scripts/drop_ports.py $(or $(6),--port scan_out) $(2) $(1)/in/net.v)
 	cp -r $(3) $(1)/in/hints
 	sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(CHECK_LIBS)))|" \
 	  -e "s|^constants: .*|constants: $(4)|" \
@@ -314,6 +316,71 @@ equiv-release-2-0-broken: $(EXCLUDED_PATTERNS) equiv-release-2-0-reference
 	  echo "equiv-release-2-0-broken: PASS, the meta address copy is $$proof_words (after $$proof_seconds s), and with the start tied high the self-test's flip-flops $$words (after $$seconds s)"; \
 	else \
 	  echo "equiv-release-2-0-broken: FAIL, the meta address copy gave $$proof_words (exit $$proof_status), the start tied high gave $$words (exit $$status)"; exit 1; \
+	fi
+
+# Equivalence with release 2.1: the synthesized netlist of the present RTL, as make synth writes it, against the RTL
+# of the release's commit, with every port compared, no input held and no register held. An RTL change of the 1 GHz
+# grade may only restructure logic inside a stage and keeps every register and its next state, so one proof covers
+# the whole design.
+RELEASE_2_1_COMMIT    := 8d6e0757517db5589bce8d51276a0cfb2fc026c3
+RELEASE_2_1_DIR       := $(BUILD)/equiv-release-2-1
+RELEASE_2_1_CONSTANTS := {}
+
+.PHONY: equiv-release-2-1-reference
+equiv-release-2-1-reference:
+	rm -rf $(RELEASE_2_1_DIR)/release $(RELEASE_2_1_DIR)/reference
+	mkdir -p $(RELEASE_2_1_DIR)/release $(RELEASE_2_1_DIR)/reference
+	git archive $(RELEASE_2_1_COMMIT) rtl | tar -x -C $(RELEASE_2_1_DIR)/release
+	$(call write_reference,$(RELEASE_2_1_DIR)/reference/ref.v,$$(ls $(RELEASE_2_1_DIR)/release/rtl/*.sv),none)
+
+# Proof in folder $(1) of netlist $(2) with the hints $(3) against release 2.1
+define release_2_1_proof
+	$(call release_proof,$(1),$(2),$(3),$(RELEASE_2_1_CONSTANTS),$(RELEASE_2_1_DIR)/reference,none)
+	grep -qx "constants: {}" $(1)/job.yaml
+	cmp -s $(2) $(1)/in/net.v
+endef
+
+.PHONY: equiv-release-2-1
+equiv-release-2-1: $(EXCLUDED_PATTERNS) $(WORK_HOME)/synth.v equiv-release-2-1-reference
+	$(call release_2_1_proof,$(RELEASE_2_1_DIR)/proof,$(WORK_HOME)/synth.v,$(SYNTH_DIR)/hints)
+	$(call proof_outcome,$(RELEASE_2_1_DIR)/proof); \
+	if test $$status = 0; then \
+	  echo "equiv-release-2-1: PASS, $$words with every port and no constant in $$seconds s"; \
+	else \
+	  echo "equiv-release-2-1: FAIL, $$words (exit $$status after $$seconds s)"; exit 1; \
+	fi
+
+# Copy of the present RTL in folder $(1), with the sed command $(3) run on file $(2), which must then hold the text
+# $(4) exactly once
+define broken_copy
+	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/synth
+	cp $(RTL_FILES) $(1)/rtl/
+	sed -i '$(3)' $(1)/rtl/$(2)
+	test "$$(grep -c -F '$(4)' $(1)/rtl/$(2))" = 1
+endef
+
+# The same proof must fail on two bad copies: one whose wildcard pick inverts bit 0 of the second hit's handle, and
+# one with another revision in the ID register. A copy broken deep in the self-test, such as a checker that never
+# names bit 127, got no answer in the budget, since only thousands of cycles of the self-test reach it. The proof
+# fails on a copy that it finds different (exit 1) or cannot decide within the budget (exit 2), and either shows
+# that it does not pass a broken design; a crash or a timeout past the budget fails this check.
+BROKEN_PICK_2_1_DIR    := $(RELEASE_2_1_DIR)/broken-pick
+BROKEN_ID_2_1_DIR     := $(RELEASE_2_1_DIR)/broken-id
+.PHONY: equiv-release-2-1-broken
+equiv-release-2-1-broken: $(EXCLUDED_PATTERNS) equiv-release-2-1-reference
+	$(call broken_copy,$(BROKEN_PICK_2_1_DIR),wildcard_list.sv,s/second_handle <= pick_second_handle;/second_handle <= pick_second_handle ^ 16'"'"'d1;/,second_handle <= pick_second_handle ^ 16)
+	$(call self_test_synth,$(BROKEN_PICK_2_1_DIR))
+	$(call release_2_1_proof,$(BROKEN_PICK_2_1_DIR)/proof,$(BROKEN_PICK_2_1_DIR)/synth/tme.v,$(BROKEN_PICK_2_1_DIR)/synth/hints)
+	$(call broken_copy,$(BROKEN_ID_2_1_DIR),control_registers.sv,s/ID_REVISION = 16'"'"'h0003;/ID_REVISION = 16'"'"'h0004;/,ID_REVISION = 16'"'"'h0004;)
+	$(call self_test_synth,$(BROKEN_ID_2_1_DIR))
+	$(call release_2_1_proof,$(BROKEN_ID_2_1_DIR)/proof,$(BROKEN_ID_2_1_DIR)/synth/tme.v,$(BROKEN_ID_2_1_DIR)/synth/hints)
+	$(call proof_outcome,$(BROKEN_PICK_2_1_DIR)/proof); \
+	pick_status=$$status; pick_seconds=$$seconds; pick_words=$$words; \
+	$(call proof_outcome,$(BROKEN_ID_2_1_DIR)/proof); \
+	if test $$pick_status -ge 1 && test $$pick_status -le 2 && test $$status -ge 1 && test $$status -le 2; then \
+	  echo "equiv-release-2-1-broken: PASS, the pick copy is $$pick_words (after $$pick_seconds s) and the ID copy $$words (after $$seconds s)"; \
+	else \
+	  echo "equiv-release-2-1-broken: FAIL, the pick copy gave $$pick_words (exit $$pick_status), the ID copy $$words (exit $$status)"; exit 1; \
 	fi
 
 # Four-state reset check of the RTL and a netlist, on four simulator threads
