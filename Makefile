@@ -183,7 +183,7 @@ reset-bound:
 
 # Every endpoint met in func at 1.0 ns and at 1.25 ns on sign-off's parasitics, and the resets from their ports
 # At 1.0 ns the reset inputs are left to make reset-bound, since sign-off's bound for them counts the clock latency
-# on the launch side alone (signoff/pending).
+# on the launch side alone (tb/pending).
 PERIOD_EXEMPT := reset inputs to the synchronizers
 .PHONY: period-check
 period-check:

@@ -1469,7 +1469,7 @@ from the port through the input buffer and the scan-mode bypass to the first
 stage, takes under 80 ps. ``make reset-bound`` times both resets from their
 ports' own arrival, with the latency left out at both ends, and must find
 them within the bound less the 600 ps budget. Sign-off's slack item for setup
-in ``func`` at SS stands in ``signoff/pending`` with this reason, and ``make
+in ``func`` at SS stands in ``tb/pending`` with this reason, and ``make
 period-check`` must find every other endpoint met.
 
 Memory clock leads
