@@ -115,6 +115,9 @@ signoff: final
 # The outline was sized for 54% at RTL freeze. The cells added since then are stated apart and left out of the
 # figure that is judged, so the target stays at 54 while the fixed outline fills.
 UTILIZATION_TARGET := 54
+
+# Idle power is judged at both speed grades, because leakage stays while full load falls at 800 MHz
+CHECK_POWER_PERIODS_PS := 1000 1250
 .PHONY: checks
 checks:
 	rm -rf $(CHECKS_DIR) && mkdir -p $(CHECKS_DIR)
@@ -138,7 +141,8 @@ checks:
 	$(call check_header,vt_report,$(LAYOUT_HOME)/final.def $(REPORTS)/vt_swaps.tsv); \
 	$(VT_REPORT) $(call check_log,vt_report) || status=1; \
 	$(call check_header,idle_power,$(LAYOUT_HOME)/final.v); \
-	$(IDLE_POWER) --netlist $(LAYOUT_HOME)/final.v --spef $(BUILD)/signoff-full/parasitics/SS.spef $(call check_log,idle_power) || status=1; \
+	$(IDLE_POWER) --netlist $(LAYOUT_HOME)/final.v --spef $(BUILD)/signoff-full/parasitics/SS.spef \
+	  $(addprefix --period-ps ,$(CHECK_POWER_PERIODS_PS)) $(call check_log,idle_power) || status=1; \
 	exit $$status
 
 # Vt mix of the routed layout, the Vt step's moves by endpoint class and the leakage above RVT at SS

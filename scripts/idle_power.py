@@ -18,6 +18,7 @@ SCOPE = ("tme_tb", "dut")
 SATURATION_LEAD_CYCLES = 300
 SATURATED_CYCLES = 4000
 TIMEOUT_S = 1800
+DEFAULT_PERIOD_PS = 1000.0
 
 LIBRARY_FILES = [
     f"asap7sc7p5t_{group}_{vt}_SS_nldm_{date}.lib.gz"
@@ -247,14 +248,37 @@ def window_activity(vcd, windows):
 
 
 # Write one line a net: name, kind, transitions a picosecond (the Liberty time unit), duty
-def write_activity(path, counts, bit_names, inputs, picoseconds):
+def write_activity(path, counts, bit_names, inputs, picoseconds, scale=1.0):
     toggles, high, duration = counts
     with open(path, "w") as handle:
         for key, name in sorted(bit_names.items(), key=lambda item: item[1]):
             kind = "port" if name.split("[")[0] in inputs else "net"
-            handle.write(f"{{{name}}} {kind} {toggles.get(key, 0) / (duration * picoseconds):.6g} "
+            handle.write(f"{{{name}}} {kind} {scale * toggles.get(key, 0) / (duration * picoseconds):.6g} "
                          f"{high.get(key, 0) / duration:.6g}\n")
     return len(bit_names)
+
+
+# Read a core clock period in ps from the command line
+# A period outside 100 ps to 100 ns is taken for a unit mistake, such as 1.25 meant in ns.
+def period_ps(text):
+    try:
+        value = float(text)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text!r} is not a period in ps")
+    if not 100 <= value <= 100000:
+        raise argparse.ArgumentTypeError(f"{text} ps is outside 100 ps to 100 ns")
+    return value
+
+
+# Check that the timer clocked clk at the period asked for
+def timed_period(log, period):
+    match = re.search(r"^idle_power: clk period ([-+.\deE]+) ps", log, re.M)
+    if match is None:
+        raise CheckError("the power log does not state the period of clk")
+    timed = float(match.group(1))
+    if abs(timed - period) > 0.01:
+        raise CheckError(f"the constraints clocked clk at {timed:g} ps, not at {period:g} ps")
+    return timed
 
 
 def parse_groups(log):
@@ -314,12 +338,92 @@ def instance_groups(path, masters):
     return groups, vt_leakage
 
 
+# Compute the power of both windows at the SS corner at one period, each window in a session of its own
+def power_runs(folder, files, netlist, spef, sdc, libraries, lefs, period):
+    processes = {}
+    for name, path in files.items():
+        environment = dict(os.environ, POWER_LEFS=" ".join(map(str, lefs)),
+                           POWER_LIBS=" ".join(map(str, libraries)), POWER_NETLIST=str(netlist),
+                           POWER_SPEF=str(spef), POWER_SDC=str(sdc), POWER_PERIOD_PS=f"{period:g}",
+                           POWER_ACTIVITY=str(path), POWER_INSTANCES=str(folder / f"{name}_instances.txt"))
+        log = open(folder / f"{name}_power.log", "w")
+        report(f"{name}: power at SS and {period:g} ps ({shown_name(folder / f'{name}_power.log')})")
+        processes[name] = (subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit",
+                                             str(ROOT / "scripts/idle_power.tcl")],
+                                            stdout=log, stderr=subprocess.STDOUT, env=environment), log)
+    results = {}
+    for name, (process, log) in processes.items():
+        try:
+            status = process.wait(timeout=TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            raise CheckError(f"{name}: power run timed out")
+        log.close()
+        text = (folder / f"{name}_power.log").read_text()
+        if status != 0 or "idle_power: instances written" not in text or re.search(r"^\[?ERROR", text, re.M):
+            tail = "\n".join("  " + line for line in text.splitlines()[-15:])
+            raise CheckError(f"{name}: power run failed (exit {status}):\n{tail}")
+        timed_period(text, period)
+        results[name] = (parse_groups(text), text)
+    return results
+
+
+# Judge one period: coverage of activity and parasitics, the two windows, and the breakdown
+def judge_period(folder, results, masters, period, limit):
+    for name, (groups, text) in results.items():
+        summary = re.search(r"^idle_power: activity set on (\d+) nets, (\d+) nets without a driver", text, re.M)
+        parasitics = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+        open_outputs = re.search(r"^idle_power: (\d+) outputs drive nothing", text, re.M)
+        if not summary or not parasitics or not open_outputs:
+            raise CheckError(f"{name}: the power log has no activity, parasitics or open output summary")
+        annotated, missing = int(summary.group(1)), int(summary.group(2))
+        unannotated = int(parasitics.group(1)) - int(open_outputs.group(1))
+        print(f"  {name}: activity on {annotated} nets ({missing} without a driver), "
+              f"{unannotated} drivers of a loaded net without parasitics, {open_outputs.group(1)} outputs open")
+        if missing + unannotated > 0.01 * annotated:
+            raise CheckError(f"{name}: more than 1% of the nets lack activity or parasitics")
+
+    # Compare the two windows
+    standard = {}
+    leakage = {}
+    for name, (groups, _) in results.items():
+        standard[name] = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
+        leakage[name] = sum(groups[group][2] for group in ("Sequential", "Combinational", "Clock"))
+        print(f"  {name}: standard cells {standard[name] * 1e3:.4f} mW (sequential "
+              f"{groups['Sequential'][3] * 1e3:.4f}, combinational {groups['Combinational'][3] * 1e3:.4f}, "
+              f"clock {groups['Clock'][3] * 1e3:.4f}, leakage {leakage[name] * 1e3:.4f}), "
+              f"macros {groups['Macro'][3] * 1e3:.4f} mW")
+    if standard["full"] <= 0:
+        raise CheckError("the full window has no standard-cell power")
+
+    # Break the power down by instance group and Vt
+    for name in results:
+        groups, vt_leakage = instance_groups(folder / f"{name}_instances.txt", masters)
+        print(f"  {name} by instance group (mW): count, internal, switching, leakage, total")
+        for group, (count, internal, switching, leak, total) in sorted(groups.items()):
+            print(f"    {group:24s} {count:6d} {internal * 1e3:9.4f} {switching * 1e3:9.4f} "
+                  f"{leak * 1e3:9.4f} {total * 1e3:9.4f}")
+        print(f"  {name} leakage by Vt (mW): " + ", ".join(
+            f"{vt} {count} cells {leak * 1e3:.4f}" for vt, (count, leak) in sorted(vt_leakage.items())))
+
+    # State the leakage that the limit still allows, added alike to both windows
+    ratio = 100 * standard["idle"] / standard["full"]
+    share = limit / 100
+    headroom = (share * standard["full"] - standard["idle"]) / (1 - share)
+    report(f"at {period:g} ps: full load {standard['full'] * 1e3:.4f} mW, idle {standard['idle'] * 1e3:.4f} mW "
+           f"(leakage {leakage['idle'] * 1e3:.4f}), ratio {ratio:.2f}% (limit {limit:g}%), "
+           f"added leakage allowed {headroom * 1e3:.4f} mW")
+    return ratio <= limit, f"{period:g} ps {ratio:.2f}%"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default=str(ROOT / "build/tme/final.v"), help="routed netlist")
     parser.add_argument("--spef", help="SS parasitics of that netlist")
     parser.add_argument("--checksum", metavar="SPEF", help="print the sha256 of a SPEF without its *DATE line, and stop")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/func.sdc"), help="functional constraints")
+    parser.add_argument("--period-ps", dest="periods", type=period_ps, action="append",
+                        help=f"core clock period to state power at, in ps, once for each (default {DEFAULT_PERIOD_PS})")
     parser.add_argument("--out", default=str(ROOT / "build/scripts/idle_power"), help="work folder")
     parser.add_argument("--limit", type=float, default=15.0, help="largest idle-to-full ratio in percent")
     args = parser.parse_args()
@@ -328,6 +432,9 @@ def main():
         return 0
     if not args.spef:
         parser.error("--spef is required")
+    periods = args.periods or [DEFAULT_PERIOD_PS]
+    if len(set(periods)) != len(periods):
+        parser.error("a period is given twice")
     out = pathlib.Path(args.out).resolve()
     netlist = pathlib.Path(args.netlist).resolve()
     spef = pathlib.Path(args.spef).resolve()
@@ -350,7 +457,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # Name the parasitics by their content, which the views check against the database
-    print(f"database {shown_name(args.spef)} sha256 {undated_sha256(spef)} without its *DATE line", flush=True)
+    spef_digest = undated_sha256(spef)
+    print(f"database {shown_name(args.spef)} sha256 {spef_digest} without its *DATE line", flush=True)
 
     # Simulate and find the windows
     vcd, idle_start, idle_end = simulate(netlist, simulator, cell_models, out)
@@ -372,81 +480,35 @@ def main():
         raise CheckError("the full window is not saturated")
     text = netlist.read_text()
     inputs = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s+)?(\w+)\s*;", text, re.M))
-    files = {}
-    for name, counts in activity.items():
-        files[name] = out / f"{name}_activity.txt"
-        nets = write_activity(files[name], counts, bit_names, inputs, timescale / 1000)
-        report(f"{name}: activity of {nets} nets in {files[name].name}")
-
-    # Compute power of both windows at the SS corner
     masters = {}
     for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
         if master not in ("module", "assign"):
             masters[name.lstrip("\\")] = master
-    processes = {}
-    for name, path in files.items():
-        environment = dict(os.environ, POWER_LEFS=" ".join(map(str, lefs)),
-                           POWER_LIBS=" ".join(map(str, libraries)), POWER_NETLIST=str(netlist),
-                           POWER_SPEF=str(spef), POWER_SDC=str(sdc), POWER_ACTIVITY=str(path),
-                           POWER_INSTANCES=str(out / f"{name}_instances.txt"))
-        log = open(out / f"{name}_power.log", "w")
-        report(f"{name}: power at SS ({shown_name(out / f'{name}_power.log')})")
-        processes[name] = (subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit",
-                                             str(ROOT / "scripts/idle_power.tcl")],
-                                            stdout=log, stderr=subprocess.STDOUT, env=environment), log)
-    results = {}
-    for name, (process, log) in processes.items():
-        try:
-            status = process.wait(timeout=TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            raise CheckError(f"{name}: power run timed out")
-        log.close()
-        text = (out / f"{name}_power.log").read_text()
-        if status != 0 or "idle_power: instances written" not in text or re.search(r"^\[?ERROR", text, re.M):
-            tail = "\n".join("  " + line for line in text.splitlines()[-15:])
-            raise CheckError(f"{name}: power run failed (exit {status}):\n{tail}")
-        results[name] = (parse_groups(text), text)
+    netlist_digest = hashlib.sha256(text.encode()).hexdigest()
 
-    # Check that parasitics and activity cover the design
-    for name, (groups, text) in results.items():
-        summary = re.search(r"^idle_power: activity set on (\d+) nets, (\d+) nets without a driver", text, re.M)
-        parasitics = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
-        open_outputs = re.search(r"^idle_power: (\d+) outputs drive nothing", text, re.M)
-        if not summary or not parasitics or not open_outputs:
-            raise CheckError(f"{name}: the power log has no activity, parasitics or open output summary")
-        annotated, missing = int(summary.group(1)), int(summary.group(2))
-        unannotated = int(parasitics.group(1)) - int(open_outputs.group(1))
-        print(f"  {name}: activity on {annotated} nets ({missing} without a driver), "
-              f"{unannotated} drivers of a loaded net without parasitics, {open_outputs.group(1)} outputs open")
-        if missing + unannotated > 0.01 * annotated:
-            raise CheckError(f"{name}: more than 1% of the nets lack activity or parasitics")
+    # State power at each period from the one simulation
+    # The bench runs the netlist without cell delays, so its activity per cycle does not depend on the period.
+    # Each net keeps its transitions per cycle and its duty, its rate is scaled to the period asked for, and the
+    # timer reads the constraints at that period.
+    verdicts = []
+    for target in periods:
+        folder = out / f"period_{target:g}ps"
+        folder.mkdir(parents=True, exist_ok=True)
+        scale = period * 1000 / target
+        report(f"at {target:g} ps: transition rates of the {period} ns simulation scaled by {scale:g}")
+        files = {}
+        for name, counts in activity.items():
+            files[name] = folder / f"{name}_activity.txt"
+            nets = write_activity(files[name], counts, bit_names, inputs, timescale / 1000, scale)
+            report(f"{name}: activity of {nets} nets in {shown_name(files[name])}")
+        (folder / "source.txt").write_text(
+            f"netlist {netlist} sha256 {netlist_digest}\nspef {spef} sha256 {spef_digest}\n"
+            f"period_ps {target:g}\nbench_period_ps {period * 1000:g}\n")
+        results = power_runs(folder, files, netlist, spef, sdc, libraries, lefs, target)
+        verdicts.append(judge_period(folder, results, masters, target, args.limit))
 
-    # Compare the two windows
-    standard = {}
-    for name, (groups, _) in results.items():
-        standard[name] = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
-        print(f"  {name}: standard cells {standard[name] * 1e3:.4f} mW (sequential "
-              f"{groups['Sequential'][3] * 1e3:.4f}, combinational {groups['Combinational'][3] * 1e3:.4f}, "
-              f"clock {groups['Clock'][3] * 1e3:.4f}), macros {groups['Macro'][3] * 1e3:.4f} mW")
-    if standard["full"] <= 0:
-        raise CheckError("the full window has no standard-cell power")
-
-    # Break the power down by instance group and Vt
-    for name in results:
-        groups, vt_leakage = instance_groups(out / f"{name}_instances.txt", masters)
-        print(f"  {name} by instance group (mW): count, internal, switching, leakage, total")
-        for group, (count, internal, switching, leakage, total) in sorted(groups.items()):
-            print(f"    {group:24s} {count:6d} {internal * 1e3:9.4f} {switching * 1e3:9.4f} "
-                  f"{leakage * 1e3:9.4f} {total * 1e3:9.4f}")
-        print(f"  {name} leakage by Vt (mW): " + ", ".join(
-            f"{vt} {count} cells {leakage * 1e3:.4f}" for vt, (count, leakage) in sorted(vt_leakage.items())))
-
-    ratio = 100 * standard["idle"] / standard["full"]
-    report(f"full load {standard['full'] * 1e3:.4f} mW, idle {standard['idle'] * 1e3:.4f} mW, "
-           f"ratio {ratio:.2f}% (limit {args.limit:g}%)")
-    if ratio > args.limit:
-        report("FAIL")
+    if not all(passed for passed, _ in verdicts):
+        report("FAIL at " + ", ".join(text for passed, text in verdicts if not passed))
         return 1
     report("PASS")
     return 0
