@@ -413,13 +413,15 @@ scan-capture:
 	  --patterns $(STUCK_AT_DIR)/patterns_ports.json --count 64 --collar-floor 16 --faults $(CAPTURE_FAULTS) \
 	  --flip-check --reverse-check --out $(BUILD)/scan_capture
 
-# Idle-to-full standard-cell power of the routed netlist at SS, from the workload on four simulator threads
+# Idle-to-full standard-cell power of the routed netlist at SS, from the workload on four simulator threads, at
+# each core clock period in POWER_PERIOD_PS (make idle-power POWER_PERIOD_PS="1000 1250")
 IDLE_POWER = SIMULATOR="poppy sim --threads 4" python3 scripts/idle_power.py
 POWER_NETLIST ?= $(LAYOUT_HOME)/final.v
 POWER_SPEF ?= $(BUILD)/signoff-full/parasitics/SS.spef
+POWER_PERIOD_PS ?= 1000
 .PHONY: idle-power
 idle-power:
-	$(IDLE_POWER) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF)
+	$(IDLE_POWER) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) $(addprefix --period-ps ,$(POWER_PERIOD_PS))
 
 # Hand-off views from the routed database, one session a corner and mode so that each model keeps its own delays
 VIEWS_DIR := $(WORK_HOME)/views
