@@ -198,6 +198,20 @@ period-check:
 	python3 scripts/period_classes.py $(foreach corner,SS TT FF,$(BUILD)/period-1250/$(corner).txt) --judge
 	$(MAKE) --no-print-directory reset-bound
 
+# Static IR drop of the routed layout at SS from its M9 feed points, with each memory at its timer power plus each
+# of IR_MACRO_MW, at each of IR_PERIODS_PS on the idle-power check's saturated activity at that period
+# (make idle-power POWER_PERIOD_PS="1000 1250" first). Each memory power gets a report in build/ir-drop.
+IR_DEF ?= $(LAYOUT_HOME)/final.def
+IR_NETLIST ?= $(LAYOUT_HOME)/final.v
+IR_SPEF ?= $(BUILD)/signoff-full/parasitics/SS.spef
+IR_ACTIVITY ?= $(BUILD)/scripts/idle_power
+IR_PERIODS_PS ?= 1000 1250
+IR_MACRO_MW ?= 4 5
+.PHONY: ir-drop
+ir-drop:
+	python3 scripts/ir_drop.py --def $(IR_DEF) --netlist $(IR_NETLIST) --spef $(IR_SPEF) --activity $(IR_ACTIVITY) \
+	  $(addprefix --period-ps ,$(IR_PERIODS_PS)) $(addprefix --macro-mw ,$(IR_MACRO_MW)) --out $(BUILD)/ir-drop
+
 # Pictures of the floorplan with the cell density, and of the placed and the routed layout
 picture:
 	mkdir -p doc/images

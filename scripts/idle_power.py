@@ -271,8 +271,8 @@ def period_ps(text):
 
 
 # Check that the timer clocked clk at the period asked for
-def timed_period(log, period):
-    match = re.search(r"^idle_power: clk period ([-+.\deE]+) ps", log, re.M)
+def timed_period(log, period, tag="idle_power"):
+    match = re.search(rf"^{tag}: clk period ([-+.\deE]+) ps", log, re.M)
     if match is None:
         raise CheckError("the power log does not state the period of clk")
     timed = float(match.group(1))

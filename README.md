@@ -238,7 +238,8 @@ placed layout. Other targets:
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
 | `make checks` | the project's own checks alone, on the parasitics of a sign-off run in `build/signoff-full` |
 | `make signoff-slack` | sign-off's slack and electrical checks alone, between layouts |
-| `make reset-check`, `make scan-check`, `make idle-power` | the four-state reset check, the scan shift through every chain, the idle-to-full power ratio |
+| `make reset-check`, `make scan-check`, `make idle-power` | the four-state reset check, the scan shift through every chain, the idle-to-full power ratio (at 1.0 ns, or at each period in `POWER_PERIOD_PS`, such as `"1000 1250"`; `make checks` judges both) |
+| `make ir-drop` | the static IR drop of each rail at SS from the M9 feed points, with each memory at its timer power plus 4 and plus 5 mW, at 1.0 and 1.25 ns on the saturated workload of `make idle-power POWER_PERIOD_PS="1000 1250"`, in `build/ir-drop/4mW.txt` and `5mW.txt` (an estimate; not in CI) |
 | `make bench`, `make bench-full` | the testbench alone, or with coverage and mutants |
 | `make model` | the protocol models (needs the Debian package rumur; not run in CI) |
 | `make picture` | `doc/images/tme_floorplan.png`, `tme_placed.png` and `tme_routed.png` |
@@ -264,7 +265,7 @@ python-sat==1.9.dev24`), and the synthesis, layout, simulation and equivalence t
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout settings and hook scripts, among them the spare cells, the hold ECO, release 1.2's pin table, and the checksums of release 1.2 |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks (excluded cells and Vt mix, utilization, four-state reset, floorplan targets, scan shift, scan capture, idle power, spare cells, net signatures, pins against release 1.2, build paths in the views), the stuck-at grader and pattern generator (`fault_grade.py` with its engine `fault_sim.cpp`), the chain map, the STIL writer and read-back and the record scripts (memory clock leads, worst paths, views read-back, floorplan picture, hold buffer count, hold correlation, GDS dates, GDS layer comparison, scan outputs taken off a netlist for the proof against release 1.3) |
+| `scripts/` | the project's own checks (excluded cells and Vt mix, utilization, four-state reset, floorplan targets, scan shift, scan capture, idle power, static IR drop, spare cells, net signatures, pins against release 1.2, build paths in the views), the stuck-at grader and pattern generator (`fault_grade.py` with its engine `fault_sim.cpp`), the chain map, the STIL writer and read-back and the record scripts (memory clock leads, worst paths, views read-back, floorplan picture, hold buffer count, hold correlation, GDS dates, GDS layer comparison, scan outputs taken off a netlist for the proof against release 1.3) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tests/` | tests of the reference model and the inputs of the project's checks |
