@@ -377,9 +377,10 @@ section Results.
        changes.
      - ``func`` timed with ``axi_clk`` at 2.0 ns in sign-off, the interface's
        clock table with both grades
-     - open until release 3.0's sign-off; on release 2.1's layout the AXI
-       clock and AXI port paths keep +139.4 ps at SS with ``axi_clk`` at
-       2.0 ns (``r27a_1ghz_starting_point``)
+     - closed: release 3.0's sign-off times ``func`` with ``axi_clk`` at
+       2.0 ns; the AXI clock and AXI port paths keep more than +300 ps and
+       the AXI requests into the core +168.8 ps at SS
+       (``r27_release_3_0``)
    * - 28
      - The closure plan counted on moving the memory clock leads. Each lane's
        lead is the smallest that keeps the macros' 50 ps hold at FF, and hold
@@ -410,7 +411,9 @@ section Results.
        reports the cells moved by class and the leakage added.
      - the idle-power check at 1.0 and 1.25 ns on every layout that changes
        the Vt mix (``make checks``), the Vt step's leakage report
-     - open
+     - closed: 7.15% at 1.0 ns and 7.45% at 1.25 ns on release 3.0's
+       layout, 0.029 mW of leakage above RVT against 0.81 mW, SLVT 0.01%
+       (``r27_release_3_0``)
    * - 30
      - Sign-off feeds the grid at the block's M9 pins, which the pin check
        holds, so straps added on M9 between the bumps would change the
@@ -423,7 +426,10 @@ section Results.
        both clocks.
      - the project's IR run at 5 mW for each memory (``make ir-drop``) on
        every trial layout, beside sign-off's at 4 mW
-     - open
+     - open: release 3.0 has 1.89% in sign-off at 4 mW, and 2.20% on VDD
+       in the project's run at 5 mW and 1 GHz; an M5 pair over each meta
+       memory gave 1.55% in a study on release 2.1's layout
+       (``r27b_power_both_clocks``) and is not yet laid out
    * - 31
      - The fallback released the grade at 1.05 or 1.111 ns as signed off.
        That relaxed the grade, and its ``axi_clk`` would match no NIC clock.
@@ -435,5 +441,7 @@ section Results.
        a figure only.
      - the rule in the specification, section Speed grades, and the README's
        status
-     - open until release 3.0's run (``r27_release_3_0``) sets the README's
-       status; the rule is stated in the specification
+     - closed: every endpoint meets 1.0 ns but the two reset inputs, whose
+       bound sign-off counts with the clock latency on one side only; the
+       README states that release 3.0 is not signed off at 1.0 ns, and no
+       shorter period was released (``r27_release_3_0``)

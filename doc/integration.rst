@@ -46,15 +46,40 @@ Supply current
 ~~~~~~~~~~~~~~
 
 The block's supply current rises with the clock, because standard-cell
-dynamic power does and a memory draws about a quarter more at 1 GHz. Run
-record ``r27_release_3_0`` gives the power of one copy at SS under full load
-at 1.0 ns and at 1.25 ns. The current that a copy draws from your grid at
-each clock is that power divided by the SS supply of 0.63 V, and your grid
-feeds two copies. The memories' share rests on an assumed extra power for
-each memory, 4 mW in sign-off and 5 mW in the project's IR run at 1 GHz, so
-the current is an estimate. For comparison, release 2.1 draws 61.07 mW at SS
-under full load at 800 MHz (run record ``r26_release_2_1``), which is about
-97 mA for each copy.
+dynamic power does and a memory draws about a quarter more at 1 GHz. The
+table gives one copy's power at SS under full load (the workload's saturated
+window) in the project's IR run on release 3.0's layout, and the current that
+it draws from your grid at the SS supply of 0.63 V. Your grid feeds two
+copies. The memories' share rests on their typical-only model and an assumed
+extra power for each memory, so every figure is an estimate (run record
+``r27_release_3_0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock
+     - Extra power for each memory
+     - Power of one copy (mW)
+     - Current of one copy (mA)
+   * - 800 MHz
+     - 4 mW
+     - 64.1
+     - 102
+   * - 800 MHz
+     - 5 mW
+     - 72.1
+     - 114
+   * - 1 GHz
+     - 4 mW
+     - 71.9
+     - 114
+   * - 1 GHz
+     - 5 mW
+     - 79.9
+     - 127
+
+Sign-off's own power figure, averaged over the whole workload run at 1 GHz
+with 4 mW for each memory, is 68.07 mW.
 
 Views
 ~~~~~
