@@ -24,6 +24,7 @@ set ::env(SIGNOFF_CORNER) SS
 set ::env(SIGNOFF_ROLE) slow
 set ::env(SIGNOFF_MODE) func
 source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
 read_sdc $::so::root/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
