@@ -54,7 +54,7 @@ eco_extract $spef
 source $::env(FLOW_DIR_TME)vt_assign.tcl
 vt_assign lvt $::env(ECO_VT_MARGIN) eco $::env(REPORTS_DIR)/vt_swaps.tsv
 vt_assign slvt $::env(ECO_VT_MARGIN) eco $::env(REPORTS_DIR)/vt_swaps.tsv
-set setup_before [worst_slack -max -scene slow]
+set setup_before [eco_worst_setup slow]
 puts $report [format "before: worst hold %.2f ps at the fast corner, worst setup %.2f ps at the slow corner" \
   [worst_slack -min -scene fast] $setup_before]
 set ends [eco_hold_ends fast $target]

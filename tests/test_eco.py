@@ -129,6 +129,31 @@ def test_setup_missed(tmp_path):
     assert "FLW-0966" in result.stdout + result.stderr
 
 
+def reset_path(sdc):
+    return short_path(sdc).replace("short_path.v", "reset_path.v").replace("link_design short_path",
+                                                                           "link_design reset_path")
+
+
+def test_setup_reset_input_left_out(tmp_path):
+    # The reset input's path misses its bound; the check judges the other paths and reports both figures
+    script = reset_path("reset_late.sdc") + \
+        'puts "worst with the reset: [worst_slack -max -scene slow]"\neco_setup_check slow 0.0 $report\n'
+    result, report = run_checks(tmp_path, script)
+    assert result.returncode == 0
+    worst = float(re.search(r"worst with the reset: (\S+)", result.stdout).group(1))
+    assert worst < 0
+    match = re.search(r"outside the reset inputs' paths: 0.00 ps before, (\S+) ps after; with them (\S+) ps", report)
+    assert float(match.group(1)) > 0
+    assert float(match.group(2)) < 0
+
+
+def test_setup_missed_beside_reset_input(tmp_path):
+    result, report = run_checks(tmp_path, reset_path("reset_late_setup_short.sdc")
+                                + "eco_setup_check slow 0.0 $report\n")
+    assert result.returncode != 0
+    assert "FLW-0966" in result.stdout + result.stderr
+
+
 def test_antenna_clean(tmp_path):
     result, report = run_checks(tmp_path, layout("short_wire.def", antenna_rule=True)
                                 + f"eco_antenna_check {tmp_path / 'antennas.rpt'} $report\n")
