@@ -7,102 +7,114 @@ engine answers on a 64-bit result port with the buffer handle of the oldest
 matching receive, or reports the arrival as unexpected. Fully specified posts
 are kept in a 512-bin, four-way hash table in eight SRAM macros, wildcard
 posts in a list of 24 entries in flip-flops, and firmware controls the engine
-over AXI4-Lite. It is one hard macro, placed twice in the NIC, on ASAP7 at
-800 MHz under the reduced cell list of the specification.
+over AXI4-Lite. It is one hard macro, placed twice in the NIC, on ASAP7
+under the reduced cell list of the specification, in an 800 MHz and a 1 GHz
+speed grade.
 
 ![Floorplan: the eight SRAM macros, their channels and the standard-cell density](doc/images/tme_floorplan.png)
 
 ## Status
 
-Release 2.1 is commit `8d6e075`. It adds a memory built-in self-test that
-firmware starts over AXI4-Lite: a March C- run on a solid and a checkerboard
-background over all eight memories, two write-mask elements on the meta
-memories, and a checker at each memory that names the first failing row,
-bit and element. It is a new layout of every layer in release 2.0's outline,
-pins, power grid and memory placement. With the self-test never started the
-function is release 2.0's, proved by equivalence with release 2.0's RTL with
-the AXI read data and responses left out and the self-test's lane registers
-proved idle from reset. The whole sign-off of the release layout ended
-SIGNOFF PASS with func, shift and capture judged, the release bars passed on
-the same build, and the project's own checks pass. The stuck-at test
-coverage with every port accessible is 99.21%, counting 7,880 faults that a
-fault simulation of the self-test run detects (DB); without them it is
-97.12%. The figures below come from the release run on clean checkouts of
-commit `8d6e075` (run record `r26_release_2_1`), except where another run
-is named.
+Release 3.0 is the 1 GHz speed grade, built from commit `baf0f92`'s layout inputs; its release commit is not yet made. It keeps release
+2.1's RTL, so its function is release 2.1's cycle for cycle at every port,
+and it is a new layout of every layer in release 2.1's outline, pins, M9
+supply pins and memory placement, with `clk` at 1.0 ns and `axi_clk` at
+2.0 ns (500 MHz). The NIC that runs it at 1 GHz runs its control fabric at
+500 MHz from the core clock's source. Release 2.1 (commit `8d6e075`, run
+record `r26_release_2_1`) stays the 800 MHz release.
+
+Release 3.0 is not signed off at 1.0 ns: the whole sign-off ended SIGNOFF
+OPEN, with every check passed but the setup item of `func` at SS, which
+stands in `tb/pending` with a `tool:` reason. Its only failing endpoints are
+the two reset inputs (-92.0 ps). Sign-off bounds an asynchronous input by
+`set_max_delay -ignore_clock_latency` but keeps the mean clock arrival
+(419 ps at SS) that its port budget adds to the reset's 600 ps input delay,
+so at 1.0 ns the reset reaches the port after the bound whatever the block
+holds. `make reset-bound` times the resets from their ports (+327.1 ps) and
+`make period-check` finds every other endpoint met at SS, TT and FF, the
+worst at +22.5 ps. The release bars (`--release`) cannot pass with a row
+open. The IR drop with 5 mW for each memory at 1 GHz, the project's own
+estimate, misses 2% (Open points).
+
+The figures below come from the release run on clean checkouts of commit
+`baf0f92`, whose layout inputs the release commit keeps (run record
+`r27_release_3_0`), except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.25 ns, and no worse than release 1.0's +94.0 ps | +107.0 ps (TT +276.4, FF +360.9), TNS 0, on a self-test checker's compare; worst functional path +111.7 ps; release 2.0 +99.4 | sign-off slack, r26_release_2_1 |
-| Hold at FF, 8 ps uncertainty, every mode | 0 ps; +6.0 ps for flat timing at the NIC | func +10.3, shift +10.3, capture +10.3 ps (SS +26.6 or more) | sign-off slack, r26_release_2_1 |
-| Scan capture, 100 MHz, `scan_mode` high and `scan_en` low | 10 ns, every scan-mode path timed | setup +6.66 ns at SS, hold +10.3 ps at FF, no exception | sign-off slack, r26_release_2_1 |
-| Scan shift clock, 100 MHz, with the scan-enable tree timed from its port | 10 ns; 2.5 ns port budget | +6.80 ns at SS; scan-enable tree setup +6.94 ns at SS, hold +22.5 ps at FF and +26.6 ps at SS | sign-off slack, r26_release_2_1 |
-| Memory self-test | timed at 800 MHz in func; run time and cost stated | 5,255 cycles (6.6 us); 1,763 synthesized cells, 262 flip-flops, 339.5 um2; worst path a checker's compare, +107.0 ps at SS | testbench `test=selftest`, synthesis, sign-off slack, r26_release_2_1 |
-| Self-test on faulty memories | each fault fails exactly its memory, with its row, bit and element | stuck data bit, stuck address bit and stuck mask bit each as specified; a fault-free check fails on each | testbench `test=selftest_faults`, r26_release_2_1 |
-| Function with the self-test never started | release 2.0's RTL | equivalent (AXI read data and responses left out), self-test registers idle from reset | `make equiv-release-2-0`, r26_release_2_1 |
-| Outline and pins | release 1.2's: 142.236 x 211.680 um, every pin's name, layer and rectangle | equal, 456 pins and 503 rectangles | `make pin-check`, r26_release_2_1 |
-| Memory clock leads | within 10 ps of their derivation, or listed | 5 of 10 pins within 10 ps (lane 0 derived 67.0 ps, lane 1 50.0 ps); the others listed with their reason, setup and hold met at every memory pin | `make memory-lead`, r26_release_2_1 |
-| Free spares, largest distance from a logic cell to a free spare of each type | 20 um | 16.9 um for every type; 59 clusters, 767 cells, all free | `make spare-report`, r26_release_2_1 |
-| Hold buffers in the routed netlist, spares not counted | at most 1,500 | 1,141 | `scripts/hold_buffers.py`, r26_release_2_1 |
-| Port budgets (arrival 0.45, post 0.60, result 0.55, AXI 1.2 ns; 2.5 ns in shift and capture) | as stated | met | sign-off sdc and clocks, r26_release_2_1 |
-| Throughput, uniform keys, 5% wildcard posts, about 48 live posts | at least 0.9 op/cycle | 0.994, no post returned | testbench `test=workload`, r26_release_2_1 |
-| Arrival to result, no contention | at most 8 cycles | 7 (6 when running) | testbench `test=latency` |
-| Excluded cells, clock tree, hold buffers and spares included | 0 | 0 | `scripts/cell_report.py`, r26_release_2_1 |
-| SLVT share of instances; SLVT flops, gates, clock buffers | at most 25%; none | 3.05%; none | `scripts/cell_report.py`, r26_release_2_1 |
-| Idle standard-cell power against full load | at most 15% | 7.68% (0.726 of 9.456 mW), against 6.71% in release 2.0 | `scripts/idle_power.py`, r26_release_2_1 |
-| Static IR drop per rail (4 mW per SRAM, an estimate) | at most 2% | 1.69% VDD, 1.55% VSS | sign-off ir, r26_release_2_1 |
-| Outline (goal) | at most 30,110 um2 | 142.236 x 211.680 um = 30,108.5 um2, unchanged | sign-off goals, r26_release_2_1 |
-| Utilization | 54% at RTL freeze, the cells added since stated apart | 55.4% placed, 56.4% routed; without the cells added since (collars 0.50, self-test 1.59 points) 53.3% and 54.3% | `scripts/utilization.py`, r26_release_2_1 |
-| Placed instances | 96,000 at most | 45,502, 767 of them spares (release 2.0: 45,620 and 845) | sign-off placement, r26_release_2_1 |
-| DRC and LVS | no error beyond a stock block's | 0 and 0 (DRC on 66 of 330 windows) | sign-off drc and lvs, r26_release_2_1 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.1% and 98.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants, r26_release_2_1 |
-| Stuck-at test coverage, every port accessible | 98% | 99.21% (collapsed 98.99%) with 7,880 faults detected by the self-test run alone (DB) counted and given apart; 97.12% without DB; DI 4,862 counted as detected; 4,293 patterns, 54.1 ms at 100 MHz | `make stuck-at`, r26_release_2_1 |
-| Stuck-at test coverage, ports held (no wrapper cells) | none | 97.40% with DB (8,275), 95.20% without (collapsed 97.93% and 95.82%), 4,283 patterns; 517,810 unknown unload bits, all from the held inputs; wrapper cells stay a proposal | `make stuck-at`, r26_release_2_1 |
-| Unknown unload bits, every port accessible | 0, or each named with its cause | 0 | `make stuck-at`, r26_release_2_1 |
-| Scan capture on the routed netlist | at least 64 patterns, 16 of them through a memory collar, 0 wrong | 64 patterns, 62 captures, 60 through a memory collar, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r26_release_2_1 |
-| Checksums of DEF, GDS, netlist and STIL | equal in two clean builds at two paths | equal, and the chain map, both STIL files and the 20 view files equal too | r26_release_2_1 |
+| Core clock at 1.0 ns, `axi_clk` at 2.0 ns, setup at SS with 5% OCV | at least 0 ps, TNS 0, endpoints within 25 ps stated | -92.0 ps on the reset inputs alone (4 endpoints, TNS -250.0 ps; `tb/pending`, tool); every other endpoint met, worst +22.5 ps (a post input), 3 within 25 ps; TT +56.7, FF +137.3 ps | sign-off slack, `make period-check`, r27_release_3_0 |
+| Reset inputs from their ports | within the 1.0 ns bound less the 600 ps outside budget | +327.1 ps (`rst_n`), +337.7 ps (`axi_rst_n`) | `make reset-bound`, r27_release_3_0 |
+| The same layout at 1.25 ns (800 MHz) | reported | setup +158.0 ps at SS (TT +306.7, FF +387.3), every endpoint met | `make period-check`, r27_release_3_0 |
+| Hold at FF, 8 ps uncertainty, every mode | +6.0 ps for flat timing at the NIC | func +7.5, shift +8.1, capture +8.1 ps (SS +27.8 or more) | sign-off slack, r27_release_3_0 |
+| Scan shift and capture at 100 MHz, scan-enable tree from its port | 10 ns; 2.5 ns port budget | shift +6.61 ns, capture +6.73 ns at SS; hold as above | sign-off slack, r27_release_3_0 |
+| Function against release 2.1 | equivalent, every port | the RTL is release 2.1's; equivalent with every port compared and no constant (30 s) | `make equiv-release-2-1`, r27_release_3_0 |
+| Latency and throughput on the locked testbench | 7 cycles at idle, at least 0.9 op/cycle | 7 cycles, 0.994 op/cycle | sign-off bench, r27_release_3_0 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.1% and 98.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants, r27_release_3_0 |
+| Outline and pins | release 1.2's: 142.236 x 211.680 um, every pin's name, layer and rectangle | equal, 456 pins and 503 rectangles; memories where release 2.1 put them | `make pin-check`, sign-off, r27_release_3_0 |
+| Memory clock leads | as derived, setup and hold at every memory pin | derived 63.1 ps (lane 0) and 72.0 ps (lane 1), 6 of 10 pins within 10 ps; setup into the memories +83.4 ps or more and out of them +94.2 ps or more at SS, hold +20.3 ps or more at FF | `make memory-lead`, r27_release_3_0 |
+| Vt mix | SLVT at most 25% of instances, none on a clock net; flops RVT or LVT | RVT 84.40%, LVT 15.59%, SLVT 0.01% (6 cells); every flip-flop, clock gate and clock buffer RVT; 0.029 mW above the same cells in RVT, against 0.81 mW | `make vt-report`, r27_release_3_0 |
+| Idle standard-cell power against full load | at most 15% at 1.0 and 1.25 ns | 7.15% at 1.0 ns (0.848 of 11.848 mW), 7.45% at 1.25 ns (0.708 of 9.504 mW); release 2.1 7.68% | `make idle-power`, r27_release_3_0 |
+| Static IR drop per rail, 4 mW per memory (an estimate) | at most 2% | 1.89% VDD, 1.74% VSS | sign-off ir, r27_release_3_0 |
+| Static IR drop per rail, 5 mW per memory at 1 GHz (an estimate) | at most 2% | 2.20% VDD, 2.06% VSS: missed; at 1.25 ns 1.97% and 1.84%, and with 4 mW 1.996% and 1.864% at 1.0 ns, within the limit | `make ir-drop`, r27_release_3_0 |
+| Hold buffers, spares not counted | at most 1,500 | 1,434 | `scripts/hold_buffers.py`, r27_release_3_0 |
+| Free spares within 20 um of every logic cell | 20 um, every type | 16.94 um; 59 clusters, 767 cells | `make spare-report`, r27_release_3_0 |
+| Excluded cells | 0 | 0 | `scripts/cell_report.py`, r27_release_3_0 |
+| Outline (goal) | at most 30,110 um2 | 30,108.5 um2, unchanged | sign-off goals, r27_release_3_0 |
+| Utilization | 54% at RTL freeze, growth stated | 55.69% placed, 56.71% routed (release 2.1: 55.38% and 56.39%); 53.55% and 54.59% without the cells added since RTL freeze | `scripts/utilization.py`, r27_release_3_0 |
+| Placed instances | at most 96,000 | 48,232, 767 of them spares (release 2.1: 45,502) | sign-off placement, r27_release_3_0 |
+| DRC and LVS | no error beyond a stock block's | 0 and 0 | sign-off drc and lvs, r27_release_3_0 |
+| Stuck-at test coverage, every port accessible | 98%, DB counted and given apart | 99.21% (collapsed 98.99%) with 8,087 faults detected by the self-test run alone (DB) counted and given apart; 97.10% without DB; DI 4,246 counted as detected; 4,667 patterns, 58.8 ms at 100 MHz | `make stuck-at`, r27_release_3_0 |
+| Stuck-at test coverage, ports held | reported | 97.20% with DB (8,515), 94.98% without (collapsed 97.92% and 95.81%), 4,714 patterns; 562,720 unknown unload bits, all from the held inputs | `make stuck-at`, r27_release_3_0 |
+| Unknown unload bits, every port accessible | 0 | 0 | `make stuck-at`, r27_release_3_0 |
+| Meta write-mask faults stuck at 0 | each shown detected | 128 of 128, each failing its memory at the pin's bit with both memory fills | `make mask-faults`, r27_release_3_0 |
+| Scan capture on the routed netlist | passing | 64 patterns, 62 captures, 59 through a memory collar, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r27_release_3_0 |
+| Checksums of DEF, GDS, netlist and STIL | equal in two clean builds at two paths | equal, and the chain map and both STIL files equal too | r27_release_3_0 |
 
 The engine was first planned at about 48,000 placed instances. With the
 wildcard list at 24 entries, the top of its accepted range, release 1.0
-placed 44,656 and every function of the interface is built. Release 2.1
-places 45,502, of which 767 are spare cells. Nothing was added to reach the first figure.
+placed 44,656 and every function of the interface is built. Release 3.0
+places 48,232, of which 767 are spare cells; the 2,730 more than release 2.1
+are the repair and hold buffers of the shorter period. Nothing was added to
+reach the first figure.
 
-Power and IR drop rest on the memories' typical-only model and the
-specification's 4 mW per memory, so they are estimates, as are the figures of
-every path through a memory. The block is one level with no hardened block
+Power and IR drop rest on the memories' typical-only model and an assumed
+extra power for each memory (the specification's 4 mW, and 5 mW at 1 GHz in
+the project's own run), so they are estimates, as are the figures of every
+path through a memory. The block is one level with no hardened block
 inside, so flat timing across a hierarchy does not apply.
 
-Open points, none of which fails a limit:
+Open points:
 
-- The equivalence with release 2.0 is split in two. The equivalence checker
-  compares the memory pins in every frame, and the self-test's flip-flops,
-  which have no partner in release 2.0, power up free and can drive the
-  memories until the synchronized reset reaches them, so the whole netlist
-  differs in the first frame. The checker proves the netlist with the 36
-  self-test flip-flops that reach a compared pin held at their reset values,
-  and a model check proves on the RTL that they keep those values from the
-  end of a reset on. The clock edges after power-up and before the reset
-  reaches the self-test are covered by neither half (`tools/README.rst`).
+- Sign-off's setup item of `func` at SS fails on the two reset inputs alone
+  and stands in `tb/pending` with a `tool:` reason (Status). So the release
+  is not signed off at 1.0 ns, `--release` cannot pass, and the stand-in is
+  the project's own `make reset-bound` with `make period-check`.
+- The project's IR run misses 2% with 5 mW for each memory at 1 GHz (2.20%
+  VDD, 2.06% VSS at the meta memories). An M5 pair over each meta memory,
+  midway between the grid's pairs, brought it to 1.55% in a study on
+  release 2.1's layout (run record `r27b_power_both_clocks`); that grid
+  change is not yet laid out.
+- Restructurings of the logic behind the slowest classes were written and
+  proved equivalent but are not in the release: the layout met 1.0 ns
+  without them, and their mutant run caught 26 of 30, with survivors that
+  the locked testbench could not be given a test for (`r27_release_3_0`).
 - The grader credits none of the meta memories' 128 write-mask faults stuck
   at 0. Such a bit is never written, so its three-valued simulation holds it
   unknown and a read of it is only a possible detection. `make mask-faults`
   shows them in the simulator instead: each pin is held at 0 in a gate-level
   self-test run of its own, once with the meta memories filled with 0 and
-  once with 1. On release 2.1's routed netlist the self-test failed in the
+  once with 1. On release 3.0's routed netlist the self-test failed in the
   right memory and first at the pin's bit in all 128, in both fills. The
-  coverage figures still leave them out, and with the enables and clocks of
-  the memories 178 memory-pin faults stay undetected there (0.05%).
+  coverage figures still leave them out.
 - The DB class rests on the project's own sequential fault simulator. Its
   good machine agreed with the simulator at every strobe of the self-test
   run on the routed netlist, and 24 drawn faults agreed with it in detection
   and cycle; no third-party fault simulator has graded the run.
-- Five of the ten memory clock pins do not land within 10 ps of their
-  derivation on the release layout: lane 0 (derived 67.0 ps) has its entry
-  memory at 50.3 ps and its meta memory at 52.7 and 53.6 ps, and lane 1
-  (derived 50.0 ps) its key memory 0 at 66.9 ps and its meta write clock at
-  67.5 ps. The derivation rests on each lane's shortest memory input path
-  and moves between layouts of the same netlist, as in release 2.0. Setup
-  and hold pass at every memory pin.
+- Four of the ten memory clock pins do not land within 10 ps of their
+  derivation on the release layout: lane 0's meta memory (48.3 and 48.8 ps
+  against 63.1 ps) and lane 1's key memories (59.8 and 54.4 ps against
+  72.0 ps). The derivation rests on each lane's shortest memory input path
+  and moves between layouts. Setup and hold pass at every memory pin.
 - Mutant 10 of release 2.0 (the version bit of lane 0's even bins) is killed
   by the self-test run. The version run that the plan asked for does not
   kill it, and by reasoning no functional run can (`runs/mutants.rst`). Four
@@ -110,11 +122,12 @@ Open points, none of which fails a limit:
   can show them.
 - The bench runs several tests in one run, each from its own power-on
   reset, because sign-off's bench takes at most twelve runs.
-- The release run's clones started at commit `71a530a` and moved in place to
-  `3b298a0` (the grader's DB class and the floorplan check's utilization
-  rule) and to the release commit `8d6e075` (the renewed sign-off record);
-  none changes an input of the layout, and the steps that a change concerns
-  ran again at the later commit (`r26_release_2_1`).
+- The release run's clones built the layout and graded the faults at
+  commit `baf0f92`; clone A then moved in place to `8333b64` (the tool row
+  and the specification) for sign-off, which changes no input of the layout.
+  The idle-power figures at both clocks and the project's IR run come from a
+  development build of the byte-equal layout with the parasitics of its own
+  sign-off slack run (`r27_release_3_0`).
 - The ECO rounds' antenna check finds nothing on this kit, because the ASAP7
   LEFs carry no antenna rule.
 - The protocol models run at reduced sizes and leave out a release written
@@ -123,7 +136,7 @@ Open points, none of which fails a limit:
   The testbench covers all of them.
 - The workload's measured window opens with about 21 posts live and reaches
   48 within its first 500 of 4,000 cycles.
-- The capture simulation applies 64 of the 4,293 patterns of the
+- The capture simulation applies 64 of the 4,667 patterns of the
   accessible case, and none of the held case.
 - The STIL files were read back only by the project's own reader; no
   third-party STIL tool has read them.
@@ -138,33 +151,32 @@ Open points, none of which fails a limit:
 | 1.3 | `9bda036` | `r23_release_1_3` | `ERROR` bits 5 and 6 tell the capacity rules apart, `ID` carries the revision; made in metal only on release 1.2's layout with 35 spares |
 | 1.4 | `9753e0a` | `r24_release_1_4` | stuck-at test: protocol, the project's own grader and pattern generator, STIL patterns and chain map, coverage with its losses, capture simulation on the routed netlist; layout and RTL as release 1.3 |
 | 2.0 | `0d5a3c1` | `r25_release_2_0` | new layout in release 1.2's outline and pins: a test collar at each memory, reset synchronizers inactive in scan mode, a DI class in the grader, the `capture` mode, memory clock leads and spare clusters placed afresh; stuck-at test coverage 97.13% |
-| 2.1 | `8d6e075` | `r26_release_2_1` | memory built-in self-test over AXI4-Lite with a checker at each memory, a DB class in the grader, the scan-enable tree timed in shift, capture models read back; new layout in release 2.0's outline, pins, grid and memory placement; stuck-at test coverage 99.21% with DB |
+| 2.1 | `8d6e075` | `r26_release_2_1` | memory built-in self-test over AXI4-Lite with a checker at each memory, a DB class in the grader, the scan-enable tree timed in shift, capture models read back; new layout in release 2.0's outline, pins, grid and memory placement; stuck-at test coverage 99.21% with DB; the 800 MHz release |
+| 3.0 | not yet made (layout of `baf0f92`) | `r27_release_3_0` | the 1 GHz speed grade: release 2.1's RTL in a new layout of release 2.1's outline, pins and memory placement, `axi_clk` at 500 MHz, a scripted Vt step, hold padded at the input ports; not signed off at 1.0 ns (the reset bound's `tool:` row) |
 
-Release 2.1 was built twice from clean checkouts at two paths. `make final`
+Release 3.0 was built twice from clean checkouts at two paths. `make final`
 built the layout, and the DEF, GDS and netlist of the two builds are equal,
-byte for byte. In the first build `make signoff` ran the whole sign-off and
-the project's checks, a sign-off run with `--record` renewed the record of
-its figures, `make views`, `make pin-check` and `make views-readback` wrote
-and checked the hand-off views, `make stuck-at` graded both port cases with
-the self-test's DB class and wrote and read back the STIL, `make
-scan-capture` simulated the patterns on the routed netlist, and `signoff run
-signoff/tme.toml --release` on the same build ended SIGNOFF PASS. The second
-build wrote the views and graded the faults again; its chain map and STIL
-files equal the first build's. Releases 1.2, 1.3, 1.4 and 2.0 stay buildable
-from their own commits.
+byte for byte. Both builds ran `make stuck-at`. In the first build `make
+signoff` ran the whole sign-off and the project's checks, a sign-off run
+with `--record` renewed the record of its figures, and `make views`, `make
+pin-check` and `make views-readback` wrote and checked the hand-off views;
+`--release` was not run, because the open row fails it. Releases 1.2 to 2.1
+stay buildable from their own commits.
 
-Signed off by the sign-off command: function (testbench on the RTL and the
-netlists, coverage, mutants, equivalence), clock-domain crossings, setup and
-hold in the func, shift and capture modes at SS, TT and FF with extracted
-parasitics and 5% OCV, the scan-enable tree in shift, port budgets, slew,
+Passed in the sign-off command: function (testbench on the RTL and the
+netlists, coverage, mutants, equivalence), clock-domain crossings, setup at
+TT and FF and hold at every corner in func, setup and hold in the shift and
+capture modes, the scan-enable tree in shift, port budgets, slew,
 capacitance, placement, routing, the power grid, static IR drop, DRC, LVS
-and the outline goal. Passed by the project's own checks on the same build:
-four-state reset, scan shift through every chain, scan capture with the
-stuck-at patterns, excluded cells and Vt mix, utilization, floorplan targets,
-idle-to-full power and the spare cells and the pins against release 1.2's.
-The equivalence with release 2.0's RTL with the self-test never started is
-the project's own proof (`make equiv-release-2-0`), run on the release
-commit's RTL.
+and the outline goal. Open in it: setup in func at SS, on the reset inputs
+alone. Passed by the project's own checks on the same layout: every other
+endpoint at 1.0 and 1.25 ns and the resets from their ports (`make
+period-check`), four-state reset, scan shift through every chain, scan
+capture with the stuck-at patterns, excluded cells, the Vt mix and its
+leakage, utilization, floorplan targets, idle-to-full power at both clocks,
+the spare cells, the pins against release 1.2's and the mask faults. The
+equivalence with release 2.1's RTL is the project's own proof (`make
+equiv-release-2-1`).
 
 Resting on estimates:
 
@@ -188,12 +200,14 @@ Not checked, with the reason:
 - Transition (at-speed) faults: not graded, and no at-speed pattern is
   written.
 
-The hand-off views, what release 2.1 changes for the NIC, how to run the
-memory self-test, the spare cells and how to use them, and the stuck-at
-patterns with their coverage and losses are described in the Tag-matching
-engine integration notes; run record `r26_release_2_1` gives the release
-run, the grading, the capture simulation and the checksums at two paths, and run record `r16_worst_paths` lists the
-worst paths of release 1.0's layout.
+The hand-off views, what release 3.0 changes for the NIC (`axi_clk` at
+500 MHz and the supply current at both clocks), how to run the memory
+self-test, the spare cells and how to use them, and the stuck-at patterns
+with their coverage and losses are described in the Tag-matching engine
+integration notes. Run record `r27_release_3_0` gives the release run, the
+attempts, the timing by class, the Vt mix, power and IR drop at both clocks,
+the grading and the checksums at two paths; `r27a_1ghz_starting_point` times
+release 2.1 at 1.0 ns and `r27b_power_both_clocks` holds the power study.
 
 ![Routed layout](doc/images/tme_routed.png)
 
@@ -222,6 +236,11 @@ placed layout. Other targets:
 | `make views-readback` | the views read back: Liberty against flat timing per port group, and the LEF |
 | `python3 scripts/worst_paths.py build/signoff-full --out build/worst-paths` | the worst endpoints and the worst path of each port group, from sign-off's timing |
 | `make memory-lead` | each memory clock pin's lead and the slacks into and out of its memory, on sign-off's parasitics |
+| `make period-timing`, `make period-check` | setup and hold by endpoint class in func at `PERIOD_PS` (1000 by default) at SS, TT and FF on sign-off's parasitics; the check judges 1.0 and 1.25 ns and runs `make reset-bound` |
+| `make reset-bound` | both reset inputs timed from their ports' own arrival against the bound less the 600 ps outside budget |
+| `make vt-report` | the routed layout's Vt mix, the Vt step's moves by endpoint class and the leakage above RVT against 0.81 mW |
+| `make idle-power POWER_PERIOD_PS="1000 1250"`, `make ir-drop` | idle-to-full power at each period, then the project's static IR drop at 4 and 5 mW for each memory at each period (about 15 minutes on four threads) |
+| `make equiv-release-2-1`, `make equiv-release-2-1-broken` | the present RTL, synthesized, against release 2.1's RTL with every port and no constant, and the same proof on two broken copies, which must not pass (not in CI) |
 | `python3 scripts/hold_buffers.py build/tme/full/final.v` | the hold buffers of the routed netlist, by what each chain drives and what launches it |
 | `make spare-report` | the spare cells of the routed layout by type, used and free, their area and leakage, and the largest distance from a logic cell to a cluster and to a free cell of each type |
 | `$PYTHON_EXE scripts/gds_layer_diff.py A.gds B.gds` | the layers on which two GDS files differ |
@@ -260,12 +279,12 @@ python-sat==1.9.dev24`), and the synthesis, layout, simulation and equivalence t
 |---|---|
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports and registers, the reference for verification), `design_review.rst`, `integration.rst` |
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/` | the top-level testbench and the models of the two memory macros, and `tb/pending`, empty at a release |
+| `tb/` | the top-level testbench and the models of the two memory macros, held at release 2.1's, and `tb/pending`, the list of open items, which holds the reset bound's `tool:` row |
 | `model/` | the Python reference model, the throughput estimate and the protocol models (`model/murphi/`) |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout settings and hook scripts, among them the spare cells, the hold ECO, release 1.2's pin table, and the checksums of release 1.2 |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks (excluded cells and Vt mix, utilization, four-state reset, floorplan targets, scan shift, scan capture, idle power, static IR drop, spare cells, net signatures, pins against release 1.2, build paths in the views), the stuck-at grader and pattern generator (`fault_grade.py` with its engine `fault_sim.cpp`), the chain map, the STIL writer and read-back and the record scripts (memory clock leads, worst paths, views read-back, floorplan picture, hold buffer count, hold correlation, GDS dates, GDS layer comparison, scan outputs taken off a netlist for the proof against release 1.3) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own checks (timing by endpoint class at a chosen period, the reset bound from the ports, the Vt step's report, the IR drop at 4 and 5 mW, the mask faults, excluded cells and Vt mix, utilization, four-state reset, floorplan targets, scan shift, scan capture, idle power, static IR drop, spare cells, net signatures, pins against release 1.2, build paths in the views), the stuck-at grader and pattern generator (`fault_grade.py` with its engine `fault_sim.cpp`), the chain map, the STIL writer and read-back and the record scripts (memory clock leads, worst paths, views read-back, floorplan picture, hold buffer count, hold correlation, GDS dates, GDS layer comparison, scan outputs taken off a netlist for the proof against release 1.3) |
+| `signoff/` | the sign-off configuration and the locked limits |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tests/` | tests of the reference model and the inputs of the project's checks |
