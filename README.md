@@ -36,6 +36,13 @@ worst at +22.5 ps. The release bars (`--release`) cannot pass with a row
 open. The IR drop with 5 mW for each memory at 1 GHz, the project's own
 estimate, misses 2% (Open points).
 
+The present main also adds an M5 pair over each meta memory to the power grid,
+so its layout is no longer release 3.0's. A trial build of it (run record
+`r27c_meta_memory_straps`) brings the project's IR drop at 5 mW and 1 GHz to
+1.65% on VDD and 1.59% on VSS, with setup met at SS but for the reset inputs
+(worst other endpoint +5.2 ps) and hold +12.4 ps at FF; the whole sign-off,
+the checks, the test grading and a second build have not run on it.
+
 The figures below come from the release run on clean checkouts of commit
 `baf0f92`, whose layout inputs the release commit keeps (run record
 `r27_release_3_0`), except where another run is named.
