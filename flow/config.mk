@@ -65,8 +65,10 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75
   -root_buf BUFx12_ASAP7_75t_R -apply_ndr none -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 export SETUP_SLACK_MARGIN = 0
 # Hold margin beyond the uncertainty for the repair after global routing, derived from the correlation of its
-# estimates with sign-off (run record r19_hold_buffers). The repair after the tree aims at the uncertainty alone.
-export HOLD_SLACK_MARGIN  = 15
+# estimates with sign-off (make hold-correlation; run records r19_hold_buffers and r27d_hold_margin): the largest
+# amount by which global routing's view overstates sign-off's hold slack, 7.9 ps, over the buffered ends within
+# reach of the repair, plus a guard of 2.5 ps, rounded up. The repair after the tree aims at the uncertainty alone.
+export HOLD_SLACK_MARGIN  = 11
 
 # Threshold voltages: logic is RVT from synthesis, repair may take LVT, and the Vt step moves the logic of paths
 # under its margin to LVT after the tree and after global routing, then to SLVT where LVT leaves a path failing.

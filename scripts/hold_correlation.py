@@ -135,7 +135,9 @@ def join_signoff(modes):
 
 
 # Compare one flow view with sign-off, kind by kind, over the endpoints that the flow buffered
-def correlate(name, flow, signoff):
+# Only the buffered endpoints whose flow slack is at most reach ps can have been the repair's aim, so only they set
+# the margin; an endpoint far above it carries a buffer that another endpoint asked for.
+def correlate(name, flow, signoff, reach):
     matched = [pin for pin in signoff if pin in flow]
     share = len(matched) / len(signoff)
     print(f"hold_correlation: {name}: {len(matched)} of {len(signoff)} sign-off endpoints found ({100 * share:.1f}%), "
@@ -146,9 +148,11 @@ def correlate(name, flow, signoff):
         if flow[pin]["kind"] != signoff[pin]["kind"]:
             fail(f"endpoint {pin} is a {flow[pin]['kind']} in {name} and a {signoff[pin]['kind']} in sign-off")
 
-    carried = [pin for pin in matched if flow[pin]["buffered"]]
+    buffered = [pin for pin in matched if flow[pin]["buffered"]]
+    carried = [pin for pin in buffered if flow[pin]["slack"] <= reach]
+    beyond = [pin for pin in buffered if flow[pin]["slack"] > reach]
     if not carried:
-        fail(f"no endpoint of {name} has a hold buffer on its worst path")
+        fail(f"no endpoint of {name} has a hold buffer on its worst path and a flow slack of at most {reach:.1f} ps")
     rows = {}
     for kind in KINDS + ("all",):
         pins = [pin for pin in carried if kind in ("all", flow[pin]["kind"])]
@@ -165,8 +169,11 @@ def correlate(name, flow, signoff):
     for pin in flow:
         if pin not in signoff:
             flow_only[flow[pin]["kind"]] = flow_only.get(flow[pin]["kind"], 0) + 1
+    beyond_worst = max(beyond, key=lambda pin: flow[pin]["slack"] - signoff[pin]["slack"]) if beyond else None
     return {"matched": len(matched), "signoff_endpoints": len(signoff), "flow_only": flow_only,
-            "buffered": len(carried), "buffered_in_signoff": sum(signoff[pin]["buffered"] for pin in carried),
+            "buffered": len(carried), "reach": reach, "beyond_reach": len(beyond),
+            "beyond_worst": None if beyond_worst is None else
+            {"pin": beyond_worst, "flow": flow[beyond_worst]["slack"], "signoff": signoff[beyond_worst]["slack"]}, "buffered_in_signoff": sum(signoff[pin]["buffered"] for pin in carried),
             "kinds": rows, "margin": rows["all"]["diff_max"],
             "worst": {"pin": worst, "flow": flow[worst]["slack"], "signoff": signoff[worst]["slack"],
                       "mode": signoff[worst]["mode"]},
@@ -186,8 +193,13 @@ def reset_ends(resets):
 
 
 def print_table(name, result):
-    print(f"\n{name}: {result['buffered']} buffered endpoints matched "
-          f"({result['buffered_in_signoff']} with a hold buffer on sign-off's worst path too), ps")
+    print(f"\n{name}: {result['buffered']} buffered endpoints matched with a flow slack of at most "
+          f"{result['reach']:.1f} ps ({result['buffered_in_signoff']} with a hold buffer on sign-off's worst path too), ps")
+    if result["beyond_worst"]:
+        far = result["beyond_worst"]
+        print(f"  {result['beyond_reach']} buffered endpoints lie beyond that and set no margin; the largest optimism "
+              f"among them is {far['flow'] - far['signoff']:.1f} ps at {far['pin']} "
+              f"(flow {far['flow']:.1f}, sign-off {far['signoff']:.1f})")
     print(f"{'kind':<18} {'count':>6} {'mean':>7} {'p99':>7} {'max':>7} {'min':>7} {'so min':>7} {'so mean':>8}")
     for kind, row in result["kinds"].items():
         print(f"{kind:<18} {row['count']:>6} {row['diff_mean']:>7.1f} {row['diff_p99']:>7.1f} {row['diff_max']:>7.1f} "
@@ -241,6 +253,9 @@ def main():
                         help="the flow view of the repair that keeps the margin (default grt)")
     parser.add_argument("--guard", type=float, default=2.5,
                         help="ps added to that view's largest optimism (default 2.5)")
+    parser.add_argument("--reach", type=float, default=40.0,
+                        help="largest flow slack in ps of a buffered endpoint that sets the margin (default 40: the "
+                             "repair's aim of at most 15 ps plus 25 ps, more than two buffer steps at FF)")
     parser.add_argument("--json", action="store_true", help="print the results as JSON")
     args = parser.parse_args()
 
@@ -262,13 +277,13 @@ def main():
     signoff = join_signoff(signoff_modes)
 
     # Correlate each flow view
-    results = {name: correlate(name, views[name], signoff) for name in flow_paths}
+    results = {name: correlate(name, views[name], signoff, args.reach) for name in flow_paths}
     reference, own = check_reference(signoff_modes, named_paths(args.reference, "--reference"))
 
     # Correlate again with sign-off's own figures where every mode has them
     own_results = {}
     if own and sorted(own) == sorted(signoff_modes):
-        own_results = {name: correlate(f"{name} against sign-off's figures", views[name], join_signoff(own))
+        own_results = {name: correlate(f"{name} against sign-off's figures", views[name], join_signoff(own), args.reach)
                        for name in flow_paths}
 
     # Take the margin from the view of the repair that keeps it, with the guard
