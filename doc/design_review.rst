@@ -379,7 +379,7 @@ section Results.
        clock table with both grades
      - closed: release 3.0's sign-off times ``func`` with ``axi_clk`` at
        2.0 ns; the AXI clock and AXI port paths keep more than +300 ps and
-       the AXI requests into the core +168.8 ps at SS
+       the AXI requests into the core +217.5 ps at SS
        (``r27_release_3_0``)
    * - 28
      - The closure plan counted on moving the memory clock leads. Each lane's
@@ -395,9 +395,12 @@ section Results.
      - ``make memory-lead`` at 1.0 ns, with the setup into and out of every
        memory (run record ``r27a_1ghz_starting_point`` on release 2.1's
        layout, then ``r27_release_3_0``)
-     - open on release 3.0's layout; on release 2.1's the leads derive to
-       67.0 and 50.0 ps as at 1.25 ns, with setup into the memories from
-       -42.0 to -131.4 ps at SS
+     - open: on release 3.0's layout every memory meets setup, by +53.0 ps
+       or more into and +111.1 ps or more out of the memories at SS, with
+       the leads as the flow derived them, but derived again on that layout
+       they come to 32.9 and 48.4 ps and only 4 of the 10 pins lie within
+       10 ps; on release 2.1's the leads derive to 67.0 and 50.0 ps as at
+       1.25 ns, with setup into the memories from -42.0 to -131.4 ps at SS
    * - 29
      - Added leakage is the same at both clocks, while full load is a fifth
        lower at 800 MHz. With release 2.1's 0.726 mW idle and 9.456 mW full
@@ -411,8 +414,8 @@ section Results.
        reports the cells moved by class and the leakage added.
      - the idle-power check at 1.0 and 1.25 ns on every layout that changes
        the Vt mix (``make checks``), the Vt step's leakage report
-     - closed: 7.15% at 1.0 ns and 7.45% at 1.25 ns on release 3.0's
-       layout, 0.029 mW of leakage above RVT against 0.81 mW, SLVT 0.01%
+     - closed: 7.47% at 1.0 ns and 7.76% at 1.25 ns on release 3.0's
+       layout, 0.030 mW of leakage above RVT against 0.81 mW, SLVT 0.01%
        (``r27_release_3_0``)
    * - 30
      - Sign-off feeds the grid at the block's M9 pins, which the pin check
@@ -426,10 +429,12 @@ section Results.
        both clocks.
      - the project's IR run at 5 mW for each memory (``make ir-drop``) on
        every trial layout, beside sign-off's at 4 mW
-     - open: release 3.0 has 1.89% in sign-off at 4 mW, and 2.20% on VDD
-       in the project's run at 5 mW and 1 GHz; an M5 pair over each meta
-       memory gave 1.55% in a study on release 2.1's layout
-       (``r27b_power_both_clocks``) and is not yet laid out
+     - closed: with an M5 pair over each meta memory, which takes 8 of
+       the 174 M5 tracks over each, release 3.0 has 1.44% on VDD and 1.35%
+       on VSS in sign-off at 4 mW, and 1.65% and 1.59% in the project's run
+       at 5 mW and 1 GHz (1.48% and 1.42% at 1.25 ns); the integration
+       notes give the supply current at both clocks
+       (``r27c_meta_memory_straps``, ``r27_release_3_0``)
    * - 31
      - The fallback released the grade at 1.05 or 1.111 ns as signed off.
        That relaxed the grade, and its ``axi_clk`` would match no NIC clock.

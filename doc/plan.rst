@@ -1022,9 +1022,10 @@ Signals route on M2 to M7, and M8 and M9 carry only the supplies.
      - 0.018
      - 0.54
    * - M5
-     - vertical straps, also over the macros to reach their M4 supply pins
+     - vertical straps, also over the macros to reach their M4 supply pins;
+       over each meta memory a third pair midway between the two
      - 0.12
-     - 5.4
+     - 5.4 (2.7 over the meta memories)
    * - M6
      - horizontal straps
      - 0.288
@@ -1116,13 +1117,17 @@ Hold is repaired twice, and only where an end misses its target. After the
 tree, the target is the 8 ps hold uncertainty alone, because placement
 estimates read hold 6 to 14 ps worse than sign-off on average at the ends
 that take hold buffers. After global routing, the target is the uncertainty
-plus a margin of 15 ps. The wire estimates take the extracted resistance of
+plus a margin of 11 ps. The wire estimates take the extracted resistance of
 each layer and a capacitance fitted to sign-off's extraction, so at that point
 the flow reads hold within about a picosecond of sign-off on average. The
 margin is the largest amount by which the flow overstated sign-off's hold at
-an end with hold buffers, 12.1 ps, plus a guard of 2.5 ps, rounded up. At a
-12 ps margin sign-off's worst hold was +2.0 ps, which is within the guard
-(run record ``r19_hold_buffers``).
+an end with hold buffers, plus a guard of 2.5 ps, rounded up. Only the ends
+whose flow slack is at most 40 ps count, since the repair aims at none above
+it: on release 3.0's layout with the memory straps, a scan enable pin 63 ps
+clear of any repair, whose buffer belongs to the scan-enable tree, had set
+the margin at 15 ps, and the ends within reach give 7.9 ps, so 11 ps. That
+took the layout's hold buffers from 1,547 to 1,448, with sign-off's hold at
+FF at +10.3 ps (run records ``r19_hold_buffers`` and ``r27d_hold_margin``).
 
 Hold ECO
 ~~~~~~~~
@@ -1447,8 +1452,8 @@ last, LVT before SLVT (see Threshold voltages and leakage).
 Release 3.0 closes every class but the reset inputs without an RTL change.
 Synthesis at high effort, timing repair, which may take LVT, and the Vt step
 (see Threshold voltages and leakage) leave the worst functional endpoint at
-+22.5 ps at SS (a post data input register), with 3 endpoints within 25 ps,
-and the memory classes at +83.9 ps and more (run record
++6.6 ps at SS (a post data input register), with 23 endpoints within 25 ps,
+and the memory classes at +53.8 ps and more (run record
 ``r27_release_3_0``). Restructurings of the wildcard pick, the checkers'
 encoders, the dispatch cone, the sequence window and the result queue were
 written and proved equivalent to release 2.1's RTL, but are not taken: the
@@ -1463,7 +1468,7 @@ Sign-off bounds an asynchronous input with ``set_max_delay
 -ignore_clock_latency`` and counts the reset ports' 600 ps budget from the
 mean clock arrival at the registers. The bound leaves out the capturing
 clock's latency, but the mean arrival stays in the reset's input delay, so the
-reset reaches the port at about 1020 ps at SS and fails a 1.0 ns bound before
+reset reaches the port at about 1040 ps at SS and fails a 1.0 ns bound before
 it enters the block, whatever the block holds. The path inside the block,
 from the port through the input buffer and the scan-mode bypass to the first
 stage, takes under 80 ps. ``make reset-bound`` times both resets from their
@@ -1613,7 +1618,14 @@ model and are estimates.
 The M9 straps are the block's supply pins, which the pin check holds, so a
 strap added on M9 would change the abstract. Margin comes from M5 to M8
 straps instead, near the memories first, and the run record of a layout that
-adds them states the signal tracks that they cost. The integration notes give
+adds them states the signal tracks that they cost. Release 3.0 adds one M5
+pair over each meta memory, midway between the grid's two pairs there, in a
+macro grid of their own joined to the memory's M4 supply stripes and to the
+M6 straps (``flow/pdn.tcl``). It takes 8 of the 174 M5 tracks across a meta
+memory, and brings the project's drop at 5 mW and 1 GHz from 2.20% to 1.65%
+on VDD and from 2.06% to 1.59% on VSS, and sign-off's at 4 mW from 1.89% to
+1.44% (run records ``r27c_meta_memory_straps`` and ``r27_release_3_0``).
+The integration notes give
 the NIC the block's supply current at both clocks, because each of the two
 copies draws more at 1 GHz.
 

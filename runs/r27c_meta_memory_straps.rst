@@ -50,3 +50,8 @@ path, a reset input's, which moved by 0.05 ps; commit ``ce34ba4`` judges the
 guard outside the reset inputs' paths. Not run on this layout: the whole
 sign-off, the project's checks, DRC and LVS, views, stuck-at grading, scan
 capture and a second clean build. It is not a release.
+
+The first release run of release 3.0 then built this layout twice from
+``ecd89a6`` and ran those steps on it (run record ``r27_release_3_0``): every
+check passed but the reset bound's open row, and its 1,547 hold buffers
+missed the 1,500 allowed, which run record ``r27d_hold_margin`` answers.

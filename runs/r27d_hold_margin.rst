@@ -61,7 +61,7 @@ One development build of ``ecd89a6`` with ``HOLD_SLACK_MARGIN`` at 11
      - +39.0 / +126.2 ps
 
 The trial's DEF, GDS and netlist have the checksums 307fc17f…, 8692f4af… and
-cb23df8c…. Of its 1,448 hold buffers, 1,148 stand on paths from the post and
-arrival inputs, whose hold the tree's latency sets against the ports' fixed
-minimum delays. The margin is taken into ``flow/config.mk``, and the release
+cb23df8c…. Of its 1,448 hold buffers, 1,144 stand on functional paths launched at an
+input port (766 from a port alone, 378 from a port and a register), whose
+hold the tree's latency sets against the ports' fixed minimum delays. The margin is taken into ``flow/config.mk``, and the release
 run is made again on it (run record ``r27_release_3_0``).

@@ -46,4 +46,6 @@ r24_release_1_4,signoff,97.7,0.0,8.8,0,0,15521
 r25_release_2_0,signoff,99.4,0.0,9.2,0,0,15802
 r26_release_2_1,signoff,107.0,0.0,10.3,0,0,16128
 r27a_1ghz_starting_point,signoff parasitics of r26 at 1.0 ns,-143.0,-66563.6,10.3,0,0,16128
-r27_release_3_0,signoff,-92.0,-250.0,7.5,0,0,16217
+r27_release_3_0,signoff,-116.6,-337.0,10.3,0,0,16224
+r27c_meta_memory_straps,signoff,-118.3,-340.6,12.4,0,0,16232
+r27d_hold_margin,signoff slack,-116.6,-337.0,10.3,0,0,16224

@@ -15,73 +15,69 @@ speed grade.
 
 ## Status
 
-Release 3.0 is the 1 GHz speed grade, built from commit `baf0f92`'s layout inputs; its release commit is not yet made. It keeps release
+Release 3.0 is the 1 GHz speed grade, built from commit `b9e6396`'s layout
+inputs; its release commit is the one that renews `runs/signoff.csv` after this README. It keeps release
 2.1's RTL, so its function is release 2.1's cycle for cycle at every port,
 and it is a new layout of every layer in release 2.1's outline, pins, M9
 supply pins and memory placement, with `clk` at 1.0 ns and `axi_clk` at
-2.0 ns (500 MHz). The NIC that runs it at 1 GHz runs its control fabric at
+2.0 ns (500 MHz), and an M5 pair over each meta memory added to the power
+grid. The NIC that runs it at 1 GHz runs its control fabric at
 500 MHz from the core clock's source. Release 2.1 (commit `8d6e075`, run
 record `r26_release_2_1`) stays the 800 MHz release.
 
-Release 3.0 is not signed off at 1.0 ns: the whole sign-off ended SIGNOFF
-OPEN, with every check passed but the setup item of `func` at SS, which
-stands in `tb/pending` with a `tool:` reason. Its only failing endpoints are
-the two reset inputs (-92.0 ps). Sign-off bounds an asynchronous input by
-`set_max_delay -ignore_clock_latency` but keeps the mean clock arrival
-(419 ps at SS) that its port budget adds to the reset's 600 ps input delay,
-so at 1.0 ns the reset reaches the port after the bound whatever the block
-holds. `make reset-bound` times the resets from their ports (+327.1 ps) and
-`make period-check` finds every other endpoint met at SS, TT and FF, the
-worst at +22.5 ps. The release bars (`--release`) cannot pass with a row
-open. The IR drop with 5 mW for each memory at 1 GHz, the project's own
-estimate, misses 2% (Open points).
-
-The present main also adds an M5 pair over each meta memory to the power grid,
-so its layout is no longer release 3.0's. A trial build of it (run record
-`r27c_meta_memory_straps`) brings the project's IR drop at 5 mW and 1 GHz to
-1.65% on VDD and 1.59% on VSS, with setup met at SS but for the reset inputs
-(worst other endpoint +5.2 ps) and hold +12.4 ps at FF; the whole sign-off,
-the checks, the test grading and a second build have not run on it.
+Release 3.0 is not signed off at 1.0 ns: the whole sign-off ended with every
+check passed but the setup item of `func` at SS, which stands open in
+`tb/pending` with a `tool:` reason, and the record, which held release 2.1's
+figures until the release commit renewed it. Its only failing endpoints are
+the two reset inputs (-116.6 ps). Sign-off bounds an asynchronous input by
+`set_max_delay -ignore_clock_latency` but keeps the clock arrival of the
+register that the reset's port budget takes as its reference (441 ps at SS),
+so at 1.0 ns the reset reaches the port 41 ps after the bound whatever the
+block holds. `make reset-bound` times the resets from their ports (+324.4 ps)
+and `make period-check` finds every other endpoint met at SS, TT and FF, the
+worst at +6.6 ps. The release bars (`--release`) cannot pass with a row
+open. Every other target of the grade is met, the IR drop with 5 mW for each
+memory at 1 GHz among them.
 
 The figures below come from the release run on clean checkouts of commit
-`baf0f92`, whose layout inputs the release commit keeps (run record
+`b9e6396`, whose layout inputs the release commit keeps (run record
 `r27_release_3_0`), except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at 1.0 ns, `axi_clk` at 2.0 ns, setup at SS with 5% OCV | at least 0 ps, TNS 0, endpoints within 25 ps stated | -92.0 ps on the reset inputs alone (4 endpoints, TNS -250.0 ps; `tb/pending`, tool); every other endpoint met, worst +22.5 ps (a post input), 3 within 25 ps; TT +56.7, FF +137.3 ps | sign-off slack, `make period-check`, r27_release_3_0 |
-| Reset inputs from their ports | within the 1.0 ns bound less the 600 ps outside budget | +327.1 ps (`rst_n`), +337.7 ps (`axi_rst_n`) | `make reset-bound`, r27_release_3_0 |
-| The same layout at 1.25 ns (800 MHz) | reported | setup +158.0 ps at SS (TT +306.7, FF +387.3), every endpoint met | `make period-check`, r27_release_3_0 |
-| Hold at FF, 8 ps uncertainty, every mode | +6.0 ps for flat timing at the NIC | func +7.5, shift +8.1, capture +8.1 ps (SS +27.8 or more) | sign-off slack, r27_release_3_0 |
-| Scan shift and capture at 100 MHz, scan-enable tree from its port | 10 ns; 2.5 ns port budget | shift +6.61 ns, capture +6.73 ns at SS; hold as above | sign-off slack, r27_release_3_0 |
-| Function against release 2.1 | equivalent, every port | the RTL is release 2.1's; equivalent with every port compared and no constant (30 s) | `make equiv-release-2-1`, r27_release_3_0 |
+| Core clock at 1.0 ns, `axi_clk` at 2.0 ns, setup at SS with 5% OCV | at least 0 ps, TNS 0, endpoints within 25 ps stated | -116.6 ps on the reset inputs alone (4 endpoints, TNS -337.0 ps; `tb/pending`, tool); every other endpoint met, worst +6.6 ps (a post input), 23 within 25 ps; TT +39.0, FF +126.2 ps | sign-off slack, `make period-check`, r27_release_3_0 |
+| Reset inputs from their ports | within the 1.0 ns bound less the 600 ps outside budget | +324.4 ps (`rst_n`), +336.0 ps (`axi_rst_n`) | `make reset-bound`, r27_release_3_0 |
+| The same layout at 1.25 ns (800 MHz) | reported | setup +133.4 ps at SS (TT +289.0, FF +376.2), every endpoint met | `make period-check`, r27_release_3_0 |
+| Hold at FF, 8 ps uncertainty, every mode | +6.0 ps for flat timing at the NIC | func +10.3, shift +10.3, capture +10.3 ps (SS +28.6 or more) | sign-off slack, r27_release_3_0 |
+| Scan shift and capture at 100 MHz, scan-enable tree from its port | 10 ns; 2.5 ns port budget | shift +6.60 ns, capture +6.73 ns at SS; hold as above | sign-off slack, r27_release_3_0 |
+| Function against release 2.1 | equivalent, every port | the RTL is release 2.1's; equivalent with every port compared and no constant (11 s) | `make equiv-release-2-1`, r27_release_3_0 |
 | Latency and throughput on the locked testbench | 7 cycles at idle, at least 0.9 op/cycle | 7 cycles, 0.994 op/cycle | sign-off bench, r27_release_3_0 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.1% and 98.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants, r27_release_3_0 |
 | Outline and pins | release 1.2's: 142.236 x 211.680 um, every pin's name, layer and rectangle | equal, 456 pins and 503 rectangles; memories where release 2.1 put them | `make pin-check`, sign-off, r27_release_3_0 |
-| Memory clock leads | as derived, setup and hold at every memory pin | derived 63.1 ps (lane 0) and 72.0 ps (lane 1), 6 of 10 pins within 10 ps; setup into the memories +83.4 ps or more and out of them +94.2 ps or more at SS, hold +20.3 ps or more at FF | `make memory-lead`, r27_release_3_0 |
-| Vt mix | SLVT at most 25% of instances, none on a clock net; flops RVT or LVT | RVT 84.40%, LVT 15.59%, SLVT 0.01% (6 cells); every flip-flop, clock gate and clock buffer RVT; 0.029 mW above the same cells in RVT, against 0.81 mW | `make vt-report`, r27_release_3_0 |
-| Idle standard-cell power against full load | at most 15% at 1.0 and 1.25 ns | 7.15% at 1.0 ns (0.848 of 11.848 mW), 7.45% at 1.25 ns (0.708 of 9.504 mW); release 2.1 7.68% | `make idle-power`, r27_release_3_0 |
-| Static IR drop per rail, 4 mW per memory (an estimate) | at most 2% | 1.89% VDD, 1.74% VSS | sign-off ir, r27_release_3_0 |
-| Static IR drop per rail, 5 mW per memory at 1 GHz (an estimate) | at most 2% | 2.20% VDD, 2.06% VSS: missed; at 1.25 ns 1.97% and 1.84%, and with 4 mW 1.996% and 1.864% at 1.0 ns, within the limit | `make ir-drop`, r27_release_3_0 |
-| Hold buffers, spares not counted | at most 1,500 | 1,434 | `scripts/hold_buffers.py`, r27_release_3_0 |
-| Free spares within 20 um of every logic cell | 20 um, every type | 16.94 um; 59 clusters, 767 cells | `make spare-report`, r27_release_3_0 |
+| Memory clock leads | as derived, setup and hold at every memory pin | built 56.9 to 69.2 ps (lane 0) and 53.0 to 67.8 ps (lane 1), derived again on the layout 32.9 and 48.4 ps, 4 of 10 pins within 10 ps; setup into the memories +53.0 ps or more and out of them +111.1 ps or more at SS, hold +23.6 ps or more at FF | `make memory-lead`, r27_release_3_0 |
+| Vt mix | SLVT at most 25% of instances, none on a clock net; flops RVT or LVT | RVT 83.44%, LVT 16.55%, SLVT 0.01% (6 cells); every flip-flop, clock gate and clock buffer RVT; 0.030 mW above the same cells in RVT, against 0.81 mW | `make vt-report`, r27_release_3_0 |
+| Idle standard-cell power against full load | at most 15% at 1.0 and 1.25 ns | 7.47% at 1.0 ns (0.884 of 11.845 mW), 7.76% at 1.25 ns (0.738 of 9.502 mW); release 2.1 7.68% | `make idle-power`, r27_release_3_0 |
+| Static IR drop per rail, 4 mW per memory (an estimate) | at most 2% | 1.44% VDD, 1.35% VSS | sign-off ir, r27_release_3_0 |
+| Static IR drop per rail, 5 mW per memory at 1 GHz (an estimate) | at most 2% | 1.65% VDD, 1.59% VSS; at 1.25 ns 1.48% and 1.42%; with 4 mW 1.50% and 1.44% at 1.0 ns | `make ir-drop`, r27_release_3_0 |
+| Hold buffers, spares not counted | at most 1,500 | 1,448 | `scripts/hold_buffers.py`, r27_release_3_0 |
+| Free spares within 20 um of every logic cell | 20 um, every type | 16.94 um; 62 clusters, 806 cells | `make spare-report`, r27_release_3_0 |
 | Excluded cells | 0 | 0 | `scripts/cell_report.py`, r27_release_3_0 |
 | Outline (goal) | at most 30,110 um2 | 30,108.5 um2, unchanged | sign-off goals, r27_release_3_0 |
-| Utilization | 54% at RTL freeze, growth stated | 55.69% placed, 56.71% routed (release 2.1: 55.38% and 56.39%); 53.55% and 54.59% without the cells added since RTL freeze | `scripts/utilization.py`, r27_release_3_0 |
-| Placed instances | at most 96,000 | 48,232, 767 of them spares (release 2.1: 45,502) | sign-off placement, r27_release_3_0 |
+| Utilization | 54% at RTL freeze, growth stated | 55.70% placed, 56.73% routed (release 2.1: 55.38% and 56.39%); 53.57% and 54.60% without the cells added since RTL freeze | `scripts/utilization.py`, r27_release_3_0 |
+| Placed instances | at most 96,000 | 48,299, 806 of them spares (release 2.1: 45,502) | sign-off placement, r27_release_3_0 |
 | DRC and LVS | no error beyond a stock block's | 0 and 0 | sign-off drc and lvs, r27_release_3_0 |
-| Stuck-at test coverage, every port accessible | 98%, DB counted and given apart | 99.21% (collapsed 98.99%) with 8,087 faults detected by the self-test run alone (DB) counted and given apart; 97.10% without DB; DI 4,246 counted as detected; 4,667 patterns, 58.8 ms at 100 MHz | `make stuck-at`, r27_release_3_0 |
-| Stuck-at test coverage, ports held | reported | 97.20% with DB (8,515), 94.98% without (collapsed 97.92% and 95.81%), 4,714 patterns; 562,720 unknown unload bits, all from the held inputs | `make stuck-at`, r27_release_3_0 |
+| Stuck-at test coverage, every port accessible | 98%, DB counted and given apart | 99.21% (collapsed 98.98%) with 8,024 faults detected by the self-test run alone (DB) counted and given apart; 97.12% without DB; DI 4,585 counted as detected; 4,545 patterns, 57.3 ms at 100 MHz | `make stuck-at`, r27_release_3_0 |
+| Stuck-at test coverage, ports held | reported | 97.15% with DB (8,420), 94.96% without (collapsed 97.92% and 95.81%), 4,515 patterns; 545,299 unknown unload bits, all from the held inputs | `make stuck-at`, r27_release_3_0 |
 | Unknown unload bits, every port accessible | 0 | 0 | `make stuck-at`, r27_release_3_0 |
 | Meta write-mask faults stuck at 0 | each shown detected | 128 of 128, each failing its memory at the pin's bit with both memory fills | `make mask-faults`, r27_release_3_0 |
-| Scan capture on the routed netlist | passing | 64 patterns, 62 captures, 59 through a memory collar, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r27_release_3_0 |
+| Scan capture on the routed netlist | passing | the first 64 patterns: 67 loads, 65 captures, 62 through a memory collar, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r27_release_3_0 |
 | Checksums of DEF, GDS, netlist and STIL | equal in two clean builds at two paths | equal, and the chain map and both STIL files equal too | r27_release_3_0 |
 
 The engine was first planned at about 48,000 placed instances. With the
 wildcard list at 24 entries, the top of its accepted range, release 1.0
 placed 44,656 and every function of the interface is built. Release 3.0
-places 48,232, of which 767 are spare cells; the 2,730 more than release 2.1
-are the repair and hold buffers of the shorter period. Nothing was added to
+places 48,299, of which 806 are spare cells; the 2,797 more than release 2.1
+are mostly the repair and hold buffers of the shorter period. Nothing was added to
 reach the first figure.
 
 Power and IR drop rest on the memories' typical-only model and an assumed
@@ -96,11 +92,11 @@ Open points:
   and stands in `tb/pending` with a `tool:` reason (Status). So the release
   is not signed off at 1.0 ns, `--release` cannot pass, and the stand-in is
   the project's own `make reset-bound` with `make period-check`.
-- The project's IR run misses 2% with 5 mW for each memory at 1 GHz (2.20%
-  VDD, 2.06% VSS at the meta memories). An M5 pair over each meta memory,
-  midway between the grid's pairs, brought it to 1.55% in a study on
-  release 2.1's layout (run record `r27b_power_both_clocks`); that grid
-  change is not yet laid out.
+- The hold buffers (1,448 against 1,500) leave little room: the first
+  release run's layout, with the grid change alone, held 1,547 and was
+  replaced (run record `r27d_hold_margin`). Of the 1,448, 1,144 stand on
+  paths launched at an input port, whose hold the clock tree's latency sets
+  against the ports' fixed minimum delays.
 - Restructurings of the logic behind the slowest classes were written and
   proved equivalent but are not in the release: the layout met 1.0 ns
   without them, and their mutant run caught 26 of 30, with survivors that
@@ -117,10 +113,10 @@ Open points:
   good machine agreed with the simulator at every strobe of the self-test
   run on the routed netlist, and 24 drawn faults agreed with it in detection
   and cycle; no third-party fault simulator has graded the run.
-- Four of the ten memory clock pins do not land within 10 ps of their
-  derivation on the release layout: lane 0's meta memory (48.3 and 48.8 ps
-  against 63.1 ps) and lane 1's key memories (59.8 and 54.4 ps against
-  72.0 ps). The derivation rests on each lane's shortest memory input path
+- Six of the ten memory clock pins do not land within 10 ps of their
+  derivation on the release layout: all five of lane 0 (56.9 to 69.2 ps
+  against 32.9 ps) and lane 1's second key memory (67.8 ps against
+  48.4 ps). The derivation rests on each lane's shortest memory input path
   and moves between layouts. Setup and hold pass at every memory pin.
 - Mutant 10 of release 2.0 (the version bit of lane 0's even bins) is killed
   by the self-test run. The version run that the plan asked for does not
@@ -129,12 +125,10 @@ Open points:
   can show them.
 - The bench runs several tests in one run, each from its own power-on
   reset, because sign-off's bench takes at most twelve runs.
-- The release run's clones built the layout and graded the faults at
-  commit `baf0f92`; clone A then moved in place to `8333b64` (the tool row
-  and the specification) for sign-off, which changes no input of the layout.
-  The idle-power figures at both clocks and the project's IR run come from a
-  development build of the byte-equal layout with the parasitics of its own
-  sign-off slack run (`r27_release_3_0`).
+- The release run's clones built the layout, signed it off and graded the
+  faults at commit `b9e6396`; clone A then moved in place to the commit that
+  adds the records, which changes no input of the layout, for the record of
+  sign-off's figures (`r27_release_3_0`).
 - The ECO rounds' antenna check finds nothing on this kit, because the ASAP7
   LEFs carry no antenna rule.
 - The protocol models run at reduced sizes and leave out a release written
@@ -143,7 +137,7 @@ Open points:
   The testbench covers all of them.
 - The workload's measured window opens with about 21 posts live and reaches
   48 within its first 500 of 4,000 cycles.
-- The capture simulation applies 64 of the 4,667 patterns of the
+- The capture simulation applies 64 of the 4,545 patterns of the
   accessible case, and none of the held case.
 - The STIL files were read back only by the project's own reader; no
   third-party STIL tool has read them.
@@ -159,7 +153,7 @@ Open points:
 | 1.4 | `9753e0a` | `r24_release_1_4` | stuck-at test: protocol, the project's own grader and pattern generator, STIL patterns and chain map, coverage with its losses, capture simulation on the routed netlist; layout and RTL as release 1.3 |
 | 2.0 | `0d5a3c1` | `r25_release_2_0` | new layout in release 1.2's outline and pins: a test collar at each memory, reset synchronizers inactive in scan mode, a DI class in the grader, the `capture` mode, memory clock leads and spare clusters placed afresh; stuck-at test coverage 97.13% |
 | 2.1 | `8d6e075` | `r26_release_2_1` | memory built-in self-test over AXI4-Lite with a checker at each memory, a DB class in the grader, the scan-enable tree timed in shift, capture models read back; new layout in release 2.0's outline, pins, grid and memory placement; stuck-at test coverage 99.21% with DB; the 800 MHz release |
-| 3.0 | not yet made (layout of `baf0f92`) | `r27_release_3_0` | the 1 GHz speed grade: release 2.1's RTL in a new layout of release 2.1's outline, pins and memory placement, `axi_clk` at 500 MHz, a scripted Vt step, hold padded at the input ports; not signed off at 1.0 ns (the reset bound's `tool:` row) |
+| 3.0 | the commit that renews `runs/signoff.csv` (layout of `b9e6396`) | `r27_release_3_0` | the 1 GHz speed grade: release 2.1's RTL in a new layout of release 2.1's outline, pins and memory placement, `axi_clk` at 500 MHz, a scripted Vt step, hold padded at the input ports, M5 straps over the meta memories, the hold margin from the ends within the repair's reach; not signed off at 1.0 ns (the reset bound's `tool:` row) |
 
 Release 3.0 was built twice from clean checkouts at two paths. `make final`
 built the layout, and the DEF, GDS and netlist of the two builds are equal,
@@ -214,7 +208,9 @@ with their coverage and losses are described in the Tag-matching engine
 integration notes. Run record `r27_release_3_0` gives the release run, the
 attempts, the timing by class, the Vt mix, power and IR drop at both clocks,
 the grading and the checksums at two paths; `r27a_1ghz_starting_point` times
-release 2.1 at 1.0 ns and `r27b_power_both_clocks` holds the power study.
+release 2.1 at 1.0 ns, `r27b_power_both_clocks` holds the power study,
+`r27c_meta_memory_straps` the meta memories' straps and `r27d_hold_margin`
+the hold margin.
 
 ![Routed layout](doc/images/tme_routed.png)
 
