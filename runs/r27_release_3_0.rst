@@ -93,9 +93,9 @@ The third, the release run, built layout D from two fresh clones of ``b9e6396`` 
 paths (``/tmp/rel31a/main`` and ``/tmp/rel31b/second/main``), each with an
 empty build folder. Both ran ``make final`` side by side, then ``make
 stuck-at``; clone A ran ``make signoff`` first and the other steps below
-beside its grading. Clone A then moved in place to the commit that first held this table, which adds
+beside its grading. Clone A then moved in place to ``365360c``, which adds
 the records and the ``tb/pending`` row's figures but no input of the layout,
-for ``signoff run --record``.
+and ran the whole sign-off again with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -134,9 +134,11 @@ for ``signoff run --record``.
    * - A: ``make scan-capture``, ``scripts/fault_losses.py``
      - b9e6396
      - PASS, the first 64 patterns with 0 wrong bits, and fails as it must on a flipped bit, a reversed chain and each of 20 forced faults
-   * - A: ``signoff run --record --only bench,slack,power,size,routing,sdc,clocks``
-     - this table's first commit
-     - run after that commit; its figures are in the release commit's ``runs/signoff.csv``
+   * - A: ``signoff run --record``, the whole sign-off
+     - 365360c
+     - SIGNOFF OPEN: 27 passed, slack open (the ``tb/pending`` row), 18
+       figures written to ``runs/signoff.csv``, which the release commit
+       holds
 
 Checksums in A and B::
 

@@ -16,7 +16,7 @@ speed grade.
 ## Status
 
 Release 3.0 is the 1 GHz speed grade, built from commit `b9e6396`'s layout
-inputs; its release commit is the one that renews `runs/signoff.csv` after this README. It keeps release
+inputs; its release commit is the one that renews `runs/signoff.csv` with these figures. It keeps release
 2.1's RTL, so its function is release 2.1's cycle for cycle at every port,
 and it is a new layout of every layer in release 2.1's outline, pins, M9
 supply pins and memory placement, with `clk` at 1.0 ns and `axi_clk` at
@@ -25,10 +25,10 @@ grid. The NIC that runs it at 1 GHz runs its control fabric at
 500 MHz from the core clock's source. Release 2.1 (commit `8d6e075`, run
 record `r26_release_2_1`) stays the 800 MHz release.
 
-Release 3.0 is not signed off at 1.0 ns: the whole sign-off ended with every
+Release 3.0 is not signed off at 1.0 ns: the whole sign-off, run again with
+`--record` at the release commit's parent, ended SIGNOFF OPEN, with every
 check passed but the setup item of `func` at SS, which stands open in
-`tb/pending` with a `tool:` reason, and the record, which held release 2.1's
-figures until the release commit renewed it. Its only failing endpoints are
+`tb/pending` with a `tool:` reason. Its only failing endpoints are
 the two reset inputs (-116.6 ps). Sign-off bounds an asynchronous input by
 `set_max_delay -ignore_clock_latency` but keeps the clock arrival of the
 register that the reset's port budget takes as its reference (441 ps at SS),
