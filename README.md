@@ -16,7 +16,7 @@ speed grade.
 ## Status
 
 Release 3.0 is the 1 GHz speed grade, built from commit `b9e6396`'s layout
-inputs; its release commit is the one that renews `runs/signoff.csv` with these figures. It keeps release
+inputs; its release commit is `a1c0ef8`. It keeps release
 2.1's RTL, so its function is release 2.1's cycle for cycle at every port,
 and it is a new layout of every layer in release 2.1's outline, pins, M9
 supply pins and memory placement, with `clk` at 1.0 ns and `axi_clk` at
@@ -153,7 +153,7 @@ Open points:
 | 1.4 | `9753e0a` | `r24_release_1_4` | stuck-at test: protocol, the project's own grader and pattern generator, STIL patterns and chain map, coverage with its losses, capture simulation on the routed netlist; layout and RTL as release 1.3 |
 | 2.0 | `0d5a3c1` | `r25_release_2_0` | new layout in release 1.2's outline and pins: a test collar at each memory, reset synchronizers inactive in scan mode, a DI class in the grader, the `capture` mode, memory clock leads and spare clusters placed afresh; stuck-at test coverage 97.13% |
 | 2.1 | `8d6e075` | `r26_release_2_1` | memory built-in self-test over AXI4-Lite with a checker at each memory, a DB class in the grader, the scan-enable tree timed in shift, capture models read back; new layout in release 2.0's outline, pins, grid and memory placement; stuck-at test coverage 99.21% with DB; the 800 MHz release |
-| 3.0 | the commit that renews `runs/signoff.csv` (layout of `b9e6396`) | `r27_release_3_0` | the 1 GHz speed grade: release 2.1's RTL in a new layout of release 2.1's outline, pins and memory placement, `axi_clk` at 500 MHz, a scripted Vt step, hold padded at the input ports, M5 straps over the meta memories, the hold margin from the ends within the repair's reach; not signed off at 1.0 ns (the reset bound's `tool:` row) |
+| 3.0 | `a1c0ef8` (layout of `b9e6396`) | `r27_release_3_0` | the 1 GHz speed grade: release 2.1's RTL in a new layout of release 2.1's outline, pins and memory placement, `axi_clk` at 500 MHz, a scripted Vt step, hold padded at the input ports, M5 straps over the meta memories, the hold margin from the ends within the repair's reach; not signed off at 1.0 ns (the reset bound's `tool:` row) |
 
 Release 3.0 was built twice from clean checkouts at two paths. `make final`
 built the layout, and the DEF, GDS and netlist of the two builds are equal,
