@@ -11,6 +11,7 @@
     "rtl/match_commit.sv",
     "rtl/memory_bist.sv",
     "rtl/op_queue.sv",
+    "rtl/port_reset_sync.sv",
     "rtl/regfile_128x64.sv",
     "rtl/reset_sync.sv",
     "rtl/result_queue.sv",
@@ -54,7 +55,7 @@
       "+test=ordering,wildcard",
       "+test=hold,window",
       "+test=backpressure,registers",
-      "+test=resets",
+      "+test=resets,reset_edges",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=selftest,selftest_refused,selftest_events,selftest_traffic,first_access,version_window",

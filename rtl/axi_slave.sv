@@ -3,27 +3,29 @@
 module axi_slave (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_closed,
+  input  logic        core_closed,
   input  logic        awvalid,
-  output logic        awready,
+  output logic        awready_out,
   // Byte strobes and address bits 1:0 are ignored, because every write covers a whole register
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] awaddr,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        wvalid,
-  output logic        wready,
+  output logic        wready_out,
   input  logic [31:0] wdata,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  wstrb,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        bvalid,
+  output logic        bvalid_out,
   input  logic        bready,
   output logic [1:0]  bresp,
   input  logic        arvalid,
-  output logic        arready,
+  output logic        arready_out,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] araddr,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        rvalid,
+  output logic        rvalid_out,
   input  logic        rready,
   output logic [31:0] rdata,
   output logic [1:0]  rresp,
@@ -49,6 +51,12 @@ module axi_slave (
   logic [31:0] write_data;
   logic        write_busy;
   logic        read_busy;
+  logic        awready;
+  logic        wready;
+  logic        arready;
+  logic        bvalid;
+  logic        rvalid;
+  logic        accepting;
 
   logic aw_take;
   logic w_take;
@@ -70,10 +78,21 @@ module axi_slave (
   logic bvalid_next;
   logic rvalid_next;
 
+  // Ready and valid outputs
+  // The ready and valid registers are cleared at the first edge of the synchronized AXI reset, and the readies
+  // follow core_ready at axi_clk edges. The port's closers hold every output low from the AXI reset's first edge,
+  // and the readies also from the first axi_clk edge at which the core reset can be seen.
+  assign accepting = !port_closed && !core_closed;
+  assign awready_out = awready && accepting;
+  assign wready_out = wready && accepting;
+  assign arready_out = arready && accepting;
+  assign bvalid_out = bvalid && !port_closed;
+  assign rvalid_out = rvalid && !port_closed;
+
   // Channel handshakes
-  assign aw_take = awvalid && awready;
-  assign w_take = wvalid && wready;
-  assign ar_take = arvalid && arready;
+  assign aw_take = awvalid && awready_out;
+  assign w_take = wvalid && wready_out;
+  assign ar_take = arvalid && arready_out;
   assign aw_have = aw_held || aw_take;
   assign w_have = w_held || w_take;
   assign ar_have = ar_held || ar_take;
@@ -94,8 +113,8 @@ module axi_slave (
   assign ar_held_next = ar_have && !issue_read;
   assign write_busy_next = issue_write || (write_busy && !served);
   assign read_busy_next = issue_read || (read_busy && !served);
-  assign bvalid_next = write_done || (bvalid && !bready);
-  assign rvalid_next = read_done || (rvalid && !rready);
+  assign bvalid_next = write_done || (bvalid && !(bvalid_out && bready));
+  assign rvalid_next = read_done || (rvalid && !(rvalid_out && rready));
 
   // Channel state and ready outputs
   always_ff @(posedge clk) begin

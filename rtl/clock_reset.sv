@@ -12,6 +12,9 @@ module clock_reset (
   output logic axi_clk,
   output logic core_rst,
   output logic axi_rst,
+  output logic core_port_rst,
+  output logic axi_core_rst,
+  output logic axi_port_rst,
   output logic clocks_on,
   output logic clk_queue,
   output logic clk_lane0,
@@ -44,6 +47,37 @@ module clock_reset (
     .scan_mode (scan_mode),
     .reset_n   (axi_rst_n),
     .reset     (axi_rst)
+  );
+
+  // Port closers
+  // Each handshake output is a register that its synchronized reset clears at that reset's first edge. The arrival,
+  // post and result ports' closer and the AXI4-Lite port's closer for its own reset assert at the same edge as the
+  // reset that they follow, and hold the outputs low from it. Each closer has two stages of its own, since a
+  // synchronizer's first stage feeds one flip-flop alone. The core reset's closer at the AXI4-Lite port takes its
+  // second stage on axi_clk, so that it changes only at axi_clk edges and meets that port's output budget: it
+  // asserts at the first axi_clk edge after the core reset's first stage has taken the fall.
+  port_reset_sync u_core_port_reset_sync (
+    .first_clk  (clk),
+    .second_clk (clk),
+    .scan_mode  (scan_mode),
+    .reset_n    (rst_n),
+    .reset      (core_port_rst)
+  );
+
+  port_reset_sync u_axi_core_reset_sync (
+    .first_clk  (clk),
+    .second_clk (axi_clk),
+    .scan_mode  (scan_mode),
+    .reset_n    (rst_n),
+    .reset      (axi_core_rst)
+  );
+
+  port_reset_sync u_axi_port_reset_sync (
+    .first_clk  (axi_clk),
+    .second_clk (axi_clk),
+    .scan_mode  (scan_mode),
+    .reset_n    (axi_rst_n),
+    .reset      (axi_port_rst)
   );
 
   // Idle detector

@@ -3,10 +3,11 @@
 module ingress_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        closed,
   input  logic        walking,
   input  logic        in_valid,
   input  logic [95:0] in_data,
-  output logic        in_ready,
+  output logic        ready,
   output logic        accept,
   input  logic        other_accept,
   input  logic        other_take,
@@ -25,8 +26,12 @@ module ingress_buffer (
   logic [1:0]  wait_new;
   logic        write_slot;
   logic [1:0]  wait_shifted [2];
+  logic        in_ready;
 
-  assign accept = in_valid && in_ready;
+  // The port's closer holds the ready output low from the first edge of the synchronized reset, at which the
+  // register in_ready is cleared.
+  assign ready = in_ready && !closed;
+  assign accept = in_valid && ready;
   assign head_valid = count != 2'd0;
   assign head_data = entry_data[0];
   assign head_wait = entry_wait[0];

@@ -3,12 +3,13 @@
 module result_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        closed,
   input  logic        first_valid,
   input  logic [51:0] first_data,
   input  logic        second_valid,
   input  logic [51:0] second_data,
   input  logic        res_ready,
-  output logic        res_valid,
+  output logic        valid,
   output logic [63:0] res_data,
   output logic [4:0]  count,
   output logic        busy
@@ -20,10 +21,17 @@ module result_queue (
   logic [3:0]  tail_plus;
   logic        load;
   logic [51:0] out_data;
+  logic        res_valid;
+  logic        take;
+
+  // The port's closer holds the valid output low from the first edge of the synchronized reset, at which the
+  // register res_valid is cleared, and a result that it holds back is not taken.
+  assign valid = res_valid && !closed;
+  assign take = valid && res_ready;
 
   assign count = tail - head;
   assign tail_plus = tail[3:0] + 4'd1;
-  assign load = (!res_valid || res_ready) && count != 5'd0;
+  assign load = (!res_valid || take) && count != 5'd0;
 
   // Write up to two results in order
   always_ff @(posedge clk) begin
@@ -46,7 +54,7 @@ module result_queue (
       if (load) begin
         head <= head + 5'd1;
         res_valid <= 1'b1;
-      end else if (res_ready) begin
+      end else if (take) begin
         res_valid <= 1'b0;
       end
     end

@@ -43,6 +43,9 @@ module tme #(
   logic        axi_clk;
   logic        core_rst;
   logic        axi_rst;
+  logic        core_port_rst;
+  logic        axi_core_rst;
+  logic        axi_port_rst;
   logic        clocks_on;
   logic        clk_queue;
   logic        clk_lane0;
@@ -280,6 +283,9 @@ module tme #(
     .axi_clk      (axi_clk),
     .core_rst     (core_rst),
     .axi_rst      (axi_rst),
+    .core_port_rst (core_port_rst),
+    .axi_core_rst (axi_core_rst),
+    .axi_port_rst (axi_port_rst),
     .clocks_on    (clocks_on),
     .clk_queue    (clk_queue),
     .clk_lane0    (clk_lane0),
@@ -293,10 +299,11 @@ module tme #(
   ingress_buffer u_arrival_buffer (
     .clk          (clk),
     .rst          (core_rst),
+    .closed       (core_port_rst),
     .walking      (bank0_init_walking || bank1_init_walking || self_test_running),
     .in_valid     (arr_valid),
     .in_data      (arr_data[95:0]),
-    .in_ready     (arr_ready),
+    .ready        (arr_ready),
     .accept       (arrival_accept),
     .other_accept (post_accept),
     .other_take   (post_take),
@@ -312,10 +319,11 @@ module tme #(
   ingress_buffer u_post_buffer (
     .clk          (clk),
     .rst          (core_rst),
+    .closed       (core_port_rst),
     .walking      (bank0_init_walking || bank1_init_walking || self_test_running),
     .in_valid     (post_valid),
     .in_data      ({14'b0, post_data[81:0]}),
-    .in_ready     (post_ready),
+    .ready        (post_ready),
     .accept       (post_accept),
     .other_accept (arrival_accept),
     .other_take   (arrival_take),
@@ -678,41 +686,48 @@ module tme #(
   result_queue u_result_queue (
     .clk          (clk_result),
     .rst          (core_rst),
+    .closed       (core_port_rst),
     .first_valid  (result_first_valid),
     .first_data   (result_first_data),
     .second_valid (result_second_valid),
     .second_data  (result_second_data),
     .res_ready    (res_ready),
-    .res_valid    (res_valid),
+    .valid        (res_valid),
     .res_data     (res_data),
     .count        (result_count),
     .busy         (result_busy)
   );
 
-  // Check the ports in reset and during the initialization walk
-  // The ingress and result registers clear at the first edge of the
-  // synchronized reset, so the check starts one cycle after it.
-  assert property (@(posedge clk) $past(core_rst) || bank0_init_walking || bank1_init_walking
+  // Check the ports in reset and during the initialization walk, from the cycle in which the synchronized reset
+  // is asserted, whose closing edge is the first at which the ingress and result registers are cleared
+  assert property (@(posedge clk) core_rst || bank0_init_walking || bank1_init_walking
     |-> !arr_ready && !post_ready && !res_valid);
+
+  // Check the AXI4-Lite port in its own reset, and its readies in the core reset as axi_clk sees it
+  assert property (@(posedge axi_clk) axi_rst
+    |-> !s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid);
+  assert property (@(posedge axi_clk) axi_core_rst |-> !s_axi_awready && !s_axi_wready && !s_axi_arready);
 
   // Control port
   axi_slave u_axi_slave (
     .clk             (axi_clk),
     .rst             (axi_rst),
+    .port_closed     (axi_port_rst),
+    .core_closed     (axi_core_rst),
     .awvalid         (s_axi_awvalid),
-    .awready         (s_axi_awready),
+    .awready_out     (s_axi_awready),
     .awaddr          (s_axi_awaddr),
     .wvalid          (s_axi_wvalid),
-    .wready          (s_axi_wready),
+    .wready_out      (s_axi_wready),
     .wdata           (s_axi_wdata),
     .wstrb           (s_axi_wstrb),
-    .bvalid          (s_axi_bvalid),
+    .bvalid_out      (s_axi_bvalid),
     .bready          (s_axi_bready),
     .bresp           (s_axi_bresp),
     .arvalid         (s_axi_arvalid),
-    .arready         (s_axi_arready),
+    .arready_out     (s_axi_arready),
     .araddr          (s_axi_araddr),
-    .rvalid          (s_axi_rvalid),
+    .rvalid_out      (s_axi_rvalid),
     .rready          (s_axi_rready),
     .rdata           (s_axi_rdata),
     .rresp           (s_axi_rresp),

@@ -3504,12 +3504,252 @@ module tme_tb;
     check_registers();
   endtask
 
+  // Offer a transfer at every port across the fall of each reset and check the handshake outputs from the third
+  // edge of the reset's clock (Interface, Resets). Each case starts from a power-on reset of its own.
+  int edge_fails = 0;
+
+  function automatic void edge_fail(input string message);
+    edge_fails++;
+    fail(message);
+  endfunction
+
+  // Drop the AXI4-Lite requests that were taken, and count the responses taken
+  int edge_writes_taken = 0;
+  int edge_reads_taken = 0;
+  int edge_responses = 0;
+  bit edge_on = 0;
+
+  always @(posedge clk) begin
+    if (axi_phase && edge_on) begin
+      if (s_axi_awvalid && s_axi_awready) edge_writes_taken++;
+      if (s_axi_arvalid && s_axi_arready) edge_reads_taken++;
+      if (s_axi_bvalid && s_axi_bready) begin
+        edge_responses++;
+        if (s_axi_bresp !== RESP_OKAY) edge_fail($sformatf("reset_edges: write response %0d", s_axi_bresp));
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        edge_responses++;
+        if (s_axi_rresp !== RESP_OKAY) edge_fail($sformatf("reset_edges: read response %0d", s_axi_rresp));
+      end
+    end
+  end
+
+  // Present a write of SEED1 and a read of SEQUENCE until they are taken
+  task automatic edge_present_write();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_SEED1;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = rand32();
+    s_axi_wstrb = 4'hF;
+  endtask
+
+  task automatic edge_present_read();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_SEQUENCE;
+  endtask
+
+  // At a falling edge of clk: drop the requests taken at the rising edge before it
+  task automatic edge_drop_taken(input int writes, input int reads);
+    if (edge_writes_taken > writes) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+    end
+    if (edge_reads_taken > reads) s_axi_arvalid = 1'b0;
+  endtask
+
+  // Take every response of the requests taken, then end the case with the port idle
+  task automatic edge_finish_axi(input string what);
+    int waited = 0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    while ((s_axi_awvalid || s_axi_arvalid || edge_responses < edge_writes_taken + edge_reads_taken) && waited < 2000) begin
+      @(negedge clk);
+      edge_drop_taken(0, 0);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      edge_fail($sformatf("%s: %0d writes and %0d reads taken, %0d responses, requests still presented %0d %0d",
+                          what, edge_writes_taken, edge_reads_taken, edge_responses, s_axi_awvalid, s_axi_arvalid));
+    end
+    repeat (4) @(negedge clk);
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  // Core reset: rst_n falls after an axi_clk edge (phase 0) or after the clk edge between two axi_clk edges
+  // (phase 1). A result waits with res_ready low until the third clk edge, at which res_ready is high. Arrivals
+  // and posts are offered from the fall on. Each AXI4-Lite request is presented after the last axi_clk edge ahead
+  // of the one that it checks, so that no earlier edge can take it.
+  task automatic reset_edge_core(input int phase);
+    string what;
+    int edge_index;
+    int axi_check;
+    int walk_wait;
+    bit walking;
+    what = $sformatf("reset_edges: core reset, phase %0d", phase);
+    $display("%s", what);
+    edge_writes_taken = 0;
+    edge_reads_taken = 0;
+    edge_responses = 0;
+
+    // A result waits
+    res_ready_percent = 0;
+    arrive_key(rand64());
+    walk_wait = 0;
+    while (res_valid !== 1'b1 && walk_wait < 100) begin
+      @(negedge clk);
+      walk_wait++;
+    end
+    if (res_valid !== 1'b1) edge_fail($sformatf("%s: no result waiting", what));
+    monitor_on = 0;
+
+    // The fall, with the arrival and post ports offered
+    axi_edge();
+    if (phase == 1) @(negedge clk);
+    arr_valid = 1'b1;
+    arr_data = new_arrival(rand64());
+    post_valid = 1'b1;
+    post_data = new_post(rand64());
+    rst_n = 1'b0;
+
+    // Edge 1 is an axi_clk edge in phase 1, and edge 3 is then the third clk edge and an axi_clk edge: a request
+    // presented after edge 1 may be taken there. In phase 0 the first axi_clk edge after edge 3 is edge 4.
+    axi_check = (phase == 0) ? 4 : 5;
+    walking = 1;
+    edge_index = 0;
+    walk_wait = 0;
+    while (walking) begin
+      @(negedge clk);
+      edge_index++;
+      edge_drop_taken(0, 0);
+      if (phase == 1 && edge_index == 1) edge_present_read();
+      if (edge_index == axi_check - 2) begin
+        edge_present_write();
+        if (phase == 0) edge_present_read();
+      end
+      if (edge_index == 2) res_ready = 1'b1;
+      // The walk has ended once both ingress ports are ready, at least 100 cycles after rst_n rises
+      if (edge_index > 8 && arr_ready === 1'b1 && post_ready === 1'b1) begin
+        walking = 0;
+        if (edge_index < 8 + 100) edge_fail($sformatf("%s: ports ready at edge %0d", what, edge_index + 1));
+      end else if (edge_index >= 2) begin
+        if (arr_ready !== 1'b0 || post_ready !== 1'b0 || res_valid !== 1'b0) begin
+          edge_fail($sformatf("%s: at edge %0d arr_ready %b post_ready %b res_valid %b", what, edge_index + 1,
+                              arr_ready, post_ready, res_valid));
+        end
+      end
+      if (edge_index >= axi_check - 1 && edge_index < 8 + 50 && axi_phase === 1'b1) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
+          edge_fail($sformatf("%s: at edge %0d awready %b wready %b arready %b", what, edge_index + 1,
+                              s_axi_awready, s_axi_wready, s_axi_arready));
+        end
+      end
+      if (edge_index == 8) rst_n = 1'b1;
+      if (edge_index > 8) begin
+        walk_wait++;
+        if (walk_wait > 2000) begin
+          edge_fail($sformatf("%s: ports not ready after the walk", what));
+          walking = 0;
+        end
+      end
+    end
+    arr_valid = 1'b0;
+    post_valid = 1'b0;
+    if (phase == 1 && edge_reads_taken != 1) begin
+      $display("  %s: the read presented after edge 1 was taken %0d times by the walk's end", what, edge_reads_taken);
+    end
+    edge_finish_axi(what);
+  endtask
+
+  // AXI reset: axi_rst_n falls after an axi_clk edge A0 (phase 0) or after the clk edge that follows it (phase 1).
+  // A write response waits (phase 0) or a read response (phase 1), with its ready low until A3, and every request
+  // is presented after A2, so that only A3 or later could take it.
+  task automatic reset_edge_axi(input int phase);
+    string what;
+    int axi_index;
+    int waited;
+    what = $sformatf("reset_edges: AXI reset, phase %0d", phase);
+    $display("%s", what);
+    edge_writes_taken = 0;
+    edge_reads_taken = 0;
+    edge_responses = 0;
+
+    // A response waits
+    axi_edge();
+    if (phase == 0) edge_present_write();
+    else edge_present_read();
+    waited = 0;
+    while (!(s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) && waited < 100) begin
+      @(negedge clk);
+      edge_drop_taken(0, 0);
+      waited++;
+    end
+    if (phase == 0 && s_axi_bvalid !== 1'b1) edge_fail($sformatf("%s: no write response waiting", what));
+    if (phase == 1 && s_axi_rvalid !== 1'b1) edge_fail($sformatf("%s: no read response waiting", what));
+
+    // The fall
+    axi_edge();
+    if (phase == 1) @(negedge clk);
+    axi_rst_n = 1'b0;
+    axi_index = 0;
+    while (axi_index < 12) begin
+      @(negedge clk);
+      edge_drop_taken(0, 0);
+      if (axi_phase === 1'b0) begin
+        // After axi_clk edge A(axi_index + 1)
+        axi_index++;
+        if (axi_index == 2) begin
+          edge_present_write();
+          edge_present_read();
+          s_axi_bready = 1'b1;
+          s_axi_rready = 1'b1;
+        end
+      end else if (axi_index >= 2) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+            s_axi_rvalid !== 1'b0) begin
+          edge_fail($sformatf("%s: at A%0d awready %b wready %b arready %b bvalid %b rvalid %b", what, axi_index + 1,
+                              s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+        end
+      end
+    end
+    axi_rst_n = 1'b1;
+
+    // The requests are taken after the reset and answered; the response that waited is lost
+    edge_responses = 0;
+    edge_writes_taken = 0;
+    edge_reads_taken = 0;
+    edge_finish_axi(what);
+  endtask
+
+  // +reset_edge=core0, core1, axi0 or axi1 runs one case alone
+  task automatic test_reset_edges();
+    string only = "";
+    void'($value$plusargs("reset_edge=%s", only));
+    edge_on = 1;
+    for (int phase = 0; phase < 2; phase++) begin
+      if (only == "" || only == $sformatf("core%0d", phase)) begin
+        restart();
+        power_on();
+        reset_edge_core(phase);
+      end
+      if (only == "" || only == $sformatf("axi%0d", phase)) begin
+        restart();
+        power_on();
+        reset_edge_axi(phase);
+      end
+    end
+    edge_on = 0;
+    restart();
+    power_on();
+    $display("reset_edges: %0d failures", edge_fails);
+  endtask
+
   // Give each run a process of its own, which keeps every compiled process small
   event run_start;
   bit run_done = 0;
   string run_names[$] = '{"workload", "latency", "ordering", "wildcard", "replay", "hold", "window", "backpressure", "registers", "resets", "random",
                           "selftest", "selftest_faults", "selftest_refused", "selftest_events", "selftest_traffic",
-                          "first_access", "version_window"};
+                          "first_access", "version_window", "reset_edges"};
 
   always begin
     @(run_start);
@@ -3651,6 +3891,14 @@ module tme_tb;
     @(run_start);
     if (test_name == "version_window") begin
       test_version_window();
+      run_done = 1;
+    end
+  end
+
+  always begin
+    @(run_start);
+    if (test_name == "reset_edges") begin
+      test_reset_edges();
       run_done = 1;
     end
   end
