@@ -185,18 +185,13 @@ reset-bound:
 	PERIOD_RUN=$(PERIOD_SIGNOFF)/timing/func/SS PERIOD_PS=$(PERIOD_PS) PERIOD_ROOT=$(CURDIR) RESET_BUDGET_PS=$(RESET_BUDGET_PS) \
 	  openroad -no_splash -no_init -exit -threads 4 scripts/reset_bound.tcl
 
-# Every endpoint met in func at 1.0 ns and at 1.25 ns on sign-off's parasitics, and the resets from their ports
-# At 1.0 ns the reset inputs are left to make reset-bound, since sign-off's bound for them counts the clock latency
-# on the launch side alone (tb/pending).
-PERIOD_EXEMPT := reset inputs to the synchronizers
+# Every endpoint met in func at 1.0 ns and at 1.25 ns on sign-off's parasitics
 .PHONY: period-check
 period-check:
 	$(MAKE) --no-print-directory period-timing PERIOD_PS=1000 PERIOD_DIR=$(BUILD)/period-1000
-	python3 scripts/period_classes.py $(foreach corner,SS TT FF,$(BUILD)/period-1000/$(corner).txt) --judge \
-	  --exempt "$(PERIOD_EXEMPT)"
+	python3 scripts/period_classes.py $(foreach corner,SS TT FF,$(BUILD)/period-1000/$(corner).txt) --judge
 	$(MAKE) --no-print-directory period-timing PERIOD_PS=1250 PERIOD_DIR=$(BUILD)/period-1250
 	python3 scripts/period_classes.py $(foreach corner,SS TT FF,$(BUILD)/period-1250/$(corner).txt) --judge
-	$(MAKE) --no-print-directory reset-bound
 
 # Static IR drop of the routed layout at SS from its M9 feed points, with each memory at its timer power plus each
 # of IR_MACRO_MW, at each of IR_PERIODS_PS on the idle-power check's saturated activity at that period

@@ -240,29 +240,15 @@ proc eco_hold_check {scene target report} {
   }
 }
 
-# Worst setup at one scene over the paths that do not start at an asynchronous reset input
-# The reset inputs' bound counts the mean clock arrival into their input delay, which no placement or buffer can
-# make up at 1.0 ns; the reset bound check times those paths from the port instead. An endpoint that a reset also
-# reaches keeps its own worst path among the four listed for it (a reset's paths rise and fall). The failing paths
-# are searched first, and every endpoint only when none of them is outside the resets' paths.
+# Worst setup at one scene over every path
 proc eco_worst_setup {scene} {
-  set resets [lmap port [get_ports -quiet {rst_n axi_rst_n}] {get_full_name $port}]
-  foreach limit {{-slack_max 0} {}} {
-    foreach path_end [find_timing_paths -path_delay max -scenes $scene -sort_by_slack {*}$limit \
-        -group_path_count 1000000 -endpoint_path_count 4] {
-      if {[get_full_name [get_property $path_end startpoint]] ni $resets} {
-        return [sta::time_sta_ui [$path_end slack]]
-      }
-    }
-  }
-  utl::error FLW 967 "no setup path at $scene outside the reset inputs' paths"
+  return [worst_slack -max -scene $scene]
 }
 
-# Fail where setup outside the reset inputs' paths falls below zero and below where it stood before the edit
+# Fail where setup falls below zero and below where it stood before the edit
 proc eco_setup_check {scene before report} {
   set after [eco_worst_setup $scene]
-  puts $report [format "worst setup at %s outside the reset inputs' paths: %.2f ps before, %.2f ps after; with them %.2f ps" \
-    $scene $before $after [worst_slack -max -scene $scene]]
+  puts $report [format "worst setup at %s: %.2f ps before, %.2f ps after" $scene $before $after]
   flush $report
   if {$after < 0 && $after < $before} {
     utl::error FLW 966 [format "worst setup at %s fell from %.2f to %.2f ps" $scene $before $after]

@@ -134,17 +134,13 @@ def reset_path(sdc):
                                                                            "link_design reset_path")
 
 
-def test_setup_reset_input_left_out(tmp_path):
-    # The reset input's path misses its bound; the check judges the other paths and reports both figures
-    script = reset_path("reset_late.sdc") + \
-        'puts "worst with the reset: [worst_slack -max -scene slow]"\neco_setup_check slow 0.0 $report\n'
-    result, report = run_checks(tmp_path, script)
-    assert result.returncode == 0
-    worst = float(re.search(r"worst with the reset: (\S+)", result.stdout).group(1))
-    assert worst < 0
-    match = re.search(r"outside the reset inputs' paths: 0.00 ps before, (\S+) ps after; with them (\S+) ps", report)
-    assert float(match.group(1)) > 0
-    assert float(match.group(2)) < 0
+def test_setup_reset_input_judged(tmp_path):
+    # The reset input's path misses its bound while the register path meets its period: the check fails on it
+    result, report = run_checks(tmp_path, reset_path("reset_late.sdc") + "eco_setup_check slow 0.0 $report\n")
+    assert result.returncode != 0
+    assert "FLW-0966" in result.stdout + result.stderr
+    after = float(re.search(r"worst setup at slow: 0.00 ps before, (\S+) ps after", report).group(1))
+    assert after < 0
 
 
 def test_setup_missed_beside_reset_input(tmp_path):
