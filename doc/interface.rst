@@ -286,6 +286,13 @@ with bit 51 set against that list.
 wildcard list means that ``WILDCARD_DEPTH`` is too small for your traffic, and
 wildcard posts must then be kept in software. A full bin points at the hash
 seed, which you can change only while no post is live (see Hash seed below).
+A post that stays live while 24,577 to 32,768 later posts are kept closes the
+sequence window, and wildcard posts count too, so a long-lived any-source
+receive can close it. Every later post is then returned until that post is
+matched, and releasing the hold does not reopen the window, because the posts
+sent again are returned again. To reopen it, stop the sources, take every
+result, reset the core, and post every receive that is still outstanding
+again, oldest first.
 Clear the bits when you release the hold, so that the next return shows its
 own cause.
 
@@ -296,10 +303,12 @@ equal, the hold is cleared, ``RETURNED`` is set to zero and the engine clears
 its overflow flags, which takes at most 140 cycles during which no operation
 is dispatched. If they differ, the hold stays set and the release error bit is
 set. A write to ``RELEASE`` while the hold is clear has no effect. The write
-response is sent after the comparison.
+response is sent after the comparison and does not wait for the walk, which
+``STATUS`` bit 3 shows.
 
 The release takes effect at one point of the operation sequence. Every
-operation whose result was issued before the write was accepted lies before
+operation whose result was presented (``res_valid`` high) before the write was
+accepted lies before
 that point, and every operation accepted after the write response lies after
 it. Where an operation between those two lies is free.
 
@@ -526,14 +535,19 @@ result is ever dropped. While ``res_ready`` is low the queues fill and
 
 If an arrival is accepted at edge 0 and no other operation is waiting, its
 result is presented (``res_valid`` high) from just after edge 6, or edge 7 when
-the engine was idle. The limit is edge 8. The engine sustains at least 0.9
+the engine's clocks had stopped. The limit is edge 8. The clocks stop at the
+second ``clk`` edge after the last cycle in which an operation is buffered,
+queued or in flight, a walk, a release or a self-test runs, a result waits or
+is presented, or an AXI4-Lite request is presented, held or not yet answered
+at an ``axi_clk`` edge; for example, two cycles after a waiting result is
+taken or an AXI4-Lite response is given. The engine sustains at least 0.9
 operations per cycle on uniformly hashed traffic with at most 5% wildcard
 posts.
 
-This rate is measured with a post and an arrival offered in every cycle and
-about 48 posts live, a load that the testbench's workload run
-(``test=workload``) reaches within the first 500 of its 4,000 measured cycles
-and then keeps. The work of an operation and the rules that hold dispatch do
+This rate is measured with an arrival offered in every cycle and a post
+offered in every cycle in which fewer than about 48 posts are live, a load
+that the testbench's workload run (``test=workload``) reaches within the
+first 500 of its 4,000 measured cycles and then keeps. The work of an operation and the rules that hold dispatch do
 not depend on the number of live posts, so the rate stands for any load at
 which every post is kept. The load only has to stay clear of the rules that
 return a post. With 48 live posts the bins fill about 2% of their 2,048 ways,
@@ -542,7 +556,9 @@ in a million, and the wildcard list holds about two posts. The run aims 95% of
 its arrivals at the posts in the order in which they were kept, so no live post
 falls more than about 50 numbers behind the next sequence number, far from the
 24,577 at which the window can close. The run fails if a post is returned or
-the hold is set during the measurement.
+the hold is set during the measurement. When both ports are offered in every
+cycle, more posts than arrivals are taken, so the live count grows and the
+bins fill.
 
 Registers
 ---------
@@ -593,17 +609,18 @@ release.
      - W
      - 
      - [0] apply seed, [1] clear the wildcard list, [2] start the memory
-       self-test; reads zero
+       self-test; bits 31:3 are ignored; reads zero
    * - 0x014
      - ``RELEASE``
      - W
      - 
-     - number of returned posts taken; reads zero
+     - [31:0] number of returned posts taken, compared with all 32 bits of
+       ``RETURNED``; reads zero
    * - 0x018
      - ``RETURNED``
      - R
      - 0x0
-     - posts returned since the hold was last cleared
+     - [31:0] posts returned since the hold was last cleared
    * - 0x01C
      - ``SELF_TEST``
      - R
@@ -710,17 +727,21 @@ and the pipelines, every undelivered result, every live post, the hold,
 shadow and the active seed, ``SELF_TEST`` and ``SELF_TEST_FAIL``, and it stops
 a running self-test. After ``rst_n`` rises the engine walks its meta
 memories to zero, and the ports are ready at most 150 cycles after ``rst_n``
-rises. While the core is in reset or
-walking, ``arr_ready`` and ``post_ready`` are low, ``res_valid`` is low, and
-the AXI4-Lite port accepts no request (``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low). An AXI4-Lite access that was accepted before the
-core reset is still answered; whether a write in it took effect is free.
+rises. From the third ``clk`` edge after ``rst_n`` falls until the walk
+ends, no arrival or post is taken and ``res_valid`` is low. The AXI4-Lite
+port takes no request at any ``axi_clk`` edge after that third edge until the
+walk ends (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low);
+when the third edge is itself an ``axi_clk`` edge, a request can still be
+taken at it, since the fall reaches the port's logic too late for the port's
+output budget. An operation taken before that edge is cleared with the rest.
+An AXI4-Lite access that was accepted before the port closed is still
+answered; whether a write in it took effect is free.
 
 An AXI reset alone clears only the AXI4-Lite protocol state. A response that
 was not yet given is lost, and whether its write took effect is free. The
 engine keeps matching, a running self-test goes on, and every register keeps
-its value. While the AXI side
-is in reset, its ready and valid outputs are low.
+its value. From the third ``axi_clk`` edge after ``axi_rst_n`` falls until it
+rises, the AXI4-Lite ready and valid outputs are low.
 
 When either reset ends, the first transfer can be presented in the first
 cycle, and is accepted as soon as the port's ready is high.
@@ -771,7 +792,8 @@ Requests that meet
      - Refused and answered at once with OKAY, whether the hold is set or not.
        ``ERROR`` bit 3 is set, and the hold and ``RETURNED`` keep their values.
    * - An AXI4-Lite request during the walk after a self-test
-     - Not accepted until the first cycle after the walk ends.
+     - Not accepted until the first cycle after the walk ends, and accepted
+       from the second ``axi_clk`` edge after F at the latest.
    * - A core reset during a self-test
      - The run stops, its results are cleared with the rest of the core
        state, and the reset's own walk follows.
