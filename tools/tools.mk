@@ -319,12 +319,16 @@ equiv-release-2-0-broken: $(EXCLUDED_PATTERNS) equiv-release-2-0-reference
 	fi
 
 # Equivalence with release 2.1: the synthesized netlist of the present RTL, as make synth writes it, against the RTL
-# of the release's commit, with every port compared, no input held and no register held. An RTL change of the 1 GHz
-# grade may only restructure logic inside a stage and keeps every register and its next state, so one proof covers
-# the whole design.
+# of the release's commit, with every port compared and no input held. An RTL change of the 1 GHz grade may only
+# restructure logic inside a stage and keeps every register and its next state, so one proof covers the whole
+# design. Release 3.1 adds the port closers, which change the function only while a reset holds them asserted: the
+# proof holds the second stage of each at 1, its inactive value, so that the closers gate nothing, and drop_ports.py
+# fails where it finds no such flip-flop.
 RELEASE_2_1_COMMIT    := 8d6e0757517db5589bce8d51276a0cfb2fc026c3
 RELEASE_2_1_DIR       := $(BUILD)/equiv-release-2-1
 RELEASE_2_1_CONSTANTS := {}
+RELEASE_2_1_CLOSERS   := u_core_port_reset_sync u_axi_core_reset_sync u_axi_port_reset_sync
+RELEASE_2_1_HOLD      := $(foreach closer,$(RELEASE_2_1_CLOSERS),--hold u_clock_reset.$(closer).second_stage=1)
 
 .PHONY: equiv-release-2-1-reference
 equiv-release-2-1-reference:
@@ -333,11 +337,10 @@ equiv-release-2-1-reference:
 	git archive $(RELEASE_2_1_COMMIT) rtl | tar -x -C $(RELEASE_2_1_DIR)/release
 	$(call write_reference,$(RELEASE_2_1_DIR)/reference/ref.v,$$(ls $(RELEASE_2_1_DIR)/release/rtl/*.sv),none)
 
-# Proof in folder $(1) of netlist $(2) with the hints $(3) against release 2.1
+# Proof in folder $(1) of netlist $(2) with the hints $(3) against release 2.1, with the closers held inactive
 define release_2_1_proof
-	$(call release_proof,$(1),$(2),$(3),$(RELEASE_2_1_CONSTANTS),$(RELEASE_2_1_DIR)/reference,none)
+	$(call release_proof,$(1),$(2),$(3),$(RELEASE_2_1_CONSTANTS),$(RELEASE_2_1_DIR)/reference,$(RELEASE_2_1_HOLD))
 	grep -qx "constants: {}" $(1)/job.yaml
-	cmp -s $(2) $(1)/in/net.v
 endef
 
 .PHONY: equiv-release-2-1
@@ -345,7 +348,7 @@ equiv-release-2-1: $(EXCLUDED_PATTERNS) $(WORK_HOME)/synth.v equiv-release-2-1-r
 	$(call release_2_1_proof,$(RELEASE_2_1_DIR)/proof,$(WORK_HOME)/synth.v,$(SYNTH_DIR)/hints)
 	$(call proof_outcome,$(RELEASE_2_1_DIR)/proof); \
 	if test $$status = 0; then \
-	  echo "equiv-release-2-1: PASS, $$words with every port and no constant in $$seconds s"; \
+	  echo "equiv-release-2-1: PASS, $$words with every port, no constant and the closers held inactive in $$seconds s"; \
 	else \
 	  echo "equiv-release-2-1: FAIL, $$words (exit $$status after $$seconds s)"; exit 1; \
 	fi
