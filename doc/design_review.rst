@@ -20,7 +20,11 @@ Rows 27 to 31 come from a review of the plan for the 1 GHz speed grade
 grades, and in the interface and the integration notes, sections Clocks. The
 figures in those rows that name no run are arithmetic from release 2.1's run
 record ``r26_release_2_1``. That review did not check utilization in the
-fixed outline or hold in scan shift with LVT flip-flops.
+fixed outline or hold in scan shift with LVT flip-flops. Rows 32 and 33 come
+from a check of release 3.0's resets against the interface and of its
+sign-off's open item, and release 3.1 holds their fixes, stated in the
+interface and the specification, sections Resets, and in the specification,
+section Reset bound.
 
 Each row names what covers it now. Tests are the testbench runs
 (``test=NAME``, given as ``+test=NAME`` on the simulator's command line). For
@@ -28,7 +32,7 @@ rows 1 to 21 they pass on the RTL in the sign-off bench check and again on
 the synthesized and the routed netlists; the runs of rows 22 to 26 did so on
 release 2.1's release build (run record ``r26_release_2_1``). Rows 27 to 31
 are covered by runs on release 3.0's layout, and each stays open until its
-run has passed there. Several tests share one bench run, each from its own power-on reset, because sign-off's
+run has passed there; rows 32 and 33 by runs on release 3.1's. Several tests share one bench run, each from its own power-on reset, because sign-off's
 bench takes at most twelve runs; each can also be run alone. The assertions in the RTL
 are checked in every testbench run. Layout figures come from the run records
 named, and their limits are given in the Tag-matching engine specification,
@@ -395,11 +399,12 @@ section Results.
      - ``make memory-lead`` at 1.0 ns, with the setup into and out of every
        memory (run record ``r27a_1ghz_starting_point`` on release 2.1's
        layout, then ``r27_release_3_0``)
-     - open: on release 3.0's layout every memory meets setup, by +53.0 ps
-       or more into and +111.1 ps or more out of the memories at SS, with
+     - open: on release 3.1's layout every memory meets setup, by +67.5 ps
+       or more into and +64.1 ps or more out of the memories at SS, with
        the leads as the flow derived them, but derived again on that layout
-       they come to 32.9 and 48.4 ps and only 4 of the 10 pins lie within
-       10 ps; on release 2.1's the leads derive to 67.0 and 50.0 ps as at
+       they come to 77.3 and 68.0 ps and only 3 of the 10 pins lie within
+       10 ps (``r28_release_3_1``); on release 3.0's, 32.9 and 48.4 ps with
+       4 of 10 within 10 ps; on release 2.1's the leads derive to 67.0 and 50.0 ps as at
        1.25 ns, with setup into the memories from -42.0 to -131.4 ps at SS
    * - 29
      - Added leakage is the same at both clocks, while full load is a fifth
@@ -446,7 +451,53 @@ section Results.
        a figure only.
      - the rule in the specification, section Speed grades, and the README's
        status
-     - closed: every endpoint meets 1.0 ns but the two reset inputs, whose
-       bound sign-off counts with the clock latency on one side only; the
-       README states that release 3.0 is not signed off at 1.0 ns, and no
-       shorter period was released (``r27_release_3_0``)
+     - closed: release 3.0 met 1.0 ns at every endpoint but the two reset
+       inputs, was not signed off there, and the README said so; release 3.1
+       meets 1.0 ns at every endpoint in sign-off (row 33), and no shorter
+       period was released (``r27_release_3_0``, ``r28_release_3_1``)
+   * - 32
+     - Each handshake output is a register that its synchronized reset clears
+       at the reset's first edge, the third edge of its clock after the pin
+       falls, while the reset is already asserted in the cycle before. At
+       that edge ``arr_ready``, ``post_ready`` and ``res_valid`` were still
+       high, so an arrival and a post were taken and lost and a waiting
+       result was delivered, and on an AXI reset the AXI4-Lite readies and
+       valids were high. On a core reset alone the AXI readies followed
+       ``core_ready`` at the next ``axi_clk`` edge, so a request was taken at
+       the fourth ``clk`` edge and answered while the core was in reset. The
+       top-level assertion started one cycle after the reset and allowed it.
+     - serious
+     - A closer for each port and reset, a two-flop synchronizer of its own,
+       holds the outputs low from the reset's first edge, and the
+       handshakes inside use the gated outputs. The core reset's closer at
+       the AXI4-Lite port takes its second stage on ``axi_clk`` and closes
+       the readies from the first ``axi_clk`` edge after the third ``clk``
+       edge; when the third edge is itself an ``axi_clk`` edge, a request
+       can still be taken there, which the interface states. The assertion
+       starts with the reset.
+     - ``test=reset_edges`` (each reset at two phases of ``axi_clk``, with a
+       result and an AXI4-Lite response waiting), the top-level assertions,
+       ``make equiv-release-2-1`` with the closers held inactive
+     - closed: ``test=reset_edges`` passes on release 3.1's RTL
+       and on its synthesized and final netlists, and fails on release 3.0's
+       RTL in all four cases; the proof against release 2.1 passes with the
+       closers held inactive and fails without the holds
+       (``r28_release_3_1``)
+   * - 33
+     - The reset inputs were bounded by one core period, and their 600 ps
+       budget counts from the registers' mean clock arrival (441 ps at SS),
+       so at 1.0 ns they failed before the block on any layout (-116.6 ps on
+       release 3.0). Sign-off's setup item of ``func`` at SS stood open under
+       a ``tool:`` row whose key covered all 22,442 endpoints of the item, so
+       sign-off judged no setup at SS, and the hold ECO's setup guard left
+       the reset paths out.
+     - serious
+     - The bound is 1250 ps in both grades, the largest maximum delay that
+       the limits allow; the row is taken out of ``tb/pending``, and the
+       guard covers every path.
+     - sign-off's setup item of ``func`` at SS, the guard's test of a late
+       reset path
+     - closed: sign-off judges every setup endpoint of ``func`` at
+       SS on release 3.1's layout, +10.4 ps at worst, with the reset inputs
+       at +74.9 ps (``rst_n``) and +158.8 ps (``axi_rst_n``) against their
+       bound (``r28_release_3_1``)

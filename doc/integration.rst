@@ -7,21 +7,24 @@ views. The behaviour at the ports and registers is given in the Tag-matching
 engine interface document, and the design in the Tag-matching engine
 specification.
 
-Release 3.0, the 1 GHz speed grade
+Release 3.1, the 1 GHz speed grade
 ----------------------------------
 
-Release 3.0 is the engine's 1 GHz speed grade, laid out to close with
-``clk`` at 1.0 ns. It keeps release 2.1's function at every port cycle for
-cycle, its register map and ``ID`` (0x544D0003), and its outline, pins, M9
-supply pins and memory placement. The README and run record
-``r27_release_3_0`` state whether it is signed off at 1.0 ns. A release 3.0
-part also runs at 800 MHz, so it can take the place of release 2.1, which
+Release 3.1 is the engine's 1 GHz speed grade, laid out to close with
+``clk`` at 1.0 ns, in place of release 3.0. It keeps release 2.1's function at
+every port cycle for cycle outside the reset cycles, its register map and
+``ID`` (0x544D0003), and its outline, pins, M9 supply pins and memory
+placement. In the reset cycles its ports close from the first edge of each
+synchronized reset (see Resets). The README and its run record state whether
+it is signed off. A release 3.1 part also runs at 800 MHz, so it can take the place of release 2.1, which
 stays the 800 MHz release. Because ``ID`` is the same, firmware cannot tell the grades apart
 from the registers. If you integrate release 2.1, this is what changes:
 
 * Clocks: at 1 GHz ``axi_clk`` runs at 500 MHz, so your AXI4-Lite master runs
   on a 500 MHz control clock made from the core clock's source (see Clocks).
-  This is the grade's one change of integration. At 800 MHz nothing changes.
+  This is the grade's one change of clocking. At 800 MHz nothing changes.
+* Resets: no port takes a transfer from the first edge of its synchronized
+  reset (see Resets).
 * Take anew: the GDS, the netlist, the SPEF, the Liberty models, the SDC
   files, the STIL patterns and the chain map, because the layout is new.
 * Keep: the outline, 142.236 x 211.680 um, every pin's name, layer and
@@ -48,11 +51,11 @@ Supply current
 The block's supply current rises with the clock, because standard-cell
 dynamic power does and a memory draws about a quarter more at 1 GHz. The
 table gives one copy's power at SS under full load (the workload's saturated
-window) in the project's IR run on release 3.0's layout, and the current that
+window) in the project's IR run on release 3.1's layout, and the current that
 it draws from your grid at the SS supply of 0.63 V. Your grid feeds two
 copies. The memories' share rests on their typical-only model and an assumed
 extra power for each memory, so every figure is an estimate (run record
-``r27_release_3_0``).
+``r28_release_3_1``).
 
 .. list-table::
    :header-rows: 1
@@ -63,19 +66,19 @@ extra power for each memory, so every figure is an estimate (run record
      - Current of one copy (mA)
    * - 800 MHz
      - 4 mW
-     - 64.1
+     - 64.3
      - 102
    * - 800 MHz
      - 5 mW
-     - 72.1
-     - 114
+     - 72.3
+     - 115
    * - 1 GHz
      - 4 mW
-     - 71.9
+     - 72.0
      - 114
    * - 1 GHz
      - 5 mW
-     - 79.9
+     - 80.0
      - 127
 
 Sign-off's own power figure, averaged over the whole workload run at 1 GHz
@@ -86,11 +89,11 @@ Views
 
 ``make views`` writes the functional Liberty models from
 ``constraints/views.sdc`` and ``tme_func.sdc`` from ``constraints/func.sdc``.
-Both take the core clock at 1.0 ns, so the views of release 3.0 are those of
-the 1 GHz grade. For a NIC that runs release 3.0 at 800 MHz, the same views
+Both take the core clock at 1.0 ns, so the views of release 3.1 are those of
+the 1 GHz grade. For a NIC that runs release 3.1 at 800 MHz, the same views
 are written at 1.25 ns by setting ``::clk_period`` to 1250 in each session
 before the constraints are read. The layout is the same, and the constraints
-differ only in the clock periods and the reset bound.
+differ only in the clock periods.
 
 Release 2.1
 -----------
@@ -323,7 +326,7 @@ most of the clock tree are gated off when no operation is in flight.
 Clocks
 ------
 
-Drive ``clk`` with the NIC core clock, at 800 MHz or, for release 3.0, at
+Drive ``clk`` with the NIC core clock, at 800 MHz or, for release 3.1, at
 1 GHz. The AXI4-Lite clock ``axi_clk`` is made inside the macro by gating
 ``clk``, so the macro has no AXI clock pin. Instead you drive ``axi_phase``,
 which must be high in each core cycle that ends with a rising edge of your
@@ -364,9 +367,9 @@ registers and the ``s_axi_*`` pins as follows:
   clock-reconvergence credit.
 
 The model also times ``rst_n`` and ``axi_rst_n`` as inputs clocked by
-``clk``. The block itself bounds them to one core period (1.25 ns at
-800 MHz, 1.0 ns at 1 GHz), not counting clock delay, from an arrival 0.6 ns
-after its port registers' clock. Meet that budget, and do not rely on the
+``clk``. The block itself bounds them to 1250 ps at both clocks, not
+counting clock delay, from an arrival 0.6 ns after its port registers'
+clock. Meet that budget, and do not rely on the
 model's reset slack. Run records ``r17_views_readback``
 and ``r22_release_1_2`` compare the models with flat timing port group by
 port group, at SS, TT and FF. In the ``shift`` models the resets have no arc (see Resets).
@@ -501,19 +504,24 @@ clears its meta memories for about 140 cycles, and the ports are ready at most
 either reset ends. It is accepted once the port's ready rises. Each reset can
 be used alone:
 
-* A core reset clears all matching state and the registers, and the ports
-  stay not ready until the walk ends. The AXI4-Lite port accepts nothing
-  meanwhile, but answers an access it had already taken.
+* A core reset clears all matching state and the registers. From the third
+  ``clk`` edge after ``rst_n`` falls until the walk ends, no arrival or post
+  is taken and ``res_valid`` is low. The AXI4-Lite port takes no request at
+  an ``axi_clk`` edge after that third edge until the walk ends (when the
+  third edge is itself an ``axi_clk`` edge, a request can still be taken at
+  it), but answers an access it had already taken. An operation taken before
+  that edge is cleared with the rest.
 * An AXI reset clears only the AXI4-Lite protocol state, and the engine keeps
-  matching.
+  matching. From the third ``axi_clk`` edge after ``axi_rst_n`` falls until
+  it rises, the AXI4-Lite ready and valid outputs are low.
 
 In ``scan_mode`` the internal resets follow ``rst_n`` and ``axi_rst_n``
 directly, so your test controller drives them. It must hold both high from
 before ``scan_en`` rises until after it falls. The block's shift constraints
 set case analysis 1 on both ports, so its ``shift`` timing model has no arc
 from them. Set the same case analysis in your own shift mode. In functional
-operation both ports are timed only against the bound of one core period to
-their synchronizers, with no hold check.
+operation both ports are timed only against a bound of 1250 ps to their
+synchronizers, with no hold check.
 
 Memory self-test
 ----------------

@@ -800,7 +800,8 @@ Requests that meet
    * - An AXI reset during a self-test
      - The run goes on. An AXI4-Lite response not yet given is lost.
    * - An AXI4-Lite request during a core reset or walk
-     - Not accepted until the walk ends.
+     - Not accepted until the walk ends, and taken at no ``axi_clk`` edge after
+       the third ``clk`` edge after ``rst_n`` falls (see Resets).
    * - An AXI4-Lite write and read waiting together
      - The write is done first.
    * - ``ERROR`` cleared in the cycle a new error is set
@@ -895,3 +896,10 @@ Changes by release
      - No change at the ports or registers, and ``ID`` still reads
        0x544D0003. This is the 1 GHz speed grade, where ``axi_clk`` runs at
        500 MHz (see Clocks).
+   * - 3.1
+     - The ports close at the first edge of each synchronized reset: no
+       arrival or post is taken and ``res_valid`` is low from the third
+       ``clk`` edge after ``rst_n`` falls, no AXI4-Lite request is taken at an
+       ``axi_clk`` edge after it, and the AXI4-Lite ready and valid outputs are
+       low from the third ``axi_clk`` edge after ``axi_rst_n`` falls (see
+       Resets). ``ID`` still reads 0x544D0003. This is the 1 GHz grade.

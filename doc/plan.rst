@@ -4,8 +4,8 @@ Tag-matching engine specification
 The tag-matching engine (``tme``) pairs the message arrivals of one NIC port
 with the receives that the host has posted. The NIC has two ports, so the
 engine is built once as a hard macro and placed twice. It is made in ASAP7 in
-two speed grades with the same function. Release 2.1 runs at 800 MHz and
-release 3.0 at 1 GHz (see Speed grades). Its behaviour at the ports and
+two speed grades. Release 2.1 runs at 800 MHz and release 3.1 at 1 GHz, with
+the same function outside the reset cycles (see Speed grades). Its behaviour at the ports and
 registers is given in the Tag-matching engine interface document, which you
 should read first. This specification describes how the engine is built to
 meet it.
@@ -667,7 +667,7 @@ cycle, so no synchronizer is needed between the two clocks.
 
    * - Mode
      - 800 MHz grade (release 2.1)
-     - 1 GHz grade (release 3.0)
+     - 1 GHz grade (release 3.1)
    * - ``func``
      - ``clk`` at 1.25 ns, ``axi_clk`` at 2.5 ns
      - ``clk`` at 1.0 ns, ``axi_clk`` at 2.0 ns
@@ -693,12 +693,27 @@ active low and synchronized inside by two-flop synchronizers (``reset_sync``).
 In ``scan_mode`` the synchronized reset follows the port directly and the
 first stage loads its inactive value, so scan capture, which drives the reset
 ports as clocked inputs, times no hold into the first stage. The path from
-each reset port to its first stage is bounded to one core period in
-functional operation (1.25 ns in the 800 MHz grade, 1.0 ns in the 1 GHz
-grade) and needs no hold buffer. Every flip-flop has a
-synchronous reset or none, because no ASAP7 scan flip-flop has an
-asynchronous one. No port accepts a transfer while the logic
+each reset port to its first stages is bounded to 1250 ps in functional
+operation in both grades (see Reset bound) and needs no hold buffer. Every
+flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has
+an asynchronous one. No port accepts a transfer while the logic
 behind it is in reset.
+
+Each handshake output (``arr_ready``, ``post_ready``, ``res_valid`` and the
+AXI4-Lite readies and valids) is a register that its synchronized reset
+clears at the reset's first edge, the third edge of its clock after the pin
+falls. A closer for each port and reset (``port_reset_sync``), a two-flop
+synchronizer with stages of its own, holds the outputs low from that edge:
+one on ``clk`` for the arrival, post and result ports, and one on ``axi_clk``
+for the AXI4-Lite outputs on the AXI reset. The core reset's closer at the
+AXI4-Lite port takes its first stage on ``clk`` and its second on
+``axi_clk``, so that it changes only at ``axi_clk`` edges and keeps that
+port's 1.2 ns output budget. It closes the readies at every ``axi_clk`` edge
+after the third ``clk`` edge after ``rst_n`` falls. When that third edge is
+itself an ``axi_clk`` edge, a request can still be taken there: the fall
+reaches a clean flip-flop only after the second ``clk`` edge, which leaves
+less than the port's budget. The handshakes inside the engine use the gated
+outputs, so a transfer that the port refuses is not taken inside either.
 
 .. list-table::
    :header-rows: 1
@@ -710,14 +725,15 @@ behind it is in reset.
        every live post, the hold, ``RETURNED``, the counters, the sequence
        counter, ``ERROR``, both seeds and the self-test registers, and stops
        a memory self-test, then walks the meta memories.
-       ``arr_ready``, ``post_ready`` and ``res_valid`` stay low until the walk
-       ends. The AXI side keeps running and answers an access that it had
-       already accepted, but it accepts no new one until the walk ends.
+       ``arr_ready``, ``post_ready`` and ``res_valid`` are low from the
+       reset's first edge until the walk ends. The AXI side keeps running and
+       answers an access that it had already accepted, but it accepts no new
+       one at an ``axi_clk`` edge after that first edge until the walk ends.
    * - AXI (``axi_rst_n``)
      - Clears only the AXI protocol state, and a pending response is lost. The
        engine keeps matching, a memory self-test goes on, and every register
-       keeps its value. The AXI ready
-       and valid outputs are low while the reset lasts.
+       keeps its value. The AXI ready and valid outputs are low from the
+       reset's first edge while the reset lasts.
 
 Clock gating and idle
 ---------------------
@@ -1269,24 +1285,28 @@ a memory draws about a quarter more at 1 GHz (see Speed grades).
 Speed grades
 ------------
 
-The engine is made in two speed grades with the same function. Release 2.1 is
-the 800 MHz grade and stays buildable from its own commit. Release 3.0 is the
-1 GHz grade. It keeps release 2.1's function cycle for cycle at every port,
-the latency of 7 cycles at idle and the rate of at least 0.9 operations a
+The engine is made in two speed grades. Release 2.1 is the 800 MHz grade and
+stays buildable from its own commit. Release 3.1 is the 1 GHz grade, in place
+of release 3.0. It keeps release 2.1's function cycle for cycle at every port
+outside the reset cycles, in which its ports close from the first edge of each
+synchronized reset (see Resets), and it keeps the latency of 7 cycles at idle and the rate of at least 0.9 operations a
 cycle, and it is laid out in release 2.1's outline, pins, M9 supply pins and
-memory placement. A part closed at 1 GHz also runs at 800 MHz, so release 3.0
+memory placement. A part closed at 1 GHz also runs at 800 MHz, so release 3.1
 can take the place of release 2.1 in the NIC. The tests of release 2.1's
 testbench hold the function, the latency and the rate in both grades.
 
 Only the core clock differs between the grades (see Clocks). The ports keep
-their external delays (see Budgets), the reset bound is one core period, and
+their external delays (see Budgets), the reset bound stays at 1250 ps, and
 the uncertainties, the 5% OCV and the memories' 10% derate are unchanged. At
 1.0 ns every path timed over one core period loses 250 ps, and the paths from
 ``axi_clk`` to ``axi_clk`` and the AXI4-Lite port paths lose 500 ps.
 
 An RTL change in the 1 GHz grade is a restructuring inside a stage. It keeps
 the same registers with the same next-state functions, and the equivalence
-checker proves it against release 2.1's RTL. Where a register moves, a
+checker proves it against release 2.1's RTL. The port closers of release 3.1
+are the one change of function: the proof holds each closer's second stage at
+its inactive value, so that it shows the function equal outside the cycles in
+which a closer is asserted. Where a register moves, a
 sequential proof at the ports shows the function unchanged. No change adds a
 pipeline stage or a cycle.
 
@@ -1425,10 +1445,7 @@ last, LVT before SLVT (see Threshold voltages and leakage).
    * - wildcard two-hit pick
      - A pick of log depth, then LVT and SLVT.
    * - reset inputs to the synchronizers
-     - None in the block. The outside budget of 600 ps counts from the mean
-       clock arrival (about 420 ps at SS), while the bound counts from the
-       clock's source, so the reset reaches the port after the 1.0 ns bound
-       (see Reset bound).
+     - None in the block: the bound is 1250 ps (see Reset bound).
    * - AXI request registers to the core
      - Placement, then LVT and SLVT. These paths launch on ``axi_clk`` and
        capture on ``clk`` one core period later, so they lose the whole
@@ -1449,12 +1466,13 @@ last, LVT before SLVT (see Threshold voltages and leakage).
    * - match and commit, lane registers, ingress buffers, other registers
      - Placement, then LVT and SLVT.
 
-Release 3.0 closes every class but the reset inputs without an RTL change.
-Synthesis at high effort, timing repair, which may take LVT, and the Vt step
-(see Threshold voltages and leakage) leave the worst functional endpoint at
-+6.6 ps at SS (a post data input register), with 23 endpoints within 25 ps,
-and the memory classes at +53.8 ps and more (run record
-``r27_release_3_0``). Restructurings of the wildcard pick, the checkers'
+Release 3.1 closes every class without an RTL change for timing. Synthesis
+at high effort, timing repair, which may take LVT, and the Vt step (see
+Threshold voltages and leakage) leave the worst functional endpoint at
++10.4 ps at SS (a post data input register), with 26 endpoints within 25 ps,
+the reset inputs at +74.9 ps and the memory classes at +63.7 ps and more
+(run record ``r28_release_3_1``; release 3.0 had +6.6 ps outside the reset
+inputs, ``r27_release_3_0``). Restructurings of the wildcard pick, the checkers'
 encoders, the dispatch cone, the sequence window and the result queue were
 written and proved equivalent to release 2.1's RTL, but are not taken: the
 layout closes without them, and with the testbench held at release 2.1's, a
@@ -1464,18 +1482,18 @@ better test.
 Reset bound
 ~~~~~~~~~~~
 
-Sign-off bounds an asynchronous input with ``set_max_delay
--ignore_clock_latency`` and counts the reset ports' 600 ps budget from the
-mean clock arrival at the registers. The bound leaves out the capturing
-clock's latency, but the mean arrival stays in the reset's input delay, so the
-reset reaches the port at about 1040 ps at SS and fails a 1.0 ns bound before
-it enters the block, whatever the block holds. The path inside the block,
-from the port through the input buffer and the scan-mode bypass to the first
-stage, takes under 80 ps. ``make reset-bound`` times both resets from their
-ports' own arrival, with the latency left out at both ends, and must find
-them within the bound less the 600 ps budget. Sign-off's slack item for setup
-in ``func`` at SS stands in ``tb/pending`` with this reason, and ``make
-period-check`` must find every other endpoint met.
+Both reset inputs enter two-flop synchronizers, whose first stages resolve a
+fall or rise that lands at any time, so their paths are not timed to an edge.
+``set_max_delay 1250 -ignore_clock_latency`` bounds them in both grades, to
+keep the wire from the port short. 1250 ps is the largest maximum delay that
+the specification's limits allow. The reset ports' 600 ps budget counts from
+the mean clock arrival at the registers, about 440 ps at SS, while the bound
+leaves out only the capturing clock's latency, so the reset reaches the port
+at about 1040 ps: a bound of one 1.0 ns period would fail before the path
+enters the block, whatever the block holds. The path inside the block, from
+the port through the input buffer and the scan-mode bypass to a first stage,
+takes under 80 ps. Sign-off judges the bound in its setup item of ``func`` at
+SS.
 
 Memory clock leads
 ~~~~~~~~~~~~~~~~~~
@@ -1560,7 +1578,7 @@ Threshold voltages and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Faster cells leak more, and the idle-to-full ratio must hold at both clocks,
-because the NIC may run a release 3.0 part at either. At SS and 100 C an
+because the NIC may run a 1 GHz part at either. At SS and 100 C an
 ``INVx1`` leaks 0.7 nW in RVT, 4.8 nW in LVT and 31 nW in SLVT, and SLVT is
 about 15% faster than LVT. Cells are chosen by these rules:
 
@@ -1618,8 +1636,8 @@ model and are estimates.
 The M9 straps are the block's supply pins, which the pin check holds, so a
 strap added on M9 would change the abstract. Margin comes from M5 to M8
 straps instead, near the memories first, and the run record of a layout that
-adds them states the signal tracks that they cost. Release 3.0 adds one M5
-pair over each meta memory, midway between the grid's two pairs there, in a
+adds them states the signal tracks that they cost. The 1 GHz grade adds one
+M5 pair over each meta memory, midway between the grid's two pairs there, in a
 macro grid of their own joined to the memory's M4 supply stripes and to the
 M6 straps (``flow/pdn.tcl``). It takes 8 of the 174 M5 tracks across a meta
 memory, and brings the project's drop at 5 mW and 1 GHz from 2.20% to 1.65%

@@ -230,3 +230,36 @@ differ there too, and a second commit to the same bin inside one window
 replays before it commits. The reading in the Release 2.0 section above, that
 two versions one apart could read the same, does not hold. This rests on
 reasoning and on the runs above, not on a proof.
+
+Release 3.1
+-----------
+
+Release 3.1 adds the port closers, so the mutant check draws again. On its
+release build's whole sign-off it caught 27 of 30 (90%) and 19 of 20 in the
+control draw (95%, one proved equivalent); both bars are met. The closers'
+own mutants are caught by ``test=reset_edges``: mutant 15 (the AXI4-Lite
+closer's second stage stuck at 1) and mutant 91 (the core reset's AXI4-Lite
+closer stuck at 1). Three survivors are weaknesses listed above (numbered
+5, 17 and 104 in this draw). One is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no port or register of the runs shows it
+   * - 4
+     - ``rst`` stuck at 0 in ``core_ready`` as the AXI4-Lite slave takes it
+       (``rtl/control_registers.sv:112``)
+     - The AXI4-Lite readies follow ``core_ready`` at ``axi_clk`` edges, and
+       the core reset's closer at that port now holds them low from the first
+       ``axi_clk`` edge after the reset's first stage until two edges after
+       ``rst_n`` rises. ``init_walk`` is set at the reset's first or second
+       edge, once the root gates are open, and stays set until the walk ends, which is long
+       after the closer opens, since ``rst_n`` stays low for at least four
+       cycles. With ``rst`` left out, ``core_ready`` is high only in the
+       cycles in which the closer already holds the readies low.
+
+This rests on reasoning about the RTL, not on a proof or a run of its own.
+The ``rst`` term stays in ``core_ready``; no test can kill the mutant while
+the closer works, and mutant 91 shows that the closer itself is tested.

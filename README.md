@@ -15,70 +15,74 @@ speed grade.
 
 ## Status
 
-Release 3.0 is the 1 GHz speed grade, built from commit `b9e6396`'s layout
-inputs; its release commit is `a1c0ef8`. It keeps release
-2.1's RTL, so its function is release 2.1's cycle for cycle at every port,
-and it is a new layout of every layer in release 2.1's outline, pins, M9
-supply pins and memory placement, with `clk` at 1.0 ns and `axi_clk` at
-2.0 ns (500 MHz), and an M5 pair over each meta memory added to the power
-grid. The NIC that runs it at 1 GHz runs its control fabric at
-500 MHz from the core clock's source. Release 2.1 (commit `8d6e075`, run
-record `r26_release_2_1`) stays the 800 MHz release.
+Release 3.1 is the 1 GHz speed grade, built from commit `94cb3af`'s layout
+inputs; its release commit is `the commit that adds run record r28_release_3_1`. It replaces release 3.0 in that
+grade. Each port now closes from the first edge of its synchronized reset:
+from the third `clk` edge after `rst_n` falls no arrival or post is taken and
+`res_valid` is low, no AXI4-Lite request is taken at an `axi_clk` edge after
+that edge, and from the third `axi_clk` edge after `axi_rst_n` falls the
+AXI4-Lite ready and valid outputs are low. Outside those reset cycles its
+function is release 2.1's cycle for cycle at every port. The reset inputs are
+bounded by 1250 ps, the largest maximum delay that the limits allow, so
+`tb/pending` holds no row and sign-off judges every setup endpoint. It is a
+new layout of every layer in release 2.1's outline, pins, M9 supply pins and
+memory placement, with `clk` at 1.0 ns, `axi_clk` at 2.0 ns (500 MHz) and
+release 3.0's power grid, so the NIC that runs it at 1 GHz runs its control
+fabric at 500 MHz from the core clock's source. Release 2.1 (commit
+`8d6e075`, run record `r26_release_2_1`) stays the 800 MHz release, and
+release 3.0 (commit `a1c0ef8`, run record `r27_release_3_0`), which was not
+signed off, is replaced.
 
-Release 3.0 is not signed off at 1.0 ns: the whole sign-off, run again with
-`--record` at the release commit's parent, ended SIGNOFF OPEN, with every
-check passed but the setup item of `func` at SS, which stands open in
-`tb/pending` with a `tool:` reason. Its only failing endpoints are
-the two reset inputs (-116.6 ps). Sign-off bounds an asynchronous input by
-`set_max_delay -ignore_clock_latency` but keeps the clock arrival of the
-register that the reset's port budget takes as its reference (441 ps at SS),
-so at 1.0 ns the reset reaches the port 41 ps after the bound whatever the
-block holds. `make reset-bound` times the resets from their ports (+324.4 ps)
-and `make period-check` finds every other endpoint met at SS, TT and FF, the
-worst at +6.6 ps. The release bars (`--release`) cannot pass with a row
-open. Every other target of the grade is met, the IR drop with 5 mW for each
-memory at 1 GHz among them.
+Sign-off judges release 3.1's layout with nothing open: the whole sign-off
+with `--record` on a clean checkout of `94cb3af` ended SIGNOFF PASS, 28
+checks passed, with setup at SS +10.4 ps in `func` (TT +117.5, FF
++174.7 ps), hold at FF +11.4 ps in `func`, `shift` and `capture`, and the
+reset inputs +74.9 ps within their bound. The same run without `--record`
+failed only on the record of release 3.0's figures, which the release commit
+renews. The release bars (`--release`) run on the release commit once it is made. Every target of the grade is met, the IR drop with
+5 mW for each memory at 1 GHz among them.
 
 The figures below come from the release run on clean checkouts of commit
-`b9e6396`, whose layout inputs the release commit keeps (run record
-`r27_release_3_0`), except where another run is named.
+`94cb3af`, whose layout inputs the release commit keeps (run record
+`r28_release_3_1`), except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at 1.0 ns, `axi_clk` at 2.0 ns, setup at SS with 5% OCV | at least 0 ps, TNS 0, endpoints within 25 ps stated | -116.6 ps on the reset inputs alone (4 endpoints, TNS -337.0 ps; `tb/pending`, tool); every other endpoint met, worst +6.6 ps (a post input), 23 within 25 ps; TT +39.0, FF +126.2 ps | sign-off slack, `make period-check`, r27_release_3_0 |
-| Reset inputs from their ports | within the 1.0 ns bound less the 600 ps outside budget | +324.4 ps (`rst_n`), +336.0 ps (`axi_rst_n`) | `make reset-bound`, r27_release_3_0 |
-| The same layout at 1.25 ns (800 MHz) | reported | setup +133.4 ps at SS (TT +289.0, FF +376.2), every endpoint met | `make period-check`, r27_release_3_0 |
-| Hold at FF, 8 ps uncertainty, every mode | +6.0 ps for flat timing at the NIC | func +10.3, shift +10.3, capture +10.3 ps (SS +28.6 or more) | sign-off slack, r27_release_3_0 |
-| Scan shift and capture at 100 MHz, scan-enable tree from its port | 10 ns; 2.5 ns port budget | shift +6.60 ns, capture +6.73 ns at SS; hold as above | sign-off slack, r27_release_3_0 |
-| Function against release 2.1 | equivalent, every port | the RTL is release 2.1's; equivalent with every port compared and no constant (11 s) | `make equiv-release-2-1`, r27_release_3_0 |
-| Latency and throughput on the locked testbench | 7 cycles at idle, at least 0.9 op/cycle | 7 cycles, 0.994 op/cycle | sign-off bench, r27_release_3_0 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.1% and 98.7%; 28 of 30 and 18 of 20 | sign-off coverage and mutants, r27_release_3_0 |
-| Outline and pins | release 1.2's: 142.236 x 211.680 um, every pin's name, layer and rectangle | equal, 456 pins and 503 rectangles; memories where release 2.1 put them | `make pin-check`, sign-off, r27_release_3_0 |
-| Memory clock leads | as derived, setup and hold at every memory pin | built 56.9 to 69.2 ps (lane 0) and 53.0 to 67.8 ps (lane 1), derived again on the layout 32.9 and 48.4 ps, 4 of 10 pins within 10 ps; setup into the memories +53.0 ps or more and out of them +111.1 ps or more at SS, hold +23.6 ps or more at FF | `make memory-lead`, r27_release_3_0 |
-| Vt mix | SLVT at most 25% of instances, none on a clock net; flops RVT or LVT | RVT 83.44%, LVT 16.55%, SLVT 0.01% (6 cells); every flip-flop, clock gate and clock buffer RVT; 0.030 mW above the same cells in RVT, against 0.81 mW | `make vt-report`, r27_release_3_0 |
-| Idle standard-cell power against full load | at most 15% at 1.0 and 1.25 ns | 7.47% at 1.0 ns (0.884 of 11.845 mW), 7.76% at 1.25 ns (0.738 of 9.502 mW); release 2.1 7.68% | `make idle-power`, r27_release_3_0 |
-| Static IR drop per rail, 4 mW per memory (an estimate) | at most 2% | 1.44% VDD, 1.35% VSS | sign-off ir, r27_release_3_0 |
-| Static IR drop per rail, 5 mW per memory at 1 GHz (an estimate) | at most 2% | 1.65% VDD, 1.59% VSS; at 1.25 ns 1.48% and 1.42%; with 4 mW 1.50% and 1.44% at 1.0 ns | `make ir-drop`, r27_release_3_0 |
-| Hold buffers, spares not counted | at most 1,500 | 1,448 | `scripts/hold_buffers.py`, r27_release_3_0 |
-| Free spares within 20 um of every logic cell | 20 um, every type | 16.94 um; 62 clusters, 806 cells | `make spare-report`, r27_release_3_0 |
-| Excluded cells | 0 | 0 | `scripts/cell_report.py`, r27_release_3_0 |
-| Outline (goal) | at most 30,110 um2 | 30,108.5 um2, unchanged | sign-off goals, r27_release_3_0 |
-| Utilization | 54% at RTL freeze, growth stated | 55.70% placed, 56.73% routed (release 2.1: 55.38% and 56.39%); 53.57% and 54.60% without the cells added since RTL freeze | `scripts/utilization.py`, r27_release_3_0 |
-| Placed instances | at most 96,000 | 48,299, 806 of them spares (release 2.1: 45,502) | sign-off placement, r27_release_3_0 |
-| DRC and LVS | no error beyond a stock block's | 0 and 0 | sign-off drc and lvs, r27_release_3_0 |
-| Stuck-at test coverage, every port accessible | 98%, DB counted and given apart | 99.21% (collapsed 98.98%) with 8,024 faults detected by the self-test run alone (DB) counted and given apart; 97.12% without DB; DI 4,585 counted as detected; 4,545 patterns, 57.3 ms at 100 MHz | `make stuck-at`, r27_release_3_0 |
-| Stuck-at test coverage, ports held | reported | 97.15% with DB (8,420), 94.96% without (collapsed 97.92% and 95.81%), 4,515 patterns; 545,299 unknown unload bits, all from the held inputs | `make stuck-at`, r27_release_3_0 |
-| Unknown unload bits, every port accessible | 0 | 0 | `make stuck-at`, r27_release_3_0 |
-| Meta write-mask faults stuck at 0 | each shown detected | 128 of 128, each failing its memory at the pin's bit with both memory fills | `make mask-faults`, r27_release_3_0 |
-| Scan capture on the routed netlist | passing | the first 64 patterns: 67 loads, 65 captures, 62 through a memory collar, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r27_release_3_0 |
-| Checksums of DEF, GDS, netlist and STIL | equal in two clean builds at two paths | equal, and the chain map and both STIL files equal too | r27_release_3_0 |
+| Core clock at 1.0 ns, `axi_clk` at 2.0 ns, setup at SS with 5% OCV | at least 0 ps, TNS 0, endpoints within 25 ps stated | +10.4 ps (a post data register fed by `post_valid`), TNS 0, 26 within 25 ps; TT +117.5, FF +174.7 ps | sign-off slack, `make period-check`, r28_release_3_1 |
+| Reset inputs | within their 1250 ps bound | +74.9 ps (`rst_n`), +158.8 ps (`axi_rst_n`) at SS | sign-off slack, `make reset-bound`, r28_release_3_1 |
+| Ports closed in each reset | no transfer taken from the third edge of the reset's clock | passes at both phases of each reset; release 3.0's RTL fails all four cases | `test=reset_edges`, sign-off bench and gatesim, r28_release_3_1 |
+| The same layout at 1.25 ns (800 MHz) | reported | setup +74.9 ps at SS (TT +252.6, FF +349.4), every endpoint met | `make period-check`, r28_release_3_1 |
+| Hold at FF, 8 ps uncertainty, every mode | +6.0 ps for flat timing at the NIC | func +11.4, shift +11.4, capture +11.4 ps (SS +22.0 or more) | sign-off slack, r28_release_3_1 |
+| Scan shift and capture at 100 MHz, scan-enable tree from its port | 10 ns; 2.5 ns port budget | shift +6.62 ns, capture +6.59 ns at SS; hold as above | sign-off slack, r28_release_3_1 |
+| Function against release 2.1 | equivalent, every port, outside the reset cycles | equivalent with every port compared, no constant and the second stage of each port closer held inactive (22 s); not equivalent without the holds | `make equiv-release-2-1`, r28_release_3_1 |
+| Latency and throughput on the testbench | 7 cycles at idle, at least 0.9 op/cycle | 7 cycles, 0.994 op/cycle | sign-off bench, r28_release_3_1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.1% and 98.7%; 27 of 30 and 19 of 20 | sign-off coverage and mutants, r28_release_3_1 |
+| Outline and pins | release 1.2's: 142.236 x 211.680 um, every pin's name, layer and rectangle | equal, 456 pins and 503 rectangles; memories where release 2.1 put them | `make pin-check`, sign-off, r28_release_3_1 |
+| Memory clock leads | as derived, setup and hold at every memory pin | built 45.0 to 62.5 ps (lane 0) and 55.4 to 64.6 ps (lane 1), derived again on the layout 77.3 and 68.0 ps, 3 of 10 pins within 10 ps; setup into the memories +67.5 ps or more and out of them +64.1 ps or more at SS, hold +11.6 ps or more at FF | `make memory-lead`, r28_release_3_1 |
+| Vt mix | SLVT at most 25% of instances, none on a clock net; flops RVT or LVT | RVT 96.49%, LVT 3.51%, no SLVT; every flip-flop, clock gate and clock buffer RVT; 0.0066 mW above the same cells in RVT, against 0.81 mW | `make vt-report`, r28_release_3_1 |
+| Idle standard-cell power against full load | at most 15% at 1.0 and 1.25 ns | 6.46% at 1.0 ns (0.778 of 12.038 mW), 6.66% at 1.25 ns (0.643 of 9.649 mW) | `make idle-power`, r28_release_3_1 |
+| Static IR drop per rail, 4 mW per memory (an estimate) | at most 2% | 1.44% VDD, 1.35% VSS | sign-off ir, r28_release_3_1 |
+| Static IR drop per rail, 5 mW per memory at 1 GHz (an estimate) | at most 2% | 1.65% VDD, 1.59% VSS; at 1.25 ns 1.48% and 1.42%; with 4 mW 1.50% and 1.44% at 1.0 ns | `make ir-drop`, r28_release_3_1 |
+| Hold buffers, spares not counted | at most 1,500 | 1,272 | `scripts/hold_buffers.py`, r28_release_3_1 |
+| Free spares within 20 um of every logic cell | 20 um, every type | 16.37 um; 63 clusters, 819 cells | `make spare-report`, r28_release_3_1 |
+| Excluded cells | 0 | 0 | `scripts/cell_report.py`, r28_release_3_1 |
+| Outline (goal) | at most 30,110 um2 | 30,108.5 um2, unchanged | sign-off goals, r28_release_3_1 |
+| Utilization | 54% at RTL freeze, growth stated | 55.51% placed, 56.55% routed; 53.44% and 54.48% without the cells added since RTL freeze | `scripts/utilization.py`, r28_release_3_1 |
+| Placed instances | at most 96,000 | 47,401, 819 of them spares | sign-off placement, r28_release_3_1 |
+| DRC and LVS | no error beyond a stock block's | 0 and 0 | sign-off drc and lvs, r28_release_3_1 |
+| Stuck-at test coverage, every port accessible | 98%, DB counted and given apart | 98.96% (collapsed 98.64%) with 8,118 faults detected by the self-test run alone (DB) counted and given apart; 96.82% without DB; DI 4,846 counted as detected; 4,713 patterns | `make stuck-at`, r28_release_3_1 |
+| Stuck-at test coverage, ports held | reported | 97.10% with DB (8,500), 94.86% without (collapsed 97.58% and 95.44%), 4,660 patterns; 267,952 unknown unload bits, all from the held inputs | `make stuck-at`, r28_release_3_1 |
+| Unknown unload bits, every port accessible | 0 | 0 | `make stuck-at`, r28_release_3_1 |
+| Meta write-mask faults stuck at 0 | each shown detected | 128 of 128, each failing its memory at the pin's bit with both memory fills | `make mask-faults`, r28_release_3_1 |
+| Scan capture on the routed netlist | passing | the first 64 patterns: 65 loads, 63 captures, 62 through a memory collar, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r28_release_3_1 |
+| Checksums of DEF, GDS, netlist and STIL | equal in two clean builds at two paths | equal, and the chain map and both STIL files equal too; the trial build's DEF, GDS and netlist equal as well | r28_release_3_1 |
 
 The engine was first planned at about 48,000 placed instances. With the
 wildcard list at 24 entries, the top of its accepted range, release 1.0
-placed 44,656 and every function of the interface is built. Release 3.0
-places 48,299, of which 806 are spare cells; the 2,797 more than release 2.1
-are mostly the repair and hold buffers of the shorter period. Nothing was added to
-reach the first figure.
+placed 44,656 and every function of the interface is built. Release 3.1
+places 47,401, of which 819 are spare cells; the cells beyond release 2.1's
+45,502 are mostly the repair and hold buffers of the shorter period. Nothing
+was added to reach the first figure.
 
 Power and IR drop rest on the memories' typical-only model and an assumed
 extra power for each memory (the specification's 4 mW, and 5 mW at 1 GHz in
@@ -88,47 +92,61 @@ inside, so flat timing across a hierarchy does not apply.
 
 Open points:
 
-- Sign-off's setup item of `func` at SS fails on the two reset inputs alone
-  and stands in `tb/pending` with a `tool:` reason (Status). So the release
-  is not signed off at 1.0 ns, `--release` cannot pass, and the stand-in is
-  the project's own `make reset-bound` with `make period-check`.
-- The hold buffers (1,448 against 1,500) leave little room: the first
-  release run's layout, with the grid change alone, held 1,547 and was
-  replaced (run record `r27d_hold_margin`). Of the 1,448, 1,144 stand on
-  paths launched at an input port, whose hold the clock tree's latency sets
-  against the ports' fixed minimum delays.
+- When the third `clk` edge after `rst_n` falls is itself an `axi_clk` edge,
+  the AXI4-Lite port can still take a request at that edge, while the core
+  is in reset; the request is answered and whether its write took effect is
+  free. The fall reaches a clean flip-flop only after the second `clk` edge,
+  which leaves less than the port's 1.2 ns output budget before that edge,
+  so no closer that keeps the budget can close it there. The interface
+  states it, and `test=reset_edges` checks the port from the next
+  `axi_clk` edge on.
+- The hold buffers (1,272 against 1,500) leave some room. Of the 1,272, 932
+  stand on paths launched at an input port, whose hold the clock tree's
+  latency sets against the ports' fixed minimum delays.
 - Restructurings of the logic behind the slowest classes were written and
   proved equivalent but are not in the release: the layout met 1.0 ns
   without them, and their mutant run caught 26 of 30, with survivors that
-  the locked testbench could not be given a test for (`r27_release_3_0`).
+  the testbench, locked at the time, could not be given a test for
+  (`r27_release_3_0`).
 - The grader credits none of the meta memories' 128 write-mask faults stuck
   at 0. Such a bit is never written, so its three-valued simulation holds it
   unknown and a read of it is only a possible detection. `make mask-faults`
   shows them in the simulator instead: each pin is held at 0 in a gate-level
   self-test run of its own, once with the meta memories filled with 0 and
-  once with 1. On release 3.0's routed netlist the self-test failed in the
-  right memory and first at the pin's bit in all 128, in both fills. The
-  coverage figures still leave them out.
+  once with 1. On release 3.1's routed netlist the self-test failed in the right memory and first at the pin's bit in all 128, in both fills. The coverage figures still leave them out.
 - The DB class rests on the project's own sequential fault simulator. Its
   good machine agreed with the simulator at every strobe of the self-test
   run on the routed netlist, and 24 drawn faults agreed with it in detection
   and cycle; no third-party fault simulator has graded the run.
-- Six of the ten memory clock pins do not land within 10 ps of their
-  derivation on the release layout: all five of lane 0 (56.9 to 69.2 ps
-  against 32.9 ps) and lane 1's second key memory (67.8 ps against
-  48.4 ps). The derivation rests on each lane's shortest memory input path
-  and moves between layouts. Setup and hold pass at every memory pin.
+- Stuck-at test coverage with DB is 98.96%, 0.25 points below release 3.0's
+  on its layout, with about 850 more faults undecided after DB; where they
+  lie beyond the loss classes of the run record was not traced.
+- Seven of the ten memory clock pins do not land within 10 ps of their
+  derivation on the release layout: all five of lane 0 (45.0 to 62.5 ps
+  against 77.3 ps) and lane 1's entry memory and second key memory (56.6 and
+  55.4 ps against 68.0 ps). The derivation rests on each lane's shortest
+  memory input path and moves between layouts. Setup and hold pass at every
+  memory pin.
 - Mutant 10 of release 2.0 (the version bit of lane 0's even bins) is killed
   by the self-test run. The version run that the plan asked for does not
-  kill it, and by reasoning no functional run can (`runs/mutants.rst`). Four
-  other mutants survive as before, because nothing at a port or register
-  can show them.
+  kill it, and by reasoning no functional run can (`runs/mutants.rst`).
+  Three other mutants survive as before, because nothing at a port or
+  register can show them. One is new in release 3.1: the core reset term of
+  `core_ready` as the AXI4-Lite slave takes it, which the core reset's
+  closer at that port now masks in every reachable state; this rests on
+  reasoning, not on a proof (`runs/mutants.rst`).
 - The bench runs several tests in one run, each from its own power-on
   reset, because sign-off's bench takes at most twelve runs.
 - The release run's clones built the layout, signed it off and graded the
-  faults at commit `b9e6396`; clone A then moved in place to the commit that
-  adds the records, which changes no input of the layout, for the record of
-  sign-off's figures (`r27_release_3_0`).
+  faults at commit `94cb3af`; the proofs against release 2.1 ran on clone B
+  moved to `5042db0`, which changes only the proof's recipe, on the same
+  synthesized netlist (`r28_release_3_1`).
+- The project's chain-end check and the flow's stitching look for first
+  synchronizer stages whose D comes from a reset port through buffers alone.
+  Each first stage takes its reset through a gate with `scan_mode`, so both
+  find none and the check passes with 0 first stages found. Sign-off's
+  crossing check, which fails a chain that ends on a first stage, passed on
+  the release layout.
 - The ECO rounds' antenna check finds nothing on this kit, because the ASAP7
   LEFs carry no antenna rule.
 - The protocol models run at reduced sizes and leave out a release written
@@ -153,30 +171,30 @@ Open points:
 | 1.4 | `9753e0a` | `r24_release_1_4` | stuck-at test: protocol, the project's own grader and pattern generator, STIL patterns and chain map, coverage with its losses, capture simulation on the routed netlist; layout and RTL as release 1.3 |
 | 2.0 | `0d5a3c1` | `r25_release_2_0` | new layout in release 1.2's outline and pins: a test collar at each memory, reset synchronizers inactive in scan mode, a DI class in the grader, the `capture` mode, memory clock leads and spare clusters placed afresh; stuck-at test coverage 97.13% |
 | 2.1 | `8d6e075` | `r26_release_2_1` | memory built-in self-test over AXI4-Lite with a checker at each memory, a DB class in the grader, the scan-enable tree timed in shift, capture models read back; new layout in release 2.0's outline, pins, grid and memory placement; stuck-at test coverage 99.21% with DB; the 800 MHz release |
-| 3.0 | `a1c0ef8` (layout of `b9e6396`) | `r27_release_3_0` | the 1 GHz speed grade: release 2.1's RTL in a new layout of release 2.1's outline, pins and memory placement, `axi_clk` at 500 MHz, a scripted Vt step, hold padded at the input ports, M5 straps over the meta memories, the hold margin from the ends within the repair's reach; not signed off at 1.0 ns (the reset bound's `tool:` row) |
+| 3.0 | `a1c0ef8` (layout of `b9e6396`) | `r27_release_3_0` | the 1 GHz speed grade: release 2.1's RTL in a new layout of release 2.1's outline, pins and memory placement, `axi_clk` at 500 MHz, a scripted Vt step, hold padded at the input ports, M5 straps over the meta memories, the hold margin from the ends within the repair's reach; not signed off at 1.0 ns (the reset bound's `tool:` row); replaced by 3.1 |
+| 3.1 | `the commit that adds run record r28_release_3_1` (layout of `94cb3af`) | `r28_release_3_1` | the 1 GHz speed grade: every port closed from the first edge of its synchronized reset, the reset inputs bounded by 1250 ps and judged in sign-off, no row in `tb/pending`; a new layout of release 3.0's outline, pins, grid and memory placement; signed off at 1.0 ns with nothing open |
 
-Release 3.0 was built twice from clean checkouts at two paths. `make final`
+Release 3.1 was built twice from clean checkouts at two paths. `make final`
 built the layout, and the DEF, GDS and netlist of the two builds are equal,
 byte for byte. Both builds ran `make stuck-at`. In the first build `make
-signoff` ran the whole sign-off and the project's checks, a sign-off run
-with `--record` renewed the record of its figures, and `make views`, `make
-pin-check` and `make views-readback` wrote and checked the hand-off views;
-`--release` was not run, because the open row fails it. Releases 1.2 to 2.1
-stay buildable from their own commits.
+signoff` ran the whole sign-off and the project's checks, and `make views`,
+`make pin-check` and `make views-readback` wrote and checked the hand-off
+views; the second ran the whole sign-off with `--record`, which renewed the
+record of its figures. `--release` runs on the release commit. Releases 1.2 to 2.1 stay buildable
+from their own commits.
 
 Passed in the sign-off command: function (testbench on the RTL and the
-netlists, coverage, mutants, equivalence), clock-domain crossings, setup at
-TT and FF and hold at every corner in func, setup and hold in the shift and
-capture modes, the scan-enable tree in shift, port budgets, slew,
+netlists, coverage, mutants, equivalence), clock-domain crossings, setup and
+hold at every corner in every mode (func, shift and capture), the reset
+inputs' bound, the scan-enable tree in shift, port budgets, slew,
 capacitance, placement, routing, the power grid, static IR drop, DRC, LVS
-and the outline goal. Open in it: setup in func at SS, on the reset inputs
-alone. Passed by the project's own checks on the same layout: every other
-endpoint at 1.0 and 1.25 ns and the resets from their ports (`make
-period-check`), four-state reset, scan shift through every chain, scan
-capture with the stuck-at patterns, excluded cells, the Vt mix and its
-leakage, utilization, floorplan targets, idle-to-full power at both clocks,
-the spare cells, the pins against release 1.2's and the mask faults. The
-equivalence with release 2.1's RTL is the project's own proof (`make
+and the outline goal. Passed by the project's own checks on the same layout:
+every endpoint class at 1.0 and 1.25 ns (`make period-check`), four-state
+reset, scan shift through every chain, scan capture with the stuck-at
+patterns, excluded cells, the Vt mix and its leakage, utilization, floorplan
+targets, idle-to-full power at both clocks, the spare cells, the pins
+against release 1.2's and the mask faults. The equivalence with release
+2.1's RTL outside the reset cycles is the project's own proof (`make
 equiv-release-2-1`).
 
 Resting on estimates:
@@ -201,14 +219,16 @@ Not checked, with the reason:
 - Transition (at-speed) faults: not graded, and no at-speed pattern is
   written.
 
-The hand-off views, what release 3.0 changes for the NIC (`axi_clk` at
-500 MHz and the supply current at both clocks), how to run the memory
-self-test, the spare cells and how to use them, and the stuck-at patterns
-with their coverage and losses are described in the Tag-matching engine
-integration notes. Run record `r27_release_3_0` gives the release run, the
-attempts, the timing by class, the Vt mix, power and IR drop at both clocks,
-the grading and the checksums at two paths; `r27a_1ghz_starting_point` times
-release 2.1 at 1.0 ns, `r27b_power_both_clocks` holds the power study,
+The hand-off views, what the 1 GHz grade changes for the NIC (`axi_clk` at
+500 MHz, the ports closed in each reset and the supply current at both
+clocks), how to run the memory self-test, the spare cells and how to use
+them, and the stuck-at patterns with their coverage and losses are described
+in the Tag-matching engine integration notes. Run record `r28_release_3_1`
+gives the release run, the reset test on release 3.0's RTL, the timing by
+mode and class, the reset bound, the Vt mix, power and IR drop at both
+clocks, the grading and the checksums at two paths; `r27_release_3_0` holds
+release 3.0's attempts and figures, `r27a_1ghz_starting_point` times release
+2.1 at 1.0 ns, `r27b_power_both_clocks` holds the power study,
 `r27c_meta_memory_straps` the meta memories' straps and `r27d_hold_margin`
 the hold margin.
 
@@ -239,11 +259,11 @@ placed layout. Other targets:
 | `make views-readback` | the views read back: Liberty against flat timing per port group, and the LEF |
 | `python3 scripts/worst_paths.py build/signoff-full --out build/worst-paths` | the worst endpoints and the worst path of each port group, from sign-off's timing |
 | `make memory-lead` | each memory clock pin's lead and the slacks into and out of its memory, on sign-off's parasitics |
-| `make period-timing`, `make period-check` | setup and hold by endpoint class in func at `PERIOD_PS` (1000 by default) at SS, TT and FF on sign-off's parasitics; the check judges 1.0 and 1.25 ns and runs `make reset-bound` |
-| `make reset-bound` | both reset inputs timed from their ports' own arrival against the bound less the 600 ps outside budget |
+| `make period-timing`, `make period-check` | setup and hold by endpoint class in func at `PERIOD_PS` (1000 by default) at SS, TT and FF on sign-off's parasitics; the check judges 1.0 and 1.25 ns |
+| `make reset-bound` | both reset inputs timed from their ports' own arrival against the bound less the 600 ps outside budget, a report beside sign-off's judgement of the bound (not in CI; first run at `94cb3af` with this bound) |
 | `make vt-report` | the routed layout's Vt mix, the Vt step's moves by endpoint class and the leakage above RVT against 0.81 mW |
 | `make idle-power POWER_PERIOD_PS="1000 1250"`, `make ir-drop` | idle-to-full power at each period, then the project's static IR drop at 4 and 5 mW for each memory at each period (about 15 minutes on four threads) |
-| `make equiv-release-2-1`, `make equiv-release-2-1-broken` | the present RTL, synthesized, against release 2.1's RTL with every port and no constant, and the same proof on two broken copies, which must not pass (not in CI) |
+| `make equiv-release-2-1`, `make equiv-release-2-1-broken` | the present RTL, synthesized, with the second stage of each port closer held inactive, against release 2.1's RTL with every port and no constant, and the same proof on two broken copies, which must not pass (not in CI) |
 | `python3 scripts/hold_buffers.py build/tme/full/final.v` | the hold buffers of the routed netlist, by what each chain drives and what launches it |
 | `make spare-report` | the spare cells of the routed layout by type, used and free, their area and leakage, and the largest distance from a logic cell to a cluster and to a free cell of each type |
 | `$PYTHON_EXE scripts/gds_layer_diff.py A.gds B.gds` | the layers on which two GDS files differ |
@@ -282,7 +302,7 @@ python-sat==1.9.dev24`), and the synthesis, layout, simulation and equivalence t
 |---|---|
 | `doc/` | `plan.rst` (the specification), `interface.rst` (ports and registers, the reference for verification), `design_review.rst`, `integration.rst` |
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/` | the top-level testbench and the models of the two memory macros, held at release 2.1's, and `tb/pending`, the list of open items, which holds the reset bound's `tool:` row |
+| `tb/` | the top-level testbench, the models of the two memory macros, held at release 2.1's, and `tb/pending`, the list of open items, which is empty |
 | `model/` | the Python reference model, the throughput estimate and the protocol models (`model/murphi/`) |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | layout settings and hook scripts, among them the spare cells, the hold ECO, release 1.2's pin table, and the checksums of release 1.2 |
