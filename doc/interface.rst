@@ -538,9 +538,10 @@ result is presented (``res_valid`` high) from just after edge 6, or edge 7 when
 the engine's clocks had stopped. The limit is edge 8. The clocks stop at the
 second ``clk`` edge after the last cycle in which an operation is buffered,
 queued or in flight, a walk, a release or a self-test runs, a result waits or
-is presented, or an AXI4-Lite request is presented, held or not yet answered
-at an ``axi_clk`` edge; for example, two cycles after a waiting result is
-taken or an AXI4-Lite response is given. The engine sustains at least 0.9
+is presented, or an AXI4-Lite request is presented, held or in progress at
+an ``axi_clk`` edge, until its response is presented; for example, two
+cycles after a waiting result is taken or an AXI4-Lite response is
+presented. The engine sustains at least 0.9
 operations per cycle on uniformly hashed traffic with at most 5% wildcard
 posts.
 
