@@ -9,9 +9,10 @@ synchronized reset, by a closer for each port and reset (the Tag-matching
 engine specification, section Resets). The reset inputs are bounded by
 1250 ps instead of one core period (section Reset bound), and
 ``tb/pending`` holds no row, so sign-off judges every setup endpoint. It is a
-new layout of every layer. The whole sign-off ended SIGNOFF PASS with nothing open when run with
-``--record``, and without it failed only on the record of release 3.0's
-figures. Every other target of the grade is met on the release layout.
+new layout of every layer. The whole sign-off with the release bars (``--release``) on the release
+commit ``e8ee4d6`` ended SIGNOFF PASS with 29 checks passed and nothing
+open, so release 3.1 is signed off at 1.0 ns. Every other target of the
+grade is met on the release layout.
 
 Change and test
 ---------------
@@ -67,8 +68,10 @@ each with an empty build folder. Both ran ``make final`` side by side (about
 other steps below beside its grading, and clone B ran the whole sign-off with
 ``--record``. Clone B then moved to ``5042db0``, which changes the
 proof's recipe against release 2.1 and the interface but no input of the
-layout, for the two proofs on the same synthesized netlist. The release bars
-(``--release``) run on the release commit.
+layout, for the two proofs on the same synthesized netlist. Clone A then
+moved in place to the release commit ``e8ee4d6``, which adds these records
+and the renewed ``runs/signoff.csv`` but no input of the layout, and ran the
+whole sign-off with ``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +103,13 @@ layout, for the two proofs on the same synthesized netlist. The release bars
    * - A: ``make ir-drop``, ``make mask-faults``
      - 94cb3af
      - PASS at 4 and 5 mW at both clocks; 128 of 128 mask faults detected
-   * - A: ``make equiv-release-2-1``, ``make equiv-release-2-1-broken``
+   * - A: ``make equiv-release-2-1``, whose recipe at this commit holds no
+       closer
      - 94cb3af
+     - FAIL, not equivalent after 177 s, first at ``arr_ready``, as it must
+       be
+   * - B: ``make equiv-release-2-1``, ``make equiv-release-2-1-broken``
+     - 5042db0
      - PASS, equivalent with every port, no constant and the closers held inactive in 22 s; PASS, the ID copy not equivalent (56 s) and the pick copy without an answer in its budget (514 s)
    * - A: ``make scan-capture``, ``scripts/fault_losses.py``
      - 94cb3af
@@ -109,6 +117,10 @@ layout, for the two proofs on the same synthesized netlist. The release bars
    * - B: ``signoff run --record``, the whole sign-off
      - 94cb3af
      - SIGNOFF PASS: 28 passed, the record not judged while it is written; 18 figures written to ``runs/signoff.csv``, which the release commit holds
+   * - A: ``signoff run --release``, the whole sign-off
+     - e8ee4d6
+     - SIGNOFF PASS: 29 passed, the record among them; setup and hold as in
+       Timing below in every mode and corner (``runs/r28_signoff_excerpt.txt``)
 
 
 Checksums in A, B and the trial build::

@@ -16,7 +16,7 @@ speed grade.
 ## Status
 
 Release 3.1 is the 1 GHz speed grade, built from commit `94cb3af`'s layout
-inputs; its release commit is `the commit that adds run record r28_release_3_1`. It replaces release 3.0 in that
+inputs; its release commit is `e8ee4d6`. It replaces release 3.0 in that
 grade. Each port now closes from the first edge of its synchronized reset:
 from the third `clk` edge after `rst_n` falls no arrival or post is taken and
 `res_valid` is low, no AXI4-Lite request is taken at an `axi_clk` edge after
@@ -27,7 +27,7 @@ bounded by 1250 ps, the largest maximum delay that the limits allow, so
 `tb/pending` holds no row and sign-off judges every setup endpoint. It is a
 new layout of every layer in release 2.1's outline, pins, M9 supply pins and
 memory placement, with `clk` at 1.0 ns, `axi_clk` at 2.0 ns (500 MHz) and
-release 3.0's power grid, so the NIC that runs it at 1 GHz runs its control
+release 3.0's power grid; the NIC that runs it at 1 GHz runs its control
 fabric at 500 MHz from the core clock's source. Release 2.1 (commit
 `8d6e075`, run record `r26_release_2_1`) stays the 800 MHz release, and
 release 3.0 (commit `a1c0ef8`, run record `r27_release_3_0`), which was not
@@ -39,8 +39,10 @@ checks passed, with setup at SS +10.4 ps in `func` (TT +117.5, FF
 +174.7 ps), hold at FF +11.4 ps in `func`, `shift` and `capture`, and the
 reset inputs +74.9 ps within their bound. The same run without `--record`
 failed only on the record of release 3.0's figures, which the release commit
-renews. The release bars (`--release`) run on the release commit once it is made. Every target of the grade is met, the IR drop with
-5 mW for each memory at 1 GHz among them.
+renews. With the release bars (`--release`), the whole sign-off on the
+release commit ended SIGNOFF PASS, 29 checks passed and nothing open, so
+release 3.1 is signed off at 1.0 ns. Every target of the grade is met, the
+IR drop with 5 mW for each memory at 1 GHz among them.
 
 The figures below come from the release run on clean checkouts of commit
 `94cb3af`, whose layout inputs the release commit keeps (run record
@@ -50,7 +52,7 @@ The figures below come from the release run on clean checkouts of commit
 |---|---|---|---|
 | Core clock at 1.0 ns, `axi_clk` at 2.0 ns, setup at SS with 5% OCV | at least 0 ps, TNS 0, endpoints within 25 ps stated | +10.4 ps (a post data register fed by `post_valid`), TNS 0, 26 within 25 ps; TT +117.5, FF +174.7 ps | sign-off slack, `make period-check`, r28_release_3_1 |
 | Reset inputs | within their 1250 ps bound | +74.9 ps (`rst_n`), +158.8 ps (`axi_rst_n`) at SS | sign-off slack, `make reset-bound`, r28_release_3_1 |
-| Ports closed in each reset | no transfer taken from the third edge of the reset's clock | passes at both phases of each reset; release 3.0's RTL fails all four cases | `test=reset_edges`, sign-off bench and gatesim, r28_release_3_1 |
+| Ports closed in each reset | no transfer taken from the third edge of the reset's clock | passes at both phases of each reset, the AXI4-Lite port on a core reset checked from the first `axi_clk` edge after the third `clk` edge (open points); release 3.0's RTL fails all four cases | `test=reset_edges`, sign-off bench and gatesim, r28_release_3_1 |
 | The same layout at 1.25 ns (800 MHz) | reported | setup +74.9 ps at SS (TT +252.6, FF +349.4), every endpoint met | `make period-check`, r28_release_3_1 |
 | Hold at FF, 8 ps uncertainty, every mode | +6.0 ps for flat timing at the NIC | func +11.4, shift +11.4, capture +11.4 ps (SS +22.0 or more) | sign-off slack, r28_release_3_1 |
 | Scan shift and capture at 100 MHz, scan-enable tree from its port | 10 ns; 2.5 ns port budget | shift +6.62 ns, capture +6.59 ns at SS; hold as above | sign-off slack, r28_release_3_1 |
@@ -140,7 +142,8 @@ Open points:
 - The release run's clones built the layout, signed it off and graded the
   faults at commit `94cb3af`; the proofs against release 2.1 ran on clone B
   moved to `5042db0`, which changes only the proof's recipe, on the same
-  synthesized netlist (`r28_release_3_1`).
+  synthesized netlist, and clone A ran `--release` on the release commit
+  (`r28_release_3_1`).
 - The project's chain-end check and the flow's stitching look for first
   synchronizer stages whose D comes from a reset port through buffers alone.
   Each first stage takes its reset through a gate with `scan_mode`, so both
@@ -172,7 +175,7 @@ Open points:
 | 2.0 | `0d5a3c1` | `r25_release_2_0` | new layout in release 1.2's outline and pins: a test collar at each memory, reset synchronizers inactive in scan mode, a DI class in the grader, the `capture` mode, memory clock leads and spare clusters placed afresh; stuck-at test coverage 97.13% |
 | 2.1 | `8d6e075` | `r26_release_2_1` | memory built-in self-test over AXI4-Lite with a checker at each memory, a DB class in the grader, the scan-enable tree timed in shift, capture models read back; new layout in release 2.0's outline, pins, grid and memory placement; stuck-at test coverage 99.21% with DB; the 800 MHz release |
 | 3.0 | `a1c0ef8` (layout of `b9e6396`) | `r27_release_3_0` | the 1 GHz speed grade: release 2.1's RTL in a new layout of release 2.1's outline, pins and memory placement, `axi_clk` at 500 MHz, a scripted Vt step, hold padded at the input ports, M5 straps over the meta memories, the hold margin from the ends within the repair's reach; not signed off at 1.0 ns (the reset bound's `tool:` row); replaced by 3.1 |
-| 3.1 | `the commit that adds run record r28_release_3_1` (layout of `94cb3af`) | `r28_release_3_1` | the 1 GHz speed grade: every port closed from the first edge of its synchronized reset, the reset inputs bounded by 1250 ps and judged in sign-off, no row in `tb/pending`; a new layout of release 3.0's outline, pins, grid and memory placement; signed off at 1.0 ns with nothing open |
+| 3.1 | `e8ee4d6` (layout of `94cb3af`) | `r28_release_3_1` | the 1 GHz speed grade: every port closed from the first edge of its synchronized reset, the reset inputs bounded by 1250 ps and judged in sign-off, no row in `tb/pending`; a new layout of release 3.0's outline, pins, grid and memory placement; signed off at 1.0 ns with nothing open |
 
 Release 3.1 was built twice from clean checkouts at two paths. `make final`
 built the layout, and the DEF, GDS and netlist of the two builds are equal,
@@ -180,7 +183,9 @@ byte for byte. Both builds ran `make stuck-at`. In the first build `make
 signoff` ran the whole sign-off and the project's checks, and `make views`,
 `make pin-check` and `make views-readback` wrote and checked the hand-off
 views; the second ran the whole sign-off with `--record`, which renewed the
-record of its figures. `--release` runs on the release commit. Releases 1.2 to 2.1 stay buildable
+record of its figures. The first build then moved to the release commit,
+which changes no input of the layout, and the whole sign-off with
+`--release` passed there. Releases 1.2 to 2.1 stay buildable
 from their own commits.
 
 Passed in the sign-off command: function (testbench on the RTL and the
