@@ -534,14 +534,14 @@ result is ever dropped. While ``res_ready`` is low the queues fill and
 ``arr_ready`` and ``post_ready`` fall.
 
 If an arrival is accepted at edge 0 and no other operation is waiting, its
-result is presented (``res_valid`` high) from just after edge 6, or edge 7 when
-the engine's clocks had stopped. The limit is edge 8. The clocks stop at the
-second ``clk`` edge after the last cycle in which an operation is buffered,
-queued or in flight, a walk, a release or a self-test runs, a result waits or
-is presented, or an AXI4-Lite request is presented, held or in progress at
-an ``axi_clk`` edge, until its response is presented; for example, two
-cycles after a waiting result is taken or an AXI4-Lite response is
-presented. The engine sustains at least 0.9
+result is presented (``res_valid`` high) from just after edge 6, or edge 7
+when, in the cycle that ends at edge 0, no other operation was buffered,
+queued or in flight, no walk, release or self-test ran, no result waited or
+was presented, and no AXI4-Lite request was presented, held or in progress at
+an ``axi_clk`` edge without its response presented yet. For example, an
+arrival accepted one cycle or more after a waiting result was taken or after
+an AXI4-Lite response was presented gets edge 7. The limit is edge 8. The
+engine sustains at least 0.9
 operations per cycle on uniformly hashed traffic with at most 5% wildcard
 posts.
 
