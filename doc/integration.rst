@@ -495,8 +495,9 @@ so you need no reset synchronizer of your own.
      - ``axi_clk``
      - four ``axi_clk`` cycles (eight ``clk`` cycles)
 
-The AXI synchronizer only sees the reset while ``axi_clk`` runs, so keep
-``axi_phase`` toggling while ``axi_rst_n`` is low. The two resets need no
+Both synchronizers take their second stage on ``axi_clk`` and only see the
+reset while it runs, so keep ``axi_phase`` toggling while either reset is
+low. The two resets need no
 order. At power-up, hold both low with ``clk`` running and ``axi_phase``
 toggling, and release them in either order. After ``rst_n`` rises the engine
 clears its meta memories for about 140 cycles, and the ports are ready at most
@@ -504,13 +505,18 @@ clears its meta memories for about 140 cycles, and the ports are ready at most
 either reset ends. It is accepted once the port's ready rises. Each reset can
 be used alone:
 
-* A core reset clears all matching state and the registers. From the third
-  ``clk`` edge after ``rst_n`` falls until the walk ends, no arrival or post
-  is taken and ``res_valid`` is low. The AXI4-Lite port takes no request at
-  an ``axi_clk`` edge after that third edge until the walk ends (when the
-  third edge is itself an ``axi_clk`` edge, a request can still be taken at
-  it), but answers an access it had already taken. An operation taken before
-  that edge is cleared with the rest.
+* A core reset clears all matching state and the registers. It keeps step
+  with ``axi_clk``: it asserts at the first ``axi_clk`` edge after the first
+  ``clk`` edge after ``rst_n`` falls, the second ``clk`` edge after the fall
+  when that is an ``axi_clk`` edge and the third otherwise. From the next
+  ``clk`` edge, the third or the fourth after the fall, until the walk ends,
+  no arrival or post is taken and ``res_valid`` is low. The AXI4-Lite port
+  takes no request at any ``axi_clk`` edge after the one at which the core
+  reset asserts (from the fourth or the fifth ``clk`` edge after the fall)
+  until the walk ends, but answers an access it had already taken. No port
+  takes a transfer at an edge at which the core is in reset. An operation
+  taken before the edge from which its port is closed is cleared with the
+  rest.
 * An AXI reset clears only the AXI4-Lite protocol state, and the engine keeps
   matching. From the third ``axi_clk`` edge after ``axi_rst_n`` falls until
   it rises, the AXI4-Lite ready and valid outputs are low.

@@ -728,15 +728,40 @@ and the pipelines, every undelivered result, every live post, the hold,
 shadow and the active seed, ``SELF_TEST`` and ``SELF_TEST_FAIL``, and it stops
 a running self-test. After ``rst_n`` rises the engine walks its meta
 memories to zero, and the ports are ready at most 150 cycles after ``rst_n``
-rises. From the third ``clk`` edge after ``rst_n`` falls until the walk
-ends, no arrival or post is taken and ``res_valid`` is low. The AXI4-Lite
-port takes no request at any ``axi_clk`` edge after that third edge until the
-walk ends (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low);
-when the third edge is itself an ``axi_clk`` edge, a request can still be
-taken at it, since the fall reaches the port's logic too late for the port's
-output budget. An operation taken before that edge is cleared with the rest.
-An AXI4-Lite access that was accepted before the port closed is still
-answered; whether a write in it took effect is free.
+rises.
+
+The core reset keeps step with ``axi_clk``. It asserts at the first
+``axi_clk`` edge after the first ``clk`` edge after ``rst_n`` falls, and the
+core's state is cleared at the ``clk`` edge after that. From that ``clk`` edge
+until the walk ends, no arrival or post is taken and ``res_valid`` is low.
+The AXI4-Lite port takes no request at any ``axi_clk`` edge after the one at
+which the core reset asserts, until the walk ends (``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are low). No port therefore takes a
+transfer at an edge at which the core is in reset. Counting the ``clk`` edges
+from the fall (edge 1 is the first after it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` falls after
+     - Core reset asserts at
+     - Arrival, post and result ports closed from
+     - AXI4-Lite port closed from
+   * - an ``axi_clk`` edge
+     - edge 2
+     - edge 3
+     - edge 4
+   * - the ``clk`` edge between two ``axi_clk`` edges
+     - edge 3
+     - edge 4
+     - edge 5
+
+An operation taken before the edge from which its port is closed is cleared
+with the rest. An AXI4-Lite access that was accepted before the port closed
+is still answered; whether a write in it took effect is free. The core reset
+ends at the first ``axi_clk`` edge after the first ``clk`` edge after
+``rst_n`` rises. Keep ``axi_phase`` toggling while either reset is low, since
+both synchronizers take their second stage on ``axi_clk``.
 
 An AXI reset alone clears only the AXI4-Lite protocol state. A response that
 was not yet given is lost, and whether its write took effect is free. The
@@ -802,7 +827,8 @@ Requests that meet
      - The run goes on. An AXI4-Lite response not yet given is lost.
    * - An AXI4-Lite request during a core reset or walk
      - Not accepted until the walk ends, and taken at no ``axi_clk`` edge after
-       the third ``clk`` edge after ``rst_n`` falls (see Resets).
+       the one at which the core reset asserts, the fourth or the fifth
+       ``clk`` edge after ``rst_n`` falls being the first (see Resets).
    * - An AXI4-Lite write and read waiting together
      - The write is done first.
    * - ``ERROR`` cleared in the cycle a new error is set
@@ -904,3 +930,12 @@ Changes by release
        ``axi_clk`` edge after it, and the AXI4-Lite ready and valid outputs are
        low from the third ``axi_clk`` edge after ``axi_rst_n`` falls (see
        Resets). ``ID`` still reads 0x544D0003. This is the 1 GHz grade.
+   * - 3.2
+     - The core reset keeps step with ``axi_clk``: it asserts at the first
+       ``axi_clk`` edge after the first ``clk`` edge after ``rst_n`` falls and
+       ends at the first after the first ``clk`` edge after it rises. No
+       arrival or post is taken and ``res_valid`` is low from the third or the
+       fourth ``clk`` edge after ``rst_n`` falls, and the AXI4-Lite port takes
+       no request from the fourth or the fifth, so that no port takes a
+       transfer at an edge at which the core is in reset (see Resets). ``ID``
+       still reads 0x544D0003. This is the 1 GHz grade.

@@ -699,20 +699,31 @@ flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has
 an asynchronous one. No port accepts a transfer while the logic
 behind it is in reset.
 
+The AXI reset's synchronizer runs on ``axi_clk``. The core reset's takes its
+first stage on ``clk`` and its second on ``axi_clk``, so that the core enters
+and leaves reset in step with ``axi_clk``: the core reset asserts at the first
+``axi_clk`` edge after the first ``clk`` edge after ``rst_n`` falls, which is
+the second ``clk`` edge after the fall when that is an ``axi_clk`` edge and
+the third otherwise, and ends at the first ``axi_clk`` edge after the first
+``clk`` edge after ``rst_n`` rises. Keep ``axi_phase`` toggling while either
+reset is low.
+
 Each handshake output (``arr_ready``, ``post_ready``, ``res_valid`` and the
 AXI4-Lite readies and valids) is a register that its synchronized reset
-clears at the reset's first edge, the third edge of its clock after the pin
-falls. A closer for each port and reset (``port_reset_sync``), a two-flop
-synchronizer with stages of its own, holds the outputs low from that edge:
-one on ``clk`` for the arrival, post and result ports, and one on ``axi_clk``
-for the AXI4-Lite outputs on the AXI reset. The core reset's closer at the
-AXI4-Lite port takes its first stage on ``clk`` and its second on
-``axi_clk``, so that it changes only at ``axi_clk`` edges and keeps that
-port's 1.2 ns output budget. It closes the readies at every ``axi_clk`` edge
-after the third ``clk`` edge after ``rst_n`` falls. When that third edge is
-itself an ``axi_clk`` edge, a request can still be taken there: the fall
-reaches a clean flip-flop only after the second ``clk`` edge, which leaves
-less than the port's budget. The handshakes inside the engine use the gated
+clears at the reset's first edge: for the core reset the ``clk`` edge after
+the ``axi_clk`` edge at which it asserts, the third or the fourth ``clk``
+edge after the fall, and for the AXI reset the third ``axi_clk`` edge after
+``axi_rst_n`` falls. A closer for each port and reset (``port_reset_sync``),
+a two-flop synchronizer with stages of its own, asserts with its reset and
+holds the outputs low from that edge: one on ``axi_clk`` for the AXI4-Lite
+outputs on the AXI reset, and for the core reset two with the first stage on
+``clk`` and the second on ``axi_clk``, one for the arrival, post and result
+ports and one for the AXI4-Lite readies. The AXI4-Lite readies thus change
+only at ``axi_clk`` edges, which keeps that port's 1.2 ns output budget, and
+fall at the ``axi_clk`` edge at which the core reset asserts. The port takes
+no request at any later ``axi_clk`` edge, the first of which comes after the
+core's first reset edge, so no port takes a transfer at an edge at which the
+logic behind it is in reset. The handshakes inside the engine use the gated
 outputs, so a transfer that the port refuses is not taken inside either.
 
 .. list-table::
@@ -1303,9 +1314,12 @@ the uncertainties, the 5% OCV and the memories' 10% derate are unchanged. At
 
 An RTL change in the 1 GHz grade is a restructuring inside a stage. It keeps
 the same registers with the same next-state functions, and the equivalence
-checker proves it against release 2.1's RTL. The port closers of release 3.1
-are the one change of function: the proof holds each closer's second stage at
-its inactive value, so that it shows the function equal outside the cycles in
+checker proves it against release 2.1's RTL. The port closers and the core
+reset's step with ``axi_clk`` are the one change of function. The proof holds
+each closer's second stage at its inactive value, so that the closers gate
+nothing, and its reference is release 2.1's RTL with the core reset
+synchronizer's second stage on ``axi_clk``, so that both sides enter and leave
+reset at the same edges. It shows the function equal outside the cycles in
 which a closer is asserted. Where a register moves, a
 sequential proof at the ports shows the function unchanged. No change adds a
 pipeline stage or a cycle.

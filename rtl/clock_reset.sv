@@ -33,8 +33,13 @@ module clock_reset (
   );
 
   // Core reset
+  // The second stage samples on axi_clk, so that the core enters reset in step with the AXI4-Lite port's closer:
+  // the core reset asserts at the first axi_clk edge after the first stage has taken the fall, the core's
+  // registers are cleared at the clk edge after it, and the AXI4-Lite port, closed from that same axi_clk edge,
+  // takes no request at any edge at which the core is in reset. It also ends at an axi_clk edge.
   reset_sync u_core_reset_sync (
-    .clk       (clk),
+    .first_clk  (clk),
+    .second_clk (axi_clk),
     .scan_mode (scan_mode),
     .reset_n   (rst_n),
     .reset     (core_rst)
@@ -43,22 +48,23 @@ module clock_reset (
   // The AXI reset is synchronized on axi_clk, so its fanout stays inside the
   // AXI domain with a full AXI period and a low pulse of four AXI cycles is seen.
   reset_sync u_axi_reset_sync (
-    .clk       (axi_clk),
+    .first_clk  (axi_clk),
+    .second_clk (axi_clk),
     .scan_mode (scan_mode),
     .reset_n   (axi_rst_n),
     .reset     (axi_rst)
   );
 
   // Port closers
-  // Each handshake output is a register that its synchronized reset clears at that reset's first edge. The arrival,
-  // post and result ports' closer and the AXI4-Lite port's closer for its own reset assert at the same edge as the
-  // reset that they follow, and hold the outputs low from it. Each closer has two stages of its own, since a
-  // synchronizer's first stage feeds one flip-flop alone. The core reset's closer at the AXI4-Lite port takes its
-  // second stage on axi_clk, so that it changes only at axi_clk edges and meets that port's output budget: it
-  // asserts at the first axi_clk edge after the core reset's first stage has taken the fall.
+  // Each handshake output is a register that its synchronized reset clears at that reset's first edge. Each closer
+  // asserts at the same edge as the reset that it follows, and holds the outputs low from it. Each has two stages of
+  // its own, since a synchronizer's first stage feeds one flip-flop alone. The core reset's two closers take their
+  // second stage on axi_clk, as the core reset does: the AXI4-Lite port's closer so that it changes only at axi_clk
+  // edges and meets that port's output budget, and the arrival, post and result ports' closer so that it asserts
+  // and ends with the core reset.
   port_reset_sync u_core_port_reset_sync (
     .first_clk  (clk),
-    .second_clk (clk),
+    .second_clk (axi_clk),
     .scan_mode  (scan_mode),
     .reset_n    (rst_n),
     .reset      (core_port_rst)

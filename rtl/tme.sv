@@ -703,10 +703,12 @@ module tme #(
   assert property (@(posedge clk) core_rst || bank0_init_walking || bank1_init_walking
     |-> !arr_ready && !post_ready && !res_valid);
 
-  // Check the AXI4-Lite port in its own reset, and its readies in the core reset as axi_clk sees it
+  // Check the AXI4-Lite port in its own reset, and its readies in the core reset as axi_clk sees it: no request is
+  // taken at an axi_clk edge at which the core is in reset
   assert property (@(posedge axi_clk) axi_rst
     |-> !s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid);
   assert property (@(posedge axi_clk) axi_core_rst |-> !s_axi_awready && !s_axi_wready && !s_axi_arready);
+  assert property (@(posedge axi_clk) core_rst |-> !s_axi_awready && !s_axi_wready && !s_axi_arready);
 
   // Control port
   axi_slave u_axi_slave (

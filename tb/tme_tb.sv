@@ -3504,8 +3504,8 @@ module tme_tb;
     check_registers();
   endtask
 
-  // Offer a transfer at every port across the fall of each reset and check the handshake outputs from the third
-  // edge of the reset's clock (Interface, Resets). Each case starts from a power-on reset of its own.
+  // Offer a transfer at every port across the fall of each reset and check the handshake outputs from the edge at
+  // which each port closes (Interface, Resets). Each case starts from a power-on reset of its own.
   int edge_fails = 0;
 
   function automatic void edge_fail(input string message);
@@ -3577,13 +3577,20 @@ module tme_tb;
   endtask
 
   // Core reset: rst_n falls after an axi_clk edge (phase 0) or after the clk edge between two axi_clk edges
-  // (phase 1). A result waits with res_ready low until the third clk edge, at which res_ready is high. Arrivals
-  // and posts are offered from the fall on. Each AXI4-Lite request is presented after the last axi_clk edge ahead
-  // of the one that it checks, so that no earlier edge can take it.
+  // (phase 1). The core reset asserts at the first axi_clk edge after the fall's first clk edge, edge 2 in phase 0
+  // and edge 3 in phase 1, and the arrival, post and result ports are closed from the clk edge after it, edge 3 or
+  // 4. A result waits with res_ready low until that edge, at which res_ready is high. Arrivals and posts are
+  // offered from the fall on. In phase 1 a read and a write are first presented at edge 3, the axi_clk edge at
+  // which the core reset asserts, and every AXI4-Lite request that checks the closed port is presented after the
+  // last axi_clk edge ahead of the one that it checks, so that no earlier edge can take it. No AXI4-Lite request
+  // may be taken at an edge at which the arrival and post ports are closed, since the core is then in reset.
   task automatic reset_edge_core(input int phase);
     string what;
     int edge_index;
+    int first_closed;
     int axi_check;
+    int writes_base;
+    int reads_base;
     int walk_wait;
     bit walking;
     what = $sformatf("reset_edges: core reset, phase %0d", phase);
@@ -3612,27 +3619,41 @@ module tme_tb;
     post_data = new_post(rand64());
     rst_n = 1'b0;
 
-    // Edge 1 is an axi_clk edge in phase 1, and edge 3 is then the third clk edge and an axi_clk edge: a request
-    // presented after edge 1 may be taken there. In phase 0 the first axi_clk edge after edge 3 is edge 4.
-    axi_check = (phase == 0) ? 4 : 5;
+    // Edge 1 is an axi_clk edge in phase 1 and edge 2 in phase 0. The AXI4-Lite port takes nothing at the next
+    // axi_clk edge after the core reset asserts, edge 4 in phase 0 and edge 5 in phase 1.
+    first_closed = (phase == 0) ? 3 : 4;
+    axi_check = first_closed + 1;
+    writes_base = 0;
+    reads_base = 0;
     walking = 1;
     edge_index = 0;
     walk_wait = 0;
     while (walking) begin
       @(negedge clk);
       edge_index++;
-      edge_drop_taken(0, 0);
-      if (phase == 1 && edge_index == 1) edge_present_read();
-      if (edge_index == axi_check - 2) begin
+      edge_drop_taken(writes_base, reads_base);
+      if (phase == 1 && edge_index == 2) begin
         edge_present_write();
-        if (phase == 0) edge_present_read();
+        edge_present_read();
       end
-      if (edge_index == 2) res_ready = 1'b1;
+      if (edge_index == axi_check - 2) begin
+        writes_base = edge_writes_taken;
+        reads_base = edge_reads_taken;
+        edge_present_write();
+        edge_present_read();
+      end
+      if (edge_index == first_closed - 1) res_ready = 1'b1;
+      // A request taken at the next edge while the ingress ports are closed is taken in the core's reset
+      if (axi_phase === 1'b1 && ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) ||
+                                 (s_axi_arvalid && s_axi_arready)) && (arr_ready !== 1'b1 || post_ready !== 1'b1)) begin
+        edge_fail($sformatf("%s: AXI4-Lite request taken at edge %0d with arr_ready %b post_ready %b", what,
+                            edge_index + 1, arr_ready, post_ready));
+      end
       // The walk has ended once both ingress ports are ready, at least 100 cycles after rst_n rises
       if (edge_index > 8 && arr_ready === 1'b1 && post_ready === 1'b1) begin
         walking = 0;
         if (edge_index < 8 + 100) edge_fail($sformatf("%s: ports ready at edge %0d", what, edge_index + 1));
-      end else if (edge_index >= 2) begin
+      end else if (edge_index >= first_closed - 1) begin
         if (arr_ready !== 1'b0 || post_ready !== 1'b0 || res_valid !== 1'b0) begin
           edge_fail($sformatf("%s: at edge %0d arr_ready %b post_ready %b res_valid %b", what, edge_index + 1,
                               arr_ready, post_ready, res_valid));
@@ -3655,8 +3676,9 @@ module tme_tb;
     end
     arr_valid = 1'b0;
     post_valid = 1'b0;
-    if (phase == 1 && edge_reads_taken != 1) begin
-      $display("  %s: the read presented after edge 1 was taken %0d times by the walk's end", what, edge_reads_taken);
+    if (phase == 1) begin
+      $display("  %s: of the requests first presented at edge 3, %0d writes and %0d reads taken by the walk's end",
+               what, edge_writes_taken, edge_reads_taken);
     end
     edge_finish_axi(what);
   endtask
