@@ -323,18 +323,35 @@ equiv-release-2-0-broken: $(EXCLUDED_PATTERNS) equiv-release-2-0-reference
 # restructure logic inside a stage and keeps every register and its next state, so one proof covers the whole
 # design. Release 3.1 adds the port closers, which change the function only while a reset holds them asserted: the
 # proof holds the second stage of each at 1, its inactive value, so that the closers gate nothing, and drop_ports.py
-# fails where it finds no such flip-flop.
+# fails where it finds no such flip-flop. Release 3.2 takes the core reset synchronizer's second stage on axi_clk,
+# which moves the edges at which the core reset asserts and ends, and so the reset cycles. The reference is
+# therefore release 2.1's RTL with that one change, made by the sed commands below on its reset_sync.sv and
+# clock_reset.sv and checked by counting the lines that they write: the synchronizer takes a second clock, the core
+# reset's instance gets axi_clk for it and the AXI reset's instance axi_clk for both.
 RELEASE_2_1_COMMIT    := 8d6e0757517db5589bce8d51276a0cfb2fc026c3
 RELEASE_2_1_DIR       := $(BUILD)/equiv-release-2-1
 RELEASE_2_1_CONSTANTS := {}
 RELEASE_2_1_CLOSERS   := u_core_port_reset_sync u_axi_core_reset_sync u_axi_port_reset_sync
 RELEASE_2_1_HOLD      := $(foreach closer,$(RELEASE_2_1_CLOSERS),--hold u_clock_reset.$(closer).second_stage=1)
+RELEASE_2_1_SYNC_SED  := -e 's/^  input  logic clk,$$/  input  logic first_clk,\n  input  logic second_clk,/' \
+  -e 's/^  always_ff @(posedge clk) begin$$/  always_ff @(posedge first_clk) begin/' \
+  -e 's/^    second_stage <= first_stage;$$/  end\n\n  always_ff @(posedge second_clk) begin\n    second_stage <= first_stage;/'
+RELEASE_2_1_CLOCK_SED := -e '/reset_sync u_core_reset_sync (/,/);/s/^    \.clk       (clk),$$/    .first_clk  (clk),\n    .second_clk (axi_clk),/' \
+  -e '/reset_sync u_axi_reset_sync (/,/);/s/^    \.clk       (axi_clk),$$/    .first_clk  (axi_clk),\n    .second_clk (axi_clk),/'
 
 .PHONY: equiv-release-2-1-reference
 equiv-release-2-1-reference:
 	rm -rf $(RELEASE_2_1_DIR)/release $(RELEASE_2_1_DIR)/reference
 	mkdir -p $(RELEASE_2_1_DIR)/release $(RELEASE_2_1_DIR)/reference
 	git archive $(RELEASE_2_1_COMMIT) rtl | tar -x -C $(RELEASE_2_1_DIR)/release
+	sed -i $(RELEASE_2_1_SYNC_SED) $(RELEASE_2_1_DIR)/release/rtl/reset_sync.sv
+	sed -i $(RELEASE_2_1_CLOCK_SED) $(RELEASE_2_1_DIR)/release/rtl/clock_reset.sv
+	test "$$(grep -c -E '^  input  logic (first|second)_clk,$$' $(RELEASE_2_1_DIR)/release/rtl/reset_sync.sv)" = 2
+	test "$$(grep -c -E '^  always_ff @\(posedge (first|second)_clk\) begin$$' $(RELEASE_2_1_DIR)/release/rtl/reset_sync.sv)" = 2
+	test "$$(grep -c -w clk $(RELEASE_2_1_DIR)/release/rtl/reset_sync.sv)" = 0
+	test "$$(grep -c -F '.second_clk (axi_clk),' $(RELEASE_2_1_DIR)/release/rtl/clock_reset.sv)" = 2
+	test "$$(grep -c -F '.first_clk  (clk),' $(RELEASE_2_1_DIR)/release/rtl/clock_reset.sv)" = 1
+	test "$$(grep -c -F '.first_clk  (axi_clk),' $(RELEASE_2_1_DIR)/release/rtl/clock_reset.sv)" = 1
 	$(call write_reference,$(RELEASE_2_1_DIR)/reference/ref.v,$$(ls $(RELEASE_2_1_DIR)/release/rtl/*.sv),none)
 
 # Proof in folder $(1) of netlist $(2) with the hints $(3) against release 2.1, with the closers held inactive
@@ -348,7 +365,7 @@ equiv-release-2-1: $(EXCLUDED_PATTERNS) $(WORK_HOME)/synth.v equiv-release-2-1-r
 	$(call release_2_1_proof,$(RELEASE_2_1_DIR)/proof,$(WORK_HOME)/synth.v,$(SYNTH_DIR)/hints)
 	$(call proof_outcome,$(RELEASE_2_1_DIR)/proof); \
 	if test $$status = 0; then \
-	  echo "equiv-release-2-1: PASS, $$words with every port, no constant and the closers held inactive in $$seconds s"; \
+	  echo "equiv-release-2-1: PASS, $$words with every port, no constant, the closers held inactive and the core reset's second stage on axi_clk in the reference in $$seconds s"; \
 	else \
 	  echo "equiv-release-2-1: FAIL, $$words (exit $$status after $$seconds s)"; exit 1; \
 	fi
