@@ -472,9 +472,8 @@ section Results.
        handshakes inside use the gated outputs. The core reset's closer at
        the AXI4-Lite port takes its second stage on ``axi_clk`` and closes
        the readies from the first ``axi_clk`` edge after the third ``clk``
-       edge; when the third edge is itself an ``axi_clk`` edge, a request
-       can still be taken there, which the interface states. The assertion
-       starts with the reset.
+       edge; the case in which the third edge is itself an ``axi_clk`` edge
+       is row 34. The assertion starts with the reset.
      - ``test=reset_edges`` (each reset at two phases of ``axi_clk``, with a
        result and an AXI4-Lite response waiting), the top-level assertions,
        ``make equiv-release-2-1`` with the closers held inactive
@@ -501,3 +500,30 @@ section Results.
        SS on release 3.1's layout, +10.4 ps at worst, with the reset inputs
        at +74.9 ps (``rst_n``) and +158.8 ps (``axi_rst_n``) against their
        bound (``r28_release_3_1``)
+   * - 34
+     - When ``rst_n`` fell after the ``clk`` edge between two ``axi_clk``
+       edges, the core's registers were cleared at the third ``clk`` edge,
+       itself an ``axi_clk`` edge, at which the AXI4-Lite readies were still
+       high: the core reset's closer at that port takes the fall only at an
+       ``axi_clk`` edge after its first stage, and the readies cannot fall
+       sooner within the port's 1.2 ns output budget. A read or a write first
+       presented there was taken while the core was in reset.
+     - serious
+     - The core reset's synchronizer and the arrival, post and result ports'
+       closer take their second stage on ``axi_clk``, so the core reset
+       asserts at the ``axi_clk`` edge at which the AXI4-Lite readies fall,
+       the core is cleared at the ``clk`` edge after it, and the port takes
+       nothing from the next ``axi_clk`` edge. The core reset also ends at an
+       ``axi_clk`` edge.
+     - ``test=reset_edges`` case ``core1`` (a read and a write first presented
+       at the third ``clk`` edge, and no AXI4-Lite request taken at an edge
+       at which the arrival and post ports are closed), the top-level
+       assertion that no AXI4-Lite ready is high at an ``axi_clk`` edge in
+       the core reset, ``make equiv-release-2-1`` against release 2.1's RTL
+       with the same synchronizer change
+     - closed: ``test=reset_edges`` passes on release 3.2's RTL and, in
+       sign-off's bench and gate-level check, on its synthesized and final
+       netlists; case ``core1`` fails on release 3.1's RTL at edge 3, where
+       the new assertion fires too. The proof against release 2.1 passes
+       with the change in its reference and is not equivalent without it
+       (``r29_release_3_2``)

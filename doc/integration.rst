@@ -7,30 +7,40 @@ views. The behaviour at the ports and registers is given in the Tag-matching
 engine interface document, and the design in the Tag-matching engine
 specification.
 
-Release 3.1, the 1 GHz speed grade
+Release 3.2, the 1 GHz speed grade
 ----------------------------------
 
-Release 3.1 is the engine's 1 GHz speed grade, laid out to close with
-``clk`` at 1.0 ns, in place of release 3.0. It keeps release 2.1's function at
+Release 3.2 is the engine's 1 GHz speed grade, laid out to close with
+``clk`` at 1.0 ns, in place of release 3.1. It keeps release 2.1's function at
 every port cycle for cycle outside the reset cycles, its register map and
 ``ID`` (0x544D0003), and its outline, pins, M9 supply pins and memory
-placement. In the reset cycles its ports close from the first edge of each
-synchronized reset (see Resets). The README and its run record state whether
-it is signed off. A release 3.1 part also runs at 800 MHz, so it can take the place of release 2.1, which
-stays the 800 MHz release. Because ``ID`` is the same, firmware cannot tell the grades apart
-from the registers. If you integrate release 2.1, this is what changes:
+placement. In the reset cycles its core reset keeps step with ``axi_clk``,
+and its ports close from the first edge of each synchronized reset (see
+Resets). The README and its run record state whether it is signed off. A
+release 3.2 part also runs at 800 MHz, so it can take the place of release
+2.1, which stays the 800 MHz release. Because ``ID`` is the same, firmware
+cannot tell the grades apart from the registers. If you integrate release
+2.1, this is what changes:
 
 * Clocks: at 1 GHz ``axi_clk`` runs at 500 MHz, so your AXI4-Lite master runs
   on a 500 MHz control clock made from the core clock's source (see Clocks).
   This is the grade's one change of clocking. At 800 MHz nothing changes.
-* Resets: no port takes a transfer from the first edge of its synchronized
-  reset (see Resets).
+* Resets: the core reset asserts and ends at ``axi_clk`` edges, and no port
+  takes a transfer from the first edge of its synchronized reset, so none
+  takes one at an edge at which the logic behind it is in reset (see
+  Resets). Keep ``axi_phase`` toggling while either reset is low.
 * Take anew: the GDS, the netlist, the SPEF, the Liberty models, the SDC
   files, the STIL patterns and the chain map, because the layout is new.
 * Keep: the outline, 142.236 x 211.680 um, every pin's name, layer and
   rectangle, and the M9 supply straps (``make pin-check`` against release
   1.2's pins).
 * Supply: each copy draws more current at 1 GHz (see Supply current below).
+
+If you integrate release 3.1, only the reset cycles of a core reset change:
+the core reset asserts and ends at ``axi_clk`` edges, so the arrival, post
+and result ports close from the third or the fourth ``clk`` edge after
+``rst_n`` falls and the AXI4-Lite port from the fourth or the fifth, by the
+phase of ``axi_clk`` (see Resets). Take the layout's files anew as above.
 
 The port budgets outside the block are the same at both clocks (see Port
 budgets). ``axi_clk`` follows the core clock:
@@ -51,7 +61,7 @@ Supply current
 The block's supply current rises with the clock, because standard-cell
 dynamic power does and a memory draws about a quarter more at 1 GHz. The
 table gives one copy's power at SS under full load (the workload's saturated
-window) in the project's IR run on release 3.1's layout, and the current that
+window) in the project's IR run on release 3.2's layout, and the current that
 it draws from your grid at the SS supply of 0.63 V. Your grid feeds two
 copies. The memories' share rests on their typical-only model and an assumed
 extra power for each memory, so every figure is an estimate (run record
@@ -89,8 +99,8 @@ Views
 
 ``make views`` writes the functional Liberty models from
 ``constraints/views.sdc`` and ``tme_func.sdc`` from ``constraints/func.sdc``.
-Both take the core clock at 1.0 ns, so the views of release 3.1 are those of
-the 1 GHz grade. For a NIC that runs release 3.1 at 800 MHz, the same views
+Both take the core clock at 1.0 ns, so the views of release 3.2 are those of
+the 1 GHz grade. For a NIC that runs release 3.2 at 800 MHz, the same views
 are written at 1.25 ns by setting ``::clk_period`` to 1250 in each session
 before the constraints are read. The layout is the same, and the constraints
 differ only in the clock periods.
@@ -326,7 +336,7 @@ most of the clock tree are gated off when no operation is in flight.
 Clocks
 ------
 
-Drive ``clk`` with the NIC core clock, at 800 MHz or, for release 3.1, at
+Drive ``clk`` with the NIC core clock, at 800 MHz or, for release 3.2, at
 1 GHz. The AXI4-Lite clock ``axi_clk`` is made inside the macro by gating
 ``clk``, so the macro has no AXI clock pin. Instead you drive ``axi_phase``,
 which must be high in each core cycle that ends with a rising edge of your

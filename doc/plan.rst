@@ -4,7 +4,7 @@ Tag-matching engine specification
 The tag-matching engine (``tme``) pairs the message arrivals of one NIC port
 with the receives that the host has posted. The NIC has two ports, so the
 engine is built once as a hard macro and placed twice. It is made in ASAP7 in
-two speed grades. Release 2.1 runs at 800 MHz and release 3.1 at 1 GHz, with
+two speed grades. Release 2.1 runs at 800 MHz and release 3.2 at 1 GHz, with
 the same function outside the reset cycles (see Speed grades). Its behaviour at the ports and
 registers is given in the Tag-matching engine interface document, which you
 should read first. This specification describes how the engine is built to
@@ -667,7 +667,7 @@ cycle, so no synchronizer is needed between the two clocks.
 
    * - Mode
      - 800 MHz grade (release 2.1)
-     - 1 GHz grade (release 3.1)
+     - 1 GHz grade (release 3.2)
    * - ``func``
      - ``clk`` at 1.25 ns, ``axi_clk`` at 2.5 ns
      - ``clk`` at 1.0 ns, ``axi_clk`` at 2.0 ns
@@ -1297,12 +1297,13 @@ Speed grades
 ------------
 
 The engine is made in two speed grades. Release 2.1 is the 800 MHz grade and
-stays buildable from its own commit. Release 3.1 is the 1 GHz grade, in place
-of release 3.0. It keeps release 2.1's function cycle for cycle at every port
-outside the reset cycles, in which its ports close from the first edge of each
-synchronized reset (see Resets), and it keeps the latency of 7 cycles at idle and the rate of at least 0.9 operations a
+stays buildable from its own commit. Release 3.2 is the 1 GHz grade, in place
+of release 3.1. It keeps release 2.1's function cycle for cycle at every port
+outside the reset cycles, in which its core reset keeps step with ``axi_clk``
+and its ports close from the first edge of each synchronized reset (see
+Resets), and it keeps the latency of 7 cycles at idle and the rate of at least 0.9 operations a
 cycle, and it is laid out in release 2.1's outline, pins, M9 supply pins and
-memory placement. A part closed at 1 GHz also runs at 800 MHz, so release 3.1
+memory placement. A part closed at 1 GHz also runs at 800 MHz, so release 3.2
 can take the place of release 2.1 in the NIC. The tests of release 2.1's
 testbench hold the function, the latency and the rate in both grades.
 
