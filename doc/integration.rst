@@ -65,7 +65,7 @@ window) in the project's IR run on release 3.2's layout, and the current that
 it draws from your grid at the SS supply of 0.63 V. Your grid feeds two
 copies. The memories' share rests on their typical-only model and an assumed
 extra power for each memory, so every figure is an estimate (run record
-``r28_release_3_1``).
+``r29_release_3_2``).
 
 .. list-table::
    :header-rows: 1
@@ -76,23 +76,23 @@ extra power for each memory, so every figure is an estimate (run record
      - Current of one copy (mA)
    * - 800 MHz
      - 4 mW
-     - 64.3
+     - 64.4
      - 102
    * - 800 MHz
      - 5 mW
-     - 72.3
+     - 72.4
      - 115
    * - 1 GHz
      - 4 mW
-     - 72.0
-     - 114
+     - 72.2
+     - 115
    * - 1 GHz
      - 5 mW
-     - 80.0
+     - 80.2
      - 127
 
 Sign-off's own power figure, averaged over the whole workload run at 1 GHz
-with 4 mW for each memory, is 68.07 mW.
+with 4 mW for each memory, is 68.39 mW.
 
 Views
 ~~~~~

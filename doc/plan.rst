@@ -1481,13 +1481,12 @@ last, LVT before SLVT (see Threshold voltages and leakage).
    * - match and commit, lane registers, ingress buffers, other registers
      - Placement, then LVT and SLVT.
 
-Release 3.1 closes every class without an RTL change for timing. Synthesis
+Release 3.2 closes every class without an RTL change for timing. Synthesis
 at high effort, timing repair, which may take LVT, and the Vt step (see
 Threshold voltages and leakage) leave the worst functional endpoint at
-+10.4 ps at SS (a post data input register), with 26 endpoints within 25 ps,
-the reset inputs at +74.9 ps and the memory classes at +63.7 ps and more
-(run record ``r28_release_3_1``; release 3.0 had +6.6 ps outside the reset
-inputs, ``r27_release_3_0``). Restructurings of the wildcard pick, the checkers'
++12.3 ps at SS (a post data input register), with 9 endpoints within 25 ps,
+the reset inputs at +78.2 ps and the memory classes at +52.1 ps and more
+(run record ``r29_release_3_2``). Restructurings of the wildcard pick, the checkers'
 encoders, the dispatch cone, the sequence window and the result queue were
 written and proved equivalent to release 2.1's RTL, but are not taken: the
 layout closes without them, and with the testbench held at release 2.1's, a

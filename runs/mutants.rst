@@ -263,3 +263,15 @@ closer stuck at 1). Three survivors are weaknesses listed above (numbered
 This rests on reasoning about the RTL, not on a proof or a run of its own.
 The ``rst`` term stays in ``core_ready``; no test can kill the mutant while
 the closer works, and mutant 91 shows that the closer itself is tested.
+
+Release 3.2
+-----------
+
+Release 3.2 moves the core reset synchronizer's second stage and the arrival,
+post and result ports' closer to ``axi_clk``. The mutant check drew the same
+mutants as on release 3.1 and gave the same verdicts on the work tree's
+``make bench-full`` and on the release run's whole sign-off: 27 of 30 (90%)
+and 19 of 20 in the control draw (95%, one proved equivalent), with
+survivors 4, 5, 17 and 104. Survivor 4's reasoning holds as before, since
+the core reset and the closer at the AXI4-Lite port now assert and end at
+the same ``axi_clk`` edges; it still rests on reasoning, not on a proof.
