@@ -200,8 +200,12 @@ group and failed: in ``func`` the model's setup slack of ``arr_ready``,
 SS (24.2, 12.6 and 29.7 at TT; 17.8 and 20.7 at FF for ``arr_ready`` and
 ``res_valid``). Flat timing gives these outputs +249.2, +145.9 and
 +152.4 ps at SS. These outputs are now launched by the closer's second
-stage on ``axi_clk``; why the model then misses the launch by that much was
-not traced. Every other group, mode and corner agrees within the check's
+stage on ``axi_clk``. The slow view holds two ``rising_edge`` arcs from
+``clk`` for ``post_ready``, the second about 25 ps later than the first
+(549.1 against 524.6 ps at the table's first point), which is about the
+model's optimism; that the read-back times the output on the earlier arc,
+and why the model gives the closer's launch an arc of its own, was read off
+the view but not verified. Every other group, mode and corner agrees within the check's
 tolerance, and the models are pessimistic on the AXI4-Lite inputs as
 before.
 

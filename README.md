@@ -100,8 +100,9 @@ Open points:
   model's setup slack of `arr_ready`, `post_ready` and `res_valid` is
   optimistic by up to 35.7, 19.9 and 43.6 ps at SS against flat timing,
   which gives them +249.2, +145.9 and +152.4 ps. These outputs are now
-  launched by a closer on `axi_clk`; why the model misses that launch was
-  not traced. Sign-off's own port checks, on flat timing, pass.
+  launched by a closer on `axi_clk`, and the slow view holds a second,
+  later arc from `clk` for them that the read-back seems to leave aside;
+  this was read off the view, not verified. Sign-off's own port checks, on flat timing, pass.
 - Idle power rose from 6.46% to 7.42% of full load at 1.0 ns on the new
   layout (limit 15%); the cause was not traced.
 - Restructurings of the logic behind the slowest classes were written and
