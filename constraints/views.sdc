@@ -15,3 +15,10 @@ set_load 5 [all_outputs]
 
 source [file join $constraints ports_func.sdc]
 source [file join $constraints resets.sdc]
+
+# One clock at the clock port
+# The AXI clock is clk through the block's AXI clock gate and has no port of its own, so each arc of the model is
+# related to clk. Where registers on both clocks launch one output, the model writer gives that output only the
+# arc of the clk registers, so the models time the AXI registers by clk through the gate, with the same delays.
+# The hand-off constraints keep axi_clk.
+delete_generated_clock [get_clocks axi_clk]
