@@ -268,10 +268,17 @@ def run_session(out, name, environment):
     worst = re.search(r"^readback: worst (\S+) (\S+)$", text, re.M)
     references = {clock: (early, late)
                   for clock, early, late in re.findall(r"^readback: reference (\S+) (\S+) (\S+)$", text, re.M)}
+    launches = {(port, clock): float(arrival)
+                for port, clock, arrival in re.findall(r"^readback: launch (\S+) (\S+) (\S+)$", text, re.M)}
+    arcs = {port: [line.rstrip() for line in body.splitlines() if line.strip()]
+            for port, body in re.findall(r"^readback: arcs (\S+)\n(.*?)^readback: arcs end$", text, re.M | re.S)}
     if status != 0 or re.search(r"^Error", text, re.M) or set(slacks) != set(GROUPS) or not worst:
         tail = "\n".join("  " + line for line in text.splitlines()[-15:])
         raise CheckError(f"{name}: session failed (exit {status}):\n{tail}")
-    return slacks, (float(worst.group(1)), float(worst.group(2))), references
+    expected = set(environment.get("READBACK_ARC_PORTS", "").split())
+    if not launches or set(arcs) != expected or not all(arcs.values()):
+        raise CheckError(f"{name}: no launch per output, or not every arc report ({sorted(expected - set(arcs))})")
+    return slacks, (float(worst.group(1)), float(worst.group(2))), references, launches, arcs
 
 
 # Sign-off's libraries for one corner, which must hold the corner's own cells
@@ -466,6 +473,10 @@ def main():
                        for key, environment in sessions.items()}
             flat = {key: future.result() for key, future in futures.items()}
 
+        # Outputs that registers on more than one clock launch in flat timing, whose model arcs are reported
+        twice = sorted({port for key in flat for (port, _) in flat[key][3]
+                        if len({clock for (other, clock) in flat[key][3] if other == port}) > 1})
+
         # Then the model, with the NIC's port clocks arriving as the block's reference registers
         ports = netlist_ports(views / "tme.v")
         wrapper = out / "tme_top.v"
@@ -482,7 +493,8 @@ def main():
                     "READBACK_KIND": "model", "READBACK_MODE": mode,
                     "READBACK_LIBS": f"{cells[corner]} {libraries[(mode, corner)]}",
                     "READBACK_NETLIST": str(wrapper), "READBACK_TOP": "tme_top",
-                    "READBACK_ARRIVALS": " ".join(" ".join(references[clock]) for clock in clocks)}
+                    "READBACK_ARRIVALS": " ".join(" ".join(references[clock]) for clock in clocks),
+                    "READBACK_ARC_PORTS": " ".join(twice)}
                 record(f"{mode} {corner}: reference arrivals " + ", ".join(
                     f"{clock} {references[clock][0]} to {references[clock][1]} ps" for clock in clocks))
         with ThreadPoolExecutor(max_workers=4) as pool:
@@ -494,7 +506,7 @@ def main():
         for corner in corners:
             for mode in MODES:
                 worst, outputs = signoff_slacks(signoff / "timing" / mode / corner / "sta.tsv")
-                slacks, flat_worst, _ = flat[(mode, corner)]
+                slacks, flat_worst = flat[(mode, corner)][:2]
                 record(f"flat {mode} {corner}: worst setup {flat_worst[0]:+.1f} ps, hold {flat_worst[1]:+.1f} ps; "
                        f"sign-off {worst['max']:+.1f} ps, {worst['min']:+.1f} ps")
                 if abs(flat_worst[0] - worst["max"]) > 1 or abs(flat_worst[1] - worst["min"]) > 1:
@@ -536,6 +548,24 @@ def main():
                     record(row)
         for (mode, group, side), reason in UNLIKE.items():
             record(f"{mode} {group} {side}: not compared, because {reason}")
+
+        # Latest arrival at each output launched on two clocks, flat by clock and in the model, with the model's arcs
+        record("")
+        record(f"outputs launched on more than one clock in flat timing: {' '.join(twice) if twice else 'none'}")
+        if twice:
+            record("each: the latest arrival from each launching clock in flat timing and in the model, then the "
+                   "model's clk-to-output arcs as the timer reads them, min:max delay in ps")
+        for port in twice:
+            for mode in MODES:
+                for corner in corners:
+                    launches = flat[(mode, corner)][3]
+                    by_clock = ", ".join(f"{clock} {arrival:.1f}" for (other, clock), arrival in sorted(launches.items())
+                                         if other == port)
+                    model = [arrival for (other, _), arrival in models[(mode, corner)][3].items() if other == port]
+                    record(f"{port} {mode} {corner}: latest arrival flat {by_clock or 'none'}; "
+                           f"model {', '.join(f'{arrival:.1f}' for arrival in model) or 'none'} ps")
+                    for line in models[(mode, corner)][4][port]:
+                        record(f"  {line}")
 
     (out / "readback.txt").write_text("\n".join(lines) + "\n")
     report(f"report in {out / 'readback.txt'}")

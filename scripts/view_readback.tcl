@@ -162,3 +162,22 @@ foreach {group direction ports} {
   puts "readback: slack $group [worst max $direction $ports] [worst min $direction $ports]"
 }
 puts "readback: worst [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+
+# Latest arrival at each output from the registers of each clock, in ps
+# The model relates every arc to clk, so an output that registers on two clocks launch must take the later one.
+foreach port [all_outputs] {
+  foreach clock [all_clocks] {
+    foreach path [find_timing_paths -from $clock -to $port -path_delay max] {
+      puts "readback: launch [get_full_name $port] [get_full_name $clock] [format %.2f [expr {[$path data_arrival_time] * 1e12}]]"
+    }
+  }
+}
+
+# The model's clock-to-output arcs of the outputs that the flat layout launches on two clocks
+if {$kind eq "model"} {
+  foreach port $::env(READBACK_ARC_PORTS) {
+    puts "readback: arcs $port"
+    report_edges -from [get_pins u_tme/clk] -to [get_pins u_tme/$port]
+    puts "readback: arcs end"
+  }
+}
