@@ -24,7 +24,10 @@ fixed outline or hold in scan shift with LVT flip-flops. Rows 32 and 33 come
 from a check of release 3.0's resets against the interface and of its
 sign-off's open item, and release 3.1 holds their fixes, stated in the
 interface and the specification, sections Resets, and in the specification,
-section Reset bound.
+section Reset bound. Row 34 comes from a check of release 3.1's reset cycles
+at the AXI4-Lite port, and release 3.2 holds its fix. Row 35 comes from
+release 3.2's views' read-back, and release 3.3 holds its fix, stated in the
+integration notes, section Hand-off views.
 
 Each row names what covers it now. Tests are the testbench runs
 (``test=NAME``, given as ``+test=NAME`` on the simulator's command line). For
@@ -527,3 +530,20 @@ section Results.
        the new assertion fires too. The proof against release 2.1 passes
        with the change in its reference and is not equivalent without it
        (``r29_release_3_2``)
+   * - 35
+     - The functional Liberty models gave ``arr_ready``, ``post_ready`` and
+       ``res_valid``, which registers on ``clk`` and the core reset's closer
+       on ``axi_clk`` both launch, only the arc of the ``clk`` registers, so
+       a NIC timed on them saw up to 43.6 ps more setup slack at SS than the
+       block has.
+     - serious
+     - The functional models are written against ``clk`` alone, with the
+       AXI4-Lite registers timed by ``clk`` through the AXI clock gate, so
+       each output's arc holds its later launch.
+     - ``make views-readback``, which fails a port group whose slack in the
+       model is more than 10 ps better than in flat timing, and lists each
+       output that two clocks launch with its arrivals and the model's arcs
+     - closed: ``make views-readback`` passes in every mode and corner on
+       release 3.3's views, the model within 1.0 ps of flat timing at the
+       three outputs, and fails at them on release 3.2's
+       (``r30_release_3_3``)

@@ -7,17 +7,17 @@ views. The behaviour at the ports and registers is given in the Tag-matching
 engine interface document, and the design in the Tag-matching engine
 specification.
 
-Release 3.2, the 1 GHz speed grade
+Release 3.3, the 1 GHz speed grade
 ----------------------------------
 
-Release 3.2 is the engine's 1 GHz speed grade, laid out to close with
-``clk`` at 1.0 ns, in place of release 3.1. It keeps release 2.1's function at
+Release 3.3 is the engine's 1 GHz speed grade, laid out to close with
+``clk`` at 1.0 ns, in place of release 3.2. It keeps release 2.1's function at
 every port cycle for cycle outside the reset cycles, its register map and
 ``ID`` (0x544D0003), and its outline, pins, M9 supply pins and memory
 placement. In the reset cycles its core reset keeps step with ``axi_clk``,
 and its ports close from the first edge of each synchronized reset (see
 Resets). The README and its run record state whether it is signed off. A
-release 3.2 part also runs at 800 MHz, so it can take the place of release
+release 3.3 part also runs at 800 MHz, so it can take the place of release
 2.1, which stays the 800 MHz release. Because ``ID`` is the same, firmware
 cannot tell the grades apart from the registers. If you integrate release
 2.1, this is what changes:
@@ -35,6 +35,12 @@ cannot tell the grades apart from the registers. If you integrate release
   rectangle, and the M9 supply straps (``make pin-check`` against release
   1.2's pins).
 * Supply: each copy draws more current at 1 GHz (see Supply current below).
+
+If you integrate release 3.2, take the functional Liberty models
+(``tme_slow.lib``, ``tme_typical.lib`` and ``tme_fast.lib``) anew. Release
+3.2's give ``arr_ready``, ``post_ready`` and ``res_valid`` up to 43.6 ps more
+setup slack at SS than the block has. Every other file of the views, the
+layout and the STIL patterns are release 3.2's, byte for byte.
 
 If you integrate release 3.1, only the reset cycles of a core reset change:
 the core reset asserts and ends at ``axi_clk`` edges, so the arrival, post
@@ -61,11 +67,11 @@ Supply current
 The block's supply current rises with the clock, because standard-cell
 dynamic power does and a memory draws about a quarter more at 1 GHz. The
 table gives one copy's power at SS under full load (the workload's saturated
-window) in the project's IR run on release 3.2's layout, and the current that
-it draws from your grid at the SS supply of 0.63 V. Your grid feeds two
-copies. The memories' share rests on their typical-only model and an assumed
-extra power for each memory, so every figure is an estimate (run record
-``r29_release_3_2``).
+window) in the project's IR run on release 3.2's layout, which release 3.3
+keeps, and the current that it draws from your grid at the SS supply of
+0.63 V. Your grid feeds two copies. The memories' share rests on their
+typical-only model and an assumed extra power for each memory, so every
+figure is an estimate (run record ``r29_release_3_2``).
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +105,8 @@ Views
 
 ``make views`` writes the functional Liberty models from
 ``constraints/views.sdc`` and ``tme_func.sdc`` from ``constraints/func.sdc``.
-Both take the core clock at 1.0 ns, so the views of release 3.2 are those of
-the 1 GHz grade. For a NIC that runs release 3.2 at 800 MHz, the same views
+Both take the core clock at 1.0 ns, so the views of release 3.3 are those of
+the 1 GHz grade. For a NIC that runs release 3.3 at 800 MHz, the same views
 are written at 1.25 ns by setting ``::clk_period`` to 1250 in each session
 before the constraints are read. The layout is the same, and the constraints
 differ only in the clock periods.
@@ -336,7 +342,7 @@ most of the clock tree are gated off when no operation is in flight.
 Clocks
 ------
 
-Drive ``clk`` with the NIC core clock, at 800 MHz or, for release 3.2, at
+Drive ``clk`` with the NIC core clock, at 800 MHz or, for release 3.3, at
 1 GHz. The AXI4-Lite clock ``axi_clk`` is made inside the macro by gating
 ``clk``, so the macro has no AXI clock pin. Instead you drive ``axi_phase``,
 which must be high in each core cycle that ends with a rising edge of your
@@ -371,18 +377,18 @@ registers and the ``s_axi_*`` pins as follows:
 * Apply your usual 5% delay derates to the model instance. Its clock-to-output
   arcs carry no derate, while its setup and hold arcs already include the
   block's. Without the derates its outputs read about 27 ps optimistic at SS.
-* Expect about 36 ps (SS) and 17 ps (FF) less slack at the ``s_axi_*`` inputs
-  than the block's own flat timing gives, because the model cannot share a
-  clock path with your registers and so gets none of the block's
-  clock-reconvergence credit.
+* Expect about 33 ps (SS) and 18 ps (FF) less setup slack, and 40 ps (SS)
+  and 21 ps (FF) less hold slack, at the ``s_axi_*`` inputs than the block's
+  own flat timing gives, because the model cannot share a clock path with
+  your registers and so gets none of the block's clock-reconvergence credit.
 
 The model also times ``rst_n`` and ``axi_rst_n`` as inputs clocked by
 ``clk``. The block itself bounds them to 1250 ps at both clocks, not
 counting clock delay, from an arrival 0.6 ns after its port registers'
 clock. Meet that budget, and do not rely on the
-model's reset slack. Run records ``r17_views_readback``
-and ``r22_release_1_2`` compare the models with flat timing port group by
-port group, at SS, TT and FF. In the ``shift`` models the resets have no arc (see Resets).
+model's reset slack. Run records ``r17_views_readback``,
+``r22_release_1_2`` and ``r30_release_3_3`` compare the models with flat
+timing port group by port group, at SS, TT and FF. In the ``shift`` models the resets have no arc (see Resets).
 
 Every data port is registered inside the block, and the registers of each port
 interface sit on one branch of the block's clock tree. The port budgets count
@@ -1031,9 +1037,14 @@ Each Liberty model is written in a session of its own, one corner and mode at
 a time, from the routed database and the SPEF. With several corners loaded,
 the fast model would get the slow clock-to-output and hide hold misses at
 your level. The models' constraints have port loads but no port driving
-cells, because a driving cell would be counted into every arc. The models
-leave out paths inside the block. For flat timing of the NIC, read the
-netlist with the SPEF under each instance path.
+cells, because a driving cell would be counted into every arc. The
+functional models are written against ``clk`` alone, with the AXI4-Lite
+registers timed by ``clk`` through the AXI clock gate, so that each output
+that registers on both clocks launch gets the later launch in its arc:
+``arr_ready``, ``post_ready`` and ``res_valid`` are launched by their port
+registers on ``clk`` and by the core reset's closer on ``axi_clk``. The
+models leave out paths inside the block. For flat timing of the NIC, read
+the netlist with the SPEF under each instance path.
 
 What is estimated or unchecked
 ------------------------------

@@ -939,3 +939,7 @@ Changes by release
        no request from the fourth or the fifth, so that no port takes a
        transfer at an edge at which the core is in reset (see Resets). ``ID``
        still reads 0x544D0003. This is the 1 GHz grade.
+   * - 3.3
+     - No change at the ports or registers, and ``ID`` still reads
+       0x544D0003. This is the 1 GHz grade, with release 3.2's layout and
+       new functional timing models.

@@ -4,7 +4,7 @@ Tag-matching engine specification
 The tag-matching engine (``tme``) pairs the message arrivals of one NIC port
 with the receives that the host has posted. The NIC has two ports, so the
 engine is built once as a hard macro and placed twice. It is made in ASAP7 in
-two speed grades. Release 2.1 runs at 800 MHz and release 3.2 at 1 GHz, with
+two speed grades. Release 2.1 runs at 800 MHz and release 3.3 at 1 GHz, with
 the same function outside the reset cycles (see Speed grades). Its behaviour at the ports and
 registers is given in the Tag-matching engine interface document, which you
 should read first. This specification describes how the engine is built to
@@ -667,7 +667,7 @@ cycle, so no synchronizer is needed between the two clocks.
 
    * - Mode
      - 800 MHz grade (release 2.1)
-     - 1 GHz grade (release 3.2)
+     - 1 GHz grade (release 3.3)
    * - ``func``
      - ``clk`` at 1.25 ns, ``axi_clk`` at 2.5 ns
      - ``clk`` at 1.0 ns, ``axi_clk`` at 2.0 ns
@@ -1297,13 +1297,14 @@ Speed grades
 ------------
 
 The engine is made in two speed grades. Release 2.1 is the 800 MHz grade and
-stays buildable from its own commit. Release 3.2 is the 1 GHz grade, in place
-of release 3.1. It keeps release 2.1's function cycle for cycle at every port
-outside the reset cycles, in which its core reset keeps step with ``axi_clk``
-and its ports close from the first edge of each synchronized reset (see
-Resets), and it keeps the latency of 7 cycles at idle and the rate of at least 0.9 operations a
-cycle, and it is laid out in release 2.1's outline, pins, M9 supply pins and
-memory placement. A part closed at 1 GHz also runs at 800 MHz, so release 3.2
+stays buildable from its own commit. Release 3.3 is the 1 GHz grade, in
+place of release 3.2, whose RTL and layout it keeps. It keeps release 2.1's
+function cycle for cycle at every port outside the reset cycles, in which
+its core reset keeps step with ``axi_clk`` and its ports close from the
+first edge of each synchronized reset (see Resets), and it keeps the latency
+of 7 cycles at idle and the rate of at least 0.9 operations a cycle, and it
+is laid out in release 2.1's outline, pins, M9 supply pins and memory
+placement. A part closed at 1 GHz also runs at 800 MHz, so release 3.3
 can take the place of release 2.1 in the NIC. The tests of release 2.1's
 testbench hold the function, the latency and the rate in both grades.
 
@@ -1481,8 +1482,8 @@ last, LVT before SLVT (see Threshold voltages and leakage).
    * - match and commit, lane registers, ingress buffers, other registers
      - Placement, then LVT and SLVT.
 
-Release 3.2 closes every class without an RTL change for timing. Synthesis
-at high effort, timing repair, which may take LVT, and the Vt step (see
+Release 3.2's layout, which release 3.3 keeps, closes every class without an
+RTL change for timing. Synthesis at high effort, timing repair, which may take LVT, and the Vt step (see
 Threshold voltages and leakage) leave the worst functional endpoint at
 +12.3 ps at SS (a post data input register), with 9 endpoints within 25 ps,
 the reset inputs at +78.2 ps and the memory classes at +52.1 ps and more
