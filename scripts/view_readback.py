@@ -261,7 +261,11 @@ def run_session(out, name, environment):
                                     env=dict(os.environ, **environment)).returncode
         except subprocess.TimeoutExpired:
             raise CheckError(f"{name}: timed out after {TIMEOUT_S} s")
-    text = log.read_text()
+    return parse_session(name, log.read_text(), status, environment.get("READBACK_ARC_PORTS", "").split())
+
+
+# A session's slacks, worst slacks, reference arrivals, latest arrivals by launching clock and arc reports
+def parse_session(name, text, status, arc_ports):
     slacks = {}
     for group, setup, hold in re.findall(r"^readback: slack (\w+) (\S+) (\S+)$", text, re.M):
         slacks[group] = tuple(None if value == "none" else float(value) for value in (setup, hold))
@@ -275,9 +279,11 @@ def run_session(out, name, environment):
     if status != 0 or re.search(r"^Error", text, re.M) or set(slacks) != set(GROUPS) or not worst:
         tail = "\n".join("  " + line for line in text.splitlines()[-15:])
         raise CheckError(f"{name}: session failed (exit {status}):\n{tail}")
-    expected = set(environment.get("READBACK_ARC_PORTS", "").split())
-    if not launches or set(arcs) != expected or not all(arcs.values()):
-        raise CheckError(f"{name}: no launch per output, or not every arc report ({sorted(expected - set(arcs))})")
+    if not launches:
+        raise CheckError(f"{name}: no latest arrival by launching clock")
+    if set(arcs) != set(arc_ports) or not all(arcs.values()):
+        raise CheckError(f"{name}: arc reports for {sorted(arcs)} with {sorted(port for port in arcs if not arcs[port])} "
+                         f"empty, expected {sorted(arc_ports)}")
     return slacks, (float(worst.group(1)), float(worst.group(2))), references, launches, arcs
 
 

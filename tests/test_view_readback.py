@@ -8,7 +8,7 @@ import pytest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scripts"))
 
-from view_readback import ROOT, CheckError, check_model, signed_layout, signoff_libraries  # noqa: E402
+from view_readback import ROOT, CheckError, check_model, parse_session, signed_layout, signoff_libraries  # noqa: E402
 
 CASES = pathlib.Path(__file__).resolve().parent / "cases" / "readback"
 CELLS = CASES / "cells_TT.lib"
@@ -56,3 +56,37 @@ def test_signed_layout_takes_its_own_entry():
     assert signed_layout(inputs, ROOT / "build/tme/eco/final.def") == ["change"]
     assert signed_layout(inputs, ROOT / "build/tme/full/final.def") == []
 
+
+
+# A model session's log, and the same log with a part of it taken out
+def session(drop=()):
+    text = (CASES / "session_model.log").read_text()
+    return "\n".join(line for line in text.splitlines() if not any(part in line for part in drop)) + "\n"
+
+
+def test_session_gives_launches_and_arcs():
+    slacks, worst, _, launches, arcs = parse_session("model", session(), 0, ["post_ready"])
+    assert worst == (12.42, 40.31)
+    assert launches == {("post_ready", "clk"): 618.9, ("res_valid", "clk"): 662.3}
+    assert arcs["post_ready"][1] == "  ^ -> ^ 581.50:581.88"
+    assert len(arcs["post_ready"]) == 6
+
+
+def test_session_without_an_expected_arc_report():
+    with pytest.raises(CheckError, match="expected"):
+        parse_session("model", session(), 0, ["post_ready", "arr_ready"])
+
+
+def test_session_with_an_empty_arc_report():
+    with pytest.raises(CheckError, match="empty"):
+        parse_session("model", session(drop=("->",)), 0, ["post_ready"])
+
+
+def test_session_without_launches():
+    with pytest.raises(CheckError, match="launching clock"):
+        parse_session("model", session(drop=("readback: launch",)), 0, ["post_ready"])
+
+
+def test_session_that_failed():
+    with pytest.raises(CheckError, match="session failed"):
+        parse_session("model", session(), 1, ["post_ready"])
