@@ -275,3 +275,11 @@ and 19 of 20 in the control draw (95%, one proved equivalent), with
 survivors 4, 5, 17 and 104. Survivor 4's reasoning holds as before, since
 the core reset and the closer at the AXI4-Lite port now assert and end at
 the same ``axi_clk`` edges; it still rests on reasoning, not on a proof.
+
+Release 3.3
+-----------
+
+Release 3.3's RTL is release 3.2's. The whole sign-off with ``--record`` on
+its clean clone drew the same mutants and gave the same verdicts: 27 of 30
+(90%) and 19 of 20 in the control draw (95%, one proved equivalent), with
+survivors 4, 5, 17 and 104 (run record ``r30_release_3_3``).

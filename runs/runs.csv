@@ -51,3 +51,4 @@ r27c_meta_memory_straps,signoff,-118.3,-340.6,12.4,0,0,16232
 r27d_hold_margin,signoff slack,-116.6,-337.0,10.3,0,0,16224
 r28_release_3_1,signoff,10.4,0.0,11.4,0,0,16172
 r29_release_3_2,signoff,12.3,0.0,12.6,0,0,16173
+r30_release_3_3,signoff,12.3,0.0,12.6,0,0,16173

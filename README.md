@@ -15,40 +15,44 @@ speed grade.
 
 ## Status
 
-Release 3.2 is the 1 GHz speed grade, built from commit `c401b1e`'s layout
-inputs; its release commit is `f8b3658`. It replaces release 3.1 in that
-grade. Its core reset keeps step with `axi_clk`: it asserts at the first
-`axi_clk` edge after the first `clk` edge after `rst_n` falls, the core is
-cleared at the `clk` edge after that, so no arrival or post is taken and
-`res_valid` is low from the third or the fourth `clk` edge after the fall,
-and the AXI4-Lite port takes no request from the fourth or the fifth, by the
-phase of `axi_clk`. No port takes a transfer at an edge at which the logic
-behind it is in reset. From the third `axi_clk` edge after `axi_rst_n`
-falls the AXI4-Lite ready and valid outputs are low. Outside those reset
-cycles its function is release 2.1's cycle for cycle at every port. The
-reset inputs are bounded by 1250 ps, and `tb/pending` holds no row. It is a
-new layout of every layer in release 2.1's outline, pins, M9 supply pins and
-memory placement, with `clk` at 1.0 ns, `axi_clk` at 2.0 ns (500 MHz) and
-release 3.0's power grid; the NIC that runs it at 1 GHz runs its control
-fabric at 500 MHz from the core clock's source. Release 2.1 (commit
-`8d6e075`, run record `r26_release_2_1`) stays the 800 MHz release, and
-release 3.1 (commit `e8ee4d6`, run record `r28_release_3_1`) is replaced.
+Release 3.3 is the 1 GHz speed grade; its release commit is `24c8c6f`.
+It replaces release 3.2 (release commit `f8b3658`) in that grade and
+differs from it only in the functional Liberty models of its views, which
+now give `arr_ready`, `post_ready` and `res_valid` the later of their two
+launches (Releases). Its layout is release 3.2's, built from commit
+`c401b1e`'s layout inputs and built again, byte for byte, from a clean clone
+of commit `b470bf1`. Its core reset keeps step with `axi_clk`: it asserts at
+the first `axi_clk` edge after the first `clk` edge after `rst_n` falls,
+the core is cleared at the `clk` edge after that, so no arrival or post is
+taken and `res_valid` is low from the third or the fourth `clk` edge after
+the fall, and the AXI4-Lite port takes no request from the fourth or the
+fifth, by the phase of `axi_clk`. No port takes a transfer at an edge at
+which the logic behind it is in reset. From the third `axi_clk` edge after
+`axi_rst_n` falls the AXI4-Lite ready and valid outputs are low. Outside
+those reset cycles its function is release 2.1's cycle for cycle at every
+port. The reset inputs are bounded by 1250 ps, and `tb/pending` holds no
+row. The layout has release 2.1's outline, pins, M9 supply pins and memory
+placement, with `clk` at 1.0 ns, `axi_clk` at 2.0 ns (500 MHz) and release
+3.0's power grid; the NIC that runs it at 1 GHz runs its control fabric at
+500 MHz from the core clock's source. Release 2.1 (commit `8d6e075`, run
+record `r26_release_2_1`) stays the 800 MHz release.
 
-Sign-off judges release 3.2's layout with nothing open: the whole sign-off
-with `--record` on a clean clone of `c401b1e` ended SIGNOFF PASS (27 checks
-passed; the lock, which the clone had not beside it, not applicable), with
-setup at SS +12.3 ps in `func` (TT +121.6, FF +177.8 ps), hold at FF
-+12.6 ps in `func`, `shift` and `capture`, and the reset inputs +78.2 ps
-within their bound. With the release bars (`--release`), the whole sign-off
-on the release commit ended SIGNOFF PASS, 29 checks passed (the lock among
-them) and nothing open, so release 3.2 is signed off at
-1.0 ns. Every target of the grade is met, the IR drop with 5 mW for each
-memory at 1 GHz among them. The views' read-back, a project check outside
-sign-off, fails on three output groups (open points).
+Sign-off judges release 3.3's layout with nothing open: the whole sign-off
+with `--record` on the clean clone of `b470bf1` ended SIGNOFF PASS (28
+checks passed, the lock among them) and wrote the same figures as release
+3.2's record run, with setup at SS +12.3 ps in `func` (TT +121.6, FF
++177.8 ps), hold at FF +12.6 ps in `func`, `shift` and `capture`, and the
+reset inputs +78.2 ps within their bound. With the release bars
+(`--release`), the whole sign-off on the release commit ended SIGNOFF PASS,
+29 checks passed (the lock and the record among them) and nothing open,
+so release 3.3 is signed off at 1.0 ns. Every target of the grade is met,
+the IR drop with 5 mW for each memory at 1 GHz among them. The views'
+read-back, a project check outside sign-off, passes in every mode and
+corner (run record `r30_release_3_3`).
 
-The figures below come from the release run on a clean clone of commit
-`c401b1e`, whose layout inputs the release commit keeps (run record
-`r29_release_3_2`), except where another run is named.
+The figures below come from release 3.2's run on a clean clone of commit
+`c401b1e`, which built the same layout (run record `r29_release_3_2`),
+except where another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,7 +83,8 @@ The figures below come from the release run on a clean clone of commit
 | Unknown unload bits, every port accessible | 0 | 0 | `make stuck-at`, r29_release_3_2 |
 | Meta write-mask faults stuck at 0 | each shown detected | 128 of 128 | `make mask-faults`, r29_release_3_2 |
 | Scan capture on the routed netlist | passing | the first 64 patterns, 0 wrong; fails on a flipped bit, a reversed chain and 20 of 20 forced faults | `make scan-capture`, r29_release_3_2 |
-| Checksums of DEF, GDS and netlist | equal in two clean builds | equal in the clean clone and the trial build of the same content in the work tree | r29_release_3_2 |
+| Checksums of DEF, GDS and netlist | equal in two clean builds | equal in the clean clones of `c401b1e` and `b470bf1` | r29_release_3_2, r30_release_3_3 |
+| Liberty models against flat timing | no port group's slack more than 10 ps better in the model, every mode and corner | passes in every mode and corner: the model reads 0.6 to 1.0 ps less setup slack than flat timing at `arr_ready`, `post_ready` and `res_valid`, and 33.1 ps less setup and 40.3 ps less hold at the AXI4-Lite inputs at SS; on release 3.2's models the check fails at the three outputs, by up to 43.6 ps | `make views-readback`, r30_release_3_3 |
 
 The engine was first planned at about 48,000 placed instances. With the
 wildcard list at 24 entries, the top of its accepted range, release 1.0
@@ -96,13 +101,6 @@ inside, so flat timing across a hierarchy does not apply.
 
 Open points:
 
-- The views' read-back (`make views-readback`) fails: in `func` the Liberty
-  model's setup slack of `arr_ready`, `post_ready` and `res_valid` is
-  optimistic by up to 35.7, 19.9 and 43.6 ps at SS against flat timing,
-  which gives them +249.2, +145.9 and +152.4 ps. These outputs are now
-  launched by a closer on `axi_clk`, and the slow view holds a second,
-  later arc from `clk` for them that the read-back seems to leave aside;
-  this was read off the view, not verified. Sign-off's own port checks, on flat timing, pass.
 - Idle power rose from 6.46% to 7.42% of full load at 1.0 ns on the new
   layout (limit 15%); the cause was not traced.
 - Restructurings of the logic behind the slowest classes were written and
@@ -135,10 +133,6 @@ Open points:
   reasoning, not on a proof (`runs/mutants.rst`).
 - The bench runs several tests in one run, each from its own power-on
   reset, because sign-off's bench takes at most twelve runs.
-- Release 3.2 was built once from a clean clone; the second, equal build is
-  the trial build of the same content in the work tree. The proofs against
-  release 2.1 and every step of the run ran in that clone
-  (`r29_release_3_2`).
 - The project's chain-end check and the flow's stitching look for first
   synchronizer stages whose D comes from a reset port through buffers alone.
   Each first stage takes its reset through a gate with `scan_mode`, so both
@@ -172,14 +166,16 @@ Open points:
 | 2.1 | `8d6e075` | `r26_release_2_1` | memory built-in self-test over AXI4-Lite with a checker at each memory, a DB class in the grader, the scan-enable tree timed in shift, capture models read back; new layout in release 2.0's outline, pins, grid and memory placement; stuck-at test coverage 99.21% with DB; the 800 MHz release |
 | 3.0 | `a1c0ef8` (layout of `b9e6396`) | `r27_release_3_0` | the 1 GHz speed grade: release 2.1's RTL in a new layout of release 2.1's outline, pins and memory placement, `axi_clk` at 500 MHz, a scripted Vt step, hold padded at the input ports, M5 straps over the meta memories, the hold margin from the ends within the repair's reach; not signed off at 1.0 ns (the reset bound's `tool:` row); replaced by 3.1 |
 | 3.1 | `e8ee4d6` (layout of `94cb3af`) | `r28_release_3_1` | the 1 GHz speed grade: every port closed from the first edge of its synchronized reset, the reset inputs bounded by 1250 ps and judged in sign-off, no row in `tb/pending`; a new layout of release 3.0's outline, pins, grid and memory placement; signed off at 1.0 ns with nothing open; replaced by 3.2 |
-| 3.2 | `f8b3658` (layout of `c401b1e`) | `r29_release_3_2` | the 1 GHz speed grade: the core reset keeps step with `axi_clk`, so that no port takes a transfer at an edge at which the core is in reset; a new layout of release 3.1's outline, pins, grid and memory placement; signed off at 1.0 ns with nothing open |
+| 3.2 | `f8b3658` (layout of `c401b1e`) | `r29_release_3_2` | the 1 GHz speed grade: the core reset keeps step with `axi_clk`, so that no port takes a transfer at an edge at which the core is in reset; a new layout of release 3.1's outline, pins, grid and memory placement; signed off at 1.0 ns with nothing open; its functional Liberty models gave `arr_ready`, `post_ready` and `res_valid` the launch of their `clk` registers only, up to 43.6 ps early at SS; replaced by 3.3 |
+| 3.3 | `24c8c6f` (layout of `b470bf1`, equal to 3.2's) | `r30_release_3_3` | the 1 GHz speed grade: release 3.2's RTL and layout, byte for byte, with the functional Liberty models written against `clk` alone, so that an output that registers on both clocks launch gets the later launch; the views' read-back passes in every mode and corner |
 
-Release 3.2 was built from a clean clone with an empty build folder, and
-its DEF, GDS and netlist are equal, byte for byte, to those of a trial build
-of the same content. The clone ran the whole sign-off with `--record`, which
-renewed the record of its figures, `make stuck-at`, the project's checks
-(`make checks`), the views and their read-back, and the other steps of the
-run record. It then moved to the release commit, which changes no input of
+Release 3.3 was built from a clean clone of `b470bf1` with an empty build
+folder, and its synthesized netlist, DEF, GDS and netlist are equal, byte
+for byte, to those of release 3.2's clean clone of `c401b1e`. The clone ran
+the whole sign-off with `--record`, which wrote the same figures, and,
+moved to `cf206bd`, which adds only the read-back's report by launching
+clock, the project's checks (`make checks`), `make stuck-at`, the views and
+their read-back. It then moved to the release commit, which changes no input of
 the layout, and the whole sign-off with `--release` passed there. Releases
 1.2 to 2.1 stay buildable from their own commits.
 
@@ -193,10 +189,9 @@ every endpoint class at 1.0 and 1.25 ns (`make period-check`), four-state
 reset, scan shift through every chain, scan capture with the stuck-at
 patterns, excluded cells, the Vt mix and its leakage, utilization, floorplan
 targets, idle-to-full power at both clocks, the spare cells, the pins
-against release 1.2's and the mask faults; the views' read-back failed
-(open points). The equivalence with release
-2.1's RTL outside the reset cycles is the project's own proof (`make
-equiv-release-2-1`).
+against release 1.2's, the mask faults and the views' read-back. The
+equivalence with release 2.1's RTL outside the reset cycles is the project's
+own proof (`make equiv-release-2-1`).
 
 Resting on estimates:
 
@@ -224,10 +219,12 @@ The hand-off views, what the 1 GHz grade changes for the NIC (`axi_clk` at
 500 MHz, the ports closed in each reset and the supply current at both
 clocks), how to run the memory self-test, the spare cells and how to use
 them, and the stuck-at patterns with their coverage and losses are described
-in the Tag-matching engine integration notes. Run record `r29_release_3_2`
-gives the release run, the reset test on release 3.1's RTL, the timing by
-mode and class, the reset bound, the views' read-back, the Vt mix, power and
-IR drop at both clocks, the grading and the checksums; `r28_release_3_1`
+in the Tag-matching engine integration notes. Run record `r30_release_3_3`
+gives release 3.3's run, the cause of release 3.2's optimistic models, the
+views' read-back and the checksums; `r29_release_3_2` gives release 3.2's
+run on the same layout, the reset test on release 3.1's RTL, the timing by
+mode and class, the reset bound, the Vt mix, power and IR drop at both
+clocks and the grading; `r28_release_3_1`
 holds release 3.1's run, `r27_release_3_0` holds
 release 3.0's attempts and figures, `r27a_1ghz_starting_point` times release
 2.1 at 1.0 ns, `r27b_power_both_clocks` holds the power study,
@@ -258,7 +255,7 @@ placed layout. Other targets:
 | `make views` | the hand-off views under `build/tme/views`: GDS, LEF, Liberty per corner and mode, netlist, SPEF, SDC per mode, and the cell and idle-power reports (after `make signoff`), checked to name no build path or date |
 | `make pin-check` | every pin of the views' LEF against release 1.2's, by name, layer and rectangle (`flow/pins_release_1_2.txt`) |
 | `make pin-table` | the pin table written again from release 1.2's abstract (`make base` rebuilds release 1.2 from its own commit first) |
-| `make views-readback` | the views read back: Liberty against flat timing per port group, and the LEF |
+| `make views-readback` | the views read back: Liberty against flat timing per port group, each output's latest arrival by launching clock with the model's arcs of outputs that two clocks launch, and the LEF |
 | `python3 scripts/worst_paths.py build/signoff-full --out build/worst-paths` | the worst endpoints and the worst path of each port group, from sign-off's timing |
 | `make memory-lead` | each memory clock pin's lead and the slacks into and out of its memory, on sign-off's parasitics |
 | `make period-timing`, `make period-check` | setup and hold by endpoint class in func at `PERIOD_PS` (1000 by default) at SS, TT and FF on sign-off's parasitics; the check judges 1.0 and 1.25 ns |
