@@ -23,9 +23,8 @@ the registers of each launching clock, in flat timing and in the model, and
 for each output that two clocks launch the model's clock-to-output arcs as
 the timer reads them (``report_edges``). Run on release 3.2's views (from a
 scratch folder with the read-back's scripts as in ``cf206bd`` but for one
-heading line, beside release 3.2's build), it
-failed on the same eight port group and corner pairs as before and gave, in
-ps:
+heading line, beside release 3.2's build), it failed on the same eight port
+group and corner pairs as before and gave these latest arrivals, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +73,8 @@ ps:
 The model gave each output the arrival of its ``clk`` registers (the port's
 ready or valid register) and left out the later launch by the core reset's
 closer on ``axi_clk``. The two ``rising_edge`` arcs from ``clk`` that
-release 3.2's record noted are the model's early and late arcs of the
-``clk`` launch, and the timer takes the later one in setup: at SS,
+release 3.2's record noted are, by their values, the model's early and late
+arcs of the ``clk`` launch, and the timer takes the later one in setup: at SS,
 ``arr_ready``'s late arc is 595.3 ps and its early arc 572.4 ps, and
 595.3 ps with the 5% derate and the 3.8 ps at the ``clk`` port gives the
 628.9 ps above. No arc of the model holds the ``axi_clk`` launch. The
